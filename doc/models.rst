@@ -1,0 +1,347 @@
+Protocol models
+===============
+
+Two parts of Jesi-EWC decide where a cell or a flit is and who may free it:
+the cell ownership pipeline of ``ewc_top`` and the replay protocol of each
+port's transmit side. Both are model-checked in Murphi with Rumur
+(``model/murphi/``). Each model is small enough to search every reachable
+state. Its rules are written per cell, per port or per number, as in the
+design, but it is checked only at the size given below.
+
+``make model`` runs ``model/murphi/run.sh``, which needs the Debian package
+``rumur`` and a C compiler. The script builds each verifier with
+``-O2 -mcx16`` and two threads, runs it with a limit of five minutes, and
+fails if a model finds an error, runs past the limit or cannot be built. It
+also runs each model once with a known fault switched on and fails unless
+the named check catches it, so that every check is seen to fail. It is not
+part of CI.
+
+Cell ownership pipeline
+-----------------------
+
+``cell_pipeline.m`` models both groups one core cycle at a time. One rule is
+one cycle, and every register takes its next value from the state before
+the cycle. The inputs of each cycle are chosen freely: for each stream an
+idle cycle, the next cell of its TLP or the first cell of a new TLP, and for
+each port whether its link takes a cell.
+
+The model holds these registers and tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - state in the model
+   * - crossbar stream
+     - credits per port, the TLP in progress, the next cell's tag
+   * - ingress
+     - input register (first and last flags, port, tag)
+   * - free list
+     - FIFO of free cells and the cell popped ahead
+   * - cell buffer
+     - data of each cell (port and tag)
+   * - queues
+     - next-cell table, descriptor table, head, tail and length per port
+   * - read arbiter
+     - read register, round-robin pointer, per port the streaming group,
+       the waiting flag and the group whose turn it is
+   * - link and port
+     - the cells on the link, the TLP that the port is receiving
+
+A cell is written at the address popped ahead and its descriptor is
+enqueued in the cycle after the word enters the input register. The arbiter
+grants in the same cycle. It sees the cell being enqueued, so a cell whose
+queue is empty is granted in its write cycle, as the cut-through latency
+requires. The granted cell is read, freed and its credit returned in the
+next cycle, and its data goes onto the port's link. A freed cell enters the
+free list at the end of that cycle and can be popped ahead one cycle later.
+No other stall or bypass is modelled.
+
+Size
+~~~~
+
+The model has three ports and a limit of two streaming ports a group, which
+is the specification's five of eight scaled to three ports and the smallest
+limit at which streaming ports compete. Stream 0 sends two-cell TLPs to
+ports 0 and 1 and single-cell TLPs to port 2. Stream 1 sends single-cell
+TLPs to port 2 only. Each flow has credits for one TLP, as the specification
+gives 16 credits for TLPs of up to 16 cells, so group 0 has 5 cells and
+group 1 has 1. A link holds one cell. The gap between two cells of a TLP is
+unbounded in the model, which includes every gap of up to three cycles.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - kind
+   * - every cell of a group is in exactly one of the free list (FIFO or
+       popped ahead), a queue and the read register, and a cell is written
+       only while it is free
+     - invariant, assertion
+   * - every queue is a well-formed list from head to tail of its own port's
+       cells
+     - invariant
+   * - the data read is the data written for that cell
+     - assertion
+   * - each port receives every cell of each stream once and in order, and
+       TLPs do not interleave on a port
+     - assertion
+   * - credits held plus cells in flight equal the flow's credits
+     - invariant
+   * - no write finds the free list empty, and no cell is sent without a
+       credit
+     - assertion
+   * - at most two ports stream from a group, and only streaming ports wait
+     - invariant
+   * - from every reachable state the pipeline can drain, which excludes
+       deadlock and livelock
+     - liveness
+
+Tags are counted from the next cell that the port expects, so that a flow
+whose cells have all arrived always has the same state.
+
+Decisions
+~~~~~~~~~
+
+Writing the model required these choices, which the RTL must follow:
+
+1. When a grant takes the only cell of a queue in the cycle that a new cell
+   of the same port is enqueued, the new cell becomes the head directly. The
+   next-cell entry that the same cycle writes is not read.
+2. After a port starts a TLP from a group, its turn passes to the other
+   group. A port whose turn group holds no TLP, or has two streaming ports
+   already, starts from the other group if that one holds a TLP and is
+   below the limit.
+3. A streaming port that has link room but no cell is marked waiting, and
+   waiting ports are granted first, in round-robin order among themselves.
+   Otherwise the round robin covers streaming ports and ports starting a
+   TLP alike, and the pointer moves past the granted port.
+4. A port counts as streaming from the grant of a TLP's first cell to the
+   grant of its last. A single-cell TLP never counts.
+5. Link room is taken at the grant, so cells granted and not yet on the
+   link count against it.
+6. The free list has no bypass from push to pop. A freed cell can be
+   written three cycles after its grant, which is also the earliest cycle
+   in which a word sent on the returned credit reaches the writer. With as
+   many cells as credits the model shows that the writer never waits. It
+   was not run with a longer free path.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - time
+     - result
+   * - as specified
+     - 98,900
+     - 55 s
+     - no error
+   * - head loaded from the next-cell table (decision 1 undone)
+     - under 4,000
+     - under 1 s
+     - ownership invariant fails
+
+About 40 s of the first run is the liveness check. A run with a fault
+stops at its first error, and because two threads share the search, the
+states explored and the trace found vary from run to run. One
+counterexample of the second run is eight cycles long. Port 0 streams a two-cell TLP from
+group 0, and its second cell waits in the queue while port 0's link is
+full. The link empties in the cycle that writes the first cell of a
+two-cell TLP for port 1, so the arbiter serves the waiting port 0 and port
+1's cell stays alone in its queue. In the next cycle that cell is granted
+while port 1's second cell is written. The head is then taken from a
+next-cell entry that is not yet written, and the second cell is lost. The
+testbench test ``queue_head_bypass`` repeats it: it holds one port's link
+full in the middle of a TLP, sends a back-to-back two-cell TLP for a second
+port of the same group, releases the first link as that TLP's first cell
+arrives, and checks the data and order of both TLPs.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first version, with two-cell TLPs from both streams to all three ports
+and links of two cells, explored 13 million states in 15 minutes without
+finishing. A version with single-cell TLPs from stream 1 to two ports did
+not finish in five minutes either, so the model was cut to the size above.
+It therefore leaves out:
+
+- streaming from group 1 and its limit, because stream 1 sends single
+  cells
+- three long flows on one group, so the credit rule (a TLP starts only with
+  credits for all its cells) is not exercised. A run that let the crossbar
+  start a TLP with one credit still passed at this size (125,500 states),
+  and the testbench assertion on the crossbar rules covers the rule.
+- TLPs longer than two cells, bytes, the one or two link beats per cell,
+  the link pipeline register and the ``link_ready`` round trip (a link is
+  one cell of room, taken at the grant)
+- the SRAM read latency, which is folded into the read cycle
+- the core reset and the refill of the free lists
+
+Replay protocol
+---------------
+
+``replay.m`` models one port's transmit side and its link partner one flit
+slot at a time. The transmit side sends new payload flits, idle flit slots
+and replayed flits, keeps each numbered flit in a slot of the replay buffer
+given by its own write pointer, and frees slots from a separate release
+pointer. The partner checks each flit's number and sends ACK and NAK. The
+lanes and the return path are in-order channels of two entries. A flit on
+the lanes can fail its CRC, and an ACK or NAK can be lost. A message that
+reaches the partition waits to cross into the transmit clock, and a second
+one is merged with it. One transmit reset can occur at any time.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - model
+     - port
+   * - replay slots
+     - 2
+     - 16
+   * - sequence numbers
+     - 1 to 5
+     - 1 to 1023
+   * - payload flits
+     - 7
+     - unbounded
+   * - ``REPLAY_TIMER``
+     - 2 flit slots, or 0
+     - register
+   * - transmit resets
+     - 1
+     - unbounded
+
+Five is not a multiple of two, as 1023 is not a multiple of 16, and 5 is at
+least twice the slot count plus one, so the partner can tell a repeated flit
+from an early one as it can at full size. Seven payload flits take the
+numbers through a wrap.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - kind
+   * - the partner gets every payload exactly once and in order (payloads
+       outstanding at a transmit reset are lost, as the specification
+       allows)
+     - assertion
+   * - a replayed flit carries the number and payload first sent with that
+       number
+     - assertion
+   * - no slot is written while its flit is outstanding, and a released
+       slot holds the flit being released
+     - assertion
+   * - no flit is released before the partner has taken it
+     - assertion, invariant
+   * - outstanding flits never exceed the slot count and are held in order
+     - invariant
+   * - from every reachable state every payload can still be delivered and
+       acknowledged, which excludes deadlock and livelock under a fair
+       channel
+     - liveness
+
+Decisions
+~~~~~~~~~
+
+1. An ACK during a replay frees flits, and the replay goes on with the next
+   flit that it has not yet sent. If the ACK freed that flit, the replay
+   goes on from the oldest flit still outstanding.
+2. A merged message takes the number of the later message. On an in-order
+   return path that is also the later number in sequence.
+3. A replay asked for when nothing is outstanding (NAK(AckD) with no flit
+   outstanding, or every flit freed before the next boundary) is not
+   started.
+4. The replay timer counts every new and idle flit slot while a flit is
+   outstanding and no replay runs, and holds at ``REPLAY_TIMER`` until the
+   replay starts.
+5. The partner answers every flit that fails its CRC or arrives early with
+   a NAK of its last good number. With the timer off, a replayed flit that
+   fails again needs this second NAK.
+6. The partner restarts at number 1 with the port's transmit reset, and
+   flits on the lanes at that moment are lost.
+7. The message waiting to cross is dropped by a transmit reset, and the
+   reset ends only after every message about earlier flits has arrived.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - time
+     - result
+   * - timer on, lossy lanes and return path
+     - 909,052
+     - 10 s
+     - no error
+   * - timer off, lossy lanes, lossless return path
+     - 458,306
+     - 4 s
+     - no error
+   * - slot given by the sequence number
+     - under 15,000
+     - under 1 s
+     - slot overwritten while outstanding
+   * - NAK(AckD) dropped, timer off
+     - under 2,000
+     - under 1 s
+     - liveness fails
+   * - messages about earlier flits after a transmit reset
+     - under 600
+     - under 1 s
+     - flit released before the partner took it
+
+With the timer off and a lossy return path the liveness check also fails,
+as expected: a lost NAK stops the port. That run is not part of
+``run.sh``.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Slot given by the sequence number. Flits 3 and 4 are acknowledged, flit 5
+goes into slot 1 (5 mod 2), and the next flit, number 1 after the wrap,
+also goes into slot 1 while flit 5 is outstanding. The testbench test
+``replay_across_wrap`` NAKs flits on both sides of the wrap from 1023 to 1
+and checks each replayed flit against the one first sent.
+
+NAK(AckD) dropped. The only outstanding flit fails its CRC. The partner
+sends a NAK of its last good number, which equals AckD. If that NAK is
+dropped as out of range and the timer is off, nothing is ever replayed. The
+testbench test ``nak_ackd_timer_off`` sets ``REPLAY_TIMER`` to 0, corrupts
+the only outstanding flit, answers NAK(AckD) and expects the replay and a
+count in ``REPLAYS``.
+
+Messages after a transmit reset. Flit 1 is taken by the partner, whose
+ACK(1) waits to cross when the transmit reset comes. After the reset the
+port sends a new flit 1. The old ACK(1) then crosses, lies in the
+unacknowledged range and frees the new flit 1, which the partner never got.
+The testbench test ``tx_reset_stale_acknak`` holds an ACK in the pipeline
+across ``tx_rst_nP``, sends a new flit after the reset, and checks that the
+new flit is still replayed after a NAK and that the old ACK frees nothing.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model works in whole flit slots. It leaves out the beats within a flit,
+so the replay write one stage ahead of the replay select is left to the
+testbench. It also leaves out SKP ordered sets, the flit contents, CRC and
+FEC, the counters, the settings handshake and a core reset. Idle flits are
+modelled only as slots that the timer counts. The lanes block the
+transmitter when both of their entries are full, where a real port keeps
+sending.

@@ -1,0 +1,698 @@
+const
+  PORTS : 3;
+  -- five streaming ports of eight, scaled to three
+  LIMIT : 2;
+  LONG : 2;
+  CELLS : 5;
+  LINK : 1;
+  TAGS : 2;
+  DRAINS : 8;
+  NONE : 2;
+
+  -- head update of a first reading of the specification, 0 here
+  NAIVE_HEAD : 0;
+
+type
+  group_t : 0..1;
+  port_t : 0..PORTS-1;
+  cell_t : scalarset(CELLS);
+  position_t : 0..CELLS-1;
+  fill_t : 0..CELLS;
+  credit_t : 0..LONG;
+  tag_t : 0..TAGS-1;
+  action_t : 0..PORTS+1;
+  drain_t : 0..DRAINS-1;
+  owner_t : 0..NONE;
+  link_position_t : 0..LINK-1;
+  link_fill_t : 0..LINK;
+
+  word : record
+    sop : boolean;
+    eop : boolean;
+    port : port_t;
+    tag : tag_t;
+  end;
+
+  descriptor : record
+    sop : boolean;
+    eop : boolean;
+    tag : tag_t;
+  end;
+
+  cell_data : record
+    port : port_t;
+    tag : tag_t;
+  end;
+
+  read : record
+    valid : boolean;
+    cell : cell_t;
+    port : port_t;
+    d : descriptor;
+  end;
+
+  beat : record
+    group : group_t;
+    sop : boolean;
+    eop : boolean;
+    tag : tag_t;
+  end;
+
+var
+  -- crossbar streams
+  credit : array [group_t] of array [port_t] of credit_t;
+  xbar_port : array [group_t] of port_t;
+  xbar_left : array [group_t] of 0..LONG-1;
+  xbar_tag : array [group_t] of array [port_t] of tag_t;
+
+  -- ingress input register
+  ingress_valid : array [group_t] of boolean;
+  ingress : array [group_t] of word;
+
+  -- free lists, popped one cell ahead
+  free_fill : array [group_t] of fill_t;
+  free_list : array [group_t] of array [position_t] of cell_t;
+  ahead_valid : array [group_t] of boolean;
+  ahead : array [group_t] of cell_t;
+
+  buffer : array [group_t] of array [cell_t] of cell_data;
+
+  -- queues: next-cell and descriptor tables, head and tail per port
+  next_cell : array [group_t] of array [cell_t] of cell_t;
+  descriptors : array [group_t] of array [cell_t] of descriptor;
+  queue_head : array [group_t] of array [port_t] of cell_t;
+  queue_tail : array [group_t] of array [port_t] of cell_t;
+  queue_fill : array [group_t] of array [port_t] of fill_t;
+
+  -- read arbiters
+  reading : array [group_t] of read;
+  streaming : array [port_t] of owner_t;
+  waiting : array [port_t] of boolean;
+  turn : array [port_t] of group_t;
+  pointer : array [group_t] of port_t;
+
+  -- links and ports
+  link_fill : array [port_t] of link_fill_t;
+  link : array [port_t] of array [link_position_t] of beat;
+  rx_tlp : array [port_t] of owner_t;
+
+-- each flow holds credits for exactly one TLP, so group g has the sum of
+-- tlp_cells(g, p) cells, and a length of zero means the stream never sends to p
+function tlp_cells(g : group_t; p : port_t) : credit_t;
+begin
+  if g = 0 then
+    if p < 2 then
+      return LONG;
+    end;
+    return 1;
+  end;
+  if p = 2 then
+    return 1;
+  end;
+  return 0;
+end;
+
+function group_cells(g : group_t) : 0..CELLS;
+var
+  n : 0..CELLS;
+begin
+  n := 0;
+  for p : port_t do
+    n := n + tlp_cells(g, p);
+  end;
+  return n;
+end;
+
+function other(g : group_t) : group_t;
+begin
+  return 1 - g;
+end;
+
+function bit(value : drain_t; p : port_t) : boolean;
+var
+  v : drain_t;
+begin
+  v := value;
+  for i : port_t do
+    if i < p then
+      v := v / 2;
+    end;
+  end;
+  return v % 2 = 1;
+end;
+
+function action_ok(g : group_t; a : action_t) : boolean;
+var
+  p : port_t;
+  length : credit_t;
+begin
+  if a = 0 then
+    return true;
+  elsif a = 1 then
+    return xbar_left[g] > 0 & credit[g][xbar_port[g]] > 0;
+  end;
+  p := a - 2;
+  length := tlp_cells(g, p);
+  if xbar_left[g] > 0 then
+    return false;
+  elsif length = 0 then
+    return false;
+  end;
+  return credit[g][p] >= length;
+end;
+
+function drain_ok(d : drain_t) : boolean;
+begin
+  for p : port_t do
+    if bit(d, p) & link_fill[p] = 0 then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function single_owners(g : group_t) : boolean;
+var
+  count : array [cell_t] of 0..CELLS+2;
+  owned : 0..CELLS * (CELLS + 2);
+  x : cell_t;
+begin
+  for c : cell_t do
+    count[c] := 0;
+  end;
+  for i : position_t do
+    if i < free_fill[g] then
+      count[free_list[g][i]] := count[free_list[g][i]] + 1;
+    end;
+  end;
+  if ahead_valid[g] then
+    count[ahead[g]] := count[ahead[g]] + 1;
+  end;
+  for p : port_t do
+    if queue_fill[g][p] > 0 then
+      if isundefined(queue_head[g][p]) then
+        return false;
+      end;
+      x := queue_head[g][p];
+      for i : position_t do
+        if i < queue_fill[g][p] then
+          count[x] := count[x] + 1;
+          if i + 1 < queue_fill[g][p] then
+            if isundefined(next_cell[g][x]) then
+              return false;
+            end;
+            x := next_cell[g][x];
+          end;
+        end;
+      end;
+    end;
+  end;
+  if reading[g].valid then
+    count[reading[g].cell] := count[reading[g].cell] + 1;
+  end;
+  owned := 0;
+  for c : cell_t do
+    if count[c] > 1 then
+      return false;
+    end;
+    owned := owned + count[c];
+  end;
+  return owned = group_cells(g);
+end;
+
+function queue_well_formed(g : group_t; p : port_t) : boolean;
+var
+  x : cell_t;
+begin
+  if queue_fill[g][p] = 0 then
+    return isundefined(queue_head[g][p]) & isundefined(queue_tail[g][p]);
+  end;
+  if isundefined(queue_head[g][p]) then
+    return false;
+  end;
+  x := queue_head[g][p];
+  for i : position_t do
+    if i < queue_fill[g][p] then
+      if isundefined(descriptors[g][x].tag) | isundefined(buffer[g][x].port) then
+        return false;
+      end;
+      if buffer[g][x].port != p then
+        return false;
+      end;
+      if i + 1 < queue_fill[g][p] then
+        if isundefined(next_cell[g][x]) then
+          return false;
+        end;
+        x := next_cell[g][x];
+      end;
+    end;
+  end;
+  return x = queue_tail[g][p];
+end;
+
+function cells_of_flow(g : group_t; p : port_t) : 0..CELLS+2;
+var
+  n : 0..CELLS+2;
+begin
+  n := queue_fill[g][p];
+  if ingress_valid[g] then
+    if ingress[g].port = p then
+      n := n + 1;
+    end;
+  end;
+  if reading[g].valid then
+    if reading[g].port = p then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function down(t : tag_t) : tag_t;
+begin
+  return (t + TAGS - 1) % TAGS;
+end;
+
+procedure step_tags(g : group_t; p : port_t);
+begin
+  xbar_tag[g][p] := down(xbar_tag[g][p]);
+  if ingress_valid[g] then
+    if ingress[g].port = p then
+      ingress[g].tag := down(ingress[g].tag);
+    end;
+  end;
+  for c : cell_t do
+    if !isundefined(buffer[g][c].port) then
+      if buffer[g][c].port = p then
+        buffer[g][c].tag := down(buffer[g][c].tag);
+        if !isundefined(descriptors[g][c].tag) then
+          descriptors[g][c].tag := down(descriptors[g][c].tag);
+        end;
+      end;
+    end;
+  end;
+  if reading[g].valid then
+    if reading[g].port = p then
+      reading[g].d.tag := down(reading[g].d.tag);
+    end;
+  end;
+  for i : link_position_t do
+    if i < link_fill[p] then
+      if link[p][i].group = g then
+        link[p][i].tag := down(link[p][i].tag);
+      end;
+    end;
+  end;
+end;
+
+function streams(g : group_t) : 0..PORTS;
+var
+  n : 0..PORTS;
+begin
+  n := 0;
+  for p : port_t do
+    if streaming[p] = g then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+startstate "free lists refilled"
+var
+  i : fill_t;
+begin
+  for g : group_t do
+    for p : port_t do
+      credit[g][p] := tlp_cells(g, p);
+      xbar_tag[g][p] := 0;
+      queue_fill[g][p] := 0;
+      undefine queue_head[g][p];
+      undefine queue_tail[g][p];
+    end;
+    undefine xbar_port[g];
+    xbar_left[g] := 0;
+    ingress_valid[g] := false;
+    undefine ingress[g];
+    undefine free_list[g];
+    undefine ahead[g];
+    ahead_valid[g] := false;
+    i := 0;
+    for c : cell_t do
+      if !ahead_valid[g] then
+        ahead[g] := c;
+        ahead_valid[g] := true;
+      elsif i + 1 < group_cells(g) then
+        free_list[g][i] := c;
+        i := i + 1;
+      end;
+    end;
+    free_fill[g] := i;
+    undefine buffer[g];
+    undefine next_cell[g];
+    undefine descriptors[g];
+    undefine reading[g];
+    reading[g].valid := false;
+    pointer[g] := 0;
+  end;
+  for p : port_t do
+    streaming[p] := NONE;
+    waiting[p] := false;
+    turn[p] := p % 2;
+    link_fill[p] := 0;
+    undefine link[p];
+    rx_tlp[p] := NONE;
+  end;
+end;
+
+-- one rule is one core cycle of both groups, and every register takes its
+-- next value from the state before the cycle
+ruleset a0 : action_t; a1 : action_t; drains : drain_t do
+rule "core cycle"
+  action_ok(0, a0) & action_ok(1, a1) & drain_ok(drains)
+==>
+var
+  room : array [port_t] of 0..LINK;
+  choice : array [port_t] of owner_t;
+  has_cell : array [group_t] of array [port_t] of boolean;
+  freed_valid : array [group_t] of boolean;
+  freed : array [group_t] of read;
+  granted_valid : array [group_t] of boolean;
+  granted : array [group_t] of port_t;
+  new_reading : array [group_t] of read;
+  passed_over : array [port_t] of boolean;
+  drained : array [group_t] of array [port_t] of boolean;
+  w : cell_t;
+  in_desc : descriptor;
+  in_port : port_t;
+  enqueue : boolean;
+  found : boolean;
+  pick : port_t;
+  p : port_t;
+  x : cell_t;
+  a : action_t;
+  left : credit_t;
+  b : beat;
+begin
+  -- link room, counting cells granted and not yet on the link
+  for q : port_t do
+    room[q] := LINK - link_fill[q];
+    for g : group_t do
+      if reading[g].valid then
+        if reading[g].port = q then
+          room[q] := room[q] - 1;
+        end;
+      end;
+    end;
+    passed_over[q] := false;
+    for g : group_t do
+      drained[g][q] := false;
+    end;
+  end;
+
+  -- read stage: check the data, then free at once
+  for g : group_t do
+    freed_valid[g] := reading[g].valid;
+    undefine freed[g];
+    if reading[g].valid then
+      freed[g] := reading[g];
+      alias c : reading[g].cell do
+        assert !isundefined(buffer[g][c].port) "read of a cell that holds no data";
+        assert buffer[g][c].port = reading[g].port & buffer[g][c].tag = reading[g].d.tag
+          "data read differs from the data written";
+      end;
+    end;
+  end;
+
+  -- ports take beats off their links
+  for q : port_t do
+    if bit(drains, q) then
+      b := link[q][0];
+      assert b.tag = 0 "cell lost, repeated or out of order on its stream";
+      drained[b.group][q] := true;
+      if rx_tlp[q] = NONE then
+        assert b.sop "TLP starts without its first cell";
+      else
+        assert !b.sop & b.group = rx_tlp[q] "two TLPs interleaved on one port";
+      end;
+      if b.eop then
+        rx_tlp[q] := NONE;
+      else
+        rx_tlp[q] := b.group;
+      end;
+      for i : link_position_t do
+        if i + 1 < LINK then
+          link[q][i] := link[q][i + 1];
+        end;
+      end;
+      undefine link[q][LINK - 1];
+      link_fill[q] := link_fill[q] - 1;
+    end;
+  end;
+
+  -- where each idle port would start its next TLP
+  for g : group_t do
+    for q : port_t do
+      has_cell[g][q] := queue_fill[g][q] > 0;
+      if ingress_valid[g] then
+        if ingress[g].port = q then
+          has_cell[g][q] := true;
+        end;
+      end;
+    end;
+  end;
+  for q : port_t do
+    choice[q] := NONE;
+    if streaming[q] = NONE then
+      if has_cell[turn[q]][q] & streams(turn[q]) < LIMIT then
+        choice[q] := turn[q];
+      elsif has_cell[other(turn[q])][q] & streams(other(turn[q])) < LIMIT then
+        choice[q] := other(turn[q]);
+      end;
+    end;
+  end;
+
+  for g : group_t do
+    -- cell write at the address popped ahead, descriptor ready to enqueue
+    enqueue := ingress_valid[g];
+    undefine w;
+    undefine in_desc;
+    undefine in_port;
+    if ingress_valid[g] then
+      assert ahead_valid[g] "write stalled for a free cell";
+      w := ahead[g];
+      assert isundefined(buffer[g][w].port) "write into a cell that is in use";
+      buffer[g][w].port := ingress[g].port;
+      buffer[g][w].tag := ingress[g].tag;
+      in_desc.sop := ingress[g].sop;
+      in_desc.eop := ingress[g].eop;
+      in_desc.tag := ingress[g].tag;
+      in_port := ingress[g].port;
+      ahead_valid[g] := false;
+      undefine ahead[g];
+    end;
+
+    -- arbitration: waiting streaming ports first, then round robin
+    found := false;
+    undefine pick;
+    for k : port_t do
+      p := (pointer[g] + k) % PORTS;
+      if streaming[p] = g & room[p] > 0 & !has_cell[g][p] then
+        passed_over[p] := true;
+      end;
+      if !found & waiting[p] & streaming[p] = g & room[p] > 0 & has_cell[g][p] then
+        found := true;
+        pick := p;
+      end;
+    end;
+    for k : port_t do
+      p := (pointer[g] + k) % PORTS;
+      if !found & room[p] > 0
+         & ((streaming[p] = g & has_cell[g][p]) | (streaming[p] = NONE & choice[p] = g)) then
+        found := true;
+        pick := p;
+      end;
+    end;
+
+    -- grant, dequeue and enqueue
+    granted_valid[g] := found;
+    undefine granted[g];
+    undefine new_reading[g];
+    new_reading[g].valid := false;
+    if found then
+      granted[g] := pick;
+      new_reading[g].valid := true;
+      new_reading[g].port := pick;
+      if queue_fill[g][pick] > 0 then
+        x := queue_head[g][pick];
+        new_reading[g].cell := x;
+        new_reading[g].d := descriptors[g][x];
+        undefine descriptors[g][x];
+        if queue_fill[g][pick] = 1 then
+          undefine queue_head[g][pick];
+          undefine queue_tail[g][pick];
+        else
+          queue_head[g][pick] := next_cell[g][x];
+        end;
+        undefine next_cell[g][x];
+        queue_fill[g][pick] := queue_fill[g][pick] - 1;
+        if NAIVE_HEAD = 1 & enqueue & in_port = pick & queue_fill[g][pick] = 0 then
+          -- head loaded from the next-cell entry that this same cycle writes
+          descriptors[g][w] := in_desc;
+          queue_tail[g][pick] := w;
+          queue_fill[g][pick] := 1;
+          enqueue := false;
+        end;
+      else
+        -- empty queue: the cell being written is granted in its write cycle
+        assert enqueue & in_port = pick "grant with no cell";
+        new_reading[g].cell := w;
+        new_reading[g].d := in_desc;
+        enqueue := false;
+      end;
+    end;
+    if enqueue then
+      descriptors[g][w] := in_desc;
+      if queue_fill[g][in_port] = 0 then
+        queue_head[g][in_port] := w;
+      else
+        next_cell[g][queue_tail[g][in_port]] := w;
+      end;
+      queue_tail[g][in_port] := w;
+      queue_fill[g][in_port] := queue_fill[g][in_port] + 1;
+    end;
+
+    -- refill the cell popped ahead
+    if !ahead_valid[g] & free_fill[g] > 0 then
+      ahead[g] := free_list[g][0];
+      ahead_valid[g] := true;
+      for i : position_t do
+        if i + 1 < free_fill[g] then
+          free_list[g][i] := free_list[g][i + 1];
+        end;
+      end;
+      free_fill[g] := free_fill[g] - 1;
+      undefine free_list[g][free_fill[g]];
+    end;
+  end;
+
+  -- freed cells go to the free list, their data to the link, a credit back
+  for g : group_t do
+    if freed_valid[g] then
+      alias r : freed[g] do
+        free_list[g][free_fill[g]] := r.cell;
+        free_fill[g] := free_fill[g] + 1;
+        undefine buffer[g][r.cell];
+        credit[g][r.port] := credit[g][r.port] + 1;
+        link[r.port][link_fill[r.port]].group := g;
+        link[r.port][link_fill[r.port]].sop := r.d.sop;
+        link[r.port][link_fill[r.port]].eop := r.d.eop;
+        link[r.port][link_fill[r.port]].tag := r.d.tag;
+        link_fill[r.port] := link_fill[r.port] + 1;
+      end;
+    end;
+    reading[g] := new_reading[g];
+  end;
+
+  -- arbiter state per port
+  for g : group_t do
+    if granted_valid[g] then
+      p := granted[g];
+      waiting[p] := false;
+      pointer[g] := (p + 1) % PORTS;
+      if reading[g].d.sop then
+        turn[p] := other(g);
+      end;
+      if reading[g].d.eop then
+        streaming[p] := NONE;
+      else
+        streaming[p] := g;
+      end;
+    end;
+  end;
+  for q : port_t do
+    if passed_over[q] then
+      waiting[q] := true;
+    end;
+  end;
+
+  -- crossbar words into the input registers
+  for g : group_t do
+    if g = 0 then
+      a := a0;
+    else
+      a := a1;
+    end;
+    if a = 0 then
+      ingress_valid[g] := false;
+      undefine ingress[g];
+    else
+      if a >= 2 then
+        xbar_port[g] := a - 2;
+        left := tlp_cells(g, a - 2);
+        ingress[g].sop := true;
+      else
+        left := xbar_left[g];
+        ingress[g].sop := false;
+      end;
+      p := xbar_port[g];
+      assert credit[g][p] > 0 "cell sent without a credit";
+      ingress_valid[g] := true;
+      ingress[g].eop := left = 1;
+      ingress[g].port := p;
+      ingress[g].tag := xbar_tag[g][p];
+      xbar_tag[g][p] := (xbar_tag[g][p] + 1) % TAGS;
+      credit[g][p] := credit[g][p] - 1;
+      xbar_left[g] := left - 1;
+      if xbar_left[g] = 0 then
+        undefine xbar_port[g];
+      end;
+    end;
+  end;
+
+  -- tags count from the port's next cell, so a drained flow steps all of its tags down
+  for g : group_t do
+    for q : port_t do
+      if drained[g][q] then
+        step_tags(g, q);
+      end;
+    end;
+  end;
+end;
+end;
+
+invariant "every cell has exactly one owner"
+  forall g : group_t do
+    single_owners(g)
+  end;
+
+invariant "queues well formed"
+  forall g : group_t do
+    forall p : port_t do
+      queue_well_formed(g, p)
+    end
+  end;
+
+invariant "credits conserved"
+  forall g : group_t do
+    forall p : port_t do
+      credit[g][p] + cells_of_flow(g, p) = tlp_cells(g, p)
+    end
+  end;
+
+invariant "streaming ports within the limit"
+  forall g : group_t do
+    streams(g) <= LIMIT
+  end;
+
+invariant "only streaming ports wait"
+  forall p : port_t do
+    waiting[p] -> streaming[p] != NONE
+  end;
+
+liveness "pipeline can drain"
+  forall g : group_t do
+    !ingress_valid[g] & !reading[g].valid & xbar_left[g] = 0
+    & forall p : port_t do queue_fill[g][p] = 0 end
+  end
+  & forall p : port_t do link_fill[p] = 0 end;
