@@ -7,7 +7,7 @@ bytes, and sends them through eight x4 ports as PCIe 6 flits on forwarded-clock
 lanes. This manual gives everything that can be seen at the pins and registers
 of the top level (``ewc_top``) and of its hardened partition (``ewc_port``). It
 is written to verify from. The derivations behind the sizes and margins are in
-the Jesi-EWC specification (doc/plan.rst).
+the Jesi-EWC specification.
 
 Conventions
 -----------
@@ -292,20 +292,24 @@ Payload flits are numbered 1 to 1023, and 1 follows 1023. After a transmit
 reset the next number is 1 and the last acknowledged number (``AckD``) is 1023.
 Differences below are taken modulo 1023, with the number 0 never in use. The
 outstanding flits are those numbered after ``AckD`` up to the newest sent,
-``OUT = (next - 1 - AckD) mod 1023``, at most 16. A flit is outstanding from
-the cycle in which its first beat is sent.
+``OUT = (next - 1 - AckD) mod 1023``, at most 16. A flit takes its number, and
+is outstanding, from the beat in which its first TLP DW is placed.
 
 An ACK or NAK with number ``n`` is accepted if ``n`` is not zero and
 ``(n - AckD) mod 1023 <= OUT``. Otherwise it is dropped and counted in
 ``DROPS``. An accepted ACK(n) frees every flit up to n and sets ``AckD`` to n.
 An accepted NAK(n) does the same, is counted in ``NAKS``, and asks for a replay
 of every flit still outstanding. NAK(AckD) is therefore accepted, frees nothing
-and replays all that is outstanding.
+and replays all that is outstanding. A NAK that leaves nothing outstanding is
+counted in ``NAKS`` and starts no replay.
 
 Messages are accepted at most one a core cycle. A message that reaches the
 partition while the previous one is still waiting to cross into the transmit
 clock is merged with it: the merged message has the later number and is a NAK
-if either was. Messages are ignored while the port's transmit side is in reset.
+if either was. Messages are ignored while the port's transmit side is in reset,
+and a transmit reset also drops the message waiting to cross. The link partner
+restarts its numbering with the reset, so that every message that reaches the
+pins after ``tx_rst_nP`` rises names a flit sent after the reset.
 
 Replay
 ~~~~~~
@@ -323,7 +327,8 @@ The replay timer counts flit slots (8 tx cycles, SKP ordered sets not
 counted) while a flit is outstanding and no replay is running. It is cleared
 when an accepted message frees a flit and when a replay starts. When it
 reaches ``REPLAY_TIMER`` it starts a replay of every outstanding flit. A
-``REPLAY_TIMER`` of zero turns the timer off.
+``REPLAY_TIMER`` of zero turns the timer off, which is safe only on a return
+path that never loses an ACK or NAK.
 
 New payload flits are sent only when fewer than 16 flits are outstanding and no
 replay is running. A port whose TLP bytes wait while 16 flits are outstanding
