@@ -1,0 +1,275 @@
+Jesi-EWC design review
+======================
+
+The plan was reviewed against the requirements before any design work, by
+reading only. The first review worked concrete cases through ordinary
+operation, limits, errors and mode changes, and the budgets, then through
+the plan as a whole (rows R1 to R15, serious, and M1 to M5, minor). A second
+review of the corrected plan gave rows S1 to S5. Every row gives the failing
+case, the fix now in the Jesi-EWC specification or the Jesi-EWC interface,
+and the test or run that covers it. No requirement was eased. A row stays
+open until its test or run has passed.
+
+The testbench runs named below are workload, latency, contention, bound,
+replay, resets, axi, sizes and gap. The Murphi models are the cell ownership
+model and the replay model (Jesi-EWC protocol models).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 22 6
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+     - status
+   * - R1
+     - The latency budget had no wait for a flit boundary. An idle port
+       sends idle flits back to back, so a TLP that just missed a boundary
+       waited 7 tx cycles, 21.5 ns against 15.9 ns, and six of eight arrival
+       phases failed.
+     - serious
+     - The transmit side decides each flit 32 bytes at a time, so a TLP
+       starts at any DW of the current TLP field. DLP, CRC and FEC moved to
+       the transmit side. Worst case 10 core and 7 tx cycles, 14.1 ns.
+     - latency run over arrival phases covering a whole flit,
+       ``FIGURE cut_through_ns``
+     - open
+   * - R2
+     - Every port began its turns on group 0. With long TLPs to all eight
+       ports, group 0 was asked for 1.34 reads a cycle and every port ran at
+       74.5% of line rate while group 1 stood idle. Six ports on a group,
+       as planned, also need more than one read a cycle.
+     - serious
+     - Even ports begin on group 0 and odd ports on group 1. A port starts a
+       TLP from a group only while fewer than five ports stream from it.
+     - contention run from reset, long TLPs to all eight ports from both
+       streams, every port's flit rate checked
+     - open
+   * - R3
+     - A link FIFO of 6 beats was shorter than the ready loop, so ports lost
+       turns: 89.7% of line rate for one port at ``BEAT_W`` 256 and 91.5%
+       with five ports on a group at 512.
+     - serious
+     - The link FIFO holds 16 beats, derived from the top's pledge of 12
+       beats after ``link_ready`` falls at the partition pin.
+     - workload run, contention run
+     - open
+   * - R4
+     - Short TLPs were capped by the FIFO's entry count. With 20-byte TLPs
+       the rule that gathered TLPs before a flit filled 42 to 51% of the TLP
+       field while 32 cells waited.
+     - serious
+     - The gathering rule is gone (R1). The aligner packs several TLPs into
+       one entry, and the specification states the bound of one TLP a core
+       cycle per port.
+     - bound run, one port alone with 20-byte TLPs
+     - open
+   * - R5
+     - The forwarded clock led its data by 46 to 76 ps at SS (56 to 86 ps
+       with OCV), because a register's clock-to-output far exceeds an
+       inverter's. The window is ±50 ps.
+     - serious
+     - ``ewc_fwd_clk`` holds a delay matched to the lane register, with the
+       same threshold voltage and output buffer, kept with ``dont_touch``.
+     - per-lane skew report at SS and FF, sign-off slack on the lane window
+     - open
+   * - R6
+     - Replay slots were addressed by the sequence number, which is known
+       only in beat 7. Numbers wrap at 1023, not a multiple of 16, so after
+       a wrap a new flit overwrote an outstanding one and a NAK replayed the
+       wrong flit for ever.
+     - serious
+     - The replay buffer has its own 4-bit slot pointers, and the
+       specification gives the sequence range and wrap.
+     - Murphi replay model through a wrap, replay run with NAKs on both
+       sides of a wrap
+     - open
+   * - R7
+     - Numbering ran on ``core_clk`` and replay state on ``tx_clk``. A core
+       reset in mid-flit sent a corrupt flit and left a slot with mixed
+       rows. A transmit reset alone left a gap in the numbers that could
+       never be replayed.
+     - serious
+     - Numbering, DLP, CRC and FEC are in the transmit domain, and a core
+       reset also holds every transmit side in reset.
+     - resets run, a core reset and a transmit reset alone in mid-traffic,
+       with the link partner model checking the sequence after each
+     - open
+   * - R8
+     - With no replay timer a lost NAK left 16 flits outstanding and the
+       port stopped for good, with its credits. With no range check an ACK
+       still in flight when a transmit reset ended freed flits from an empty
+       buffer.
+     - serious
+     - A replay timer set by a register. ACK and NAK outside the outstanding
+       range are dropped and counted, and all are ignored in a transmit
+       reset.
+     - replay run with a dropped NAK and a stale ACK after a transmit reset,
+       Murphi replay model with a lossy channel and a reset
+     - open
+   * - R9
+     - The ``cfg_clk`` divider stops in a core reset while the cfg reset was
+       synchronized on ``cfg_clk``. With both resets at their minimum length
+       the cfg domain saw at most one cycle of reset and kept its random
+       start state.
+     - serious
+     - The cfg reset is synchronized on ``core_clk`` and held for 4 more
+       ``cfg_clk`` edges after the pin rises. The divider stops only in a
+       core reset.
+     - resets run, both resets together at minimum length from a random
+       start, four-state reset simulation
+     - open
+   * - R10
+     - An AXI4-Lite read of a port in transmit reset sent its snapshot
+       request to a responder held in reset, so RVALID never rose and every
+       later access hung.
+     - serious
+     - Each transmit reset reaches the register block, a read of a port in
+       reset completes at once with reset values, and a waiting handshake
+       is cleared.
+     - axi run, a read during a transmit reset and in the first cycle after
+       it
+     - open
+   * - R11
+     - A replay starting at the boundary right after a new flit had to read
+       the single-port SRAM on the edge that wrote that flit's last row.
+     - serious
+     - The write is taken one stage ahead of the replay select.
+     - replay run with a NAK timed to start a replay right after a new flit
+     - open
+   * - R12
+     - The top's power grid used M8 and M9, but the top routes on M1 to M7.
+     - serious
+     - The top's grid uses M1 to M7 with its supply pins on M7, and its
+       2% IR-drop share is taken on that grid.
+     - sign-off routing and ir checks of ``ewc_top``
+     - open
+   * - R13
+     - A stream that sent cells of TLPs for ports 0 to 7 in turn gave each
+       port one cell in 8 cycles, 180 Gb/s, and a port part way through a
+       TLP could not switch.
+     - serious
+     - A stream sends a TLP's cells in order, with no other TLP's cells
+       between them and at most three idle cycles between two of them.
+     - the testbench's crossbar keeps the rule and an ingress assertion
+       checks it, workload run
+     - open
+   * - R14
+     - The partition was too small at 64%. 12,000 scan registers take
+       4,374 um², which left 0.064 um² for each of 24,000 other cells
+       against 0.10 to 0.13 um² for the XOR and AO cells that most are.
+     - serious
+     - A first partition of 162 by 84 um and a die of 1,424 by 204 um,
+       corrected from the first synthesis.
+     - first synthesis count, placed utilization check of the floorplan
+       script
+     - open
+   * - R15
+     - The read rate assumed full cells. A cell holds one TLP's bytes and a
+       group reads one cell a cycle, so 144-byte TLPs give 203 GB/s for both
+       groups against 236 GB/s, and idle flits go out while queues hold
+       data.
+     - serious
+     - No fix within the required cell buffer (one 1,024-bit read per group
+       and cycle, 128-byte cells). The specification derives the bound for
+       each TLP size and defines the full-load traffic at which throughput
+       is measured.
+     - workload run at full load, bound run with short TLPs and with every
+       port fed from one group
+     - open
+   * - M1
+     - The ``tx_clk`` scan multiplexer could not sit in the top, because the
+       die's and the partition's ``tx_clk`` pins are both on the south edge
+       under the partition.
+     - minor
+     - The multiplexer is inside the partition, with a ``scan_clk`` pin on
+       its north edge.
+     - pin-side check of the floorplan script, scan shift simulation
+     - open
+   * - M2
+     - An SKP ordered set ranked behind replay, so repeated NAKs could hold
+       off a due SKP without bound.
+     - minor
+     - A due SKP ordered set goes first at every flit boundary.
+     - replay run with an SKP ordered set falling due during a replay
+     - open
+   * - M3
+     - Six bits cannot code 0 to 64 bytes, nor seven bits 128.
+     - minor
+     - ``xbarI_bytes`` and ``link_bytes`` give the valid bytes minus one, and
+       only beats that hold bytes are sent.
+     - sizes run with TLPs of 1, 64, 65 and 128 bytes and TLPs that end on a
+       cell boundary
+     - open
+   * - M4
+     - Settings crossed into ``tx_clk`` with no scheme, so a write or cfg
+       reset in mid-traffic could show the transmit side a value never
+       written.
+     - minor
+     - Shadow registers and a handshake, taken at a flit boundary.
+     - axi run with settings written in mid-traffic, sign-off crossings check
+     - open
+   * - M5
+     - Settings, counters and ACK/NAK ran about 1,300 um from the east edge
+       to port 0 within one 709 ps cycle.
+     - minor
+     - Such signals are registered at least every 400 um.
+     - placed and routed timing of ``ewc_top``, sign-off slack
+     - open
+   * - S1
+     - A streaming port passed over because its next cell had not yet
+       arrived waited a whole round, up to 8 core cycles (5.7 ns) between
+       cells, while the 128 bytes ahead lasted 4 tx cycles. The transmit
+       side then had to place a NOP inside the TLP.
+     - serious
+     - Such a port keeps its turn and is granted first when the cell
+       arrives. The worst gap is 5 core cycles, seen as at most 4 tx
+       cycles.
+     - gap run, testbench assertion that no NOP falls inside a TLP in every
+       run
+     - open
+   * - S2
+     - A NAK naming the last acknowledged flit, which asks for everything
+       outstanding, fell outside the accepted range and was dropped, so the
+       replay waited for the timer, or never came with the timer off.
+     - serious
+     - ACK and NAK are accepted from ``AckD`` up to the newest flit sent.
+       NAK(``AckD``) frees nothing and replays every outstanding flit.
+     - replay run with the timer off, Murphi replay model
+     - open
+   * - S3
+     - A TLP longer than a port's 16 credits could start without credits for
+       its later cells. The stream then stalled inside the TLP beyond the
+       three idle cycles that streaming relies on, and blocked every other
+       port on that stream.
+     - serious
+     - A TLP has at most 16 cells (2,048 bytes), and the crossbar starts a
+       TLP for a port only when it holds credits for all its cells.
+     - sizes run with 2,048-byte TLPs, assertion on the crossbar's credit
+       rule
+     - open
+   * - S4
+     - A port that stalls while streaming (a replay, 16 flits outstanding)
+       keeps one of its group's five places, and a port whose turn fell on a
+       group with five streaming ports waited although its other group held
+       a TLP.
+     - minor
+     - The second half is fixed, and the port takes a TLP from its other
+       group. The first half has no fix. Releasing a stalled port's
+       place would let a sixth port start, and on resuming the group
+       would owe 1.06 cells a cycle, so a port could run dry inside a
+       TLP. The cost is throughput for the length of the stall.
+     - contention run with a stalled port, gap run
+     - open
+   * - S5
+     - After a transmit reset the settings handshake could restart in a state
+       that depended on how many writes had gone before, so the port ran
+       with settings other than the registers'.
+     - serious
+     - After every transmit reset and every cfg reset the current settings
+       are sent again, and the port sends only zeros until it has loaded
+       them.
+     - resets run and axi run, after odd and even numbers of writes
+     - open

@@ -1,0 +1,960 @@
+Jesi-EWC specification
+======================
+
+Jesi-EWC is the egress width converter of a 64 GT/s PCIe switch, which
+carries four of them. Each takes TLP bytes from two x16 crossbar streams,
+stores them in two groups of 128 cells of 128 bytes, and cuts them through
+into PCIe 6 flits on eight x4 ports, each of which drives one PHY quad over
+forwarded-clock lanes. The block absorbs the 4:1 rate difference between a
+stream and a port, and it runs the link layer of every port: sequence
+numbers, CRC, FEC, replay and SKP ordered sets.
+
+The block is built in ASAP7 with a 709 ps core clock. The top level,
+``ewc_top``, holds the cell buffer and eight copies of one hardened
+partition, ``ewc_port``. What is seen at the pins and registers of both
+levels is given in the Jesi-EWC interface. This specification gives the
+structure behind it, its floorplan and clocking, and derives the main sizes
+and margins. Figures that rest on the typical-only SRAM models, or on cell
+counts that the first synthesis will correct, are estimates and are marked
+as such.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - copies
+     - cells (estimate)
+     - macros
+     - routing layers
+   * - ``ewc_top``
+     - 1
+     - 38,000
+     - 32 two-port ``fakeregfile_128x64``, two groups of 16
+     - M1 to M7
+   * - ``ewc_port``
+     - 8, ``u_port0`` to ``u_port7``
+     - 36,000 each, 12,000 of them scan registers
+     - 4 single-port ``fakeram7_128x64``
+     - M1 to M6
+
+The block holds about 326,000 cells and 64 macros. The partition's size is
+set by ``BEAT_W``, the width of its TLP assembler (link FIFO read, aligner
+and crossing FIFO). It defaults to 512 bits, a flit's worth of TLP bytes
+every 4 core cycles, and may be set as low as 256 bits, a flit every 8 core
+cycles. The links stay 512 bits at every setting. ``BEAT_W`` is chosen after
+the first synthesis of both levels as the value whose partition count lies
+nearest 36,000. If the count is far off at either end of the range, the
+planned size is corrected instead, and no logic is added or cut to reach it.
+
+Both macros come from the ASAP7 platform without GDS, so they are black boxes
+in LVS. Their Liberty is typical only, so sign-off derates them by 10% and
+every timing or power figure that rests on them is an estimate. Each sits
+behind a wrapper with a behavioural model of the project's own, because the
+platform's models are empty or have the wrong ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - contains
+     - used in
+   * - ``ewc_sram_2p``
+     - ``fakeregfile_128x64``, write mask tied high, registered read 218 ps
+       after ``rclk``
+     - cell buffer
+   * - ``ewc_sram_1p``
+     - ``fakeram7_128x64``
+     - replay buffer
+   * - ``ewc_sync``
+     - two-register synchronizer, first stage off the scan chains
+     - every level signal that crosses a clock
+   * - ``ewc_rst_sync``
+     - three-register reset synchronizer with a synchronous output
+     - every reset in every domain that it clears
+   * - ``ewc_clk_gate``
+     - ASAP7 ICG cell, test enable on ``scan_en``
+     - wide registers loaded with an enable
+   * - ``ewc_clk_mux``
+     - fixed inverter and AO22 cells that select ``scan_clk`` in test mode
+     - clock roots
+   * - ``ewc_fwd_clk``
+     - inverting forwarding cell with a delay matched to a lane register
+     - forwarded clocks
+
+Units of ``ewc_top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - clock
+     - function
+   * - ``ewc_ingress``
+     - 2
+     - core
+     - input register, cell write, descriptor enqueue, credit return
+   * - ``ewc_cell_buffer``
+     - 2
+     - core
+     - 16 ``ewc_sram_2p`` side by side, 128 cells of 1,024 bits, one write
+       and one read a cycle
+   * - ``ewc_free_list``
+     - 2
+     - core
+     - free cell indices of one group, one pop and one push a cycle
+   * - ``ewc_queue``
+     - 2
+     - core
+     - a linked list of cell descriptors for each port, next-cell and
+       descriptor tables in registers
+   * - ``ewc_read_arb``
+     - 2
+     - core
+     - grants one port's head cell a cycle
+   * - ``ewc_link_tx``
+     - 8
+     - core
+     - beat register, hold register for a cell's second beat, link pipeline
+       register
+   * - ``ewc_acknak_pipe``
+     - 1
+     - core
+     - ACK/NAK input registers on the east edge and the band registers to
+       each partition
+   * - ``ewc_regs``
+     - 1
+     - cfg
+     - AXI4-Lite slave, settings, counter read-out, settings and snapshot
+       handshakes
+
+Units of ``ewc_port``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``ewc_link_rx``
+     - core
+     - input register, 16-beat link FIFO, ``link_ready`` register
+   * - ``ewc_aligner``
+     - core
+     - packs each TLP DW by DW into a contiguous stream with start and end
+       marks, ``BEAT_W`` bits a cycle
+   * - ``ewc_cdc_fifo``
+     - core to tx
+     - that stream, ``BEAT_W`` bits an entry, Gray pointers, read 256 bits a
+       tx cycle
+   * - ``ewc_flit_tx``
+     - tx
+     - places TLP bytes into flits 32 bytes at a time, NOP padding, DLP,
+       CRC and FEC
+   * - ``ewc_replay``
+     - tx
+     - 16-flit replay buffer, one ``ewc_sram_1p`` a lane, ACK and NAK,
+       replay timer, replay reads
+   * - ``ewc_lane_tx``
+     - tx
+     - SKP insertion, striping, four scramblers, output registers, forwarded
+       clocks
+   * - ``ewc_port_stat``
+     - tx and core
+     - counters in the transmit domain, read through a snapshot handshake
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup uncertainty
+     - insertion delay
+     - clocks
+   * - ``core_clk``
+     - pin, north edge
+     - 709 ps
+     - 21 ps
+     - at most 645 ps
+     - ingress, cell buffer, queues, arbiters, links, and in each partition
+       the link receiver, aligner and crossing FIFO write side
+   * - ``cfg_clk``
+     - divider register at the root of the core tree
+     - 1,418 ps
+     - 43 ps
+     - at most 765 ps
+     - AXI4-Lite slave and register file
+   * - ``tx_clk0`` to ``tx_clk7``
+     - pins, south edge, one under each port
+     - 1,000 ps
+     - 30 ps
+     - at most 380 ps from the partition pin
+     - the partition's transmit side
+   * - ``phyP_laneL_fwd_clk``
+     - generated from ``tx_clkP`` by ``ewc_fwd_clk``
+     - 1,000 ps
+     - 30 ps
+     -
+     - the PHY's capture, four a port
+   * - ``scan_clk``
+     - pin, west edge, and a pin on each partition's north edge
+     - 10 ns
+     - 300 ps
+     -
+     - every register, in shift mode only
+
+Setup uncertainty is 3% of each period, and hold uncertainty is 8 ps for
+every clock. Skew is held to 60 ps within a partition and 120 ps across the
+hierarchy.
+
+``cfg_clk`` is declared as a clock generated from ``core_clk`` and divided by
+two, and paths between the two are timed as synchronous. The divider stops
+only while the core domain is in reset. The tx clocks are asynchronous to
+``core_clk`` and to each other. Every crossing is bounded by a maximum delay
+of one core period (709 ps) without clock latency, and its hold check is
+removed. The bound keeps the bits of a Gray pointer, and the data that a
+handshake holds, settled before the receiving synchronizer can use them. No
+clock groups are declared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - scheme
+   * - crossing FIFO entries
+     - core to tx
+     - Gray write pointer through ``ewc_sync``
+   * - crossing FIFO space
+     - tx to core
+     - Gray read pointer through ``ewc_sync``
+   * - ACK and NAK
+     - core to tx
+     - held message with a toggle, merged while one waits
+   * - settings
+     - core to tx and back
+     - four-phase ``cfg_req`` and ``cfg_ack``
+   * - counter snapshot
+     - core to tx and back
+     - four-phase ``stat_req`` and ``stat_ack``, ``stat_data`` held
+   * - transmit reset state
+     - tx to core
+     - ``stat_tx_reset`` through ``ewc_sync``
+   * - resets
+     - pin to every domain
+     - ``ewc_rst_sync``
+
+The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift``
+(``test_mode`` 1, ``scan_en`` 1). In shift mode every register runs on
+``scan_clk`` through an ``ewc_clk_mux``. The top has one at the root of
+``core_clk`` and one after the ``cfg_clk`` divider, so a partition's
+``core_clk`` pin already carries ``scan_clk`` in shift mode. Each partition
+has one beside its ``tx_clk`` pin, fed from a ``scan_clk`` pin,
+because the die's ``tx_clkP`` pin lies directly under the partition's pin
+and the top has no room between them.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+Each lane's 64 data bits are launched by rising-edge ``tx_clk`` scan
+registers placed in a cluster above that lane's pins. Its forwarded clock is
+``tx_clk`` inverted by ``ewc_fwd_clk``, fed from the same leaf of the tree.
+The wrapper holds a delay matched to the lane register's clock-to-output
+(the same threshold voltage and the same output buffer, kept with
+``dont_touch``). An inverter alone switches in 9 to 14 ps at SS against the
+register's 54 to 91 ps, so it would lead the data by more than the 50 ps
+window. Data then changes on the falling edge of the forwarded clock,
+and the PHY captures on its rising edge half a period later.
+
+The constraints compare each data pin with the falling edge (a multicycle of
+0 for setup and -1 for hold) in a window of ±50 ps at the pins, at SS and
+FF. Data is then stable from 50 ps after the falling edge to 50 ps before the
+next one, so the PHY sees 500 - 50 = 450 ps of setup and of hold around its
+capture edge against the 130 ps that it needs. That leaves 320 ps on each
+side for the package and the board. The four forwarded clocks of a port lie
+within 80 ps of each other.
+
+Data flow
+---------
+
+Top level
+~~~~~~~~~
+
+Each crossbar word is one cell of one TLP, and a stream sends a TLP's cells
+in order with at most three idle cycles between two of them. The ingress
+writer of stream I takes the word into its input register, writes it into
+group I at an address that the free list popped in advance, and appends the
+cell's descriptor (first and last flags, valid bytes, port) to that port's
+queue in group I. Stream I writes only group I, so a group takes at most one
+new cell a cycle.
+
+A port has one queue in each group and takes whole TLPs from the two in
+turn when both hold one. Even ports begin on group 0 and odd ports on group
+1. A port that is part way through a TLP is streaming from that group. Each
+cycle the read arbiter of a group grants one streaming port whose link has
+room, reads the cell, frees it at once and returns its credit. The port's
+link register sends the cell as one 512-bit beat, or two when it holds more
+than 64 bytes. One pipeline register in the band carries every link, so all
+ports see the same latency.
+
+Credits are counted per stream and per port, 16 cells each. Eight ports of
+16 credits make 128 cells, exactly a group, so a stream that holds a credit
+always finds a free cell, and a stalled port ties up only its own share.
+
+ACK/NAK messages and the settings and counter handshakes enter on the east
+edge and run along the band to every partition, registered at least every
+400 um.
+
+Partition
+~~~~~~~~~
+
+The link receiver registers each beat at the pin and writes it into the link
+FIFO. The aligner reads at most one beat, and so at most one TLP, a core
+cycle. It packs the TLP's bytes DW by DW into a contiguous stream with start
+and end marks and writes it into the crossing FIFO, ``BEAT_W`` bits an
+entry. Several short TLPs share one entry.
+
+The transmit side sends flits back to back, 8 tx cycles each, and decides
+their content 32 bytes at a time as they go out. A TLP may start once its
+first cell, or the whole TLP if it is shorter, is visible on the read side
+of the crossing FIFO. It then takes the first free DW of the next beat to be
+composed, which may be any of the 59 DWs of the current flit's TLP field
+(DWs 56 to 58 in beat 7). The DLP, CRC and FEC occupy the flit's last 20
+bytes, so the flit's type and sequence number are settled only in beat 7,
+and a flit that began with NOPs becomes a payload flit when a TLP starts in
+it. The CRC and FEC accumulate beside the data path over the first seven
+beats and finish in the eighth.
+
+At each flit boundary the transmit side chooses, in this order, a due SKP
+ordered set, a flit of a replay, and the next flit (Jesi-EWC interface,
+Replay). The sequence numbers and the replay state both live in the transmit
+domain. The replay buffer keeps one lane's 64 bits of every beat in each
+SRAM, after striping and before scrambling, so a flit takes 8 rows and 16
+flits fill the 128 rows. It is written while a flit goes out and read only
+during a replay. The write is taken one stage ahead of the replay select, so
+a replay can start at the boundary right after a new flit with one port on
+the SRAM. Striping, scrambling and SKP insertion follow, and each lane's
+output registers launch the word at the pins.
+
+Settings reach the partition through shadow registers and the settings
+handshake, and the transmit side takes them at a flit boundary. Counters are
+kept in the transmit domain and read through the snapshot handshake.
+
+Throughput
+----------
+
+Line rate
+~~~~~~~~~
+
+Four lanes of 64 bits at 1 GHz carry 32 bytes a tx cycle, 32 GB/s. A
+256-byte flit therefore takes 8 tx cycles, and its 236-byte TLP field gives
+a port 236 / 8 = 29.5 GB/s of TLP bytes at full rate. An SKP ordered set
+takes 2 tx cycles every ``SKP_INTERVAL`` flits, 2 / (8 × 256) = 0.1% of the
+time at the default interval. SKP cycles are left out of the throughput
+figure, so full rate is 8.0 tx cycles per flit. The figure
+``tx_cycles_per_flit`` is, for the worst port over a steady window, the tx
+cycles not spent on SKP ordered sets times 236, divided by the TLP bytes
+(whole DWs) sent in new payload flits.
+
+Group admission
+~~~~~~~~~~~~~~~
+
+A group reads one cell a core cycle, 1 / 0.709 ns = 1.41 G cells/s, or
+180.5 GB/s of full cells. A port at the lanes' 32 GB/s needs 32 / 128 = 0.25
+G cells/s, so five ports need 1.25 / 1.41 = 0.89 cells a cycle and six need
+1.06. A port may therefore start a TLP from a group only while fewer than
+five ports stream from it. Within that limit the arbiter grants the
+streaming ports round robin, so each gets at least one cell in five cycles,
+128 bytes / (5 × 0.709 ns) = 36.1 GB/s, above the 32 GB/s at which the lanes
+can take it.
+
+A port whose turn falls on a group that already has five streaming ports
+takes a TLP from its other group if that one holds a TLP. A port that stalls
+while streaming (a replay, 16 flits outstanding) keeps its place among the
+five until its TLP has been read. Releasing the place would let a sixth port
+start, and when the stalled port resumed the group would owe 1.06 cells a
+cycle, so some port could fall below one cell in five cycles in the middle
+of a TLP.
+
+Read rate by TLP size
+~~~~~~~~~~~~~~~~~~~~~
+
+A cell holds bytes of one TLP only, so a TLP of ``n`` bytes takes
+``ceil(n / 128)`` cells, and the group's read rate in TLP bytes is 1.41 G/s
+times the bytes per cell. Eight ports at full rate take 8 × 29.5 = 236 GB/s
+of TLP field (whole DWs). A single port is also limited by its aligner to one
+TLP a core cycle, 1.41 G TLPs/s, which binds only for TLPs of 20 bytes or
+fewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TLP bytes
+     - cells
+     - bytes per cell read
+     - both groups (GB/s)
+     - share of 8 ports at full rate
+     - one group (GB/s)
+     - one port alone, aligner bound
+   * - 20
+     - 1
+     - 20
+     - 56.4
+     - 24%
+     - 28.2
+     - 28.2 GB/s, 96%
+   * - 64
+     - 1
+     - 64
+     - 180.5
+     - 76%
+     - 90.3
+     - full rate
+   * - 128
+     - 1
+     - 128
+     - 361.1
+     - full rate
+     - 180.5
+     - full rate
+   * - 129
+     - 2
+     - 64.5
+     - 181.9
+     - 79%
+     - 91.0
+     - full rate
+   * - 144
+     - 2
+     - 72
+     - 203.1
+     - 86%
+     - 101.6
+     - full rate
+   * - 256
+     - 2
+     - 128
+     - 361.1
+     - full rate
+     - 180.5
+     - full rate
+   * - 512
+     - 4
+     - 128
+     - 361.1
+     - full rate
+     - 180.5
+     - full rate
+   * - 1,024
+     - 8
+     - 128
+     - 361.1
+     - full rate
+     - 180.5
+     - full rate
+   * - 2,048
+     - 16
+     - 128
+     - 361.1
+     - full rate
+     - 180.5
+     - full rate
+
+The share for 129 bytes counts the 132 bytes of whole DWs that such a TLP
+takes in the flit. Spread evenly over both groups, one-cell TLPs reach full
+rate from 84 bytes and two-cell TLPs from 168 bytes, since 236 / (2 × 1.41)
+= 84 bytes a read are needed. Every TLP of three cells or more reaches it.
+Below those sizes idle flits go out while queues hold data. No fix exists
+within the required cell buffer of one 1,024-bit read per group and cycle
+and 128-byte cells.
+
+Test traffic
+~~~~~~~~~~~~
+
+The throughput target is measured at full load. Both streams run at full
+rate under credits, TLPs are spread evenly over all eight ports, and their
+sizes are a mix of 256, 512, 1,024 and 2,048 bytes, all whole cells. The
+groups then need 236 / 361.1 = 65% of their reads and the target of 8.0 tx
+cycles per flit is reachable. A 2,048-byte TLP uses all 16 credits of its
+port on its stream, so the next TLP of that stream for that port can start
+only after the last cell has been read. It must arrive while the port sends
+the TLP from its other group, 2,048 / 29.5 = 69 ns or 98 core cycles, and
+the crossbar model must keep to that.
+
+The bound run measures the read-rate bound. It feeds every port from one
+group with 20-byte and then 144-byte TLPs, and one port alone with 20-byte
+TLPs, and prints its figures beside these expected values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - bound (GB/s)
+     - tx cycles per flit
+   * - 20 bytes, eight ports, one group
+     - 28.2
+     - 66.9
+   * - 144 bytes, eight ports, one group
+     - 101.6
+     - 18.6
+   * - 20 bytes, eight ports, both groups
+     - 56.4
+     - 33.5
+   * - 144 bytes, eight ports, both groups
+     - 203.1
+     - 9.3
+   * - 20 bytes, one port alone
+     - 28.2
+     - 8.4
+
+Cut-through latency
+-------------------
+
+Latency runs from the ``core_clk`` edge that samples a TLP's first cell on
+``xbarI_*`` to the ``tx_clk`` edge that launches the lane word holding its
+first byte. The specification allows 14 core and 6 tx cycles, 14 × 0.709 +
+6 × 1.0 = 15.9 ns, without contention. The worst case is a TLP that arrives
+at an idle port at the worst phase of both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clock
+     - cycles
+     - elapsed (ns)
+   * - ingress input register
+     - core
+     - 1
+     - 0.71
+   * - cell write, enqueue and read grant
+     - core
+     - 1
+     - 1.42
+   * - SRAM read, read mux into the port's beat register
+     - core
+     - 2
+     - 2.84
+   * - link pipeline register in the band, partition input register
+     - core
+     - 2
+     - 4.25
+   * - link FIFO, aligner
+     - core
+     - 2
+     - 5.67
+   * - second beat of the first cell, crossing FIFO write
+     - core
+     - 2
+     - 7.09
+   * - write pointer seen on the read side, with up to one cycle of phase
+     - tx
+     - 3
+     - 10.09
+   * - wait for a DW slot
+     - tx
+     - 0 or 1
+     - 11.09
+   * - placement and replay select, striping, scrambler into the output
+       register
+     - tx
+     - 3
+     - 14.09
+
+The worst case is 10 core and 7 tx cycles, 7.09 + 7.00 = 14.1 ns, 1.8 ns
+inside the limit. A TLP never waits for a flit boundary, because it may
+start at any DW of the current TLP field. The wait of one tx cycle occurs
+when its first cell becomes visible in the cycle in which the next beat is
+already being composed. At ``BEAT_W`` 256 a cell fills four crossing FIFO
+entries instead of two, and the worst case becomes 12 core and 7 tx cycles,
+15.5 ns.
+
+An SKP ordered set that falls due at the boundary ahead of the TLP's first
+DW delays it by the set's 2 tx cycles, to 16.1 ns at the worst phase. It is
+counted with contention, like a replay, and the latency run sets
+``SKP_INTERVAL`` to 0 after the first SKP ordered set. The run sweeps the
+arrival phase over a whole flit and prints the worst figure as
+``cut_through_ns``.
+
+Streaming and buffers
+---------------------
+
+Cell gap
+~~~~~~~~
+
+Once a TLP has started, the transmit side must never place a NOP inside it,
+so every cell must be visible on the read side of the crossing FIFO before
+the bytes ahead of it have gone out. The transmit side sends at most 32
+bytes a tx cycle, so a 128-byte cell lasts at least 4 tx cycles.
+
+Cell ``k + 1`` of a TLP reaches its group at most 4 core cycles after cell
+``k``, because the stream leaves at most three idle cycles between them.
+Round robin among at most five streaming ports grants a waiting cell within
+5 cycles of the port's last grant. A streaming port that was passed over
+only because its next cell had not yet arrived keeps its turn and is granted
+in the cycle in which the cell arrives. Only one cell enters a group a
+cycle, so two such ports never compete for the same cycle. The gap between
+two grants of one TLP is therefore at most 5 core cycles, 3.55 ns. Without
+that rule a port passed over at its turn would wait for the other four ports
+after its cell arrived, up to 4 + 4 = 8 cycles or 5.67 ns, which the read
+side sees as 6 tx cycles against the 4 that a cell lasts.
+
+The pipeline from grant to crossing FIFO write has a fixed length, so two
+writes are at most 3.55 ns apart. The read side sees each write at the first
+tx edge after it plus a fixed synchronizer delay, so two writes 3.55 ns
+apart are seen at most ``ceil(3.55)`` = 4 tx cycles apart. The remaining
+0.45 ns covers the synchronizer's sampling uncertainty. Because a TLP starts
+only when its first cell is visible, cell ``k + 1`` is visible at most
+``4k`` tx cycles after the start, and the transmit side cannot need it
+earlier. The last 20 bytes of every flit and any SKP ordered set only add
+time. When the port's link is full the arbiter skips it, but the link and
+crossing FIFOs then hold more than the refill needs (below), so the gap does
+not reach the lanes.
+
+Link FIFO
+~~~~~~~~~
+
+``link_ready`` leaves the partition from a register loaded each cycle from
+a count of every beat held in the partition, including one on the pins in
+that cycle. Once ``link_ready`` is high one more beat can arrive, and after
+it is low at the pin the top may send 12 more (Jesi-EWC interface, Partition
+ports). ``link_ready`` may therefore be loaded high only while 1 + 12 = 13
+places are free. The link FIFO's 16 entries and the head register that feeds
+the aligner give 17 places, so ``link_ready`` stays high while up to 4
+beats, two whole cells, are held. Those 4 beats keep the aligner busy while
+the next grant is under way (the refill below), so 17 = 12 + 1 + 4 places,
+and the FIFO holds at least 16 beats.
+
+The first version of the plan set a floor of 10 beats (Jesi-EWC design
+review, R3) from a loop counted at the top's link register, 5 cycles from
+grant to usable data and 3 from room to grant, 8 beats in all, plus one
+cell. That count left out the band's pipeline registers on the link and on
+``link_ready`` and the registers at both ends of ``link_ready``, which the
+12-beat pledge at the partition pin takes in.
+
+Crossing FIFO
+~~~~~~~~~~~~~
+
+Each entry holds ``BEAT_W`` bits and the read side takes 256 bits, 32 bytes,
+a tx cycle. Three needs set the depth.
+
+1. Start rule. A TLP starts when its first cell is visible. A cell packed
+   behind the tail of another TLP can span 3 entries of 64 bytes at
+   ``BEAT_W`` 512, or 5 entries of 32 bytes at 256.
+2. Pointer loop. An entry freed by the read side is seen by the write side
+   within 3 core cycles and, once written again, by the read side within 3
+   tx cycles. With one cycle each for the pointer registers the loop is
+   about 1 + 2.1 + 0.7 + 3 = 6.8 ns, in which the read side takes about 224
+   bytes, 4 entries at 512.
+3. Refill. When ``link_ready`` rises, the top's next beat reaches the pin
+   within the 12-cycle loop plus up to 4 cycles for the port's turn, and
+   passes the input register, link FIFO, aligner and FIFO write in 3 more.
+   The read side sees it up to 3 tx cycles later, 19 × 0.709 + 3 = 16.5 ns
+   after the rise, and can send at most 16.5 × 32 = 528 bytes in that time.
+   The link FIFO then holds 4 beats (256 bytes), and the crossing FIFO was
+   full as the write side saw it, less at most 3 core cycles of reading
+   (68 bytes).
+
+The refill sets the depth. Eight entries at 512 bits (16 at 256), 512 bytes,
+hold 256 + 512 - 68 = 700 bytes against 528, a margin of 172 bytes, 5.4 ns.
+Four entries would leave 444 bytes, short of the 528. The testbench asserts
+in every run that no NOP falls inside a TLP.
+
+Link layer
+----------
+
+Sequence numbers and replay slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Payload flits carry numbers 1 to 1023 in the 10-bit field, and 0 marks an
+idle flit. After 1023 comes 1, so numbers repeat every 1023 flits, and
+differences are taken modulo 1023 (Jesi-EWC interface, Sequence numbers, ACK
+and NAK). At most 16 flits are outstanding, so an accepted number lies in a
+window of 17 values (``AckD`` to the newest) out of 1023, and a message
+delayed by more than that is dropped and counted.
+
+The replay buffer addresses its 16 slots with its own 4-bit pointers, not
+with the sequence number. A write pointer advances with each payload flit
+stored, and a free pointer advances with each flit freed, so the oldest
+outstanding flit is always at the free pointer. Two reasons rule out the
+sequence number as an address. It sits in bytes 237 and 238, in beat 7,
+after rows 0 to 6 have been written. And 1023 = 3 × 11 × 31 is not a
+multiple of 16. With flits 1008 to 1023 outstanding in slots 0 to 15, an
+ACK(1008) frees slot 0, but the next flit, number 1, would go to slot 1 and
+overwrite flit 1009, which is still outstanding.
+
+Rows of a flit that turns out to be idle are written into the slot at the
+write pointer, which does not advance. With 16 flits outstanding that slot
+holds the oldest unacknowledged flit, so the buffer is not written at all
+then. After a transmit reset ``AckD`` is 1023 and nothing is outstanding, so
+a stale message still in the ACK/NAK path is dropped and counted in
+``DROPS``, unless it carries 1023, which frees nothing.
+
+Replay timer
+~~~~~~~~~~~~
+
+With 16 flits outstanding the port sends no new payload flit. At one flit
+per 8 ns the 17th flit is due 16 × 8 = 128 ns after the first, so full rate
+needs every flit freed within 128 ns of its first beat. The block's part
+of that loop is the output pipeline (3 tx cycles) and the ACK path from the
+east-edge pins into the transmit domain (about 6 core cycles and 3 tx
+cycles of crossing). That leaves the far end about 128 - 3 - 4.3 - 3 = 117
+ns from the flit's first beat at the lane pins to its ACK at the
+``acknakP`` pins (estimate).
+
+The timer counts flit slots of 8 tx cycles, not SKP cycles, while a flit is
+outstanding and no replay runs. It restarts whenever an accepted message
+frees a flit. The default of 64 slots, 512 ns, is four times the 128 ns loop,
+so a link that keeps to that loop never times out, and a lost ACK or NAK is
+recovered within 64 slots followed by a replay of at most 16 flits (128 ns).
+The 10-bit register allows up to 1023 slots, 8.2 µs, and 0 turns the timer
+off, which the tests of NAK(``AckD``) use.
+
+Resets
+------
+
+Every reset pin is asynchronous and is synchronized by ``ewc_rst_sync``
+(three registers) in every domain that it clears. All registers take a
+synchronous reset, because ASAP7 scan registers have none, so a reset acts
+on a domain 3 to 4 cycles after the pin falls and is released the same way.
+No interface accepts a transfer while the logic behind it is in reset. The
+effect of each reset at the pins is given in the Jesi-EWC interface,
+Resets. The table gives where each is synchronized and what it must clear
+inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronized on
+     - inside the block
+     - minimum
+   * - ``core_rst_n``
+     - ``core_clk`` in the top and in each partition, each partition's
+       ``tx_clk``
+     - empties every core unit and crossing FIFO, stops the ``cfg_clk``
+       divider, holds every transmit side in reset, then refills both free
+       lists
+     - 32 ns (32 tx cycles, 46 core cycles)
+   * - ``tx_rst_nP``
+     - port P's ``tx_clk`` and ``core_clk`` in the partition, ``core_clk``
+       in ``ewc_regs``
+     - empties the transmit side and both sides of the crossing FIFO, drops
+       the rest of the current TLP, completes a waiting counter read with
+       reset values, clears the handshakes
+     - 32 ns (32 tx cycles, 46 core cycles)
+   * - ``cfg_rst_n``
+     - ``core_clk``, held for 4 more ``cfg_clk`` edges
+     - returns settings to their defaults and the slave to idle, then sends
+       the settings to every port again
+     - 32 core cycles (16 ``cfg_clk`` cycles)
+
+A reset must last 32 cycles of each clock that it clears. The tx clocks are
+the slower, so the core and transmit resets each need 32 ns. The longest
+chain that a reset must clear is a handshake. In a transmit reset the reset
+reaches the transmit side within 5 tx cycles, ``stat_tx_reset`` reaches the
+top within 4 core cycles, the top drops ``cfg_req`` and ``stat_req``, and
+the request's fall reaches the transmit side within 3 tx cycles, about
+5 + 2.8 + 3 = 10.8 ns or 11 tx cycles. The crossing FIFO's pointer
+synchronizers carry the cleared pointers in 3 cycles of their clock, and
+each side's copy of the other's pointer is itself reset. Messages in the
+ACK/NAK path (about 6 core cycles) arrive while the port is in reset and are
+ignored. 32 cycles cover the longest chain about three times, also from a
+random start state, in which the synchronizer stages hold random values for
+their first 3 cycles.
+
+After a core reset each free list pushes its 128 cell indices at one a
+cycle, so ``xbarI_ready`` rises about 3 + 128 = 131 core cycles (93 ns) after
+``core_rst_n`` rises. The refill follows the reset and is not part of its
+minimum length. The divider may be stopped by a core reset for the whole
+of a cfg reset pulse, so the cfg domain's reset is formed on ``core_clk``
+and held for 4 more ``cfg_clk`` edges after the synchronized pin rises. With
+both resets together the slave therefore leaves reset about 8 core cycles
+after the core domain, and an access in that time waits for its ready
+signal. After a transmit reset the port sends zeros
+until it has loaded its settings, then an SKP ordered set.
+
+Scan and clock gating
+---------------------
+
+Every register is a scan register except the first stage of each
+synchronizer (the register named ``meta`` in ``ewc_sync`` and
+``ewc_rst_sync``). Each partition has 8 chains and the top 16, 80 in all, so
+the partition's 12,000 registers give chains of about 1,500 and one load
+takes 1,500 × 10 ns = 15 µs at ``scan_clk``. A chain never crosses from one
+clock tree to another, so no lockup latch is needed. A partition's chains
+are split between its ``core_clk`` and ``tx_clk`` trees. Registers are
+replaced by scan registers after the floorplan and stitched in placement
+order after the first global placement. ``scan_en`` and ``test_mode`` each
+get a buffer tree, and ``scan_in`` and ``scan_out`` have 2.5 ns each way in
+shift mode.
+
+``ewc_clk_gate`` gates the wide registers that load with an enable: the
+ingress input registers, the per-port beat and hold registers, and the
+entries of the link and crossing FIFOs. In shift mode ``scan_en`` holds
+every gate open.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+A partition holds about 12,000 scan registers of 1.35 × 0.27 um, 4,374 um²,
+and 24,000 other cells, mostly XOR and AO cells of 0.09 to 0.13 um², about
+2,880 um² at 0.12 um² each. Its four macros take 4 × 16.72 × 21.6 = 1,445
+um². At the required 64% utilization, which counts cells and macros over
+the core, that is (4,374 + 2,880 + 1,445) / 0.64 = 13,590 um², so a
+partition is 162 by 84 um (13,608 um²). The first synthesis count will
+correct this. Note that the 16-beat link FIFO (8,320 bits) and the crossing
+FIFO (about 4,300 bits) already hold more than 12,000 registers between
+them, so the count is expected to come out high.
+
+The eight partitions sit in a row on the south edge in port order from west
+to east, with channels of 10 um between neighbours, the required maximum.
+Ports 3 and 4 stand on either side of the 50 by 40 um keep-out at the centre
+of the south edge, 9 um from it, and their halos stay outside it. The space
+between ports 3 and 4 holds the keep-out and is not a channel. The die is
+therefore 8 × 162 + 6 × 10 + 50 + 2 × 9 = 1,424 um wide. It is 84 + 120 =
+204 um high, 7:1, with the band of the top above the partitions. Port P's
+west edge lies at 172P um for ports 0 to 3 and at 172P + 58 um for ports 4
+to 7. The keep-out is a hard blockage for cells and routing on every layer.
+
+Band
+~~~~
+
+The band holds the top's cells. The two SRAM groups sit at its north edge on
+either side of the centre line, group 0 west and group 1 east, under their
+crossbar pins. The link registers of the eight ports sit below the groups.
+Each link runs west or east in the lower part of the band, with one pipeline
+register at the middle of the longest run, and drops into its partition's
+north edge. Settings, counters and ACK/NAK run from the east edge, about
+1,300 um to port 0, so they pass three band registers besides the east-edge
+input registers to stay within 400 um a stage.
+
+The partitions route on M1 to M6, so the top can cross them only on M7,
+which is vertical, and every east-west wire of the top runs in the band. The
+worst vertical cut lies just west of the link registers. It carries the
+links of ports 0 to 3 (4 × 522 wires), their settings, counters and ACK/NAK
+(4 × 74) and the scan chains of ports 4 to 7 (4 × 16), about 2,450 wires.
+M4 and M6 give 120 / 0.048 + 120 / 0.064 = 4,375 horizontal tracks over the
+band's 120 um, so the cut uses 56% of them and M2 is left to the cells. The
+top's 38,000 cells and 9,000 um² of macros fill only about a tenth of the
+band, whose height the wires set.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - edge
+     - pins
+     - count
+   * - ``ewc_top``
+     - north
+     - ``xbarI_*`` above group I (1,046 a stream), ``core_clk``,
+       ``core_rst_n``
+     - 2,094
+   * - ``ewc_top``
+     - east
+     - ``acknakP_*`` (12 a port), ``s_axi_*`` (106), ``cfg_phase``,
+       ``cfg_rst_n``
+     - 204
+   * - ``ewc_top``
+     - south
+     - ``phyP_laneL_*`` under port P (260 a port), ``tx_clkP`` and
+       ``tx_rst_nP`` at the port's centre
+     - 2,096
+   * - ``ewc_top``
+     - west
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 163
+   * - ``ewc_port``
+     - north
+     - ``link_*`` (522), ``acknak_*``, ``cfg_*``, ``stat_*`` (74), clocks,
+       ``core_rst_n``, scan (21)
+     - 617
+   * - ``ewc_port``
+     - south
+     - ``laneL_data``, ``laneL_fwd_clk`` (65 a lane), ``tx_clk``,
+       ``tx_rst_n``
+     - 262
+
+A stream's 1,046 pins spread over the 214 um of its group, one every 0.20
+um or about four M5 tracks. A partition's lane pins give each lane about 40
+um of the south edge, with the lane's output registers and forwarded clock
+cell within a few microns of them.
+
+Macro rows
+~~~~~~~~~~
+
+Both macros have every signal pin on M4 along one long side (west in R0), so
+macros side by side must face each other in pairs. A group is eight pairs,
+each of one macro in MY and one in R0 with a 10 um pin channel between them.
+The channel carries about 290 signal wires of two macros (write data,
+address and enables from the north, read data to the south) on M3, M5 and
+M7. A group is then 16 × 8.36 + 8 × 10 = 214 um wide and 33.6 um high.
+
+In each partition the four replay SRAMs stand in one row, each above its
+lane's output cluster and turned so that its pin side faces that lane's
+logic. They take 4 × 16.72 = 67 um of the partition's 162 um width.
+
+Inside the partition
+~~~~~~~~~~~~~~~~~~~~
+
+The link receiver and aligner fill the north part under the link pins, the
+crossing FIFO lies below them, and the transmit side fills the south half.
+The ``tx_clk`` multiplexer sits beside the ``tx_clk`` pin at the centre of
+the south edge, and the tree reaches each lane's output registers and
+``ewc_fwd_clk`` from one leaf. The SRAM read mux in the top and the CRC in
+the partition need LVT cells, and SLVT is kept for the few paths that need
+it, within 25% of cells.
+
+Power
+-----
+
+Each level's grid stays within its routing layers, and the IR-drop limit
+of 3% per rail is shared between them, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rails
+     - straps
+     - supply pins
+     - macro power
+     - IR-drop share
+   * - ``ewc_port``
+     - M1 and M2 along the rows
+     - M5 vertical, M6 horizontal
+     - the M6 straps
+     - 4 × 1.2 = 4.8 mW
+     - 1%, 6.3 mV at 0.63 V, from its pins
+   * - ``ewc_top``
+     - M1 and M2 in the band
+     - M6 and M7 across the band, M7 over the partitions onto their M6
+       straps, a macro grid over the SRAM groups
+     - M7, north and south edges
+     - 32 × 2.0 = 64 mW
+     - 2%, 12.6 mV at 0.63 V, from its pins to the partitions' pins
+
+No strap enters the keep-out. The M7 straps stop at its edges, and ports 3
+and 4 are fed from the straps above them.
+
+See also
+--------
+
+- Jesi-EWC interface
+- Partition port budgets
+- Protocol models
+- Jesi-EWC design review
