@@ -1,0 +1,35 @@
+module ewc_cfg_reset (
+  input  logic clk,
+  input  logic cfg_rst_n,
+  input  logic cfg_phase,
+  output logic cfg_run
+);
+
+  logic       reset_n;
+  logic [2:0] edges;
+
+  ewc_rst_sync u_sync (
+    .clk(clk),
+    .rst_in_n(cfg_rst_n),
+    .rst_n(reset_n)
+  );
+
+  // count four cfg_clk edges after the synchronized release, because the
+  // divider may have been stopped by a core reset for the whole pulse
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      edges <= '0;
+    end else if (cfg_phase && edges != 3'd4) begin
+      edges <= edges + 3'd1;
+    end
+  end
+
+  // cfg_run changes only on core edges that are not cfg_clk edges, so that
+  // the cfg registers never sample it as it changes
+  always_ff @(posedge clk) begin
+    if (!cfg_phase) begin
+      cfg_run <= reset_n && edges == 3'd4;
+    end
+  end
+
+endmodule

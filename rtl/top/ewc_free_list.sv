@@ -1,0 +1,105 @@
+module ewc_free_list (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+  input  logic       take,
+  output logic [6:0] free_address,
+  input  logic       release_valid,
+  input  logic [6:0] release_address,
+  output logic       filled
+);
+
+  logic [6:0] entry [128];
+  logic [127:0] read_select;
+  logic [6:0] head_next;
+  logic [6:0] write_pointer;
+  logic [6:0] stored;
+  logic       head_valid;
+  logic       push;
+  logic [6:0] push_address;
+  logic       stored_any;
+  logic       bypass;
+  logic [6:0] refill_count;
+
+  // refill with every cell index after reset
+  assign push = release_valid | !filled;
+  assign push_address = filled ? release_address : refill_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refill_count <= '0;
+      filled <= 1'b0;
+    end else if (!filled) begin
+      refill_count <= refill_count + 7'd1;
+      if (refill_count == 7'd127) begin
+        filled <= 1'b1;
+      end
+    end
+  end
+
+  // the head of the list waits in a register, so that the late crossbar
+  // valid only selects between ready values
+  assign stored_any = stored != '0;
+  assign bypass = !head_valid | (take & !stored_any);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= push | (head_valid & !take) | (take & stored_any);
+    end
+  end
+
+  // one-hot read pointer, so the entry read needs no decoder
+  always_comb begin
+    head_next = '0;
+    for (int i = 0; i < 128; i++) begin
+      head_next = head_next | (entry[i] & {7{read_select[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && stored_any) begin
+      free_address <= head_next;
+    end else if (push && bypass) begin
+      free_address <= push_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_select <= 128'd1;
+      write_pointer <= '0;
+      stored <= '0;
+    end else begin
+      if (take && stored_any) begin
+        read_select <= {read_select[126:0], read_select[127]};
+      end
+      if (push && !bypass) begin
+        write_pointer <= write_pointer + 7'd1;
+      end
+      stored <= stored + 7'(push && !bypass) - 7'(take && stored_any);
+    end
+  end
+
+  // a push that goes to the head still writes the entry, but leaves the
+  // write pointer where it is
+  for (genvar i = 0; i < 128; i++) begin : g_entry
+    logic       entry_clock;
+    logic [6:0] value;
+
+    ewc_clk_gate u_gate (
+      .clk(clk),
+      .en(push && write_pointer == 7'(i)),
+      .scan_en(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      value <= push_address;
+    end
+
+    assign entry[i] = value;
+  end
+
+endmodule

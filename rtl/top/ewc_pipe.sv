@@ -1,0 +1,25 @@
+module ewc_pipe #(
+  parameter int WIDTH = 1,
+  parameter int DEPTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  if (DEPTH == 0) begin : g_wire
+    assign q = d;
+  end else begin : g_stages
+    logic [DEPTH-1:0][WIDTH-1:0] stage;
+
+    always_ff @(posedge clk) begin
+      stage[0] <= d;
+      for (int i = 1; i < DEPTH; i++) begin
+        stage[i] <= stage[i-1];
+      end
+    end
+
+    assign q = stage[DEPTH-1];
+  end
+
+endmodule
