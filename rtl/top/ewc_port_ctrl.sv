@@ -28,7 +28,9 @@ module ewc_port_ctrl (
   logic serving;
 
   // settings handshake
-  // a new write, a cfg reset and a transmit reset each ask for a resend
+  // a new write, a cfg reset and a transmit reset each ask for a resend.
+  // A request still open when the port enters transmit reset is withdrawn,
+  // so that the port never loads the older settings that it carried.
   assign load = pending & !loaded & !cfg_req & !cfg_ack & !tx_reset & cfg_run;
 
   always_ff @(posedge clk) begin
@@ -41,7 +43,7 @@ module ewc_port_ctrl (
       toggle_seen <= settings_toggle & cfg_run;
       pending <= (settings_toggle != toggle_seen) | !cfg_run | tx_reset | (pending & !load);
       loaded <= load;
-      cfg_req <= loaded | (cfg_req & !cfg_ack);
+      cfg_req <= loaded | (cfg_req & !cfg_ack & !tx_reset);
     end
   end
 
