@@ -1,0 +1,1360 @@
+module ewc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ewc_tb_pkg::*;
+
+  // clocks and resets
+  real core_period = 0.709;
+  real core_high;
+  logic core_clk = 0;
+  logic tx_clk [8];
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic cfg_rst_n = 0;
+  logic tx_rst_n [8] = '{8{1'b0}};
+
+  // crossbar streams
+  logic xbar_valid [2] = '{2{1'b0}};
+  logic [1023:0] xbar_data [2];
+  logic xbar_sop [2] = '{2{1'b0}};
+  logic xbar_eop [2] = '{2{1'b0}};
+  logic [6:0] xbar_bytes [2];
+  logic [2:0] xbar_port [2];
+  logic [7:0] xbar_credit [2];
+  logic xbar_ready [2];
+
+  // ACK/NAK
+  logic acknak_valid [8] = '{8{1'b0}};
+  logic acknak_nak [8] = '{8{1'b0}};
+  logic [9:0] acknak_seq [8] = '{8{10'd0}};
+
+  // AXI4-Lite
+  logic s_axi_awvalid = 0;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 0;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic cfg_phase;
+
+  // lanes and test
+  logic [63:0] lane_data [8][4];
+  logic lane_fwd_clk [8][4];
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [79:0] scan_in = '0;
+  logic [79:0] scan_out;
+
+  ewc_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .tx_clk0(tx_clk[0]),
+    .tx_clk1(tx_clk[1]),
+    .tx_clk2(tx_clk[2]),
+    .tx_clk3(tx_clk[3]),
+    .tx_clk4(tx_clk[4]),
+    .tx_clk5(tx_clk[5]),
+    .tx_clk6(tx_clk[6]),
+    .tx_clk7(tx_clk[7]),
+    .tx_rst_n0(tx_rst_n[0]),
+    .tx_rst_n1(tx_rst_n[1]),
+    .tx_rst_n2(tx_rst_n[2]),
+    .tx_rst_n3(tx_rst_n[3]),
+    .tx_rst_n4(tx_rst_n[4]),
+    .tx_rst_n5(tx_rst_n[5]),
+    .tx_rst_n6(tx_rst_n[6]),
+    .tx_rst_n7(tx_rst_n[7]),
+    .xbar0_valid(xbar_valid[0]),
+    .xbar0_data(xbar_data[0]),
+    .xbar0_sop(xbar_sop[0]),
+    .xbar0_eop(xbar_eop[0]),
+    .xbar0_bytes(xbar_bytes[0]),
+    .xbar0_port(xbar_port[0]),
+    .xbar0_credit(xbar_credit[0]),
+    .xbar0_ready(xbar_ready[0]),
+    .xbar1_valid(xbar_valid[1]),
+    .xbar1_data(xbar_data[1]),
+    .xbar1_sop(xbar_sop[1]),
+    .xbar1_eop(xbar_eop[1]),
+    .xbar1_bytes(xbar_bytes[1]),
+    .xbar1_port(xbar_port[1]),
+    .xbar1_credit(xbar_credit[1]),
+    .xbar1_ready(xbar_ready[1]),
+    .acknak0_valid(acknak_valid[0]),
+    .acknak0_nak(acknak_nak[0]),
+    .acknak0_seq(acknak_seq[0]),
+    .acknak1_valid(acknak_valid[1]),
+    .acknak1_nak(acknak_nak[1]),
+    .acknak1_seq(acknak_seq[1]),
+    .acknak2_valid(acknak_valid[2]),
+    .acknak2_nak(acknak_nak[2]),
+    .acknak2_seq(acknak_seq[2]),
+    .acknak3_valid(acknak_valid[3]),
+    .acknak3_nak(acknak_nak[3]),
+    .acknak3_seq(acknak_seq[3]),
+    .acknak4_valid(acknak_valid[4]),
+    .acknak4_nak(acknak_nak[4]),
+    .acknak4_seq(acknak_seq[4]),
+    .acknak5_valid(acknak_valid[5]),
+    .acknak5_nak(acknak_nak[5]),
+    .acknak5_seq(acknak_seq[5]),
+    .acknak6_valid(acknak_valid[6]),
+    .acknak6_nak(acknak_nak[6]),
+    .acknak6_seq(acknak_seq[6]),
+    .acknak7_valid(acknak_valid[7]),
+    .acknak7_nak(acknak_nak[7]),
+    .acknak7_seq(acknak_seq[7]),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .cfg_phase(cfg_phase),
+    .phy0_lane0_data(lane_data[0][0]),
+    .phy0_lane0_fwd_clk(lane_fwd_clk[0][0]),
+    .phy0_lane1_data(lane_data[0][1]),
+    .phy0_lane1_fwd_clk(lane_fwd_clk[0][1]),
+    .phy0_lane2_data(lane_data[0][2]),
+    .phy0_lane2_fwd_clk(lane_fwd_clk[0][2]),
+    .phy0_lane3_data(lane_data[0][3]),
+    .phy0_lane3_fwd_clk(lane_fwd_clk[0][3]),
+    .phy1_lane0_data(lane_data[1][0]),
+    .phy1_lane0_fwd_clk(lane_fwd_clk[1][0]),
+    .phy1_lane1_data(lane_data[1][1]),
+    .phy1_lane1_fwd_clk(lane_fwd_clk[1][1]),
+    .phy1_lane2_data(lane_data[1][2]),
+    .phy1_lane2_fwd_clk(lane_fwd_clk[1][2]),
+    .phy1_lane3_data(lane_data[1][3]),
+    .phy1_lane3_fwd_clk(lane_fwd_clk[1][3]),
+    .phy2_lane0_data(lane_data[2][0]),
+    .phy2_lane0_fwd_clk(lane_fwd_clk[2][0]),
+    .phy2_lane1_data(lane_data[2][1]),
+    .phy2_lane1_fwd_clk(lane_fwd_clk[2][1]),
+    .phy2_lane2_data(lane_data[2][2]),
+    .phy2_lane2_fwd_clk(lane_fwd_clk[2][2]),
+    .phy2_lane3_data(lane_data[2][3]),
+    .phy2_lane3_fwd_clk(lane_fwd_clk[2][3]),
+    .phy3_lane0_data(lane_data[3][0]),
+    .phy3_lane0_fwd_clk(lane_fwd_clk[3][0]),
+    .phy3_lane1_data(lane_data[3][1]),
+    .phy3_lane1_fwd_clk(lane_fwd_clk[3][1]),
+    .phy3_lane2_data(lane_data[3][2]),
+    .phy3_lane2_fwd_clk(lane_fwd_clk[3][2]),
+    .phy3_lane3_data(lane_data[3][3]),
+    .phy3_lane3_fwd_clk(lane_fwd_clk[3][3]),
+    .phy4_lane0_data(lane_data[4][0]),
+    .phy4_lane0_fwd_clk(lane_fwd_clk[4][0]),
+    .phy4_lane1_data(lane_data[4][1]),
+    .phy4_lane1_fwd_clk(lane_fwd_clk[4][1]),
+    .phy4_lane2_data(lane_data[4][2]),
+    .phy4_lane2_fwd_clk(lane_fwd_clk[4][2]),
+    .phy4_lane3_data(lane_data[4][3]),
+    .phy4_lane3_fwd_clk(lane_fwd_clk[4][3]),
+    .phy5_lane0_data(lane_data[5][0]),
+    .phy5_lane0_fwd_clk(lane_fwd_clk[5][0]),
+    .phy5_lane1_data(lane_data[5][1]),
+    .phy5_lane1_fwd_clk(lane_fwd_clk[5][1]),
+    .phy5_lane2_data(lane_data[5][2]),
+    .phy5_lane2_fwd_clk(lane_fwd_clk[5][2]),
+    .phy5_lane3_data(lane_data[5][3]),
+    .phy5_lane3_fwd_clk(lane_fwd_clk[5][3]),
+    .phy6_lane0_data(lane_data[6][0]),
+    .phy6_lane0_fwd_clk(lane_fwd_clk[6][0]),
+    .phy6_lane1_data(lane_data[6][1]),
+    .phy6_lane1_fwd_clk(lane_fwd_clk[6][1]),
+    .phy6_lane2_data(lane_data[6][2]),
+    .phy6_lane2_fwd_clk(lane_fwd_clk[6][2]),
+    .phy6_lane3_data(lane_data[6][3]),
+    .phy6_lane3_fwd_clk(lane_fwd_clk[6][3]),
+    .phy7_lane0_data(lane_data[7][0]),
+    .phy7_lane0_fwd_clk(lane_fwd_clk[7][0]),
+    .phy7_lane1_data(lane_data[7][1]),
+    .phy7_lane1_fwd_clk(lane_fwd_clk[7][1]),
+    .phy7_lane2_data(lane_data[7][2]),
+    .phy7_lane2_fwd_clk(lane_fwd_clk[7][2]),
+    .phy7_lane3_data(lane_data[7][3]),
+    .phy7_lane3_fwd_clk(lane_fwd_clk[7][3]),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bench state
+  string test_name;
+  string inject;
+  ewc_scoreboard board;
+  ewc_settings settings [8];
+  ewc_xbar_gen gen [2];
+  ewc_partner partner [8];
+  longint core_edges;
+  longint tx_edges [8];
+  bit axi_busy;
+  realtime run_limit = 30000.0;
+
+  // core clock from the period that the run gives
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value))
+      core_period = value;
+    core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
+    #0.2;
+    forever begin
+      core_clk = 1;
+      #(core_high);
+      core_clk = 0;
+      #(core_period - core_high);
+    end
+  end
+
+  // tx clocks at 1.0 ns with their own phases
+  for (genvar p = 0; p < 8; p++) begin : tx_clock
+    logic clock = 0;
+    initial begin
+      #(0.137 + 0.093 * p);
+      forever begin
+        clock = 1;
+        #0.5;
+        clock = 0;
+        #0.5;
+      end
+    end
+    assign tx_clk[p] = clock;
+
+    always @(posedge tx_clk[p])
+      tx_edges[p]++;
+  end
+
+  // traffic feeders
+  typedef enum int {FEED_NONE, FEED_WORKLOAD, FEED_LONG, FEED_SHORT20, FEED_SHORT144, FEED_SIZES, FEED_RANDOM,
+                    FEED_HALF} feed_e;
+  feed_e feed_mode [2][8];
+  int feed_gap [2][8];
+  int feed_depth = 2;
+  int size_index [2][8];
+  int size_list [$] = '{1, 2, 3, 4, 5, 7, 8, 63, 64, 65, 100, 127, 128, 129, 191, 192, 193, 255, 256, 257,
+                        511, 512, 1023, 1024, 1025, 2047, 2048};
+
+  function automatic int pick_size(int s, int p);
+    case (feed_mode[s][p])
+      FEED_WORKLOAD: return 256 << $urandom_range(0, 3);
+      FEED_LONG: return 2048;
+      FEED_SHORT20: return 20;
+      FEED_SHORT144: return 144;
+      FEED_HALF: return 1024;
+      FEED_SIZES: begin
+        int size;
+        size = size_list[size_index[s][p] % size_list.size()];
+        size_index[s][p]++;
+        return size;
+      end
+      default: return $urandom_range(1, 2048);
+    endcase
+  endfunction
+
+  function automatic ewc_tlp new_tlp(int s, int p, int size, int gap);
+    ewc_tlp tlp;
+    board.serial[p][s]++;
+    tlp = new(s, p, board.serial[p][s], size, gap);
+    return tlp;
+  endfunction
+
+  function automatic void feed();
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 8; p++)
+        if (feed_mode[s][p] != FEED_NONE)
+          while (gen[s].pending[p].size() < feed_depth)
+            gen[s].push(new_tlp(s, p, pick_size(s, p), feed_gap[s][p]));
+  endfunction
+
+  function automatic void feed_set(int s, int p, feed_e mode, int gap);
+    feed_mode[s][p] = mode;
+    feed_gap[s][p] = gap;
+  endfunction
+
+  function automatic void feed_stop();
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 8; p++)
+        feed_mode[s][p] = FEED_NONE;
+  endfunction
+
+  // crossbar pin checks
+  int holding [2][8];
+  bit monitor_live [2];
+  bit in_tlp [2];
+  int tlp_port [2];
+  int tlp_cells [2];
+  int tlp_gap [2];
+  int holding_at_sop [2];
+  int reset_tail;
+  bit ready_seen [2];
+
+  function automatic void xbar_monitor(int s);
+    if (!monitor_live[s]) begin
+      if (xbar_ready[s] === 1'b1) begin
+        monitor_live[s] = 1;
+        for (int p = 0; p < 8; p++)
+          holding[s][p] = 16;
+        in_tlp[s] = 0;
+      end
+    end else if (xbar_ready[s] !== 1'b1) begin
+      assert (core_rst_n !== 1'b1 || reset_tail > 0)
+      else fail($sformatf("stream %0d: ready fell with no core reset", s));
+      monitor_live[s] = 0;
+    end
+    if (core_rst_n !== 1'b1 && reset_tail > 3)
+      assert (xbar_ready[s] !== 1'b1)
+      else fail($sformatf("stream %0d: ready still high %0d cycles into a core reset", s, reset_tail));
+
+    if (xbar_valid[s] === 1'b1)
+      assert (xbar_ready[s] === 1'b1)
+      else fail($sformatf("stream %0d: rule 4, valid while ready is low", s));
+
+    // a core reset ends the TLP in flight, and its cells are lost
+    if (core_rst_n !== 1'b1)
+      in_tlp[s] = 0;
+    if (!monitor_live[s] || core_rst_n !== 1'b1)
+      return;
+
+    if (xbar_valid[s] === 1'b1) begin
+      int p;
+      p = int'(xbar_port[s]);
+      if (xbar_sop[s]) begin
+        assert (!in_tlp[s])
+        else fail($sformatf("stream %0d: rule 2, TLP starts inside another", s));
+        assert (xbar_data[s][7:0] != 8'h00)
+        else fail($sformatf("stream %0d: rule 1, first byte of a TLP is zero", s));
+        in_tlp[s] = 1;
+        tlp_port[s] = p;
+        tlp_cells[s] = 0;
+        holding_at_sop[s] = holding[s][p];
+        if (gen[s].sent.size() > 0) begin
+          ewc_tlp tlp;
+          tlp = gen[s].sent.pop_front();
+          tlp.t_in = $realtime;
+          tlp.stamped = 1;
+        end
+      end else begin
+        assert (in_tlp[s])
+        else fail($sformatf("stream %0d: rule 2, cell outside a TLP", s));
+        assert (p == tlp_port[s])
+        else fail($sformatf("stream %0d: rule 2, port changes inside a TLP", s));
+      end
+      tlp_gap[s] = 0;
+      tlp_cells[s]++;
+      assert (tlp_cells[s] <= 16)
+      else fail($sformatf("stream %0d: rule 1, TLP of more than 16 cells", s));
+      holding[s][p]--;
+      assert (holding[s][p] >= 0)
+      else fail($sformatf("stream %0d: rule 3, cell for port %0d without a credit", s, p));
+      if (xbar_eop[s]) begin
+        assert (holding_at_sop[s] >= tlp_cells[s])
+        else fail($sformatf("stream %0d: rule 3, TLP of %0d cells for port %0d started with %0d credits", s,
+                            tlp_cells[s], p, holding_at_sop[s]));
+        in_tlp[s] = 0;
+      end
+    end else if (in_tlp[s]) begin
+      tlp_gap[s]++;
+      assert (tlp_gap[s] != 4)
+      else fail($sformatf("stream %0d: rule 2, four idle cycles inside a TLP", s));
+    end
+
+    for (int p = 0; p < 8; p++)
+      if (xbar_credit[s][p] === 1'b1) begin
+        holding[s][p]++;
+        assert (holding[s][p] <= 16)
+        else fail($sformatf("stream %0d: credit for port %0d with no cell outstanding", s, p));
+      end
+  endfunction
+
+  function automatic bit credits_home();
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 8; p++)
+        if (holding[s][p] != 16)
+          return 0;
+    return 1;
+  endfunction
+
+  // core clock: sample at the rising edge, drive at the falling edge
+  logic next_valid [2];
+  logic next_sop [2];
+  logic next_eop [2];
+  logic [1023:0] next_data [2];
+  logic [6:0] next_bytes [2];
+  logic [2:0] next_port [2];
+  bit next_message_valid [8];
+  ewc_message next_message [8];
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    core_edges++;
+    if (core_rst_n !== 1'b1)
+      reset_tail++;
+    else
+      reset_tail = 0;
+
+    if (board != null) begin
+      feed();
+      for (int s = 0; s < 2; s++) begin
+        xbar_monitor(s);
+        if (xbar_ready[s] === 1'b1 && !ready_seen[s])
+          gen[s].ready_rise();
+        ready_seen[s] = (xbar_ready[s] === 1'b1);
+        if (ready_seen[s])
+          gen[s].credit(xbar_credit[s]);
+        if (core_rst_n !== 1'b1)
+          gen[s].sent.delete();
+        gen[s].step(ready_seen[s], core_rst_n === 1'b1);
+        next_valid[s] = gen[s].valid;
+        next_sop[s] = gen[s].sop;
+        next_eop[s] = gen[s].eop;
+        next_data[s] = gen[s].data;
+        next_bytes[s] = gen[s].bytes;
+        next_port[s] = gen[s].port;
+      end
+      for (int p = 0; p < 8; p++) begin
+        ewc_message message;
+        next_message_valid[p] = partner[p].next_message(message);
+        next_message[p] = message;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (board != null) begin
+      for (int s = 0; s < 2; s++) begin
+        xbar_valid[s] <= next_valid[s];
+        xbar_sop[s] <= next_sop[s];
+        xbar_eop[s] <= next_eop[s];
+        xbar_data[s] <= next_data[s];
+        xbar_bytes[s] <= next_bytes[s];
+        xbar_port[s] <= next_port[s];
+      end
+      for (int p = 0; p < 8; p++) begin
+        acknak_valid[p] <= next_message_valid[p];
+        acknak_nak[p] <= next_message_valid[p] ? next_message[p].nak : 1'($urandom);
+        acknak_seq[p] <= next_message_valid[p] ? 10'(next_message[p].seq) : 10'($urandom);
+        if (next_message_valid[p])
+          partner[p].message_sent(next_message[p]);
+      end
+    end
+  end
+
+  // lanes, link state and forwarded clocks of each port
+  int flip_at_cycle = -1;
+
+  for (genvar p = 0; p < 8; p++) begin : port_check
+    bit down = 1;
+    int cycles;
+
+    always @(core_rst_n or tx_rst_n[p]) begin
+      if (partner[p] != null) begin
+        if (core_rst_n !== 1'b1 || tx_rst_n[p] !== 1'b1) begin
+          if (!down)
+            partner[p].link_down();
+          down = 1;
+        end else if (down) begin
+          partner[p].link_release();
+          board.in_reset[p] = 0;
+          down = 0;
+        end
+      end
+    end
+
+    always @(negedge tx_clk[p]) begin
+      logic [63:0] word [4];
+      cycles++;
+      for (int l = 0; l < 4; l++)
+        word[l] = lane_data[p][l];
+      if (inject == "flip_lane" && p == 3 && partner[p] != null && partner[p].link_up() && flip_at_cycle < 0)
+        flip_at_cycle = cycles + 200;
+      if (p == 3 && cycles == flip_at_cycle)
+        word[2][17] = !word[2][17];
+      if (partner[p] != null)
+        partner[p].take(word[0], word[1], word[2], word[3], $realtime - 0.5);
+    end
+
+    // forwarded clocks checked at core edges, so that they add no time steps of their own
+    realtime tx_changed;
+    always @(tx_clk[p])
+      tx_changed = $realtime;
+
+    always @(posedge core_clk) begin
+      if ($realtime > 5.0 && $realtime != tx_changed)
+        for (int l = 0; l < 4; l++)
+          assert (lane_fwd_clk[p][l] === !tx_clk[p])
+          else fail($sformatf("port %0d lane %0d: forwarded clock is not tx_clk inverted", p, l));
+    end
+  end
+
+  // AXI4-Lite master on core_clk, moving only at the edges where cfg_clk rises
+  task automatic axi_phase_edge();
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == 4000)
+        fail("AXI: cfg_phase never high in 4000 core cycles");
+    end while (cfg_phase !== 1'b1);
+  endtask
+
+  task automatic axi_access(input bit do_write, input logic [11:0] write_address, input logic [31:0] write_data,
+                            input logic [3:0] strobe, input bit do_read, input logic [11:0] read_address,
+                            output logic [31:0] read_data, output bit completed);
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit ar_done;
+    bit r_done;
+    int edges;
+
+    while (axi_busy)
+      @(posedge core_clk);
+    axi_busy = 1;
+    axi_phase_edge();
+    @(negedge core_clk);
+    s_axi_awvalid = do_write;
+    s_axi_awaddr = write_address;
+    s_axi_wvalid = do_write;
+    s_axi_wdata = write_data;
+    s_axi_wstrb = strobe;
+    s_axi_bready = do_write;
+    s_axi_arvalid = do_read;
+    s_axi_araddr = read_address;
+    s_axi_rready = do_read;
+    aw_done = !do_write;
+    w_done = !do_write;
+    b_done = !do_write;
+    ar_done = !do_read;
+    r_done = !do_read;
+    read_data = '0;
+    completed = 1;
+    edges = 0;
+
+    while (!(aw_done && w_done && b_done && ar_done && r_done)) begin
+      axi_phase_edge();
+      edges++;
+
+      // a cfg reset idles the slave, so the master drops what it had started
+      if (cfg_rst_n !== 1'b1) begin
+        @(negedge core_clk);
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        s_axi_arvalid = 0;
+        s_axi_bready = 0;
+        s_axi_rready = 0;
+        completed = 0;
+        break;
+      end
+      if (s_axi_bvalid === 1'b1 && !(aw_done && w_done))
+        fail("AXI: BVALID before the write was taken");
+      if (s_axi_rvalid === 1'b1 && !ar_done)
+        fail("AXI: RVALID before the read was taken");
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        aw_done = 1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        w_done = 1;
+      if (s_axi_arvalid && s_axi_arready === 1'b1)
+        ar_done = 1;
+      if (s_axi_bready && s_axi_bvalid === 1'b1 && aw_done && w_done) begin
+        b_done = 1;
+        assert (s_axi_bresp === 2'b00)
+        else fail($sformatf("AXI: BRESP %b for a write to %03x", s_axi_bresp, write_address));
+      end
+      if (s_axi_rready && s_axi_rvalid === 1'b1 && ar_done) begin
+        r_done = 1;
+        read_data = s_axi_rdata;
+        assert (s_axi_rresp === 2'b00)
+        else fail($sformatf("AXI: RRESP %b for a read of %03x", s_axi_rresp, read_address));
+      end
+      @(negedge core_clk);
+      if (aw_done)
+        s_axi_awvalid = 0;
+      if (w_done)
+        s_axi_wvalid = 0;
+      if (b_done)
+        s_axi_bready = 0;
+      if (ar_done)
+        s_axi_arvalid = 0;
+      if (r_done)
+        s_axi_rready = 0;
+      if (edges == 300) begin
+        fail($sformatf("AXI: access hung (write %03x %0d, read %03x %0d)", write_address, do_write,
+                       read_address, do_read));
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        s_axi_arvalid = 0;
+        s_axi_bready = 0;
+        s_axi_rready = 0;
+        completed = 0;
+        break;
+      end
+    end
+    axi_busy = 0;
+  endtask
+
+  task automatic reg_write(input int address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic [31:0] unused;
+    bit completed;
+    axi_access(1, 12'(address), data, strobe, 0, 12'h0, unused, completed);
+    if (!completed && cfg_rst_n === 1'b1)
+      fail($sformatf("register %03x: write did not complete", address));
+  endtask
+
+  task automatic reg_read(input int address, output logic [31:0] data);
+    bit completed;
+    axi_access(0, 12'h0, 32'h0, 4'h0, 1, 12'(address), data, completed);
+  endtask
+
+  task automatic reg_expect(input int address, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    bit completed;
+    axi_access(0, 12'h0, 32'h0, 4'h0, 1, 12'(address), data, completed);
+    assert (completed)
+    else fail($sformatf("register %03x (%s): read cut off by a cfg reset", address, what));
+    assert (data === want)
+    else fail($sformatf("register %03x (%s) reads %08x, expected %08x", address, what, data, want));
+  endtask
+
+  function automatic int port_reg(int p, int offset);
+    return 'h100 + 'h20 * p + offset;
+  endfunction
+
+  // write a port's settings and open a window in which either value may be in use
+  task automatic set_port(input int p, input int timer, input int interval, input bit scramble);
+    settings[p].settled_at = 1.0e12;
+    reg_write(port_reg(p, 'h0), 32'(timer));
+    settings[p].replay_timer = timer & 'h3FF;
+    reg_write(port_reg(p, 'h4), 32'(interval));
+    settings[p].skp_interval = interval & 'hFFF;
+    reg_write(port_reg(p, 'h8), 32'(scramble));
+    settings[p].scramble = scramble;
+    settings[p].settled_at = $realtime + 300.0;
+  endtask
+
+  function automatic void settings_default(int p);
+    settings[p].replay_timer = 64;
+    settings[p].skp_interval = 256;
+    settings[p].scramble = 1;
+  endfunction
+
+  // resets, held for the minimum that the specification gives
+  task automatic pulse_resets(input bit core, input bit cfg, input logic [7:0] tx);
+    longint core_start;
+    longint tx_start [8];
+    bit done;
+    logic [7:0] tx_needed;
+
+    core_start = core_edges;
+    for (int p = 0; p < 8; p++)
+      tx_start[p] = tx_edges[p];
+    if (core)
+      core_rst_n = 0;
+    if (cfg) begin
+      cfg_rst_n = 0;
+      for (int p = 0; p < 8; p++) begin
+        settings_default(p);
+        settings[p].settled_at = 1.0e12;
+      end
+    end
+    for (int p = 0; p < 8; p++)
+      if (tx[p])
+        tx_rst_n[p] = 0;
+    tx_needed = core ? 8'hFF : tx;
+    note($sformatf("reset: core %0d cfg %0d tx %02x", core, cfg, tx));
+
+    done = 0;
+    while (!done) begin
+      @(posedge core_clk or posedge tx_clk[0] or posedge tx_clk[1] or posedge tx_clk[2] or posedge tx_clk[3]
+        or posedge tx_clk[4] or posedge tx_clk[5] or posedge tx_clk[6] or posedge tx_clk[7]);
+      done = (core_edges - core_start >= 32);
+      for (int p = 0; p < 8; p++)
+        if (tx_needed[p] && tx_edges[p] - tx_start[p] < 32)
+          done = 0;
+    end
+
+    if (core)
+      core_rst_n = 1;
+    if (cfg)
+      cfg_rst_n = 1;
+    for (int p = 0; p < 8; p++)
+      if (tx[p])
+        tx_rst_n[p] = 1;
+    // a port whose transmit side was reset too loads the defaults before it sends
+    if (cfg)
+      for (int p = 0; p < 8; p++)
+        settings[p].settled_at = (core || tx[p]) ? $realtime : $realtime + 400.0;
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (!(xbar_ready[0] === 1'b1 && xbar_ready[1] === 1'b1)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == 3000) begin
+        fail("xbar_ready not high 3000 cycles after reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_links(input logic [7:0] mask);
+    realtime start;
+    bit up;
+    start = $realtime;
+    do begin
+      @(posedge core_clk);
+      up = 1;
+      for (int p = 0; p < 8; p++)
+        if (mask[p] && !partner[p].link_up())
+          up = 0;
+      if ($realtime - start > 1500.0) begin
+        fail($sformatf("links %02x not up 1500 ns after reset", mask));
+        finish_run();
+      end
+    end while (!up);
+  endtask
+
+  task automatic start_up();
+    pulse_resets(1, 1, 8'hFF);
+    wait_ready();
+    wait_links(8'hFF);
+  endtask
+
+  // stop feeding, let every TLP out and every credit home
+  task automatic drain(input realtime limit);
+    realtime start;
+    feed_stop();
+    start = $realtime;
+    while (gen[0].queued() > 0 || gen[0].current != null || gen[1].queued() > 0 || gen[1].current != null) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit) begin
+        fail("crossbar queues did not empty");
+        break;
+      end
+    end
+    while (board.leftovers(0) > 0) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit) begin
+        void'(board.leftovers(1));
+        break;
+      end
+    end
+    start = $realtime;
+    while (!credits_home()) begin
+      @(posedge core_clk);
+      if ($realtime - start > 300.0) begin
+        for (int s = 0; s < 2; s++)
+          for (int p = 0; p < 8; p++)
+            if (holding[s][p] != 16)
+              fail($sformatf("stream %0d port %0d holds %0d credits at idle", s, p, holding[s][p]));
+        break;
+      end
+    end
+  endtask
+
+  function automatic real window_figure(int p);
+    if (partner[p].window_dws == 0)
+      return 1.0e6;
+    return real'(partner[p].window_cycles) * 236.0 / (4.0 * real'(partner[p].window_dws));
+  endfunction
+
+  task automatic measure_window(input realtime length, output real worst, output int worst_port);
+    for (int p = 0; p < 8; p++)
+      partner[p].window_start();
+    #(length);
+    worst = 0.0;
+    worst_port = 0;
+    for (int p = 0; p < 8; p++) begin
+      partner[p].measuring = 0;
+      $display("port %0d: %0d flit slots, %0d TLP DWs, %0.3f tx cycles a flit", p, partner[p].window_flits,
+               partner[p].window_dws, window_figure(p));
+      if (window_figure(p) > worst) begin
+        worst = window_figure(p);
+        worst_port = p;
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    for (int p = 0; p < 8; p++)
+      $display("port %0d: %0d TLPs delivered, %0d dropped in resets, %0d new flits, %0d replays, %0d NAKs, %0d SKPs",
+               p, board.delivered[p], board.dropped[p], partner[p].new_flits, partner[p].replay_starts,
+               partner[p].naks_sent, partner[p].skps);
+    $display("run %s: %0d errors at %0.1f ns, %0d core cycles", test_name, errors, $realtime, core_cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    real worst;
+    int worst_port;
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 8; p++)
+        feed_set(s, p, FEED_WORKLOAD, 0);
+    #400.0;
+    measure_window(1000.0, worst, worst_port);
+    $display("FIGURE tx_cycles_per_flit %0.3f", worst);
+    drain(3000.0);
+  endtask
+
+  task automatic run_latency();
+    int sizes [4] = '{64, 128, 256, 512};
+    real worst;
+    int samples;
+    for (int p = 0; p < 8; p++)
+      partner[p].record_latency = 1;
+    // each port every 60 core cycles, with no two TLPs in flight on one group, for at least 12 rounds
+    // and on until every port has seen every arrival phase of a flit
+    for (int round = 0; round < 40; round++) begin
+      bit covered;
+      covered = 1;
+      for (int p = 0; p < 8; p++)
+        if (partner[p].phase_bins != 8'hFF)
+          covered = 0;
+      if (round >= 12 && covered)
+        break;
+      for (int k = 0; k < 4; k++) begin
+        gen[0].push(new_tlp(0, 2 * k, sizes[(round + k) % 4], 0));
+        repeat (7) @(posedge core_clk);
+        gen[1].push(new_tlp(1, 2 * k + 1, sizes[(round + k + 1) % 4], 0));
+        repeat (8) @(posedge core_clk);
+      end
+    end
+    drain(2000.0);
+    worst = 0.0;
+    samples = 0;
+    for (int p = 0; p < 8; p++) begin
+      $display("port %0d: %0d samples, worst %0.3f ns, arrival phases covered %b", p, partner[p].latency_samples,
+               partner[p].worst_latency, partner[p].phase_bins);
+      samples += partner[p].latency_samples;
+      if (partner[p].worst_latency > worst)
+        worst = partner[p].worst_latency;
+      assert (partner[p].phase_bins == 8'hFF)
+      else fail($sformatf("port %0d: arrival phases %b do not cover a flit", p, partner[p].phase_bins));
+    end
+    assert (samples >= 96)
+    else fail($sformatf("%0d latency samples, expected at least 96", samples));
+    $display("FIGURE cut_through_ns %0.3f", worst);
+  endtask
+
+  task automatic run_contention();
+    real worst;
+    int worst_port;
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 8; p++)
+        feed_set(s, p, FEED_LONG, 0);
+    #400.0;
+    measure_window(800.0, worst, worst_port);
+    $display("FIGURE contention_tx_cycles_per_flit %0.3f", worst);
+    assert (worst <= 8.1)
+    else fail($sformatf("port %0d below line rate with long TLPs on all ports: %0.3f tx cycles a flit",
+                        worst_port, worst));
+    drain(3000.0);
+  endtask
+
+  function automatic longint bytes_delivered();
+    longint total;
+    total = 0;
+    for (int p = 0; p < 8; p++)
+      total += board.delivered_bytes[p];
+    return total;
+  endfunction
+
+  task automatic bound_phase(input string name, input real limit);
+    longint start_bytes;
+    realtime start;
+    real gbps;
+    #200.0;
+    start_bytes = bytes_delivered();
+    start = $realtime;
+    #300.0;
+    gbps = real'(bytes_delivered() - start_bytes) / ($realtime - start);
+    $display("bound %s: %0.1f GB/s delivered, limit %0.1f GB/s", name, gbps, limit);
+    $display("FIGURE bound_gbps_%s %0.1f", name, gbps);
+    feed_stop();
+  endtask
+
+  task automatic run_bound();
+    for (int p = 0; p < 8; p++)
+      feed_set(0, p, FEED_SHORT20, 0);
+    bound_phase("one_group_20", 20.0 / core_period);
+    for (int p = 0; p < 8; p++)
+      feed_set(0, p, FEED_SHORT144, 0);
+    bound_phase("one_group_144", 72.0 / core_period);
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 8; p++)
+        feed_set(s, p, FEED_SHORT144, 0);
+    bound_phase("both_groups_144", 144.0 / core_period);
+    feed_depth = 8;
+    feed_set(0, 0, FEED_SHORT20, 0);
+    feed_set(1, 0, FEED_SHORT20, 0);
+    bound_phase("one_port_20", (20.0 / core_period < 29.5) ? 20.0 / core_period : 29.5);
+    feed_depth = 2;
+    drain(3000.0);
+  endtask
+
+  task automatic run_replay();
+    logic [31:0] value;
+    int stale_probes;
+    int before_reset;
+
+    // channel errors on port 0, lost NAKs on port 1, errors on both sides of the wrap on port 3
+    partner[0].corrupt_permille = 15;
+    partner[3].corrupt_at = '{1019, 1022, 1023, 1, 3};
+    partner[1].nak_loss_pct = 100;
+    set_port(1, 40, 256, 1);
+    set_port(5, 64, 5, 1);
+    set_port(6, 0, 256, 1);
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 8; p++)
+        feed_set(s, p, FEED_LONG, 0);
+    partner[7].ack_loss_pct = 40;
+    feed_depth = 1;
+
+    fork
+      // an error now and then on ports 1 and 5
+      begin
+        repeat (8) begin
+          #500.0;
+          partner[1].corrupt_next = 1;
+          partner[5].corrupt_next = 1;
+        end
+      end
+      // NAK of the newest flit on port 4 at swept delays
+      begin
+        for (int k = 0; k < 16; k++) begin
+          #(150.0 + 7.0 * k);
+          partner[4].ack_delay = k % 12;
+          partner[4].corrupt_next = 1;
+        end
+        partner[4].ack_delay = 12;
+      end
+      // NAK(AckD) on port 6 with the timer off
+      begin
+        repeat (8) begin
+          #350.0;
+          partner[6].ack_enable = 0;
+          #60.0;
+          partner[6].probe_nak_ackd();
+          #30.0;
+          partner[6].ack_enable = 1;
+        end
+      end
+      // tx reset of port 2 in mid-traffic, then ACKs from before it
+      begin
+        #1500.0;
+        before_reset = partner[2].highest;
+        @(negedge core_clk);
+        pulse_resets(0, 0, 8'h04);
+        stale_probes = 0;
+        for (int k = 0; k < 6; k++) begin
+          partner[2].probe(0, seq_prev(before_reset) - k, k * 7);
+          stale_probes++;
+        end
+        wait_links(8'h04);
+
+        // ACKs paused so that no good message merges with the stale ones
+        repeat (30) @(posedge core_clk);
+        partner[2].ack_enable = 0;
+        repeat (30) @(posedge core_clk);
+        partner[2].probe(0, seq_prev(before_reset), 0);
+        partner[2].probe(1, before_reset, 40);
+        stale_probes += 2;
+        repeat (80) @(posedge core_clk);
+        partner[2].ack_enable = 1;
+        repeat (120) @(posedge core_clk);
+        reg_read(port_reg(2, 'h1C), value);
+        assert (value >= 2 && value <= stale_probes)
+        else fail($sformatf("port 2: DROPS %0d after %0d stale messages, at least 2 after link up", value,
+                            stale_probes));
+      end
+    join
+
+    // every port through a sequence wrap
+    begin
+      realtime start;
+      start = $realtime;
+      while (partner[3].wraps == 0 || partner[3].corrupt_at.size() > 0) begin
+        #20.0;
+        if (partner[3].highest > 960 && partner[3].highest < SEQ_MOD)
+          for (int p = 0; p < 8; p++)
+            if (p != 3) begin
+              feed_set(0, p, FEED_NONE, 0);
+              feed_set(1, p, FEED_NONE, 0);
+            end
+        if ($realtime - start > 12000.0) begin
+          fail("no sequence wrap on port 3");
+          break;
+        end
+      end
+    end
+    for (int p = 0; p < 8; p++)
+      partner[p].corrupt_permille = 0;
+    partner[1].nak_loss_pct = 0;
+    partner[7].ack_loss_pct = 0;
+    drain(4000.0);
+
+    // counters where they are exact
+    repeat (100) @(posedge core_clk);
+    reg_expect(port_reg(6, 'h18), 32'(partner[6].naks_sent), "port 6 NAKS");
+    reg_expect(port_reg(6, 'h14), 32'(partner[6].replay_starts), "port 6 REPLAYS");
+    for (int p = 0; p < 8; p++)
+      reg_expect(port_reg(p, 'h10), 32'(partner[p].new_flits), $sformatf("port %0d FLITS", p));
+  endtask
+
+  task automatic run_sizes();
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 8; p++) begin
+        feed_set(s, p, FEED_SIZES, -1);
+        size_index[s][p] = 3 * p + 11 * s;
+      end
+    #800.0;
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 8; p++)
+        feed_set(s, p, FEED_RANDOM, -1);
+    #300.0;
+    drain(3000.0);
+  endtask
+
+  task automatic run_gap();
+    // port 0 from group 0 with three idle cycles between cells, ports 1, 2, 4 and 6 streaming beside it
+    feed_set(0, 0, FEED_LONG, 3);
+    feed_set(0, 1, FEED_LONG, 0);
+    feed_set(0, 2, FEED_LONG, 0);
+    feed_set(0, 4, FEED_LONG, 0);
+    feed_set(0, 6, FEED_LONG, 0);
+    feed_set(1, 3, FEED_LONG, 0);
+    feed_set(1, 5, FEED_HALF, 3);
+    feed_set(1, 7, FEED_LONG, 0);
+    #1100.0;
+    drain(3000.0);
+  endtask
+
+  task automatic run_axi();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit completed;
+    logic [31:0] defaults [8] = '{32'd64, 32'd256, 32'd1, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
+
+    // reset values of every register
+    reg_expect('h000, 32'h45574301, "ID");
+    for (int p = 0; p < 8; p++)
+      for (int r = 0; r < 8; r++)
+        reg_expect(port_reg(p, 4 * r), defaults[r], $sformatf("port %0d register %0d", p, r));
+    reg_expect('h004, 32'h0, "unmapped");
+    reg_expect('h0FC, 32'h0, "unmapped");
+    reg_expect('h200, 32'h0, "unmapped");
+    reg_expect('hFFC, 32'h0, "unmapped");
+
+    // read-only and unmapped writes change nothing
+    reg_write('h000, 32'hFFFFFFFF);
+    reg_expect('h000, 32'h45574301, "ID after a write");
+    reg_write(port_reg(3, 'h10), 32'h12345678);
+    reg_expect(port_reg(3, 'h10), 32'h0, "FLITS after a write");
+    reg_write('h200, 32'hFFFFFFFF);
+    reg_expect('h200, 32'h0, "unmapped after a write");
+
+    // widths, strobes, and the read first when both come together
+    for (int p = 0; p < 8; p++) begin
+      set_port(p, 'hFFFFFFFF, 'hFFFFFFFF, 1);
+      reg_expect(port_reg(p, 'h0), 32'h3FF, "REPLAY_TIMER width");
+      reg_expect(port_reg(p, 'h4), 32'hFFF, "SKP_INTERVAL width");
+      reg_write(port_reg(p, 'h8), 32'hFFFFFFFE);
+      reg_expect(port_reg(p, 'h8), 32'h0, "LANE_CTRL width");
+      settings[p].scramble = 0;
+      settings[p].settled_at = $realtime + 300.0;
+    end
+    reg_write(port_reg(2, 'h4), 32'h00000A55, 4'b0010);
+    reg_expect(port_reg(2, 'h4), 32'h00000AFF, "SKP_INTERVAL byte 1 strobe");
+    reg_write(port_reg(2, 'h4), 32'h00000033, 4'b0001);
+    reg_expect(port_reg(2, 'h4), 32'h00000A33, "SKP_INTERVAL byte 0 strobe");
+    settings[2].skp_interval = 'hA33;
+    settings[2].settled_at = $realtime + 300.0;
+    axi_access(1, 12'(port_reg(1, 'h0)), 32'd99, 4'hF, 1, 12'(port_reg(1, 'h0)), value, completed);
+    assert (value === 32'h3FF)
+    else fail($sformatf("read beside a write returned %08x, expected the old value 3ff", value));
+    reg_expect(port_reg(1, 'h0), 32'd99, "REPLAY_TIMER after the write beside a read");
+    settings[1].replay_timer = 99;
+
+    // settings in mid-traffic
+    for (int p = 0; p < 8; p++)
+      set_port(p, 64, 256, 1);
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 8; p++)
+        feed_set(s, p, FEED_WORKLOAD, 0);
+    #100.0;
+    set_port(0, 64, 3, 1);
+    set_port(1, 64, 17, 0);
+    set_port(2, 200, 256, 0);
+    #150.0;
+    set_port(1, 64, 17, 1);
+    set_port(3, 20, 4, 0);
+    set_port(0, 64, 0, 1);
+    #250.0;
+
+    // counters with one NAK and two dropped messages on port 4
+    partner[4].corrupt_next = 1;
+    #150.0;
+    partner[4].ack_enable = 0;
+    #60.0;
+    partner[4].probe(0, 0, 0);
+    partner[4].probe(1, seq_next(seq_next(partner[4].highest)) + 20, 30);
+    #80.0;
+    partner[4].ack_enable = 1;
+
+    // reads of a port in reset, and one that waits when the reset comes
+    fork
+      pulse_resets(0, 0, 8'h20);
+      // STATUS goes through synchronizers, so it is read well inside the reset
+      begin
+        repeat (16) @(posedge core_clk);
+        reg_expect(port_reg(5, 'h0C), 32'h1, "STATUS in reset");
+        reg_expect(port_reg(5, 'h10), 32'h0, "FLITS in reset");
+        reg_expect(port_reg(5, 'h1C), 32'h0, "DROPS in reset");
+      end
+    join
+    reg_read(port_reg(5, 'h10), value);
+    assert (value <= 32'(partner[5].new_flits + 2))
+    else fail($sformatf("port 5: FLITS %0d read right after reset", value));
+    fork
+      begin
+        reg_read(port_reg(6, 'h10), value);
+        assert (value == 0 || value <= 32'(partner[6].new_flits + 2))
+        else fail($sformatf("port 6: FLITS %0d read across a reset", value));
+      end
+      begin
+        repeat (3) @(posedge core_clk);
+        pulse_resets(0, 0, 8'h40);
+      end
+    join
+    wait_links(8'hFF);
+    drain(3000.0);
+
+    repeat (100) @(posedge core_clk);
+    reg_expect(port_reg(4, 'h18), 32'(partner[4].naks_sent), "port 4 NAKS");
+    reg_expect(port_reg(4, 'h14), 32'(partner[4].replay_starts), "port 4 REPLAYS");
+    reg_expect(port_reg(4, 'h1C), 32'd2, "port 4 DROPS");
+    for (int p = 0; p < 8; p++) begin
+      reg_expect(port_reg(p, 'h10), 32'(partner[p].new_flits), $sformatf("port %0d FLITS", p));
+      reg_expect(port_reg(p, 'h0C), 32'h0, "STATUS out of reset");
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    int active;
+
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 8; p++)
+        feed_set(s, p, FEED_RANDOM, -1);
+
+    // access right after the first reset: an ID read
+    reg_expect('h000, 32'h45574301, "ID after reset");
+    set_port(5, 64, 7, 1);
+    #300.0;
+
+    // tx reset alone, then a TLP, a message and a read in the first cycle after it
+    @(negedge core_clk);
+    pulse_resets(0, 0, 8'h04);
+    fork
+      begin
+        ewc_tlp tlp;
+        tlp = new_tlp(1, 2, 64, 0);
+        gen[1].pending[2].push_front(tlp);
+      end
+      partner[2].probe(0, 5, 0);
+      reg_read(port_reg(2, 'h10), value);
+    join
+    wait_links(8'h04);
+    #150.0;
+
+    // cfg reset alone, then a write in its first cycle
+    @(negedge core_clk);
+    pulse_resets(0, 1, 8'h00);
+    reg_write(port_reg(1, 'h0), 32'd100);
+    settings[1].replay_timer = 100;
+    reg_expect(port_reg(1, 'h0), 32'd100, "REPLAY_TIMER written right after a cfg reset");
+    reg_expect(port_reg(5, 'h4), 32'd256, "SKP_INTERVAL after a cfg reset");
+    #150.0;
+
+    // core reset alone, which keeps the settings written before it
+    set_port(5, 64, 9, 1);
+    #300.0;
+    @(negedge core_clk);
+    pulse_resets(1, 0, 8'h00);
+    fork
+      reg_expect(port_reg(5, 'h4), 32'd9, "SKP_INTERVAL after a core reset");
+      wait_ready();
+    join
+    wait_links(8'hFF);
+    #150.0;
+
+    // tx reset at each core cycle after odd and even numbers of settings writes, and in the last round both
+    // counts at the shortest offsets. Only the last write changes scrambling, so that neither the value from
+    // before the writes nor an earlier write can pass for it.
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < 8; p++) begin
+        int writes;
+        bit scramble;
+        writes = (round < 2) ? 1 + ((p + round) % 2) : 1 + p / 4;
+        scramble = settings[p].scramble;
+        for (int w = 0; w < writes; w++)
+          set_port(p, 64, 3 + w + 2 * p + round, (w == writes - 1) ? !scramble : scramble);
+        active++;
+        fork
+          automatic int port = p;
+          automatic int offset = (round < 2) ? 8 * round + p : p % 4;
+          begin
+            repeat (offset) @(posedge core_clk);
+            pulse_resets(0, 0, 8'(1 << port));
+            settings[port].settled_at = $realtime;
+            active--;
+          end
+        join_none
+      end
+      while (active > 0)
+        @(posedge core_clk);
+      wait_links(8'hFF);
+      #150.0;
+    end
+
+    // tx reset at each core cycle of a counter read
+    for (int k = 0; k < 4; k++) begin
+      fork
+        reg_read(port_reg(k, 'h10), value);
+        begin
+          repeat (2 + 3 * k) @(posedge core_clk);
+          pulse_resets(0, 0, 8'(1 << k));
+        end
+      join
+    end
+    wait_links(8'hFF);
+    for (int p = 0; p < 8; p++)
+      set_port(p, 64, 256, 1);
+
+    // cfg reset at each core cycle of a settings write
+    for (int k = 0; k < 4; k++) begin
+      settings[k].settled_at = 1.0e12;
+      fork
+        reg_write(port_reg(k, 'h4), 32'd11);
+        begin
+          repeat (1 + 2 * k) @(posedge core_clk);
+          pulse_resets(0, 1, 8'h00);
+        end
+      join
+      #40.0;
+    end
+    #250.0;
+    for (int p = 0; p < 8; p++)
+      reg_expect(port_reg(p, 'h4), 32'd256, "SKP_INTERVAL after a write cut by a cfg reset");
+    #100.0;
+
+    // core reset at each core cycle after a TLP starts
+    for (int k = 0; k < 3; k++) begin
+      @(posedge core_clk iff (xbar_sop[0] === 1'b1 && xbar_valid[0] === 1'b1));
+      repeat (k) @(negedge core_clk);
+      pulse_resets(1, 0, 8'h00);
+      wait_ready();
+      wait_links(8'hFF);
+      #50.0;
+    end
+
+    // every reset at once from a random traffic state
+    #($urandom_range(50, 200) * 1.0);
+    pulse_resets(1, 1, 8'hFF);
+    fork
+      reg_expect('h000, 32'h45574301, "ID after every reset");
+      wait_ready();
+    join
+    wait_links(8'hFF);
+    #250.0;
+    drain(3000.0);
+    for (int p = 0; p < 8; p++)
+      reg_expect(port_reg(p, 'h4), 32'd256, "SKP_INTERVAL after every reset");
+  endtask
+
+  // watchdog
+  initial begin
+    #1.0;
+    #(run_limit);
+    fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, $realtime));
+    finish_run();
+  end
+
+  initial begin : main
+    int limit;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("inject=%s", inject))
+      inject = "";
+    if ($value$plusargs("errors=%d", limit))
+      error_limit = limit;
+    quiet = !$test$plusargs("verbose");
+
+    board = new();
+    for (int s = 0; s < 2; s++) begin
+      gen[s] = new(s, board);
+      gen[s].inject = inject;
+    end
+    for (int p = 0; p < 8; p++) begin
+      settings[p] = new();
+      partner[p] = new(p, settings[p], board);
+    end
+    case (test_name)
+      "replay": run_limit = 20000.0;
+      "resets": run_limit = 25000.0;
+      default: run_limit = 12000.0;
+    endcase
+
+    start_up();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "contention": run_contention();
+      "bound": run_bound();
+      "replay": run_replay();
+      "resets": run_resets();
+      "axi": run_axi();
+      "sizes": run_sizes();
+      "gap": run_gap();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
