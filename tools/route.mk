@@ -1,0 +1,65 @@
+# Clock tree, routing, the final database and GDS, one laypnr session a
+# stage, continuing the chain of layout.mk from build/LEVEL/8_placed.odb.
+# Setup is repaired at the slow corner and hold again at the fast one, in a
+# session of its own. A run restarts at any stage, for example
+#   make -f tools/layout.mk -f tools/route.mk ewc_port-reroute FROM=10_groute
+
+ROUTE_THREADS ?= $(LAYOUT_THREADS)
+ROUTE_CPUS ?= $(LAYOUT_CPUS)
+DETAIL_ROUTE_THREADS ?= $(ROUTE_THREADS)
+DETAIL_ROUTE_CPUS ?= $(ROUTE_CPUS)
+ROUTE = taskset -c $(ROUTE_CPUS) laypnr -threads $(ROUTE_THREADS) -no_splash -exit
+DETAIL_ROUTE = taskset -c $(DETAIL_ROUTE_CPUS) laypnr -threads $(DETAIL_ROUTE_THREADS) -no_splash -exit
+
+# laypnr's own options and steps
+export CTS_ARGS ?= -max_skew 40
+export HOLD_SLACK_MARGIN ?= 0
+export SETUP_SLACK_MARGIN ?= 0
+export DETAILED_ROUTE_ARGS ?= -droute_end_iter 64
+export NUM_CORES = $(DETAIL_ROUTE_THREADS)
+export POST_DETAIL_ROUTE_TCL ?= tools/detail_route.tcl
+export POST_FINAL_TCL ?= tools/final_checks.tcl
+
+ROUTE_STAGES = 9_cts 10_groute 11_droute 12_final
+script_9_cts = cts
+script_10_groute = route_global
+script_11_droute = route_detail
+script_12_final = finish
+before_9_cts = 8_placed
+before_10_groute = 9_cts
+before_11_droute = 10_groute
+before_12_final = 11_droute
+
+# level, stage
+define route_stage
+build/$(1)/$(2).odb: build/$(1)/$(before_$(2)).odb flow/$(script_$(2)).tcl flow/report.tcl flow/setup.tcl \
+    flow/$(1).cfg.tcl tools/route.mk
+	$(call layout_env,$(1)) $(if $(filter 11_droute,$(2)),$(DETAIL_ROUTE),$(ROUTE)) \
+	  -log build/$(1)/$(2).log flow/$(script_$(2)).tcl
+	$(if $(filter 9_cts 10_groute,$(2)),$(call layout_env,$(1)) CORNER=fast STAGE=$(2) $(ROUTE) \
+	  -log build/$(1)/$(2)_hold.log flow/repair_hold.tcl)
+endef
+
+$(foreach level,ewc_port ewc_top,$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(level),$(stage)))))
+
+build/%/final.def build/%/final.v: build/%/12_final.odb
+	@test -f $@
+
+# stream and merge with KLayout; the memories have no layout of their own
+build/ewc_port/final.gds: build/ewc_port/final.def flow/gds.py
+	LEVEL=ewc_port BUILD_DIR=build/ewc_port taskset -c $(ROUTE_CPUS) klayout -zz -r flow/gds.py
+
+build/ewc_top/final.gds: build/ewc_top/final.def build/ewc_port/final.gds flow/gds.py
+	LEVEL=ewc_top BUILD_DIR=build/ewc_top BLOCK_GDS=build/ewc_port/final.gds BLOCK_LEF=$(ewc_top_BLOCK_LEF) \
+	  taskset -c $(ROUTE_CPUS) klayout -zz -r flow/gds.py
+
+.PHONY: ewc_port-routed ewc_top-routed ewc_port-gds ewc_top-gds ewc_port-reroute ewc_top-reroute
+ewc_port-routed ewc_top-routed: %-routed: build/%/12_final.odb
+ewc_port-gds ewc_top-gds: %-gds: build/%/final.gds
+
+ewc_port-reroute ewc_top-reroute: %-reroute:
+	found=; for stage in $(ROUTE_STAGES); do \
+	  if [ "$$stage" = "$(FROM)" ]; then found=1; fi; \
+	  if [ -n "$$found" ]; then rm -f build/$*/$$stage.odb; fi; \
+	done
+	$(MAKE) -f tools/layout.mk -f tools/route.mk $*-gds

@@ -1,0 +1,35 @@
+# synthesis with gatesyn, one flat netlist a level under $(BUILD)/LEVEL/
+
+BUILD ?= build
+SYNTH_THREADS ?= 4
+
+# BEAT_W is left to the RTL's default unless a trial sets it
+BEAT_W ?=
+
+# the top takes the partition's slow view once the layout has written it, and a black box before
+PORT_SLOW_LIB = $(wildcard $(BUILD)/ewc_port/ewc_port_slow.lib)
+
+PORT_RTL = $(wildcard rtl/common/*.sv rtl/port/*.sv)
+TOP_RTL = $(wildcard rtl/common/*.sv rtl/port/ewc_port.sv rtl/top/*.sv)
+
+.PHONY: synth synth-port synth-top
+
+synth: synth-port synth-top
+
+synth-port: $(BUILD)/ewc_port/synth.v
+
+synth-top: $(BUILD)/ewc_top/synth.v
+
+$(BUILD)/ewc_port/synth.v: tools/synth.tcl constraints/ewc_port.sdc $(PORT_RTL)
+	@mkdir -p $(@D)
+	gatesyn tools/synth.tcl ewc_port $(@D) $(SYNTH_THREADS) '$(BEAT_W)' > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	cp constraints/ewc_port.sdc $(@D)/synth.sdc
+	@grep 'FLOW-040' $(@D)/synth.log
+
+$(BUILD)/ewc_top/synth.v: tools/synth.tcl constraints/ewc_top.sdc $(TOP_RTL) $(PORT_SLOW_LIB)
+	@mkdir -p $(@D)
+	gatesyn tools/synth.tcl ewc_top $(@D) $(SYNTH_THREADS) '' '$(PORT_SLOW_LIB)' > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	cp constraints/ewc_top.sdc $(@D)/synth.sdc
+	@grep 'FLOW-040' $(@D)/synth.log
