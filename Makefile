@@ -1,0 +1,53 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := placed
+
+LEVELS := ewc_port ewc_top
+SIGNOFF_JOBS ?= 4
+
+include tools/synth.mk
+include tools/layout.mk
+-include tools/route.mk
+
+.PHONY: placed function early layout-check reset-xcheck scan-shift model ci signoff clean
+
+placed: ewc_port-placed ewc_top-placed
+
+# the top is placed on the partition's placed abstract
+build/ewc_top/1_floorplan.odb: build/ewc_port/ewc_port.lef
+
+# lock, design and bench of both levels, each run in a folder of its own
+function:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	    --out build/check/$$level.function || exit 1; \
+	done
+
+# constraints and taps of both placed levels
+early: build/ewc_port/8_placed.def build/ewc_top/8_placed.def
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --early build/$$level/8_placed.def \
+	    --out build/check/$$level.early || exit 1; \
+	done
+
+# floorplan and scan targets of the placed levels
+layout-check: build/ewc_port/8_placed.odb build/ewc_top/8_placed.odb
+	$(MAKE) -f tools/layout.mk layout-check
+
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+scan-shift: build/ewc_port/8_placed.odb
+	scripts/scan_shift.sh
+
+model:
+	model/murphi/run.sh
+
+ci: function
+
+signoff:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || exit 1; \
+	done
+
+clean:
+	rm -rf build/ewc_port build/ewc_top build/check
