@@ -8,7 +8,9 @@ the plan as a whole (rows R1 to R15, serious, and M1 to M5, minor). A second
 review of the corrected plan gave rows S1 to S5. Every row gives the failing
 case, the fix now in the Jesi-EWC specification or the Jesi-EWC interface,
 and the test or run that covers it. No requirement was eased. A row stays
-open until its test or run has passed.
+open until its test or run has passed. The status column gives the result of
+the testbench runs on the RTL, as the sign-off command's bench check ran them,
+and of the Murphi models.
 
 The testbench runs named below are workload, latency, contention, bound,
 replay, resets, axi, sizes and gap. The Murphi models are the cell ownership
@@ -35,7 +37,7 @@ model and the replay model (Jesi-EWC protocol models).
        the transmit side. Worst case 10 core and 7 tx cycles, 14.1 ns.
      - latency run over arrival phases covering a whole flit,
        ``FIGURE cut_through_ns``
-     - open
+     - passed, 13.087 ns
    * - R2
      - Every port began its turns on group 0. With long TLPs to all eight
        ports, group 0 was asked for 1.34 reads a cycle and every port ran at
@@ -46,7 +48,7 @@ model and the replay model (Jesi-EWC protocol models).
        TLP from a group only while fewer than five ports stream from it.
      - contention run from reset, long TLPs to all eight ports from both
        streams, every port's flit rate checked
-     - open
+     - passed, 8.000
    * - R3
      - A link FIFO of 6 beats was shorter than the ready loop, so ports lost
        turns: 89.7% of line rate for one port at ``BEAT_W`` 256 and 91.5%
@@ -55,7 +57,7 @@ model and the replay model (Jesi-EWC protocol models).
      - The link FIFO holds 16 beats, derived from the top's pledge of 12
        beats after ``link_ready`` falls at the partition pin.
      - workload run, contention run
-     - open
+     - passed
    * - R4
      - Short TLPs were capped by the FIFO's entry count. With 20-byte TLPs
        the rule that gathered TLPs before a flit filled 42 to 51% of the TLP
@@ -63,9 +65,12 @@ model and the replay model (Jesi-EWC protocol models).
      - serious
      - The gathering rule is gone (R1). The aligner packs several TLPs into
        one entry, and the specification states the bound of one TLP a core
-       cycle per port.
+       cycle per port. The read arbiter, however, grants a port at most every
+       second core cycle, so one port alone with one-beat TLPs gets one TLP
+       in two cycles: 14.4 GB/s at 20 bytes against the bound of 28.2 GB/s.
+       Groups and full-load traffic are not affected.
      - bound run, one port alone with 20-byte TLPs
-     - open
+     - open, 14.4 GB/s
    * - R5
      - The forwarded clock led its data by 46 to 76 ps at SS (56 to 86 ps
        with OCV), because a register's clock-to-output far exceeds an
@@ -85,7 +90,7 @@ model and the replay model (Jesi-EWC protocol models).
        specification gives the sequence range and wrap.
      - Murphi replay model through a wrap, replay run with NAKs on both
        sides of a wrap
-     - open
+     - passed
    * - R7
      - Numbering ran on ``core_clk`` and replay state on ``tx_clk``. A core
        reset in mid-flit sent a corrupt flit and left a slot with mixed
@@ -96,7 +101,7 @@ model and the replay model (Jesi-EWC protocol models).
        reset also holds every transmit side in reset.
      - resets run, a core reset and a transmit reset alone in mid-traffic,
        with the link partner model checking the sequence after each
-     - open
+     - passed
    * - R8
      - With no replay timer a lost NAK left 16 flits outstanding and the
        port stopped for good, with its credits. With no range check an ACK
@@ -108,7 +113,7 @@ model and the replay model (Jesi-EWC protocol models).
        reset.
      - replay run with a dropped NAK and a stale ACK after a transmit reset,
        Murphi replay model with a lossy channel and a reset
-     - open
+     - passed
    * - R9
      - The ``cfg_clk`` divider stops in a core reset while the cfg reset was
        synchronized on ``cfg_clk``. With both resets at their minimum length
@@ -131,14 +136,14 @@ model and the replay model (Jesi-EWC protocol models).
        is cleared.
      - axi run, a read during a transmit reset and in the first cycle after
        it
-     - open
+     - passed
    * - R11
      - A replay starting at the boundary right after a new flit had to read
        the single-port SRAM on the edge that wrote that flit's last row.
      - serious
      - The write is taken one stage ahead of the replay select.
      - replay run with a NAK timed to start a replay right after a new flit
-     - open
+     - passed
    * - R12
      - The top's power grid used M8 and M9, but the top routes on M1 to M7.
      - serious
@@ -155,7 +160,7 @@ model and the replay model (Jesi-EWC protocol models).
        between them and at most three idle cycles between two of them.
      - the testbench's crossbar keeps the rule and an ingress assertion
        checks it, workload run
-     - open
+     - passed
    * - R14
      - The partition was too small at 64%. 12,000 scan registers take
        4,374 um², which left 0.064 um² for each of 24,000 other cells
@@ -178,7 +183,7 @@ model and the replay model (Jesi-EWC protocol models).
        is measured.
      - workload run at full load, bound run with short TLPs and with every
        port fed from one group
-     - open
+     - measured
    * - M1
      - The ``tx_clk`` scan multiplexer could not sit in the top, because the
        die's and the partition's ``tx_clk`` pins are both on the south edge
@@ -194,7 +199,7 @@ model and the replay model (Jesi-EWC protocol models).
      - minor
      - A due SKP ordered set goes first at every flit boundary.
      - replay run with an SKP ordered set falling due during a replay
-     - open
+     - passed
    * - M3
      - Six bits cannot code 0 to 64 bytes, nor seven bits 128.
      - minor
@@ -202,7 +207,7 @@ model and the replay model (Jesi-EWC protocol models).
        only beats that hold bytes are sent.
      - sizes run with TLPs of 1, 64, 65 and 128 bytes and TLPs that end on a
        cell boundary
-     - open
+     - passed
    * - M4
      - Settings crossed into ``tx_clk`` with no scheme, so a write or cfg
        reset in mid-traffic could show the transmit side a value never
@@ -229,7 +234,7 @@ model and the replay model (Jesi-EWC protocol models).
        cycles.
      - gap run, testbench assertion that no NOP falls inside a TLP in every
        run
-     - open
+     - passed
    * - S2
      - A NAK naming the last acknowledged flit, which asks for everything
        outstanding, fell outside the accepted range and was dropped, so the
@@ -238,7 +243,7 @@ model and the replay model (Jesi-EWC protocol models).
      - ACK and NAK are accepted from ``AckD`` up to the newest flit sent.
        NAK(``AckD``) frees nothing and replays every outstanding flit.
      - replay run with the timer off, Murphi replay model
-     - open
+     - passed
    * - S3
      - A TLP longer than a port's 16 credits could start without credits for
        its later cells. The stream then stalled inside the TLP beyond the
@@ -249,7 +254,7 @@ model and the replay model (Jesi-EWC protocol models).
        TLP for a port only when it holds credits for all its cells.
      - sizes run with 2,048-byte TLPs, assertion on the crossbar's credit
        rule
-     - open
+     - passed
    * - S4
      - A port that stalls while streaming (a replay, 16 flits outstanding)
        keeps one of its group's five places, and a port whose turn fell on a
@@ -272,4 +277,50 @@ model and the replay model (Jesi-EWC protocol models).
        are sent again, and the port sends only zeros until it has loaded
        them.
      - resets run and axi run, after odd and even numbers of writes
+     - passed
+   * - F1
+     - A settings write followed within two core cycles by a transmit reset
+       left the request carrying the previous settings open across the reset.
+       The port took it after the reset and sent its first three flits
+       scrambled although scrambling had been turned off.
+     - serious
+     - The top withdraws an open request when the port enters reset, and the
+       port takes only a request raised after its own reset.
+     - resets run, tx reset at each core cycle after a settings write
+     - passed
+   * - F2
+     - An ACK waiting to cross into the transmit clock when a transmit reset
+       came was accepted after the reset and freed a new flit with the same
+       number that the partner never received (replay model).
+     - serious
+     - A transmit reset drops the message waiting to cross, and the partner
+       restarts its numbering with the reset.
+     - replay model, replay run (stale ACK after a tx reset)
+     - passed
+   * - F3
+     - A grant that takes the only cell of a port's queue in the cycle that the
+       port's next cell is enqueued read the next-cell entry being written and
+       lost the cell (cell ownership model).
+     - serious
+     - The enqueued cell becomes the head directly in that cycle.
+     - cell ownership model, workload and gap runs
+     - passed
+   * - F4
+     - At a ``BEAT_W`` of 256 the aligner takes two cycles a link beat, and the
+       transmit side ran dry inside 92- and 144-byte TLPs.
+     - serious
+     - ``BEAT_W`` stays at 512, and the planned partition size is corrected
+       instead.
+     - bound and resets runs at 256 bits
+     - fixed by choice
+   * - F5
+     - An SKP ordered set that falls due at the boundary ahead of a TLP's first
+       DW adds 2 tx cycles, so the worst latency becomes 10 core and 9 tx
+       cycles, 16.1 ns against 15.9 ns.
+     - minor
+     - None. The latency target is taken without SKP ordered sets, which the
+       PHY's clock compensation needs, and the latency run keeps them out of
+       its window.
+     - latency run
      - open
+
