@@ -1,0 +1,36 @@
+set memory_cells {fakeram7_128x64}
+set block_cells {}
+
+# outline, with the width following the netlist until it is frozen
+set die_height 84.24
+set core_margin 1.08
+set target_utilization 64
+set placement_growth 1.035
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer M5
+
+# replay memories
+set memory_halo 2.16
+set lane_cluster_height 10.8
+
+# power grid
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set supply_pin_layer M6
+
+# placement
+set tap_distance 25
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+set timing_driven_nets 10
+set place_density 0.70
+
+# picture
+set picture_width 600
+
+# scan
+set scan_pins_follow_chains 1
+set scan_chains 8

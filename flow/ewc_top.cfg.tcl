@@ -1,0 +1,57 @@
+set memory_cells {fakeregfile_128x64}
+set block_cells {ewc_port}
+
+# outline around the partition row
+set band_height 120.96
+set partition_bottom 2.16
+set partition_channel 10.368
+set keepout_width 50
+set keepout_height 40
+set keepout_gap 10.368
+set edge_margin 4.32
+set core_margin 1.08
+set partitions_west 4
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# cell buffer groups
+set memory_halo 2.16
+set memory_pair_channel 6.48
+set memory_north_margin 4.32
+
+# power grid
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0}
+set m7_strap {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
+set m5_memory_strap {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3}
+set via_cut_pitch_m6_m7 0.078
+set supply_pin_layer M7
+
+# placement
+set tap_distance 25
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+set timing_driven_nets 10
+set place_density 0.60
+
+# registers held near the east-edge pins
+set east_region_width 80
+set east_registers {^(u_regs|u_cfg_reset|u_acknak_pipe\.(seq|nak|valid))[.\\\[$]}
+
+# the partition keeps 460 of its 709 ps for itself, so each link's pipeline
+# register stands three quarters of the way out and the long half of the run
+# is before it
+set link_registers {^g_link\\\[([0-9]+)\\\]\.u_link_tx\.link_}
+set link_register_share 0.75
+set link_region_offset 4.32
+set link_region_width 48
+set link_region_height 32
+
+# picture
+set picture_width 900
+
+# scan
+set scan_pins_follow_chains 0
+set scan_chains 16

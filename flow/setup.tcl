@@ -1,0 +1,57 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+file mkdir $build_dir
+
+set_thread_count 4
+
+source $flow_dir/$level.cfg.tcl
+
+# one corner a session, slow unless asked, every threshold voltage that
+# synthesis may pick
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set process [dict get {slow SS typical TT fast FF} $corner]
+foreach vt {RVT LVT SLVT} {
+  foreach group [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                   OA_${vt}_${process}_nldm_211120.lib.gz SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+                   SEQ_${vt}_${process}_nldm_220123.lib] {
+    read_liberty $lib_dir/asap7sc7p5t_$group
+  }
+}
+foreach memory $memory_cells {
+  read_liberty $lib_dir/$memory.lib
+}
+if {$block_cells ne ""} {
+  read_liberty [string map [list _slow.lib _$corner.lib] $::env(BLOCK_LIB)]
+}
+
+proc read_physical_libraries {} {
+  read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach memory $::memory_cells {
+    read_lef $::platform_dir/lef/$memory.lef
+  }
+  if {$::block_cells ne ""} {
+    read_lef $::env(BLOCK_LEF)
+  }
+}
+
+proc read_constraints {{sdc ""}} {
+  read_sdc [expr {$sdc eq "" ? $::env(SDC) : $sdc}]
+  source $::platform_dir/setRC.tcl
+}
+
+proc open_stage {stage {sdc ""}} {
+  read_db $::build_dir/$stage.odb
+  read_constraints $sdc
+}
+
+proc save_stage {stage} {
+  write_db $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+  puts "saved $stage"
+}

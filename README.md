@@ -8,7 +8,7 @@ eight x4 ports with forwarded-clock lanes. The top level, `ewc_top`, holds the
 cell buffer in 32 two-port SRAMs and eight copies of the hardened partition
 `ewc_port`, each with a 16-flit replay buffer in four single-port SRAMs.
 
-![ewc_top placed](doc/images/ewc_top_placed.png)
+![ewc_top placed](runs/ewc_top_placed.png)
 
 The design is **not signed off**. It has reached placement at both levels; clock
 tree, routing, GDS and the whole sign-off run are still to come.
