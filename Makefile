@@ -8,7 +8,7 @@ include tools/synth.mk
 include tools/layout.mk
 -include tools/route.mk
 
-.PHONY: placed function early layout-check reset-xcheck scan-shift model ci signoff clean
+.PHONY: placed function mutants early layout-check reset-xcheck scan-shift model ci signoff clean
 
 placed: ewc_port-placed ewc_top-placed
 
@@ -22,6 +22,12 @@ function:
 	    --out build/check/$$level.function || exit 1; \
 	done
 
+mutants:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only mutants \
+	    --out build/check/$$level.mutants || exit 1; \
+	done
+
 # constraints and taps of both placed levels
 early: build/ewc_port/8_placed.def build/ewc_top/8_placed.def
 	for level in $(LEVELS); do \
@@ -29,9 +35,8 @@ early: build/ewc_port/8_placed.def build/ewc_top/8_placed.def
 	    --out build/check/$$level.early || exit 1; \
 	done
 
-# floorplan and scan targets of the placed levels
-layout-check: build/ewc_port/8_placed.odb build/ewc_top/8_placed.odb
-	$(MAKE) -f tools/layout.mk layout-check
+# floorplan and scan targets of the placed levels, and the check seen to fail
+layout-check: ewc_port-check ewc_top-check layout-check-fails
 
 reset-xcheck:
 	scripts/reset_xcheck.sh
