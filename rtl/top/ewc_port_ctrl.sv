@@ -43,7 +43,7 @@ module ewc_port_ctrl (
       toggle_seen <= settings_toggle & cfg_run;
       pending <= (settings_toggle != toggle_seen) | !cfg_run | tx_reset | (pending & !load);
       loaded <= load;
-      cfg_req <= loaded | (cfg_req & !cfg_ack & !tx_reset);
+      cfg_req <= loaded | (cfg_req & !cfg_ack & !tx_reset & cfg_run);
     end
   end
 

@@ -433,6 +433,20 @@ module ewc_top (
   );
 
   // settings and counters
+  // the slave's handshake registers are not clocked while a core reset stops
+  // cfg_clk, so its ready and valid outputs are held low until cfg_run rises
+  logic axi_awready;
+  logic axi_wready;
+  logic axi_bvalid;
+  logic axi_arready;
+  logic axi_rvalid;
+
+  assign s_axi_awready = axi_awready & cfg_run;
+  assign s_axi_wready = axi_wready & cfg_run;
+  assign s_axi_bvalid = axi_bvalid & cfg_run;
+  assign s_axi_arready = axi_arready & cfg_run;
+  assign s_axi_rvalid = axi_rvalid & cfg_run;
+
   ewc_regs u_regs (
     .cfg_clk(cfg_clock),
     .core_clk(core_clock),
@@ -440,19 +454,19 @@ module ewc_top (
     .cfg_run(cfg_run),
     .cfg_phase(cfg_phase),
     .s_axi_awvalid(s_axi_awvalid),
-    .s_axi_awready(s_axi_awready),
+    .s_axi_awready(axi_awready),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_wvalid(s_axi_wvalid),
-    .s_axi_wready(s_axi_wready),
+    .s_axi_wready(axi_wready),
     .s_axi_wdata(s_axi_wdata),
     .s_axi_wstrb(s_axi_wstrb),
-    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bvalid(axi_bvalid),
     .s_axi_bready(s_axi_bready),
     .s_axi_bresp(s_axi_bresp),
     .s_axi_arvalid(s_axi_arvalid),
-    .s_axi_arready(s_axi_arready),
+    .s_axi_arready(axi_arready),
     .s_axi_araddr(s_axi_araddr),
-    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rvalid(axi_rvalid),
     .s_axi_rready(s_axi_rready),
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp),
