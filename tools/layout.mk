@@ -48,7 +48,7 @@ $(foreach level,ewc_port ewc_top,\
     $(eval $(call layout_stage,$(level),$(stage),build/$(level)/$(before_$(stage)).odb))))
 
 # abstract and timing views of the placed partition, one session a corner
-build/ewc_port/ewc_port.lef build/ewc_port/ewc_port_slow.lib: build/ewc_port/8_placed.odb flow/views.tcl
+build/ewc_port/ewc_port.lef build/ewc_port/ewc_port_slow.lib &: build/ewc_port/8_placed.odb flow/views.tcl
 	$(call layout_env,ewc_port) CORNER=slow $(LAYOUT) -log build/ewc_port/views_slow.log flow/views.tcl
 
 build/ewc_port/ewc_port_typical.lib build/ewc_port/ewc_port_fast.lib: build/ewc_port/ewc_port_%.lib: build/ewc_port/8_placed.odb flow/views.tcl

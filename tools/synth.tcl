@@ -68,7 +68,7 @@ set_layout_estimate -figures {pin_trees 16}
 set SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
-synthesize -effort high -removed $out/removed.txt
+synthesize -effort high -removed $out/removed.txt -stages $out/stages
 
 # results
 write_netlist -flat $out/synth.v
