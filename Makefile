@@ -7,8 +7,10 @@ SIGNOFF_JOBS ?= 4
 include tools/synth.mk
 include tools/layout.mk
 -include tools/route.mk
+include tools/eqcheck.mk
 
-.PHONY: placed function mutants early layout-check reset-xcheck scan-shift model ci signoff clean
+.PHONY: placed function mutants early layout-check reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
+  model ci signoff clean
 
 placed: ewc_port-placed ewc_top-placed
 
@@ -41,13 +43,24 @@ layout-check: ewc_port-check ewc_top-check layout-check-fails
 reset-xcheck:
 	scripts/reset_xcheck.sh
 
-scan-shift: build/ewc_port/8_placed.odb
+# the reset check must catch a scrambler without its reset
+reset-xcheck-fails:
+	status=0; RTL_PATCH=tests/cases/reset_xcheck_scrambler_no_reset.patch SCENARIOS=tx0 \
+	  OUT=build/reset_xcheck_fault scripts/reset_xcheck.sh || status=$$?; \
+	  test $$status -ne 0 && grep -q 'unknown phy' build/reset_xcheck_fault/tx0.log
+
+scan-shift: build/ewc_port/8_placed.odb build/ewc_top/8_placed.odb
 	scripts/scan_shift.sh
+
+# the scan check must catch a chain broken at its middle register
+scan-shift-fails: build/ewc_port/8_placed.odb
+	! BREAK_CHAIN=5 scripts/scan_shift.sh ewc_port
 
 model:
 	model/murphi/run.sh
 
-ci: function
+ci: function mutants placed early layout-check reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
+  eqcheck eqcheck-fails
 
 signoff:
 	for level in $(LEVELS); do \

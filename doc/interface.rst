@@ -173,7 +173,8 @@ changes the ``s_axi_*`` signals only at the end of a core cycle in which
 the AXI4-Lite port is frozen then.
 
 The tx clocks are asynchronous to core_clk and to each other. In shift mode
-(``test_mode`` high) every register is clocked by ``scan_clk``.
+(``test_mode`` high) every register is clocked by ``scan_clk``. In functional
+mode ``scan_out`` has no defined value and ``scan_in`` is not read.
 
 Crossbar ingress
 ----------------

@@ -1,0 +1,80 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Slack is setup at
+the SS corner with 5% OCV and the specification's uncertainty, in ps, with
+ideal clocks before the clock tree. Hold was not yet timed in any run. A record
+of each run that decided something is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS core_clk
+     - WNS tx_clk
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - synthesis, BEAT_W 512
+     - ewc_port
+     - synthesis
+     - -8.1
+     - -69.8
+     -
+     - not run
+     -
+     -
+     - 42,122 cells, 9,263 um2
+   * - synthesis, BEAT_W 256
+     - ewc_port
+     - synthesis
+     - -16.9
+     - -36.9
+     -
+     - not run
+     -
+     -
+     - 38,496 cells, 8,844 um2
+   * - synthesis
+     - ewc_top
+     - synthesis
+     - -208.5
+     -
+     -
+     - not run
+     -
+     -
+     - 56,907 cells, 18,660 um2
+   * - placement, commit 13bfb3a
+     - ewc_port
+     - detailed placement
+     - 0.0
+     - -14.5
+     - -59.4
+     - not run
+     - 0
+     - not run
+     - 209.1 x 84.2 um, 64.0%
+   * - placement, commit 13bfb3a
+     - ewc_top
+     - detailed placement
+     - -2,632.9
+     - -2,967.1
+     - -1,136,561 (core_clk)
+     - not run
+     - 0
+     - not run
+     - 1,814.4 x 207.4 um, 46.2%
+
+Synthesis slack is the plain path report with no wires and no repair; the
+synthesis tool's own estimate met every clock within 2 ps. The overflow
+figures come from one global route after placement, outside the flow.
+Placement figures come from a clean clone of the named commit
+(``make placed``, 2 minutes).
+
+Records: beat_width.rst (choice of BEAT_W), top_placement.rst (why the top
+misses core_clk at placement), mutants.rst (the first mutant run).

@@ -1,0 +1,31 @@
+First mutant run
+================
+
+``signoff run signoff/ewc_top.toml --only mutants`` on commit 475e64a, with
+``-j 4``, took 18 minutes. The control draw passed. The draw over all modules
+caught 24 of 30 mutants (one more was proved equivalent), against the bar of
+26::
+
+  FAIL  mutants      1 of 2 items passed, 1090 s
+        fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what the bench missed
+   * - ``u_port2.u_cdc_fifo.rd_rst_n`` stuck at 1
+     - no transmit reset of port 2 while its crossing FIFO holds data
+   * - bit 8 of ``u_port7.u_flit_tx.skp_count`` stuck at 0
+     - SKP spacing at the default interval of 256 is not checked on port 7
+   * - ``u_port6.u_stat.drops[1]`` stuck at 0
+     - no exact DROPS count of 2 or more on port 6
+   * - ``u_port2.u_acknak.msg_nak`` stuck at 1
+     - a replay with no NAK or timer behind it is not flagged
+   * - ``u_port0.u_aligner.piece_sop`` stuck at 1
+     - no test reaches the aligner's piece start mark on port 0
+   * - ``wd_in[61]`` of lane 2's replay SRAM of port 7 stuck at 1
+     - no replay on port 7
+
+Mutants are drawn per instance, so checks that touch only some ports leave
+survivors. The fix is to spread each check over all eight ports.
