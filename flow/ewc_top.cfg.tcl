@@ -1,10 +1,10 @@
 set memory_cells {fakeregfile_128x64}
 set block_cells {ewc_port}
 
-# outline around the partition row
+# outline around the partition row; channels stay under the 10 um limit after the 0.432 um snap
 set band_height 120.96
 set partition_bottom 2.16
-set partition_channel 10.368
+set partition_channel 9.504
 set keepout_width 50
 set keepout_height 40
 set keepout_gap 10.368
