@@ -21,6 +21,11 @@ sdc = ["constraints/ewc_port.sdc"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+# the bench is the top's, so the top's cell buffer macro needs its model here
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
