@@ -10,7 +10,7 @@ include tools/layout.mk
 include tools/eqcheck.mk
 
 .PHONY: placed function mutants early layout-check reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
-  model ci signoff clean
+  model ci ci-steps signoff clean
 
 placed: ewc_port-placed ewc_top-placed
 
@@ -59,8 +59,13 @@ scan-shift-fails: build/ewc_port/8_placed.odb
 model:
 	model/murphi/run.sh
 
-ci: function mutants placed early layout-check reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
+CI_STEPS = function mutants placed early layout-check reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
   eqcheck eqcheck-fails
+
+ci-steps:
+	@echo $(words $(CI_STEPS))
+
+ci: $(CI_STEPS)
 
 signoff:
 	for level in $(LEVELS); do \
