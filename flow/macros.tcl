@@ -39,7 +39,8 @@ if {$level eq "ewc_port"} {
   set master [[ord::get_db] findMaster fakeram7_128x64]
   set memory_width [expr {[$master getWidth] / double($dbu)}]
   set lane_pitch [expr {($core_x1 - $core_x0) / 4.0}]
-  set y [snap [expr {$core_y0 + $lane_cluster_height}] 0.27]
+  # 2.16 um puts the row edge on the M4 track grid too, so the memory pins get access points
+  set y [snap [expr {$core_y0 + $lane_cluster_height}] 2.16]
   foreach name $memories lane {0 1 2 3} {
     set centre [expr {$core_x0 + ($lane + 0.5) * $lane_pitch}]
     set x [snap [expr {$centre - $memory_width / 2.0}] 0.432]
@@ -80,7 +81,8 @@ if {$level eq "ewc_port"} {
   set pair_width [expr {2 * $memory_width + $memory_pair_channel}]
   set pair_pitch [expr {$pair_width + 2 * $memory_halo}]
   set group_width [expr {$per_group / 2 * $pair_pitch - 2 * $memory_halo}]
-  set y [snap [expr {$core_y1 - $memory_north_margin - $memory_height}] 0.27]
+  # on the M4 track grid as well as on a row, so the memory pins get access points
+  set y [snap [expr {$core_y1 - $memory_north_margin - $memory_height}] 2.16]
   set group_gap [expr {2 * $memory_pair_channel}]
   foreach group {0 1} {
     set group_x [expr {$group == 0 ? $middle - $group_gap / 2.0 - $group_width : $middle + $group_gap / 2.0}]
