@@ -1,7 +1,4 @@
-# Clock tree, routing, the final database and GDS, one laypnr session a
-# stage, continuing the chain of layout.mk from build/LEVEL/8_placed.odb.
-# Setup is repaired at the slow corner and hold again at the fast one, in a
-# session of its own. A run restarts at any stage, for example
+# A run restarts at any stage after placement, for example
 #   make -f tools/layout.mk -f tools/route.mk ewc_port-reroute FROM=10_groute
 
 ROUTE_THREADS ?= $(LAYOUT_THREADS)
@@ -13,7 +10,7 @@ DETAIL_ROUTE = taskset -c $(DETAIL_ROUTE_CPUS) laypnr -threads $(DETAIL_ROUTE_TH
 
 # laypnr's own options and steps
 export CTS_ARGS ?= -max_skew 40
-export HOLD_SLACK_MARGIN ?= 0
+export HOLD_SLACK_MARGIN ?= 1
 export SETUP_SLACK_MARGIN ?= 0
 export DETAILED_ROUTE_ARGS ?= -droute_end_iter 64
 export NUM_CORES = $(DETAIL_ROUTE_THREADS)
@@ -30,14 +27,20 @@ before_10_groute = 9_cts
 before_11_droute = 10_groute
 before_12_final = 11_droute
 
+# hold again after the stages that change cells, one session a corner and
+# mode, after setup at the slow corner in functional mode
+HOLD_SESSIONS ?= fast:func slow:shift fast:shift
+hold_session = $(call layout_env,$(1)) STAGE=$(2) CORNER=$(word 1,$(subst :, ,$(3))) \
+  SIGNOFF_MODE=$(word 2,$(subst :, ,$(3))) $(ROUTE) -log build/$(1)/$(2)_hold_$(subst :,_,$(3)).log \
+  flow/repair_hold.tcl
+
 # level, stage
 define route_stage
 build/$(1)/$(2).odb: build/$(1)/$(before_$(2)).odb flow/$(script_$(2)).tcl flow/report.tcl flow/setup.tcl \
-    flow/$(1).cfg.tcl tools/route.mk
+    flow/$(1).cfg.tcl flow/repair_hold.tcl tools/route.mk
 	$(call layout_env,$(1)) $(if $(filter 11_droute,$(2)),$(DETAIL_ROUTE),$(ROUTE)) \
 	  -log build/$(1)/$(2).log flow/$(script_$(2)).tcl
-	$(if $(filter 9_cts 10_groute,$(2)),$(call layout_env,$(1)) CORNER=fast STAGE=$(2) $(ROUTE) \
-	  -log build/$(1)/$(2)_hold.log flow/repair_hold.tcl)
+	$(if $(filter 9_cts 10_groute 11_droute,$(2)),$(foreach session,$(HOLD_SESSIONS),$(call hold_session,$(1),$(2),$(session)) && ):)
 endef
 
 $(foreach level,ewc_port ewc_top,$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(level),$(stage)))))
@@ -52,6 +55,19 @@ build/ewc_port/final.gds: build/ewc_port/final.def flow/gds.py
 build/ewc_top/final.gds: build/ewc_top/final.def build/ewc_port/final.gds flow/gds.py
 	LEVEL=ewc_top BUILD_DIR=build/ewc_top BLOCK_GDS=build/ewc_port/final.gds BLOCK_LEF=$(ewc_top_BLOCK_LEF) \
 	  taskset -c $(ROUTE_CPUS) klayout -zz -r flow/gds.py
+
+# the routed partition's abstract and timing views, one session a corner,
+# for the top's final run
+build/ewc_port/final/ewc_port.lef build/ewc_port/final/ewc_port_slow.lib &: build/ewc_port/12_final.odb flow/views_final.tcl
+	$(call layout_env,ewc_port) CORNER=slow $(ROUTE) -log build/ewc_port/views_final_slow.log flow/views_final.tcl
+
+build/ewc_port/final/ewc_port_typical.lib build/ewc_port/final/ewc_port_fast.lib: build/ewc_port/final/ewc_port_%.lib: \
+    build/ewc_port/12_final.odb flow/views_final.tcl
+	$(call layout_env,ewc_port) CORNER=$* $(ROUTE) -log build/ewc_port/views_final_$*.log flow/views_final.tcl
+
+.PHONY: ewc_port-final-views
+ewc_port-final-views: build/ewc_port/final/ewc_port.lef \
+  $(foreach corner,slow typical fast,build/ewc_port/final/ewc_port_$(corner).lib)
 
 .PHONY: ewc_port-routed ewc_top-routed ewc_port-gds ewc_top-gds ewc_port-reroute ewc_top-reroute
 ewc_port-routed ewc_top-routed: %-routed: build/%/12_final.odb
