@@ -1,0 +1,249 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/report.tcl
+open_stage 8_placed
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# the platform prices clock wires at 51 ohm/um, but the tree is routed on M5
+# at 19, and the overestimate makes the builder stack buffers
+set_wire_rc -clock -layer M5
+
+proc instance_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# each memory gets a clock buffer of its own at its pin, which the tree
+# takes for a sink: its clock pin loads 25 fF, which would slow every
+# register below the net that it hangs on
+set memory_buffers {}
+set memory_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $memory_cells} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set index [expr {[llength $memory_buffers] / 2}]
+    set net [odb::dbNet_create $block memory${index}_clk]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $memory_master memory${index}_clk_buffer]
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend memory_buffers $buffer $inst
+  }
+}
+
+# each lane's output registers and its forwarded clock cell hang on one leaf
+# buffer of their own, so that clock and data leave one net
+set lane_leaves {}
+set lane_cells {}
+if {$level eq "ewc_port"} {
+  set db [ord::get_db]
+  set leaf_master [$db findMaster BUFx16f_ASAP7_75t_L]
+  set scan_master [$db findMaster BUFx2_ASAP7_75t_L]
+  set lane_register [$db findMaster SDFHx1_ASAP7_75t_R]
+  set lane_driver [$db findMaster INVx4_ASAP7_75t_L]
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set loads {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string match "u_lane_tx.u_lane${lane}.lane_data*" $name]} {
+        lappend loads [$inst findITerm CLK]
+      } elseif {$name eq "u_lane_tx.u_lane${lane}.u_fwd_clk.u_inv"} {
+        lappend loads [$inst findITerm A]
+      }
+    }
+    set root [[lindex $loads 0] getNet]
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      if {[$iterm getNet] ne $root} {
+        error "lane $lane: its clock loads are on more than one net"
+      }
+      lassign [instance_centre [$iterm getInst]] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set leaf_net [odb::dbNet_create $block lane${lane}_clk]
+    $leaf_net setSigType CLOCK
+    set leaf [odb::dbInst_create $block $leaf_master lane${lane}_clk_leaf]
+    [$leaf findITerm A] connect $root
+    [$leaf findITerm Y] connect $leaf_net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $leaf setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $leaf setPlacementStatus PLACED
+    lappend lane_leaves $leaf
+
+    # the register and the inverter to the pin are fixed cells, because an
+    # RVT register with a strong LVT inverter puts the data in the middle of
+    # the window around the forwarded clock and keeps rise and fall close.
+    # The scan chain gets a buffer of its own at the register's output, or
+    # the wire to the next register would load some bits alone and spread
+    # the lane by tens of picoseconds
+    set buffered 0
+    set kept {}
+    foreach bterm [$block getBTerms] {
+      if {![string match "lane${lane}_data*" [$bterm getName]]} {
+        continue
+      }
+      set net [$bterm getNet]
+      set previous ""
+      set driver [driver_of $net]
+      while {$driver ne ""} {
+        set inst [$driver getInst]
+        lappend kept $inst $net
+        if {[string match "u_lane_tx.u_lane${lane}.lane_data*" [$inst getName]]} {
+          break
+        }
+        set previous $inst
+        set net [[$inst findITerm A] getNet]
+        set driver [driver_of $net]
+      }
+      set others {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $previous} {
+          lappend others $iterm
+        }
+      }
+      if {[llength $others]} {
+        set scan_net [odb::dbNet_create $block lane${lane}_scan_$buffered]
+        set buffer [odb::dbInst_create $block $scan_master lane${lane}_scan_buffer_$buffered]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $scan_net
+        foreach iterm $others {
+          $iterm disconnect
+          $iterm connect $scan_net
+        }
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend kept $buffer ""
+        incr buffered
+      }
+    }
+    foreach {inst net} $kept {
+      if {$net ne ""} {
+        set master [expr {[string match SDF* [[$inst getMaster] getName]] ? $lane_register : $lane_driver}]
+        $inst swapMaster $master
+        $net setDoNotTouch 1
+      }
+      $inst setDoNotTouch 1
+      lappend lane_cells $inst
+    }
+    puts "lane $lane: [llength $loads] clock loads on [$leaf getName], $buffered scan outputs buffered"
+  }
+  foreach leaf $lane_leaves {
+    $leaf setDoNotTouch 1
+  }
+}
+
+global_connect
+detailed_placement
+
+# later legalization must not move the lane cells apart again
+foreach inst $lane_cells {
+  $inst setPlacementStatus FIRM
+}
+set skipped [lmap leaf $lane_leaves {[[$leaf findITerm Y] getNet] getName}]
+foreach {buffer memory} $memory_buffers {
+  $buffer setDoNotTouch 1
+  lappend skipped [[[$buffer findITerm Y] getNet] getName]
+}
+set_cts_config -skip_nets $skipped
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
+  {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+
+set memory_levels {}
+foreach {buffer memory} $memory_buffers {
+  set levels [list [[$buffer findITerm A] getNet]]
+  for {set up 0} {$up < 3} {incr up} {
+    set driver [driver_of [lindex $levels end]]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lappend levels [[[$driver getInst] findITerm A] getNet]
+  }
+  lappend memory_levels $buffer $memory $levels
+}
+
+# port budgets now count from the mean arrival at the registers
+delete_clock [get_clocks -quiet *_ports]
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# each memory then moves up the tree to the level that leaves the most setup
+# slack on the worse of its write and read sides: read data comes about
+# 220 ps after the clock, so the read paths want an earlier clock than the
+# registers get
+proc memory_slack {inst} {
+  set cell [get_cells [$inst getName]]
+  set worst 1e9
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  foreach path [concat [find_timing_paths -path_delay max -to $inputs -group_path_count 1] \
+                  [find_timing_paths -path_delay max -from $cell -group_path_count 1]] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+foreach {buffer memory levels} $memory_levels {
+  set input [$buffer findITerm A]
+  $buffer setDoNotTouch 0
+  set best ""
+  foreach net $levels {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set slack [memory_slack $memory]
+    puts [format "%s on %s: %.1f ps" [$memory getName] [$net getName] $slack]
+    if {$best eq "" || $slack > $best_slack} {
+      set best $net
+      set best_slack $slack
+    }
+  }
+  $input disconnect
+  $input connect $best
+  $buffer setDoNotTouch 1
+}
+estimate_parasitics -placement
+report_stage 9_cts_tree
+
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 9_cts
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded
+
+save_stage 9_cts

@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/report.tcl
+set ::clock_tree_built 1
+open_stage 9_cts
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+
+# routes
+global_route -verbose -congestion_report_file $build_dir/10_groute_congestion.rpt \
+  {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+estimate_parasitics -global_routing
+report_stage 10_groute_routed
+
+# repair on the routed wires, then route what the repair changed
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+global_route -start_incremental
+repair_design
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/10_groute_congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage 10_groute
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded
+
+save_stage 10_groute
