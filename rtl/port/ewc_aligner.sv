@@ -38,6 +38,7 @@ module ewc_aligner #(
   logic [BEAT_W-1:0] piece_data;
   logic          room;
   logic          piece;
+  logic [CW-1:0] acc_count;
 
   assign beat_dws = head_eop ? 5'(head_bytes[5:2]) + 5'd1 : 5'd16;
   assign masked_data[7:0] = head_data[7:0];
@@ -70,12 +71,18 @@ module ewc_aligner #(
     assign piece_data = piece_index ? masked_data[511:256] : masked_data[255:0];
   end
 
+  logic          flush;
+
   assign room = fifo_free > FW'(out_valid);
-  assign piece = head_valid && room;
+
+  // carried DWs of an ended TLP go out alone ahead of a TLP that starts with more
+  // than one piece, because that TLP's first entry is held until its first cell is
+  // in, and the ended TLP's tail must not wait with it
+  assign flush = head_valid && room && piece_sop && !piece_eop && acc_count != '0;
+  assign piece = head_valid && room && !flush;
   assign head_take = piece && last_piece;
 
   // merge with the carried DWs
-  logic [CW-1:0]       acc_count;
   logic [BEAT_W-1:0]   acc_data;
   logic [2*BEAT_W-1:0] shifted;
   logic [2*BEAT_W-1:0] merged;
