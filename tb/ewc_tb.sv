@@ -937,9 +937,17 @@ module ewc_tb;
     partner[0].corrupt_permille = 15;
     partner[3].corrupt_at = '{1019, 1022, 1023, 1, 3};
     partner[1].nak_loss_pct = 100;
-    set_port(1, 40, 256, 1);
+    set_port(1, 40, 300, 1);
     set_port(5, 64, 5, 1);
-    set_port(6, 0, 256, 1);
+    set_port(6, 0, 300, 1);
+
+    // an SKP interval above 256 on the other ports, so that every bit of the flit count is used
+    for (int p = 0; p < 8; p++)
+      if (p != 1 && p != 5 && p != 6) begin
+        reg_write(port_reg(p, 'h4), 32'd300);
+        settings[p].skp_interval = 300;
+        settings[p].settled_at = $realtime + 300.0;
+      end
     for (int s = 0; s < 2; s++)
       for (int p = 0; p < 8; p++)
         feed_set(s, p, FEED_LONG, 0);
@@ -947,12 +955,15 @@ module ewc_tb;
     feed_depth = 1;
 
     fork
-      // an error now and then on ports 1 and 5
+      // an error now and then on ports 1, 5 and 7, and on port 2 away from its reset
       begin
         repeat (8) begin
           #500.0;
           partner[1].corrupt_next = 1;
           partner[5].corrupt_next = 1;
+          partner[7].corrupt_next = 1;
+          if ($realtime < 1400.0 || $realtime > 2600.0)
+            partner[2].corrupt_next = 1;
         end
       end
       // NAK of the newest flit on port 4 at swept delays
@@ -1004,6 +1015,11 @@ module ewc_tb;
                             stale_probes));
       end
     join
+
+    // port 5 also counts to an SKP interval above 256
+    reg_write(port_reg(5, 'h4), 32'd300);
+    settings[5].skp_interval = 300;
+    settings[5].settled_at = $realtime + 300.0;
 
     // every port through a sequence wrap
     begin
@@ -1063,6 +1079,19 @@ module ewc_tb;
     feed_set(1, 7, FEED_LONG, 0);
     #1100.0;
     drain(3000.0);
+
+    // on every port a one-cell TLP, then one with three idle cycles after its first cell. The first TLP's
+    // last beat shares a crossing FIFO entry with the start of the second, and the load is kept light so
+    // that the gap reaches the aligner.
+    for (int round = 0; round < 6; round++)
+      for (int k = 0; k < 4; k++) begin
+        for (int s = 0; s < 2; s++) begin
+          gen[s].push(new_tlp(s, 2 * k + s, $urandom_range(97, 124), 0));
+          gen[s].push(new_tlp(s, 2 * k + s, $urandom_range(257, 384), 3));
+        end
+        repeat (12) @(posedge core_clk);
+      end
+    drain(2000.0);
   endtask
 
   task automatic run_axi();
@@ -1163,12 +1192,29 @@ module ewc_tb;
       end
     join
     wait_links(8'hFF);
+
+    // two dropped messages on the other ports, and a third on the odd ones
+    for (int p = 0; p < 8; p++)
+      partner[p].ack_enable = (p == 4);
+    #30.0;
+    for (int p = 0; p < 8; p++)
+      if (p != 4) begin
+        partner[p].probe(0, 0, 0);
+        partner[p].probe(1, seq_add(partner[p].highest, 22), 16);
+        if (p % 2 == 1)
+          partner[p].probe(0, seq_add(partner[p].highest, 40), 32);
+      end
+    #40.0;
+    for (int p = 0; p < 8; p++)
+      partner[p].ack_enable = 1;
     drain(3000.0);
 
     repeat (100) @(posedge core_clk);
-    reg_expect(port_reg(4, 'h18), 32'(partner[4].naks_sent), "port 4 NAKS");
-    reg_expect(port_reg(4, 'h14), 32'(partner[4].replay_starts), "port 4 REPLAYS");
-    reg_expect(port_reg(4, 'h1C), 32'd2, "port 4 DROPS");
+    for (int p = 0; p < 8; p++) begin
+      reg_expect(port_reg(p, 'h18), 32'(partner[p].naks_sent), $sformatf("port %0d NAKS", p));
+      reg_expect(port_reg(p, 'h14), 32'(partner[p].replay_starts), $sformatf("port %0d REPLAYS", p));
+      reg_expect(port_reg(p, 'h1C), (p == 4) ? 32'd2 : 32'(2 + p % 2), $sformatf("port %0d DROPS", p));
+    end
     for (int p = 0; p < 8; p++) begin
       reg_expect(port_reg(p, 'h10), 32'(partner[p].new_flits), $sformatf("port %0d FLITS", p));
       reg_expect(port_reg(p, 'h0C), 32'h0, "STATUS out of reset");

@@ -35,6 +35,12 @@ package ewc_tb_pkg;
     return (s <= 1) ? SEQ_MOD : s - 1;
   endfunction
 
+  function automatic int seq_add(int s, int count);
+    for (int i = 0; i < count; i++)
+      s = seq_next(s);
+    return s;
+  endfunction
+
   function automatic int seq_dist(int from, int to);
     return ((to % SEQ_MOD) - (from % SEQ_MOD) + SEQ_MOD) % SEQ_MOD;
   endfunction
