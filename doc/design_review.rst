@@ -10,7 +10,7 @@ case, the fix now in the Jesi-EWC specification or the Jesi-EWC interface,
 and the test or run that covers it. No requirement was eased. A row stays
 open until its test or run has passed. The status column gives the result of
 the testbench runs on the RTL, as the sign-off command's bench check ran them,
-and of the Murphi models.
+and of the Murphi models, and of the four-state reset simulation for R9.
 
 The testbench runs named below are workload, latency, contention, bound,
 replay, resets, axi, sizes and gap. The Murphi models are the cell ownership
@@ -125,7 +125,7 @@ model and the replay model (Jesi-EWC protocol models).
        core reset.
      - resets run, both resets together at minimum length from a random
        start, four-state reset simulation
-     - open
+     - passed
    * - R10
      - An AXI4-Lite read of a port in transmit reset sent its snapshot
        request to a responder held in reset, so RVALID never rose and every
@@ -323,4 +323,13 @@ model and the replay model (Jesi-EWC protocol models).
        its window.
      - latency run
      - open
-
+   * - F6
+     - A one-cell TLP of two beats whose tail was carried to be packed with the
+       next TLP ended up in that TLP's first entry, which is held until the
+       next TLP's first cell is in. With three idle cycles between that TLP's
+       cells, the transmit side placed a NOP inside the first TLP.
+     - serious
+     - The carried tail of an ended TLP goes out in an entry of its own ahead
+       of a TLP that starts with more than one piece.
+     - gap run (third phase)
+     - passed

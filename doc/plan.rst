@@ -31,16 +31,18 @@ Levels and units
      - routing layers
    * - ``ewc_top``
      - 1
-     - 38,000
+     - 57,000, 23,650 of them registers
      - 32 two-port ``fakeregfile_128x64``, two groups of 16
      - M1 to M7
    * - ``ewc_port``
      - 8, ``u_port0`` to ``u_port7``
-     - 36,000 each, 12,000 of them scan registers
+     - 42,000 each, 16,455 of them registers
      - 4 single-port ``fakeram7_128x64``
      - M1 to M6
 
-The block holds about 326,000 cells and 64 macros. The partition's size is
+The cell counts are those of the first synthesis at the SS corner (the
+plan's estimates were 38,000 and 36,000). The block holds about 394,000 cells
+and 64 macros. The partition's size is
 set by ``BEAT_W``, the width of its TLP assembler (link FIFO read, aligner
 and crossing FIFO). It defaults to 512 bits, a flit's worth of TLP bytes
 every 4 core cycles, and may be set as low as 256 bits, a flit every 8 core
@@ -48,6 +50,11 @@ cycles. The links stay 512 bits at every setting. ``BEAT_W`` is chosen after
 the first synthesis of both levels as the value whose partition count lies
 nearest 36,000. If the count is far off at either end of the range, the
 planned size is corrected instead, and no logic is added or cut to reach it.
+The first synthesis gave 42,122 cells at 512 bits and 38,496 at 256, because
+the link FIFO and the transmit side do not depend on ``BEAT_W``. At 256 bits
+the aligner takes two cycles a link beat, and the testbench found NOPs inside
+92- and 144-byte TLPs, so ``BEAT_W`` is 512 and the planned size is corrected
+to 42,000 cells a partition.
 
 Both macros come from the ASAP7 platform without GDS, so they are black boxes
 in LVS. Their Liberty is typical only, so sign-off derates them by 10% and
@@ -280,6 +287,15 @@ next one, so the PHY sees 500 - 50 = 450 ps of setup and of hold around its
 capture edge against the 130 ps that it needs. That leaves 320 ps on each
 side for the package and the board. The four forwarded clocks of a port lie
 within 80 ps of each other.
+
+The multicycle paths are true by construction, which stands as their proof.
+A lane register and its forwarded-clock cell take the same edge of ``tx_clk``
+from one leaf, and the cell inverts it, so the word launched by a rising edge
+changes at the falling edge of the forwarded clock made from that same edge.
+A setup multicycle of 0 and a hold multicycle of -1 check both setup and
+hold against that edge, and so measure the word's offset from the edge that
+launched it, which is the window itself. The PHY's capture on the rising edge half a period later lies
+outside the block and is not timed here.
 
 Data flow
 ---------
@@ -812,20 +828,25 @@ and 24,000 other cells, mostly XOR and AO cells of 0.09 to 0.13 um², about
 2,880 um² at 0.12 um² each. Its four macros take 4 × 16.72 × 21.6 = 1,445
 um². At the required 64% utilization, which counts cells and macros over
 the core, that is (4,374 + 2,880 + 1,445) / 0.64 = 13,590 um², so a
-partition is 162 by 84 um (13,608 um²). The first synthesis count will
-correct this. Note that the 16-beat link FIFO (8,320 bits) and the crossing
-FIFO (about 4,300 bits) already hold more than 12,000 registers between
-them, so the count is expected to come out high.
+partition is 162 by 84 um (13,608 um²) by this estimate. The first
+synthesis holds 16,455 registers, because the 16-beat link FIFO (8,320 bits)
+and the crossing FIFO (about 4,300 bits) alone hold more than 12,000. The
+placement flow therefore sizes the partition from its netlist, with the scan
+registers' area and 3.5% for taps and repair, at 64%: 209.1 by 84.2 um
+(17,610 um²), placed at 64.0%.
 
 The eight partitions sit in a row on the south edge in port order from west
-to east, with channels of 10 um between neighbours, the required maximum.
+to east, with channels of 9.5 um between neighbours, within the required
+maximum of 10 um.
 Ports 3 and 4 stand on either side of the 50 by 40 um keep-out at the centre
 of the south edge, 9 um from it, and their halos stay outside it. The space
 between ports 3 and 4 holds the keep-out and is not a channel. The die is
-therefore 8 × 162 + 6 × 10 + 50 + 2 × 9 = 1,424 um wide. It is 84 + 120 =
-204 um high, 7:1, with the band of the top above the partitions. Port P's
-west edge lies at 172P um for ports 0 to 3 and at 172P + 58 um for ports 4
-to 7. The keep-out is a hard blockage for cells and routing on every layer.
+therefore about 8 × 162 + 6 × 10 + 50 + 2 × 9 = 1,424 um wide by the
+estimate. With the partition of the first synthesis, 10.4 um on each side of
+the keep-out and 4.3 um margins, the die is 1,805 um wide and 207.4 um high,
+8.7:1, with the band of the top above the partitions. The PHY quads along the
+die's edge are spaced by the partitions, so the wider partition makes the die
+wider, not taller. The keep-out is a hard blockage for cells and routing on every layer.
 
 Band
 ~~~~
