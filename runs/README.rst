@@ -59,6 +59,16 @@ of each run that decided something is beside this table.
      - 0
      - not run
      - 209.1 x 84.2 um, 64.0%
+   * - ``make ewc_port-gds``, commit 89e97b4
+     - ewc_port
+     - GDS
+     - -41.3
+     - -12.3
+     - -41.3 (core_clk), -8,739 (core to tx crossings)
+     - +25.3 at SS
+     - 0
+     - 0
+     - 64.1%, 10,865 um2 of cells
    * - placement, commit 13bfb3a
      - ewc_top
      - detailed placement
@@ -75,6 +85,11 @@ synthesis tool's own estimate met every clock within 2 ps. The overflow
 figures come from one global route after placement, outside the flow.
 Placement figures come from a clean clone of the named commit
 (``make placed``, 2 minutes).
+
+The routed partition's crossing paths miss because core_clk ports that
+feed tx_clk registers carry their 460 ps input delay and about 240 ps of
+clock latency at the reference register into the 709 ps bound, and
+``link_valid`` drives the enable of a clock gate over 521 registers directly.
 
 Records: beat_width.rst (choice of BEAT_W), top_placement.rst (why the top
 misses core_clk at placement), mutants.rst (the first mutant run).

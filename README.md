@@ -10,43 +10,72 @@ cell buffer in 32 two-port SRAMs and eight copies of the hardened partition
 
 ![ewc_top placed](runs/ewc_top_placed.png)
 
-The design is **not signed off**. It has reached placement at both levels; clock
-tree, routing, GDS and the whole sign-off run are still to come.
+**The design is not signed off.** The partition is routed to GDS; the top is
+placed but misses core_clk by 2.6 ns, and has no clock tree or routing yet. No
+whole sign-off run has passed at either level.
 
 ## Targets and results
 
-| target | specification | result | from |
+| target | specification | result | run |
 |---|---|---|---|
-| transmit cycles per flit at full load | 8.0 | 8.000 | testbench run `workload` |
-| cut-through latency without contention | 15.9 ns | 13.087 ns | testbench run `latency` |
-| core_clk setup at SS, placed | 709 ps period | see runs/ | runs/README.rst |
-| tx_clk setup at SS, placed | 1,000 ps period | see runs/ | runs/README.rst |
-| partition cells | about 36,000 (plan) | 42,122 synthesized | synthesis, BEAT_W 512 |
-| top cells | about 38,000 (plan) | 56,907 synthesized | synthesis |
-| partition utilization | 64% | see runs/ | runs/README.rst |
-| lane window, fwd clock spread | ±50 ps, 80 ps | not measured yet | |
-| insertion delay, skew | 645/765/380 ps, 60/120 ps | not measured yet | |
-| SLVT share | 25% | 7.8% (partition), 0.8% (top) at synthesis | synthesis |
-| static IR drop | 1% partition, 2% top | not measured yet | |
+| transmit cycles per flit at full load | 8.0 | 8.000 | bench `workload`, commit 4c75e41 |
+| cut-through latency without contention | 15.9 ns | 13.087 ns | bench `latency`, commit 4c75e41 |
+| one port, 20-byte TLPs | 28.2 GB/s (one TLP a core cycle) | 14.4 GB/s, open | bench `bound`, commit 4c75e41 |
+| partition core_clk setup at SS, routed | 709 ps period | -41.3 ps (1 endpoint) | `make ewc_port-gds`, commit 89e97b4 |
+| partition tx_clk setup at SS, routed | 1,000 ps period | -12.3 ps (7 endpoints) | same |
+| partition crossing paths, routed | 709 ps max delay | -180.4 ps (58 endpoints) | same |
+| partition hold at SS, routed | 0 | +25.3 ps | same |
+| partition router violations | 0 | 0 | same |
+| partition clock skew | 60 ps | 17.4 ps core_clk, 20.7 ps tx_clk | same |
+| tx_clk insertion from the partition pin | 380 ps | 230 to 251 ps | same |
+| lane window against the forwarded clock | ±50 ps | setup misses by 0.9 ps on lane 1 at SS, hold +2.8 ps | same; the per-lane report is not written yet |
+| partition utilization | 64% | 64.1% placed | same |
+| top core_clk setup at SS, placed | 709 ps period | -2,633 ps | `make placed`, commit 13bfb3a |
+| channels between partitions | 10 um | 9.5 um set, not yet measured | flow setting from commit 4a0a9ab |
+| partition cells | 36,000 planned | 42,122 synthesized | synthesis, BEAT_W 512 |
+| top cells | 38,000 planned | 56,907 synthesized | synthesis |
+| SLVT share | 25% | 7.8% partition, 0.8% top, synthesized | synthesis |
+| insertion 645/765 ps, skew through the hierarchy 120 ps, IR drop | | not measured | |
 
-Each figure names the run that made it. Every timing figure rests
-on the SRAMs' typical-only Liberty and is an estimate.
+Every timing figure rests on the SRAMs' typical-only Liberty and is an estimate.
+runs/README.rst has the table of runs and the records behind these figures.
+
+## What is closed and what is open
+
+Closed: the specification, interface and review table; Murphi models of the
+cell ownership pipeline and the replay protocol; the RTL of both levels; the
+self-checking testbench (nine runs, all passing); the four-state reset
+simulation; the scan shift simulation of the placed chains; equivalence of the
+placed netlists with the RTL; both levels placed on the designed floorplan,
+with early sign-off passing; the partition routed with no router violation.
+
+Open: the top's timing at placement (band pipeline stages, reset fan-out,
+scan chain order), the top's clock tree and routing; the partition's crossing
+and port paths after routing; the one-port short-TLP bound (review row R4);
+the per-lane skew, insertion, SLVT, utilization and flat timing reports of
+the project's own; coverage; a whole sign-off run at both levels. The review
+table in doc/design_review.rst lists each open case.
 
 ## Use
 
 The project needs the tools of the team's machine: `signoff` (the sign-off
 command, which is the project's sign-off), the synthesis, layout, simulation
-and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst),
-OpenROAD, KLayout and Verilator, and the ASAP7 platform under `$FLOW_HOME`.
+and equivalence tools listed with their versions in
+[tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator, rumur, and
+the ASAP7 platform under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what CI runs on every change |
 | `make placed` | synthesis and layout of both levels through detailed placement |
+| `make ewc_port-gds` | the partition through routing, final database and GDS |
 | `make function` | lock, design and testbench checks of both levels |
+| `make mutants` | the mutant check of both levels |
 | `make early` | constraints and taps of both placed levels |
 | `make layout-check` | floorplan and scan targets of the placed levels |
 | `make reset-xcheck` | four-state reset simulation of the RTL |
+| `make scan-shift` | a pattern through every scan chain of the placed levels |
+| `make eqcheck` | equivalence of the latest layout netlists with the RTL |
 | `make model` | the Murphi protocol models (not in CI) |
 | `make signoff` | every level through the whole sign-off run |
 
