@@ -29,3 +29,40 @@ caught 24 of 30 mutants (one more was proved equivalent), against the bar of
 
 Mutants are drawn per instance, so checks that touch only some ports leave
 survivors. The fix is to spread each check over all eight ports.
+
+Second run
+----------
+
+The bench then checked SKP spacing past 256 flits, replayed random data and
+read NAKS, REPLAYS and DROPS exactly on every port, and its gap run found the
+aligner fault of review row F6, fixed in commit e36807c. On commit 4c75e41
+both levels pass, with ``-j 5``::
+
+  ewc_top   PASS  mutants      2 of 2 items passed, 866 s
+  ewc_port  PASS  mutants      2 of 2 items passed, 313 s
+
+In a scratch copy without the gap case the draw over all modules of
+``ewc_top`` caught 27 of 30. Survivors of ``ewc_top``'s draw, with what was
+found when each was applied by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - finding
+   * - ``u_port2.u_cdc_fifo.rd_rst_n`` stuck at 1
+     - only ``rd_gray`` keeps its value, and the write side is in reset
+       whenever it could differ, at the specified clocks; no test found
+   * - ``u_port2.u_acknak.msg_nak`` stuck at 1
+     - the stuck value lies on the hold path, in cycles with no valid
+       message, and the replay logic reads the flag only with one; no
+       output changes in the runs
+   * - ``u_port0.u_aligner.piece_sop`` stuck at 1 in ``mark``
+     - needs a carried tail ahead of a slow second cell, the case that the
+       F6 fix now sends apart; not reached with legal traffic
+   * - ``u_port4.u_aligner.drop`` stuck at 0
+     - not yet examined
+   * - ``head_valid`` hold term of group 1's free list stuck at 1
+     - not yet examined
+
+These stay listed as weaknesses of the bench.
