@@ -1,0 +1,33 @@
+First whole sign-off run of the partition
+=========================================
+
+``signoff run signoff/ewc_port.toml -j 4`` on the database of
+``make ewc_port-gds`` at commit e36807c (flow of commit 7929e40) took 35
+minutes. It passed 26 checks and failed three::
+
+  PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 38 of the die's 189 windows; --seed draws others
+  PASS  routing      6 of 6 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  gatesim, coverage, mutants, equiv, rtl, crossings
+  FAIL  electrical   12 of 13 items passed
+        fail port_buffers: 42 ports meet logic with no buffer or pad between: acknak_nak, acknak_seq[0], ...
+  FAIL  slack        31 of 36 items passed
+        fail setup/func/SS: -0.17788 ns, stat_sel[0] to u_stat.stat_data[15]$_DFF_P_/D; 68 of 33231 endpoints miss
+        fail output_setup/func/SS: -0.0002 ns, u_lane_tx.u_lane1.lane_data[5]$_DFF_P_/QN to lane1_data[5]
+        fail hold/func/FF: -0.00039 ns, u_link_rx.g_entry[7].entry[317]$_DFF_P_/QN to u_link_rx.g_entry[8].entry[317]$_DFF_P_/SI
+  ERROR record       runs/signoff.csv has no row for ewc_port
+
+Figures: 17,577 um2 of die, 10,303 um2 of cells, 380 mm of wire, 36.5 mW on
+the workload run.
+
+The setup misses are the settings and counter-select inputs, which the top
+holds stable while their request crosses, but which the partition's
+constraints still bound to one core period from a 460 ps input delay. The
+fix is a bound for held words that follows from the request synchronizer,
+written with its proof, or registering the select in the tx domain after the
+request. The port buffers are missing on inputs that the pin stage does not
+buffer. Both are listed in signoff/pending. The lane output and the hold
+path miss by less than a picosecond and are left to an ECO.

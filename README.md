@@ -10,9 +10,12 @@ cell buffer in 32 two-port SRAMs and eight copies of the hardened partition
 
 ![ewc_top placed](runs/ewc_top_placed.png)
 
-**The design is not signed off.** The partition is routed to GDS; the top is
-placed but misses core_clk by 2.6 ns, and has no clock tree or routing yet. No
-whole sign-off run has passed at either level.
+**The design is not signed off.** The partition is routed to GDS, and its first
+whole sign-off run passed 26 checks (DRC, LVS, IR drop, gate simulation,
+coverage and mutants among them) and failed slack (-178 ps on 68 crossing
+endpoints), electrical (42 inputs without a port buffer) and record. The top
+is placed but misses core_clk by 2.6 ns, and has no clock tree or routing
+yet.
 
 ## Targets and results
 
@@ -41,6 +44,8 @@ Every timing figure rests on the SRAMs' typical-only Liberty and is an estimate.
 runs/README.rst has the table of runs and the records behind these figures.
 
 ## What is closed and what is open
+
+runs/port_signoff.rst has the partition's sign-off excerpt.
 
 Closed: the specification, interface and review table; Murphi models of the
 cell ownership pipeline and the replay protocol; the RTL of both levels; the
