@@ -10,7 +10,7 @@ include tools/layout.mk
 include tools/eqcheck.mk
 
 .PHONY: placed function mutants early layout-check reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
-  model ci ci-steps signoff clean
+  model ci ci-steps reports reports-fail signoff clean
 
 placed: ewc_port-placed ewc_top-placed
 
@@ -67,7 +67,19 @@ ci-steps:
 
 ci: $(CI_STEPS)
 
-signoff:
+# lane skew, clock insertion and skew, SLVT share and utilization of the routed partition
+REPORT = taskset -c $(LAYOUT_CPUS) openroad -no_splash -exit
+reports: build/ewc_port/final.def
+	for corner in slow fast; do \
+	  CORNER=$$corner $(REPORT) scripts/lane_skew.tcl || exit 1; \
+	  CORNER=$$corner $(REPORT) scripts/clock_report.tcl || exit 1; \
+	done
+
+# the lane report must refuse a window tightened to 10 ps
+reports-fail: build/ewc_port/final.def
+	! CORNER=slow LIMITS=tests/cases/lane_window_10ps.tcl $(REPORT) scripts/lane_skew.tcl
+
+signoff: reports
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || exit 1; \
 	done

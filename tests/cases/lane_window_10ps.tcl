@@ -1,0 +1,1 @@
+set lane_window 10.0

@@ -1,0 +1,1 @@
+set tx_clk_insertion 200.0
