@@ -31,13 +31,14 @@ yet.
 | partition router violations | 0 | 0 | same |
 | partition clock skew | 60 ps | 17.4 ps core_clk, 20.7 ps tx_clk | same |
 | tx_clk insertion from the partition pin | 380 ps | 230 to 251 ps | same |
-| lane window against the forwarded clock | ±50 ps | setup misses by 0.9 ps on lane 1 at SS, hold +2.8 ps | same; the per-lane report is not written yet |
-| partition utilization | 64% | 64.1% placed | same |
+| lane window against the forwarded clock | ±50 ps | -39.0 to +20.2 ps at SS, -15.9 to +12.6 ps at FF (lane 1 setup -0.2 ps once the 30 ps uncertainty is added) | `make reports`, routed partition of commit 89e97b4 |
+| spread of a port's forwarded clocks | 80 ps | 47.4 ps at SS, 28.5 ps at FF | same |
+| partition utilization | 64% | 64.1% placed, 69.7% routed (open) | same |
 | top core_clk setup at SS, placed | 709 ps period | -2,633 ps | `make placed`, commit 13bfb3a |
 | channels between partitions | 10 um | 9.5 um set, not yet measured | flow setting from commit 4a0a9ab |
 | partition cells | 36,000 planned | 42,122 synthesized | synthesis, BEAT_W 512 |
 | top cells | 38,000 planned | 56,907 synthesized | synthesis |
-| SLVT share | 25% | 7.8% partition, 0.8% top, synthesized | synthesis |
+| SLVT share | 25% | 0.2% routed partition; 0.8% top, synthesized | `make reports`; synthesis |
 | insertion 645/765 ps, skew through the hierarchy 120 ps, IR drop | | not measured | |
 
 Every timing figure rests on the SRAMs' typical-only Liberty and is an estimate.
@@ -57,8 +58,8 @@ with early sign-off passing; the partition routed with no router violation.
 Open: the top's timing at placement (band pipeline stages, reset fan-out,
 scan chain order), the top's clock tree and routing; the partition's crossing
 and port paths after routing; the one-port short-TLP bound (review row R4);
-the per-lane skew, insertion, SLVT, utilization and flat timing reports of
-the project's own; coverage; a whole sign-off run at both levels. The review
+the partition's routed utilization; flat timing across the hierarchy and the
+top's insertion and skew reports; a whole sign-off run at both levels. The review
 table in doc/design_review.rst lists each open case.
 
 ## Use
