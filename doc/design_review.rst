@@ -79,7 +79,7 @@ model and the replay model (Jesi-EWC protocol models).
      - ``ewc_fwd_clk`` holds a delay matched to the lane register, with the
        same threshold voltage and output buffer, kept with ``dont_touch``.
      - per-lane skew report at SS and FF, sign-off slack on the lane window
-     - open
+     - open, lane 1 -0.2 ps
    * - R6
      - Replay slots were addressed by the sequence number, which is known
        only in beat 7. Numbers wrap at 1023, not a multiple of 16, so after
@@ -170,7 +170,7 @@ model and the replay model (Jesi-EWC protocol models).
        corrected from the first synthesis.
      - first synthesis count, placed utilization check of the floorplan
        script
-     - open
+     - passed placed (64.1%), open routed (69.7%)
    * - R15
      - The read rate assumed full cells. A cell holds one TLP's bytes and a
        group reads one cell a cycle, so 144-byte TLPs give 203 GB/s for both
@@ -192,7 +192,7 @@ model and the replay model (Jesi-EWC protocol models).
      - The multiplexer is inside the partition, with a ``scan_clk`` pin on
        its north edge.
      - pin-side check of the floorplan script, scan shift simulation
-     - open
+     - passed
    * - M2
      - An SKP ordered set ranked behind replay, so repeated NAKs could hold
        off a due SKP without bound.
