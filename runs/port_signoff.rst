@@ -31,3 +31,8 @@ written with its proof, or registering the select in the tx domain after the
 request. The port buffers are missing on inputs that the pin stage does not
 buffer. Both are listed in signoff/pending. The lane output and the hold
 path miss by less than a picosecond and are left to an ECO.
+
+A second whole run on the same database with ``--record`` wrote
+runs/signoff.csv, with the same result for every other check::
+
+  SIGNOFF FAIL ewc_port (not signed off): 26 passed; failed: slack, electrical
