@@ -1,5 +1,5 @@
 module ewc_acknak_pipe #(
-  parameter logic [7:0][1:0] STAGES = '0
+  parameter logic [7:0][2:0] STAGES = '0
 ) (
   input  logic            clk,
   input  logic            rst_n,

@@ -24,10 +24,10 @@ module ewc_cfg_reset (
     end
   end
 
-  // cfg_run changes only on core edges that are not cfg_clk edges, so that
-  // the cfg registers never sample it as it changes
+  // cfg_run changes only on core edges that are cfg_clk edges, so that it
+  // has a whole cfg_clk period to the cfg registers and the AXI4-Lite outputs
   always_ff @(posedge clk) begin
-    if (!cfg_phase) begin
+    if (cfg_phase) begin
       cfg_run <= reset_n && edges == 3'd4;
     end
   end

@@ -26,6 +26,7 @@ module ewc_ctrl_pipe #(
   input  logic        port_stat_tx_reset
 );
 
+  logic        local_rst_n;
   logic        cfg_ack_sync;
   logic        stat_ack_sync;
   logic        tx_reset_sync;
@@ -33,27 +34,29 @@ module ewc_ctrl_pipe #(
   logic [31:0] stat_capture;
   logic        stat_ack_late;
 
-  // towards the partition
+  // towards the partition; the reset travels with the requests, so that the
+  // registers beside the partition leave reset as the first request reaches it
   ewc_pipe #(
-    .WIDTH(27),
+    .WIDTH(28),
     .DEPTH(DEPTH)
   ) u_forward (
     .clk(clk),
-    .d({cfg_req, cfg_replay_timer, cfg_skp_interval, cfg_scramble, stat_req, stat_sel}),
-    .q({port_cfg_req, port_cfg_replay_timer, port_cfg_skp_interval, port_cfg_scramble, port_stat_req, port_stat_sel})
+    .d({rst_n, cfg_req, cfg_replay_timer, cfg_skp_interval, cfg_scramble, stat_req, stat_sel}),
+    .q({local_rst_n, port_cfg_req, port_cfg_replay_timer, port_cfg_skp_interval, port_cfg_scramble, port_stat_req,
+        port_stat_sel})
   );
 
   // crossings from the transmit clock, beside the partition
   ewc_sync u_cfg_ack_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(local_rst_n),
     .d(port_cfg_ack),
     .q(cfg_ack_sync)
   );
 
   ewc_sync u_stat_ack_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(local_rst_n),
     .d(port_stat_ack),
     .q(stat_ack_sync)
   );
@@ -80,7 +83,7 @@ module ewc_ctrl_pipe #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       stat_ack_late <= 1'b0;
     end else begin
       stat_ack_late <= stat_ack_sync;

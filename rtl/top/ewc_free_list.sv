@@ -18,8 +18,17 @@ module ewc_free_list (
   logic       push;
   logic [6:0] push_address;
   logic       stored_any;
-  logic       bypass;
   logic [6:0] refill_count;
+  logic       pop;
+  logic       stored_push_idle;
+  logic       stored_push_taken;
+  logic [6:0] stored_idle;
+  logic [6:0] stored_taken;
+  logic [6:0] pointer_idle;
+  logic [6:0] pointer_taken;
+  logic       select_clock;
+  logic [6:0] address_idle;
+  logic [6:0] address_taken;
 
   // refill with every cell index after reset
   assign push = release_valid | !filled;
@@ -40,7 +49,6 @@ module ewc_free_list (
   // the head of the list waits in a register, so that the late crossbar
   // valid only selects between ready values
   assign stored_any = stored != '0;
-  assign bypass = !head_valid | (take & !stored_any);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -58,27 +66,63 @@ module ewc_free_list (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && stored_any) begin
-      free_address <= head_next;
-    end else if (push && bypass) begin
-      free_address <= push_address;
+  assign pop = take & stored_any;
+
+  // the head's next value for both values of the late take, which then
+  // only selects
+  always_comb begin
+    address_idle = free_address;
+    if (push && !head_valid) begin
+      address_idle = push_address;
+    end
+    address_taken = free_address;
+    if (stored_any) begin
+      address_taken = head_next;
+    end else if (push) begin
+      address_taken = push_address;
     end
   end
 
   always_ff @(posedge clk) begin
+    free_address <= take ? address_taken : address_idle;
+  end
+
+  // the count and the write pointer are worked out for both values of the
+  // late take ahead of it, which then only selects
+  assign stored_push_idle = push & head_valid;
+  assign stored_push_taken = push & head_valid & stored_any;
+  assign stored_idle = stored + 7'(stored_push_idle);
+  assign stored_taken = stored + 7'(stored_push_taken) - 7'(stored_any);
+  assign pointer_idle = write_pointer + 7'(stored_push_idle);
+  assign pointer_taken = write_pointer + 7'(stored_push_taken);
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_select <= 128'd1;
       write_pointer <= '0;
       stored <= '0;
+    end else if (take) begin
+      write_pointer <= pointer_taken;
+      stored <= stored_taken;
     end else begin
-      if (take && stored_any) begin
-        read_select <= {read_select[126:0], read_select[127]};
-      end
-      if (push && !bypass) begin
-        write_pointer <= write_pointer + 7'd1;
-      end
-      stored <= stored + 7'(push && !bypass) - 7'(take && stored_any);
+      write_pointer <= pointer_idle;
+      stored <= stored_idle;
+    end
+  end
+
+  // the one-hot read pointer turns on a gated clock, so that the late pop
+  // meets one clock gate and not 128 register inputs
+  ewc_clk_gate u_select_gate (
+    .clk(clk),
+    .en(pop | !rst_n),
+    .scan_en(scan_en),
+    .gclk(select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    if (!rst_n) begin
+      read_select <= 128'd1;
+    end else begin
+      read_select <= {read_select[126:0], read_select[127]};
     end
   end
 

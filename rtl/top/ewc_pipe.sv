@@ -7,19 +7,21 @@ module ewc_pipe #(
   output logic [WIDTH-1:0] q
 );
 
-  if (DEPTH == 0) begin : g_wire
-    assign q = d;
-  end else begin : g_stages
-    logic [DEPTH-1:0][WIDTH-1:0] stage;
+  logic [DEPTH:0][WIDTH-1:0] tap;
+
+  assign tap[0] = d;
+
+  // one generate block a stage, so that the layout finds each stage by name
+  for (genvar i = 1; i <= DEPTH; i++) begin : g_stage
+    logic [WIDTH-1:0] data;
 
     always_ff @(posedge clk) begin
-      stage[0] <= d;
-      for (int i = 1; i < DEPTH; i++) begin
-        stage[i] <= stage[i-1];
-      end
+      data <= tap[i-1];
     end
 
-    assign q = stage[DEPTH-1];
+    assign tap[i] = data;
   end
+
+  assign q = tap[DEPTH];
 
 endmodule

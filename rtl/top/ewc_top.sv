@@ -148,10 +148,14 @@ module ewc_top (
 );
 
   // band registers between the east edge and each partition, by distance
-  localparam logic [7:0][1:0] BAND_STAGES = {2'd0, 2'd1, 2'd1, 2'd1, 2'd2, 2'd2, 2'd3, 2'd3};
+  localparam logic [7:0][2:0] BAND_STAGES = {3'd0, 3'd1, 3'd1, 3'd2, 3'd3, 3'd3, 3'd4, 3'd4};
 
   logic                   core_clock;
   logic                   core_reset_n;
+  logic [1:0][3:0]        group_reset_n;
+  logic [7:0]             link_reset_n;
+  logic                   east_reset_n;
+  logic                   divider_reset_n;
   logic                   cfg_clock_divided;
   logic                   cfg_clock;
   logic                   cfg_run;
@@ -220,9 +224,18 @@ module ewc_top (
     .rst_n(core_reset_n)
   );
 
+  // one reset register a unit, so that each unit's reset fan-out starts
+  // beside it; every unit leaves reset in the same cycle
+  always_ff @(posedge core_clock) begin
+    group_reset_n <= {8{core_reset_n}};
+    link_reset_n <= {8{core_reset_n}};
+    east_reset_n <= core_reset_n;
+    divider_reset_n <= core_reset_n;
+  end
+
   ewc_clk_div u_cfg_clk_div (
     .clk(core_clock),
-    .rst_n(core_reset_n),
+    .rst_n(divider_reset_n),
     .phase(cfg_phase),
     .clk_div(cfg_clock_divided)
   );
@@ -275,7 +288,7 @@ module ewc_top (
 
     ewc_ingress u_ingress (
       .clk(core_clock),
-      .rst_n(core_reset_n),
+      .rst_n(group_reset_n[i][0]),
       .core_rst_n(core_rst_n),
       .scan_en(scan_en),
       .xbar_valid(xbar_valid[i]),
@@ -297,7 +310,7 @@ module ewc_top (
 
     ewc_free_list u_free_list (
       .clk(core_clock),
-      .rst_n(core_reset_n),
+      .rst_n(group_reset_n[i][1]),
       .scan_en(scan_en),
       .take(take),
       .free_address(free_address),
@@ -318,7 +331,7 @@ module ewc_top (
 
     ewc_queue u_queue (
       .clk(core_clock),
-      .rst_n(core_reset_n),
+      .rst_n(group_reset_n[i][2]),
       .scan_en(scan_en),
       .cell_valid(cell_valid),
       .cell_port(cell_port),
@@ -336,7 +349,7 @@ module ewc_top (
       .GROUP(i[0])
     ) u_read_arb (
       .clk(core_clock),
-      .rst_n(core_reset_n),
+      .rst_n(group_reset_n[i][3]),
       .occupied(occupied),
       .cell_valid(cell_valid),
       .cell_port(cell_port),
@@ -371,7 +384,7 @@ module ewc_top (
   for (genvar p = 0; p < 8; p++) begin : g_link
     ewc_link_tx u_link_tx (
       .clk(core_clock),
-      .rst_n(core_reset_n),
+      .rst_n(link_reset_n[p]),
       .scan_en(scan_en),
       .select0(read_select[0][p]),
       .sop0(read_sop[0]),
@@ -423,7 +436,7 @@ module ewc_top (
     .STAGES(BAND_STAGES)
   ) u_acknak_pipe (
     .clk(core_clock),
-    .rst_n(core_reset_n),
+    .rst_n(east_reset_n),
     .acknak_valid(acknak_valid),
     .acknak_nak(acknak_nak),
     .acknak_seq(acknak_seq),
@@ -450,7 +463,7 @@ module ewc_top (
   ewc_regs u_regs (
     .cfg_clk(cfg_clock),
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(east_reset_n),
     .cfg_run(cfg_run),
     .cfg_phase(cfg_phase),
     .s_axi_awvalid(s_axi_awvalid),
@@ -487,7 +500,7 @@ module ewc_top (
       .DEPTH(int'(BAND_STAGES[p]))
     ) u_ctrl_pipe (
       .clk(core_clock),
-      .rst_n(core_reset_n),
+      .rst_n(east_reset_n),
       .scan_en(scan_en),
       .cfg_req(cfg_req[p]),
       .cfg_replay_timer(cfg_replay_timer[p]),
