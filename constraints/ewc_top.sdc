@@ -133,11 +133,14 @@ if {!$shift} {
   set_output_delay {*}$outside -max 355 $phase_out
   set_output_delay {*}$outside -min 0 $phase_out
 
-  # scan ports in functional mode, where only their bound matters
+  # scan ports in functional mode, where scan_en is held low, so that no SI pin decides a register's next state
+  # and no scan output is sampled; their paths keep the bound that shift mode gives them
   set_input_delay {*}$outside -max 355 [get_ports scan_in[*]]
   set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
   set_output_delay {*}$outside -max 355 [get_ports scan_out[*]]
   set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+  set_max_delay 2500 -from [get_ports scan_in[*]]
+  set_max_delay 2500 -to [get_ports scan_out[*]]
 
   # axi4-lite
   set outside [port_clock cfg_clk]
@@ -145,6 +148,12 @@ if {!$shift} {
   set_input_delay {*}$outside -min 0 $axi_in
   set_output_delay {*}$outside -max 640 $axi_out
   set_output_delay {*}$outside -min 0 $axi_out
+
+  # cfg_run is loaded only while cfg_phase is high, so it changes only at core_clk edges that are also cfg_clk
+  # edges, and its paths into the cfg_clk domain and to the AXI4-Lite outputs have a whole cfg_clk period
+  set cfg_run [get_cells u_cfg_reset.cfg_run*]
+  set_multicycle_path 2 -setup -start -from $cfg_run -to [get_clocks cfg_clk*]
+  set_multicycle_path 1 -hold -start -from $cfg_run -to [get_clocks cfg_clk*]
 
   # lanes
   if {$tree_built} {
@@ -162,10 +171,11 @@ if {!$shift} {
     set_multicycle_path -1 -hold -to $lane_data
   } else {
     # ideal clocks leave out the delay that the forwarded clock cell matches to the register, so until the
-    # tree is built the lane registers are held to the clock-to-output that the window allows
+    # tree is built each lane is held to the partition's own clock-to-output (its tree, register and output
+    # cell, about 250 ps in its view) and a short wire to the pin below it
     foreach p $ports {
       set data [get_ports phy${p}_lane*_data[*]]
-      set_output_delay {*}[port_clock tx_clk$p] -max 850 $data
+      set_output_delay {*}[port_clock tx_clk$p] -max 700 $data
       set_output_delay {*}[port_clock tx_clk$p] -min 0 $data
     }
   }
@@ -193,7 +203,8 @@ if {!$shift} {
 }
 
 # resets are asynchronous at the pins and reach only the first stage of each reset synchronizer, in this level
-# and in the partitions, so they are bounded to one core period and have no hold check
-set_max_delay 709 -ignore_clock_latency -from $resets
+# and in the partitions, so they have no hold check; core_rst_n crosses the die to every partition, and three
+# core periods keep the spread of its arrivals far below the 32-cycle minimum reset
+set_max_delay 2127 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
-set_max_delay 709 -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/tx_rst_n}]
+set_max_delay 2127 -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/tx_rst_n}]
