@@ -267,6 +267,33 @@ has one beside its ``tx_clk`` pin, fed from a ``scan_clk`` pin,
 because the die's ``tx_clkP`` pin lies directly under the partition's pin
 and the top has no room between them.
 
+Other timing exceptions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_run`` in ``ewc_cfg_reset`` holds the AXI4-Lite handshake outputs and
+the slave's state low until the cfg domain has left reset. It is a
+``core_clk`` register that loads only while ``cfg_phase`` is high, and
+``cfg_phase`` is high exactly in the core cycles that end on a rising edge of
+``cfg_clk``, because the divider register takes ``cfg_phase`` one core cycle
+later and drives ``cfg_clk``. ``cfg_run`` therefore changes only at core
+edges that are also ``cfg_clk`` edges, and the next ``cfg_clk`` edge that can
+sample it comes a whole ``cfg_clk`` period (1,418 ps) later. Its paths into
+the ``cfg_clk`` domain have a setup multicycle of 2 core periods counted at
+the launch, and a hold multicycle of 1 that keeps the hold check at the
+common edge. This follows from the register's enable alone and stands as the
+proof. Launched at the other core edges it would leave 709 - 640 = 69 ps for
+an AXI4-Lite output.
+
+In the functional mode ``scan_en`` and ``test_mode`` are held low, so no scan
+input decides a register's next state and no scan output is sampled. The
+scan ports keep their functional port delays, and their paths are bounded to
+2.5 ns, the budget that the shift mode gives them, in place of the core
+period. ``core_rst_n`` runs from the north edge to every partition, up to
+1.1 mm, and reaches only the first register of each reset synchronizer. The
+reset pins are bounded to three core periods (2,127 ps) without clock
+latency and have no hold check, which keeps the spread of their arrivals
+far below the 32-cycle minimum reset.
+
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
@@ -740,6 +767,13 @@ Every reset pin is asynchronous and is synchronized by ``ewc_rst_sync``
 (three registers) in every domain that it clears. All registers take a
 synchronous reset, because ASAP7 scan registers have none, so a reset acts
 on a domain 3 to 4 cycles after the pin falls and is released the same way.
+In the top the synchronized core reset passes one more register for each
+unit (each ingress writer, free list, queue and read arbiter, each link, the
+east-edge registers and the divider), so that each unit's reset fan-out
+starts beside it, and every unit of the top acts on the reset 4 to 5 cycles
+after the pin. The registers beside each partition that synchronize its
+acknowledges take their reset through the settings pipeline of their port,
+so they leave reset as the first request after the reset reaches them.
 No interface accepts a transfer while the logic behind it is in reset. The
 effect of each reset at the pins is given in the Jesi-EWC interface,
 Resets. The table gives where each is synchronized and what it must clear
@@ -857,8 +891,55 @@ crossbar pins. The link registers of the eight ports sit below the groups.
 Each link runs west or east in the lower part of the band, with one pipeline
 register at the middle of the longest run, and drops into its partition's
 north edge. Settings, counters and ACK/NAK run from the east edge, about
-1,300 um to port 0, so they pass three band registers besides the east-edge
-input registers to stay within 400 um a stage.
+1,730 um to the control pins of port 0. Their band registers stand at even
+steps from the east-edge registers towards each partition, with a last step
+of half the others, because the partition keeps 460 ps of the core period
+for itself (Partition port budgets). The steps are held within about 400 um
+at the partition width of the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - distance from the east-edge registers (um)
+     - 1,734
+     - 1,516
+     - 1,300
+     - 1,080
+     - 800
+     - 582
+     - 364
+     - 145
+   * - band registers
+     - 4
+     - 4
+     - 3
+     - 3
+     - 2
+     - 1
+     - 1
+     - 0
+   * - step (um)
+     - 385
+     - 337
+     - 371
+     - 309
+     - 320
+     - 388
+     - 243
+     - 145
+
+The scan ports on the west edge and the core reset pin on the north edge are
+the only other long runs, and the functional mode bounds them as stated in
+Other timing exceptions.
 
 The partitions route on M1 to M6, so the top can cross them only on M7,
 which is vertical, and every east-west wire of the top runs in the band. The

@@ -6,6 +6,9 @@ set_dont_use $dont_use_cells
 
 estimate_parasitics -placement
 repair_design
+if {[info exists placement_repair_timing] && $placement_repair_timing} {
+  repair_timing -setup -setup_margin 0
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -38,7 +38,7 @@ set place_density 0.60
 
 # registers held near the east-edge pins
 set east_region_width 80
-set east_registers {^(u_regs|u_cfg_reset|u_acknak_pipe\.(seq|nak|valid))[.\\\[$]}
+set east_registers {^(u_regs|u_cfg_reset|u_cfg_clk_div|u_cfg_clk_mux|u_acknak_pipe\.(seq|nak|valid))[.\\\[$]}
 
 # the partition keeps 460 of its 709 ps for itself, so each link's pipeline
 # register stands three quarters of the way out and the long half of the run
@@ -55,3 +55,22 @@ set picture_width 900
 # scan
 set scan_pins_follow_chains 0
 set scan_chains 16
+
+# band pipelines towards each partition, by direction
+set band_stage_registers {
+  forward {^g_band\\\[([0-9]+)\\\]\.u_ctrl_pipe\.u_forward\.g_stage\\\[([0-9]+)\\\]\.}
+  forward {^u_acknak_pipe\.g_port\\\[([0-9]+)\\\]\.u_pipe\.g_stage\\\[([0-9]+)\\\]\.}
+  return {^g_band\\\[([0-9]+)\\\]\.u_ctrl_pipe\.u_return\.g_stage\\\[([0-9]+)\\\]\.}
+  partition {^g_band\\\[([0-9]+)\\\]\.u_ctrl_pipe\.(u_cfg_ack_sync|u_stat_ack_sync|u_tx_reset_sync|stat_capture|stat_ack_late|u_capture_gate)}
+}
+set band_pin_pattern {^(cfg_|stat_|acknak_)}
+set band_stage_offset 40
+set band_last_share 0.5
+set band_stage_pitch 5.4
+set band_partition_offset 2.16
+set band_region_width 48
+set band_region_height 4.32
+
+# long band wires are buffered for timing at placement, ahead of the clock tree
+set placement_repair_timing 1
+set clock_root_cells {core_clk u_core_clk_mux.*}

@@ -4,6 +4,27 @@ open_stage 5_scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# the clock multiplexer stands at its clock pin, so that the tree starts there
+if {[info exists clock_root_cells]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {pin pattern} $clock_root_cells {
+    set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+    set row [lindex [$block getRows] 0]
+    set site [[$row getSite] getWidth]
+    set x0 [[$row getBBox] xMin]
+    set x [expr {$x0 + round(([$box xCenter] - $x0) / double($site)) * $site}]
+    set y [expr {[[$block getCoreArea] yMax] - round(1.08 * $dbu)}]
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+      }
+    }
+  }
+}
+
 # registers that meet east-edge pins are held near them
 if {[info exists east_registers]} {
   set block [ord::get_db_block]
@@ -48,6 +69,69 @@ if {[info exists link_registers]} {
     [dict get $regions $port] addInst $inst
   }
   puts "link registers held along the runs of [dict size $regions] ports"
+}
+
+# band pipeline stages: the stages of a port stand at even steps from the
+# east-edge registers towards the partition's control pins, with a shorter
+# last step, because the partition takes most of that cycle for itself; each
+# port has a lane of its own, and the synchronizers that meet those pins
+# stand just above them
+if {[info exists band_stage_registers]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set east [expr {[$core xMax] - round($east_region_width * $dbu / 2.0)}]
+
+  set stages {}
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach {direction pattern} $band_stage_registers {
+      if {[regexp $pattern $name -> port stage]} {
+        dict lappend members [list $port $direction $stage] $inst
+        if {$direction ne "partition" && (![dict exists $stages $port] || [dict get $stages $port] < $stage)} {
+          dict set stages $port $stage
+        }
+        break
+      }
+    }
+  }
+
+  set regions {}
+  dict for {key insts} $members {
+    lassign $key port direction stage
+    set partition [$block findInst u_port$port]
+    set pins {}
+    foreach iterm [$partition getITerms] {
+      if {[regexp $band_pin_pattern [[$iterm getMTerm] getName]]} {
+        lappend pins [[$iterm getBBox] xCenter]
+      }
+    }
+    set pin_x [expr {[tcl::mathop::+ {*}$pins] / double([llength $pins])}]
+    set depth [expr {[dict exists $stages $port] ? [dict get $stages $port] : 0}]
+    set top [[$partition getBBox] yMax]
+    if {$direction eq "partition"} {
+      set region_name band_${port}_pins
+      set x $pin_x
+      set y0 [expr {$top + round($band_partition_offset * $dbu)}]
+    } else {
+      set share [expr {$direction eq "forward" ? $stage : $depth + 1 - $stage}]
+      set region_name band_${port}_$share
+      set x [expr {$east + ($pin_x - $east) * $share / ($depth + $band_last_share)}]
+      set y0 [expr {$top + round(($band_stage_offset + $port * $band_stage_pitch) * $dbu)}]
+    }
+    if {![dict exists $regions $region_name]} {
+      set region [odb::dbRegion_create $block $region_name]
+      $region setRegionType INCLUSIVE
+      odb::dbBox_create $region [expr {round($x - $band_region_width * $dbu / 2.0)}] $y0 \
+        [expr {round($x + $band_region_width * $dbu / 2.0)}] [expr {$y0 + round($band_region_height * $dbu)}]
+      dict set regions $region_name $region
+    }
+    foreach inst $insts {
+      [dict get $regions $region_name] addInst $inst
+    }
+  }
+  puts "band registers held in [dict size $regions] regions"
 }
 
 global_placement -timing_driven -routability_driven -density $place_density \
