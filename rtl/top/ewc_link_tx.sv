@@ -27,9 +27,9 @@ module ewc_link_tx (
   logic [6:0]   bytes;
   logic         two_beats;
   logic         pending;
-  logic         beat_clock;
-  logic         hold_clock;
-  logic         link_clock;
+  logic [7:0]   beat_clock;
+  logic [7:0]   hold_clock;
+  logic [7:0]   link_clock;
   logic [511:0] beat_data;
   logic         beat_valid;
   logic         beat_sop;
@@ -47,21 +47,25 @@ module ewc_link_tx (
   assign bytes = select0 ? bytes0 : bytes1;
   assign two_beats = !eop | bytes[6];
 
-  // beat register
-  ewc_clk_gate u_beat_gate (
-    .clk(clk),
-    .en(take | pending),
-    .scan_en(scan_en),
-    .gclk(beat_clock)
-  );
+  // beat register, gated in slices of 64 bits as every wide register here,
+  // so that each clock gate stands at a leaf of the tree beside its
+  // registers and its enable keeps most of the cycle
+  for (genvar s = 0; s < 8; s++) begin : g_beat_slice
+    ewc_clk_gate u_gate (
+      .clk(clk),
+      .en(take | pending),
+      .scan_en(scan_en),
+      .gclk(beat_clock[s])
+    );
 
-  always_ff @(posedge beat_clock) begin
-    if (pending) begin
-      beat_data <= hold_data;
-    end else if (select0) begin
-      beat_data <= data0[511:0];
-    end else begin
-      beat_data <= data1[511:0];
+    always_ff @(posedge beat_clock[s]) begin
+      if (pending) begin
+        beat_data[64*s +: 64] <= hold_data[64*s +: 64];
+      end else if (select0) begin
+        beat_data[64*s +: 64] <= data0[64*s +: 64];
+      end else begin
+        beat_data[64*s +: 64] <= data1[64*s +: 64];
+      end
     end
   end
 
@@ -88,33 +92,40 @@ module ewc_link_tx (
   end
 
   // hold register for the second beat
-  ewc_clk_gate u_hold_gate (
-    .clk(clk),
-    .en(take & two_beats),
-    .scan_en(scan_en),
-    .gclk(hold_clock)
-  );
+  for (genvar s = 0; s < 8; s++) begin : g_hold_slice
+    ewc_clk_gate u_gate (
+      .clk(clk),
+      .en(take & two_beats),
+      .scan_en(scan_en),
+      .gclk(hold_clock[s])
+    );
 
-  always_ff @(posedge hold_clock) begin
-    if (select0) begin
-      hold_data <= data0[1023:512];
-    end else begin
-      hold_data <= data1[1023:512];
+    always_ff @(posedge hold_clock[s]) begin
+      if (select0) begin
+        hold_data[64*s +: 64] <= data0[512+64*s +: 64];
+      end else begin
+        hold_data[64*s +: 64] <= data1[512+64*s +: 64];
+      end
     end
+  end
+
+  always_ff @(posedge hold_clock[0]) begin
     hold_eop <= eop;
     hold_bytes <= bytes[5:0];
   end
 
   // link pipeline register
-  ewc_clk_gate u_link_gate (
-    .clk(clk),
-    .en(beat_valid),
-    .scan_en(scan_en),
-    .gclk(link_clock)
-  );
+  for (genvar s = 0; s < 8; s++) begin : g_link_slice
+    ewc_clk_gate u_gate (
+      .clk(clk),
+      .en(beat_valid),
+      .scan_en(scan_en),
+      .gclk(link_clock[s])
+    );
 
-  always_ff @(posedge link_clock) begin
-    link_data <= beat_data;
+    always_ff @(posedge link_clock[s]) begin
+      link_data[64*s +: 64] <= beat_data[64*s +: 64];
+    end
   end
 
   always_ff @(posedge clk) begin

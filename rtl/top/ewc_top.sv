@@ -275,7 +275,9 @@ module ewc_top (
     logic          filled;
     logic [6:0]    free_address;
     logic          cell_valid;
-    logic [1023:0] cell_data;
+    logic          write_enable;
+    logic [6:0]    write_address;
+    logic [1023:0] write_data;
     logic [6:0]    cell_address;
     logic [2:0]    cell_port;
     logic [8:0]    cell_desc;
@@ -290,7 +292,6 @@ module ewc_top (
       .clk(core_clock),
       .rst_n(group_reset_n[i][0]),
       .core_rst_n(core_rst_n),
-      .scan_en(scan_en),
       .xbar_valid(xbar_valid[i]),
       .xbar_data(xbar_data[i]),
       .xbar_sop(xbar_sop[i]),
@@ -302,7 +303,9 @@ module ewc_top (
       .free_address(free_address),
       .take(take),
       .cell_valid(cell_valid),
-      .cell_data(cell_data),
+      .write_enable(write_enable),
+      .write_address(write_address),
+      .write_data(write_data),
       .cell_address(cell_address),
       .cell_port(cell_port),
       .cell_desc(cell_desc)
@@ -321,9 +324,9 @@ module ewc_top (
 
     ewc_cell_buffer u_cell_buffer (
       .clk(core_clock),
-      .write_enable(cell_valid),
-      .write_address(cell_address),
-      .write_data(cell_data),
+      .write_enable(write_enable),
+      .write_address(write_address),
+      .write_data(write_data),
       .read_enable(grant_valid),
       .read_address(grant_address),
       .read_data(read_data[i])
