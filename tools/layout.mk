@@ -12,8 +12,8 @@ ewc_port_NETLIST ?= build/ewc_port/synth.v
 ewc_port_SDC ?= constraints/ewc_port.sdc
 ewc_top_NETLIST ?= build/ewc_top/synth.v
 ewc_top_SDC ?= constraints/ewc_top.sdc
-ewc_top_BLOCK_LEF = build/ewc_port/ewc_port.lef
-ewc_top_BLOCK_LIB = build/ewc_port/ewc_port_slow.lib
+ewc_top_BLOCK_LEF = build/ewc_port/final/ewc_port.lef
+ewc_top_BLOCK_LIB = build/ewc_port/final/ewc_port_slow.lib
 
 LAYOUT_STAGES = 1_floorplan 2_macros 3_pins 4_power 5_scan 6_global 7_stitch 8_placed
 script_1_floorplan = floorplan

@@ -6,8 +6,8 @@ SYNTH_THREADS ?= 4
 # BEAT_W is left to the RTL's default unless a trial sets it
 BEAT_W ?=
 
-# the top is synthesized against the placed partition's slow view
-PORT_SLOW_LIB = $(BUILD)/ewc_port/ewc_port_slow.lib
+# the top is synthesized against the routed partition's slow view
+PORT_SLOW_LIB = $(BUILD)/ewc_port/final/ewc_port_slow.lib
 
 PORT_RTL = $(wildcard rtl/common/*.sv rtl/port/*.sv)
 TOP_RTL = $(wildcard rtl/common/*.sv rtl/port/ewc_port.sv rtl/top/*.sv)
