@@ -14,8 +14,8 @@ include tools/eqcheck.mk
 
 placed: ewc_port-placed ewc_top-placed
 
-# the top is placed on the partition's placed abstract
-build/ewc_top/1_floorplan.odb: build/ewc_port/ewc_port.lef
+# the top is built on the routed partition's abstract and views
+build/ewc_top/1_floorplan.odb: build/ewc_port/final/ewc_port.lef
 
 # lock, design and bench of both levels, each run in a folder of its own
 function:
@@ -31,7 +31,7 @@ mutants:
 	done
 
 # constraints and taps of both placed levels
-early: build/ewc_port/8_placed.def build/ewc_top/8_placed.def ewc_port-views
+early: build/ewc_port/8_placed.def build/ewc_top/8_placed.def ewc_port-final-views
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --early build/$$level/8_placed.def \
 	    --out build/check/$$level.early || exit 1; \

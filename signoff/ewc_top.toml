@@ -24,9 +24,9 @@ model = ["models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "ewc_port"
-lef = "build/ewc_port/ewc_port.lef"
+lef = "build/ewc_port/final/ewc_port.lef"
 gds = "build/ewc_port/final.gds"
-lib = { slow = "build/ewc_port/ewc_port_slow.lib", typical = "build/ewc_port/ewc_port_typical.lib", fast = "build/ewc_port/ewc_port_fast.lib" }
+lib = { slow = "build/ewc_port/final/ewc_port_slow.lib", typical = "build/ewc_port/final/ewc_port_typical.lib", fast = "build/ewc_port/final/ewc_port_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
