@@ -139,8 +139,8 @@ if {!$shift} {
   set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
   set_output_delay {*}$outside -max 355 [get_ports scan_out[*]]
   set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
-  set_max_delay 2500 -from [get_ports scan_in[*]]
-  set_max_delay 2500 -to [get_ports scan_out[*]]
+  set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_in[*]]
+  set_max_delay 2500 -ignore_clock_latency -to [get_ports scan_out[*]]
 
   # axi4-lite
   set outside [port_clock cfg_clk]
