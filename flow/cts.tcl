@@ -174,7 +174,12 @@ foreach {buffer memory} $memory_buffers {
 set_cts_config -skip_nets $skipped
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
+set tree_options {}
+if {[info exists cts_buffer_distance]} {
+  lappend tree_options -distance_between_buffers $cts_buffer_distance
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L {*}$tree_options \
   {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 
 set memory_levels {}

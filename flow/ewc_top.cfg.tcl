@@ -41,9 +41,9 @@ set east_region_width 80
 set east_registers {^(u_regs|u_cfg_reset|u_cfg_clk_div|u_cfg_clk_mux|u_acknak_pipe\.(seq|nak|valid))[.\\\[$]}
 
 # the partition keeps 460 of its 709 ps for itself, so each link's pipeline
-# register stands three quarters of the way out and the long half of the run
-# is before it
-set link_registers {^g_link\\\[([0-9]+)\\\]\.u_link_tx\.link_}
+# register, its clock gates and the register that takes link_ready stand
+# three quarters of the way out and the long half of the run is before them
+set link_registers {^g_link\\\[([0-9]+)\\\]\.u_link_tx\.(link_|g_link_slice|ready)}
 set link_register_share 0.75
 set link_region_offset 4.32
 set link_region_width 48
@@ -74,3 +74,7 @@ set band_region_height 4.32
 # long band wires are buffered for timing at placement, ahead of the clock tree
 set placement_repair_timing 1
 set clock_root_cells {core_clk u_core_clk_mux.*}
+
+# clock tree: trunk buffers up to 150 um apart along the band, in place of
+# the builder's short steps
+set cts_buffer_distance 150
