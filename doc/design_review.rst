@@ -34,10 +34,11 @@ model and the replay model (Jesi-EWC protocol models).
      - serious
      - The transmit side decides each flit 32 bytes at a time, so a TLP
        starts at any DW of the current TLP field. DLP, CRC and FEC moved to
-       the transmit side. Worst case 10 core and 7 tx cycles, 14.1 ns.
+       the transmit side. Worst case 11 core and 7 tx cycles, 14.8 ns,
+       with the crossbar input register of F7.
      - latency run over arrival phases covering a whole flit,
        ``FIGURE cut_through_ns``
-     - passed, 13.087 ns
+     - passed, 13.799 ns
    * - R2
      - Every port began its turns on group 0. With long TLPs to all eight
        ports, group 0 was asked for 1.34 reads a cycle and every port ran at
@@ -220,9 +221,12 @@ model and the replay model (Jesi-EWC protocol models).
      - Settings, counters and ACK/NAK ran about 1,300 um from the east edge
        to port 0 within one 709 ps cycle.
      - minor
-     - Such signals are registered at least every 400 um.
+     - Such signals are registered about every 400 um: ports 0 to 7 pass 4,
+       4, 3, 3, 2, 1, 1 and 0 band registers, placed by stage along the band
+       with a half step into the partition.
      - placed and routed timing of ``ewc_top``, sign-off slack
-     - open
+     - open: placed timing of the band met at SS; routed sign-off still to
+       pass
    * - S1
      - A streaming port passed over because its next cell had not yet
        arrived waited a whole round, up to 8 core cycles (5.7 ns) between
@@ -315,8 +319,8 @@ model and the replay model (Jesi-EWC protocol models).
      - fixed by choice
    * - F5
      - An SKP ordered set that falls due at the boundary ahead of a TLP's first
-       DW adds 2 tx cycles, so the worst latency becomes 10 core and 9 tx
-       cycles, 16.1 ns against 15.9 ns.
+       DW adds 2 tx cycles, so the worst latency becomes 11 core and 9 tx
+       cycles, 16.8 ns against 15.9 ns.
      - minor
      - None. The latency target is taken without SKP ordered sets, which the
        PHY's clock compensation needs, and the latency run keeps them out of
@@ -333,3 +337,16 @@ model and the replay model (Jesi-EWC protocol models).
        of a TLP that starts with more than one piece.
      - gap run (third phase)
      - passed
+   * - F7
+     - After the top's first clock tree each wide clock gate took the clock
+       about 360 ps ahead of its registers. The crossbar words, captured
+       behind the cell gate, missed hold by 136 ps at SS against their
+       0 ps minimum input delay, and the enable of each link's pipeline gate
+       missed setup by 684 ps.
+     - serious
+     - The crossbar word goes into a plain input register every cycle and is
+       written from it, and the descriptor reaches the queue a cycle later
+       (one more core cycle of latency). The link's beat, hold and pipeline
+       registers are gated in 64-bit slices, a gate beside each slice.
+     - all testbench runs, placed and routed timing of ``ewc_top``
+     - open: testbench passed, routed timing still to pass

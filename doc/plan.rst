@@ -577,50 +577,57 @@ at an idle port at the worst phase of both clocks.
      - core
      - 1
      - 0.71
-   * - cell write, enqueue and read grant
+   * - cell write
      - core
      - 1
      - 1.42
+   * - enqueue and read grant
+     - core
+     - 1
+     - 2.13
    * - SRAM read, read mux into the port's beat register
      - core
      - 2
-     - 2.84
+     - 3.55
    * - link pipeline register in the band, partition input register
      - core
      - 2
-     - 4.25
+     - 4.96
    * - link FIFO, aligner
      - core
      - 2
-     - 5.67
+     - 6.38
    * - second beat of the first cell, crossing FIFO write
      - core
      - 2
-     - 7.09
+     - 7.80
    * - write pointer seen on the read side, with up to one cycle of phase
      - tx
      - 3
-     - 10.09
+     - 10.80
    * - wait for a DW slot
      - tx
      - 0 or 1
-     - 11.09
+     - 11.80
    * - placement and replay select, striping, scrambler into the output
        register
      - tx
      - 3
-     - 14.09
+     - 14.80
 
-The worst case is 10 core and 7 tx cycles, 7.09 + 7.00 = 14.1 ns, 1.8 ns
-inside the limit. A TLP never waits for a flit boundary, because it may
+The worst case is 11 core and 7 tx cycles, 7.80 + 7.00 = 14.8 ns, 1.1 ns
+inside the limit. The crossbar word is written into the cell buffer straight
+from a plain input register, and the descriptor reaches the queue in the
+next cycle, so that neither the pins nor the free list meet a clock gate,
+whose clock comes early in the tree. A TLP never waits for a flit boundary, because it may
 start at any DW of the current TLP field. The wait of one tx cycle occurs
 when its first cell becomes visible in the cycle in which the next beat is
 already being composed. At ``BEAT_W`` 256 a cell fills four crossing FIFO
-entries instead of two, and the worst case becomes 12 core and 7 tx cycles,
-15.5 ns.
+entries instead of two, and the worst case becomes 13 core and 7 tx cycles,
+16.2 ns, beyond the limit, which is one more reason for 512.
 
 An SKP ordered set that falls due at the boundary ahead of the TLP's first
-DW delays it by the set's 2 tx cycles, to 16.1 ns at the worst phase. It is
+DW delays it by the set's 2 tx cycles, to 16.8 ns at the worst phase. It is
 counted with contention, like a replay, and the latency run sets
 ``SKP_INTERVAL`` to 0 after the first SKP ordered set. The run sweeps the
 arrival phase over a whole flit and prints the worst figure as
