@@ -132,14 +132,29 @@ if {!$shift} {
   }
 
   # core to tx: Gray pointers, the ack/nak toggle and the settings and counter handshakes cross on synchronizers,
-  # and their held words are read only after the synchronized request, so each path is bounded to the shorter
-  # period with no hold check
+  # so each path is bounded to the shorter period with no hold check
   set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk*] -to [get_clocks tx_clk]
   set_false_path -hold -from [get_clocks core_clk*] -to [get_clocks tx_clk]
 
   # tx to core: Gray pointer and handshake answers, bounded the same way
   set_max_delay 709 -ignore_clock_latency -from [get_clocks tx_clk*] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks tx_clk*] -to [get_clocks core_clk]
+
+  # a port's input delay counts from the mean clock arrival, which -ignore_clock_latency leaves in the launch,
+  # so the bounds from ports add that latency back and the pin keeps the share that its input delay leaves
+  set core_latency [expr {$tree_built ? [mean_clock_arrival core_clk] : 0}]
+  set tx_latency [expr {$tree_built ? [mean_clock_arrival tx_clk] : 0}]
+  set core_crossing_in [get_ports {cfg_req stat_req scan_in[*]}]
+  set_max_delay [expr {709 + $core_latency}] -ignore_clock_latency -from [get_clocks core_clk*] \
+    -through $core_crossing_in -to [get_clocks tx_clk]
+  set_max_delay [expr {709 + $tx_latency}] -ignore_clock_latency -from [get_clocks tx_clk*] \
+    -through $scan_in -to [get_clocks core_clk]
+
+  # the settings and the counter select are launched no later than their request and held until the
+  # acknowledge, and the tx side takes them two tx edges after the request's first synchronizer stage, so
+  # they get two tx periods less the partition's tx_clk skew limit (Partition port budgets, Held words)
+  set held_words [get_ports {cfg_replay_timer[*] cfg_skp_interval[*] cfg_scramble stat_sel[*]}]
+  set_max_delay [expr {1940 + $core_latency}] -ignore_clock_latency -from $held_words -to [get_clocks tx_clk]
 
 } else {
 

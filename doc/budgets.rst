@@ -68,7 +68,52 @@ top's synchronizers for these signals must therefore be placed within about
 The settings and counter requests enter on core_clk and are captured on
 tx_clk inside the partition. Their 460 ps input delay counts toward the
 709 ps bound of that crossing, so 249 ps are left from the pin to the first
-synchronizer stage or held register.
+synchronizer stage. The input delay counts from the mean core_clk arrival at
+the partition's registers, and ``-ignore_clock_latency`` takes the latency off
+the capturing register only, so a bound that starts at a port is raised by the
+mean arrival (``mean_clock_arrival``) to keep those 249 ps. The scan inputs in
+functional mode are bounded the same way against both clocks.
+
+Held words
+----------
+
+The settings (``cfg_replay_timer``, ``cfg_skp_interval``, ``cfg_scramble``)
+and the counter select (``stat_sel``) are not synchronized. The top launches
+each word on the same core_clk edge as its request (``stat_sel``) or one edge
+earlier (the settings), through the same pipeline, and holds it until the
+acknowledge returns. The transmit side samples a word only when the
+synchronized request is high, in ``ewc_port_cfg`` at a flit boundary and in
+``ewc_port_stat`` through the clock gate of ``stat_data``. The worst phase is
+a request that reaches the first synchronizer stage by its shortest path,
+taken as no delay at all, just before a tx_clk edge. Counting from the core
+edge T that launches both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tx edge
+     - time
+     - state
+   * - E0
+     - T at the earliest
+     - first stage takes the request
+   * - E1
+     - E0 + 1,000 ps
+     - second stage high, so the take term is high before E2
+   * - E2
+     - E0 + 2,000 ps
+     - the held register (or the gated ``stat_data``) takes the word
+
+A word therefore has at least 2,000 ps from its launch to the edge that takes
+it, less the tx_clk skew between the synchronizer and the held register, at
+most 60 ps within a partition. Its bound is 1,940 ps from the launch, raised by
+the mean core_clk arrival as above. The check also takes off the 30 ps setup
+uncertainty and the register's setup time, which covers a first stage that goes
+metastable and resolves high at E0. A later flit boundary only adds time. The
+top withdraws a request without an acknowledge only for a transmit reset,
+after which the transmit side takes no request until it has seen the request
+low, or for a cfg reset, whose minimum length keeps the new words back until
+the old request has left the synchronizer.
 
 The lane pins face the die's lane pins across the core margin. The top adds
 short wires of equal length to each lane's data and forwarded clock, so the
