@@ -4,6 +4,49 @@ open_stage 7_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# every input gets a buffer of its own at its pin, so that no pin meets
+# logic directly; after stitching, because the chains and the scan enable
+# join their pins' nets
+if {[info exists input_buffer]} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $input_buffer]
+  set core [$block getCoreArea]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+        || [$bterm getName] in $unbuffered_inputs} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq $input_buffer} {
+      continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    set buffer [odb::dbInst_create $block $master ${name}_input_buffer]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    if {[$net getSigType] eq "CLOCK"} {
+      $buffered setSigType CLOCK
+    }
+    set pin [$bterm getBBox]
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    # repair would otherwise take the buffer out again or split the pin's net
+    $net setDoNotTouch 1
+    incr added
+  }
+  puts "$added input buffers"
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
