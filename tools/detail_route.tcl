@@ -2,6 +2,7 @@
 # that makes timing worse is taken back
 repair_routed_timing -rounds 3 -more_rounds \
   -setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}] \
-  -hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}] \
+  -hold_margin [level_hold_margin] \
+  {*}[expr {[llength [level_hold_args]] ? [list -hold_args [level_hold_args]] : {}}] \
   -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
   -route_args [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : ""}]

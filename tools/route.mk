@@ -11,6 +11,9 @@ DETAIL_ROUTE = taskset -c $(DETAIL_ROUTE_CPUS) laypnr -threads $(DETAIL_ROUTE_TH
 # laypnr's own options and steps
 export CTS_ARGS ?= -max_skew 40
 export HOLD_SLACK_MARGIN ?= 1
+# for a level whose settings set hold_missed_only: no padding of the ends
+# that meet the hold margin
+export HOLD_MISSED_ONLY_ARGS ?= -hold_missed_only
 export SETUP_SLACK_MARGIN ?= 0
 export DETAILED_ROUTE_ARGS ?= -droute_end_iter 64
 export NUM_CORES = $(DETAIL_ROUTE_THREADS)
