@@ -236,8 +236,8 @@ estimate_parasitics -placement
 report_stage 9_cts_tree
 
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+set hold_margin [level_hold_margin]
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[level_hold_args]
 detailed_placement
 check_placement -verbose
 

@@ -30,6 +30,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set timing_driven_nets 10
 set place_density 0.70
 
+# hold repair at 4 ps, enough for the difference between the flow's
+# extraction and sign-off's, and no padding above it: padding took about
+# 900 buffers a repair, nearly all on scan hops that already met hold
+set hold_slack_margin 4
+set hold_missed_only 1
+
 # picture
 set picture_width 600
 

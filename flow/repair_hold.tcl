@@ -10,12 +10,12 @@ open_stage $stage
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+set hold_margin [level_hold_margin]
 
 switch -glob $stage {
   9_* {
     estimate_parasitics -placement
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}[level_hold_args]
     detailed_placement
     check_placement -verbose
     estimate_parasitics -placement
@@ -24,7 +24,7 @@ switch -glob $stage {
     global_route
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}[level_hold_args]
     detailed_placement
     check_placement -verbose
     global_route -end_incremental

@@ -15,10 +15,10 @@ report_stage 10_groute_routed
 
 # repair on the routed wires, then route what the repair changed
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+set hold_margin [level_hold_margin]
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[level_hold_args]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/10_groute_congestion.rpt

@@ -27,6 +27,22 @@ if {$block_cells ne ""} {
   read_liberty [string map [list _slow.lib _$corner.lib] $::env(BLOCK_LIB)]
 }
 
+# hold repair takes the level's own margin where its settings give one, and
+# leaves the ends that already meet it alone where they ask for that
+proc level_hold_margin {} {
+  if {[info exists ::hold_slack_margin]} {
+    return $::hold_slack_margin
+  }
+  return [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+}
+
+proc level_hold_args {} {
+  if {[info exists ::hold_missed_only] && $::hold_missed_only} {
+    return $::env(HOLD_MISSED_ONLY_ARGS)
+  }
+  return {}
+}
+
 proc read_physical_libraries {} {
   read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
