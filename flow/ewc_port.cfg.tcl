@@ -42,3 +42,4 @@ set picture_width 600
 # scan
 set scan_pins_follow_chains 1
 set scan_chains 8
+set scan_hops_by_gate 1

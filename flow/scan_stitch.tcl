@@ -82,9 +82,15 @@ proc snake {items upward} {
     lassign $item inst x y
     set row [expr {int($y / $::band)}]
     set row [expr {$upward ? $row : -$row}]
-    lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+    set gate [expr {[info exists ::scan_hops_by_gate] && $::scan_hops_by_gate ? [[[$inst findITerm CLK] getNet] getName] : ""}]
+    lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}] $gate]
   }
   set keyed [lsort -real -index 2 $keyed]
+
+  # registers behind one clock gate follow each other within a band, because
+  # a hop between two gates' subtrees shares little of the tree and needs a
+  # hold buffer at the fast corner
+  set keyed [lsort -index 3 $keyed]
   return [lmap item [lsort -integer -index 1 $keyed] {lindex $item 0}]
 }
 
