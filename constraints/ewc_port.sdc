@@ -169,6 +169,10 @@ if {!$shift} {
   set_output_delay {*}$outside -max 2500 [concat $tx_out $lane_data $fwd_clocks]
   set_output_delay {*}$outside -min 0 [concat $tx_out $lane_data $fwd_clocks]
 
+  # the settings and counter requests reach only the first stage of their synchronizers, which is on no chain,
+  # so nothing takes their value in shift; hold buffers for it would break their crossing bound in functional mode
+  set_false_path -hold -through [get_ports {cfg_req stat_req}] -to [get_clocks scan_clk]
+
 }
 
 # resets are asynchronous at the pins and reach only the first stage of each reset synchronizer, so they are

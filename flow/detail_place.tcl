@@ -47,6 +47,15 @@ if {[info exists input_buffer]} {
   puts "$added input buffers"
 }
 
+# a clock gate whose enable comes straight from a pin takes a faster
+# threshold voltage, for its shorter setup time
+if {[info exists fast_clock_gates]} {
+  set block [ord::get_db_block]
+  foreach {name master} $fast_clock_gates {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -5,7 +5,7 @@ set block_cells {}
 set die_height 84.24
 set core_margin 1.08
 set target_utilization 64
-set placement_growth 1.035
+set placement_growth 1.12
 
 # routing
 set signal_layers M2-M6
@@ -28,6 +28,7 @@ set supply_pin_layer M6
 set tap_distance 25
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set timing_driven_nets 10
+set fast_clock_gates {u_link_rx.u_in_gate.u_icg ICGx1_ASAP7_75t_SL}
 set place_density 0.70
 
 # hold repair at 4 ps, enough for the difference between the flow's
