@@ -47,6 +47,49 @@ if {[info exists input_buffer]} {
   puts "$added input buffers"
 }
 
+# outputs that the scan stitch joined straight to a register get a buffer
+# at their pin too
+if {[info exists output_buffer]} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $output_buffer]
+  set core [$block getCoreArea]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set source [odb::dbNet_create $block ${name}_unbuffered]
+    set buffer [odb::dbInst_create $block $master ${name}_output_buffer]
+    $driver disconnect
+    $driver connect $source
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $source
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    set pin [$bterm getBBox]
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    incr added
+  }
+  puts "$added output buffers"
+}
+
 # a clock gate whose enable comes straight from a pin takes a faster
 # threshold voltage, for its shorter setup time
 if {[info exists fast_clock_gates]} {

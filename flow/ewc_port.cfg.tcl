@@ -12,6 +12,7 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set pin_layer M5
 set input_buffer BUFx4_ASAP7_75t_L
+set output_buffer BUFx4_ASAP7_75t_L
 set unbuffered_inputs {core_clk tx_clk}
 
 # replay memories
