@@ -32,8 +32,8 @@ set timing_driven_nets 10
 set fast_clock_gates {u_link_rx.u_in_gate.u_icg ICGx1_ASAP7_75t_SL}
 set place_density 0.70
 
-# hold repair at 4 ps, enough for the difference between the flow's
-# extraction and sign-off's, and no padding above it: padding took about
+# hold repair at 4 ps, because sign-off reads the closest scan hops about
+# 2.5 ps tighter than the flow, and no padding above it: padding took about
 # 900 buffers a repair, nearly all on scan hops that already met hold
 set hold_slack_margin 4
 set hold_missed_only 1
