@@ -69,6 +69,16 @@ of each run that decided something is beside this table.
      - 0
      - 0
      - 64.1%, 10,865 um2 of cells
+   * - ``make ewc_port-gds``, commit 62f1115
+     - ewc_port
+     - GDS
+     - +11.1
+     - +54.0
+     - 0
+     - +25.8 at SS, +1.6 at FF (sign-off, commit 4c9bbc6)
+     - 0
+     - 0
+     - 222.9 x 84.2 um, 60.1% placed, 63.1% routed
    * - placement, commit 13bfb3a
      - ewc_top
      - detailed placement
@@ -86,10 +96,12 @@ figures come from one global route after placement, outside the flow.
 Placement figures come from a clean clone of the named commit
 (``make placed``, 2 minutes).
 
-The routed partition's crossing paths miss because core_clk ports that
-feed tx_clk registers carry their 460 ps input delay and about 240 ps of
-clock latency at the reference register into the 709 ps bound, and
+The first routed partition's crossing paths missed because core_clk ports
+that feed tx_clk registers carried their 460 ps input delay and about 240 ps
+of clock latency at the reference register into the 709 ps bound, and
 ``link_valid`` drives the enable of a clock gate over 521 registers directly.
+port_closure.rst records how both were closed.
 
 Records: beat_width.rst (choice of BEAT_W), top_placement.rst (why the top
-misses core_clk at placement), mutants.rst (the first mutant run).
+misses core_clk at placement), mutants.rst (the first mutant run), port_signoff.rst and port_closure.rst
+(the partition's first sign-off run and its closure).
