@@ -5,12 +5,15 @@ set block_cells {}
 set die_height 84.24
 set core_margin 1.08
 set target_utilization 64
-set placement_growth 1.035
+set placement_growth 1.12
 
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
 set pin_layer M5
+set input_buffer BUFx4_ASAP7_75t_L
+set output_buffer BUFx4_ASAP7_75t_L
+set unbuffered_inputs {core_clk tx_clk}
 
 # replay memories
 set memory_halo 2.16
@@ -26,7 +29,14 @@ set supply_pin_layer M6
 set tap_distance 25
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set timing_driven_nets 10
+set fast_clock_gates {u_link_rx.u_in_gate.u_icg ICGx1_ASAP7_75t_SL}
 set place_density 0.70
+
+# hold repair at 4 ps, because sign-off reads the closest scan hops about
+# 2.5 ps tighter than the flow, and no padding above it: padding took about
+# 900 buffers a repair, nearly all on scan hops that already met hold
+set hold_slack_margin 4
+set hold_missed_only 1
 
 # picture
 set picture_width 600
@@ -34,3 +44,4 @@ set picture_width 600
 # scan
 set scan_pins_follow_chains 1
 set scan_chains 8
+set scan_hops_by_gate 1
