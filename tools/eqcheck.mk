@@ -10,13 +10,14 @@ EQ_RUN_SCRIPT = EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(EQ_WALL) taskset -c $(EQ_CPUS
 
 eqcheck: eqcheck-ewc_port eqcheck-ewc_top
 
-eqcheck-ewc_port: build/ewc_port/synth.v build/ewc_port/8_placed.odb
+eqcheck-ewc_port: build/ewc_port/synth.v build/ewc_port/12_final.odb
 	$(EQ_RUN_SCRIPT) ewc_port
 
-eqcheck-ewc_top: build/ewc_top/synth.v build/ewc_top/8_placed.odb build/ewc_port/ewc_port.lef build/ewc_port/ewc_port_slow.lib
+eqcheck-ewc_top: build/ewc_top/synth.v build/ewc_top/12_final.odb build/ewc_port/final/ewc_port.lef \
+    build/ewc_port/final/ewc_port_slow.lib
 	$(EQ_RUN_SCRIPT) ewc_top
 
 # a copy of the partition's netlist with one gate changed must be found unequal (exit 1)
-eqcheck-fails: build/ewc_port/synth.v build/ewc_port/8_placed.odb
+eqcheck-fails: build/ewc_port/synth.v build/ewc_port/12_final.odb
 	status=0; EQ_RUN=eqcheck_fault EQ_BREAK=tests/cases/equivalence_one_gate.py $(EQ_RUN_SCRIPT) ewc_port || status=$$?; \
 	  test $$status -eq 1

@@ -4,6 +4,7 @@
 #   make -f tools/layout.mk ewc_port-restart FROM=6_global
 
 LAYOUT_THREADS ?= 4
+export STAGE_HOOK ?= tools/stage_hook.tcl
 LAYOUT_CPUS ?= 0-3
 LAYOUT = taskset -c $(LAYOUT_CPUS) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 PICTURE = QT_QPA_PLATFORM=offscreen taskset -c $(LAYOUT_CPUS) openroad -threads $(LAYOUT_THREADS) -no_splash -exit
@@ -47,13 +48,6 @@ $(foreach level,ewc_port ewc_top,\
   $(foreach stage,$(filter-out 1_floorplan,$(LAYOUT_STAGES)),\
     $(eval $(call layout_stage,$(level),$(stage),build/$(level)/$(before_$(stage)).odb))))
 
-# abstract and timing views of the placed partition, one session a corner
-build/ewc_port/ewc_port.lef build/ewc_port/ewc_port_slow.lib &: build/ewc_port/8_placed.odb flow/views.tcl
-	$(call layout_env,ewc_port) CORNER=slow $(LAYOUT) -log build/ewc_port/views_slow.log flow/views.tcl
-
-build/ewc_port/ewc_port_typical.lib build/ewc_port/ewc_port_fast.lib: build/ewc_port/ewc_port_%.lib: build/ewc_port/8_placed.odb flow/views.tcl
-	$(call layout_env,ewc_port) CORNER=$* $(LAYOUT) -log build/ewc_port/views_$*.log flow/views.tcl
-
 build/%/8_placed.png: build/%/8_placed.odb flow/picture.tcl
 	LEVEL=$* BUILD_DIR=build/$* BLOCK_LEF=$($*_BLOCK_LEF) $(PICTURE) flow/picture.tcl
 
@@ -67,10 +61,9 @@ ewc_port-check ewc_top-check: %-check: build/%/8_placed.odb
 layout-check-fails: build/ewc_port/8_placed.odb
 	! LEVEL=ewc_port DEF=build/ewc_port/8_placed.def SETTINGS=tests/cases/layout_port_signal_m7.cfg.tcl $(CHECK)
 
-.PHONY: ewc_port-placed ewc_top-placed ewc_port-views ewc_port-restart ewc_top-restart
+.PHONY: ewc_port-placed ewc_top-placed ewc_port-restart ewc_top-restart
 ewc_port-placed: build/ewc_port/8_placed.odb
 ewc_top-placed: build/ewc_top/8_placed.odb
-ewc_port-views: build/ewc_port/ewc_port.lef $(foreach corner,slow typical fast,build/ewc_port/ewc_port_$(corner).lib)
 
 ewc_port-restart ewc_top-restart: %-restart:
 	found=; for stage in $(LAYOUT_STAGES); do \

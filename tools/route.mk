@@ -31,8 +31,10 @@ before_11_droute = 10_groute
 before_12_final = 11_droute
 
 # hold again after the stages that change cells, one session a corner and
-# mode, after setup at the slow corner in functional mode
+# mode, after setup at the slow corner in functional mode; the top has none
+# for now, because its 40,000 hold buffers overflowed its global route
 HOLD_SESSIONS ?= fast:func slow:shift fast:shift
+ewc_top_HOLD_SESSIONS ?= none
 hold_session = $(call layout_env,$(1)) STAGE=$(2) CORNER=$(word 1,$(subst :, ,$(3))) \
   SIGNOFF_MODE=$(word 2,$(subst :, ,$(3))) $(ROUTE) -log build/$(1)/$(2)_hold_$(subst :,_,$(3)).log \
   flow/repair_hold.tcl
@@ -43,7 +45,7 @@ build/$(1)/$(2).odb: build/$(1)/$(before_$(2)).odb flow/$(script_$(2)).tcl flow/
     flow/$(1).cfg.tcl flow/repair_hold.tcl tools/route.mk
 	$(call layout_env,$(1)) $(if $(filter 11_droute,$(2)),$(DETAIL_ROUTE),$(ROUTE)) \
 	  -log build/$(1)/$(2).log flow/$(script_$(2)).tcl
-	$(if $(filter 9_cts 10_groute 11_droute,$(2)),$(foreach session,$(HOLD_SESSIONS),$(call hold_session,$(1),$(2),$(session)) && ):)
+	$(if $(filter 9_cts 10_groute 11_droute,$(2)),$(foreach session,$(filter-out none,$(or $($(1)_HOLD_SESSIONS),$(HOLD_SESSIONS))),$(call hold_session,$(1),$(2),$(session)) && ):)
 endef
 
 $(foreach level,ewc_port ewc_top,$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(level),$(stage)))))

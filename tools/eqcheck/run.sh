@@ -37,8 +37,8 @@ case $level in
     sources=(rtl/common/*.sv rtl/port/ewc_port.sv rtl/top/*.sv)
     boxes=(--blackbox ewc_port)
     clocks="core_clk, $(printf 'tx_clk%d, ' 0 1 2 3 4 5 6 7)scan_clk"
-    block_lef=$root/build/ewc_port/ewc_port.lef
-    block_lib=$root/build/ewc_port/ewc_port_slow.lib
+    block_lef=$root/build/ewc_port/final/ewc_port.lef
+    block_lib=$root/build/ewc_port/final/ewc_port_slow.lib
     libraries+=("$lib_dir/fakeregfile_128x64.lib")
     golden="'in/ref.v'"
     candidate="'in/net.v'"
