@@ -48,7 +48,7 @@ if {[info exists input_buffer]} {
 }
 
 # outputs that the scan stitch joined straight to a register get a buffer
-# at their pin too
+# at their pin too; a partition's pins keep their own output cells
 if {[info exists output_buffer]} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $output_buffer]
@@ -65,7 +65,8 @@ if {[info exists output_buffer]} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]
+        || [[[$driver getInst] getMaster] isBlock]} {
       continue
     }
     set name [string map {[ _ ] _} [$bterm getName]]

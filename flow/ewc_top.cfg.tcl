@@ -55,6 +55,7 @@ set picture_width 900
 # scan
 set scan_pins_follow_chains 0
 set scan_chains 16
+set scan_hops_by_gate 1
 
 # band pipelines towards each partition, by direction
 set band_stage_registers {
@@ -73,6 +74,19 @@ set band_region_height 4.32
 
 # long band wires are buffered for timing at placement, ahead of the clock tree
 set placement_repair_timing 1
+
+# every input has a buffer of its own at its pin, but for the clocks
+set input_buffer BUFx4_ASAP7_75t_L
+set output_buffer BUFx4_ASAP7_75t_L
+set unbuffered_inputs {core_clk scan_clk tx_clk0 tx_clk1 tx_clk2 tx_clk3 tx_clk4 tx_clk5 tx_clk6 tx_clk7}
+
+# hold repair at 4 ps, without padding the ends that already meet it
+set hold_slack_margin 4
+set hold_missed_only 1
+
+# hold is repaired once, with the clock tree, and not again after global
+# routing, where it took 10,000 more buffers and crowded the ingress channels
+set route_hold_repair 0
 set clock_root_cells {core_clk u_core_clk_mux.*}
 
 # clock tree: trunk buffers up to 150 um apart along the band, in place of

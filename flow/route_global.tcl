@@ -18,7 +18,11 @@ set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_S
 set hold_margin [level_hold_margin]
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[level_hold_args]
+if {[info exists route_hold_repair] && !$route_hold_repair} {
+  repair_timing -setup -setup_margin $setup_margin
+} else {
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[level_hold_args]
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/10_groute_congestion.rpt

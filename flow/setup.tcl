@@ -61,8 +61,12 @@ proc read_constraints {{sdc ""}} {
   source $::platform_dir/setRC.tcl
 }
 
+# settings of the layout tool's own, kept with the tools
 proc open_stage {stage {sdc ""}} {
   read_db $::build_dir/$stage.odb
+  if {[info exists ::env(STAGE_HOOK)]} {
+    source $::env(STAGE_HOOK)
+  }
   read_constraints $sdc
 }
 

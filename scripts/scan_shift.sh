@@ -62,7 +62,7 @@ else
   if [ "$level" = ewc_top ]; then
     port_def=${PORT_DEF:-$(latest_def ewc_port)}
     [ -n "$port_def" ] || fail "no layout of ewc_port under build/ewc_port"
-    write_netlist "$def" "$out/ewc_top.v" build/ewc_port/ewc_port.lef
+    write_netlist "$def" "$out/ewc_top.v" build/ewc_port/final/ewc_port.lef
     write_netlist "$port_def" "$out/ewc_port.v"
     netlists="$out/ewc_top.v $out/ewc_port.v"
     echo "layouts: $def, $port_def"
