@@ -9,7 +9,7 @@ include tools/layout.mk
 -include tools/route.mk
 include tools/eqcheck.mk
 
-.PHONY: placed function mutants early layout-check reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
+.PHONY: placed routed function mutants early layout-check reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
   model ci ci-steps reports reports-fail signoff clean
 
 placed: ewc_port-placed ewc_top-placed
@@ -49,18 +49,21 @@ reset-xcheck-fails:
 	  OUT=build/reset_xcheck_fault scripts/reset_xcheck.sh || status=$$?; \
 	  test $$status -ne 0 && grep -q 'unknown phy' build/reset_xcheck_fault/tx0.log
 
-scan-shift: build/ewc_port/8_placed.odb build/ewc_top/8_placed.odb
+scan-shift: build/ewc_port/12_final.odb build/ewc_top/12_final.odb
 	scripts/scan_shift.sh
 
 # the scan check must catch a chain broken at its middle register
-scan-shift-fails: build/ewc_port/8_placed.odb
+scan-shift-fails: build/ewc_port/12_final.odb
 	! BREAK_CHAIN=5 scripts/scan_shift.sh ewc_port
 
 model:
 	model/murphi/run.sh
 
-CI_STEPS = function mutants placed early layout-check reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
-  eqcheck eqcheck-fails
+# both levels through detailed routing and GDS, the partition's views before the top
+routed: ewc_port-gds ewc_port-final-views ewc_top-gds
+
+CI_STEPS = function mutants routed early layout-check reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
+  eqcheck eqcheck-fails reports reports-fail
 
 ci-steps:
 	@echo $(words $(CI_STEPS))
@@ -79,10 +82,20 @@ reports: build/ewc_port/final.def
 reports-fail: build/ewc_port/final.def
 	! CORNER=slow LIMITS=tests/cases/lane_window_10ps.tcl $(REPORT) scripts/lane_skew.tcl
 
-signoff: reports
+# every level rebuilt to GDS, the sign-off command on the partition and then
+# the top, and the project's own checks; every step runs, and the target
+# fails if any of them failed
+SIGNOFF_CHECKS = reports flat-timing clock-report scan-shift reset-xcheck layout-check eqcheck
+
+signoff: routed
+	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || exit 1; \
-	done
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/ewc_port build/ewc_top build/check
