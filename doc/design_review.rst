@@ -69,7 +69,10 @@ model and the replay model (Jesi-EWC protocol models).
        cycle per port. The read arbiter, however, grants a port at most every
        second core cycle, so one port alone with one-beat TLPs gets one TLP
        in two cycles: 14.4 GB/s at 20 bytes against the bound of 28.2 GB/s.
-       Groups and full-load traffic are not affected.
+       Groups and full-load traffic are not affected. A trial arbiter that
+       grants a port again after a one-beat cell reached 20.3 GB/s, and the
+       aligner then limits it, because it closes a crossing FIFO entry after
+       two short TLPs (runs record "Trial of follow-on grants").
      - bound run, one port alone with 20-byte TLPs
      - open, 14.4 GB/s
    * - R5

@@ -876,6 +876,11 @@ placement flow therefore sizes the partition from its netlist, with the scan
 registers' area and 3.5% for taps and repair, at 64%: 209.1 by 84.2 um
 (17,610 um²), placed at 64.0%.
 
+The clock tree and the hold repair of the routed partition add about 5% of
+cells, so the routed partition reached 69.7% at that size. The flow now sizes
+it with 12% for taps, the tree and repair, which gives 222.9 by 84.2 um
+(18,778 um²): 60.1% placed and 63.1% routed.
+
 The eight partitions sit in a row on the south edge in port order from west
 to east, with channels of 9.5 um between neighbours, within the required
 maximum of 10 um.
@@ -884,8 +889,9 @@ of the south edge, 9 um from it, and their halos stay outside it. The space
 between ports 3 and 4 holds the keep-out and is not a channel. The die is
 therefore about 8 × 162 + 6 × 10 + 50 + 2 × 9 = 1,424 um wide by the
 estimate. With the partition of the first synthesis, 10.4 um on each side of
-the keep-out and 4.3 um margins, the die is 1,805 um wide and 207.4 um high,
-8.7:1, with the band of the top above the partitions. The PHY quads along the
+the keep-out and 4.3 um margins, the die was 1,805 um wide; with the
+partition sized for 64% routed it is 1,919.8 um wide and 207.4 um high,
+9.3:1, with the band of the top above the partitions. The PHY quads along the
 die's edge are spaced by the partitions, so the wider partition makes the die
 wider, not taller. The keep-out is a hard blockage for cells and routing on every layer.
 
@@ -1059,6 +1065,38 @@ of 3% per rail is shared between them, because their drops add.
 
 No strap enters the keep-out. The M7 straps stop at its edges, and ports 3
 and 4 are fed from the straps above them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5092a2b. The placed top then met every clock at
+SS, and the runs after it (clock trees, routing and sign-off) called for no
+further RTL change. From then on a change to ``rtl/`` needs a reason from a
+report, a review row or a failing test, and the coverage check runs in CI.
+
+At freeze the outline follows from 64% utilization of the routed
+partitions, and the die from the row of partitions, the keep-out and the
+band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um²)
+   * - partition ``ewc_port``
+     - 222.912
+     - 84.240
+     - 18,778
+   * - die ``ewc_top``
+     - 1,919.808
+     - 207.360
+     - 398,091
+
+The die width is 2 × (4.32 + 4 × 222.912 + 3 × 9.504 + 10.368 + 25), rounded
+up to the 0.432 um grid on each side of the centre line, and the height is
+2.16 + 84.24 + 120.96 um.
 
 See also
 --------
