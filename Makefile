@@ -8,6 +8,7 @@ include tools/synth.mk
 include tools/layout.mk
 -include tools/route.mk
 include tools/eqcheck.mk
+include scripts/checks.mk
 
 .PHONY: placed function mutants early layout-check reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
   model ci ci-steps reports reports-fail signoff clean

@@ -187,6 +187,59 @@ proc check_keepout {} {
   }
 }
 
+# gaps between neighbouring partitions; the space that holds the keep-out is
+# no channel, so its two sides are only reported
+proc check_channels {} {
+  if {$::block_cells eq ""} {
+    return
+  }
+  if {$::channel_limit > 10.0} {
+    error "channel limit $::channel_limit um is above the specification's 10 um"
+  }
+  set partitions [lsort -integer -index 0 [lmap inst [instances_of [lindex $::block_cells 0]] {
+    list [[$inst getBBox] xMin] $inst
+  }]]
+  set partitions [lmap item $partitions {lindex $item 1}]
+  if {[llength $partitions] < 2} {
+    fail "fewer than two partitions placed"
+    return
+  }
+  set middle [expr {([$::die xMin] + [$::die xMax]) / 2.0}]
+  set keep_x0 [expr {$middle - $::keepout_width * $::dbu / 2.0}]
+  set keep_x1 [expr {$middle + $::keepout_width * $::dbu / 2.0}]
+  set widths {}
+  set wrong 0
+  set beside 0
+  foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+    set x0 [[$west getBBox] xMax]
+    set x1 [[$east getBBox] xMin]
+    set names "[$west getName] and [$east getName]"
+    if {$x1 < $x0} {
+      fail "partitions $names overlap"
+      incr wrong
+      continue
+    }
+    if {$x0 <= $keep_x0 && $x1 >= $keep_x1} {
+      incr beside
+      set keepout_sides [format "%s stand %.2f and %.2f um from the keep-out" $names \
+        [um [expr {$keep_x0 - $x0}]] [um [expr {$x1 - $keep_x1}]]]
+      continue
+    }
+    lappend widths [format %.2f [um [expr {$x1 - $x0}]]]
+    if {[um [expr {$x1 - $x0}]] > $::channel_limit} {
+      fail [format "channel between %s is %.2f um, limit %.1f um" $names [um [expr {$x1 - $x0}]] $::channel_limit]
+      incr wrong
+    }
+  }
+  if {$beside != 1} {
+    fail "the keep-out lies between $beside pairs of partitions, not one"
+    incr wrong
+  }
+  if {$wrong == 0} {
+    pass "channels of [join $widths {, }] um, within $::channel_limit um; $keepout_sides"
+  }
+}
+
 proc instances_of {master_name} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -474,6 +527,7 @@ proc main {} {
       error "cannot read $file"
     }
   }
+  set ::channel_limit 10.0
   uplevel #0 [list source $settings]
   set ::utilization_tolerance 1.0
 
@@ -495,6 +549,7 @@ proc main {} {
 
   check_utilization
   check_keepout
+  check_channels
   check_pins
   check_macros
   check_chains
