@@ -1,6 +1,32 @@
 CHECK_CPUS ?= $(LAYOUT_CPUS)
+CHECK_THREADS ?= 2
+OPENROAD_CHECK = taskset -c $(CHECK_CPUS) openroad -threads $(CHECK_THREADS) -no_splash -exit
+CHECK_SESSIONS = slow:func slow:shift fast:func fast:shift
 
-.PHONY: layout-channels-fails
+.PHONY: route-gate-ewc_port route-gate-ewc_top route-gate-fails layout-channels-fails
+
+build/%/final.spef: build/%/12_final.odb
+	@test -f $@
+
+# the layout once, then constraints and slack in each mode at both corners;
+# every session runs, and the target fails if any of them failed
+route-gate-ewc_port route-gate-ewc_top: route-gate-%: build/%/final.def build/%/final.spef
+	status=0; for session in $(CHECK_SESSIONS); do \
+	  checks="constraints timing"; if [ $$session = slow:func ]; then checks="layout $$checks"; fi; \
+	  $(call layout_env,$*) CORNER=$${session%:*} SIGNOFF_MODE=$${session#*:} CHECKS="$$checks" \
+	    THREADS=$(CHECK_THREADS) $(OPENROAD_CHECK) scripts/route_gate.tcl || status=1; \
+	done; exit $$status
+
+# the gate must catch a router short, a constraint on a missing lane and
+# outputs left without a check
+route-gate-fails: build/ewc_port/final.def
+	mkdir -p build/check
+	status=0; $(call layout_env,ewc_port) CHECKS="layout constraints" THREADS=$(CHECK_THREADS) \
+	  SDC=tests/cases/route_gate_unmatched.sdc DRC_REPORT=tests/cases/route_gate_short.rpt \
+	  $(OPENROAD_CHECK) scripts/route_gate.tcl >build/check/route_gate_fails.log 2>&1 || status=$$?; \
+	  test $$status -ne 0 && grep -q '^FAIL 1 router DRC' build/check/route_gate_fails.log \
+	  && grep -q "^FAIL .*match nothing: .*lane4_fwd_clk" build/check/route_gate_fails.log \
+	  && grep -q '^FAIL [0-9]* unconstrained endpoints' build/check/route_gate_fails.log
 
 # the layout check must refuse the placed top's channels against 8 um
 layout-channels-fails: build/ewc_top/8_placed.odb
