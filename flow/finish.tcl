@@ -27,6 +27,9 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $build_dir/fin
 
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
+
+# the kit has one set of extraction rules, so one SPEF serves every corner
+write_spef $build_dir/final.spef
 report_stage 12_final
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded
