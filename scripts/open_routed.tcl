@@ -1,35 +1,4 @@
-# tighter limits for a trial, never looser ones
-proc read_limits {defaults} {
-  dict for {name value} $defaults {
-    set ::$name $value
-  }
-  if {![info exists ::env(LIMITS)]} {
-    return
-  }
-  if {![file readable $::env(LIMITS)]} {
-    error "cannot read $::env(LIMITS)"
-  }
-  uplevel #0 [list source $::env(LIMITS)]
-  dict for {name value} $defaults {
-    if {[set ::$name] > $value} {
-      error "$::env(LIMITS) sets $name to [set ::$name], above the specification's $value"
-    }
-  }
-  puts "limits from $::env(LIMITS)"
-}
-
-# a trial under other limits keeps its own file
-proc finish {lines passed failed name} {
-  lappend lines "" "$passed passed, $failed failed"
-  if {[info exists ::env(LIMITS)]} {
-    append name _[file rootname [file tail $::env(LIMITS)]]
-  }
-  set out [open $::report_dir/$name.txt w]
-  puts $out [join $lines \n]
-  close $out
-  puts [join $lines \n]
-  exit [expr {$failed > 0}]
-}
+source [file join [file dirname [file normalize [info script]]] limits.tcl]
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 foreach {name value} [list LEVEL ewc_port BUILD_DIR $root/build/ewc_port SDC $root/constraints/ewc_port.sdc] {

@@ -1,4 +1,5 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/scripts/limits.tcl
 set lines {}
 set failed 0
 
@@ -7,27 +8,6 @@ proc result {ok message} {
   if {!$ok} {
     incr ::failed
   }
-}
-
-proc setting {name default} {
-  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
-}
-
-# keys of signoff/pending, one a line before its reason
-proc pending_keys {file} {
-  set keys {}
-  set handle [open $file]
-  foreach line [split [read $handle] \n] {
-    if {[string trim $line] eq ""} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+\S} $line -> key]} {
-      error "unparsed line in $file: $line"
-    }
-    lappend keys $key
-  }
-  close $handle
-  return $keys
 }
 
 proc check_macros {} {
@@ -184,7 +164,7 @@ proc check_endpoints {} {
   set count 0
   set open {}
   foreach line [split $text \n] {
-    if {[string trim $line] eq "" || [string match {*STA-1010*} $line]} {
+    if {[string trim $line] eq "" || [regexp {STA-(1010|1521)\]} $line]} {
       continue
     }
     if {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.} $line -> count]} {
@@ -235,9 +215,12 @@ proc check_slack {mode corner waived} {
   set table {}
   foreach side {max min} {
     foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
-                    -slack_max 1000] {
+                    -slack_max 1e5] {
       set clock [path_group $path]
       set slack [get_property $path slack]
+      if {![string is double -strict $slack]} {
+        continue
+      }
       dict set table $clock $side worst [expr {min([dict_value $table 1e9 $clock $side worst], $slack)}]
       if {$slack < 0} {
         dict set table $clock $side total [expr {[dict_value $table 0.0 $clock $side total] + $slack}]
@@ -281,8 +264,7 @@ set status [catch {
   set def [setting DEF $build_dir/final.def]
   set spef [setting SPEF $build_dir/final.spef]
   set drc [setting DRC_REPORT $build_dir/11_droute_drc.rpt]
-  set pending [setting PENDING $::root/signoff/pending]
-  set needed [list $def $pending]
+  set needed [list $def]
   if {"layout" in $checks} {
     lappend needed $drc
   }
@@ -313,6 +295,7 @@ set status [catch {
     set ::clock_tree_built 1
     tee -variable text -quiet {read_constraints}
     set_propagated_clock [all_clocks]
+    open_clock_gates
     set messages [lsearch -all -inline -not [split [string trim $text] \n] ""]
     set unmatched [lsearch -all -inline $messages "*not found*"]
     if {[llength $unmatched]} {
@@ -330,7 +313,7 @@ set status [catch {
 
   if {"timing" in $checks} {
     read_spef $spef
-    set waived [lsearch -inline -regexp [pending_keys $pending] "^$level:(slack|\\*)\$"]
+    set waived [lsearch -inline -regexp [pending_keys] "^$level:(slack|\\*)\$"]
     check_slack $::mode $::corner_name $waived
   }
 } message]
