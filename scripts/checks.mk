@@ -1,9 +1,11 @@
 CHECK_CPUS ?= $(LAYOUT_CPUS)
 CHECK_THREADS ?= 2
 OPENROAD_CHECK = taskset -c $(CHECK_CPUS) openroad -threads $(CHECK_THREADS) -no_splash -exit
+STA_CHECK = taskset -c $(CHECK_CPUS) sta -threads $(CHECK_THREADS) -no_splash -exit
 CHECK_SESSIONS = slow:func slow:shift fast:func fast:shift
+FLAT_INPUTS = build/ewc_top/final.v build/ewc_top/final.spef build/ewc_port/final.v build/ewc_port/final.spef
 
-.PHONY: route-gate-ewc_port route-gate-ewc_top route-gate-fails layout-channels-fails
+.PHONY: route-gate-ewc_port route-gate-ewc_top route-gate-fails flat-timing flat-timing-fails layout-channels-fails
 
 build/%/final.spef: build/%/12_final.odb
 	@test -f $@
@@ -27,6 +29,21 @@ route-gate-fails: build/ewc_port/final.def
 	  test $$status -ne 0 && grep -q '^FAIL 1 router DRC' build/check/route_gate_fails.log \
 	  && grep -q "^FAIL .*match nothing: .*lane4_fwd_clk" build/check/route_gate_fails.log \
 	  && grep -q '^FAIL [0-9]* unconstrained endpoints' build/check/route_gate_fails.log
+
+# the hierarchy as one netlist, each mode at both corners
+flat-timing: $(FLAT_INPUTS)
+	status=0; for session in $(CHECK_SESSIONS); do \
+	  CORNER=$${session%:*} SIGNOFF_MODE=$${session#*:} $(STA_CHECK) scripts/flat_timing.tcl || status=1; \
+	done; exit $$status
+
+# the partition alone at the slow corner misses setup, and a level's own
+# pending row must not excuse flat timing
+flat-timing-fails: build/ewc_port/final.v build/ewc_port/final.spef
+	mkdir -p build/check
+	status=0; TOP=ewc_port CORNER=slow PENDING=tests/cases/pending_without_flat_timing \
+	  REPORT_DIR=build/check $(STA_CHECK) scripts/flat_timing.tcl >build/check/flat_timing_fails.log 2>&1 \
+	  || status=$$?; test $$status -ne 0 && grep -q '^FAIL [0-9]* endpoints of negative slack' \
+	  build/check/flat_timing_fails.log
 
 # the layout check must refuse the placed top's channels against 8 um
 layout-channels-fails: build/ewc_top/8_placed.odb
