@@ -5,7 +5,8 @@ STA_CHECK = taskset -c $(CHECK_CPUS) sta -threads $(CHECK_THREADS) -no_splash -e
 CHECK_SESSIONS = slow:func slow:shift fast:func fast:shift
 FLAT_INPUTS = build/ewc_top/final.v build/ewc_top/final.spef build/ewc_port/final.v build/ewc_port/final.spef
 
-.PHONY: route-gate-ewc_port route-gate-ewc_top route-gate-fails flat-timing flat-timing-fails layout-channels-fails
+.PHONY: route-gate-ewc_port route-gate-ewc_top route-gate-fails flat-timing flat-timing-fails clock-report \
+  clock-report-fails clock-hierarchy-fails layout-channels-fails
 
 build/%/final.spef: build/%/12_final.odb
 	@test -f $@
@@ -44,6 +45,29 @@ flat-timing-fails: build/ewc_port/final.v build/ewc_port/final.spef
 	  REPORT_DIR=build/check $(STA_CHECK) scripts/flat_timing.tcl >build/check/flat_timing_fails.log 2>&1 \
 	  || status=$$?; test $$status -ne 0 && grep -q '^FAIL [0-9]* endpoints of negative slack' \
 	  build/check/flat_timing_fails.log
+
+# insertion delay and skew of each routed level, then through the hierarchy
+clock-report: build/ewc_port/final.def build/ewc_top/final.def $(FLAT_INPUTS)
+	status=0; for corner in slow fast; do \
+	  $(foreach level,$(LEVELS),$(call layout_env,$(level)) CORNER=$$corner SPEF=build/$(level)/final.spef \
+	    THREADS=$(CHECK_THREADS) $(OPENROAD_CHECK) scripts/clock_report.tcl || status=1;) \
+	  SCOPE=hierarchy CORNER=$$corner $(STA_CHECK) scripts/clock_report.tcl || status=1; \
+	done; exit $$status
+
+# the report must refuse a tx_clk tree held to 200 ps in the partition, and
+# skew of 20 ps through the hierarchy
+clock-report-fails: build/ewc_port/final.def build/ewc_port/final.spef
+	mkdir -p build/check
+	status=0; $(call layout_env,ewc_port) CORNER=slow SPEF=build/ewc_port/final.spef \
+	  LIMITS=tests/cases/tx_clk_insertion_200ps.tcl THREADS=$(CHECK_THREADS) $(OPENROAD_CHECK) \
+	  scripts/clock_report.tcl >build/check/clock_report_fails.log 2>&1 || status=$$?; \
+	  test $$status -ne 0 && grep -q '^tx_clk .* FAIL$$' build/check/clock_report_fails.log
+
+clock-hierarchy-fails: $(FLAT_INPUTS)
+	mkdir -p build/check
+	status=0; SCOPE=hierarchy CORNER=slow LIMITS=tests/cases/clock_hierarchy_skew_20ps.tcl \
+	  $(STA_CHECK) scripts/clock_report.tcl >build/check/clock_hierarchy_fails.log 2>&1 || status=$$?; \
+	  test $$status -ne 0 && grep -q '^core_clk .* all .* FAIL$$' build/check/clock_hierarchy_fails.log
 
 # the layout check must refuse the placed top's channels against 8 um
 layout-channels-fails: build/ewc_top/8_placed.odb

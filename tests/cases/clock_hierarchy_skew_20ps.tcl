@@ -1,0 +1,1 @@
+set hierarchy_skew 20.0
