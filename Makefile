@@ -39,7 +39,7 @@ early: build/ewc_port/8_placed.def build/ewc_top/8_placed.def ewc_port-views
 	done
 
 # floorplan and scan targets of the placed levels, and the check seen to fail
-layout-check: ewc_port-check ewc_top-check layout-check-fails
+layout-check: ewc_port-check ewc_top-check layout-check-fails layout-channels-fails
 
 reset-xcheck:
 	scripts/reset_xcheck.sh

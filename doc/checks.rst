@@ -1,0 +1,187 @@
+Project checks
+==============
+
+Jesi-EWC is built as a top level, ``ewc_top``, that holds eight copies of one
+hardened partition, ``ewc_port``. The sign-off command judges each level on
+its own. The scripts below cover what the flow must hold after detailed
+routing and what only the whole hierarchy shows. Each one fails when a file,
+a report section or a figure that it needs is missing, and each has a make
+target that shows it failing on a bad input from ``tests/cases/``. The
+targets are in ``scripts/checks.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - tool
+     - input
+   * - ``route-gate-ewc_port``, ``route-gate-ewc_top``
+     - ``scripts/route_gate.tcl``
+     - openroad
+     - the level's ``final.def``, ``final.spef`` and ``11_droute_drc.rpt``
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - sta
+     - both levels' ``final.v`` and ``final.spef``
+   * - ``clock-report``
+     - ``scripts/clock_report.tcl``
+     - openroad, sta
+     - as above
+   * - ``layout-check``
+     - ``scripts/check_layout.tcl``
+     - openroad
+     - the level's ``8_placed.def``
+
+The route gate, flat timing and the clock report read ``signoff/pending``,
+where a known miss is listed with a key and its reason. The route gate accepts negative slack of a
+level only under the key ``LEVEL:slack`` or ``LEVEL:*``. Flat timing accepts
+it only under ``flat_timing``, never under a level's key. The clock report
+accepts a miss under ``clock_insertion``, ``clock_skew``, ``slvt_share`` or
+``partition_utilization``, and shows it as pending. Reports are written to
+``build/LEVEL/reports/``.
+
+The final stage writes ``final.spef`` beside ``final.def``. The kit has one
+set of extraction rules, so the same file serves the slow and fast corners.
+
+Route gate
+----------
+
+The gate runs on a level's final DEF, in one openroad session for each mode
+(``func``, ``shift``) and corner (SS, FF). The first session also checks the
+layout, which is the same in every mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails on
+   * - macros
+     - a macro or partition unplaced, turned by 90 degrees, off the
+       manufacturing grid, outside the core, inside a placement blockage or
+       overlapping another, and any fault that ``check_placement`` finds
+   * - supplies
+     - a supply pin of any instance without a net, or on a net of the other
+       kind
+   * - routing
+     - a net of two or more pins without any wire
+   * - router DRC
+     - a marker in ``11_droute_drc.rpt``, or a line of it that does not parse
+   * - constraints
+     - any message while the SDC is read, in particular an object that is
+       not found
+   * - endpoints
+     - an endpoint that the timer lists as unconstrained and that no timed
+       path reaches
+   * - slack
+     - negative setup or hold slack that ``signoff/pending`` does not list
+
+The timer passes no rising edge through a clock gate whose test enable is
+held at 1, so in shift mode it would leave every register behind a gate
+untimed (27,557 endpoints of the partition). The gate and the flat sessions
+therefore hold the clock gates' test enables at 0 after reading the SDC,
+which gives the clock the arcs that it has in functional mode.
+
+The timer's list of unconstrained endpoints also names the forwarded clock
+ports and the first stage of each reset synchronizer. The first are clock
+sources. The second are bounded by ``set_max_delay`` from the reset pins, a
+path with no launching clock, so the gate looks for a timed path before it
+counts one. A wire that is present but open is not found here, and the
+supply check is logical only. The grid's continuity is judged by sign-off.
+The DRC report is written by the router before the timing repair that
+follows it, and the repair's own routing is not in it.
+
+Run it with ``make route-gate-ewc_port``. ``CHECKS`` (``layout``,
+``constraints``, ``timing``), ``CORNER``, ``SIGNOFF_MODE``, ``DEF``,
+``SPEF``, ``SDC`` and ``DRC_REPORT`` select one session by hand.
+``make route-gate-fails`` gives it a router short and an SDC that has
+clocks alone and a constraint on a lane that does not exist.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` reads the top's routed netlist and the
+partition's, links ``ewc_top``, and annotates the top with its own SPEF and
+each copy with the partition's (``read_spef -path u_portP``). The top's SDC
+is then read with the clock tree built. One corner and one mode are timed in
+each session. The report gives the worst and total setup and hold slack of
+every clock, with paths between two clocks counted apart. Negative slack
+fails unless ``signoff/pending`` lists ``flat_timing``.
+
+The top's SDC bounds the reset nets at the partitions' reset pins. Flat, those
+pins are no endpoints, so the timer warns and the reset paths are timed
+through to the partitions' first synchronizer stage instead. A session at
+this size takes about ten minutes and 9 GB.
+
+Run it with ``make flat-timing``. ``TOP=ewc_port`` times the partition
+alone, and ``TOP_NETLIST`` with ``TOP_SPEF=none`` times a placed top without
+wires, which is marked so in the report and its file name.
+``make flat-timing-fails`` shows that the partition's own pending row does
+not excuse flat timing.
+
+Clock trees
+-----------
+
+``scripts/clock_report.tcl`` gives the earliest and latest arrival of the
+active clock edge at the registers of each clock, and the skew between their
+mean arrivals, so that the derates on the shared part of a tree cancel.
+Macros, clock gates and partitions in their timing view are no sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scope
+     - clock
+     - insertion from
+     - limit
+     - skew limit
+   * - partition
+     - tx_clk
+     - the partition's pin
+     - 380 ps
+     - 60 ps
+   * - partition
+     - core_clk
+     - the partition's pin
+     - none
+     - 60 ps
+   * - top, its own registers
+     - core_clk, cfg_clk
+     - the top's pin
+     - 645 ps, 765 ps
+     - 120 ps
+   * - hierarchy
+     - core_clk, cfg_clk
+     - the top's pin, every register of both levels
+     - 645 ps, 765 ps
+     - 120 ps
+   * - hierarchy, each copy
+     - core_clk
+     - the top's pin
+     - none
+     - 60 ps
+   * - hierarchy, each copy
+     - tx_clkP
+     - the pin that drives the copy's ``tx_clk``
+     - 380 ps
+     - 60 ps
+
+The partition and the top are reported in openroad from the level's DEF and
+SPEF, with the SLVT share of each level and the utilization of the
+partition. The hierarchy (``SCOPE=hierarchy``) is reported in sta on the
+same netlists and SPEF files as flat timing. ``LIMITS`` names a file that
+tightens a limit for a trial. A looser one is refused. ``make clock-report``
+runs every scope at both corners in functional mode. ``make
+clock-report-fails`` holds the partition's tx_clk to 200 ps, and ``make
+clock-hierarchy-fails`` the hierarchy's skew to 20 ps.
+
+Channels
+--------
+
+``scripts/check_layout.tcl`` measures the gap between each pair of
+neighbouring partitions of the placed top and fails one wider than 10 um or
+an overlap. The space between ports 3 and 4 holds the keep-out and is no
+channel, so its two sides are reported only. The check fails unless the
+keep-out lies between exactly one pair. It runs in ``make layout-check``,
+beside ``make layout-channels-fails``, which runs
+it on the placed top with channels limited to 8 um.
