@@ -110,8 +110,8 @@ fails unless ``signoff/pending`` lists ``flat_timing``.
 
 The top's SDC bounds the reset nets at the partitions' reset pins. Flat, those
 pins are no endpoints, so the timer warns and the reset paths are timed
-through to the partitions' first synchronizer stage instead. A session at
-this size takes about ten minutes and 9 GB.
+through to the partitions' first synchronizer stage instead. A session of the
+whole hierarchy takes 8 to 12 minutes and about 9 GB on two threads.
 
 Run it with ``make flat-timing``. ``TOP=ewc_port`` times the partition
 alone, and ``TOP_NETLIST`` with ``TOP_SPEF=none`` times a placed top without
@@ -183,5 +183,5 @@ neighbouring partitions of the placed top and fails one wider than 10 um or
 an overlap. The space between ports 3 and 4 holds the keep-out and is no
 channel, so its two sides are reported only. The check fails unless the
 keep-out lies between exactly one pair. It runs in ``make layout-check``,
-beside ``make layout-channels-fails``, which runs
-it on the placed top with channels limited to 8 um.
+beside ``make layout-channels-fails``, which runs it on the placed top with
+channels limited to 8 um.

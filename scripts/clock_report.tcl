@@ -4,7 +4,7 @@ set limits {core_clk_insertion 645.0 cfg_clk_insertion 765.0 tx_clk_insertion 38
 set scripts [file dirname [file normalize [info script]]]
 set hierarchy [expr {[info exists ::env(SCOPE)] && $::env(SCOPE) eq "hierarchy"}]
 if {$hierarchy} {
-  source $scripts/limits.tcl
+  source $scripts/common.tcl
   read_limits $limits
   source $scripts/open_flat.tcl
 } else {

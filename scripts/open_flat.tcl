@@ -1,4 +1,4 @@
-source [file join [file dirname [file normalize [info script]]] limits.tcl]
+source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set top [setting TOP ewc_top]

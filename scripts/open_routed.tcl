@@ -1,4 +1,4 @@
-source [file join [file dirname [file normalize [info script]]] limits.tcl]
+source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 foreach {name value} [list LEVEL ewc_port BUILD_DIR $root/build/ewc_port SDC $root/constraints/ewc_port.sdc] {
