@@ -8,6 +8,7 @@ include tools/synth.mk
 include tools/layout.mk
 -include tools/route.mk
 include tools/eqcheck.mk
+include scripts/checks.mk
 
 .PHONY: placed routed function mutants early layout-check reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
   model ci ci-steps reports reports-fail signoff clean
@@ -38,7 +39,7 @@ early: build/ewc_port/8_placed.def build/ewc_top/8_placed.def ewc_port-final-vie
 	done
 
 # floorplan and scan targets of the placed levels, and the check seen to fail
-layout-check: ewc_port-check ewc_top-check layout-check-fails
+layout-check: ewc_port-check ewc_top-check layout-check-fails layout-channels-fails
 
 reset-xcheck:
 	scripts/reset_xcheck.sh

@@ -1,0 +1,77 @@
+CHECK_CPUS ?= $(LAYOUT_CPUS)
+CHECK_THREADS ?= 2
+OPENROAD_CHECK = taskset -c $(CHECK_CPUS) openroad -threads $(CHECK_THREADS) -no_splash -exit
+STA_CHECK = taskset -c $(CHECK_CPUS) sta -threads $(CHECK_THREADS) -no_splash -exit
+CHECK_SESSIONS = slow:func slow:shift fast:func fast:shift
+FLAT_INPUTS = build/ewc_top/final.v build/ewc_top/final.spef build/ewc_port/final.v build/ewc_port/final.spef
+
+.PHONY: route-gate-ewc_port route-gate-ewc_top route-gate-fails flat-timing flat-timing-fails clock-report \
+  clock-report-fails clock-hierarchy-fails layout-channels-fails
+
+build/%/final.spef: build/%/12_final.odb
+	@test -f $@
+
+# the layout once, then constraints and slack in each mode at both corners;
+# every session runs, and the target fails if any of them failed
+route-gate-ewc_port route-gate-ewc_top: route-gate-%: build/%/final.def build/%/final.spef
+	status=0; for session in $(CHECK_SESSIONS); do \
+	  checks="constraints timing"; if [ $$session = slow:func ]; then checks="layout $$checks"; fi; \
+	  $(call layout_env,$*) CORNER=$${session%:*} SIGNOFF_MODE=$${session#*:} CHECKS="$$checks" \
+	    THREADS=$(CHECK_THREADS) $(OPENROAD_CHECK) scripts/route_gate.tcl || status=1; \
+	done; exit $$status
+
+# the gate must catch a router short, a constraint on a missing lane and
+# outputs left without a check
+route-gate-fails: build/ewc_port/final.def
+	mkdir -p build/check
+	status=0; $(call layout_env,ewc_port) CHECKS="layout constraints" THREADS=$(CHECK_THREADS) \
+	  SDC=tests/cases/route_gate_unmatched.sdc DRC_REPORT=tests/cases/route_gate_short.rpt \
+	  $(OPENROAD_CHECK) scripts/route_gate.tcl >build/check/route_gate_fails.log 2>&1 || status=$$?; \
+	  test $$status -ne 0 && grep -q '^FAIL 1 router DRC' build/check/route_gate_fails.log \
+	  && grep -q "^FAIL .*match nothing: .*lane4_fwd_clk" build/check/route_gate_fails.log \
+	  && grep -q '^FAIL [0-9]* unconstrained endpoints' build/check/route_gate_fails.log
+
+# the hierarchy as one netlist, each mode at both corners
+flat-timing: $(FLAT_INPUTS)
+	status=0; for session in $(CHECK_SESSIONS); do \
+	  CORNER=$${session%:*} SIGNOFF_MODE=$${session#*:} $(STA_CHECK) scripts/flat_timing.tcl || status=1; \
+	done; exit $$status
+
+# the partition alone at the slow corner misses setup, and a level's own
+# pending row must not excuse flat timing
+flat-timing-fails: build/ewc_port/final.v build/ewc_port/final.spef
+	mkdir -p build/check
+	status=0; TOP=ewc_port CORNER=slow PENDING=tests/cases/pending_without_flat_timing \
+	  REPORT_DIR=build/check $(STA_CHECK) scripts/flat_timing.tcl >build/check/flat_timing_fails.log 2>&1 \
+	  || status=$$?; test $$status -ne 0 && grep -q '^FAIL [0-9]* endpoints of negative slack' \
+	  build/check/flat_timing_fails.log
+
+# insertion delay and skew of each routed level, then through the hierarchy
+clock-report: build/ewc_port/final.def build/ewc_top/final.def $(FLAT_INPUTS)
+	status=0; for corner in slow fast; do \
+	  $(foreach level,$(LEVELS),$(call layout_env,$(level)) CORNER=$$corner SPEF=build/$(level)/final.spef \
+	    THREADS=$(CHECK_THREADS) $(OPENROAD_CHECK) scripts/clock_report.tcl || status=1;) \
+	  SCOPE=hierarchy CORNER=$$corner $(STA_CHECK) scripts/clock_report.tcl || status=1; \
+	done; exit $$status
+
+# the report must refuse a tx_clk tree held to 200 ps in the partition, and
+# skew of 20 ps through the hierarchy
+clock-report-fails: build/ewc_port/final.def build/ewc_port/final.spef
+	mkdir -p build/check
+	status=0; $(call layout_env,ewc_port) CORNER=slow SPEF=build/ewc_port/final.spef \
+	  LIMITS=tests/cases/tx_clk_insertion_200ps.tcl THREADS=$(CHECK_THREADS) $(OPENROAD_CHECK) \
+	  scripts/clock_report.tcl >build/check/clock_report_fails.log 2>&1 || status=$$?; \
+	  test $$status -ne 0 && grep -q '^tx_clk .* FAIL$$' build/check/clock_report_fails.log
+
+clock-hierarchy-fails: $(FLAT_INPUTS)
+	mkdir -p build/check
+	status=0; SCOPE=hierarchy CORNER=slow LIMITS=tests/cases/clock_hierarchy_skew_20ps.tcl \
+	  $(STA_CHECK) scripts/clock_report.tcl >build/check/clock_hierarchy_fails.log 2>&1 || status=$$?; \
+	  test $$status -ne 0 && grep -q '^core_clk .* all .* FAIL$$' build/check/clock_hierarchy_fails.log
+
+# the layout check must refuse the placed top's channels against 8 um
+layout-channels-fails: build/ewc_top/8_placed.odb
+	mkdir -p build/check
+	status=0; LEVEL=ewc_top DEF=build/ewc_top/8_placed.def BLOCK_LEF=$(ewc_top_BLOCK_LEF) \
+	  SETTINGS=tests/cases/layout_top_channel_8um.cfg.tcl $(CHECK) >build/check/layout_channels_fails.log 2>&1 \
+	  || status=$$?; test $$status -ne 0 && grep -q '^FAIL channel between' build/check/layout_channels_fails.log

@@ -1,0 +1,48 @@
+set lines {}
+set failed 0
+
+set status [catch {
+  source [file join [file dirname [file normalize [info script]]] open_flat.tcl]
+  set waived [expr {"flat_timing" in [pending_keys]}]
+
+  set title "flat timing of $top"
+  if {[llength $copies]} {
+    append title " with [llength $copies] copies of $block"
+  }
+  if {!$annotated} {
+    append title ", top wires not annotated"
+  }
+  lappend lines "$title, $mode at $corner_name"
+
+  set negative [slack_by_clock]
+  lappend lines ""
+  if {!$negative} {
+    lappend lines "pass no negative slack"
+  } elseif {$waived} {
+    lappend lines "pending $negative endpoints of negative slack, listed as flat_timing"
+  } else {
+    lappend lines "FAIL $negative endpoints of negative slack"
+    incr failed
+  }
+
+  # worst path of each kind for the record
+  with_output_to_variable text {report_checks -path_delay max -format full_clock_expanded -digits 1}
+  lappend lines "" $text
+  with_output_to_variable text {report_checks -path_delay min -format full_clock_expanded -digits 1}
+  lappend lines $text
+} message]
+
+if {$status} {
+  puts [join $lines \n]
+  puts "FAIL flat timing could not run: $message"
+  exit 1
+}
+set name flat_timing_${top}_${mode}_$corner
+if {!$annotated} {
+  append name _unannotated
+}
+set out [open $report_dir/$name.txt w]
+puts $out [join $lines \n]
+close $out
+puts [join $lines \n]
+exit [expr {$failed > 0}]
