@@ -1092,6 +1092,8 @@ module ewc_tb;
         repeat (12) @(posedge core_clk);
       end
     drain(2000.0);
+
+    queue_head_bypass();
   endtask
 
   task automatic run_axi();
@@ -1354,6 +1356,136 @@ module ewc_tb;
       reg_expect(port_reg(p, 'h4), 32'd256, "SKP_INTERVAL after every reset");
   endtask
 
+  // cell ownership model, second counterexample
+  // Port 0 is held full in the middle of a TLP by withholding its ACKs, and each release ACKs four flits, so that
+  // it sends four flits and stalls again. A one-cell TLP for port 2 goes first, so that the round robin favours
+  // port 0 when both ask in one cycle. The release reaches the arbiter 20 or so cycles apart from one time to the
+  // next, so port 2's two-cell TLP is swept across that spread until both cases have been met.
+  task automatic queue_head_bypass();
+    int held = 0;
+    int other = 2;
+    int held_granted;
+    int credit_lag;
+    int model_traces;
+    int late_grants;
+    int tries [2];
+    int attempts;
+    longint last_credit;
+
+    partner[held].ack_enable = 0;
+    feed_set(0, held, FEED_LONG, 0);
+
+    while (model_traces == 0 || late_grants == 0) begin
+      int gap;
+      longint first_new;
+      longint held_grant;
+      longint start_cycle;
+      longint first_cell;
+      longint cell_credit;
+      int flits_before;
+      bit mid_tlp;
+
+      if (attempts == 300) begin
+        fail($sformatf("release never met port 2's first cell (%0d model traces, %0d late grants)",
+                       model_traces, late_grants));
+        break;
+      end
+      attempts++;
+      gap = (model_traces > 0) ? 1 : (late_grants > 0) ? 0 : attempts % 2;
+
+      // wait for the stall, with port 2 idle
+      last_credit = core_cycle;
+      while (core_cycle - last_credit < 30 || holding[0][other] != 16 || holding[0][held] == 16) begin
+        @(posedge core_clk);
+        if (xbar_credit[0][held] === 1'b1) begin
+          held_granted++;
+          last_credit = core_cycle;
+        end
+        if (core_cycle - last_credit > 3000) begin
+          fail("port 0 never stalled");
+          return;
+        end
+      end
+
+      // one-cell TLP for port 2, whose credit gives the lag without contention
+      first_cell = -1;
+      gen[0].push(new_tlp(0, other, $urandom_range(1, 128), 0));
+      for (int c = 0; c < 60; c++) begin
+        @(posedge core_clk);
+        if (xbar_valid[0] === 1'b1 && xbar_sop[0] === 1'b1 && xbar_port[0] === 3'(other))
+          first_cell = core_cycle;
+        if (xbar_credit[0][held] === 1'b1) begin
+          held_granted++;
+          fail("port 0 granted while held");
+        end
+        if (xbar_credit[0][other] === 1'b1 && first_cell >= 0) begin
+          if (credit_lag == 0)
+            credit_lag = int'(core_cycle - first_cell);
+          else if (credit_lag != core_cycle - first_cell)
+            fail($sformatf("port 2: credit %0d cycles after its cell, %0d before", core_cycle - first_cell,
+                           credit_lag));
+          break;
+        end
+        if (c == 59)
+          fail("port 2: one-cell TLP not granted");
+      end
+
+      // release four flits, and send port 2's TLP a swept delay after the first new flit on port 0
+      flits_before = partner[held].new_flits;
+      partner[held].schedule(0, seq_add(partner[held].ack_sent, 4));
+      start_cycle = core_cycle;
+      while (partner[held].new_flits == flits_before) begin
+        @(posedge core_clk);
+        if (xbar_credit[0][held] === 1'b1)
+          held_granted++;
+        if (core_cycle - start_cycle > 400) begin
+          fail("port 0 sent no flit after an ACK");
+          return;
+        end
+      end
+      repeat (tries[gap] % 21) @(posedge core_clk);
+      tries[gap]++;
+      gen[0].push(new_tlp(0, other, $urandom_range(129, 256), gap));
+
+      first_cell = -1;
+      held_grant = -1;
+      cell_credit = -1;
+      for (int c = 0; c < 40; c++) begin
+        @(posedge core_clk);
+        if (xbar_valid[0] === 1'b1 && xbar_sop[0] === 1'b1 && xbar_port[0] === 3'(other))
+          first_cell = core_cycle;
+        if (xbar_credit[0][held] === 1'b1) begin
+          if (held_grant < 0) begin
+            held_grant = core_cycle;
+            mid_tlp = (held_granted % 16) != 0;
+          end
+          held_granted++;
+        end
+        if (xbar_credit[0][other] === 1'b1 && cell_credit < 0)
+          cell_credit = core_cycle;
+      end
+      if (first_cell < 0 || cell_credit < 0 || held_grant < 0)
+        continue;
+      note($sformatf("gap %0d: port 0 granted %0d and port 2 %0d cycles after port 2's first cell, mid-TLP %0d", gap,
+                     held_grant - first_cell, cell_credit - first_cell, mid_tlp));
+
+      // port 0 took port 2's first grant in the middle of its TLP, so port 2's first cell was granted a cycle
+      // late, with its second cell already queued (no gap) or being enqueued (a gap of one)
+      if (held_grant == first_cell + credit_lag && cell_credit == first_cell + credit_lag + 1 && mid_tlp) begin
+        if (gap == 0)
+          model_traces++;
+        else
+          late_grants++;
+      end
+    end
+    $display("queue_head_bypass: %0d releases, %0d model traces, %0d grants of a lone cell as the next is enqueued",
+             attempts, model_traces, late_grants);
+
+    partner[held].ack_enable = 1;
+    partner[held].schedule(0, partner[held].highest);
+    drain(3000.0);
+  endtask
+
   // watchdog
   initial begin
     #1.0;
@@ -1384,6 +1516,7 @@ module ewc_tb;
     case (test_name)
       "replay": run_limit = 20000.0;
       "resets": run_limit = 25000.0;
+      "gap": run_limit = 35000.0;
       default: run_limit = 12000.0;
     endcase
 
