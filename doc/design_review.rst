@@ -307,7 +307,8 @@ model and the replay model (Jesi-EWC protocol models).
        lost the cell (cell ownership model).
      - serious
      - The enqueued cell becomes the head directly in that cycle.
-     - cell ownership model, workload and gap runs
+     - cell ownership model, gap run phase ``queue_head_bypass``, workload
+       run
      - passed
    * - F4
      - At a ``BEAT_W`` of 256 the aligner takes two cycles a link beat, and the

@@ -157,11 +157,27 @@ full. The link empties in the cycle that writes the first cell of a
 two-cell TLP for port 1, so the arbiter serves the waiting port 0 and port
 1's cell stays alone in its queue. In the next cycle that cell is granted
 while port 1's second cell is written. The head is then taken from a
-next-cell entry that is not yet written, and the second cell is lost. The
-testbench test ``queue_head_bypass`` repeats it: it holds one port's link
-full in the middle of a TLP, sends a back-to-back two-cell TLP for a second
-port of the same group, releases the first link as that TLP's first cell
-arrives, and checks the data and order of both TLPs.
+next-cell entry that is not yet written, and the second cell is lost.
+
+The testbench repeats it in ``queue_head_bypass``, the last phase of the gap
+run. Port 0 is sent 2,048-byte TLPs on stream 0 while its ACKs are withheld,
+so its transmit side stops at 16 outstanding flits and its link stays full in
+the middle of a TLP. Each release ACKs four flits, after which the port sends
+four flits and stops again. Before each release a one-cell TLP for port 2 is
+granted, so that the round robin favours port 0 when both ports ask in one
+cycle. A two-cell TLP for port 2 follows, sent 0 to 20 core cycles after the
+first new flit on port 0's lanes, a delay that steps by one cycle from one
+release to the next, because the release reaches the arbiter at times spread
+over about 20 cycles. The credit pulses show the order of the grants. The
+phase repeats until port 0 has taken port 2's first grant in the middle of
+its TLP, so that port 2's first cell is granted a cycle late, once with the
+two cells back to back and once with one idle cycle between them, and fails
+after 300 releases without both. In the RTL a grant comes at the earliest in
+the cycle after its cell is enqueued, so the first case is the model's trace
+and the second is the one in which a lone head cell is granted as the next
+cell is enqueued. The scoreboard checks the data and order of every TLP of
+both ports. The phase usually ends after about 60 releases, 5 us of
+simulated time.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
