@@ -1021,24 +1021,27 @@ module ewc_tb;
     settings[5].skp_interval = 300;
     settings[5].settled_at = $realtime + 300.0;
 
-    // every port through a sequence wrap
-    begin
-      realtime start;
-      start = $realtime;
-      while (partner[3].wraps == 0 || partner[3].corrupt_at.size() > 0) begin
-        #20.0;
-        if (partner[3].highest > 960 && partner[3].highest < SEQ_MOD)
-          for (int p = 0; p < 8; p++)
-            if (p != 3) begin
-              feed_set(0, p, FEED_NONE, 0);
-              feed_set(1, p, FEED_NONE, 0);
-            end
-        if ($realtime - start > 12000.0) begin
-          fail("no sequence wrap on port 3");
-          break;
+    // every port through a sequence wrap, and port 0 on to the far messages
+    fork
+      begin
+        realtime start;
+        start = $realtime;
+        while (partner[3].wraps == 0 || partner[3].corrupt_at.size() > 0) begin
+          #20.0;
+          if (partner[3].highest > 960 && partner[3].highest < SEQ_MOD)
+            for (int p = 1; p < 8; p++)
+              if (p != 3) begin
+                feed_set(0, p, FEED_NONE, 0);
+                feed_set(1, p, FEED_NONE, 0);
+              end
+          if ($realtime - start > 12000.0) begin
+            fail("no sequence wrap on port 3");
+            break;
+          end
         end
       end
-    end
+      far_messages();
+    join
     for (int p = 0; p < 8; p++)
       partner[p].corrupt_permille = 0;
     partner[1].nak_loss_pct = 0;
@@ -1051,6 +1054,52 @@ module ewc_tb;
     reg_expect(port_reg(6, 'h14), 32'(partner[6].replay_starts), "port 6 REPLAYS");
     for (int p = 0; p < 8; p++)
       reg_expect(port_reg(p, 'h10), 32'(partner[p].new_flits), $sformatf("port %0d FLITS", p));
+  endtask
+
+  // ACK and NAK 64 or more ahead of AckD with the wrap between them, where the distance is the sum of the
+  // difference and 1023. The range check must drop both, so that they free and replay nothing.
+  task automatic far_messages();
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    int acked;
+    int newest;
+    int replays;
+    realtime start;
+
+    start = $realtime;
+    while (!(partner[0].link_up() && partner[0].ack_sent >= 962 && partner[0].ack_sent <= 1000
+             && !partner[0].discarding && !partner[0].nak_pending && !partner[0].in_replay)) begin
+      @(posedge core_clk);
+      if ($realtime - start > 12000.0) begin
+        fail("port 0: no quiet point with the last ACK between 962 and 1000");
+        return;
+      end
+    end
+    partner[0].corrupt_permille = 0;
+    partner[0].ack_enable = 0;
+    repeat (30) @(posedge core_clk);
+    reg_read(port_reg(0, 'h1C), drops_before);
+
+    acked = partner[0].ack_sent;
+    newest = partner[0].highest;
+    replays = partner[0].replay_starts;
+    partner[0].probe(0, seq_add(acked, 64), 0);
+    partner[0].probe(1, seq_add(newest, 64), 40);
+    repeat (80) @(posedge core_clk);
+    reg_read(port_reg(0, 'h1C), drops_after);
+    note($sformatf("port 0: ACK %0d and NAK %0d with AckD %0d, newest %0d, DROPS %0d to %0d", seq_add(acked, 64),
+                   seq_add(newest, 64), acked, newest, drops_before, drops_after));
+
+    assert (drops_after == drops_before + 2)
+    else fail($sformatf("port 0: DROPS went from %0d to %0d after ACK %0d and NAK %0d with AckD %0d", drops_before,
+                        drops_after, seq_add(acked, 64), seq_add(newest, 64), acked));
+    assert (partner[0].replay_starts == replays)
+    else fail($sformatf("port 0: replay after a NAK %0d flits ahead of AckD %0d", seq_dist(acked, seq_add(newest, 64)),
+                        acked));
+    partner[0].ack_enable = 1;
+    partner[0].schedule(0, partner[0].highest);
+    feed_set(0, 0, FEED_NONE, 0);
+    feed_set(1, 0, FEED_NONE, 0);
   endtask
 
   task automatic run_sizes();
@@ -1354,6 +1403,7 @@ module ewc_tb;
     drain(3000.0);
     for (int p = 0; p < 8; p++)
       reg_expect(port_reg(p, 'h4), 32'd256, "SKP_INTERVAL after every reset");
+
   endtask
 
   // cell ownership model, second counterexample
