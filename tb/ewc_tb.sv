@@ -507,7 +507,7 @@ module ewc_tb;
       tx_changed = $realtime;
 
     always @(posedge core_clk) begin
-      if ($realtime > 5.0 && $realtime != tx_changed)
+      if ($realtime > 5.0 && $realtime != tx_changed && test_mode === 1'b0)
         for (int l = 0; l < 4; l++)
           assert (lane_fwd_clk[p][l] === !tx_clk[p])
           else fail($sformatf("port %0d lane %0d: forwarded clock is not tx_clk inverted", p, l));
@@ -1021,24 +1021,27 @@ module ewc_tb;
     settings[5].skp_interval = 300;
     settings[5].settled_at = $realtime + 300.0;
 
-    // every port through a sequence wrap
-    begin
-      realtime start;
-      start = $realtime;
-      while (partner[3].wraps == 0 || partner[3].corrupt_at.size() > 0) begin
-        #20.0;
-        if (partner[3].highest > 960 && partner[3].highest < SEQ_MOD)
-          for (int p = 0; p < 8; p++)
-            if (p != 3) begin
-              feed_set(0, p, FEED_NONE, 0);
-              feed_set(1, p, FEED_NONE, 0);
-            end
-        if ($realtime - start > 12000.0) begin
-          fail("no sequence wrap on port 3");
-          break;
+    // every port through a sequence wrap, and port 0 on to the far messages
+    fork
+      begin
+        realtime start;
+        start = $realtime;
+        while (partner[3].wraps == 0 || partner[3].corrupt_at.size() > 0) begin
+          #20.0;
+          if (partner[3].highest > 960 && partner[3].highest < SEQ_MOD)
+            for (int p = 1; p < 8; p++)
+              if (p != 3) begin
+                feed_set(0, p, FEED_NONE, 0);
+                feed_set(1, p, FEED_NONE, 0);
+              end
+          if ($realtime - start > 12000.0) begin
+            fail("no sequence wrap on port 3");
+            break;
+          end
         end
       end
-    end
+      far_messages();
+    join
     for (int p = 0; p < 8; p++)
       partner[p].corrupt_permille = 0;
     partner[1].nak_loss_pct = 0;
@@ -1051,6 +1054,52 @@ module ewc_tb;
     reg_expect(port_reg(6, 'h14), 32'(partner[6].replay_starts), "port 6 REPLAYS");
     for (int p = 0; p < 8; p++)
       reg_expect(port_reg(p, 'h10), 32'(partner[p].new_flits), $sformatf("port %0d FLITS", p));
+  endtask
+
+  // ACK and NAK 64 or more ahead of AckD with the wrap between them, where the distance is the sum of the
+  // difference and 1023. The range check must drop both, so that they free and replay nothing.
+  task automatic far_messages();
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    int acked;
+    int newest;
+    int replays;
+    realtime start;
+
+    start = $realtime;
+    while (!(partner[0].link_up() && partner[0].ack_sent >= 962 && partner[0].ack_sent <= 1000
+             && !partner[0].discarding && !partner[0].nak_pending && !partner[0].in_replay)) begin
+      @(posedge core_clk);
+      if ($realtime - start > 12000.0) begin
+        fail("port 0: no quiet point with the last ACK between 962 and 1000");
+        return;
+      end
+    end
+    partner[0].corrupt_permille = 0;
+    partner[0].ack_enable = 0;
+    repeat (30) @(posedge core_clk);
+    reg_read(port_reg(0, 'h1C), drops_before);
+
+    acked = partner[0].ack_sent;
+    newest = partner[0].highest;
+    replays = partner[0].replay_starts;
+    partner[0].probe(0, seq_add(acked, 64), 0);
+    partner[0].probe(1, seq_add(newest, 64), 40);
+    repeat (80) @(posedge core_clk);
+    reg_read(port_reg(0, 'h1C), drops_after);
+    note($sformatf("port 0: ACK %0d and NAK %0d with AckD %0d, newest %0d, DROPS %0d to %0d", seq_add(acked, 64),
+                   seq_add(newest, 64), acked, newest, drops_before, drops_after));
+
+    assert (drops_after == drops_before + 2)
+    else fail($sformatf("port 0: DROPS went from %0d to %0d after ACK %0d and NAK %0d with AckD %0d", drops_before,
+                        drops_after, seq_add(acked, 64), seq_add(newest, 64), acked));
+    assert (partner[0].replay_starts == replays)
+    else fail($sformatf("port 0: replay after a NAK %0d flits ahead of AckD %0d", seq_dist(acked, seq_add(newest, 64)),
+                        acked));
+    partner[0].ack_enable = 1;
+    partner[0].schedule(0, partner[0].highest);
+    feed_set(0, 0, FEED_NONE, 0);
+    feed_set(1, 0, FEED_NONE, 0);
   endtask
 
   task automatic run_sizes();
@@ -1092,6 +1141,8 @@ module ewc_tb;
         repeat (12) @(posedge core_clk);
       end
     drain(2000.0);
+
+    queue_head_bypass();
   endtask
 
   task automatic run_axi();
@@ -1352,6 +1403,154 @@ module ewc_tb;
     drain(3000.0);
     for (int p = 0; p < 8; p++)
       reg_expect(port_reg(p, 'h4), 32'd256, "SKP_INTERVAL after every reset");
+
+    // test mode with every reset held, where the forwarded clocks follow scan_clk inverted. scan_clk stays
+    // low, because a run that toggles it would give that clock a period.
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    for (int p = 0; p < 8; p++)
+      tx_rst_n[p] = 0;
+    #60.0;
+    test_mode = 1;
+    #5.0;
+    for (int p = 0; p < 8; p++)
+      for (int l = 0; l < 4; l++)
+        assert (lane_fwd_clk[p][l] === !scan_clk)
+        else fail($sformatf("port %0d lane %0d: forwarded clock is not scan_clk inverted in test mode", p, l));
+    #5.0;
+    test_mode = 0;
+    start_up();
+    #100.0;
+  endtask
+
+  // cell ownership model, second counterexample
+  // Port 0 is held full in the middle of a TLP by withholding its ACKs, and each release ACKs four flits, so that
+  // it sends four flits and stalls again. A one-cell TLP for port 2 goes first, so that the round robin favours
+  // port 0 when both ask in one cycle. The release reaches the arbiter 20 or so cycles apart from one time to the
+  // next, so port 2's two-cell TLP is swept across that spread until both cases have been met.
+  task automatic queue_head_bypass();
+    int held = 0;
+    int other = 2;
+    int held_granted;
+    int credit_lag;
+    int model_traces;
+    int late_grants;
+    int tries [2];
+    int attempts;
+    longint last_credit;
+
+    partner[held].ack_enable = 0;
+    feed_set(0, held, FEED_LONG, 0);
+
+    while (model_traces == 0 || late_grants == 0) begin
+      int gap;
+      longint first_new;
+      longint held_grant;
+      longint start_cycle;
+      longint first_cell;
+      longint cell_credit;
+      int flits_before;
+      bit mid_tlp;
+
+      if (attempts == 300) begin
+        fail($sformatf("release never met port 2's first cell (%0d model traces, %0d late grants)",
+                       model_traces, late_grants));
+        break;
+      end
+      attempts++;
+      gap = (model_traces > 0) ? 1 : (late_grants > 0) ? 0 : attempts % 2;
+
+      // wait for the stall, with port 2 idle
+      last_credit = core_cycle;
+      while (core_cycle - last_credit < 30 || holding[0][other] != 16 || holding[0][held] == 16) begin
+        @(posedge core_clk);
+        if (xbar_credit[0][held] === 1'b1) begin
+          held_granted++;
+          last_credit = core_cycle;
+        end
+        if (core_cycle - last_credit > 3000) begin
+          fail("port 0 never stalled");
+          return;
+        end
+      end
+
+      // one-cell TLP for port 2, whose credit gives the lag without contention
+      first_cell = -1;
+      gen[0].push(new_tlp(0, other, $urandom_range(1, 128), 0));
+      for (int c = 0; c < 60; c++) begin
+        @(posedge core_clk);
+        if (xbar_valid[0] === 1'b1 && xbar_sop[0] === 1'b1 && xbar_port[0] === 3'(other))
+          first_cell = core_cycle;
+        if (xbar_credit[0][held] === 1'b1) begin
+          held_granted++;
+          fail("port 0 granted while held");
+        end
+        if (xbar_credit[0][other] === 1'b1 && first_cell >= 0) begin
+          if (credit_lag == 0)
+            credit_lag = int'(core_cycle - first_cell);
+          else if (credit_lag != core_cycle - first_cell)
+            fail($sformatf("port 2: credit %0d cycles after its cell, %0d before", core_cycle - first_cell,
+                           credit_lag));
+          break;
+        end
+        if (c == 59)
+          fail("port 2: one-cell TLP not granted");
+      end
+
+      // release four flits, and send port 2's TLP a swept delay after the first new flit on port 0
+      flits_before = partner[held].new_flits;
+      partner[held].schedule(0, seq_add(partner[held].ack_sent, 4));
+      start_cycle = core_cycle;
+      while (partner[held].new_flits == flits_before) begin
+        @(posedge core_clk);
+        if (xbar_credit[0][held] === 1'b1)
+          held_granted++;
+        if (core_cycle - start_cycle > 400) begin
+          fail("port 0 sent no flit after an ACK");
+          return;
+        end
+      end
+      repeat (tries[gap] % 21) @(posedge core_clk);
+      tries[gap]++;
+      gen[0].push(new_tlp(0, other, $urandom_range(129, 256), gap));
+
+      first_cell = -1;
+      held_grant = -1;
+      cell_credit = -1;
+      for (int c = 0; c < 40; c++) begin
+        @(posedge core_clk);
+        if (xbar_valid[0] === 1'b1 && xbar_sop[0] === 1'b1 && xbar_port[0] === 3'(other))
+          first_cell = core_cycle;
+        if (xbar_credit[0][held] === 1'b1) begin
+          if (held_grant < 0) begin
+            held_grant = core_cycle;
+            mid_tlp = (held_granted % 16) != 0;
+          end
+          held_granted++;
+        end
+        if (xbar_credit[0][other] === 1'b1 && cell_credit < 0)
+          cell_credit = core_cycle;
+      end
+      if (first_cell < 0 || cell_credit < 0 || held_grant < 0)
+        continue;
+      note($sformatf("gap %0d: port 0 granted %0d and port 2 %0d cycles after port 2's first cell, mid-TLP %0d", gap,
+                     held_grant - first_cell, cell_credit - first_cell, mid_tlp));
+
+      // port 0 took port 2's first grant in the middle of its TLP, so port 2's first cell was granted a cycle
+      // late, with its second cell already queued (no gap) or being enqueued (a gap of one)
+      if (held_grant == first_cell + credit_lag && cell_credit == first_cell + credit_lag + 1 && mid_tlp) begin
+        if (gap == 0)
+          model_traces++;
+        else
+          late_grants++;
+      end
+    end
+    $display("queue_head_bypass: %0d releases, %0d model traces, %0d grants of a lone cell as the next is enqueued",
+             attempts, model_traces, late_grants);
+
+    partner[held].ack_enable = 1;
+    partner[held].schedule(0, partner[held].highest);
+    drain(3000.0);
   endtask
 
   // watchdog
@@ -1384,6 +1583,7 @@ module ewc_tb;
     case (test_name)
       "replay": run_limit = 20000.0;
       "resets": run_limit = 25000.0;
+      "gap": run_limit = 35000.0;
       default: run_limit = 12000.0;
     endcase
 
