@@ -122,7 +122,9 @@ if {!$shift} {
     set_output_delay {*}$outside -min 0 $lane_data
   }
 
-  # scan ports in functional mode, where only their bound matters, against whichever clock the chain has
+  # scan ports in functional mode, against whichever clock the chain has; scan_en is held low, so no SI pin
+  # decides a register's next state and no scan output is sampled, and their paths keep the bound that shift
+  # mode gives them
   foreach clock {core_clk tx_clk} {
     set outside [port_clock $clock]
     set_input_delay {*}$outside -add_delay -max 355 $scan_in
@@ -130,6 +132,8 @@ if {!$shift} {
     set_output_delay {*}$outside -add_delay -max 355 $scan_out
     set_output_delay {*}$outside -add_delay -min 0 $scan_out
   }
+  set_max_delay 2500 -ignore_clock_latency -from $scan_in
+  set_max_delay 2500 -ignore_clock_latency -to $scan_out
 
   # core to tx: Gray pointers, the ack/nak toggle and the settings and counter handshakes cross on synchronizers,
   # so each path is bounded to the shorter period with no hold check
@@ -143,12 +147,8 @@ if {!$shift} {
   # a port's input delay counts from the mean clock arrival, which -ignore_clock_latency leaves in the launch,
   # so the bounds from ports add that latency back and the pin keeps the share that its input delay leaves
   set core_latency [expr {$tree_built ? [mean_clock_arrival core_clk] : 0}]
-  set tx_latency [expr {$tree_built ? [mean_clock_arrival tx_clk] : 0}]
-  set core_crossing_in [get_ports {cfg_req stat_req scan_in[*]}]
-  set_max_delay [expr {709 + $core_latency}] -ignore_clock_latency -from [get_clocks core_clk*] \
-    -through $core_crossing_in -to [get_clocks tx_clk]
-  set_max_delay [expr {709 + $tx_latency}] -ignore_clock_latency -from [get_clocks tx_clk*] \
-    -through $scan_in -to [get_clocks core_clk]
+  set core_crossing_in [get_ports {cfg_req stat_req}]
+  set_max_delay [expr {709 + $core_latency}] -ignore_clock_latency -from $core_crossing_in -to [get_clocks tx_clk]
 
   # the settings and the counter select are launched no later than their request and held until the
   # acknowledge, and the tx side takes them two tx edges after the request's first synchronizer stage, so
@@ -168,10 +168,6 @@ if {!$shift} {
   set outside [port_clock scan_clk]
   set_output_delay {*}$outside -max 2500 [concat $tx_out $lane_data $fwd_clocks]
   set_output_delay {*}$outside -min 0 [concat $tx_out $lane_data $fwd_clocks]
-
-  # the settings and counter requests reach only the first stage of their synchronizers, which is on no chain,
-  # so nothing takes their value in shift; hold buffers for it would break their crossing bound in functional mode
-  set_false_path -hold -through [get_ports {cfg_req stat_req}] -to [get_clocks scan_clk]
 
 }
 
