@@ -71,8 +71,7 @@ tx_clk inside the partition. Their 460 ps input delay counts toward the
 synchronizer stage. The input delay counts from the mean core_clk arrival at
 the partition's registers, and ``-ignore_clock_latency`` takes the latency off
 the capturing register only, so a bound that starts at a port is raised by the
-mean arrival (``mean_clock_arrival``) to keep those 249 ps. The scan inputs in
-functional mode are bounded the same way against both clocks.
+mean arrival (``mean_clock_arrival``) to keep those 249 ps.
 
 Held words
 ----------
@@ -169,8 +168,10 @@ Budgets
 A minimum delay of 0 ps means that hold is checked with the data changing at
 the mean clock arrival of the other level. In shift mode every other data pin
 has 2,500 ps each way against scan_clk, as the scan ports do. In functional
-mode the scan ports only need a bound, and they take half a core period against
-each clock of the partition, since a chain may lie in either tree.
+mode ``scan_en`` is held low, so no scan input decides a register's next
+state and no scan output is sampled. The scan ports keep their port delays
+against each clock of the partition, since a chain may lie in either tree, and
+their paths are bounded to 2,500 ps, the shift-mode budget, as at the top.
 
 ``core_rst_n`` and ``tx_rst_n`` are asynchronous. They are bounded to 709 ps
 from the pin to the first stage of each reset synchronizer and have no hold
