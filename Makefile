@@ -18,10 +18,11 @@ placed: ewc_port-placed ewc_top-placed
 # the top is built on the routed partition's abstract and views
 build/ewc_top/1_floorplan.odb: build/ewc_port/final/ewc_port.lef
 
-# lock, design and bench of both levels, each run in a folder of its own
+# lock, design, bench and, from RTL freeze on, coverage of both levels, each run
+# in a folder of its own
 function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage \
 	    --out build/check/$$level.function || exit 1; \
 	done
 
@@ -63,20 +64,20 @@ model:
 # both levels through detailed routing and GDS, the partition's views before the top
 routed: ewc_port-gds ewc_port-final-views ewc_top-gds
 
-CI_STEPS = function mutants routed early layout-check reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
-  eqcheck eqcheck-fails reports reports-fail
+CI_STEPS = function mutants routed route-gate-ewc_port route-gate-ewc_top route-gate-fails early layout-check \
+  reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails eqcheck eqcheck-fails reports reports-fail \
+  clock-report-fails flat-timing-fails
 
 ci-steps:
 	@echo $(words $(CI_STEPS))
 
 ci: $(CI_STEPS)
 
-# lane skew, clock insertion and skew, SLVT share and utilization of the routed partition
+# lane skew and forwarded-clock spread of the routed partition at both corners
 REPORT = taskset -c $(LAYOUT_CPUS) openroad -no_splash -exit
 reports: build/ewc_port/final.def
 	for corner in slow fast; do \
 	  CORNER=$$corner $(REPORT) scripts/lane_skew.tcl || exit 1; \
-	  CORNER=$$corner $(REPORT) scripts/clock_report.tcl || exit 1; \
 	done
 
 # the lane report must refuse a window tightened to 10 ps

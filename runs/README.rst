@@ -89,6 +89,36 @@ of each run that decided something is beside this table.
      - 0
      - not run
      - 1,814.4 x 207.4 um, 46.2%
+   * - placement, commit e06c9d6 (band regions, reset per unit, repair)
+     - ewc_top
+     - detailed placement
+     - -66.2
+     - met
+     - -5,948 (core_clk)
+     - not run
+     - 0
+     - not run
+     - 1,814.4 x 207.4 um
+   * - ``make ewc_top-gds``, first route, commit 44e2289 with hold sessions
+     - ewc_top
+     - global route, stopped
+     - -997.9
+     - met
+     - -842,075 (core_clk)
+     - 45,600 hold buffers
+     - 66,801 after repair
+     - not run
+     - 1,919.8 x 207.4 um
+   * - ``make ewc_top-gds``, flow of commit 14486a5 (no neighbour cures, one hold repair)
+     - ewc_top
+     - GDS
+     - -119.8
+     - met
+     - -49,765 (core_clk)
+     - -217.0 at SS (101 endpoints)
+     - 323 after repair, 0 at detailed route
+     - 0
+     - 1,919.8 x 207.4 um
 
 Synthesis slack is the plain path report with no wires and no repair; the
 synthesis tool's own estimate met every clock within 2 ps. The overflow
@@ -103,5 +133,8 @@ of clock latency at the reference register into the 709 ps bound, and
 port_closure.rst records how both were closed.
 
 Records: beat_width.rst (choice of BEAT_W), top_placement.rst (why the top
-misses core_clk at placement), mutants.rst (the first mutant run), port_signoff.rst and port_closure.rst
-(the partition's first sign-off run and its closure).
+misses core_clk at placement), top_timing.rst (how placed timing closed, and
+the top's clock tree, hold and first routes), arbiter_trial.rst (follow-on
+grants for review row R4, not merged), mutants.rst (the first mutant run),
+port_signoff.rst and port_closure.rst (the partition's first sign-off run and
+its closure).

@@ -10,57 +10,57 @@ cell buffer in 32 two-port SRAMs and eight copies of the hardened partition
 
 ![ewc_top placed](runs/ewc_top_placed.png)
 
-**The design is not signed off.** The partition is routed to GDS, and its first
-whole sign-off run passed 26 checks (DRC, LVS, IR drop, gate simulation,
-coverage and mutants among them) and failed slack (-178 ps on 68 crossing
-endpoints) and electrical (42 inputs without a port buffer); its figures are recorded in runs/signoff.csv. The top
-is placed but misses core_clk by 2.6 ns, and has no clock tree or routing
-yet.
+**The design is not signed off.** Both levels are routed to GDS with no
+router violation, and both have had a whole sign-off run. The partition meets
+timing at both corners; the top misses setup and hold, because its clock tree
+is about 960 ps deep against the specification's 645 ps. Every open item
+stands in signoff/pending with its figure. The RTL is frozen at commit
+5092a2b (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| transmit cycles per flit at full load | 8.0 | 8.000 | bench `workload`, commit 4c75e41 |
-| cut-through latency without contention | 15.9 ns | 13.087 ns | bench `latency`, commit 4c75e41 |
-| one port, 20-byte TLPs | 28.2 GB/s (one TLP a core cycle) | 14.4 GB/s, open | bench `bound`, commit 4c75e41 |
-| partition core_clk setup at SS, routed | 709 ps period | -41.3 ps (1 endpoint) | `make ewc_port-gds`, commit 89e97b4 |
-| partition tx_clk setup at SS, routed | 1,000 ps period | -12.3 ps (7 endpoints) | same |
-| partition crossing paths, routed | 709 ps max delay | -180.4 ps (58 endpoints) | same |
-| partition hold at SS, routed | 0 | +25.3 ps | same |
-| partition router violations | 0 | 0 | same |
-| partition clock skew | 60 ps | 17.4 ps core_clk, 20.7 ps tx_clk | same |
-| tx_clk insertion from the partition pin | 380 ps | 230 to 251 ps | same |
-| lane window against the forwarded clock | ±50 ps | -39.0 to +20.2 ps at SS, -15.9 to +12.6 ps at FF (lane 1 setup -0.2 ps once the 30 ps uncertainty is added) | `make reports`, routed partition of commit 89e97b4 |
-| spread of a port's forwarded clocks | 80 ps | 47.4 ps at SS, 28.5 ps at FF | same |
-| partition utilization | 64% | 64.1% placed, 69.7% routed (open) | same |
-| top core_clk setup at SS, placed | 709 ps period | -2,633 ps | `make placed`, commit 13bfb3a |
-| channels between partitions | 10 um | 9.5 um set, not yet measured | flow setting from commit 4a0a9ab |
+| transmit cycles per flit at full load | 8.0 | 8.000 | bench `workload`, commit 5092a2b |
+| cut-through latency without contention | 15.9 ns | 13.799 ns | bench `latency`, commit 5092a2b |
+| one port, 20-byte TLPs | 28.2 GB/s (one TLP a core cycle) | 14.4 GB/s, open (review row R4) | bench `bound`, commit 5092a2b |
+| partition setup at SS, routed, sign-off | 709 ps and 1,000 ps periods | met (slack check passes) | `signoff --only slack`, commit 8a28d97 |
+| partition hold at FF, routed, sign-off | 0 | met, +1.6 ps worst | sign-off of commit 4c9bbc6 |
+| partition lane window against the forwarded clock | ±50 ps | -40.1 to +18.4 ps at SS, -16.9 to +11.4 ps at FF | `make reports`, commit 4c9bbc6 |
+| partition utilization | 64% | 60.1% placed, 63.1% routed | `make ewc_port-gds`, commit 62f1115 |
+| partition clock skew | 60 ps | 17.4 ps core_clk, 20.8 ps tx_clk | `make clock-report`, routed partition |
+| tx_clk insertion from the partition pin | 380 ps | 213 to 274 ps | same |
+| top core_clk setup at SS, placed | within 5% (-35 ps) | met | `make placed`, commit 5092a2b |
+| top core_clk setup at SS, routed (flow) | 709 ps period | -119.8 ps (1,598 endpoints) | `make ewc_top-gds`, flow of commit 14486a5 |
+| top hold at SS, routed (flow) | 0 | -217.0 ps (101 endpoints) | same |
+| core_clk insertion through the hierarchy | 645 ps | about 600 to 1,020 ps at the top's registers, open | same, flow report |
+| router violations | 0 | 0 at both levels | same, and `make ewc_port-gds` |
+| channels between partitions | 10 um | 9.50 um | `make layout-check` |
 | partition cells | 36,000 planned | 42,122 synthesized | synthesis, BEAT_W 512 |
-| top cells | 38,000 planned | 56,907 synthesized | synthesis |
-| SLVT share | 25% | 0.2% routed partition; 0.8% top, synthesized | `make reports`; synthesis |
-| insertion 645/765 ps, skew through the hierarchy 120 ps, IR drop | | not measured | |
+| top cells | 38,000 planned | 57,549 synthesized | synthesis, commit 5092a2b |
+| SLVT share | 25% | 0.2% routed partition | `make clock-report` |
+| outline at freeze | | partition 222.9 x 84.2 um, die 1,919.8 x 207.4 um | doc/plan.rst, RTL freeze |
 
-Every timing figure rests on the SRAMs' typical-only Liberty and is an estimate.
-runs/README.rst has the table of runs and the records behind these figures.
+Every timing figure rests on the SRAMs' typical-only Liberty and is an
+estimate. runs/README.rst has the table of runs and the records behind these
+figures.
 
 ## What is closed and what is open
-
-runs/port_signoff.rst has the partition's sign-off excerpt.
 
 Closed: the specification, interface and review table; Murphi models of the
 cell ownership pipeline and the replay protocol; the RTL of both levels; the
 self-checking testbench (nine runs, all passing); the four-state reset
-simulation; the scan shift simulation of the placed chains; equivalence of the
-placed netlists with the RTL; both levels placed on the designed floorplan,
-with early sign-off passing; the partition routed with no router violation.
+simulation; the scan shift simulation; equivalence of the routed netlists with
+the RTL; both levels placed on the designed floorplan, with placed timing met
+and early sign-off passing; both levels routed to GDS with no router
+violation; the partition's timing, port buffers and utilization.
 
-Open: the top's timing at placement (band pipeline stages, reset fan-out,
-scan chain order), the top's clock tree and routing; the partition's crossing
-and port paths after routing; the one-port short-TLP bound (review row R4);
-the partition's routed utilization; flat timing across the hierarchy and the
-top's insertion and skew reports; a whole sign-off run at both levels. The review
-table in doc/design_review.rst lists each open case.
+Open (signoff/pending gives each with its figure): the top's clock tree
+depth, and with it the top's setup and hold and the insertion and
+hierarchy-skew targets; the lane window as the top sees it through the
+partition's timing view; the mutant bar of both levels; the one-port
+short-TLP bound (review row R4); the SKP latency case (review row F5). The
+review table in doc/design_review.rst lists each open case.
 
 ## Use
 
@@ -74,16 +74,18 @@ the ASAP7 platform under `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: what CI runs on every change |
 | `make placed` | synthesis and layout of both levels through detailed placement |
-| `make ewc_port-gds` | the partition through routing, final database and GDS |
-| `make function` | lock, design and testbench checks of both levels |
+| `make routed` | both levels through routing, final database and GDS |
+| `make function` | lock, design, testbench and coverage checks of both levels |
 | `make mutants` | the mutant check of both levels |
 | `make early` | constraints and taps of both placed levels |
+| `make route-gate-ewc_port`, `make route-gate-ewc_top` | layout, constraints and slack of a routed level |
 | `make layout-check` | floorplan and scan targets of the placed levels |
 | `make reset-xcheck` | four-state reset simulation of the RTL |
-| `make scan-shift` | a pattern through every scan chain of the placed levels |
-| `make eqcheck` | equivalence of the latest layout netlists with the RTL |
+| `make scan-shift` | a pattern through every scan chain of the routed levels |
+| `make eqcheck` | equivalence of the routed netlists with the RTL |
+| `make reports`, `make clock-report`, `make flat-timing` | lane skew, clock insertion and skew, flat timing of the hierarchy |
 | `make model` | the Murphi protocol models (not in CI) |
-| `make signoff` | every level through the whole sign-off run |
+| `make signoff` | every level rebuilt to GDS, the whole sign-off run of each, and the project's checks |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
@@ -93,5 +95,6 @@ Build results go to `build/`, which may be a link to a cache folder.
 - doc/interface.rst: ports, registers, flit format, resets
 - doc/budgets.rst: partition port budgets
 - doc/models.rst: protocol models
+- doc/checks.rst: the project's own checks
 - doc/design_review.rst: review table
 - runs/: the table of runs and a record of each run that decided something
