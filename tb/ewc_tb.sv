@@ -514,6 +514,36 @@ module ewc_tb;
     end
   end
 
+  // AXI4-Lite handshakes around a cfg reset
+  // The slave is held for 4 cfg_clk edges after its 3-register synchronizer releases it, so no ready or valid
+  // may show before the fifth. Counting starts an edge early, because the pin can change at a core edge.
+  int cfg_rise_edges = -1;
+  int cfg_clk_edges;
+  int cfg_ready_edges = -1;
+  int cfg_ready_clk_edges;
+
+  always @(posedge core_clk) begin
+    bit handshake;
+    handshake = s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1
+                || s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1;
+    if (cfg_rst_n !== 1'b1) begin
+      cfg_rise_edges = 0;
+      cfg_clk_edges = 0;
+    end else if (cfg_rise_edges >= 0) begin
+      cfg_rise_edges++;
+      if (handshake) begin
+        if (cfg_clk_edges < 5)
+          fail($sformatf("AXI: handshake output high %0d core cycles after a cfg reset, %0d cfg_clk edges %s",
+                         cfg_rise_edges, cfg_clk_edges, "after its synchronizer"));
+        cfg_ready_edges = cfg_rise_edges;
+        cfg_ready_clk_edges = cfg_clk_edges;
+        cfg_rise_edges = -1;
+      end else if (cfg_rise_edges >= 3 && cfg_phase === 1'b1) begin
+        cfg_clk_edges++;
+      end
+    end
+  end
+
   // AXI4-Lite master on core_clk, moving only at the edges where cfg_clk rises
   task automatic axi_phase_edge();
     int waited;
@@ -1223,6 +1253,25 @@ module ewc_tb;
     end
   endtask
 
+  // a read that waits from the first cycle after a cfg reset, alone and with the core reset
+  task automatic cfg_release_wait();
+    for (int core = 0; core < 2; core++) begin
+      @(negedge core_clk);
+      cfg_ready_edges = -1;
+      pulse_resets(core, 1, 8'h00);
+      fork
+        reg_expect('h000, 32'h45574301, "ID read waiting on a cfg reset");
+        if (core)
+          wait_ready();
+      join
+      if (cfg_ready_edges < 0)
+        fail("AXI: no handshake seen after a cfg reset");
+      $display("cfg reset%s: first handshake %0d core cycles after the pin, %0d cfg_clk edges after the synchronizer",
+               core ? " with the core reset" : "", cfg_ready_edges, cfg_ready_clk_edges);
+    end
+    wait_links(8'hFF);
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     int active;
@@ -1354,6 +1403,8 @@ module ewc_tb;
     drain(3000.0);
     for (int p = 0; p < 8; p++)
       reg_expect(port_reg(p, 'h4), 32'd256, "SKP_INTERVAL after every reset");
+
+    cfg_release_wait();
   endtask
 
   // cell ownership model, second counterexample
