@@ -190,3 +190,35 @@ outputs' buffers, had not finished either, so the port buffer row stays in
 signoff/pending. ``make reports`` was not run on commit 62f1115, whose
 utilization is the placer's figure. The top was not rebuilt on the wider
 partition.
+
+Whole run and constraint fix
+----------------------------
+
+A whole sign-off run on the database of commit 44e2289 (the closure above,
+flow at 4 threads) took 46 minutes on three cores. Slack (36 of 36 items),
+electrical, routing, DRC, LVS, IR drop, gate simulation, equivalence,
+coverage and power passed. Four checks failed::
+
+  FAIL  crossings    8 of 9 items passed
+        fail qualified/cfg_replay_timer: u_cfg.replay_timer[0] takes cfg_replay_timer with no select, enable ...
+  FAIL  exceptions   2 of 3 items passed
+        fail paths: 2 of 14 exceptions match no path in any mode: set_max_delay at constraints/ewc_port.sdc:148 ...
+  FAIL  constrained  18 of 19 items passed
+        fail port_hold: 2 ports are timed against a clock for setup, with hold cut ...: cfg_req, stat_req
+  FAIL  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The two bounds that matched nothing named the request and scan ports with
+``-through``, which never matches a path's own start. The requests' bound
+now starts at the ports, the scan ports take the shift-mode bound of 2.5 ns
+in the functional mode (as at the top), and the requests keep their
+shift-mode hold check. On a rebuild of commit 8a28d97 the checks that the
+constraints touch pass::
+
+  PASS  crossings    9 of 9 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+
+The mutant bar is a matter of the testbench, recorded in mutants.rst.
