@@ -83,7 +83,9 @@ model and the replay model (Jesi-EWC protocol models).
      - ``ewc_fwd_clk`` holds a delay matched to the lane register, with the
        same threshold voltage and output buffer, kept with ``dont_touch``.
      - per-lane skew report at SS and FF, sign-off slack on the lane window
-     - open, lane 1 -0.2 ps
+     - passed in the partition's sign-off slack check (lane outputs +1.6 ps
+       setup, +2.0 ps hold at SS); open at the top, whose view of the
+       partition misses the window by up to 45 ps
    * - R6
      - Replay slots were addressed by the sequence number, which is known
        only in beat 7. Numbers wrap at 1023, not a multiple of 16, so after
@@ -174,7 +176,7 @@ model and the replay model (Jesi-EWC protocol models).
        corrected from the first synthesis.
      - first synthesis count, placed utilization check of the floorplan
        script
-     - passed placed (64.1%), open routed (69.7%)
+     - passed: 222.9 by 84.2 um, 60.1% placed and 63.1% routed
    * - R15
      - The read rate assumed full cells. A cell holds one TLP's bytes and a
        group reads one cell a cycle, so 144-byte TLPs give 203 GB/s for both
