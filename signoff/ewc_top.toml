@@ -92,3 +92,10 @@ reason = "answers and reset status from each partition's transmit clock, synchro
 scheme = "qualified"
 from = ["u_port*.stat_data"]
 reason = "counter snapshot held by the partition while stat_ack is high, captured behind a clock gate that the synchronized stat_ack opens"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in", "u_port*.scan_out"]
+to = ["u_port*.scan_in", "scan_out"]
+modes = ["func"]
+reason = "scan ports in the functional mode, where scan_en is held low, so that the partitions' chains carry no data; shift mode times them against scan_clk"
