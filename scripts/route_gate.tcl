@@ -246,6 +246,12 @@ set status [catch {
     check_drc $drc
   }
 
+  # the parasitics before the constraints, because the port bounds take the
+  # mean clock arrival when the constraints are read
+  if {"timing" in $checks} {
+    read_spef $spef
+  }
+
   if {"constraints" in $checks || "timing" in $checks} {
     set ::clock_tree_built 1
     tee -variable text -quiet {read_constraints}
@@ -267,7 +273,6 @@ set status [catch {
   }
 
   if {"timing" in $checks} {
-    read_spef $spef
     set waived [lsearch -inline -regexp [pending_keys] "^$level:(slack|\\*)\$"]
     check_slack $::mode $::corner_name $waived
   }
