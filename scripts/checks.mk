@@ -3,6 +3,12 @@ CHECK_THREADS ?= 2
 OPENROAD_CHECK = taskset -c $(CHECK_CPUS) openroad -threads $(CHECK_THREADS) -no_splash -exit
 STA_CHECK = taskset -c $(CHECK_CPUS) sta -threads $(CHECK_THREADS) -no_splash -exit
 CHECK_SESSIONS = slow:func slow:shift fast:func fast:shift
+
+# the top meets each partition only through its timing view, which is written
+# in the functional mode and has no arc from scan_clk, so the top's shift mode
+# leaves the partitions' outputs without a path; shift is judged in each
+# partition and by the scan shift simulation
+ewc_top_GATE_SESSIONS = slow:func fast:func
 FLAT_INPUTS = build/ewc_top/final.v build/ewc_top/final.spef build/ewc_port/final.v build/ewc_port/final.spef
 
 .PHONY: route-gate-ewc_port route-gate-ewc_top route-gate-fails flat-timing flat-timing-fails clock-report \
@@ -14,7 +20,7 @@ build/%/final.spef: build/%/12_final.odb
 # the layout once, then constraints and slack in each mode at both corners;
 # every session runs, and the target fails if any of them failed
 route-gate-ewc_port route-gate-ewc_top: route-gate-%: build/%/final.def build/%/final.spef
-	status=0; for session in $(CHECK_SESSIONS); do \
+	status=0; for session in $(or $($*_GATE_SESSIONS),$(CHECK_SESSIONS)); do \
 	  checks="constraints timing"; if [ $$session = slow:func ]; then checks="layout $$checks"; fi; \
 	  $(call layout_env,$*) CORNER=$${session%:*} SIGNOFF_MODE=$${session#*:} CHECKS="$$checks" \
 	    THREADS=$(CHECK_THREADS) $(OPENROAD_CHECK) scripts/route_gate.tcl || status=1; \
