@@ -49,7 +49,14 @@ Route gate
 
 The gate runs on a level's final DEF, in one openroad session for each mode
 (``func``, ``shift``) and corner (SS, FF). The first session also checks the
-layout, which is the same in every mode and corner.
+layout, which is the same in every mode and corner. It reads the SPEF before
+the constraints, because the partition's port bounds take the mean clock
+arrival when the constraints are read. The top is gated in the functional
+mode only: it meets each partition through the partition's timing view,
+which is written in the functional mode and has no arc from ``scan_clk``, so
+in shift mode every partition output would stand without a path. The shift
+mode of the top is left to each partition's gate and to the scan shift
+simulation.
 
 .. list-table::
    :header-rows: 1
