@@ -119,6 +119,26 @@ of each run that decided something is beside this table.
      - 323 after repair, 0 at detailed route
      - 0
      - 1,919.8 x 207.4 um
+   * - ``make ci`` steps in a clean clone of commit f64a5bc
+     - ewc_top
+     - GDS
+     - -35.1
+     - met
+     - -19,718 (core_clk)
+     - -208.3 at SS (85 endpoints)
+     - 0 at detailed route
+     - 0
+     - 1,919.8 x 207.4 um
+   * - same
+     - ewc_port
+     - GDS
+     - +6.3
+     - +9.8
+     - -21.4 (core to tx, flow report), +19.7 in the route gate
+     - +24.5 at SS
+     - 0
+     - 0
+     - 222.9 x 84.2 um
 
 Synthesis slack is the plain path report with no wires and no repair; the
 synthesis tool's own estimate met every clock within 2 ps. The overflow

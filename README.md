@@ -13,7 +13,7 @@ cell buffer in 32 two-port SRAMs and eight copies of the hardened partition
 **The design is not signed off.** Both levels are routed to GDS with no
 router violation, and both have had a whole sign-off run. The partition meets
 timing at both corners; the top misses setup and hold, because its clock tree
-is about 960 ps deep against the specification's 645 ps. Every open item
+reaches its registers 520 to 860 ps after the pin against the specification's 645 ps. Every open item
 stands in signoff/pending with its figure. The RTL is frozen at commit
 5092a2b (doc/plan.rst, RTL freeze).
 
@@ -28,17 +28,17 @@ stands in signoff/pending with its figure. The RTL is frozen at commit
 | partition hold at FF, routed, sign-off | 0 | met, +1.6 ps worst | sign-off of commit 4c9bbc6 |
 | partition lane window against the forwarded clock | ±50 ps | -40.1 to +18.4 ps at SS, -16.9 to +11.4 ps at FF | `make reports`, commit 4c9bbc6 |
 | partition utilization | 64% | 60.1% placed, 63.1% routed | `make ewc_port-gds`, commit 62f1115 |
-| partition clock skew | 60 ps | 17.4 ps core_clk, 20.8 ps tx_clk | `make clock-report`, routed partition |
-| tx_clk insertion from the partition pin | 380 ps | 213 to 274 ps | same |
+| partition clock skew | 60 ps | 19.6 ps core_clk, 28.2 ps tx_clk | flow report, clean clone of commit f64a5bc |
+| tx_clk insertion from the partition pin | 380 ps | 231 to 259 ps | same |
 | top core_clk setup at SS, placed | within 5% (-35 ps) | met | `make placed`, commit 5092a2b |
-| top core_clk setup at SS, routed (flow) | 709 ps period | -119.8 ps (1,598 endpoints) | `make ewc_top-gds`, flow of commit 14486a5 |
-| top hold at SS, routed (flow) | 0 | -217.0 ps (101 endpoints) | same |
-| core_clk insertion through the hierarchy | 645 ps | about 600 to 1,020 ps at the top's registers, open | same, flow report |
+| top core_clk setup at SS, routed (flow) | 709 ps period | -35.1 ps (1,737 endpoints) | `make routed` in a clean clone of commit f64a5bc |
+| top hold at SS, routed (flow) | 0 | -208.3 ps (85 endpoints) | same |
+| core_clk insertion at the top's registers | 645 ps | 523 to 862 ps (mean 820 ps), open | same, flow report |
 | router violations | 0 | 0 at both levels | same, and `make ewc_port-gds` |
 | channels between partitions | 10 um | 9.50 um | `make layout-check` |
 | partition cells | 36,000 planned | 42,122 synthesized | synthesis, BEAT_W 512 |
-| top cells | 38,000 planned | 57,549 synthesized | synthesis, commit 5092a2b |
-| SLVT share | 25% | 0.2% routed partition | `make clock-report` |
+| top cells | 38,000 planned | 57,905 synthesized | synthesis, commit f64a5bc |
+| SLVT share | 25% | 0.2% routed partition | `make clock-report`, routed partition of commit ea3ec6a |
 | outline at freeze | | partition 222.9 x 84.2 um, die 1,919.8 x 207.4 um | doc/plan.rst, RTL freeze |
 
 Every timing figure rests on the SRAMs' typical-only Liberty and is an
