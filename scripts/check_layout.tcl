@@ -109,11 +109,14 @@ proc check_utilization {} {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $area / $core_area}]
+  # the placed level keeps room below the target for its clock tree and hold
+  # repair; the routed figure is the clock report's
   if {[info exists ::target_utilization]} {
-    if {abs($utilization - $::target_utilization) > $::utilization_tolerance} {
-      fail [format "utilization %.1f%%, target %s%% within %s" $utilization $::target_utilization $::utilization_tolerance]
+    if {$utilization > $::target_utilization + $::utilization_tolerance} {
+      fail [format "utilization %.1f%% placed, above the target of %s%% (within %s)" $utilization \
+        $::target_utilization $::utilization_tolerance]
     } else {
-      pass [format "utilization %.1f%%" $utilization]
+      pass [format "utilization %.1f%% placed, at most %s%%" $utilization $::target_utilization]
     }
   } else {
     pass [format "utilization %.1f%% (no target at this level)" $utilization]
