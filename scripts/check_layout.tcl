@@ -54,7 +54,7 @@ proc loads_through_buffers {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         foreach other [$inst getITerms] {
           if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
             lappend nets [$other getNet]
