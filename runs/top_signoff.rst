@@ -33,9 +33,18 @@ folder of its own, on the same database.
        and the group was stopped to keep the machine for CI
    * - drc, lvs
      - not run
-   * - corners, parasitics, slack, clocks, electrical, sdc, constrained,
-       exceptions
-     - see below
+   * - corners, parasitics, sdc, constrained, exceptions, placement
+     - pass
+   * - slack
+     - open, as listed: setup -115.6 ps at SS on 1,438 endpoints (worst a
+       crossbar input), hold -221.5 ps on 485, and the lane outputs
+       -106.9 ps on 2,048 of 2,184 through the partitions' views
+   * - electrical
+     - fail: 16 scan enable pins of link registers at 372 ps of slew
+       (limit 320 ps), and 1,724 lane and forwarded-clock outputs driven
+       straight by the partitions' pins with no buffer of the top's own
+   * - clocks
+     - not finished when this record was written
 
 The early check (``signoff run --early``) on the placed top covers sdc,
 constrained and exceptions in every mode and corner in CI.
