@@ -24,10 +24,11 @@ module ewc_cfg_reset (
     end
   end
 
-  // cfg_run changes only on core edges that are cfg_clk edges, so that it
-  // has a whole cfg_clk period to the cfg registers and the AXI4-Lite outputs
+  // cfg_run rises only on core edges that are cfg_clk edges, so that it has
+  // a whole cfg_clk period to the cfg registers and the AXI4-Lite outputs; it
+  // falls at any edge of a cfg reset, also while a core reset stops cfg_phase
   always_ff @(posedge clk) begin
-    if (cfg_phase) begin
+    if (cfg_phase || !reset_n) begin
       cfg_run <= reset_n && edges == 3'd4;
     end
   end
