@@ -275,9 +275,13 @@ the slave's state low until the cfg domain has left reset. It is a
 ``core_clk`` register that loads only while ``cfg_phase`` is high, and
 ``cfg_phase`` is high exactly in the core cycles that end on a rising edge of
 ``cfg_clk``, because the divider register takes ``cfg_phase`` one core cycle
-later and drives ``cfg_clk``. ``cfg_run`` therefore changes only at core
-edges that are also ``cfg_clk`` edges, and the next ``cfg_clk`` edge that can
-sample it comes a whole ``cfg_clk`` period (1,418 ps) later. Its paths into
+later and drives ``cfg_clk``. ``cfg_run`` therefore rises only at core edges
+that are also ``cfg_clk`` edges, and the next ``cfg_clk`` edge that can
+sample it comes a whole ``cfg_clk`` period (1,418 ps) later. It falls at any
+core edge while the cfg reset is held, so that it is low from the first
+cycles of a reset even while a core reset stops the divider. A fall that
+reaches the cfg registers a cfg_clk cycle late only delays their reset by
+that cycle, within the 32-cycle minimum reset. Its paths into
 the ``cfg_clk`` domain have a setup multicycle of 2 core periods counted at
 the launch, and a hold multicycle of 1 that keeps the hold check at the
 common edge. This follows from the register's enable alone and stands as the
@@ -1070,9 +1074,12 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 5092a2b. The placed top then met every clock at
-SS, and the runs after it (clock trees, routing and sign-off) called for no
-further RTL change. From then on a change to ``rtl/`` needs a reason from a
-report, a review row or a failing test, and the coverage check runs in CI.
+SS. From then on a change to ``rtl/`` needs a reason from a report, a review
+row or a failing test, and the coverage check runs in CI. One change has
+followed: the four-state reset simulation found the AXI4-Lite handshake
+outputs unknown with the core and cfg resets held together, because
+``cfg_run`` loaded only while ``cfg_phase`` was high, which a core reset
+stops; ``cfg_run`` now also loads while the cfg reset is held.
 
 At freeze the outline follows from 64% utilization of the routed
 partitions, and the die from the row of partitions, the keep-out and the
