@@ -11,11 +11,19 @@ cell buffer in 32 two-port SRAMs and eight copies of the hardened partition
 ![ewc_top placed](runs/ewc_top_placed.png)
 
 **The design is not signed off.** Both levels are routed to GDS with no
-router violation, and both have had a whole sign-off run. The partition meets
-timing at both corners; the top misses setup and hold, because its clock tree
-reaches its registers 520 to 860 ps after the pin against the specification's 645 ps. Every open item
-stands in signoff/pending with its figure. The RTL is frozen at commit
-5092a2b (doc/plan.rst, RTL freeze).
+router violation. The partition passes the sign-off command's slack,
+electrical, crossing, DRC, LVS and IR checks; its last whole run also failed
+checks that have been fixed since (runs/port_closure.rst), and its figures
+are not yet recorded. The top misses setup and hold, because its clock tree
+reaches its registers 520 to 860 ps after the pin against the
+specification's 645 ps, and no whole sign-off run of the top has finished:
+the sign-off command's own process outgrew the machine's 47 GB twice, so the
+top's checks were run in groups and IR, routing, macros, DRC, LVS and clocks
+are still to run (runs/top_signoff.rst). Every open item stands in
+signoff/pending with its figure. The RTL is frozen at commit 5092a2b, with
+one later change from the four-state reset simulation (doc/plan.rst, RTL
+freeze). Make rebuilds a stage when its inputs are newer, not only when
+their content changes.
 
 ## Targets and results
 
@@ -24,7 +32,7 @@ stands in signoff/pending with its figure. The RTL is frozen at commit
 | transmit cycles per flit at full load | 8.0 | 8.000 | bench `workload`, commit 5092a2b |
 | cut-through latency without contention | 15.9 ns | 13.799 ns | bench `latency`, commit 5092a2b |
 | one port, 20-byte TLPs | 28.2 GB/s (one TLP a core cycle) | 14.4 GB/s, open (review row R4) | bench `bound`, commit 5092a2b |
-| partition setup at SS, routed, sign-off | 709 ps and 1,000 ps periods | met (slack check passes) | `signoff --only slack`, commit 8a28d97 |
+| partition setup at SS, routed, sign-off | 709 ps and 1,000 ps periods | met (slack check passes); the route gate reads lane 3 at -1.6 ps | `signoff --only slack`, commit 8a28d97; `make route-gate-ewc_port` |
 | partition hold at FF, routed, sign-off | 0 | met, +1.6 ps worst | sign-off of commit 4c9bbc6 |
 | partition lane window against the forwarded clock | ±50 ps | -40.1 to +18.4 ps at SS, -16.9 to +11.4 ps at FF | `make reports`, commit 4c9bbc6 |
 | partition utilization | 64% | 60.1% placed, 63.1% routed | `make ewc_port-gds`, commit 62f1115 |
@@ -58,8 +66,9 @@ violation; the partition's timing, port buffers and utilization.
 Open (signoff/pending gives each with its figure): the top's clock tree
 depth, and with it the top's setup and hold and the insertion and
 hierarchy-skew targets; the lane window as the top sees it through the
-partition's timing view; the mutant bar of both levels; the one-port
-short-TLP bound (review row R4); the SKP latency case (review row F5). The
+partition's timing view; the top's scan-enable slew and output buffers; a
+whole sign-off run of the top; the one-port short-TLP bound (review row R4);
+the SKP latency case (review row F5). The
 review table in doc/design_review.rst lists each open case.
 
 ## Use
