@@ -34,7 +34,8 @@ their content changes.
 | one port, 20-byte TLPs | 28.2 GB/s (one TLP a core cycle) | 14.4 GB/s, open (review row R4) | bench `bound`, commit 5092a2b |
 | partition setup at SS, routed, sign-off | 709 ps and 1,000 ps periods | met (slack check passes); the route gate reads lane 3 at -1.6 ps | `signoff --only slack`, commit 8a28d97; `make route-gate-ewc_port` |
 | partition hold at FF, routed, sign-off | 0 | met, +1.6 ps worst | sign-off of commit 4c9bbc6 |
-| partition lane window against the forwarded clock | ±50 ps | -40.1 to +18.4 ps at SS, -16.9 to +11.4 ps at FF | `make reports`, commit 4c9bbc6 |
+| partition lane window against the forwarded clock | ±50 ps | -40.4 to +18.5 ps at SS, -17.0 to +11.1 ps at FF | `make reports` in a clean clone of commit f64a5bc |
+| spread of a port's forwarded clocks | 80 ps | 63.2 ps at SS, 40.3 ps at FF | same |
 | partition utilization | 64% | 60.1% placed, 63.1% routed | `make ewc_port-gds`, commit 62f1115 |
 | partition clock skew | 60 ps | 19.6 ps core_clk, 28.2 ps tx_clk | flow report, clean clone of commit f64a5bc |
 | tx_clk insertion from the partition pin | 380 ps | 231 to 259 ps | same |
