@@ -61,10 +61,12 @@ clock-report: build/ewc_port/final.def build/ewc_top/final.def $(FLAT_INPUTS)
 	done; exit $$status
 
 # the report must refuse a tx_clk tree held to 200 ps in the partition, and
-# skew of 20 ps through the hierarchy
+# skew of 20 ps through the hierarchy, with a pending list that holds only
+# level rows
 clock-report-fails: build/ewc_port/final.def build/ewc_port/final.spef
 	mkdir -p build/check
 	status=0; $(call layout_env,ewc_port) CORNER=slow SPEF=build/ewc_port/final.spef \
+	  PENDING=tests/cases/pending_without_flat_timing \
 	  LIMITS=tests/cases/tx_clk_insertion_200ps.tcl THREADS=$(CHECK_THREADS) $(OPENROAD_CHECK) \
 	  scripts/clock_report.tcl >build/check/clock_report_fails.log 2>&1 || status=$$?; \
 	  test $$status -ne 0 && grep -q '^tx_clk .* FAIL$$' build/check/clock_report_fails.log
