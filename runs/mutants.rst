@@ -66,3 +66,25 @@ found when each was applied by hand:
      - not yet examined
 
 These stay listed as weaknesses of the bench.
+
+Third run
+---------
+
+The top's crossbar input register, its per-unit resets and the cfg_run
+change moved the draws: both levels then caught 25 of 30, below the bar.
+The testbench gained checks for an ACK and a NAK 64 flits past AckD across
+the sequence wrap, for the forwarded clocks in test mode, and for the four
+cfg_clk edges that the cfg reset is held for. On commit ccec44d the top
+passes (``--only mutants``, ``-j 8``, 852 s), and the partition passed on
+commit f64a5bc::
+
+  ewc_top   PASS  mutants      2 of 2 items passed, 852 s
+  ewc_port  PASS  mutants      2 of 2 items passed, 335 s
+
+Survivors of the top's draw are the three of the table above that show no
+difference at the ports (``rd_rst_n``, ``msg_nak``, ``piece_sop``) and
+``u_port4.u_aligner.drop`` stuck at 0. The partition's survivors are
+``u_aligner.tlp_dws_next[3]`` and ``u_aligner.mark`` stuck at 1, which at
+BEAT_W 512 change neither data nor order at the pins by a reading of the
+RTL, and the counter snapshot's data gate enable, whose effect the
+specification gives no exact time to observe.
