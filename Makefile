@@ -15,8 +15,6 @@ include scripts/checks.mk
 
 placed: ewc_port-placed ewc_top-placed
 
-# the top is built on the routed partition's abstract and views
-build/ewc_top/1_floorplan.odb: build/ewc_port/final/ewc_port.lef
 
 # lock, design, bench and, from RTL freeze on, coverage of both levels, each run
 # in a folder of its own
