@@ -4,6 +4,9 @@
 #   make -f tools/layout.mk ewc_port-restart FROM=6_global
 
 LAYOUT_THREADS ?= 4
+STAMP ?= scripts/content_stamp.sh
+.PHONY: FORCE
+FORCE:
 export STAGE_HOOK ?= tools/stage_hook.tcl
 LAYOUT_CPUS ?= 0-3
 LAYOUT = taskset -c $(LAYOUT_CPUS) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
@@ -36,9 +39,14 @@ before_8_placed = 7_stitch
 layout_env = LEVEL=$(1) BUILD_DIR=build/$(1) NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) \
   BLOCK_LEF=$($(1)_BLOCK_LEF) BLOCK_LIB=$($(1)_BLOCK_LIB)
 
-# level, stage, inputs
+# level, stage, inputs; a stage runs again when the content of its inputs
+# changes, which its .inputs file follows
 define layout_stage
-build/$(1)/$(2).odb: $(3) flow/$(script_$(2)).tcl flow/setup.tcl flow/$(1).cfg.tcl
+build/$(1)/$(2).inputs: $(3) flow/$(script_$(2)).tcl flow/setup.tcl flow/$(1).cfg.tcl tools/layout.mk \
+    tools/stage_hook.tcl FORCE
+	@$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).inputs
 	mkdir -p build/$(1)
 	$(call layout_env,$(1)) $(LAYOUT) -log build/$(1)/$(2).log flow/$(script_$(2)).tcl
 endef
@@ -48,8 +56,12 @@ $(foreach level,ewc_port ewc_top,\
   $(foreach stage,$(filter-out 1_floorplan,$(LAYOUT_STAGES)),\
     $(eval $(call layout_stage,$(level),$(stage),build/$(level)/$(before_$(stage)).odb))))
 
-build/%/8_placed.png: build/%/8_placed.odb flow/picture.tcl
+build/%/8_placed.png: build/%/8_placed.inputs.picture
 	LEVEL=$* BUILD_DIR=build/$* BLOCK_LEF=$($*_BLOCK_LEF) $(PICTURE) flow/picture.tcl
+
+build/%/8_placed.inputs.picture: build/%/8_placed.odb flow/picture.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+.PRECIOUS: build/%/8_placed.inputs.picture
 
 # floorplan and scan targets of the placed design
 CHECK = taskset -c $(LAYOUT_CPUS) openroad -no_splash -exit scripts/check_layout.tcl

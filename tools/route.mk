@@ -8,8 +8,15 @@ DETAIL_ROUTE_CPUS ?= $(ROUTE_CPUS)
 ROUTE = taskset -c $(ROUTE_CPUS) laypnr -threads $(ROUTE_THREADS) -no_splash -exit
 DETAIL_ROUTE = taskset -c $(DETAIL_ROUTE_CPUS) laypnr -threads $(DETAIL_ROUTE_THREADS) -no_splash -exit
 
-# laypnr's own options and steps
+STAMP ?= scripts/content_stamp.sh
+.PHONY: FORCE
+FORCE:
+
+# laypnr's own options and steps; the top's leaves may take a slower edge,
+# which saves it tree levels across the band (60 ps at SS stays under the
+# sign-off's clock slew limit at typical)
 export CTS_ARGS ?= -max_skew 40
+ewc_top_CTS_ARGS ?= -max_skew 40 -max_slew 60
 export HOLD_SLACK_MARGIN ?= 1
 # for a level whose settings set hold_missed_only: no padding of the ends
 # that meet the hold margin
@@ -39,12 +46,16 @@ hold_session = $(call layout_env,$(1)) STAGE=$(2) CORNER=$(word 1,$(subst :, ,$(
   SIGNOFF_MODE=$(word 2,$(subst :, ,$(3))) $(ROUTE) -log build/$(1)/$(2)_hold_$(subst :,_,$(3)).log \
   flow/repair_hold.tcl
 
-# level, stage
+# level, stage; a stage runs again when the content of its inputs changes
 define route_stage
-build/$(1)/$(2).odb: build/$(1)/$(before_$(2)).odb flow/$(script_$(2)).tcl flow/report.tcl flow/setup.tcl \
-    flow/$(1).cfg.tcl flow/repair_hold.tcl tools/route.mk
-	$(call layout_env,$(1)) $(if $(filter 11_droute,$(2)),$(DETAIL_ROUTE),$(ROUTE)) \
-	  -log build/$(1)/$(2).log flow/$(script_$(2)).tcl
+build/$(1)/$(2).inputs: build/$(1)/$(before_$(2)).odb flow/$(script_$(2)).tcl flow/report.tcl flow/setup.tcl \
+    flow/$(1).cfg.tcl flow/repair_hold.tcl tools/route.mk $(if $(filter 11_droute,$(2)),tools/detail_route.tcl) \
+    $(if $(filter 12_final,$(2)),tools/final_checks.tcl) tools/stage_hook.tcl FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).inputs
+	$(call layout_env,$(1)) CTS_ARGS='$(or $($(1)_CTS_ARGS),$(CTS_ARGS))' \
+	  $(if $(filter 11_droute,$(2)),$(DETAIL_ROUTE),$(ROUTE)) -log build/$(1)/$(2).log flow/$(script_$(2)).tcl
 	$(if $(filter 9_cts 10_groute 11_droute,$(2)),$(foreach session,$(filter-out none,$(or $($(1)_HOLD_SESSIONS),$(HOLD_SESSIONS))),$(call hold_session,$(1),$(2),$(session)) && ):)
 endef
 
@@ -54,20 +65,30 @@ build/%/final.def build/%/final.v: build/%/12_final.odb
 	@test -f $@
 
 # stream and merge with KLayout; the memories have no layout of their own
-build/ewc_port/final.gds: build/ewc_port/final.def flow/gds.py
+build/ewc_port/gds.inputs: build/ewc_port/final.def flow/gds.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+build/ewc_top/gds.inputs: build/ewc_top/final.def build/ewc_port/final.gds flow/gds.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+build/ewc_port/final.gds: build/ewc_port/gds.inputs
 	LEVEL=ewc_port BUILD_DIR=build/ewc_port taskset -c $(ROUTE_CPUS) klayout -zz -r flow/gds.py
 
-build/ewc_top/final.gds: build/ewc_top/final.def build/ewc_port/final.gds flow/gds.py
+build/ewc_top/final.gds: build/ewc_top/gds.inputs
 	LEVEL=ewc_top BUILD_DIR=build/ewc_top BLOCK_GDS=build/ewc_port/final.gds BLOCK_LEF=$(ewc_top_BLOCK_LEF) \
 	  taskset -c $(ROUTE_CPUS) klayout -zz -r flow/gds.py
 
 # the routed partition's abstract and timing views, one session a corner,
 # for the top's final run
-build/ewc_port/final/ewc_port.lef build/ewc_port/final/ewc_port_slow.lib &: build/ewc_port/12_final.odb flow/views_final.tcl
+build/ewc_port/views_%.inputs: build/ewc_port/12_final.odb flow/views_final.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+.PRECIOUS: build/ewc_port/views_%.inputs
+
+build/ewc_port/final/ewc_port.lef build/ewc_port/final/ewc_port_slow.lib &: build/ewc_port/views_slow.inputs
 	$(call layout_env,ewc_port) CORNER=slow $(ROUTE) -log build/ewc_port/views_final_slow.log flow/views_final.tcl
 
 build/ewc_port/final/ewc_port_typical.lib build/ewc_port/final/ewc_port_fast.lib: build/ewc_port/final/ewc_port_%.lib: \
-    build/ewc_port/12_final.odb flow/views_final.tcl
+    build/ewc_port/views_%.inputs
 	$(call layout_env,ewc_port) CORNER=$* $(ROUTE) -log build/ewc_port/views_final_$*.log flow/views_final.tcl
 
 .PHONY: ewc_port-final-views
