@@ -48,7 +48,10 @@ if {[info exists input_buffer]} {
 }
 
 # outputs that the scan stitch joined straight to a register get a buffer
-# at their pin too; a partition's pins keep their own output cells
+# at their pin too, and so do the partitions' outputs but for the lanes and
+# forwarded clocks, which keep the partition's own output cells: these are
+# matched only at the pin load of the specification, and a buffer's lighter
+# load would speed the forwarded clock's cell more than the data's
 if {[info exists output_buffer]} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $output_buffer]
@@ -66,7 +69,7 @@ if {[info exists output_buffer]} {
       }
     }
     if {$driver eq "" || [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]
-        || [[[$driver getInst] getMaster] isBlock]} {
+        || ([[[$driver getInst] getMaster] isBlock] && [regexp $unbuffered_outputs [$bterm getName]])} {
       continue
     }
     set name [string map {[ _ ] _} [$bterm getName]]

@@ -79,6 +79,10 @@ set placement_repair_timing 1
 set input_buffer BUFx4_ASAP7_75t_L
 set output_buffer BUFx4_ASAP7_75t_L
 set unbuffered_inputs {core_clk scan_clk tx_clk0 tx_clk1 tx_clk2 tx_clk3 tx_clk4 tx_clk5 tx_clk6 tx_clk7}
+set unbuffered_outputs {^phy[0-9]+_lane[0-9]+_(data\[[0-9]+\]|fwd_clk)$}
+
+# the scan enable reaches the link registers along the whole band
+set repair_scan_enable 1
 
 # hold repair at 4 ps, without padding the ends that already meet it
 set hold_slack_margin 4
@@ -92,3 +96,6 @@ set clock_root_cells {core_clk u_core_clk_mux.*}
 # clock tree: trunk buffers up to 150 um apart along the band, in place of
 # the builder's short steps
 set cts_buffer_distance 150
+
+# fillers only between cells that stand close together
+set fill_run_limit 5.4

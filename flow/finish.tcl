@@ -12,6 +12,57 @@ foreach vt {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fillers
+
+# the top's logic fills about a tenth of its rows, so fillers in every empty
+# stretch would add millions of cells that no rule needs: runs of fillers
+# longer than fill_run_limit are taken out, and every gap left open is far
+# wider than the well and implant spacing
+if {[info exists fill_run_limit]} {
+  set block [ord::get_db_block]
+  set limit [expr {round($fill_run_limit * [$block getDbUnitsPerMicron])}]
+  array set row_cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend row_cells($y) [list $x [$master getWidth] [string match FILLER* [$master getName]] $inst]
+  }
+  set kept 0
+  set removed 0
+  foreach y [array names row_cells] {
+    set run {}
+    set run_start 0
+    set run_end 0
+    foreach item [concat [lsort -integer -index 0 $row_cells($y)] {{-1 0 0 {}}}] {
+      lassign $item x width filler inst
+      if {$filler && [llength $run] && $x == $run_end} {
+        lappend run $inst
+        set run_end [expr {$x + $width}]
+        continue
+      }
+      if {[llength $run]} {
+        if {$run_end - $run_start > $limit} {
+          foreach cell $run {
+            odb::dbInst_destroy $cell
+          }
+          incr removed [llength $run]
+        } else {
+          incr kept [llength $run]
+        }
+        set run {}
+      }
+      if {$filler} {
+        set run [list $inst]
+        set run_start $x
+        set run_end [expr {$x + $width}]
+      }
+    }
+  }
+  array unset row_cells
+  puts "fillers: $kept kept, $removed in runs over $fill_run_limit um removed"
+}
 global_connect
 check_placement -verbose
 

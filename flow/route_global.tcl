@@ -17,7 +17,7 @@ report_stage 10_groute_routed
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin [level_hold_margin]
 global_route -start_incremental
-repair_design
+repair_design_with_scan_enable
 if {[info exists route_hold_repair] && !$route_hold_repair} {
   repair_timing -setup -setup_margin $setup_margin
 } else {

@@ -43,6 +43,18 @@ proc level_hold_args {} {
   return {}
 }
 
+# the functional mode holds scan_en by case analysis, which hides its tree
+# from repair, so where a level asks for it its slew and load are repaired
+# once more with the hold lifted
+proc repair_design_with_scan_enable {} {
+  repair_design
+  if {[info exists ::repair_scan_enable] && $::repair_scan_enable} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
 proc read_physical_libraries {} {
   read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
