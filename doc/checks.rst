@@ -35,7 +35,9 @@ targets are in ``scripts/checks.mk``.
 
 The route gate, flat timing and the clock report read ``signoff/pending``,
 where a known miss is listed with a key and its reason. The route gate accepts negative slack of a
-level only under the key ``LEVEL:slack`` or ``LEVEL:*``. Flat timing accepts
+level only under the key ``LEVEL:slack`` or ``LEVEL:*``, or under
+``route_slack_LEVEL`` where the sign-off's own slack check passes the same
+layout and only the gate's reading misses. Flat timing accepts
 it only under ``flat_timing``, never under a level's key. The clock report
 accepts a miss under ``clock_insertion``, ``clock_skew``, ``slvt_share`` or
 ``partition_utilization``, and shows it as pending. Reports are written to

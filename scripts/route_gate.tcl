@@ -273,7 +273,9 @@ set status [catch {
   }
 
   if {"timing" in $checks} {
-    set waived [lsearch -inline -regexp [pending_keys] "^$level:(slack|\\*)\$"]
+    # the level's slack row of the sign-off, or a row of the gate's own
+    # where its reading differs from the sign-off's
+    set waived [lsearch -inline -regexp [pending_keys] "^($level:(slack|\\*)|route_slack_$level)\$"]
     check_slack $::mode $::corner_name $waived
   }
 } message]
