@@ -88,3 +88,11 @@ difference at the ports (``rd_rst_n``, ``msg_nak``, ``piece_sop``) and
 BEAT_W 512 change neither data nor order at the pins by a reading of the
 RTL, and the counter snapshot's data gate enable, whose effect the
 specification gives no exact time to observe.
+
+The partition's whole sign-off run of commit 8e9be65's layout (see
+port_signoff.rst) drew its mutants again, and the check passed with five
+survivors: the three above, and two of the control draw that no test of the
+bench kills yet, ``u_replay.held_valid`` stuck at 0 as the select of
+``take_seq`` (``rtl/port/ewc_replay.sv``, line 79) and ``u_cfg.take`` stuck
+at 1 in the load of the replay timer (``rtl/port/ewc_port_cfg.sv``, line 50).
+Tests that kill these two are still to be written.
