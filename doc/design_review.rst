@@ -85,7 +85,14 @@ model and the replay model (Jesi-EWC protocol models).
      - per-lane skew report at SS and FF, sign-off slack on the lane window
      - passed in the partition's sign-off slack check (lane outputs +1.6 ps
        setup, +2.0 ps hold at SS); open at the top, whose view of the
-       partition misses the window by up to 45 ps
+       partition misses the window by up to 45 ps. Weakness found at the
+       top: the forwarded clock leaves the partition through
+       ``HB1xp67`` and the data through ``INVx4``, so the match holds only
+       at the specification's 10 fF pin load. With a top buffer of 1 to
+       2 fF on each pin, the partition's slow view puts the data about
+       50 ps behind the clock. The top therefore leaves the lane pins
+       unbuffered, and the wrapper's last stage is to become the data's
+       own output cell.
    * - R6
      - Replay slots were addressed by the sequence number, which is known
        only in beat 7. Numbers wrap at 1023, not a multiple of 16, so after

@@ -139,6 +139,26 @@ of each run that decided something is beside this table.
      - 0
      - 0
      - 222.9 x 84.2 um
+   * - ``make routed``, flow of commit 19ad8e0 (tree with ``-max_slew 60``, fillers trimmed)
+     - ewc_top
+     - GDS
+     - -30.1
+     - met
+     - -5,262 (core_clk)
+     - -200.1 at SS (2 endpoints)
+     - 1 after repair, 0 at detailed route
+     - 0
+     - 1,919.8 x 207.4 um
+   * - same, with a hold session at FF after each stage (trial, not kept)
+     - ewc_top
+     - GDS
+     - -263.5
+     - met
+     - -244,784 (core_clk)
+     - -200.0 at SS (1 endpoint), 20,307 hold buffers
+     - 1 after repair, 0 at detailed route
+     - 0
+     - 1,919.8 x 207.4 um
 
 Synthesis slack is the plain path report with no wires and no repair; the
 synthesis tool's own estimate met every clock within 2 ps. The overflow
@@ -152,7 +172,9 @@ of clock latency at the reference register into the 709 ps bound, and
 ``link_valid`` drives the enable of a clock gate over 521 registers directly.
 port_closure.rst records how both were closed.
 
-Records: beat_width.rst (choice of BEAT_W), top_placement.rst (why the top
+Records: top_clock_tree.rst (the top's clock tree options and the trunk to
+the far partitions), fwd_clock_trial.rst (the forwarded clock's output cell
+and the lane buffers at the top), beat_width.rst (choice of BEAT_W), top_placement.rst (why the top
 misses core_clk at placement), top_timing.rst (how placed timing closed, and
 the top's clock tree, hold and first routes), arbiter_trial.rst (follow-on
 grants for review row R4, not merged), mutants.rst (the first mutant run),
