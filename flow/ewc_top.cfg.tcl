@@ -97,5 +97,5 @@ set clock_root_cells {core_clk u_core_clk_mux.*}
 # the builder's short steps
 set cts_buffer_distance 150
 
-# fillers only between cells that stand close together
-set fill_run_limit 5.4
+# fillers only where they join cells to a tap
+set fill_to_taps 1

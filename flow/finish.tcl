@@ -14,54 +14,72 @@ foreach vt {R L SL} {
 filler_placement $fillers
 
 # the top's logic fills about a tenth of its rows, so fillers in every empty
-# stretch would add millions of cells that no rule needs: runs of fillers
-# longer than fill_run_limit are taken out, and every gap left open is far
-# wider than the well and implant spacing
-if {[info exists fill_run_limit]} {
+# stretch would add millions of cells that no rule needs. Between two taps
+# of a row, fillers stay only where they join the row's cells to the nearer
+# tap through one unbroken well, and go where no cell stands
+if {[info exists fill_to_taps] && $fill_to_taps} {
   set block [ord::get_db_block]
-  set limit [expr {round($fill_run_limit * [$block getDbUnitsPerMicron])}]
   array set row_cells {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       continue
     }
+    set kind logic
+    if {[string match FILLER* [$master getName]]} {
+      set kind filler
+    } elseif {[string match TAPCELL* [$master getName]]} {
+      set kind tap
+    }
     lassign [$inst getLocation] x y
-    lappend row_cells($y) [list $x [$master getWidth] [string match FILLER* [$master getName]] $inst]
+    lappend row_cells($y) [list $x [$master getWidth] $kind $inst]
   }
   set kept 0
   set removed 0
   foreach y [array names row_cells] {
-    set run {}
-    set run_start 0
-    set run_end 0
-    foreach item [concat [lsort -integer -index 0 $row_cells($y)] {{-1 0 0 {}}}] {
-      lassign $item x width filler inst
-      if {$filler && [llength $run] && $x == $run_end} {
-        lappend run $inst
-        set run_end [expr {$x + $width}]
+    set segment {}
+    set segment_start ""
+    foreach item [concat [lsort -integer -index 0 $row_cells($y)] {{{} 0 tap {}}}] {
+      lassign $item x width kind inst
+      if {$kind ne "tap"} {
+        lappend segment $item
         continue
       }
-      if {[llength $run]} {
-        if {$run_end - $run_start > $limit} {
-          foreach cell $run {
-            odb::dbInst_destroy $cell
-          }
-          incr removed [llength $run]
+
+      # one stretch between taps, or between a tap and the row's end
+      set logic [lsearch -all -inline -index 2 $segment logic]
+      set fillers [lsearch -all -inline -index 2 $segment filler]
+      if {![llength $logic]} {
+        set keep_from 1
+        set keep_to 0
+      } else {
+        set first [lindex $logic 0 0]
+        set last [expr {[lindex $logic end 0] + [lindex $logic end 1]}]
+        set west [expr {$segment_start eq "" ? 1e18 : $first - $segment_start}]
+        set east [expr {$x eq "" ? 1e18 : $x - $last}]
+        if {$west <= $east} {
+          set keep_from -1e18
+          set keep_to $last
         } else {
-          incr kept [llength $run]
+          set keep_from $first
+          set keep_to 1e18
         }
-        set run {}
       }
-      if {$filler} {
-        set run [list $inst]
-        set run_start $x
-        set run_end [expr {$x + $width}]
+      foreach filler $fillers {
+        lassign $filler filler_x filler_width
+        if {$filler_x >= $keep_from && $filler_x < $keep_to} {
+          incr kept
+        } else {
+          odb::dbInst_destroy [lindex $filler 3]
+          incr removed
+        }
       }
+      set segment {}
+      set segment_start [expr {$x eq "" ? "" : $x + $width}]
     }
   }
   array unset row_cells
-  puts "fillers: $kept kept, $removed in runs over $fill_run_limit um removed"
+  puts "fillers: $kept kept between cells and their taps, $removed removed"
 }
 global_connect
 check_placement -verbose
