@@ -1,6 +1,10 @@
 include = "signoff/ewc_top.limits.toml"
 design = "design.json"
 
+# the timing audit of the whole top took over the 60 minutes that the default
+# allows a top level, and three checks ended on the time-out
+patience = 6
+
 [files]
 synth = "build/ewc_top/synth.v"
 def = "build/ewc_top/final.def"
