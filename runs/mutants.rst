@@ -95,4 +95,22 @@ survivors: the three above, and two of the control draw that no test of the
 bench kills yet, ``u_replay.held_valid`` stuck at 0 as the select of
 ``take_seq`` (``rtl/port/ewc_replay.sv``, line 79) and ``u_cfg.take`` stuck
 at 1 in the load of the replay timer (``rtl/port/ewc_port_cfg.sv``, line 50).
-Tests that kill these two are still to be written.
+The resets run now kills the second: port 0 runs with its timer, SKP and
+scrambling off and its ACKs withheld, and the cfg reset then sends the
+defaults, which the specification puts into use together at one flit
+boundary. With the mutant the timer replays in a flit still scrambled as
+before the reset, and the bench fails (``ERROR port 0: replay from 76 with
+no NAK, 85 slots since the last ACK, in a flit scrambled as before the cfg
+reset``, ``--only bench`` on a copy of the RTL with the mutant by hand);
+the real RTL passes all 14 bench items. The first cannot be seen at the
+pins, by a reading of the RTL: ``msg_q_seq`` copies ``msg_seq`` every cycle,
+and the crossing changes ``msg_seq`` only once per delivery, several cycles
+apart, so in the cycle that ``held_valid`` is high both inputs of the select
+are equal. A copy of the RTL with that equality as an assertion passed every
+bench run, with ``held_valid`` high five times (all in the replay run).
+
+The top's whole sign-off run drew its mutants too and passed, with the four
+survivors above (``rd_rst_n``, ``msg_nak``, ``piece_sop``, ``drop``) and
+one of the control draw, ``g_group[1].u_free_list.head_valid``'s load
+condition stuck at 1 (``rtl/top/ewc_free_list.sv``, line 55), for which a
+test is still to be written.

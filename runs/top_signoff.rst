@@ -51,3 +51,68 @@ constrained and exceptions in every mode and corner in CI.
 
 Until the command fits the top in memory, the top has no whole sign-off
 run. signoff/pending lists what is open.
+
+First whole run
+---------------
+
+Two changes let the whole run fit. The final DEF had 6.97 million
+components, 6.8 million of them fillers in the top's empty rows, which the
+sign-off command read in Python; with fillers only near cells it had
+1.02 million, and the command's own process then peaked at 12.7 GB. The run
+``signoff run signoff/ewc_top.toml -j 4`` on the routed top of commit
+19ad8e0's flow, beside the partition's whole run, took 2.5 hours::
+
+  PASS  equiv, rtl, coverage, crossings, grid, bench, gatesim, placement,
+        parasitics, corners, macros, power, mutants, routing, goals
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 811 of the die's 4053 windows; --seed draws others
+  OPEN  slack        24 of 36 items passed
+        fail setup/func/SS: -0.049851 ns ... 369 of 55970 endpoints miss
+        fail output_setup/func/SS: -0.037699 ns, u_port7/lane3_data[0] to phy7_lane3_data[0]
+        fail hold/func/SS: -0.19806 ns, u_cfg_clk_div.divider$_DFF_P_/QN to
+             u_regs.g_settings[7].u_port_ctrl.cfg_req$_DFF_P_/SI; 666 of 55462 endpoints miss
+        fail hold/func/FF: -0.13979 ns ... 3537 of 55462 endpoints miss
+        fail hold/shift/SS: -0.55085 ns, s_axi_awaddr[2] to u_regs.address[0]$_DFFE_PP_/D
+  OPEN  electrical   12 of 13 items passed
+        fail port_buffers: 2080 ports meet logic with no buffer or pad between
+  ERROR sdc, exceptions, constrained, clocks
+        error run: openroad had not finished after 60 minutes (patience = 3 ...)
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 2.9506 % (at most 2), 20.7 mV at g_group[1].u_cell_buffer.g_bank[4].u_sram.u_macro
+  FAIL  lvs          6 of 7 items passed
+        fail wells: 6319 n-wells reach no tap (fill every row)
+  OPEN  levels, record
+  SIGNOFF FAIL ewc_top (not signed off): 20 passed; failed: ir, lvs, clocks, sdc,
+        constrained, exceptions; open: slack, electrical, levels, record
+
+The scan enable's slew, which failed electrical before, passes: global route
+now repairs its tree. The crossings, which failed on the partitions' pins and
+the scan ports, pass with the names in the configuration.
+
+What followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - cause
+     - action
+   * - lvs wells
+     - fillers taken out between cells and their taps
+     - the flow keeps the fillers from each row's cells to the nearer tap
+       (2.09 million); judged again with ``--only lvs,placement``
+   * - sdc, exceptions, constrained, clocks
+     - the timing audit outran the top's default time-out
+     - ``patience = 6``; the same checks passed in runs of their own on the
+       layout of commit 14486a5
+   * - ir
+     - 2.95% at a cell buffer SRAM against the top's 2% share
+     - listed; the grid over the SRAM groups is the next change
+   * - slack, electrical
+     - the clock tree's depth and the lane cells (top_clock_tree.rst,
+       fwd_clock_trial.rst)
+     - listed
+   * - levels
+     - the partition's passing run was on a GDS written before the top's
+       copy was rebuilt
+     - both levels judged again by one ``make signoff``

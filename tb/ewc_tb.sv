@@ -711,6 +711,9 @@ module ewc_tb;
     if (cfg) begin
       cfg_rst_n = 0;
       for (int p = 0; p < 8; p++) begin
+        settings[p].resent = settings[p].settled() && !core && !tx[p];
+        settings[p].before_timer = settings[p].replay_timer;
+        settings[p].before_scramble = settings[p].scramble;
         settings_default(p);
         settings[p].settled_at = 1.0e12;
       end
@@ -740,8 +743,10 @@ module ewc_tb;
         tx_rst_n[p] = 1;
     // a port whose transmit side was reset too loads the defaults before it sends
     if (cfg)
-      for (int p = 0; p < 8; p++)
+      for (int p = 0; p < 8; p++) begin
         settings[p].settled_at = (core || tx[p]) ? $realtime : $realtime + 400.0;
+        settings[p].resent_at = settings[p].settled_at;
+      end
   endtask
 
   task automatic wait_ready();
@@ -1324,6 +1329,8 @@ module ewc_tb;
   task automatic run_resets();
     logic [31:0] value;
     int active;
+    int replays;
+    realtime start;
 
     for (int s = 0; s < 2; s++)
       for (int p = 0; p < 8; p++)
@@ -1349,6 +1356,21 @@ module ewc_tb;
     wait_links(8'h04);
     #150.0;
 
+    // port 0 with its timer, SKP and scrambling off and its ACKs withheld, so that only the timer that the cfg
+    // reset sends again can start a replay, and the scrambling that comes with it must already be on
+    set_port(0, 0, 0, 0);
+    #300.0;
+    partner[0].ack_enable = 0;
+    start = $realtime;
+    while (partner[0].timer_slots < 80) begin
+      @(posedge core_clk);
+      if ($realtime - start > 3000.0) begin
+        fail("port 0: fewer than 80 flit slots with flits outstanding while its ACKs were withheld");
+        break;
+      end
+    end
+    replays = partner[0].replay_starts;
+
     // cfg reset alone, then a write in its first cycle
     @(negedge core_clk);
     pulse_resets(0, 1, 8'h00);
@@ -1356,6 +1378,15 @@ module ewc_tb;
     settings[1].replay_timer = 100;
     reg_expect(port_reg(1, 'h0), 32'd100, "REPLAY_TIMER written right after a cfg reset");
     reg_expect(port_reg(5, 'h4), 32'd256, "SKP_INTERVAL after a cfg reset");
+    start = $realtime;
+    while (partner[0].replay_starts == replays) begin
+      @(posedge core_clk);
+      if ($realtime - start > 600.0) begin
+        fail("port 0: no replay after the cfg reset turned its timer on with flits outstanding");
+        break;
+      end
+    end
+    partner[0].ack_enable = 1;
     #150.0;
 
     // core reset alone, which keeps the settings written before it

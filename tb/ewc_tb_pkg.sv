@@ -300,6 +300,16 @@ package ewc_tb_pkg;
     bit scramble = 1;
     realtime settled_at;
 
+    // the settings in use before a cfg reset, kept by the port until the resent ones arrive, all three at once
+    bit resent;
+    realtime resent_at;
+    int before_timer;
+    bit before_scramble;
+
+    function bit before_known();
+      return resent && settled_at == resent_at;
+    endfunction
+
     function bit settled();
       return $realtime >= settled_at;
     endfunction
@@ -458,6 +468,7 @@ package ewc_tb_pkg;
     bit nak_needs_replay;
     int nak_slots;
     int timer_slots;
+    bit before_in_use;
 
     ewc_tlp current;
     int current_dw;
@@ -631,11 +642,13 @@ package ewc_tb_pkg;
 
       flit = settings.scramble ? (raw ^ key) : raw;
       good = flit_crc_ok(flit) && flit_fec_ok(flit);
+      before_in_use = 0;
       if (!settings.settled() && !good) begin
         other = settings.scramble ? raw : (raw ^ key);
         if (flit_crc_ok(other) && flit_fec_ok(other)) begin
           flit = other;
           good = 1;
+          before_in_use = settings.before_known() && settings.before_scramble != settings.scramble;
         end
       end
       if (!good) begin
@@ -841,6 +854,11 @@ package ewc_tb_pkg;
         if (settings.replay_timer == 0 || timer_slots + 6 < settings.replay_timer)
           fail($sformatf("port %0d: replay from %0d with no NAK, %0d slots since the last ACK (timer %0d)",
                          port, s, timer_slots, settings.replay_timer));
+      // a flit scrambled as before the cfg reset shows that the timer from before it was still in use too
+      if (!nak_pending && before_in_use)
+        if (settings.before_timer == 0 || timer_slots + 6 < settings.before_timer)
+          fail($sformatf("port %0d: replay from %0d with no NAK, %0d slots since the last ACK, in a flit %s (timer %0d)",
+                         port, s, timer_slots, "scrambled as before the cfg reset", settings.before_timer));
       note($sformatf("port %0d: replay from flit %0d (newest %0d)", port, s, highest));
       nak_pending = 0;
       timer_slots = 0;
