@@ -94,6 +94,19 @@ save_stage 12_final
 file copy -force $build_dir/12_final.def $build_dir/final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $build_dir/final.v
 
+# after the trimming above, write_verilog keeps the remaining fillers in the
+# netlist, so their one-line instances are taken out of the file
+set netlist [open $build_dir/final.v]
+set lines [split [read $netlist] \n]
+close $netlist
+set physical [lsearch -all -inline -regexp $lines {^\s*FILLER\S*\s+\S+\s*\(\);\s*$}]
+if {[llength $physical]} {
+  set netlist [open $build_dir/final.v w]
+  puts -nonewline $netlist [join [lsearch -all -inline -not -regexp $lines {^\s*FILLER\S*\s+\S+\s*\(\);\s*$}] \n]
+  close $netlist
+  puts "[llength $physical] fillers taken out of final.v"
+}
+
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 

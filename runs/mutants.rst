@@ -114,3 +114,8 @@ survivors above (``rd_rst_n``, ``msg_nak``, ``piece_sop``, ``drop``) and
 one of the control draw, ``g_group[1].u_free_list.head_valid``'s load
 condition stuck at 1 (``rtl/top/ewc_free_list.sv``, line 55), for which a
 test is still to be written.
+
+With the new resets run, the mutant check of a clean clone of commit
+6c973d7 (the CI steps, ``make mutants``) passed at both levels. The
+partition's survivors were 5, 9, 24 and 93, so 105 is killed; the top's were
+1, 11, 15 and 106.

@@ -100,7 +100,9 @@ What followed:
    * - lvs wells
      - fillers taken out between cells and their taps
      - the flow keeps the fillers from each row's cells to the nearer tap
-       (2.09 million); judged again with ``--only lvs,placement``
+       (2.09 million); ``--only lvs,placement`` on the rebuilt top then
+       passed LVS (7 of 7 items, only the pending row left to remove) and
+       placement (4 of 4)
    * - sdc, exceptions, constrained, clocks
      - the timing audit outran the top's default time-out
      - ``patience = 6``; the same checks passed in runs of their own on the

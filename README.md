@@ -10,20 +10,22 @@ cell buffer in 32 two-port SRAMs and eight copies of the hardened partition
 
 ![ewc_top placed](runs/ewc_top_placed.png)
 
-**The design is not signed off.** Both levels are routed to GDS with no
-router violation. The partition passes the sign-off command's slack,
-electrical, crossing, DRC, LVS and IR checks; its last whole run also failed
-checks that have been fixed since (runs/port_closure.rst), and its figures
-are not yet recorded. The top misses setup and hold, because its clock tree
-reaches its registers 520 to 860 ps after the pin against the
-specification's 645 ps, and no whole sign-off run of the top has finished:
-the sign-off command's own process outgrew the machine's 47 GB twice, so the
-top's checks were run in groups and IR, routing, macros, DRC, LVS and clocks
-are still to run (runs/top_signoff.rst). Every open item stands in
-signoff/pending with its figure. The RTL is frozen at commit 5092a2b, with
-one later change from the four-state reset simulation (doc/plan.rst, RTL
-freeze). Make rebuilds a stage when its inputs are newer, not only when
-their content changes.
+**The design is not signed off.** The partition `ewc_port` passes: a whole
+`signoff run` on the layout that `make routed` builds gave SIGNOFF PASS, 29
+checks passed, with its figures recorded in runs/signoff.csv
+(runs/port_signoff.rst). The top `ewc_top` is routed to GDS with no router
+violation, and its first whole sign-off run finished (2.5 hours, 20 checks
+passed) but fails: setup and hold miss because its clock tree reaches the
+registers 532 to 837 ps after the pin against the specification's 645 ps, the
+lanes miss their window as the top sees them through the partition's view,
+the lane pins have no top buffer, IR drop is 2.95% against the top's 2%
+share, and four timing checks ended on the command's time-out
+(runs/top_signoff.rst). An LVS fault of that run, n-wells cut off from their
+taps by the removal of fillers, is fixed in the flow; LVS of the rebuilt top
+passes in a run of its own (`--only lvs,placement`). Every open item stands in signoff/pending with its figure. The RTL
+is frozen at commit 5092a2b, with one later change from the four-state reset
+simulation (doc/plan.rst, RTL freeze). Make reruns a step when the content of
+its inputs changes, not their dates (tools/README.rst, Rebuilds).
 
 ## Targets and results
 
@@ -32,17 +34,18 @@ their content changes.
 | transmit cycles per flit at full load | 8.0 | 8.000 | bench `workload`, commit 5092a2b |
 | cut-through latency without contention | 15.9 ns | 13.799 ns | bench `latency`, commit 5092a2b |
 | one port, 20-byte TLPs | 28.2 GB/s (one TLP a core cycle) | 14.4 GB/s, open (review row R4) | bench `bound`, commit 5092a2b |
-| partition setup at SS, routed, sign-off | 709 ps and 1,000 ps periods | met (slack check passes); the route gate reads lane 3 at -1.6 ps | `signoff --only slack`, commit 8a28d97; `make route-gate-ewc_port` |
-| partition hold at FF, routed, sign-off | 0 | met, +1.6 ps worst | sign-off of commit 4c9bbc6 |
+| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/ewc_port.toml`, layout of commit 8e9be65's flow, same DEF as main's |
+| partition setup and hold, routed, sign-off | 709 ps and 1,000 ps periods, hold 0 | met, +1.5 ps worst setup and hold (lane window at SS); the route gate reads lane 3 at -1.6 ps | same; `make route-gate-ewc_port` |
 | partition lane window against the forwarded clock | ±50 ps | -40.4 to +18.5 ps at SS, -17.0 to +11.1 ps at FF | `make reports` in a clean clone of commit f64a5bc |
 | spread of a port's forwarded clocks | 80 ps | 63.2 ps at SS, 40.3 ps at FF | same |
 | partition utilization | 64% | 60.1% placed, 63.1% routed | `make ewc_port-gds`, commit 62f1115 |
 | partition clock skew | 60 ps | 19.6 ps core_clk, 28.2 ps tx_clk | flow report, clean clone of commit f64a5bc |
 | tx_clk insertion from the partition pin | 380 ps | 231 to 259 ps | same |
 | top core_clk setup at SS, placed | within 5% (-35 ps) | met | `make placed`, commit 5092a2b |
-| top core_clk setup at SS, routed (flow) | 709 ps period | -35.1 ps (1,737 endpoints) | `make routed` in a clean clone of commit f64a5bc |
-| top hold at SS, routed (flow) | 0 | -208.3 ps (85 endpoints) | same |
-| core_clk insertion at the top's registers | 645 ps | 523 to 862 ps (mean 820 ps), open | same, flow report |
+| top core_clk setup at SS, routed (flow) | 709 ps period | -30.1 ps (457 endpoints); sign-off -49.9 ps (369 endpoints) | `make routed`, flow of commit 19ad8e0, and its whole sign-off run |
+| top hold, routed, sign-off | 0 | -198.1 ps at SS, -139.8 ps at FF, -550.9 ps in shift mode | same |
+| top IR drop, sign-off | 2% (the top's share of 3%) | 2.95% VDD, 2.93% VSS | same |
+| core_clk insertion at the top's registers | 645 ps | 532 to 837 ps at the tree stage, open | same, clock tree builder's summary |
 | router violations | 0 | 0 at both levels | same, and `make ewc_port-gds` |
 | channels between partitions | 10 um | 9.50 um | `make layout-check` |
 | partition cells | 36,000 planned | 42,122 synthesized | synthesis, BEAT_W 512 |
@@ -62,14 +65,16 @@ self-checking testbench (nine runs, all passing); the four-state reset
 simulation; the scan shift simulation; equivalence of the routed netlists with
 the RTL; both levels placed on the designed floorplan, with placed timing met
 and early sign-off passing; both levels routed to GDS with no router
-violation; the partition's timing, port buffers and utilization.
+violation; the partition's whole sign-off (SIGNOFF PASS).
 
 Open (signoff/pending gives each with its figure): the top's clock tree
 depth, and with it the top's setup and hold and the insertion and
 hierarchy-skew targets; the lane window as the top sees it through the
-partition's timing view; the top's scan-enable slew and output buffers; a
-whole sign-off run of the top; the one-port short-TLP bound (review row R4);
-the SKP latency case (review row F5). The
+partition's timing view, and the forwarded clock's output cell, which
+matches its data only at the specified pin load and so keeps the top from
+buffering the lane pins (runs/fwd_clock_trial.rst); the top's IR drop; a
+whole sign-off run of the top after the filler fix and with more patience; the one-port short-TLP
+bound (review row R4); the SKP latency case (review row F5). The
 review table in doc/design_review.rst lists each open case.
 
 ## Use
