@@ -100,7 +100,7 @@ if {$hierarchy} {
       set net [get_nets -of_objects [get_pins $copy/tx_clk]]
       set driver [get_ports -quiet -of_objects $net]
       if {$driver eq ""} {
-        set driver [get_pins -quiet -leaf -of_objects $net -filter "direction == output"]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
       }
       if {[llength $driver] != 1} {
         error "no single driver of $copy/tx_clk"
