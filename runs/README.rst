@@ -160,6 +160,10 @@ of each run that decided something is beside this table.
      - 0
      - 1,919.8 x 207.4 um
 
+The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
+home folder passed all 18 steps in 72 minutes, both levels built from
+synthesis to GDS on eight cores.
+
 Synthesis slack is the plain path report with no wires and no repair; the
 synthesis tool's own estimate met every clock within 2 ps. The overflow
 figures come from one global route after placement, outside the flow.
