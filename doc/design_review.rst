@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before any design work, by
 reading only. The first review worked concrete cases through ordinary
 operation, limits, errors and mode changes, and the budgets, then through
 the plan as a whole (rows R1 to R15, serious, and M1 to M5, minor). A second
-review of the corrected plan gave rows S1 to S5. Every row gives the failing
+review of the corrected plan gave rows S1 to S5. The floorplan and clock
+revision made at closure (a die of about 7:1, a strip of rows for the top's
+lane buffers, and the clock budget) had one review of its own, rows C1 to
+C5. Every row gives the failing
 case, the fix now in the Jesi-EWC specification or the Jesi-EWC interface,
 and the test or run that covers it. No requirement was eased. A row stays
 open until its test or run has passed. The status column gives the result of
@@ -363,3 +366,58 @@ model and the replay model (Jesi-EWC protocol models).
        registers are gated in 64-bit slices, a gate beside each slice.
      - all testbench runs, placed and routed timing of ``ewc_top``
      - open: testbench passed, routed timing still to pass
+   * - C1
+     - The clock budget of the closure outline gave the trunk 380 ps, below
+       any trunk built. The farthest partition clock pin lies about 818 um
+       from a core_clk pin at the north centre, and the best trunk so far ran
+       0.54 ps/um, so with 240 ps inside the partition the registers would
+       see 660 to 808 ps against 645 ps.
+     - serious
+     - The trunk is budgeted at about 440 ps and the partition's inner
+       latency at about 180 ps, with the core-clock registers placed round
+       the partition's core_clk pin. A trunk-only trial on the new outline
+       settles the split first.
+     - trunk-only trial, clock report through the hierarchy at SS and FF
+     - open
+   * - C2
+     - The lane window could not hold through the partition's timing view.
+       The flat window at SS was -40.4 to +18.5 ps, and the view, with no
+       common-path credit, loses about a tenth of the 231 to 259 ps
+       clock-to-output arc to the 5% derates, moving the early edge to about
+       -65 ps.
+     - serious
+     - Each lane's registers form one compact cluster on one clock leaf at
+       its pins, the clock-to-output arcs are short, and the view carries
+       the derate once. The top buffers a lane's data and its forwarded
+       clock with the same cell, load and matched wire.
+     - sign-off slack of the top's lane outputs, lane skew report at the die
+       pins at SS and FF
+     - open
+   * - C3
+     - The top's IR drop worsens with taller partitions, which draw their
+       current over longer M7 ties, against a top already at 2.95% of its 2%
+       share.
+     - serious
+     - Supply pins on the south edge between the lane pin groups as well as
+       the north, and the grid over the partitions and SRAM groups sized from
+       their current on the new outline, with static IR run at placement.
+     - static IR at placement, sign-off ir check of ``ewc_top``
+     - open
+   * - C4
+     - In shift mode a partition's two trees got scan_clk up to 1 ns apart
+       (port 0's transmit registers about 0.3 ns after the pin, its core
+       registers 1.1 to 1.4 ns), which fits the shift-mode hold misses of
+       -551 ps in sign-off and -1.8 ns in flat timing.
+     - serious
+     - scan_clk takes one balanced distribution to every clock multiplexer,
+       and a chain that passes between trees takes a lockup latch.
+     - flat timing in shift mode at SS and FF, scan shift simulation
+     - open
+   * - C5
+     - The gaps between ports 3 and 4 and the keep-out are 10.368 um, so a
+       channel check that counts them reads over the 10 um limit.
+     - minor
+     - They are the keep-out's gaps, not channels between partitions, and
+       the layout check names them so.
+     - layout check
+     - open
