@@ -221,6 +221,20 @@ Setup uncertainty is 3% of each period, and hold uncertainty is 8 ps for
 every clock. Skew is held to 60 ps within a partition and 120 ps across the
 hierarchy.
 
+The insertion limit of ``core_clk`` is shared between the top's trunk and
+each partition's own tree. The farthest partition ``core_clk`` pin lies
+about 820 um from the die's ``core_clk`` pin at the north centre, and the
+best trunk of the earlier outline ran about 0.54 ps/um, so the trunk to each
+partition pin is budgeted at 440 ps at SS and the partition's inner latency
+at 180 ps, which leaves 25 ps. The partition places its core-clock registers
+round its ``core_clk`` pin to keep that figure. The trunk is built of placed
+buffers on wide upper-layer wires over the band, the near partitions' pins
+are delayed to the far ones', and the top's own registers are balanced to
+the partitions' registers. In shift mode ``scan_clk`` reaches every clock
+multiplexer (the core root, the ``cfg_clk`` one and each partition's
+``tx_clk`` one) through one balanced distribution, so the two trees of a
+partition see it within the hold margin of each other.
+
 ``cfg_clk`` is declared as a clock generated from ``core_clk`` and divided by
 two, and paths between the two are timed as synchronous. The divider stops
 only while the core domain is in reset. The tx clocks are asynchronous to
@@ -886,18 +900,28 @@ it with 12% for taps, the tree and repair, which gives 222.9 by 84.2 um
 (18,778 um²): 60.1% placed and 63.1% routed.
 
 The eight partitions sit in a row on the south edge in port order from west
-to east, with channels of 9.5 um between neighbours, within the required
-maximum of 10 um.
-Ports 3 and 4 stand on either side of the 50 by 40 um keep-out at the centre
-of the south edge, 9 um from it, and their halos stay outside it. The space
-between ports 3 and 4 holds the keep-out and is not a channel. The die is
-therefore about 8 × 162 + 6 × 10 + 50 + 2 × 9 = 1,424 um wide by the
-estimate. With the partition of the first synthesis, 10.4 um on each side of
-the keep-out and 4.3 um margins, the die was 1,805 um wide; with the
-partition sized for 64% routed it is 1,919.8 um wide and 207.4 um high,
-9.3:1, with the band of the top above the partitions. The PHY quads along the
-die's edge are spaced by the partitions, so the wider partition makes the die
-wider, not taller. The keep-out is a hard blockage for cells and routing on every layer.
+to east, with channels of 9.504 um between neighbours, within the required
+maximum of 10 um. Ports 3 and 4 stand on either side of the 50 by 40 um
+keep-out at the centre of the south edge, 10.368 um from it, and their halos
+stay outside it. These two gaps belong to the keep-out and are not channels
+between partitions. The keep-out is a hard blockage for cells and routing on
+every layer.
+
+The partition was first kept 84.2 um high and widened to 222.9 um, which
+gave a die of 1,919.8 by 207.4 um (398,091 um², 9.3:1). The requirements ask
+for about 7:1, and the outline goal at RTL freeze is 370,000 um² for the top
+and 19,000 um² for the partition. The partition therefore keeps its area and
+changes its shape. At 181.44 by 103.68 um (18,812 um², 420 placement sites
+wide and 384 rows high) the die is
+
+* wide: 2 × (4.32 + 4 × 181.44 + 3 × 9.504 + 10.368 + 25), rounded up to the
+  0.432 um grid, which is 1,588.032 um;
+* high: 4.32 + 103.68 + 120.96 = 228.96 um, where 4.32 um holds the core
+  margin and a strip of 12 rows under each partition for the top's own lane
+  and ``tx_clk`` buffers, and 120.96 um is the band;
+
+so the die is 363,596 um² at 6.94:1. The shorter row also shortens the core
+clock trunk to the outer partitions and the band's runs from the east edge.
 
 Band
 ~~~~
