@@ -867,9 +867,29 @@ module ewc_tb;
     drain(3000.0);
   endtask
 
+  // one TLP for each of a port's next SKP ordered sets, arriving 0.2 ns later against the set each time, so
+  // that its first DW falls due in every tx cycle around the boundary that the set takes
+  task automatic skp_trials(input int p, input int s, input int interval);
+    for (int k = 0; k < 30; k++) begin
+      int seen;
+      realtime target;
+      seen = partner[p].skps;
+      while (partner[p].skps == seen)
+        @(posedge core_clk);
+      target = partner[p].skp_launch + 2.0 + 8.0 * interval - 16.5 + 0.2 * k;
+
+      // pushed at a falling edge, the TLP is sampled on the second rising edge after it
+      do
+        @(negedge core_clk);
+      while ($realtime + 2.0 * core_period - core_high < target);
+      gen[s].push(new_tlp(s, p, 128, 0));
+    end
+  endtask
+
   task automatic run_latency();
     int sizes [4] = '{64, 128, 256, 512};
     real worst;
+    real worst_plain;
     int samples;
     for (int p = 0; p < 8; p++)
       partner[p].record_latency = 1;
@@ -891,19 +911,43 @@ module ewc_tb;
       end
     end
     drain(2000.0);
+    worst_plain = 0.0;
+    for (int p = 0; p < 8; p++)
+      if (partner[p].worst_latency > worst_plain)
+        worst_plain = partner[p].worst_latency;
+
+    // an SKP ordered set due at the boundary ahead of the first DW, two ports at a time, one on each group
+    for (int p = 0; p < 8; p++)
+      set_port(p, 64, 4, 1);
+    #400.0;
+    for (int pair = 0; pair < 4; pair++)
+      fork
+        skp_trials(2 * pair, 0, 4);
+        skp_trials(2 * pair + 1, 1, 4);
+      join
+    drain(2000.0);
+
     worst = 0.0;
     samples = 0;
     for (int p = 0; p < 8; p++) begin
       $display("port %0d: %0d samples, worst %0.3f ns, arrival phases covered %b", p, partner[p].latency_samples,
                partner[p].worst_latency, partner[p].phase_bins);
+      $display("port %0d: %0d TLPs started right after an SKP ordered set, worst %0.3f ns", p,
+               partner[p].skp_samples, partner[p].worst_skp_latency);
       samples += partner[p].latency_samples;
       if (partner[p].worst_latency > worst)
         worst = partner[p].worst_latency;
       assert (partner[p].phase_bins == 8'hFF)
       else fail($sformatf("port %0d: arrival phases %b do not cover a flit", p, partner[p].phase_bins));
+      assert (partner[p].skp_samples >= 5)
+      else fail($sformatf("port %0d: %0d TLPs started right after an SKP ordered set, expected at least 5", p,
+                          partner[p].skp_samples));
     end
     assert (samples >= 96)
     else fail($sformatf("%0d latency samples, expected at least 96", samples));
+    $display("worst without an SKP ordered set %0.3f ns, with one %0.3f ns", worst_plain, worst);
+    assert (worst <= 15.9)
+    else fail($sformatf("cut-through latency %0.3f ns, beyond the specification's 15.9 ns", worst));
     $display("FIGURE cut_through_ns %0.3f", worst);
   endtask
 

@@ -507,6 +507,11 @@ package ewc_tb_pkg;
     real worst_latency;
     int latency_samples;
     bit [7:0] phase_bins;
+    realtime skp_launch;
+    bit after_skp;
+    bit flit_after_skp;
+    real worst_skp_latency;
+    int skp_samples;
 
     function new(int port, ewc_settings settings, ewc_scoreboard board);
       this.port = port;
@@ -585,6 +590,7 @@ package ewc_tb_pkg;
           wait_cycles++;
           if (word == {4{SKP_FIRST}}) begin
             reset_link_state();
+            skp_launch = launch;
             state = LINK_SKP_SECOND;
             note($sformatf("port %0d: link up", port));
           end else if (word != '0) begin
@@ -598,16 +604,21 @@ package ewc_tb_pkg;
             fail($sformatf("port %0d: second SKP word wrong (%064x)", port, word));
           state = LINK_RUN;
           beat = 0;
+          after_skp = 1;
         end
         LINK_RUN: begin
           if (beat == 0 && word == {4{SKP_FIRST}}) begin
             skp_check(1);
             skps++;
+            skp_launch = launch;
             flits_since_skp = 0;
             state = LINK_SKP_SECOND;
           end else begin
-            if (beat == 0)
+            if (beat == 0) begin
               skp_check(0);
+              flit_after_skp = after_skp;
+              after_skp = 0;
+            end
             beat_time[beat] = launch;
             raw[256*beat +: 256] = word;
             for (int lane = 0; lane < 4; lane++)
@@ -879,6 +890,12 @@ package ewc_tb_pkg;
               latency_samples++;
               if (latency > worst_latency)
                 worst_latency = latency;
+              // first DW in the beat right after an SKP ordered set
+              if (flit_after_skp && dw < 8) begin
+                skp_samples++;
+                if (latency > worst_skp_latency)
+                  worst_skp_latency = latency;
+              end
               phase = current.t_in - beat_time[0];
               phase = phase - 8.0 * $floor(phase / 8.0);
               phase_bins[int'($floor(phase)) % 8] = 1'b1;
