@@ -335,11 +335,12 @@ model and the replay model (Jesi-EWC protocol models).
        DW adds 2 tx cycles, so the worst latency becomes 11 core and 9 tx
        cycles, 16.8 ns against 15.9 ns.
      - minor
-     - None. The latency target is taken without SKP ordered sets, which the
-       PHY's clock compensation needs, and the latency run keeps them out of
-       its window.
-     - latency run
-     - open
+     - None yet. The latency target holds with an SKP ordered set due at that
+       boundary.
+     - latency run, SKP case (``SKP_INTERVAL`` 4, arrival swept across the
+       boundary)
+     - open: 15.791 ns at ``BEAT_W`` 512 (11 core and 8 tx cycles, the wait
+       for a DW slot not seen), 17.217 ns at 256
    * - F6
      - A one-cell TLP of two beats whose tail was carried to be packed with the
        next TLP ended up in that TLP's first entry, which is held until the

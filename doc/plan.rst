@@ -631,11 +631,16 @@ entries instead of two, and the worst case becomes 13 core and 7 tx cycles,
 16.2 ns, beyond the limit, which is one more reason for 512.
 
 An SKP ordered set that falls due at the boundary ahead of the TLP's first
-DW delays it by the set's 2 tx cycles, to 16.8 ns at the worst phase. It is
-counted with contention, like a replay, and the latency run sets
-``SKP_INTERVAL`` to 0 after the first SKP ordered set. The run sweeps the
-arrival phase over a whole flit and prints the worst figure as
-``cut_through_ns``.
+DW delays it by the set's 2 tx cycles. The limit holds for that case too,
+because the PHY's clock compensation needs the sets and a TLP cannot choose
+to miss them. The latency run measures both cases. It first sweeps the
+arrival phase over a whole flit with no SKP ordered set due. It then sets
+``SKP_INTERVAL`` to 4 and sends one TLP of one cell against each of 30 SKP
+ordered sets a port, each arriving 0.2 ns later against its set, from 16.5 ns
+before the set's first word leaves, so that the first DW falls due in every tx
+cycle around that boundary. At least 5 TLPs of each port must start in the
+beat right after a set. The run prints the worst figure of both cases as
+``cut_through_ns`` and fails above 15.9 ns.
 
 Streaming and buffers
 ---------------------
