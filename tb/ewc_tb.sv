@@ -964,6 +964,40 @@ module ewc_tb;
     else fail($sformatf("port %0d below line rate with long TLPs on all ports: %0.3f tx cycles a flit",
                         worst_port, worst));
     drain(3000.0);
+    full_buffer();
+  endtask
+
+  // every port stalled with its ACKs withheld until the crossbar holds no credit, so that both free lists are
+  // empty, then the cells released one at a time as the ports start again
+  task automatic full_buffer();
+    realtime start;
+    bit full;
+    for (int p = 0; p < 8; p++)
+      partner[p].ack_enable = 0;
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 8; p++)
+        feed_set(s, p, FEED_SHORT20, 0);
+    start = $realtime;
+    do begin
+      @(posedge core_clk);
+      full = 1;
+      for (int s = 0; s < 2; s++)
+        for (int p = 0; p < 8; p++)
+          if (holding[s][p] != 0)
+            full = 0;
+      if ($realtime - start > 3000.0) begin
+        fail("cell buffer not full 3000 ns after the ACKs stopped");
+        break;
+      end
+    end while (!full);
+    note($sformatf("cell buffer full after %0.1f ns", $realtime - start));
+    repeat (40) @(posedge core_clk);
+    for (int p = 0; p < 8; p++) begin
+      partner[p].ack_enable = 1;
+      partner[p].schedule(0, partner[p].highest);
+    end
+    #300.0;
+    drain(3000.0);
   endtask
 
   function automatic longint bytes_delivered();
