@@ -339,8 +339,10 @@ model and the replay model (Jesi-EWC protocol models).
        boundary.
      - latency run, SKP case (``SKP_INTERVAL`` 4, arrival swept across the
        boundary)
-     - open: 15.791 ns at ``BEAT_W`` 512 (11 core and 8 tx cycles, the wait
-       for a DW slot not seen), 17.217 ns at 256
+     - open: 15.799 ns at ``BEAT_W`` 512 at the exact phase of the directed
+       trial (11 core and 8 tx cycles), 17.217 ns at 256. The RTL places a
+       first DW in the cycle in which it becomes visible, so the derived wait
+       for a DW slot does not add to the set's 2 cycles.
    * - F6
      - A one-cell TLP of two beats whose tail was carried to be packed with the
        next TLP ended up in that TLP's first entry, which is held until the

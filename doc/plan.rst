@@ -639,8 +639,14 @@ arrival phase over a whole flit with no SKP ordered set due. It then sets
 ordered sets a port, each arriving 0.2 ns later against its set, from 16.5 ns
 before the set's first word leaves, so that the first DW falls due in every tx
 cycle around that boundary. At least 5 TLPs of each port must start in the
-beat right after a set. The run prints the worst figure of both cases as
-``cut_through_ns`` and fails above 15.9 ns.
+beat right after a set. Two directed trials then reach the exact worst
+phase, which the 0.2 ns steps only come near. With ``SKP_INTERVAL`` at 1 a
+one-cell TLP arrives so that its crossing FIFO write, 11 core cycles after
+the sample, falls on a tx edge, and so that without a set its first DW would
+leave in the set's first word, or in its second word in the other trial.
+The trial takes the first port that reaches that phase, prints each figure,
+and prints the worse as ``cut_through_skp_directed_ns``. The run prints the
+worst figure of all cases as ``cut_through_ns`` and fails above 15.9 ns.
 
 Streaming and buffers
 ---------------------

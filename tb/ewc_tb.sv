@@ -886,10 +886,59 @@ module ewc_tb;
     end
   endtask
 
+  // A one-cell TLP is written into the crossing FIFO 11 core cycles after its ingress sample, and with no wait its
+  // first DW leaves 6 tx cycles after a write that falls on a tx edge. The trial places that write on a tx edge so
+  // that the first DW is due in the given word of a set. Interval 1 sends a set every 10 tx cycles, whose phase
+  // against core_clk moves 74 ps a set, so every port meets the exact phase within 709 sets.
+  task automatic skp_directed(input int word, output ewc_tlp tlp, output longint arrival);
+    longint now;
+    longint period;
+    longint high;
+    int port;
+    int stream;
+
+    @(posedge core_clk);
+    now = longint'($realtime * 1000.0);
+    period = longint'(core_period * 1000.0);
+    high = longint'(core_high * 1000.0);
+    arrival = -1;
+    port = 0;
+    for (int p = 0; p < 8; p++) begin
+      longint launch;
+      launch = longint'(partner[p].skp_launch * 1000.0);
+      for (int j = 1; j <= 720; j++) begin
+        longint sample;
+        sample = launch + 10000 * j + 1000 * (word - 6) - 11 * period;
+        if (sample >= now + 3 * period && (sample - now) % period == 0) begin
+          if (arrival < 0 || sample < arrival) begin
+            arrival = sample;
+            port = p;
+          end
+          break;
+        end
+      end
+    end
+    if (arrival < 0) begin
+      fail($sformatf("directed SKP trial, word %0d: no port reaches the phase", word));
+      tlp = null;
+      return;
+    end
+
+    // pushed at a falling edge, the TLP is sampled on the second rising edge after it
+    stream = port % 2;
+    tlp = new_tlp(stream, port, 128, 0);
+    do
+      @(negedge core_clk);
+    while (longint'($realtime * 1000.0) + 2 * period - high < arrival);
+    gen[stream].push(tlp);
+    drain(2000.0);
+  endtask
+
   task automatic run_latency();
     int sizes [4] = '{64, 128, 256, 512};
     real worst;
     real worst_plain;
+    real worst_directed;
     int samples;
     for (int p = 0; p < 8; p++)
       partner[p].record_latency = 1;
@@ -927,6 +976,30 @@ module ewc_tb;
       join
     drain(2000.0);
 
+    // the exact phases of the set's first and second word
+    for (int p = 0; p < 8; p++)
+      set_port(p, 64, 1, 1);
+    #400.0;
+    worst_directed = 0.0;
+    for (int word = 0; word < 2; word++) begin
+      ewc_tlp tlp;
+      longint arrival;
+      string order;
+      skp_directed(word, tlp, arrival);
+      if (tlp == null)
+        continue;
+      assert (tlp.stamped && longint'(tlp.t_in * 1000.0) == arrival)
+      else fail($sformatf("directed SKP trial, word %0d: %s sampled at %0.3f ns, planned %0.3f ns", word, tlp.name(),
+                          tlp.t_in, real'(arrival) / 1000.0));
+      assert (tlp.latency >= 0.0)
+      else fail($sformatf("directed SKP trial, word %0d: no latency for %s", word, tlp.name()));
+      order = tlp.after_set ? "the set went first" : "the set did not go first";
+      $display("directed SKP trial, first DW due in word %0d of the set: port %0d, %0.3f ns, %s", word, tlp.port,
+               tlp.latency, order);
+      if (tlp.latency > worst_directed)
+        worst_directed = tlp.latency;
+    end
+
     worst = 0.0;
     samples = 0;
     for (int p = 0; p < 8; p++) begin
@@ -948,6 +1021,7 @@ module ewc_tb;
     $display("worst without an SKP ordered set %0.3f ns, with one %0.3f ns", worst_plain, worst);
     assert (worst <= 15.9)
     else fail($sformatf("cut-through latency %0.3f ns, beyond the specification's 15.9 ns", worst));
+    $display("FIGURE cut_through_skp_directed_ns %0.3f", worst_directed);
     $display("FIGURE cut_through_ns %0.3f", worst);
   endtask
 
@@ -1741,6 +1815,7 @@ module ewc_tb;
       partner[p] = new(p, settings[p], board);
     end
     case (test_name)
+      "latency": run_limit = 20000.0;
       "replay": run_limit = 20000.0;
       "resets": run_limit = 25000.0;
       "gap": run_limit = 35000.0;

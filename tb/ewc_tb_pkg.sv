@@ -168,6 +168,8 @@ package ewc_tb_pkg;
     bit droppable;
     bit stamped;
     realtime t_in;
+    real latency = -1.0;
+    bit after_set;
     byte unsigned data[];
 
     function new(int stream, int port, int serial, int size, int gap);
@@ -887,6 +889,8 @@ package ewc_tb_pkg;
               real latency;
               real phase;
               latency = beat_time[(4 * dw) / 32] - current.t_in;
+              current.latency = latency;
+              current.after_set = flit_after_skp && dw < 8;
               latency_samples++;
               if (latency > worst_latency)
                 worst_latency = latency;
