@@ -890,6 +890,13 @@ module ewc_tb;
   // first DW leaves 6 tx cycles after a write that falls on a tx edge. The trial places that write on a tx edge so
   // that the first DW is due in the given word of a set. Interval 1 sends a set every 10 tx cycles, whose phase
   // against core_clk moves 74 ps a set, so every port meets the exact phase within 709 sets.
+  // the time is read into a real first, because one simulator takes $realtime in a longint cast as whole ns
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
   task automatic skp_directed(input int word, output ewc_tlp tlp, output longint arrival);
     longint now;
     longint period;
@@ -898,7 +905,7 @@ module ewc_tb;
     int stream;
 
     @(posedge core_clk);
-    now = longint'($realtime * 1000.0);
+    now = now_ps();
     period = longint'(core_period * 1000.0);
     high = longint'(core_high * 1000.0);
     arrival = -1;
@@ -929,7 +936,7 @@ module ewc_tb;
     tlp = new_tlp(stream, port, 128, 0);
     do
       @(negedge core_clk);
-    while (longint'($realtime * 1000.0) + 2 * period - high < arrival);
+    while (now_ps() + 2 * period - high < arrival);
     gen[stream].push(tlp);
     drain(2000.0);
   endtask
