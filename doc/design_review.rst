@@ -233,9 +233,11 @@ model and the replay model (Jesi-EWC protocol models).
      - Settings, counters and ACK/NAK ran about 1,300 um from the east edge
        to port 0 within one 709 ps cycle.
      - minor
-     - Such signals are registered about every 400 um: ports 0 to 7 pass 4,
-       4, 3, 3, 2, 1, 1 and 0 band registers, placed by stage along the band
-       with a half step into the partition.
+     - Such signals are registered at least every 400 um, with a half step
+       into the partition. On the die of 1,588 um ports 0 to 7 pass 4, 4, 3,
+       3, 2, 2, 1 and 1 band registers, counted from the east edge to each
+       partition's west edge plus the band's height (Jesi-EWC
+       specification, Band).
      - placed and routed timing of ``ewc_top``, sign-off slack
      - open: placed timing of the band met at SS; routed sign-off still to
        pass

@@ -907,12 +907,26 @@ either side of the centre line, group 0 west and group 1 east, under their
 crossbar pins. The link registers of the eight ports sit below the groups.
 Each link runs west or east in the lower part of the band, with one pipeline
 register at the middle of the longest run, and drops into its partition's
-north edge. Settings, counters and ACK/NAK run from the east edge, about
-1,730 um to the control pins of port 0. Their band registers stand at even
-steps from the east-edge registers towards each partition, with a last step
-of half the others, because the partition keeps 460 ps of the core period
-for itself (Partition port budgets). The steps are held within about 400 um
-at the partition width of the first synthesis.
+north edge.
+
+Settings, counters and ACK/NAK enter on the east edge and run along the band
+to the north edge of every partition. The east-edge registers sit within
+80 um of the east edge, and the band registers stand at even steps from them
+towards each partition, with a last step of half the others, because the
+partition keeps 460 ps of the core period for itself (Partition port
+budgets). A run of ``D`` um with ``N`` band registers therefore has steps of
+``D / (N + 0.5)``, which must not exceed 400 um, so ``N`` is the smallest
+whole number not below ``D / 400 - 0.5``.
+
+``D`` is counted from the east edge of the die to the west edge of the
+partition, which bounds a register anywhere in the east region and a pin
+anywhere on the partition's north edge, plus the band's height of 120.96 um
+for the drop from the east-edge registers to the partition's edge. On the
+die of 1,588.032 um the partitions are 181.44 um wide, port 0 starts at
+x = 4.32 um, neighbours are 9.504 um apart, and ports 3 and 4 stand
+10.368 um from the 50 um keep-out at the centre, so port P starts at
+4.32 + 190.944 P um for P up to 3 and at 829.44 + 190.944 (P - 4) um from
+port 4 on.
 
 .. list-table::
    :header-rows: 1
@@ -926,33 +940,48 @@ at the partition width of the first synthesis.
      - 5
      - 6
      - 7
-   * - distance from the east-edge registers (um)
-     - 1,734
-     - 1,516
-     - 1,300
-     - 1,080
-     - 800
-     - 582
-     - 364
-     - 145
-   * - band registers
+   * - west edge of the partition (um)
+     - 4.3
+     - 195.3
+     - 386.2
+     - 577.2
+     - 829.4
+     - 1,020.4
+     - 1,211.3
+     - 1,402.3
+   * - run ``D`` (um)
+     - 1,705
+     - 1,514
+     - 1,323
+     - 1,132
+     - 880
+     - 689
+     - 498
+     - 307
+   * - band registers ``N``
      - 4
      - 4
      - 3
      - 3
      - 2
+     - 2
      - 1
      - 1
-     - 0
    * - step (um)
-     - 385
-     - 337
-     - 371
-     - 309
-     - 320
-     - 388
-     - 243
-     - 145
+     - 379
+     - 336
+     - 378
+     - 323
+     - 352
+     - 275
+     - 332
+     - 204
+
+Without the drop, ports 1, 5 and 7 would need one register fewer (3, 1 and
+0), and the step of port 1 would be 398 um, too close to the limit to
+count on. The most registers on any port stay 4, so the longest ACK/NAK
+path and the longest settings and counter round trip are those of the
+old die. Ports 5 and 7 take one core cycle more each way.
 
 The scan ports on the west edge and the core reset pin on the north edge are
 the only other long runs, and the functional mode bounds them as stated in
@@ -1075,11 +1104,15 @@ RTL freeze
 
 The RTL is frozen at commit 5092a2b. The placed top then met every clock at
 SS. From then on a change to ``rtl/`` needs a reason from a report, a review
-row or a failing test, and the coverage check runs in CI. One change has
-followed: the four-state reset simulation found the AXI4-Lite handshake
-outputs unknown with the core and cfg resets held together, because
-``cfg_run`` loaded only while ``cfg_phase`` was high, which a core reset
-stops; ``cfg_run`` now also loads while the cfg reset is held.
+row or a failing test, and the coverage check runs in CI. These changes have followed:
+
+- The four-state reset simulation found the AXI4-Lite handshake outputs
+  unknown with the core and cfg resets held together, because ``cfg_run``
+  loaded only while ``cfg_phase`` was high, which a core reset stops.
+  ``cfg_run`` now also loads while the cfg reset is held.
+- The die shrank to 1,588 um, which moves every partition. The band
+  registers were recounted from the new positions (Band), and ports 5 and 7
+  gained one each.
 
 At freeze the outline follows from 64% utilization of the routed
 partitions, and the die from the row of partitions, the keep-out and the

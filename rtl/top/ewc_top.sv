@@ -148,7 +148,7 @@ module ewc_top (
 );
 
   // band registers between the east edge and each partition, by distance
-  localparam logic [7:0][2:0] BAND_STAGES = {3'd0, 3'd1, 3'd1, 3'd2, 3'd3, 3'd3, 3'd4, 3'd4};
+  localparam logic [7:0][2:0] BAND_STAGES = {3'd1, 3'd1, 3'd2, 3'd2, 3'd3, 3'd3, 3'd4, 3'd4};
 
   logic                   core_clock;
   logic                   core_reset_n;
