@@ -337,11 +337,14 @@ model and the replay model (Jesi-EWC protocol models).
        DW adds 2 tx cycles, so the worst latency becomes 11 core and 9 tx
        cycles, 16.8 ns against 15.9 ns.
      - minor
-     - None. The latency target is taken without SKP ordered sets, which the
-       PHY's clock compensation needs, and the latency run keeps them out of
-       its window.
-     - latency run
-     - open
+     - A due set whose boundary has the first DW of a TLP waiting on a
+       drained port follows that flit, once, so it waits at most one flit
+       and sets stay at most ``SKP_INTERVAL`` + 1 flits apart. Worst case
+       11 core and 7 tx cycles, 14.8 ns. A TLP that starts one flit after
+       one that put the set off still takes 16.8 ns, counted as traffic
+       ahead of it.
+     - latency run with a set due at the boundary ahead of the first DW
+     - open until that run passes
    * - F6
      - A one-cell TLP of two beats whose tail was carried to be packed with the
        next TLP ended up in that TLP's first entry, which is held until the

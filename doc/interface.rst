@@ -282,9 +282,26 @@ SKP ordered sets
 
 An SKP ordered set is two tx cycles, the same on all four lanes and never
 scrambled: 0x9999999999999999, then 0xE199999999999999. One is sent at the
-first flit boundary after the transmit side leaves reset, and again at the
-first boundary after ``SKP_INTERVAL`` flits have been sent since the last one
-(every flit counts). An ``SKP_INTERVAL`` of zero stops all but the first.
+first flit boundary after the transmit side leaves reset. After that a set
+is due at the first boundary after ``SKP_INTERVAL`` flits have been sent since
+the last one (every flit counts), and is sent there. An ``SKP_INTERVAL`` of
+zero stops all but the first.
+
+A due set instead follows the flit that starts at its boundary when all of
+these hold:
+
+1. the set is not the first after a reset, and it was not already put off at
+   the boundary before;
+2. no replay starts at that boundary;
+3. the flit that starts there is a new payload flit whose DW 0 holds TLP
+   bytes;
+4. DW 58 of the last flit sent other than a replayed one was a NOP.
+
+Conditions 3 and 4 together mean that DW 0 holds the first DW of a TLP that
+reached a drained port. A due set therefore waits at most one flit (8 tx
+cycles), it is then sent at the next boundary whatever that flit holds, and
+two sets are never more than ``SKP_INTERVAL`` + 1 flits apart. The count
+towards the next set starts at the set that was sent, as for any other.
 
 Sequence numbers, ACK and NAK
 -----------------------------

@@ -381,7 +381,8 @@ beats and finish in the eighth.
 
 At each flit boundary the transmit side chooses, in this order, a due SKP
 ordered set, a flit of a replay, and the next flit (Jesi-EWC interface,
-Replay). The sequence numbers and the replay state both live in the transmit
+Replay). A due set may follow one flit that starts a TLP on a drained port
+(Cut-through latency). The sequence numbers and the replay state both live in the transmit
 domain. The replay buffer keeps one lane's 64 bits of every beat in each
 SRAM, after striping and before scrambling, so a flit takes 8 rows and 16
 flits fill the 128 rows. It is written while a flit goes out and read only
@@ -630,11 +631,21 @@ already being composed. At ``BEAT_W`` 256 a cell fills four crossing FIFO
 entries instead of two, and the worst case becomes 13 core and 7 tx cycles,
 16.2 ns, beyond the limit, which is one more reason for 512.
 
-An SKP ordered set that falls due at the boundary ahead of the TLP's first
-DW delays it by the set's 2 tx cycles, to 16.8 ns at the worst phase. It is
-counted with contention, like a replay, and the latency run sets
-``SKP_INTERVAL`` to 0 after the first SKP ordered set. The run sweeps the
-arrival phase over a whole flit and prints the worst figure as
+An SKP ordered set that falls due at the boundary where a TLP's first DW
+is waiting on a drained port follows that flit instead (Jesi-EWC interface,
+SKP ordered sets), so the TLP takes DW 0 at once. A set sent at a boundary
+where nothing waits costs a TLP that becomes visible one tx cycle later the
+same one cycle of wait as above. The worst case with SKP ordered sets is
+therefore also 11 core and 7 tx cycles, 14.8 ns. Sending the set first, as
+before, gave 11 core and 9 tx cycles, 16.8 ns.
+
+A set is put off only once. If the flit that it followed carried a TLP that
+ended in it, and the next TLP's first DW waits at the following boundary,
+the set goes first and that TLP takes 16.8 ns at the worst phase. That TLP
+reaches the port within one flit of the start of the one before it, which
+the specification counts as traffic ahead of it, like a replay. The latency
+run sweeps the arrival phase over a whole flit, also with a set due at the
+boundary ahead of the first DW, and prints the worst figure as
 ``cut_through_ns``.
 
 Streaming and buffers
@@ -1110,6 +1121,11 @@ row or a failing test, and the coverage check runs in CI. These changes have fol
   unknown with the core and cfg resets held together, because ``cfg_run``
   loaded only while ``cfg_phase`` was high, which a core reset stops.
   ``cfg_run`` now also loads while the cfg reset is held.
+- An SKP ordered set due at the boundary ahead of a TLP's first DW delayed
+  it by 2 tx cycles, to 16.8 ns against the specification's 15.9 ns
+  (Jesi-EWC design review, F5). Such a set now follows the flit that starts
+  the TLP, once, which keeps the worst case at 14.8 ns and sets at most
+  ``SKP_INTERVAL`` + 1 flits apart.
 - The die shrank to 1,588 um, which moves every partition. The band
   registers were recounted from the new positions (Band), and ports 5 and 7
   gained one each.

@@ -50,8 +50,14 @@ module ewc_flit_tx (
   logic [1:0]  kind;
   logic [2:0]  beat;
   logic        last_beat;
+  logic        drained;
+  logic        skp_waited;
+  logic        skp_defer;
 
-  assign take_skp = enable && boundary && skp_due;
+  // a due ordered set follows the flit that starts a TLP on a drained stream,
+  // once, so that a TLP reaching an idle port never waits behind it
+  assign skp_defer = skp_due && !skp_first && !skp_waited && !replay_due && open_ok && avail != '0 && drained;
+  assign take_skp = enable && boundary && skp_due && !skp_defer;
   assign in_flit = enable && !skp_second && !take_skp;
   assign beat = boundary ? 3'd0 : beat_reg;
   assign last_beat = beat == 3'd7;
@@ -91,11 +97,15 @@ module ewc_flit_tx (
       skp_first <= 1'b1;
       skp_due <= 1'b1;
       skp_second <= 1'b0;
+      skp_waited <= 1'b0;
       skp_count <= '0;
       kind_reg <= KIND_IDLE;
       beat_reg <= '0;
     end else begin
       skp_second <= take_skp;
+      if (boundary && !skp_second) begin
+        skp_waited <= skp_defer;
+      end
       skp_first <= skp_first_next;
       skp_count <= skp_count_next;
       skp_due <= skp_first_next || (skp_interval != '0 && skp_count_next >= skp_interval);
@@ -142,6 +152,15 @@ module ewc_flit_tx (
     end
     if (!open_beat) begin
       place_data = '0;
+    end
+  end
+
+  // stream ran dry in the last new flit (a NOP in its DW 58)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= 1'b1;
+    end else if (in_flit && last_beat && kind != KIND_REPLAY) begin
+      drained <= !(open_beat && consume == slots);
     end
   end
 
