@@ -659,6 +659,9 @@ reach the exact worst phase, which the 0.2 ns steps only come near. With
 set its first DW would leave in the set's first word, or in its second word
 in the other trial. The trial takes the first port that reaches that phase,
 prints each figure, and prints the worse as ``cut_through_skp_directed_ns``.
+A third trial repeats the first-word phase with a second TLP sampled 12 core
+cycles after the first, so that its first DW waits at the next boundary,
+where a set that was put off must go first.
 The run prints the worst figure of all cases as ``cut_through_ns`` and fails
 above 15.9 ns.
 

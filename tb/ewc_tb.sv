@@ -897,7 +897,9 @@ module ewc_tb;
     return longint'(now * 1000.0);
   endfunction
 
-  task automatic skp_directed(input int word, output ewc_tlp tlp, output longint arrival);
+  // A follower is sampled 12 core cycles after the first TLP, so that its first DW waits at the next boundary too.
+  task automatic skp_directed(input int word, input bit follow, output ewc_tlp tlp, output ewc_tlp follower,
+                              output longint arrival);
     longint now;
     longint period;
     longint high;
@@ -938,6 +940,13 @@ module ewc_tb;
       @(negedge core_clk);
     while (now_ps() + 2 * period - high < arrival);
     gen[stream].push(tlp);
+    follower = null;
+    if (follow) begin
+      follower = new_tlp(stream, port, 128, 0);
+      repeat (12)
+        @(negedge core_clk);
+      gen[stream].push(follower);
+    end
     drain(2000.0);
   endtask
 
@@ -988,11 +997,14 @@ module ewc_tb;
       set_port(p, 64, 1, 1);
     #400.0;
     worst_directed = 0.0;
-    for (int word = 0; word < 2; word++) begin
+    for (int trial = 0; trial < 3; trial++) begin
       ewc_tlp tlp;
+      ewc_tlp follower;
       longint arrival;
       string order;
-      skp_directed(word, tlp, arrival);
+      int word;
+      word = trial % 2;
+      skp_directed(word, trial == 2, tlp, follower, arrival);
       if (tlp == null)
         continue;
       assert (tlp.stamped && longint'(tlp.t_in * 1000.0) == arrival)
@@ -1005,6 +1017,13 @@ module ewc_tb;
                tlp.latency, order);
       if (tlp.latency > worst_directed)
         worst_directed = tlp.latency;
+      if (follower != null) begin
+        assert (follower.latency >= 0.0)
+        else fail($sformatf("directed SKP trial, follower: no latency for %s", follower.name()));
+        order = follower.after_set ? "the set went first" : "the set did not go first";
+        $display("directed SKP trial, follower at the next boundary: port %0d, %0.3f ns, %s", follower.port,
+                 follower.latency, order);
+      end
     end
 
     worst = 0.0;

@@ -457,6 +457,14 @@ package ewc_tb_pkg;
     realtime beat_time[8];
     int flits_since_skp;
 
+    // a due set may follow one flit that starts a TLP on a drained port
+    bit set_put_off;
+    bit put_off_here;
+    bit drained;
+    bit drained_at_boundary;
+    bit flit_known;
+    logic [2047:0] plain;
+
     int expected;
     int highest;
     bit discarding;
@@ -544,6 +552,9 @@ package ewc_tb_pkg;
         scrambler[lane] = scramble_seed(lane);
       beat = 0;
       flits_since_skp = 0;
+      set_put_off = 0;
+      put_off_here = 0;
+      drained = 1;
       expected = 1;
       highest = SEQ_MOD;
       ack_sent = SEQ_MOD;
@@ -630,6 +641,7 @@ package ewc_tb_pkg;
               beat = 0;
               flits_since_skp++;
               flit_done();
+              put_off_check();
             end
           end
         end
@@ -638,13 +650,44 @@ package ewc_tb_pkg;
 
     function void skp_check(bit is_skp);
       bit due;
+      bit owed;
+      owed = set_put_off;
+      set_put_off = 0;
+      put_off_here = 0;
       if (!settings.settled())
         return;
       due = (settings.skp_interval != 0) && (flits_since_skp >= settings.skp_interval);
       if (is_skp && !due)
         fail($sformatf("port %0d: SKP after %0d flits, interval %0d", port, flits_since_skp, settings.skp_interval));
-      if (!is_skp && due)
-        fail($sformatf("port %0d: no SKP after %0d flits, interval %0d", port, flits_since_skp, settings.skp_interval));
+      if (!is_skp && due) begin
+        if (owed) begin
+          fail($sformatf("port %0d: no SKP after %0d flits, interval %0d, and it was put off at the boundary before",
+                         port, flits_since_skp, settings.skp_interval));
+        end else begin
+          put_off_here = 1;
+          drained_at_boundary = drained;
+        end
+      end
+    endfunction
+
+    // the flit that took a due set's boundary must be a new payload flit with TLP bytes in DW 0, after a flit
+    // whose DW 58 was a NOP
+    function void put_off_check();
+      if (flit_known && put_off_here) begin
+        if (previous_kind != FLIT_NEW)
+          fail($sformatf("port %0d: no SKP after %0d flits, interval %0d, and the flit sent instead is not a new %s",
+                         port, flits_since_skp - 1, settings.skp_interval, "payload flit"));
+        else if (plain[0 +: 32] == '0)
+          fail($sformatf("port %0d: no SKP after %0d flits, interval %0d, and the flit sent instead has a NOP in DW 0",
+                         port, flits_since_skp - 1, settings.skp_interval));
+        else if (!drained_at_boundary)
+          fail($sformatf("port %0d: no SKP after %0d flits, interval %0d, and DW 58 of the last flit was not a NOP",
+                         port, flits_since_skp - 1, settings.skp_interval));
+        set_put_off = 1;
+      end
+      put_off_here = 0;
+      if (flit_known && previous_kind != FLIT_DUP)
+        drained = plain[32*58 +: 32] == '0;
     endfunction
 
     function void flit_done();
@@ -653,6 +696,7 @@ package ewc_tb_pkg;
       bit good;
       bit injected;
 
+      flit_known = 0;
       flit = settings.scramble ? (raw ^ key) : raw;
       good = flit_crc_ok(flit) && flit_fec_ok(flit);
       before_in_use = 0;
@@ -681,7 +725,9 @@ package ewc_tb_pkg;
       if (flit[8*239 +: 24] != '0)
         fail($sformatf("port %0d: DLP bytes 239 to 241 not zero", port));
 
+      plain = flit;
       if (flit[8*236 +: 8] == 8'h00) begin
+        flit_known = 1;
         receive_idle(flit);
         return;
       end
@@ -689,6 +735,7 @@ package ewc_tb_pkg;
         fail($sformatf("port %0d: flit type %02x", port, flit[8*236 +: 8]));
         return;
       end
+      flit_known = 1;
 
       // a deliberate channel error on a flit that would be taken
       injected = 0;
