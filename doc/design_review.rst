@@ -345,11 +345,13 @@ model and the replay model (Jesi-EWC protocol models).
        ahead of it.
      - latency run, SKP case (``SKP_INTERVAL`` 4, arrival swept across the
        boundary, and the directed trials at the exact phase)
-     - open until that run passes. With the set always first it gave
-       15.799 ns at ``BEAT_W`` 512 at the exact phase of the directed trial
-       (11 core and 8 tx cycles), 17.217 ns at 256. The RTL places a first
-       DW in the cycle in which it becomes visible, so the derived wait for
-       a DW slot does not add to the set's 2 cycles.
+     - passed at ``BEAT_W`` 512: 14.799 ns at the exact phase of the
+       directed trials (11 core and 7 tx cycles), and 15.291 ns for a TLP
+       at the boundary after one that put a set off. With the set always
+       first it gave 15.799 ns at that phase (11 core and 8 tx cycles), and
+       17.217 ns at 256. The RTL places a first DW in the cycle in which it
+       becomes visible, so the derived wait for a DW slot does not add to
+       the set's 2 cycles.
    * - F6
      - A one-cell TLP of two beats whose tail was carried to be packed with the
        next TLP ended up in that TLP's first entry, which is held until the
