@@ -340,11 +340,19 @@ model and the replay model (Jesi-EWC protocol models).
        DW adds 2 tx cycles, so the worst latency becomes 11 core and 9 tx
        cycles, 16.8 ns against 15.9 ns.
      - minor
-     - None. The latency target is taken without SKP ordered sets, which the
-       PHY's clock compensation needs, and the latency run keeps them out of
-       its window.
-     - latency run
-     - open
+     - A due set whose boundary has the first DW of a TLP waiting on a
+       drained port follows that flit, once, so it waits at most one flit
+       and sets stay at most ``SKP_INTERVAL`` + 1 flits apart. A TLP at
+       the boundary after one that put a set off finds the set first.
+     - latency run, SKP case (``SKP_INTERVAL`` 4, arrival swept across the
+       boundary, and the directed trials at the exact phase)
+     - passed at ``BEAT_W`` 512: 14.799 ns at the exact phase of the
+       directed trials (11 core and 7 tx cycles), and 15.291 ns for a TLP
+       at the boundary after one that put a set off. With the set always
+       first it gave 15.799 ns at that phase (11 core and 8 tx cycles), and
+       17.217 ns at 256. The RTL places a first DW in the cycle in which it
+       becomes visible, so the derived wait for a DW slot does not add to
+       the set's 2 cycles.
    * - F6
      - A one-cell TLP of two beats whose tail was carried to be packed with the
        next TLP ended up in that TLP's first entry, which is held until the

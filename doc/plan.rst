@@ -395,7 +395,8 @@ beats and finish in the eighth.
 
 At each flit boundary the transmit side chooses, in this order, a due SKP
 ordered set, a flit of a replay, and the next flit (Jesi-EWC interface,
-Replay). The sequence numbers and the replay state both live in the transmit
+Replay). A due set may follow one flit that starts a TLP on a drained port
+(Cut-through latency). The sequence numbers and the replay state both live in the transmit
 domain. The replay buffer keeps one lane's 64 bits of every beat in each
 SRAM, after striping and before scrambling, so a flit takes 8 rows and 16
 flits fill the 128 rows. It is written while a flit goes out and read only
@@ -644,12 +645,39 @@ already being composed. At ``BEAT_W`` 256 a cell fills four crossing FIFO
 entries instead of two, and the worst case becomes 13 core and 7 tx cycles,
 16.2 ns, beyond the limit, which is one more reason for 512.
 
-An SKP ordered set that falls due at the boundary ahead of the TLP's first
-DW delays it by the set's 2 tx cycles, to 16.8 ns at the worst phase. It is
-counted with contention, like a replay, and the latency run sets
-``SKP_INTERVAL`` to 0 after the first SKP ordered set. The run sweeps the
-arrival phase over a whole flit and prints the worst figure as
-``cut_through_ns``.
+An SKP ordered set that falls due at the boundary where a TLP's first DW
+is waiting on a drained port follows that flit instead (Jesi-EWC interface,
+SKP ordered sets), so the TLP takes DW 0 at once. Sending the set first was
+derived to give 11 core and 9 tx cycles, 16.8 ns, by adding the set's two
+cycles to the wait for a DW slot. The RTL places a first DW in the cycle in
+which it becomes visible, so the two do not add, and with the set always
+first the latency run measured 15.799 ns (11 core and 8 tx cycles) at the
+exact worst phase, 0.1 ns inside the limit. Putting the set off keeps that
+margin for the synchronizers' clock-to-output and the clock trees, which
+the zero-delay simulation leaves out.
+
+A set is put off only once. If the next TLP's first DW waits at the
+following boundary, the set goes first, and that TLP measured 15.291 ns.
+
+The limit holds with a set due, because the PHY's clock compensation needs
+the sets and a TLP cannot choose to miss them. The latency run measures both
+cases. It first sweeps the arrival phase over a whole flit with no SKP
+ordered set due. It then sets ``SKP_INTERVAL`` to 4 and sends one TLP of one
+cell against each of 30 SKP ordered sets a port, each arriving 0.2 ns later
+against its set, from 16.5 ns before the set's first word leaves, so that the
+first DW falls due in every tx cycle around that boundary. At least 5 TLPs of
+each port must start in the beat right after a set. Two directed trials then
+reach the exact worst phase, which the 0.2 ns steps only come near. With
+``SKP_INTERVAL`` at 1 a one-cell TLP arrives so that its crossing FIFO write,
+11 core cycles after the sample, falls on a tx edge, and so that without a
+set its first DW would leave in the set's first word, or in its second word
+in the other trial. The trial takes the first port that reaches that phase,
+prints each figure, and prints the worse as ``cut_through_skp_directed_ns``.
+A third trial repeats the first-word phase with a second TLP sampled 12 core
+cycles after the first, so that its first DW waits at the next boundary,
+where a set that was put off must go first.
+The run prints the worst figure of all cases as ``cut_through_ns`` and fails
+above 15.9 ns.
 
 Streaming and buffers
 ---------------------
@@ -1134,6 +1162,13 @@ row or a failing test, and the coverage check runs in CI. These changes have fol
   unknown with the core and cfg resets held together, because ``cfg_run``
   loaded only while ``cfg_phase`` was high, which a core reset stops.
   ``cfg_run`` now also loads while the cfg reset is held.
+- An SKP ordered set due at the boundary ahead of a TLP's first DW was
+  derived to delay the TLP to 16.8 ns against the specification's 15.9 ns
+  (Jesi-EWC design review, F5). The latency run's directed trial at the
+  exact worst phase then measured 15.799 ns, 0.1 ns inside the limit. Such a
+  set now follows the flit that starts the TLP, once, on a drained port, so
+  the run's worst is 15.291 ns and sets stay at most ``SKP_INTERVAL`` + 1
+  flits apart.
 - The die shrank to 1,588 um, which moves every partition. The band
   registers were recounted from the new positions (Band), and ports 5 and 7
   gained one each.

@@ -867,9 +867,94 @@ module ewc_tb;
     drain(3000.0);
   endtask
 
+  // one TLP for each of a port's next SKP ordered sets, arriving 0.2 ns later against the set each time, so
+  // that its first DW falls due in every tx cycle around the boundary that the set takes
+  task automatic skp_trials(input int p, input int s, input int interval);
+    for (int k = 0; k < 30; k++) begin
+      int seen;
+      realtime target;
+      seen = partner[p].skps;
+      while (partner[p].skps == seen)
+        @(posedge core_clk);
+      target = partner[p].skp_launch + 2.0 + 8.0 * interval - 16.5 + 0.2 * k;
+
+      // pushed at a falling edge, the TLP is sampled on the second rising edge after it
+      do
+        @(negedge core_clk);
+      while ($realtime + 2.0 * core_period - core_high < target);
+      gen[s].push(new_tlp(s, p, 128, 0));
+    end
+  endtask
+
+  // A one-cell TLP is written into the crossing FIFO 11 core cycles after its ingress sample, and with no wait its
+  // first DW leaves 6 tx cycles after a write that falls on a tx edge. The trial places that write on a tx edge so
+  // that the first DW is due in the given word of a set. Interval 1 sends a set every 10 tx cycles, whose phase
+  // against core_clk moves 74 ps a set, so every port meets the exact phase within 709 sets.
+  // the time is read into a real first, because one simulator takes $realtime in a longint cast as whole ns
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // A follower is sampled 12 core cycles after the first TLP, so that its first DW waits at the next boundary too.
+  task automatic skp_directed(input int word, input bit follow, output ewc_tlp tlp, output ewc_tlp follower,
+                              output longint arrival);
+    longint now;
+    longint period;
+    longint high;
+    int port;
+    int stream;
+
+    @(posedge core_clk);
+    now = now_ps();
+    period = longint'(core_period * 1000.0);
+    high = longint'(core_high * 1000.0);
+    arrival = -1;
+    port = 0;
+    for (int p = 0; p < 8; p++) begin
+      longint launch;
+      launch = longint'(partner[p].skp_launch * 1000.0);
+      for (int j = 1; j <= 720; j++) begin
+        longint sample;
+        sample = launch + 10000 * j + 1000 * (word - 6) - 11 * period;
+        if (sample >= now + 3 * period && (sample - now) % period == 0) begin
+          if (arrival < 0 || sample < arrival) begin
+            arrival = sample;
+            port = p;
+          end
+          break;
+        end
+      end
+    end
+    if (arrival < 0) begin
+      fail($sformatf("directed SKP trial, word %0d: no port reaches the phase", word));
+      tlp = null;
+      return;
+    end
+
+    // pushed at a falling edge, the TLP is sampled on the second rising edge after it
+    stream = port % 2;
+    tlp = new_tlp(stream, port, 128, 0);
+    do
+      @(negedge core_clk);
+    while (now_ps() + 2 * period - high < arrival);
+    gen[stream].push(tlp);
+    follower = null;
+    if (follow) begin
+      follower = new_tlp(stream, port, 128, 0);
+      repeat (12)
+        @(negedge core_clk);
+      gen[stream].push(follower);
+    end
+    drain(2000.0);
+  endtask
+
   task automatic run_latency();
     int sizes [4] = '{64, 128, 256, 512};
     real worst;
+    real worst_plain;
+    real worst_directed;
     int samples;
     for (int p = 0; p < 8; p++)
       partner[p].record_latency = 1;
@@ -891,19 +976,78 @@ module ewc_tb;
       end
     end
     drain(2000.0);
+    worst_plain = 0.0;
+    for (int p = 0; p < 8; p++)
+      if (partner[p].worst_latency > worst_plain)
+        worst_plain = partner[p].worst_latency;
+
+    // an SKP ordered set due at the boundary ahead of the first DW, two ports at a time, one on each group
+    for (int p = 0; p < 8; p++)
+      set_port(p, 64, 4, 1);
+    #400.0;
+    for (int pair = 0; pair < 4; pair++)
+      fork
+        skp_trials(2 * pair, 0, 4);
+        skp_trials(2 * pair + 1, 1, 4);
+      join
+    drain(2000.0);
+
+    // the exact phases of the set's first and second word
+    for (int p = 0; p < 8; p++)
+      set_port(p, 64, 1, 1);
+    #400.0;
+    worst_directed = 0.0;
+    for (int trial = 0; trial < 3; trial++) begin
+      ewc_tlp tlp;
+      ewc_tlp follower;
+      longint arrival;
+      string order;
+      int word;
+      word = trial % 2;
+      skp_directed(word, trial == 2, tlp, follower, arrival);
+      if (tlp == null)
+        continue;
+      assert (tlp.stamped && longint'(tlp.t_in * 1000.0) == arrival)
+      else fail($sformatf("directed SKP trial, word %0d: %s sampled at %0.3f ns, planned %0.3f ns", word, tlp.name(),
+                          tlp.t_in, real'(arrival) / 1000.0));
+      assert (tlp.latency >= 0.0)
+      else fail($sformatf("directed SKP trial, word %0d: no latency for %s", word, tlp.name()));
+      order = tlp.after_set ? "the set went first" : "the set did not go first";
+      $display("directed SKP trial, first DW due in word %0d of the set: port %0d, %0.3f ns, %s", word, tlp.port,
+               tlp.latency, order);
+      if (tlp.latency > worst_directed)
+        worst_directed = tlp.latency;
+      if (follower != null) begin
+        assert (follower.latency >= 0.0)
+        else fail($sformatf("directed SKP trial, follower: no latency for %s", follower.name()));
+        order = follower.after_set ? "the set went first" : "the set did not go first";
+        $display("directed SKP trial, follower at the next boundary: port %0d, %0.3f ns, %s", follower.port,
+                 follower.latency, order);
+      end
+    end
+
     worst = 0.0;
     samples = 0;
     for (int p = 0; p < 8; p++) begin
       $display("port %0d: %0d samples, worst %0.3f ns, arrival phases covered %b", p, partner[p].latency_samples,
                partner[p].worst_latency, partner[p].phase_bins);
+      $display("port %0d: %0d TLPs started right after an SKP ordered set, worst %0.3f ns", p,
+               partner[p].skp_samples, partner[p].worst_skp_latency);
       samples += partner[p].latency_samples;
       if (partner[p].worst_latency > worst)
         worst = partner[p].worst_latency;
       assert (partner[p].phase_bins == 8'hFF)
       else fail($sformatf("port %0d: arrival phases %b do not cover a flit", p, partner[p].phase_bins));
+      assert (partner[p].skp_samples >= 5)
+      else fail($sformatf("port %0d: %0d TLPs started right after an SKP ordered set, expected at least 5", p,
+                          partner[p].skp_samples));
     end
     assert (samples >= 96)
     else fail($sformatf("%0d latency samples, expected at least 96", samples));
+    $display("worst without an SKP ordered set %0.3f ns, with one %0.3f ns", worst_plain, worst);
+    assert (worst <= 15.9)
+    else fail($sformatf("cut-through latency %0.3f ns, beyond the specification's 15.9 ns", worst));
+    $display("FIGURE cut_through_skp_directed_ns %0.3f", worst_directed);
     $display("FIGURE cut_through_ns %0.3f", worst);
   endtask
 
@@ -919,6 +1063,40 @@ module ewc_tb;
     assert (worst <= 8.1)
     else fail($sformatf("port %0d below line rate with long TLPs on all ports: %0.3f tx cycles a flit",
                         worst_port, worst));
+    drain(3000.0);
+    full_buffer();
+  endtask
+
+  // every port stalled with its ACKs withheld until the crossbar holds no credit, so that both free lists are
+  // empty, then the cells released one at a time as the ports start again
+  task automatic full_buffer();
+    realtime start;
+    bit full;
+    for (int p = 0; p < 8; p++)
+      partner[p].ack_enable = 0;
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 8; p++)
+        feed_set(s, p, FEED_SHORT20, 0);
+    start = $realtime;
+    do begin
+      @(posedge core_clk);
+      full = 1;
+      for (int s = 0; s < 2; s++)
+        for (int p = 0; p < 8; p++)
+          if (holding[s][p] != 0)
+            full = 0;
+      if ($realtime - start > 3000.0) begin
+        fail("cell buffer not full 3000 ns after the ACKs stopped");
+        break;
+      end
+    end while (!full);
+    note($sformatf("cell buffer full after %0.1f ns", $realtime - start));
+    repeat (40) @(posedge core_clk);
+    for (int p = 0; p < 8; p++) begin
+      partner[p].ack_enable = 1;
+      partner[p].schedule(0, partner[p].highest);
+    end
+    #300.0;
     drain(3000.0);
   endtask
 
@@ -1663,6 +1841,7 @@ module ewc_tb;
       partner[p] = new(p, settings[p], board);
     end
     case (test_name)
+      "latency": run_limit = 20000.0;
       "replay": run_limit = 20000.0;
       "resets": run_limit = 25000.0;
       "gap": run_limit = 35000.0;
