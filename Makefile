@@ -8,10 +8,11 @@ include tools/synth.mk
 include tools/layout.mk
 -include tools/route.mk
 include tools/eqcheck.mk
+include tools/handoff.mk
 include scripts/checks.mk
 
 .PHONY: placed routed function mutants early layout-check reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
-  model ci ci-steps reports reports-fail signoff clean
+  model ci ci-steps reports reports-fail signoff handoff clean
 
 placed: ewc_port-placed ewc_top-placed
 
@@ -96,6 +97,14 @@ signoff: routed
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# views for chip integration, each listed with its size; the target fails on
+# a view that is missing or empty
+handoff: $(HANDOFF_FILES)
+	@status=0; for file in $^; do \
+	  if [ -s $$file ]; then printf '%12d  %s\n' $$(stat -c %s $$file) $$file; \
+	  else echo "handoff: $$file is missing or empty"; status=1; fi; \
+	done; exit $$status
 
 clean:
 	rm -rf build/ewc_port build/ewc_top build/check

@@ -100,9 +100,54 @@ the ASAP7 platform under `$FLOW_HOME`.
 | `make eqcheck` | equivalence of the routed netlists with the RTL |
 | `make reports`, `make clock-report`, `make flat-timing` | lane skew, clock insertion and skew, flat timing of the hierarchy |
 | `make model` | the Murphi protocol models (not in CI) |
+| `make handoff` | the hand-off views of both levels, each listed with its size |
 | `make signoff` | every level rebuilt to GDS, the whole sign-off run of each, and the project's checks |
 
 Build results go to `build/`, which may be a link to a cache folder.
+
+## Hand-off views
+
+`make handoff` writes the views for chip integration from the routed
+databases that `make signoff` judges (`build/LEVEL/12_final.odb` and the
+DEF, netlist and GDS that the final stage wrote from it), then lists every
+view with its size. It fails if a view is missing or empty, and a session
+that fails leaves none of its files. The views are built files and are
+never committed. Because the top is not signed off, its views come from the
+best routed database and carry its open misses (signoff/pending).
+
+| view | file under `build/handoff/LEVEL/` | make target | written from |
+|---|---|---|---|
+| layout | `LEVEL.gds` | `make build/handoff/LEVEL/LEVEL.gds` | the final GDS (`make LEVEL-gds`), with the partitions merged into the top's |
+| abstract | `LEVEL.lef` | `make build/handoff/LEVEL/LEVEL.lef` | the partition's own view (`make ewc_port-final-views`), the top's at SS |
+| Liberty | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | `make build/handoff/LEVEL/LEVEL_CORNER.lib` | one session a corner, functional mode |
+| netlist | `LEVEL.v` | `make build/handoff/LEVEL/LEVEL.v` | the final netlist, without fillers and taps |
+| parasitics | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | `make build/handoff/LEVEL/LEVEL_CORNER.spef` | one extraction a corner |
+| constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | `make build/handoff/LEVEL/LEVEL_MODE.sdc` | `constraints/LEVEL.sdc` read in that mode at SS on the routed wires |
+
+`make handoff-ewc_port` and `make handoff-ewc_top` build one level's set.
+The corners are SS (0.63 V, 100 C), typical (0.70 V, 25 C) and FF (0.77 V,
+0 C). Times are in ps and loads in fF, as in the cell libraries, and the
+SPEF is in ns and pF. The kit has one set of extraction rules, so the
+three SPEF files of a level hold the same parasitics and differ only where
+a resistor is split at another node.
+
+The Liberty views serve a switch that places four of these tiles. Each is
+written in a session of one corner, from a copy of the constraints without
+`set_driving_cell`, which would otherwise be counted into every arc. The
+views leave out the following, which only the project's own checks see:
+
+- paths inside the partitions, because the top's Liberty is built on the
+  partition's Liberty and sees each partition only at its pins;
+- flat timing of the hierarchy, so the common clock path of a partition
+  and the top earns no credit and the lane window through the views is
+  wider than flat (`make flat-timing` times it flat);
+- exceptions given with `-through` or `-to`, which the model cannot hold,
+  so its arcs may be tighter than the constraints;
+- shift mode, because the views are written in the functional mode and
+  have no arc from `scan_clk`.
+
+The SRAMs have no layout, so the GDS holds them as empty cells, and their
+Liberty is typical only, so every timing view is an estimate.
 
 ## Documents
 
