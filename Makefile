@@ -12,7 +12,7 @@ include tools/handoff.mk
 include scripts/checks.mk
 
 .PHONY: placed routed function mutants early layout-check reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
-  model ci ci-steps reports reports-fail signoff handoff clean
+  model ci ci-run ci-steps reports reports-fail signoff handoff clean
 
 placed: ewc_port-placed ewc_top-placed
 
@@ -63,14 +63,35 @@ model:
 # both levels through detailed routing and GDS, the partition's views before the top
 routed: ewc_port-gds ewc_port-final-views ewc_top-gds
 
-CI_STEPS = function mutants routed route-gate-ewc_port route-gate-ewc_top route-gate-fails early layout-check \
+# the layout and the top's early check are the longest chain, so they come
+# first and take a free job before the shorter steps do
+CI_STEPS = routed early function mutants route-gate-ewc_port route-gate-ewc_top route-gate-fails layout-check \
   reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails eqcheck eqcheck-fails reports reports-fail \
   clock-report-fails flat-timing-fails
+CI_JOBS ?= 6
 
 ci-steps:
 	@echo $(words $(CI_STEPS))
 
-ci: $(CI_STEPS)
+# every step in one make, side by side where their inputs allow; make starts
+# no further step once one has failed, and fails
+ci:
+	$(MAKE) --no-print-directory --output-sync=target -j $(CI_JOBS) ci-run
+
+ci-run: $(CI_STEPS)
+
+# Steps that write the same report or folder run one after the other, and
+# the mutants follow a passing testbench. The checks of placed and routed
+# layouts take the checks' processors, not those of the layout that runs
+# beside them.
+ifneq ($(filter ci-run,$(MAKECMDGOALS)),)
+mutants: | function
+route-gate-fails: | route-gate-ewc_port
+scan-shift-fails: | scan-shift
+reports-fail: | reports
+ewc_port-check ewc_top-check layout-check-fails layout-channels-fails reports reports-fail: \
+  override private LAYOUT_CPUS = $(CHECK_CPUS)
+endif
 
 # lane skew and forwarded-clock spread of the routed partition at both corners
 REPORT = taskset -c $(LAYOUT_CPUS) openroad -no_splash -exit
