@@ -1,0 +1,398 @@
+Jesi-EWC integration notes
+==========================
+
+Jesi-EWC is one egress tile of a 64 GT/s PCIe switch that places four of
+them. The tile is delivered as the hardened top level ``ewc_top``, which
+contains the shared cell buffer and eight placed copies of the hardened
+partition ``ewc_port`` (``u_port0`` to ``u_port7``, west to east). The
+switch sees only the top's pins. The views named here are built by
+``make handoff`` (README, Hand-off views). The behaviour at every pin and
+register is given in the Jesi-EWC interface, and the sizes and margins are
+derived in the Jesi-EWC specification.
+
+The design is not signed off. The partition passes sign-off, and the top is
+routed to GDS with the misses listed under Open items. Every timing figure
+rests on the typical-only SRAM models and is an estimate.
+
+Outline and pins
+----------------
+
+The outline is being reshaped to about 7:1. The specification gives a die
+of 1,588.032 x 228.96 um with partitions of 181.44 x 103.68 um, a strip of
+standard-cell rows of 3.24 um under the partitions and a band of 120.96 um
+above them. The routed database that the views are written from still has
+the outline of RTL freeze (die 1,919.808 x 207.36 um, partitions 222.912 x
+84.24 um), so the outline and every pin position must be read from the LEF
+of the build that is handed over, never from this page.
+
+The PLL keep-out of 50 x 40 um sits at the centre of the south edge between
+``u_port3`` and ``u_port4``. No cell, wire or via of the tile enters it, on
+any layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+   * - north
+     - ``xbarI_*`` above cell buffer group I (1,046 a stream), ``core_clk``,
+       ``core_rst_n``
+     - 2,094
+   * - east
+     - ``acknakP_*`` (12 a port), ``s_axi_*`` (106), ``cfg_phase``,
+       ``cfg_rst_n``
+     - 204
+   * - south
+     - ``phyP_laneL_data[63:0]`` and ``phyP_laneL_fwd_clk`` under port P
+       (260 a port), ``tx_clkP`` and ``tx_rst_nP`` at the centre of port P
+     - 2,096
+   * - west
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[79:0]``,
+       ``scan_out[79:0]``
+     - 163
+
+In the routed top the north pins are on M7, the south pins on M5 and the
+east pins on M4. The top routes on M1 to M7 and the partitions on M1 to M6,
+so the switch may route over the tile only on M8 and above.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - insertion limit
+   * - ``core_clk``
+     - switch core PLL, north pin
+     - 709 ps
+     - 645 ps to every register, skew 120 ps through the hierarchy
+   * - ``cfg_clk``
+     - ``core_clk`` divided by two in the tile
+     - 1,418 ps
+     - 765 ps
+   * - ``tx_clkP``
+     - PHY quad P, south pin under port P
+     - 1,000 ps
+     - 380 ps from the partition pin
+   * - ``phyP_laneL_fwd_clk``
+     - ``tx_clkP`` inverted in the partition, an output
+     - 1,000 ps
+     -
+   * - ``scan_clk``
+     - tester, west pin
+     - 10 ns
+     -
+
+The tx clocks are asynchronous to ``core_clk`` and to each other. Every
+crossing inside the tile is synchronized and bounded by a maximum delay, so
+the switch needs no clock group for the tile. ``cfg_clk`` is not a pin. An
+AXI4-Lite master on ``core_clk`` must sample and change ``s_axi_*`` only at
+the end of a core cycle in which ``cfg_phase`` is high.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``tx_clk0`` to ``tx_clk7``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` for every register
+
+Both pins are static within a mode, and the SDC of each mode holds them by
+case analysis. In shift mode ``core_clk`` is not used and the constraints
+hold ``tx_clkP`` low. Each clock multiplexer (``ewc_clk_mux``) is a plain
+AND-OR cell and is not glitch free, so ``test_mode`` must change only while
+``core_clk``, every ``tx_clkP`` and ``scan_clk`` are stopped low. A capture
+cycle (``test_mode`` 1, ``scan_en`` 0) is not constrained.
+
+Resets
+------
+
+Every reset is active low and asynchronous at its pin, and is synchronized
+in the tile in each domain that it clears. The resets have no order with
+respect to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``core_rst_n``
+     - cell buffers, queues, links, the partitions' core sides, the
+       ``cfg_clk`` divider, and holds every port's transmit side in reset
+     - 32 ns (32 cycles of every ``tx_clkP``, 46 of ``core_clk``)
+   * - ``tx_rst_nP``
+     - port P's transmit side and crossing FIFO
+     - 32 ns (32 ``tx_clkP`` cycles, 46 of ``core_clk``)
+   * - ``cfg_rst_n``
+     - settings to their defaults, the AXI4-Lite slave to idle
+     - 32 ``core_clk`` cycles
+
+``xbarI_ready`` rises about 131 core cycles (93 ns) after ``core_rst_n``
+rises, once the free lists are refilled. The crossbar then starts again
+from 16 credits a port. Note that ``core_clk`` and every ``tx_clkP`` must run
+during a core or transmit reset, because the synchronizers and handshakes
+are cleared by their clocks.
+
+Port budgets
+------------
+
+Every delay counts from the mean clock arrival at the tile's registers, not
+from the clock pin, so the switch adds the tile's insertion delay on its
+side. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every
+output with a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+   * - ``xbarI_valid``, ``xbarI_data``, ``xbarI_sop``, ``xbarI_eop``,
+       ``xbarI_bytes``, ``xbarI_port``
+     - ``core_clk``
+     - 0 to 390
+     -
+   * - ``xbarI_credit``, ``xbarI_ready``, ``cfg_phase``
+     - ``core_clk``
+     -
+     - 0 to 355
+   * - ``acknakP_valid``, ``acknakP_nak``, ``acknakP_seq``
+     - ``core_clk``
+     - 0 to 285
+     -
+   * - ``s_axi_*``
+     - ``cfg_clk``
+     - 0 to 640
+     - 0 to 640
+   * - ``phyP_laneL_data``
+     - ``phyP_laneL_fwd_clk``, falling edge
+     -
+     - -50 to 50 (the lane window)
+   * - ``scan_in``, ``scan_out``, shift mode, and every other data pin in
+       shift mode
+     - ``scan_clk``
+     - 0 to 2,500
+     - 0 to 2,500
+   * - ``scan_in``, ``scan_out``, functional mode
+     - ``core_clk``
+     - 0 to 355, at most 2,500 to the first register
+     - 0 to 355, at most 2,500 from the last register
+   * - ``core_rst_n``, ``cfg_rst_n``, ``tx_rst_nP``
+     - asynchronous
+     - at most 2,127 to the first synchronizer stage, no hold check
+     -
+
+Lanes
+-----
+
+Each lane's 64 data bits are launched by rising-edge ``tx_clkP`` registers
+beside the lane's pins, and its forwarded clock is ``tx_clkP`` inverted by a
+cell whose delay matches the registers' clock-to-output. Data therefore
+changes on the falling edge of ``phyP_laneL_fwd_clk`` and must lie within
+±50 ps of that edge at the pins, at SS and FF. The PHY should capture each
+lane on the rising edge of its own forwarded clock, half a period after the
+data changed. Data is stable from 50 ps after one falling edge to 50 ps
+before the next, which gives the PHY 450 ps of setup and of hold against the
+130 ps that it needs and leaves 320 ps on each side for the package and
+board. The four forwarded clocks of a port lie within 80 ps of each other.
+
+The lane pins come straight from the partitions' output cells, with no
+buffer of the top, and those cells match each other only at the specified
+10 fF pin load. The switch must keep each lane's data and forwarded-clock
+loads equal and near 10 fF.
+
+Scan chains
+-----------
+
+The tile has 80 chains on ``scan_in[79:0]`` and ``scan_out[79:0]``, all on
+the west edge. Chains 0 to 15 are the top's own, and chain 16 + 8P + c is
+chain c of port P. No chain crosses from one clock tree to another. The
+first stage of each synchronizer is not on a chain. The lengths below were
+read from the stitch report of the layout that the flow of commit af088e4
+builds (``build/LEVEL/scan_chains.txt``), and will change with the new
+outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock tree
+     - registers
+   * - 0 to 13
+     - ``core_clk``
+     - 1,586 each
+   * - 14
+     - ``core_clk``
+     - 1,584
+   * - 15
+     - ``cfg_clk``
+     - 266
+   * - 16 + 8P + 0 to 16 + 8P + 6
+     - port P ``core_clk``
+     - 2,088 each
+   * - 16 + 8P + 7
+     - port P ``tx_clk``
+     - 1,823
+
+One load of the longest chain takes 2,088 x 10 ns = 20.9 us at
+``scan_clk``. ``make scan-shift`` shifts a pattern through every chain of
+both routed levels in the simulator.
+
+Power
+-----
+
+The tile has one supply, ``VDD`` and ``VSS``, at 0.63 V at SS. The static
+IR-drop limit of 3% per rail is shared between the levels, because their
+drops add: 1% for the partition from its own pins and 2% for the top from
+its pins to the partitions' pins. The tile therefore takes the whole 3%
+(18.9 mV at 0.63 V) from its supply pins down, and the switch's grid above
+it must be budgeted on top of that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rails and straps
+     - supply pins
+     - macro power
+   * - ``ewc_port``
+     - M1 and M2 rails, M5 vertical and M6 horizontal straps
+     - the M6 straps
+     - 4 x 1.2 mW
+   * - ``ewc_top``
+     - M1 and M2 rails in the band, M6 and M7 straps, M7 over the
+       partitions onto their M6 straps, a macro grid over the SRAM groups
+     - M7, north and south edges
+     - 32 x 2.0 mW
+
+The plan puts the top's supply pins on the north edge and on the south edge
+between the lane pin groups. In the routed database that the views are
+written from, the top's ``VDD`` and ``VSS`` pins are its M7 straps, which
+run from the south edge to the north edge at a 10.8 um pitch. The pin shapes
+must be read from the top's LEF. The whole sign-off run of the partition
+(layout of commit 8e9be65's flow) measured 0.38% of static drop on ``VDD``
+at the typical corner, where the command takes it.
+The top measured 2.95% on ``VDD`` and 2.93% on ``VSS`` in its whole
+sign-off run (routed top of commit 19ad8e0's flow), over its 2% share.
+
+SRAM models
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - where
+     - count
+     - wrapper
+   * - ``fakeregfile_128x64``, two ports
+     - cell buffer, two groups of 16 in the top
+     - 32
+     - ``ewc_sram_2p``
+   * - ``fakeram7_128x64``, one port
+     - replay buffer, one a lane in each partition
+     - 32 (4 a partition)
+     - ``ewc_sram_1p``
+
+Both macros come from the ASAP7 platform. Their Liberty is typical only,
+and the constraints derate them by 10% early and late, so every timing
+figure and every Liberty view of the tile is an estimate. They have no
+layout, so the GDS holds them as empty cells and LVS treats them as black
+boxes. The simulator uses behavioural models of the project's own
+(``models/``), because the platform's are empty or have other ports.
+
+Views
+-----
+
+The Liberty views model the tile as one cell built on the partition's own
+Liberty. They do not contain the paths inside the partitions, and they do
+not give flat timing, so a common clock path of the top and a partition
+earns no credit through them. The lane window is therefore narrower through
+the views than flat. They are written in the functional mode only, and
+exceptions given with ``-through`` or ``-to`` are not carried into the
+model. The README lists each view with its make target.
+
+Open items
+----------
+
+The items below stand in the pending list of the sign-off configuration or
+as open rows of the Jesi-EWC design review. Each may change the views or a
+figure on this page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - top setup and hold
+     - The whole sign-off run of the routed top (commit 19ad8e0's flow)
+       missed setup by 49.9 ps at SS on 369 endpoints (the band pipeline of
+       port 0) and hold by 198.1 ps at SS and 139.8 ps at FF. Shift-mode
+       hold missed by 550.9 ps, because the partitions' trees got
+       ``scan_clk`` up to 1 ns apart (review row C4).
+   * - lane window at the top
+     - Through the partition's view the lanes missed by 37.7 ps in setup
+       and 41.0 ps in hold at SS, although the partition alone passes
+       (review rows R5 and C2).
+   * - lane pins without a top buffer
+     - The 2,080 lane and forwarded-clock outputs come straight from the
+       partitions, which the electrical check fails. A buffer of the top
+       would put the data about 50 ps behind its clock at SS.
+   * - top IR drop
+     - 2.95% on ``VDD`` against the top's 2% share, worst at group 1 bank 4
+       near the north edge (review rows R12 and C3).
+   * - clock insertion and skew
+     - ``core_clk`` reaches the registers 420.5 to 812.4 ps after the pin at
+       SS through the hierarchy against 645 ps, ``cfg_clk`` 664.5 to 782.0
+       ps against 765 ps, and the spread of ``core_clk`` through the
+       hierarchy is 302.0 ps against 120 ps (review row C1).
+   * - flat timing
+     - The hierarchy timed as one netlist missed setup by 25.8 ps and hold
+       by 200.0 ps at SS, hold by 140.0 ps at FF, and ``scan_clk`` hold by
+       up to 1,800 ps at SS in shift mode.
+   * - top checks that did not finish
+     - The sdc, constrained, exceptions and clocks checks of the top's
+       whole run ended on the command's time-out, and the levels check had
+       not judged the partition GDS that the top read. Both levels must be
+       judged again in one run.
+   * - die area
+     - The routed top is 398,091 um² (9.3:1) against the goal of
+       370,000 um². The new outline gives 363,596 um² (6.94:1).
+   * - partition route gate
+     - The project's own route gate reads lane 3 of the partition at
+       -1.6 ps at SS, where the sign-off command passes the same layout.
+   * - short TLPs
+     - One port alone with 20-byte TLPs reaches 14.4 GB/s against the bound
+       of one TLP a core cycle (review row R4).
+   * - SKP ordered sets and latency
+     - An SKP ordered set that falls due just ahead of a TLP adds 2 tx
+       cycles, 16.8 ns against the 15.9 ns cut-through limit, which is
+       taken without SKP ordered sets (review row F5).
+   * - stalled port in a group
+     - A port that stalls while streaming keeps one of its group's five
+       places, which costs throughput for the length of the stall (review
+       row S4).
+   * - routed timing of the band
+     - Settings, counters, ACK/NAK (review rows M4 and M5) and the crossbar
+       input registers (review row F7) pass in the testbench and placed
+       timing, and wait for a passing routed sign-off.
+   * - keep-out gaps
+     - The 10.368 um gaps beside the keep-out are not channels between
+       partitions, and the layout check names them so (review row C5).

@@ -157,4 +157,5 @@ Liberty is typical only, so every timing view is an estimate.
 - doc/models.rst: protocol models
 - doc/checks.rst: the project's own checks
 - doc/design_review.rst: review table
+- doc/integration.rst: integration notes for the switch that places the tile
 - runs/: the table of runs and a record of each run that decided something
