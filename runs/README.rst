@@ -183,4 +183,6 @@ misses core_clk at placement), top_timing.rst (how placed timing closed, and
 the top's clock tree, hold and first routes), arbiter_trial.rst (follow-on
 grants for review row R4, not merged), mutants.rst (the first mutant run),
 port_signoff.rst and port_closure.rst (the partition's first sign-off run and
-its closure).
+its closure), and for the three known risks risk_links.rst (the links round
+the keep-out), risk_read_mux.rst (the SRAM rows and the read mux) and
+risk_lane_outputs.rst (the lane window against the tx_clk insertion cap).
