@@ -8,10 +8,11 @@ include tools/synth.mk
 include tools/layout.mk
 -include tools/route.mk
 include tools/eqcheck.mk
+include tools/handoff.mk
 include scripts/checks.mk
 
 .PHONY: placed routed function mutants early layout-check reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails \
-  model ci ci-steps reports reports-fail signoff clean
+  model ci ci-run ci-steps reports reports-fail signoff handoff clean
 
 placed: ewc_port-placed ewc_top-placed
 
@@ -62,14 +63,35 @@ model:
 # both levels through detailed routing and GDS, the partition's views before the top
 routed: ewc_port-gds ewc_port-final-views ewc_top-gds
 
-CI_STEPS = function mutants routed route-gate-ewc_port route-gate-ewc_top route-gate-fails early layout-check \
+# the layout and the top's early check are the longest chain, so they come
+# first and take a free job before the shorter steps do
+CI_STEPS = routed early function mutants route-gate-ewc_port route-gate-ewc_top route-gate-fails layout-check \
   reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails eqcheck eqcheck-fails reports reports-fail \
   clock-report-fails flat-timing-fails
+CI_JOBS ?= 6
 
 ci-steps:
 	@echo $(words $(CI_STEPS))
 
-ci: $(CI_STEPS)
+# every step in one make, side by side where their inputs allow; make starts
+# no further step once one has failed, and fails
+ci:
+	$(MAKE) --no-print-directory --output-sync=target -j $(CI_JOBS) ci-run
+
+ci-run: $(CI_STEPS)
+
+# Steps that write the same report or folder run one after the other, and
+# the mutants follow a passing testbench. The checks of placed and routed
+# layouts take the checks' processors, not those of the layout that runs
+# beside them.
+ifneq ($(filter ci-run,$(MAKECMDGOALS)),)
+mutants: | function
+route-gate-fails: | route-gate-ewc_port
+scan-shift-fails: | scan-shift
+reports-fail: | reports
+ewc_port-check ewc_top-check layout-check-fails layout-channels-fails reports reports-fail: \
+  override private LAYOUT_CPUS = $(CHECK_CPUS)
+endif
 
 # lane skew and forwarded-clock spread of the routed partition at both corners
 REPORT = taskset -c $(LAYOUT_CPUS) openroad -no_splash -exit
@@ -96,6 +118,14 @@ signoff: routed
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# views for chip integration, each listed with its size; the target fails on
+# a view that is missing or empty
+handoff: $(HANDOFF_FILES)
+	@status=0; for file in $^; do \
+	  if [ -s $$file ]; then printf '%12d  %s\n' $$(stat -c %s $$file) $$file; \
+	  else echo "handoff: $$file is missing or empty"; status=1; fi; \
+	done; exit $$status
 
 clean:
 	rm -rf build/ewc_port build/ewc_top build/check
