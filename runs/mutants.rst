@@ -119,3 +119,77 @@ With the new resets run, the mutant check of a clean clone of commit
 6c973d7 (the CI steps, ``make mutants``) passed at both levels. The
 partition's survivors were 5, 9, 24 and 93, so 105 is killed; the top's were
 1, 11, 15 and 106.
+
+Survivors of the clean clone
+----------------------------
+
+The mutant check has no way to run one mutant alone, so each survivor of the
+clean clone of commit 6c973d7 was applied by hand to a copy of the RTL and the
+nine bench runs were simulated on it (Verilator, seed 1, as the bench check
+builds them). Partition mutants were applied to all eight ports.
+
+The top's control survivor 106 (``g_group[1].u_free_list.head_valid``'s load
+stuck at 1) shows only when group 1's free list runs empty and a cell is then
+released, which no run reached. The contention run now withholds every port's
+ACKs while 20-byte TLPs flow until the crossbar holds no credit, so both
+groups are full, and then lets the ports go. With the mutant the released
+cell goes into the list behind a stale head, a new cell overwrites one still
+queued, and the run fails::
+
+  ERROR port 1: TLP s1 p1 #60 (20 bytes) expected next from stream 1, first DW 64cb1e03 seen instead of a7ef047d
+
+The real RTL passes, with the buffer full 266.6 ns after the ACKs stop.
+
+The other survivors change no pin under the specified clocks and traffic, by
+a reading of the RTL. tests/cases/mutant_survivors_shadow.patch adds to a copy
+of the RTL each mutant's logic beside the original, fed from the same
+signals, with assertions on the condition that the reading rests on. All nine
+runs passed on that copy, with no assertion failing. Totals are over the nine
+runs and eight ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why no pin changes
+     - assertion run
+   * - top 1, ``u_cdc_fifo.rd_rst_n`` stuck at 1 in ``rd_gray``
+     - ``rd_gray`` keeps its value for the first tx cycle of a reset only.
+       The read side's reset comes at least 3.0 ns after the pin and the
+       write side's at most 2.84 ns after it, so the write side is already
+       in reset when the value differs.
+     - the write side never samples a differing ``rd_gray`` out of reset;
+       it differs in 75 tx cycles
+   * - top 11, ``u_acknak.msg_nak`` stuck at 1 while no message crosses
+     - the replay logic uses the flag only with a valid message
+     - the flag behind every accepted message is the original's (19,761
+       messages); ``msg_nak`` differs in 268,791 tx cycles
+   * - partition 5, ``tlp_dws_next[3]`` stuck at 1 into ``tlp_dws``
+     - at ``BEAT_W`` 512 a TLP of more than one piece starts with nothing
+       carried, and its first cell is two full pieces, so the first-cell
+       test reads 32 or 40 and decides the same
+     - every aligner output equal to the original's in 411,242 core cycles
+   * - top 15, ``piece_sop`` stuck at 1 in ``mark``
+     - at 512 a piece that does not start a TLP always completes its first
+       cell or ends it, so ``mark`` cannot rise for it
+     - the marks never differ
+   * - partition 24, ``u_aligner.mark`` stuck at 1
+     - every entry is held until the next cycle without a write, so the
+       crossing FIFO publishes each entry at most one core cycle late. The
+       cell gap keeps 0.45 ns of a 4 tx cycle budget and gains one core
+       cycle, because a TLP's first entry is published at the original time
+     - data, counts and takes equal to the original's, the published
+       pointer never more than one entry behind (behind in 66,350 of
+       411,081 differing cycles); the whole bench also passes with the
+       mutant applied
+   * - partition 9, the counter data gate enabled in every cycle
+     - the partition's counter data follows the counter while ``stat_ack``
+       is high, so a read returns a value taken a few cycles after the
+       snapshot. The specification fixes no snapshot time within the read,
+       so both values are correct at the pins.
+     - the data differs in 162 of 908 tx cycles with ``stat_ack`` high; the
+       whole bench passes with the mutant applied
+
+Not run: the mutant check itself after these changes, and the mutants 1, 5,
+11 and 15 applied alone to the whole bench (their shadows show the
+original's outputs).
