@@ -175,9 +175,10 @@ runs and eight ports.
      - the marks never differ
    * - partition 24, ``u_aligner.mark`` stuck at 1
      - every entry is held until the next cycle without a write, so the
-       crossing FIFO publishes each entry at most one core cycle late. The
-       cell gap keeps 0.45 ns of a 4 tx cycle budget and gains one core
-       cycle, because a TLP's first entry is published at the original time
+       crossing FIFO publishes each entry after a TLP's first one core cycle
+       late. The first entry is published at the original time, so the next
+       cell is published at most 5 core cycles (3.55 ns) after it, the gap
+       that the specification's cell gap bound already allows
      - data, counts and takes equal to the original's, the published
        pointer never more than one entry behind (behind in 66,350 of
        411,081 differing cycles); the whole bench also passes with the
