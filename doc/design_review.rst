@@ -233,9 +233,11 @@ model and the replay model (Jesi-EWC protocol models).
      - Settings, counters and ACK/NAK ran about 1,300 um from the east edge
        to port 0 within one 709 ps cycle.
      - minor
-     - Such signals are registered about every 400 um: ports 0 to 7 pass 4,
-       4, 3, 3, 2, 1, 1 and 0 band registers, placed by stage along the band
-       with a half step into the partition.
+     - Such signals are registered at least every 400 um, with a half step
+       into the partition. On the die of 1,588 um ports 0 to 7 pass 4, 4, 3,
+       3, 2, 2, 1 and 1 band registers, counted from the east edge to each
+       partition's west edge plus the band's height (Jesi-EWC
+       specification, Band).
      - placed and routed timing of ``ewc_top``, sign-off slack
      - open: placed timing of the band met at SS; routed sign-off still to
        pass
@@ -335,12 +337,17 @@ model and the replay model (Jesi-EWC protocol models).
        DW adds 2 tx cycles, so the worst latency becomes 11 core and 9 tx
        cycles, 16.8 ns against 15.9 ns.
      - minor
-     - None yet. The latency target holds with an SKP ordered set due at that
-       boundary.
+     - A due set whose boundary has the first DW of a TLP waiting on a
+       drained port follows that flit, once, so it waits at most one flit
+       and sets stay at most ``SKP_INTERVAL`` + 1 flits apart. Worst case
+       11 core and 7 tx cycles, 14.8 ns. A TLP that starts one flit after
+       one that put the set off still takes 16.8 ns, counted as traffic
+       ahead of it.
      - latency run, SKP case (``SKP_INTERVAL`` 4, arrival swept across the
        boundary)
-     - open: 15.791 ns at ``BEAT_W`` 512 (11 core and 8 tx cycles, the wait
-       for a DW slot not seen), 17.217 ns at 256
+     - open until that run passes. Before the fix the run gave 15.791 ns at
+       ``BEAT_W`` 512 (11 core and 8 tx cycles, the wait for a DW slot not
+       seen) and 17.217 ns at 256.
    * - F6
      - A one-cell TLP of two beats whose tail was carried to be packed with the
        next TLP ended up in that TLP's first entry, which is held until the
