@@ -932,15 +932,15 @@ module ewc_tb;
     for (int p = 0; p < 8; p++) begin
       $display("port %0d: %0d samples, worst %0.3f ns, arrival phases covered %b", p, partner[p].latency_samples,
                partner[p].worst_latency, partner[p].phase_bins);
-      $display("port %0d: %0d TLPs started right after an SKP ordered set, worst %0.3f ns", p,
-               partner[p].skp_samples, partner[p].worst_skp_latency);
+      $display("port %0d: %0d TLPs started at a boundary with an SKP ordered set due, worst %0.3f ns, %0d sets put off",
+               p, partner[p].skp_samples, partner[p].worst_skp_latency, partner[p].skp_put_offs);
       samples += partner[p].latency_samples;
       if (partner[p].worst_latency > worst)
         worst = partner[p].worst_latency;
       assert (partner[p].phase_bins == 8'hFF)
       else fail($sformatf("port %0d: arrival phases %b do not cover a flit", p, partner[p].phase_bins));
       assert (partner[p].skp_samples >= 5)
-      else fail($sformatf("port %0d: %0d TLPs started right after an SKP ordered set, expected at least 5", p,
+      else fail($sformatf("port %0d: %0d TLPs started at a boundary with an SKP ordered set due, expected at least 5", p,
                           partner[p].skp_samples));
     end
     assert (samples >= 96)

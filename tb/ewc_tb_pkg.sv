@@ -510,6 +510,15 @@ package ewc_tb_pkg;
     realtime skp_launch;
     bit after_skp;
     bit flit_after_skp;
+
+    // a due SKP ordered set put off behind the flit that starts a TLP on a drained port
+    bit skp_put_off;
+    bit skp_put_off_check;
+    int skp_put_offs;
+    bit put_off_drained;
+    bit last_dw58_nop;
+    bit flit_decoded;
+    logic [2047:0] decoded;
     real worst_skp_latency;
     int skp_samples;
 
@@ -542,6 +551,9 @@ package ewc_tb_pkg;
         scrambler[lane] = scramble_seed(lane);
       beat = 0;
       flits_since_skp = 0;
+      skp_put_off = 0;
+      skp_put_off_check = 0;
+      last_dw58_nop = 1;
       expected = 1;
       highest = SEQ_MOD;
       ack_sent = SEQ_MOD;
@@ -611,6 +623,7 @@ package ewc_tb_pkg;
             skp_check(1);
             skps++;
             skp_launch = launch;
+            skp_put_off = 0;
             flits_since_skp = 0;
             state = LINK_SKP_SECOND;
           end else begin
@@ -627,7 +640,9 @@ package ewc_tb_pkg;
             if (beat == 8) begin
               beat = 0;
               flits_since_skp++;
+              flit_decoded = 0;
               flit_done();
+              skp_after_flit();
             end
           end
         end
@@ -641,8 +656,42 @@ package ewc_tb_pkg;
       due = (settings.skp_interval != 0) && (flits_since_skp >= settings.skp_interval);
       if (is_skp && !due)
         fail($sformatf("port %0d: SKP after %0d flits, interval %0d", port, flits_since_skp, settings.skp_interval));
-      if (!is_skp && due)
-        fail($sformatf("port %0d: no SKP after %0d flits, interval %0d", port, flits_since_skp, settings.skp_interval));
+      if (!is_skp && due) begin
+        if (skp_put_off) begin
+          fail($sformatf("port %0d: no SKP after %0d flits, interval %0d, put off once already", port,
+                         flits_since_skp, settings.skp_interval));
+        end else begin
+          skp_put_off = 1;
+          skp_put_off_check = 1;
+          skp_put_offs++;
+          put_off_drained = last_dw58_nop;
+        end
+      end
+    endfunction
+
+    // a put-off set must have been followed by a new payload flit with TLP bytes in DW 0, after a flit other
+    // than a replayed one that ended in a NOP
+    function void skp_after_flit();
+      if (!flit_decoded) begin
+        skp_put_off_check = 0;
+        return;
+      end
+      if (skp_put_off_check) begin
+        string kind;
+        string ahead;
+        kind = "new";
+        if (previous_kind == FLIT_DUP)
+          kind = "replayed";
+        if (previous_kind == FLIT_IDLE)
+          kind = "idle";
+        ahead = put_off_drained ? "drained" : "full";
+        if (previous_kind != FLIT_NEW || decoded[31:0] == '0 || !put_off_drained)
+          fail($sformatf("port %0d: SKP put off behind a %s flit, DW 0 %08x, after a %s flit", port, kind,
+                         decoded[31:0], ahead));
+        skp_put_off_check = 0;
+      end
+      if (previous_kind != FLIT_DUP)
+        last_dw58_nop = decoded[32*58 +: 32] == '0;
     endfunction
 
     function void flit_done();
@@ -678,6 +727,8 @@ package ewc_tb_pkg;
 
       if (flit[8*239 +: 24] != '0)
         fail($sformatf("port %0d: DLP bytes 239 to 241 not zero", port));
+      decoded = flit;
+      flit_decoded = 1;
 
       if (flit[8*236 +: 8] == 8'h00) begin
         receive_idle(flit);
@@ -890,8 +941,8 @@ package ewc_tb_pkg;
               latency_samples++;
               if (latency > worst_latency)
                 worst_latency = latency;
-              // first DW in the beat right after an SKP ordered set
-              if (flit_after_skp && dw < 8) begin
+              // first DW in the first beat of a flit right after an SKP ordered set or ahead of a put-off one
+              if ((flit_after_skp || skp_put_off_check) && dw < 8) begin
                 skp_samples++;
                 if (latency > worst_skp_latency)
                   worst_skp_latency = latency;
