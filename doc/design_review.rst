@@ -345,9 +345,9 @@ model and the replay model (Jesi-EWC protocol models).
        ahead of it.
      - latency run, SKP case (``SKP_INTERVAL`` 4, arrival swept across the
        boundary)
-     - open until that run passes. Before the fix the run gave 15.791 ns at
-       ``BEAT_W`` 512 (11 core and 8 tx cycles, the wait for a DW slot not
-       seen) and 17.217 ns at 256.
+     - passed at ``BEAT_W`` 512, 14.769 ns (16.196 ns at 256, which fails).
+       Before the fix the run gave 15.791 ns at 512 (11 core and 8 tx
+       cycles, the wait for a DW slot not seen) and 17.217 ns at 256.
    * - F6
      - A one-cell TLP of two beats whose tail was carried to be packed with the
        next TLP ended up in that TLP's first entry, which is held until the

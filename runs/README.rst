@@ -181,6 +181,7 @@ the far partitions), fwd_clock_trial.rst (the forwarded clock's output cell
 and the lane buffers at the top), beat_width.rst (choice of BEAT_W), top_placement.rst (why the top
 misses core_clk at placement), top_timing.rst (how placed timing closed, and
 the top's clock tree, hold and first routes), arbiter_trial.rst (follow-on
-grants for review row R4, not merged), mutants.rst (the first mutant run),
+grants for review row R4, not merged), mutants.rst (the mutant runs and the survivors' findings), latency_skp.rst
+(the latency case with an SKP ordered set due),
 port_signoff.rst and port_closure.rst (the partition's first sign-off run and
 its closure).
