@@ -1167,6 +1167,22 @@ module ewc_tb;
     reg_expect(port_reg(6, 'h14), 32'(partner[6].replay_starts), "port 6 REPLAYS");
     for (int p = 0; p < 8; p++)
       reg_expect(port_reg(p, 'h10), 32'(partner[p].new_flits), $sformatf("port %0d FLITS", p));
+
+    // a set due at almost every boundary, with replays starting and short TLPs waiting on drained ports, so
+    // that a due set meets a replay and a waiting TLP at one boundary
+    for (int p = 0; p < 8; p++) begin
+      set_port(p, 64, 1, 1);
+      partner[p].corrupt_permille = 150;
+    end
+    #400.0;
+    repeat (2000) begin
+      for (int s = 0; s < 2; s++)
+        gen[s].push(new_tlp(s, $urandom_range(0, 7), 20, 0));
+      repeat (2) @(posedge core_clk);
+    end
+    for (int p = 0; p < 8; p++)
+      partner[p].corrupt_permille = 0;
+    drain(4000.0);
   endtask
 
   // ACK and NAK 64 or more ahead of AckD with the wrap between them, where the distance is the sum of the
