@@ -194,3 +194,19 @@ runs and eight ports.
 Not run: the mutant check itself after these changes, and the mutants 1, 5,
 11 and 15 applied alone to the whole bench (their shadows show the
 original's outputs).
+
+Merged SKP schedule
+-------------------
+
+``signoff run signoff/ewc_port.toml -j 2 --only mutants`` on commit e114de8,
+after the SKP put-off rule was merged, passed in 526 s::
+
+  PASS  mutants      2 of 2 items passed, 526 s
+
+Its survivors were 5, 9, 25 (the ``mark`` survivor above, renumbered), the
+control survivor 93, and 24, the put-off rule's ``!replay_due`` stuck at 1
+(``rtl/port/ewc_flit_tx.sv``, line 59). The replay run now ends with a set due
+at almost every boundary while replays start and short TLPs wait, and a copy
+of the RTL with that mutant fails it (``ERROR port 5: SKP put off behind a
+replayed flit``). The mutant check was not run again after that test, and the
+top's mutant check was not run on the merged RTL.
