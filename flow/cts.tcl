@@ -60,16 +60,22 @@ if {$level eq "ewc_port"} {
   set db [ord::get_db]
   set leaf_master [$db findMaster BUFx16f_ASAP7_75t_L]
   set scan_master [$db findMaster BUFx2_ASAP7_75t_L]
-  set lane_register [$db findMaster SDFHx1_ASAP7_75t_R]
-  set lane_driver [$db findMaster INVx4_ASAP7_75t_L]
+  set lane_register [$db findMaster $lane_register]
+  set lane_driver [$db findMaster $lane_driver]
   for {set lane 0} {$lane < 4} {incr lane} {
     set loads {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[string match "u_lane_tx.u_lane${lane}.lane_data*" $name]} {
         lappend loads [$inst findITerm CLK]
-      } elseif {$name eq "u_lane_tx.u_lane${lane}.u_fwd_clk.u_inv"} {
-        lappend loads [$inst findITerm A]
+      } elseif {[string match "u_lane_tx.u_lane${lane}.u_fwd_clk.*" $name]} {
+        set input [$inst findITerm A]
+        if {[$input getNet] ne "NULL"} {
+          set driver [driver_of [$input getNet]]
+          if {$driver eq "" || ![string match "u_lane_tx.u_lane${lane}.u_fwd_clk.*" [[$driver getInst] getName]]} {
+            lappend loads $input
+          }
+        }
       }
     }
     set root [[lindex $loads 0] getNet]

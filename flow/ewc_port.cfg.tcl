@@ -1,8 +1,9 @@
 set memory_cells {fakeram7_128x64}
 set block_cells {}
 
-# outline, with the width following the netlist until it is frozen
-set die_height 84.24
+# outline, frozen for the die of about 7:1
+set die_width 181.44
+set die_height 103.68
 set core_margin 1.08
 set target_utilization 64
 set placement_growth 1.12
@@ -14,6 +15,12 @@ set pin_layer M5
 set input_buffer BUFx4_ASAP7_75t_L
 set output_buffer BUFx4_ASAP7_75t_L
 set unbuffered_inputs {core_clk tx_clk}
+
+# lane output stage: the SLVT register's clock-to-output matches the two
+# hold buffers of the forwarded clock cell at SS and FF, and both leave
+# through the same inverter
+set lane_register SDFHx1_ASAP7_75t_SL
+set lane_driver INVx4_ASAP7_75t_L
 
 # replay memories
 set memory_halo 2.16
@@ -27,6 +34,14 @@ set supply_pin_layer M6
 
 # placement
 set tap_distance 25
+
+# the tx clock multiplexer stands at the tx_clk pin, so that the tree starts there
+set clock_root_cells {tx_clk u_tx_clk_mux.*}
+
+# each lane's output registers, output cells and forwarded clock cells in one
+# cluster over the lane's pins
+set lane_cluster_margin 1.5
+set lane_cluster_rows 16
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set timing_driven_nets 10
 set fast_clock_gates {u_link_rx.u_in_gate.u_icg ICGx1_ASAP7_75t_SL}

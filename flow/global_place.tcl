@@ -14,7 +14,8 @@ if {[info exists clock_root_cells]} {
     set site [[$row getSite] getWidth]
     set x0 [[$row getBBox] xMin]
     set x [expr {$x0 + round(([$box xCenter] - $x0) / double($site)) * $site}]
-    set y [expr {[[$block getCoreArea] yMax] - round(1.08 * $dbu)}]
+    set core [$block getCoreArea]
+    set y [expr {[$box yCenter] > [$core yCenter] ? [$core yMax] - round(1.08 * $dbu) : [$core yMin]}]
     foreach inst [$block getInsts] {
       if {[string match $pattern [$inst getName]]} {
         $inst setLocation $x $y
@@ -132,6 +133,45 @@ if {[info exists band_stage_registers]} {
     }
   }
   puts "band registers held in [dict size $regions] regions"
+}
+
+# each lane's output registers, the cells between them and its pins and its
+# forwarded clock cells in one cluster over those pins
+if {[info exists lane_cluster_rows]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set xs {}
+    set members {}
+    foreach bterm [$block getBTerms] {
+      if {![regexp "^lane${lane}_" [$bterm getName]]} {
+        continue
+      }
+      lappend xs [[$bterm getBBox] xCenter]
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend members [$iterm getInst]
+        }
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[string match "u_lane_tx.u_lane${lane}.lane_data*" [$inst getName]]
+          || [string match "u_lane_tx.u_lane${lane}.u_fwd_clk.*" [$inst getName]]} {
+        lappend members $inst
+      }
+    }
+    set margin [expr {round($lane_cluster_margin * $dbu)}]
+    set region [odb::dbRegion_create $block lane_$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [$core yMin] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[$core yMin] + $lane_cluster_rows * $row_height}]
+    foreach inst [lsort -unique $members] {
+      $region addInst $inst
+    }
+    puts "lane $lane: [llength [lsort -unique $members]] cells in its cluster"
+  }
 }
 
 global_placement -timing_driven -routability_driven -density $place_density \

@@ -48,10 +48,15 @@ if {$level eq "ewc_port"} {
   place_pin -pin_name tx_clk -layer $pin_layer -location [list [track_x [expr {$width / 2.0}] $pin_layer] 0] -force_to_die_boundary
   place_pin -pin_name tx_rst_n -layer $pin_layer -location [list [track_x [expr {$width / 2.0 + 1.0}] $pin_layer] 0] -force_to_die_boundary
 
-  set south [ports_matching {lane.* tx_clk tx_rst_n}]
+  # the core clock at the middle of the north edge, where the top's trunk
+  # arrives, and the scan clock beside it
+  place_pin -pin_name core_clk -layer $pin_layer -location [list [track_x [expr {$width / 2.0}] $pin_layer] $height] -force_to_die_boundary
+  place_pin -pin_name scan_clk -layer $pin_layer -location [list [track_x [expr {$width / 2.0 + 1.0}] $pin_layer] $height] -force_to_die_boundary
+
+  set placed [ports_matching {lane.* tx_clk tx_rst_n core_clk scan_clk}]
   set north {}
   foreach name [ports_matching {.*}] {
-    if {$name ni $south} {
+    if {$name ni $placed} {
       lappend north $name
     }
   }

@@ -1,12 +1,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # the clock port's driving cell would be counted into every arc of the
-# model, so the views are written from a copy of the constraints without it
+# model, so the views are written from a copy of the constraints without it.
+# The derates go too: the top derates the partition's arcs by 5% itself, and
+# a derate written into the model would be counted twice
 set original [open $::env(SDC)]
 set views_sdc $build_dir/views_final_$corner.sdc
 set copy [open $views_sdc w]
 foreach line [split [read $original] \n] {
-  if {![regexp {^\s*set_driving_cell} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_timing_derate)} $line]} {
     puts $copy $line
   }
 }

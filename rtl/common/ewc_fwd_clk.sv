@@ -3,23 +3,24 @@ module ewc_fwd_clk (
   output logic fwd_clk
 );
 
-  logic inverted;
-  logic delayed;
+  logic delayed_once;
+  logic delayed_twice;
 
-  // fixed cells kept by dont_touch: the two delay cells stand in for the lane register's
-  // clock-to-output, so that the forwarded clock leaves with its data
-  INVx2_ASAP7_75t_R u_inv (
-    .A(clk),
-    .Y(inverted)
-  );
-
+  // fixed cells kept by dont_touch: the two hold buffers stand in for the lane
+  // register's clock-to-output, and the inverter is the lane's own output cell,
+  // so that clock and data leave through the same cell into the same load
   HB1xp67_ASAP7_75t_R u_delay0 (
-    .A(inverted),
-    .Y(delayed)
+    .A(clk),
+    .Y(delayed_once)
   );
 
   HB1xp67_ASAP7_75t_R u_delay1 (
-    .A(delayed),
+    .A(delayed_once),
+    .Y(delayed_twice)
+  );
+
+  INVx4_ASAP7_75t_L u_out (
+    .A(delayed_twice),
     .Y(fwd_clk)
   );
 
