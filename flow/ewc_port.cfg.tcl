@@ -35,9 +35,6 @@ set supply_pin_layer M6
 # placement
 set tap_distance 25
 
-# the tx clock multiplexer stands at the tx_clk pin, so that the tree starts there
-set clock_root_cells {tx_clk u_tx_clk_mux.*}
-
 # each lane's output registers, output cells and forwarded clock cells in one
 # cluster over the lane's pins
 set lane_cluster_margin 1.5
