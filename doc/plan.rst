@@ -1030,13 +1030,24 @@ logic. They take 4 × 16.72 = 67 um of the partition's 162 um width.
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
 
-The link receiver and aligner fill the north part under the link pins, the
-crossing FIFO lies below them, and the transmit side fills the south half.
-The ``tx_clk`` multiplexer sits beside the ``tx_clk`` pin at the centre of
-the south edge, and the tree reaches each lane's output registers and
-``ewc_fwd_clk`` from one leaf. The SRAM read mux in the top and the CRC in
-the partition need LVT cells, and SLVT is kept for the few paths that need
-it, within 25% of cells.
+The partition is 181.44 by 103.68 um, 420 sites wide and 384 rows high, and
+its placed utilization is 59.9%, so the clock tree and repair bring it to
+about 64% when routed. ``core_clk`` enters at the middle of the north edge,
+where the top's trunk arrives, with ``scan_clk`` beside it, and ``tx_clk``
+at the middle of the south edge. The link receiver and aligner fill the
+north part under the link pins, the crossing FIFO lies below them, and the
+transmit side fills the south half, as the pins and the data flow place
+them. The four replay memories stand in a row 10.8 um above the south edge,
+one over each lane's pins, with their pin sides toward the middle.
+
+Each lane's output registers, their output inverters and its
+``ewc_fwd_clk`` are held in a region of 16 rows (4.3 um) over the lane's own
+pins, and hang on one clock buffer of their own. The lane register is the
+SLVT scan register and both the data and the forwarded clock leave through
+the same ``INVx4`` cell into the same load, so any buffer and wire that the
+top adds at the pins moves both alike. The SRAM read mux in the top and the
+CRC in the partition need LVT cells, and SLVT is kept for the few paths that
+need it, within 25% of cells.
 
 Power
 -----

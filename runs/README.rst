@@ -160,6 +160,27 @@ of each run that decided something is beside this table.
      - 0
      - 1,919.8 x 207.4 um
 
+   * - ``make ewc_port-gds``, commit 0625857 (outline 181.44 x 103.68 um, tx clock multiplexer at its pin)
+     - ewc_port
+     - GDS
+     - +12.6
+     - +40.0
+     - -97.4 (core to tx, route gate, 2 ends)
+     - +27.0 at SS
+     - not read
+     - 0
+     - 181.44 x 103.68 um, 59.9% placed
+   * - ``make ewc_port-gds``, commit 949008f (multiplexer left to the placer)
+     - ewc_port
+     - GDS
+     - +13.1
+     - +66.1
+     - 0 (route gate, four sessions)
+     - +27.3 at SS
+     - 3 at global route, 0 at detailed route
+     - 0
+     - 181.44 x 103.68 um
+
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
 home folder passed all 18 steps in 72 minutes, both levels built from
 synthesis to GDS on eight cores.
@@ -183,4 +204,5 @@ misses core_clk at placement), top_timing.rst (how placed timing closed, and
 the top's clock tree, hold and first routes), arbiter_trial.rst (follow-on
 grants for review row R4, not merged), mutants.rst (the first mutant run),
 port_signoff.rst and port_closure.rst (the partition's first sign-off run and
-its closure).
+its closure), port_outline.rst (the partition on the frozen outline, its lane
+stage and its views).
