@@ -1037,7 +1037,7 @@ where the top's trunk arrives, with ``scan_clk`` beside it, and ``tx_clk``
 at the middle of the south edge. The link receiver and aligner fill the
 north part under the link pins, the crossing FIFO lies below them, and the
 transmit side fills the south half, as the pins and the data flow place
-them. The four replay memories stand in a row 10.8 um above the south edge,
+them. The four replay memories stand in a row 13 um above the south edge,
 one over each lane's pins, with their pin sides toward the middle.
 
 Each lane's output registers, their output inverters and its

@@ -118,4 +118,6 @@ The core clock latency came down to 217 ps against about 180. The tx tree
 was not split to give the lane leaves a shorter branch, so the lane window
 through the view is still outside ±50 ps at SS. The whole sign-off run was
 not made on this layout, and the routed utilization was not read with
-``make clock-report``.
+``make clock-report``. ``signoff run signoff/ewc_port.toml -j 4 --only
+slack,electrical`` on it passed both checks, with +9.1 ps of setup slack and
++3.2 ps of hold slack.
