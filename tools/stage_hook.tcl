@@ -4,3 +4,18 @@
 if {$::level eq "ewc_top"} {
   set_signoff_parts -noise_cures 0
 }
+
+# the clock trunk's nets carry the clock_trunk rule and stay on the layers
+# that the level's settings give them, which the database does not keep
+proc keep_trunk_layers {} {
+  if {![info exists ::trunk_layers]} {
+    return
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      set_net_routing -layers $::trunk_layers [get_nets [$net getName]]
+    }
+  }
+}
+keep_trunk_layers
