@@ -179,6 +179,38 @@ if {[info exists cts_buffer_distance]} {
   lappend tree_options -distance_between_buffers $cts_buffer_distance
 }
 
+# a level with a trunk of its own gets trees only below the trunk's taps,
+# behind its clock gates and on the clocks that the trunk does not carry
+if {[info exists trunk_buffer]} {
+  source $flow_dir/clock_trunk.tcl
+  detailed_placement
+  foreach inst $trunk_cells {
+    $inst setPlacementStatus FIRM
+  }
+
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach {iterm net} $leaves {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    puts [format "trunk arrival %s %.1f to %.1f ps, slew %.1f ps" [get_full_name $pin] \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+  }
+  if {[info exists ::env(TRUNK_TRIAL)]} {
+    exit
+  }
+
+  set tree_nets $tap_nets
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend tree_nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  foreach name $trunk_other_roots {
+    lappend tree_nets [[[$block findInst $name] findITerm Y] getNet]
+  }
+  lappend tree_options -clk_nets [lmap net $tree_nets {$net getName}]
+}
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L {*}$tree_options \
   {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 
@@ -187,10 +219,15 @@ foreach {buffer memory} $memory_buffers {
   set levels [list [[$buffer findITerm A] getNet]]
   for {set up 0} {$up < 3} {incr up} {
     set driver [driver_of [lindex $levels end]]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || [[$driver getInst] isDoNotTouch]} {
       break
     }
-    lappend levels [[[$driver getInst] findITerm A] getNet]
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {[$net isDoNotTouch]} {
+      break
+    }
+    lappend levels $net
   }
   lappend memory_levels $buffer $memory $levels
 }
@@ -202,6 +239,77 @@ read_constraints
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# the top's registers are balanced to the partitions' registers, which the
+# clock reaches a partition's inner latency after its pin: a tap whose
+# registers come late takes the clock from an earlier point of the trunk, and
+# one whose registers come early gets delay cells ahead of its buffer
+if {[info exists trunk_buffer]} {
+  proc tap_arrivals {} {
+    set found {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+      set inst [$::block findInst [get_name [$pin instance]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      for {set depth 0} {$depth < 20 && [$net getName] ni $::tap_cells} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set pin_name [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]
+        set net [[[$driver getInst] findITerm $pin_name] getNet]
+      }
+      if {[$net getName] in $::tap_cells} {
+        dict lappend found [$net getName] [get_property $pin arrival_max_rise]
+      }
+    }
+    return [dict map {name arrivals} $found {expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}}]
+  }
+
+  # judged on global routes, because the placement estimate of the trunk
+  # differs from the routed one by up to 90 ps; a tap that comes late is
+  # left as it is, since moving it up the trunk unbalanced the partition pins
+  proc routed_estimate {} {
+    global_route
+    estimate_parasitics -global_routing
+  }
+  proc register_target {} {
+    set arrivals [lmap {iterm net} $::leaves {
+      get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+    }]
+    puts [format "partition pins at %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $::partition_clock_latency}]
+  }
+  routed_estimate
+  set target [register_target]
+
+  set delay_master [$db findMaster $tap_delay_buffer]
+  set delayed 0
+  dict for {name mean} [tap_arrivals] {
+    set steps [expr {max(0, int(round(($target - $mean) / $tap_delay_step)))}]
+    set tap [driver_of [$block findNet $name]]
+    set input [[$tap getInst] findITerm A]
+    for {set step 0} {$step < $steps} {incr step} {
+      set net [odb::dbNet_create $block ${name}_delay$step]
+      $net setSigType CLOCK
+      set cell [odb::dbInst_create $block $delay_master ${name}_delay$step]
+      [$cell findITerm Y] connect $net
+      set source [$input getNet]
+      move_sink $input $net
+      move_sink [$cell findITerm A] $source
+      $cell setLocation {*}[[$tap getInst] getLocation]
+      $cell setPlacementStatus PLACED
+      $cell setDoNotTouch 1
+    }
+    incr delayed $steps
+    puts [format "tap %s: registers at %.1f ps, target %.1f ps, %d delay cells" $name $mean $target $steps]
+  }
+  puts "taps: $delayed delay cells"
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # each memory then moves up the tree to the level that leaves the most setup
 # slack on the worse of its write and read sides: read data comes about

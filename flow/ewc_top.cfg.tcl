@@ -57,6 +57,11 @@ set scan_pins_follow_chains 0
 set scan_chains 16
 set scan_hops_by_gate 1
 
+# the cfg divider takes the core clock at a trunk leaf, ahead of the other
+# registers, so its scan bit leaves through a lockup latch
+set scan_lockup_after {^u_cfg_clk_div\.divider}
+set lockup_latch_cell DLLx1_ASAP7_75t_R
+
 # band pipelines towards each partition, by direction
 set band_stage_registers {
   forward {^g_band\\\[([0-9]+)\\\]\.u_ctrl_pipe\.u_forward\.g_stage\\\[([0-9]+)\\\]\.}
@@ -97,5 +102,33 @@ set clock_root_cells {core_clk u_core_clk_mux.*}
 # the builder's short steps
 set cts_buffer_distance 150
 
+# core clock trunk: an H-tree of SLVT buffers along the foot of the band from
+# the root multiplexer to every partition pin, on wide M6 and M7 wires; the
+# top's sinks hang on taps at its leaves, one for gates and one for registers
+# on each side of a leaf
+set trunk_root u_core_clk_mux.u_mux
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set tap_buffer BUFx16f_ASAP7_75t_L
+set trunk_offset 4.32
+set trunk_repeater_distance 240
+set trunk_layers M6-M7
+set trunk_ndr {-width {M6:M7 *2} -spacing {M6:M7 *2}}
+set tap_cell {400 400}
+set trunk_other_roots {u_cfg_clk_mux.u_mux}
+
+# the cfg divider sits on a leaf itself, so that cfg_clk keeps within 765 ps
+set trunk_early_sinks {^u_cfg_clk_div\.divider}
+
+# scan_clk runs down a copy of the trunk 2.16 um above it
+set scan_clock_port scan_clk
+set scan_trunk_offset 2.16
+
+# the partition's core_clk latency from its pin, which its timing view gives,
+# and the delay cells that bring early taps to it
+set partition_clock_latency 235
+set tap_delay_buffer BUFx2_ASAP7_75t_L
+set tap_delay_step 18
+
 # fillers only where they join cells to a tap
 set fill_to_taps 1
+
