@@ -50,6 +50,21 @@ proc net_of {iterm name} {
   return $net
 }
 
+# a register that the clock tree reaches early hands its scan bit on
+# through a latch that is open while its clock is low, so that the next
+# register, clocked later, takes the bit half a cycle after it changed
+proc lockup_latch {inst data} {
+  set name [$inst getName]_lockup
+  set latch [odb::dbInst_create $::block [[ord::get_db] findMaster $::lockup_latch_cell] $name]
+  set output [odb::dbNet_create $::block $name]
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect [[$inst findITerm CLK] getNet]
+  [$latch findITerm Q] connect $output
+  $latch setLocation {*}[$inst getLocation]
+  $latch setPlacementStatus PLACED
+  return $output
+}
+
 # group the scan registers by clock tree
 set domains {}
 foreach inst [$block getInsts] {
@@ -127,6 +142,9 @@ foreach root [lsort [dict keys $domains]] {
     foreach inst $ordered {
       [$inst findITerm SI] connect $previous
       set previous [net_of [$inst findITerm QN] "scan_chain${chain}_$index"]
+      if {[info exists scan_lockup_after] && [regexp $scan_lockup_after [$inst getName]]} {
+        set previous [lockup_latch $inst $previous]
+      }
       incr index
     }
 
