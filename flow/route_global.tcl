@@ -32,4 +32,9 @@ report_stage 10_groute
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded
 
+# netlist and routed estimates of the stage, for timing through the hierarchy
+# before detailed routing
+write_verilog $build_dir/10_groute.v
+estimate_parasitics -global_routing -spef_file $build_dir/10_groute.spef
+
 save_stage 10_groute
