@@ -62,11 +62,6 @@ set scan_hops_by_gate 1
 set scan_lockup_after {^u_cfg_clk_div\.divider}
 set lockup_latch_cell DLLx1_ASAP7_75t_R
 
-# the cfg divider takes the core clock at a trunk leaf, ahead of the other
-# registers, so its scan bit leaves through a lockup latch
-set scan_lockup_after {^u_cfg_clk_div\.divider}
-set lockup_latch_cell DLLx1_ASAP7_75t_R
-
 # band pipelines towards each partition, by direction
 set band_stage_registers {
   forward {^g_band\\\[([0-9]+)\\\]\.u_ctrl_pipe\.u_forward\.g_stage\\\[([0-9]+)\\\]\.}
