@@ -42,6 +42,11 @@ what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every access completes with OKAY, also to an unmapped address (Jesi-EWC interface, AXI4-Lite registers)"
 
+[[allow]]
+what = "latch"
+names = ["u_cfg_clk_div.divider$_DFF_P__lockup"]
+reason = "lockup latch on the scan chain after the cfg divider, which the core clock trunk reaches ahead of the register after it, so that this register takes the bit half a cycle after it changed"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
