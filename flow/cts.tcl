@@ -292,7 +292,7 @@ if {[info exists trunk_buffer]} {
     set tap [driver_of [$block findNet $name]]
     set input [[$tap getInst] findITerm A]
     for {set step 0} {$step < $steps} {incr step} {
-      set net [odb::dbNet_create $block ${name}_delay$step]
+      set net [odb::dbNet_create $block ${name}_delay${step}_out]
       $net setSigType CLOCK
       set cell [odb::dbInst_create $block $delay_master ${name}_delay$step]
       [$cell findITerm Y] connect $net
