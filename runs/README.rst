@@ -159,6 +159,16 @@ of each run that decided something is beside this table.
      - 1 after repair, 0 at detailed route
      - 0
      - 1,919.8 x 207.4 um
+   * - ``make build/ewc_top/10_groute.odb``, commit e628b0a (clock trunk, partition stand-in)
+     - ewc_top
+     - global route
+     - -29.0
+     - met
+     - -1,919 (core_clk)
+     - -36.5 at SS (131 endpoints)
+     - 5
+     - not run
+     - 1,588.0 x 229.0 um
 
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
 home folder passed all 18 steps in 72 minutes, both levels built from
@@ -177,7 +187,8 @@ of clock latency at the reference register into the 709 ps bound, and
 port_closure.rst records how both were closed.
 
 Records: top_clock_tree.rst (the top's clock tree options and the trunk to
-the far partitions), fwd_clock_trial.rst (the forwarded clock's output cell
+the far partitions), top_clock_trunk.rst (the top's own clock trunk, its
+trial and the shift-mode distribution), fwd_clock_trial.rst (the forwarded clock's output cell
 and the lane buffers at the top), beat_width.rst (choice of BEAT_W), top_placement.rst (why the top
 misses core_clk at placement), top_timing.rst (how placed timing closed, and
 the top's clock tree, hold and first routes), arbiter_trial.rst (follow-on
