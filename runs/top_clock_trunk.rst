@@ -217,8 +217,13 @@ Open
   divider needs a trunk point one node earlier.
 - The scan ports are still timed against the mean arrival of every scan_clk
   register, not against the registers that they reach.
-- Flat timing of the hierarchy was started in shift mode at SS on this
-  database and did not finish in this round, so the shift-mode hold and the
-  cfg divider's scan hop (-198 ps at SS and -140 ps at FF before) are not
-  judged yet. Detailed routing, extraction and the sign-off command were not
-  run on the trunk, whose wires were checked on global routes only.
+- Flat timing in shift mode at SS (``CORNER=slow SIGNOFF_MODE=shift
+  sta -no_splash -exit scripts/flat_timing.tcl`` with the same netlist and
+  parasitics) meets setup and misses hold by -93.9 ps on 2,456 endpoints,
+  against -1.8 ns before. The worst path runs from a cfg_clk register
+  (``u_regs.toggle[5]``, clock at 757 ps) into a core register behind a
+  late gate tap (clock at 980 ps), so it closes with the late taps. Flat
+  timing in the functional mode and at FF, the cfg divider's scan hop at FF
+  and hold repair on this tree were not run in this round.
+- Detailed routing, extraction and the sign-off command were not run on the
+  trunk, whose wires were checked on global routes only.
