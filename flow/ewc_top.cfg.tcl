@@ -3,7 +3,7 @@ set block_cells {ewc_port}
 
 # outline around the partition row; channels stay under the 10 um limit after the 0.432 um snap
 set band_height 120.96
-set partition_bottom 2.16
+set partition_bottom 4.32
 set partition_channel 9.504
 set keepout_width 50
 set keepout_height 40
