@@ -48,10 +48,8 @@ if {[info exists input_buffer]} {
 }
 
 # outputs that the scan stitch joined straight to a register get a buffer
-# at their pin too, and so do the partitions' outputs but for the lanes and
-# forwarded clocks, which keep the partition's own output cells: these are
-# matched only at the pin load of the specification, and a buffer's lighter
-# load would speed the forwarded clock's cell more than the data's
+# at their pin too, and so do the partitions' outputs
+set lane_buffers {}
 if {[info exists output_buffer]} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $output_buffer]
@@ -68,8 +66,7 @@ if {[info exists output_buffer]} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]
-        || ([[[$driver getInst] getMaster] isBlock] && [regexp $unbuffered_outputs [$bterm getName]])} {
+    if {$driver eq "" || [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     set name [string map {[ _ ] _} [$bterm getName]]
@@ -89,9 +86,37 @@ if {[info exists output_buffer]} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $net setDoNotTouch 1
+    if {[[[$driver getInst] getMaster] isBlock] && [regexp $lane_outputs [$bterm getName]]} {
+      $source setDoNotTouch 1
+      $buffer setDoNotTouch 1
+      lappend lane_buffers [list [$pin xCenter] $buffer]
+    }
     incr added
   }
-  puts "$added output buffers"
+  puts "$added output buffers, [llength $lane_buffers] of them on lanes"
+
+  # every lane buffer straight above its die pin, in the strip under the
+  # partition; neighbours take the lowest rows in turn, because the pins
+  # stand closer than one buffer is wide
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set strip_top [$core yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $block_cells} {
+      set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+    }
+  }
+  if {[llength $lane_buffers] > 0 && [$core yMin] + $lane_buffer_rows * $row_height > $strip_top} {
+    error "the strip under the partitions has fewer than $lane_buffer_rows rows for the lane buffers"
+  }
+  set order 0
+  foreach item [lsort -integer -index 0 $lane_buffers] {
+    lassign $item pin_x buffer
+    set x [expr {$pin_x - [$master getWidth] / 2}]
+    set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}]
+    $buffer setLocation $x [expr {[$core yMin] + ($order % $lane_buffer_rows) * $row_height}]
+    incr order
+  }
 }
 
 # a clock gate whose enable comes straight from a pin takes a faster
@@ -110,6 +135,9 @@ if {[info exists placement_repair_timing] && $placement_repair_timing} {
 }
 detailed_placement
 optimize_mirroring
+foreach item $lane_buffers {
+  [lindex $item 1] setPlacementStatus FIRM
+}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -75,11 +75,14 @@ set band_region_height 4.32
 # long band wires are buffered for timing at placement, ahead of the clock tree
 set placement_repair_timing 1
 
-# every input has a buffer of its own at its pin, but for the clocks
+# every port has a buffer of its own at its pin, but for the core and scan
+# clocks, whose trees start at the pin; a tx_clk buffer and every lane
+# buffer stand in the strip under their partition
 set input_buffer BUFx4_ASAP7_75t_L
 set output_buffer BUFx4_ASAP7_75t_L
-set unbuffered_inputs {core_clk scan_clk tx_clk0 tx_clk1 tx_clk2 tx_clk3 tx_clk4 tx_clk5 tx_clk6 tx_clk7}
-set unbuffered_outputs {^phy[0-9]+_lane[0-9]+_(data\[[0-9]+\]|fwd_clk)$}
+set unbuffered_inputs {core_clk scan_clk}
+set lane_outputs {^phy[0-9]+_lane[0-9]+_(data\[[0-9]+\]|fwd_clk)$}
+set lane_buffer_rows 3
 
 # the scan enable reaches the link registers along the whole band
 set repair_scan_enable 1

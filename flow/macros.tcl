@@ -101,10 +101,51 @@ if {$level eq "ewc_port"} {
   }
 }
 
-# taps, with rows kept clear of every macro by its halo
+# taps, with rows kept clear of every macro by its halo; at the top the
+# partitions' south side keeps its rows, which hold the top's lane and
+# tx_clk buffers
+proc cut_rows_in {x0 y0 x1 y1} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_y [$box yMin]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    odb::dbRow_destroy $row
+    set west [expr {max(0, ($x0 - $row_x0) / $site_width)}]
+    if {$west > 0} {
+      odb::dbRow_create $::block ${name}_w $site $row_x0 $row_y $orient HORIZONTAL $west $site_width
+    }
+    set east_x [expr {$row_x0 + int(ceil(double($x1 - $row_x0) / $site_width)) * $site_width}]
+    set east [expr {($row_x1 - $east_x) / $site_width}]
+    if {$east > 0} {
+      odb::dbRow_create $::block ${name}_e $site $east_x $row_y $orient HORIZONTAL $east $site_width
+    }
+  }
+}
+
+set row_halo_y $memory_halo
+if {$block_cells ne ""} {
+  set halo [expr {round($memory_halo * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set south [expr {[[$inst getMaster] getName] in $block_cells ? [$box yMin] : [$box yMin] - $halo}]
+    cut_rows_in [expr {[$box xMin] - $halo}] $south [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  }
+  set row_halo_y 0
+}
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $memory_halo -halo_width_y $memory_halo
+  -halo_width_x $memory_halo -halo_width_y $row_halo_y
 
 if {[info exists strips]} {
   foreach strip $strips {
