@@ -109,17 +109,41 @@ proc check_utilization {} {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $area / $core_area}]
-  # the placed level keeps room below the target for its clock tree and hold
-  # repair; the routed figure is the clock report's
-  if {[info exists ::target_utilization]} {
-    if {$utilization > $::target_utilization + $::utilization_tolerance} {
-      fail [format "utilization %.1f%% placed, above the target of %s%% (within %s)" $utilization \
-        $::target_utilization $::utilization_tolerance]
-    } else {
-      pass [format "utilization %.1f%% placed, at most %s%%" $utilization $::target_utilization]
-    }
-  } else {
+  if {![info exists ::target_utilization]} {
     pass [format "utilization %.1f%% (no target at this level)" $utilization]
+    return
+  }
+
+  # the routed partition must hold its target both ways, because the top's
+  # outline was sized from it; the placed level only keeps room below it
+  # for its clock tree and hold repair
+  if {$::stage eq "routed"} {
+    if {abs($utilization - $::target_utilization) > $::routed_tolerance} {
+      fail [format "utilization %.1f%% routed, not within %s points of %s%%" $utilization \
+        $::routed_tolerance $::target_utilization]
+    } else {
+      pass [format "utilization %.1f%% routed, within %s points of %s%%" $utilization \
+        $::routed_tolerance $::target_utilization]
+    }
+  } elseif {$utilization > $::target_utilization + $::utilization_tolerance} {
+    fail [format "utilization %.1f%% placed, above the target of %s%% (within %s)" $utilization \
+      $::target_utilization $::utilization_tolerance]
+  } else {
+    pass [format "utilization %.1f%% placed, at most %s%%" $utilization $::target_utilization]
+  }
+}
+
+proc check_aspect {} {
+  if {$::block_cells eq ""} {
+    return
+  }
+  set ratio [expr {double([$::die dx]) / [$::die dy]}]
+  lassign $::aspect_range low high
+  set text [format "die %.3f x %.3f um, %.2f:1" [um [$::die dx]] [um [$::die dy]] $ratio]
+  if {$ratio < $low || $ratio > $high} {
+    fail "$text, outside $low to $high"
+  } else {
+    pass "$text, within $low to $high"
   }
 }
 
@@ -190,8 +214,9 @@ proc check_keepout {} {
   }
 }
 
-# gaps between neighbouring partitions; the space that holds the keep-out is
-# no channel, so its two sides are only reported
+# gaps between neighbouring partitions; the two gaps beside the keep-out
+# are the keep-out's own and no channels, but each must keep the partition's
+# halo clear of it
 proc check_channels {} {
   if {$::block_cells eq ""} {
     return
@@ -222,10 +247,16 @@ proc check_channels {} {
       incr wrong
       continue
     }
-    if {$x0 <= $keep_x0 && $x1 >= $keep_x1} {
+    if {$x0 < $keep_x1 && $x1 > $keep_x0} {
       incr beside
-      set keepout_sides [format "%s stand %.2f and %.2f um from the keep-out" $names \
-        [um [expr {$keep_x0 - $x0}]] [um [expr {$x1 - $keep_x1}]]]
+      set gaps [list [um [expr {$keep_x0 - $x0}]] [um [expr {$x1 - $keep_x1}]]]
+      set keepout_sides [format "keep-out gaps %.3f um west and %.3f um east" {*}$gaps]
+      foreach gap $gaps side {west east} {
+        if {$gap < $::memory_halo} {
+          fail [format "keep-out gap %s of %s is %.3f um, less than the halo of %s um" $side $names $gap $::memory_halo]
+          incr wrong
+        }
+      }
       continue
     }
     lappend widths [format %.2f [um [expr {$x1 - $x0}]]]
@@ -239,7 +270,8 @@ proc check_channels {} {
     incr wrong
   }
   if {$wrong == 0} {
-    pass "channels of [join $widths {, }] um, within $::channel_limit um; $keepout_sides"
+    pass "channels of [join $widths {, }] um, within $::channel_limit um"
+    pass $keepout_sides
   }
 }
 
@@ -531,8 +563,11 @@ proc main {} {
     }
   }
   set ::channel_limit 10.0
+  set ::aspect_range {6.5 7.5}
+  set ::stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
   uplevel #0 [list source $settings]
   set ::utilization_tolerance 1.0
+  set ::routed_tolerance 2.0
 
   set platform $::env(FLOW_HOME)/platforms/asap7
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -550,7 +585,14 @@ proc main {} {
   set ::dbu [$::block getDbUnitsPerMicron]
   set ::die [$::block getDieArea]
 
+  # a test case may change the outline as read
+  if {[info exists ::env(OUTLINE_CASE)]} {
+    uplevel #0 [list source $::env(OUTLINE_CASE)]
+    set ::die [$::block getDieArea]
+  }
+
   check_utilization
+  check_aspect
   check_keepout
   check_channels
   check_pins

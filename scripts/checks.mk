@@ -83,3 +83,22 @@ layout-channels-fails: build/ewc_top/8_placed.odb
 	status=0; LEVEL=ewc_top DEF=build/ewc_top/8_placed.def BLOCK_LEF=$(ewc_top_BLOCK_LEF) \
 	  SETTINGS=tests/cases/layout_top_channel_8um.cfg.tcl $(CHECK) >build/check/layout_channels_fails.log 2>&1 \
 	  || status=$$?; test $$status -ne 0 && grep -q '^FAIL channel between' build/check/layout_channels_fails.log
+
+# the routed partition against its utilization target, both ways
+.PHONY: ewc_port-routed-check layout-outline-fails
+ewc_port-routed-check: build/ewc_port/final.def
+	LEVEL=ewc_port STAGE=routed DEF=build/ewc_port/final.def $(CHECK)
+
+# the layout check must refuse the frozen trial's 9.3:1 die, a partition
+# 1 um from the keep-out, and a routed partition widened by a tenth
+layout-outline-fails: build/ewc_top/8_placed.odb build/ewc_port/final.def
+	mkdir -p build/check
+	status=0; LEVEL=ewc_top DEF=build/ewc_top/8_placed.def BLOCK_LEF=$(ewc_top_BLOCK_LEF) \
+	  OUTLINE_CASE=tests/cases/layout_top_outline_9to1.tcl $(CHECK) >build/check/layout_aspect_fails.log 2>&1 \
+	  || status=$$?; test $$status -ne 0 && grep -q '^FAIL die .*, outside 6.5 to 7.5' build/check/layout_aspect_fails.log
+	status=0; LEVEL=ewc_top DEF=build/ewc_top/8_placed.def BLOCK_LEF=$(ewc_top_BLOCK_LEF) \
+	  OUTLINE_CASE=tests/cases/layout_top_keepout_gap_1um.tcl $(CHECK) >build/check/layout_keepout_gap_fails.log 2>&1 \
+	  || status=$$?; test $$status -ne 0 && grep -q '^FAIL keep-out gap east' build/check/layout_keepout_gap_fails.log
+	status=0; LEVEL=ewc_port STAGE=routed DEF=build/ewc_port/final.def \
+	  OUTLINE_CASE=tests/cases/layout_port_routed_wide.tcl $(CHECK) >build/check/layout_routed_fails.log 2>&1 \
+	  || status=$$?; test $$status -ne 0 && grep -q '^FAIL utilization .* routed, not within 2.0 points' build/check/layout_routed_fails.log
