@@ -102,8 +102,8 @@ if {$level eq "ewc_port"} {
 }
 
 # taps, with rows kept clear of every macro by its halo; at the top the
-# partitions' south side keeps its rows, which hold the top's lane and
-# tx_clk buffers
+# partitions' south side keeps all its rows but the one that abuts the
+# partition, whose rail would lie on the partition's own M1 and M2
 proc cut_rows_in {x0 y0 x1 y1} {
   foreach row [$::block getRows] {
     set box [$row getBBox]
@@ -133,12 +133,13 @@ proc cut_rows_in {x0 y0 x1 y1} {
 set row_halo_y $memory_halo
 if {$block_cells ne ""} {
   set halo [expr {round($memory_halo * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
-    set south [expr {[[$inst getMaster] getName] in $block_cells ? [$box yMin] : [$box yMin] - $halo}]
+    set south [expr {[$box yMin] - ([[$inst getMaster] getName] in $block_cells ? $row_height : $halo)}]
     cut_rows_in [expr {[$box xMin] - $halo}] $south [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
   }
   set row_halo_y 0
