@@ -38,7 +38,7 @@ early: build/ewc_port/8_placed.def build/ewc_top/8_placed.def ewc_port-final-vie
 	done
 
 # floorplan and scan targets of the placed levels, and the check seen to fail
-layout-check: ewc_port-check ewc_top-check layout-check-fails layout-channels-fails
+layout-check: ewc_port-check ewc_top-check ewc_port-routed-check layout-check-fails layout-channels-fails layout-outline-fails
 
 reset-xcheck:
 	scripts/reset_xcheck.sh
@@ -71,15 +71,16 @@ ci-steps:
 
 ci: $(CI_STEPS)
 
-# lane skew and forwarded-clock spread of the routed partition at both corners
-REPORT = taskset -c $(LAYOUT_CPUS) openroad -no_splash -exit
-reports: build/ewc_port/final.def
+# lane skew and forwarded-clock spread at the top's pins, flat through
+# every partition copy, at both corners
+REPORT = taskset -c $(LAYOUT_CPUS) sta -threads 2 -no_splash -exit
+reports: $(FLAT_INPUTS)
 	for corner in slow fast; do \
 	  CORNER=$$corner $(REPORT) scripts/lane_skew.tcl || exit 1; \
 	done
 
 # the lane report must refuse a window tightened to 10 ps
-reports-fail: build/ewc_port/final.def
+reports-fail: $(FLAT_INPUTS)
 	! CORNER=slow LIMITS=tests/cases/lane_window_10ps.tcl $(REPORT) scripts/lane_skew.tcl
 
 # every level rebuilt to GDS, the sign-off command on the partition and then
