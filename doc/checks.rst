@@ -31,7 +31,11 @@ targets are in ``scripts/checks.mk``.
    * - ``layout-check``
      - ``scripts/check_layout.tcl``
      - openroad
-     - the level's ``8_placed.def``
+     - the level's ``8_placed.def``, the partition's ``final.def``
+   * - ``reports``
+     - ``scripts/lane_skew.tcl``
+     - sta
+     - as flat timing
 
 The route gate, flat timing and the clock report read ``signoff/pending``,
 where a known miss is listed with a key and its reason. The route gate accepts negative slack of a
@@ -184,13 +188,77 @@ runs every scope at both corners in functional mode. ``make
 clock-report-fails`` holds the partition's tx_clk to 200 ps, and ``make
 clock-hierarchy-fails`` the hierarchy's skew to 20 ps.
 
-Channels
---------
+Outline and channels
+--------------------
 
-``scripts/check_layout.tcl`` measures the gap between each pair of
-neighbouring partitions of the placed top and fails one wider than 10 um or
-an overlap. The space between ports 3 and 4 holds the keep-out and is no
-channel, so its two sides are reported only. The check fails unless the
-keep-out lies between exactly one pair. It runs in ``make layout-check``,
-beside ``make layout-channels-fails``, which runs it on the placed top with
-channels limited to 8 um.
+``scripts/check_layout.tcl`` reads the placed level's DEF and holds it to the
+floorplan and scan targets. Its outline rules are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - level
+     - fails on
+   * - aspect
+     - top
+     - a die outside 6.5:1 to 7.5:1
+   * - channels
+     - top
+     - a gap between neighbouring partitions wider than 10 um, an overlap,
+       or a keep-out that does not lie between exactly one pair
+   * - keep-out gaps
+     - top
+     - a gap between port 3 or port 4 and the keep-out narrower than the
+       partition's 2.16 um halo
+   * - utilization, placed
+     - partition
+     - more than 1 point above 64%
+   * - utilization, routed
+     - partition
+     - more than 2 points from 64%, either way (``STAGE=routed`` on
+       ``final.def``)
+
+The gaps beside the keep-out are the keep-out's own and are not channels,
+so the 10 um limit does not apply to them. ``make layout-check`` runs the
+check on both placed levels and on the routed partition
+(``ewc_port-routed-check``). ``make layout-channels-fails`` runs it on the
+placed top with channels limited to 8 um. ``make layout-outline-fails`` runs
+it three times on a bad outline from ``tests/cases/``, which the check
+sources after reading the DEF (``OUTLINE_CASE``): the trial outline of RTL
+freeze (9.26:1), port 4 moved to 1 um from the keep-out, and the routed
+partition widened by a tenth (57.2%).
+
+Lane skew
+---------
+
+``scripts/lane_skew.tcl`` is the per-lane report of the acceptance. It
+reads the hierarchy as flat timing does (the top's netlist and each copy's
+partition netlist with their SPEF files) and times every lane of every port
+at the top's pins, through the top's lane buffers. For each lane it gives the
+earliest and latest data bit against the forwarded clock's falling edge,
+with the timer's common-path credit, and fails a bit outside ±50 ps. For each
+port it gives the spread of the four forwarded clocks' falling edges at the
+pins and fails one over 80 ps. The flat netlist gives no common point of
+the four clock paths inside the partition, so the spread takes no credit for
+the shared tree and is an upper bound. ``make reports`` runs it at SS and
+FF, and ``make reports-fail`` shows it refusing a window of 10 ps.
+``TOP_NETLIST`` with ``TOP_SPEF=none`` reports a placed top, marked
+``_unrouted`` in the file name.
+
+Static IR at placement
+----------------------
+
+``scripts/static_ir.tcl`` runs the static drop of VDD and VSS on a placed
+DEF of the top, fed at its supply pins, with the SRAMs at 2.0 mW each, the
+partitions at their own sign-off's power (``PARTITION_MW``, 36.2 mW) and the
+top's cells at the timer's default activity. Layer resistances are taken
+from the platform's extraction figures per micron of minimum width, since
+the technology LEF has none. ``SOURCES=edges`` with ``EDGE_UM`` cuts each
+supply pin to its ends at the north and south edges. It fails when either
+net cannot be analysed. It is an estimate for choosing the grid, not a
+check, and the sign-off's ir check judges the routed top.
+
+    LEVEL=ewc_top BUILD_DIR=build/ewc_top CORNER=typical SDC=constraints/ewc_top.sdc \
+      BLOCK_LEF=build/ewc_port/final/ewc_port.lef BLOCK_LIB=build/ewc_port/final/ewc_port_slow.lib \
+      DEF=build/ewc_top/8_placed.def openroad -exit scripts/static_ir.tcl

@@ -899,6 +899,46 @@ partition sized for 64% routed it is 1,919.8 um wide and 207.4 um high,
 die's edge are spaced by the partitions, so the wider partition makes the die
 wider, not taller. The keep-out is a hard blockage for cells and routing on every layer.
 
+The closure outline keeps the partition's area and turns its shape, so that
+the die comes to about 7:1. The partition is 181.44 by 103.68 um (420
+sites of 0.432 um by 384 rows of 0.27 um, 18,812 um²). Its lower edge
+stands at y = 4.32 um, above a strip of rows for the top's lane buffers, and
+the band above it is 120.96 um high, so the die is 4.32 + 103.68 + 120.96 =
+228.96 um high. Half the width is 4.32 + 4 × 181.44 + 3 × 9.504 + 10.368 +
+25 = 793.96 um, rounded up to 794.016 um on the 0.432 um grid, so the die is
+1,588.032 by 228.96 um (363,596 um², 6.94:1). The floorplan takes the
+partition's size from its abstract, so these figures follow a new partition
+size without a change to the scripts. The layout check holds the die
+between 6.5:1 and 7.5:1, the channels at 10 um at most, and the routed
+partition at 64% within 2 points. The gaps between ports 3 and 4 and the
+keep-out (10.42 um as placed) are the keep-out's gaps, not channels, and
+each must keep the partition's 2.16 um halo clear of the keep-out.
+
+Lane buffer strip
+~~~~~~~~~~~~~~~~~
+
+Every port that switches needs a buffer of the level's own, so the top
+drives each lane bit, each forwarded clock and each ``tx_clk`` pin through a
+``BUFx4_ASAP7_75t_L`` in the strip under its partition. The strip runs from
+the core's edge at y = 1.08 um to the partition, 12 rows, of which the row
+that abuts the partition is cut, because its rail would lie on the
+partition's own M1 and M2. Each lane buffer stands straight above its die
+pin, which itself stands under the partition's pin, so its input and output
+wires are straight vertical runs of the same total length (3.2 um). The
+pins stand 0.192 um apart and a buffer is 0.378 um wide, so neighbouring
+bits take the lowest three rows in turn, and the split between input and
+output wire differs by at most 0.54 um between two bits of a lane (about
+0.1 fF). A lane's data bits and its forwarded clock thus see the same cell,
+load and wire, and the top adds the same delay to both. The lane buffers
+are fixed after legalization and kept from repair. The ``tx_clk`` buffer
+stands in the lowest row under the partition's ``tx_clk`` pin at the
+centre of its south edge.
+
+The partition's forwarded clock cell is matched to its data only at the
+specification's 10 fF pin load, and the buffer's input is lighter
+(Forwarded clocks), so the lane window through the strip rests on the
+partition's reshaped output cells.
+
 Band
 ~~~~
 
@@ -1069,6 +1109,60 @@ of 3% per rail is shared between them, because their drops add.
 
 No strap enters the keep-out. The M7 straps stop at its edges, and ports 3
 and 4 are fed from the straps above them.
+
+The top's supply pins are its M7 straps, which run from the north edge to
+the south edge every 10.8 um, over the partitions and between and across
+the lane pin groups, so every partition is fed from both ends and from
+above. Pins on the edges alone cannot hold the top's share on M1 to M7. An
+M7 strap of 0.544 um has 0.401 / 0.544 = 0.74 ohm/um, and the die carries
+about 0.51 A of VDD (359 mW at 0.7 V at placement) over 1,588 um of width.
+Fed from both edges, a uniform load drops I x H x R / (8 W) across the
+229 um height, where R is the sheet resistance of the straps spread over
+their pitch (0.401 x 10.8 / 0.544 = 8.0 ohm), which gives 0.51 x 229 x 8.0 /
+(8 x 1,588) = 74 mV, or 10.5%. The static IR run at placement with the pins
+cut to their last 2 um at each edge read 10.19%, in line with this. The
+grid is therefore fed over the whole length of its M7 straps, which is how
+the chip above the tile meets them, and the sign-off's ir check feeds it
+the same way.
+
+With that feed, the drop lies in the vias and the lower straps. A cell
+buffer SRAM draws 2.0 mW, 2.9 mA, through its M4 pins, the M5 straps of its
+macro grid, the M6 straps and the M6 to M7 vias. The macro grid therefore
+carries M6 straps of its own at 5.4 um, twice the core grid's density, M5
+straps of 0.216 um in place of 0.12 um, and its own M6 to M7 vias, so each
+macro meets about twice as many via stacks. A partition draws 36.2 mW
+(its own sign-off), 52 mA, through the M7 to M6 vias over its 17 M6 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - grid
+     - VDD drop
+     - worst at
+   * - ``signoff run --only ir``, routed top of commit 19ad8e0's flow, old outline
+     - as before
+     - 2.95% (VSS 2.93%)
+     - cell buffer SRAM, group 1 bank 4
+   * - ``scripts/static_ir.tcl`` on the placed top, commit b796a41, new outline
+     - as before
+     - 1.44%
+     - partition centres, SRAMs 0.68%
+   * - the same, pins cut to the edges
+     - as before
+     - 10.19%
+     - middle of the band
+   * - ``scripts/static_ir.tcl`` on the placed top, commit e4eb9e5
+     - SRAM grid doubled, M7 to both edges
+     - 3.53%
+     - a grid node without a load, SRAMs 0.13%
+
+The placed figures take the partitions at their own sign-off's 36.2 mW and
+the SRAMs at 2.0 mW, but the top's cells at the timer's default activity
+(15 mW against about 59 mW in the sign-off's workload), and the stand-in
+partition view. They are estimates, and the sign-off's ir check on the
+routed top is the figure that counts. The grid is not settled: the net's
+worst node rose with the change (runs/top_outline.rst).
 
 RTL freeze
 ----------

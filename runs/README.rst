@@ -109,6 +109,16 @@ of each run that decided something is beside this table.
      - 66,801 after repair
      - not run
      - 1,919.8 x 207.4 um
+   * - placement on the closure outline, commit e4eb9e5 (stand-in partition)
+     - ewc_top
+     - detailed placement
+     - +0.5
+     - met
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,588.0 x 229.0 um, 6.94:1
    * - ``make ewc_top-gds``, flow of commit 14486a5 (no neighbour cures, one hold repair)
      - ewc_top
      - GDS
