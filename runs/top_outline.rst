@@ -105,7 +105,7 @@ run out to both edges.
      - centre of each partition
    * - new grid, full M7 pins
      - 3.53% (SRAMs 0.13%, partition nodes 1.43%)
-     - not finished
+     - 3.73%
      - a grid node that no instance pin shows
 
 The analysis puts each partition's 36.2 mW in at one node at its centre, so
