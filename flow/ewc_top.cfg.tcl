@@ -25,8 +25,9 @@ set memory_north_margin 4.32
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0}
-set m7_strap {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
-set m5_memory_strap {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3}
+set m7_strap {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0 -extend_to_boundary}
+set m5_memory_strap {-width 0.216 -spacing 0.072 -pitch 4.32 -offset 0.3}
+set m6_memory_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.7}
 set via_cut_pitch_m6_m7 0.078
 set supply_pin_layer M7
 
@@ -80,11 +81,14 @@ set band_region_height 4.32
 # long band wires are buffered for timing at placement, ahead of the clock tree
 set placement_repair_timing 1
 
-# every input has a buffer of its own at its pin, but for the clocks
+# every port has a buffer of its own at its pin, but for the core and scan
+# clocks, whose trees start at the pin; a tx_clk buffer and every lane
+# buffer stand in the strip under their partition
 set input_buffer BUFx4_ASAP7_75t_L
 set output_buffer BUFx4_ASAP7_75t_L
-set unbuffered_inputs {core_clk scan_clk tx_clk0 tx_clk1 tx_clk2 tx_clk3 tx_clk4 tx_clk5 tx_clk6 tx_clk7}
-set unbuffered_outputs {^phy[0-9]+_lane[0-9]+_(data\[[0-9]+\]|fwd_clk)$}
+set unbuffered_inputs {core_clk scan_clk}
+set lane_outputs {^phy[0-9]+_lane[0-9]+_(data\[[0-9]+\]|fwd_clk)$}
+set lane_buffer_rows 3
 
 # the scan enable reaches the link registers along the whole band
 set repair_scan_enable 1
