@@ -129,7 +129,7 @@ set scan_trunk_offset 2.16
 
 # the partition's core_clk latency from its pin, which its timing view gives,
 # and the delay cells that bring early taps to it
-set partition_clock_latency 235
+set partition_clock_latency 219
 set tap_delay_buffer BUFx2_ASAP7_75t_L
 set tap_delay_step 18
 
