@@ -318,11 +318,14 @@ Forwarded clocks
 Each lane's 64 data bits are launched by rising-edge ``tx_clk`` scan
 registers placed in a cluster above that lane's pins. Its forwarded clock is
 ``tx_clk`` inverted by ``ewc_fwd_clk``, fed from the same leaf of the tree.
-The wrapper holds a delay matched to the lane register's clock-to-output
-(the same threshold voltage and the same output buffer, kept with
-``dont_touch``). An inverter alone switches in 9 to 14 ps at SS against the
-register's 54 to 91 ps, so it would lead the data by more than the 50 ps
-window. Data then changes on the falling edge of the forwarded clock,
+A data bit leaves its SLVT lane register (``SDFHx1``) through an ``INVx4``
+output cell. The wrapper holds two hold buffers (``HB1xp67``) that stand in
+for the register's clock-to-output, and ends in the same ``INVx4`` into the
+same load, so clock and data leave through one cell type. Its cells are kept
+with ``dont_touch``. An inverter alone switches in 9 to 14 ps at SS against
+the register's 54 to 91 ps, so it would lead the data by more than the 50 ps
+window. The top buffers each data bit and each forwarded clock with the same
+cell, load and wire length in the strip under the partition. Data then changes on the falling edge of the forwarded clock,
 and the PHY captures on its rising edge half a period later.
 
 The constraints compare each data pin with the falling edge (a multicycle of
@@ -891,9 +894,14 @@ Every register is a scan register except the first stage of each
 synchronizer (the register named ``meta`` in ``ewc_sync`` and
 ``ewc_rst_sync``). Each partition has 8 chains and the top 16, 80 in all, so
 the partition's 12,000 registers give chains of about 1,500 and one load
-takes 1,500 × 10 ns = 15 µs at ``scan_clk``. A chain never crosses from one
-clock tree to another, so no lockup latch is needed. A partition's chains
-are split between its ``core_clk`` and ``tx_clk`` trees. Registers are
+takes 1,500 × 10 ns = 15 µs at ``scan_clk``. A partition's chains are split
+between its ``core_clk`` and ``tx_clk`` trees, and no chain crosses from one
+tree to another, except at the top, where the ``cfg_clk`` divider hangs on a
+trunk leaf ahead of the other registers. Its chain continues through a
+lockup latch (``DLLx1``) after the divider, so the next register captures
+half a ``scan_clk`` period later. In shift mode ``scan_clk`` runs down a copy
+of the core trunk to every partition's ``scan_clk`` pin, so a partition's
+core and transmit trees take it at about the same time. Registers are
 replaced by scan registers after the floorplan and stitched in placement
 order after the first global placement. ``scan_en`` and ``test_mode`` each
 get a buffer tree, and ``scan_in`` and ``scan_out`` have 2.5 ns each way in
