@@ -36,14 +36,10 @@ if {$level eq "ewc_port"} {
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $block_cells
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $via_cut_pitch_m6_m7
 
-  # the cell buffer memories draw 2 mW each, so their grid doubles the M6
-  # straps over them and widens the M5 straps that reach their pins
   define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_cells -halo $memory_halo
   add_pdn_stripe -grid memories -layer M5 {*}$m5_memory_strap
-  add_pdn_stripe -grid memories -layer M6 {*}$m6_memory_strap
   add_pdn_connect -grid memories -layers {M4 M5}
   add_pdn_connect -grid memories -layers {M5 M6}
-  add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch $via_cut_pitch_m6_m7
 }
 
 pdngen
