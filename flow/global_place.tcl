@@ -45,6 +45,43 @@ if {[info exists east_registers]} {
   puts "$held cells held at the east edge"
 }
 
+# The link registers pack against their region's edges, and where an edge
+# fell on a pair of M5 straps their pins could only be reached across the
+# straps' via stacks, which left the router's last shorts. A region's edges
+# therefore lie midway between two pairs of straps.
+proc between_straps {x0 x1 y0 y1} {
+  set block [ord::get_db_block]
+  set xs {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]
+            && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
+  set xs [lsort -integer -unique $xs]
+  set gaps {}
+  foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+    if {$right - $left > [$block getDbUnitsPerMicron]} {
+      lappend gaps [expr {($left + $right) / 2}]
+    }
+  }
+  set result {}
+  foreach x [list $x0 $x1] {
+    set best [lindex $gaps 0]
+    foreach gap $gaps {
+      if {abs($gap - $x) < abs($best - $x)} {
+        set best $gap
+      }
+    }
+    lappend result $best
+  }
+  return $result
+}
+
 # each link's pipeline register sits along the run from the cell buffers to
 # its partition, low in the band, where the two halves fit their budgets
 if {[info exists link_registers]} {
@@ -63,8 +100,10 @@ if {[info exists link_registers]} {
       set region [odb::dbRegion_create $block link_$port]
       $region setRegionType INCLUSIVE
       set y0 [expr {[$partition yMax] + round($link_region_offset * $dbu)}]
-      odb::dbBox_create $region [expr {round($target - $link_region_width * $dbu / 2.0)}] $y0 \
-        [expr {round($target + $link_region_width * $dbu / 2.0)}] [expr {$y0 + round($link_region_height * $dbu)}]
+      set y1 [expr {$y0 + round($link_region_height * $dbu)}]
+      lassign [between_straps [expr {$target - $link_region_width * $dbu / 2.0}] \
+        [expr {$target + $link_region_width * $dbu / 2.0}] $y0 $y1] x0 x1
+      odb::dbBox_create $region $x0 $y0 $x1 $y1
       dict set regions $port $region
     }
     [dict get $regions $port] addInst $inst
