@@ -51,8 +51,16 @@ else
     cp -r rtl models "$source_root"/
     patch -s -d "$source_root" -p1 < "$RTL_PATCH" || fail "patch $RTL_PATCH does not apply"
   fi
+  # the platform models only the regular threshold voltage, so the cells that
+  # the RTL places by hand are read as their RVT twins, as in a netlist
+  mkdir -p "$out/rtl"
   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
-    | sed "s#^#$source_root/#" >> "$out/sources.lst"
+    | while read -r file; do
+      [ -f "$source_root/$file" ] || fail "missing source $source_root/$file"
+      copy=$out/rtl/$(echo "$file" | tr / _)
+      sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$source_root/$file" > "$copy"
+      echo "$copy" >> "$out/sources.lst"
+    done
 fi
 ls "$root"/models/*.sv >> "$out/sources.lst"
 echo "$root/tests/reset_xcheck/reset_xcheck_tb.sv" >> "$out/sources.lst"
