@@ -56,7 +56,7 @@ proc net_of {iterm name} {
 proc lockup_latch {inst data} {
   set name [$inst getName]_lockup
   set latch [odb::dbInst_create $::block [[ord::get_db] findMaster $::lockup_latch_cell] $name]
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_q]
   [$latch findITerm D] connect $data
   [$latch findITerm CLK] connect [[$inst findITerm CLK] getNet]
   [$latch findITerm Q] connect $output
