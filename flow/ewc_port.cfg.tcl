@@ -55,5 +55,14 @@ set picture_width 600
 
 # scan
 set scan_pins_follow_chains 1
+
+# the scan pins stay where the top's floorplan meets them, on the tracks
+# that the chains of the frozen outline gave them
+set scan_pin_x {
+  scan_in\[0\] 8.220 scan_in\[1\] 33.996 scan_in\[2\] 54.540 scan_in\[3\] 84.252
+  scan_in\[4\] 125.244 scan_in\[5\] 145.692 scan_in\[6\] 159.324 scan_in\[7\] 78.204
+  scan_out\[0\] 12.156 scan_out\[1\] 34.908 scan_out\[2\] 56.124 scan_out\[3\] 110.460
+  scan_out\[4\] 136.860 scan_out\[5\] 154.668 scan_out\[6\] 174.060 scan_out\[7\] 78.396
+}
 set scan_chains 8
 set scan_hops_by_gate 1

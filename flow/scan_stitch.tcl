@@ -171,10 +171,15 @@ foreach root [lsort [dict keys $domains]] {
 
 close $chain_map
 
-# where the scan pins share the north edge with the chains, they move over
-# the first and last register of their chain, onto the nearest track that
-# no other pin is within two tracks of
-if {$scan_pins_follow_chains} {
+# scan pins at the places that the settings fix, or else, where they share
+# the north edge with the chains, over the first and last register of their
+# chain, on the nearest track that no other pin is within two tracks of
+if {[info exists scan_pin_x]} {
+  set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+  dict for {pin x} $scan_pin_x {
+    place_pin -pin_name $pin -layer $pin_layer -location [list $x $height] -force_to_die_boundary
+  }
+} elseif {$scan_pins_follow_chains} {
   set height [expr {[[$block getDieArea] yMax] / double($dbu)}]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]]
   lassign [$grid getGridPatternX 0] origin count step
