@@ -149,6 +149,14 @@ if {$level eq "ewc_port"} {
         incr buffered
       }
     }
+    if {[info exists fwd_clock_delays]} {
+      foreach stage {0 1} master $fwd_clock_delays {
+        set cell [$block findInst u_lane_tx.u_lane${lane}.u_fwd_clk.u_delay$stage]
+        $cell swapMaster [$db findMaster $master]
+        $cell setDoNotTouch 1
+        lappend lane_cells $cell
+      }
+    }
     foreach {inst net} $kept {
       if {$net ne ""} {
         set master [expr {[string match SDF* [[$inst getMaster] getName]] ? $lane_register : $lane_driver}]
@@ -159,6 +167,25 @@ if {$level eq "ewc_port"} {
       lappend lane_cells $inst
     }
     puts "lane $lane: [llength $loads] clock loads on [$leaf getName], $buffered scan outputs buffered"
+  }
+  # lane branch; the builder takes its buffer for a sink, and it moves to the
+  # multiplexer's output once the tree is built
+  if {[info exists lane_root_buffer]} {
+    set tree_root [[[lindex $lane_leaves 0] findITerm A] getNet]
+    set lane_trunk [odb::dbNet_create $block lane_clk_trunk]
+    $lane_trunk setSigType CLOCK
+    set lane_root [odb::dbInst_create $block [$db findMaster $lane_root_buffer] lane_clk_root]
+    [$lane_root findITerm A] connect $tree_root
+    [$lane_root findITerm Y] connect $lane_trunk
+    foreach leaf $lane_leaves {
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $lane_trunk
+    }
+    set clock_mux [$block findInst u_tx_clk_mux.u_mux]
+    lassign [$clock_mux getLocation] x y
+    $lane_root setLocation $x [expr {$y + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    $lane_root setPlacementStatus PLACED
+    $lane_root setDoNotTouch 1
   }
   foreach leaf $lane_leaves {
     $leaf setDoNotTouch 1
@@ -173,6 +200,9 @@ foreach inst $lane_cells {
   $inst setPlacementStatus FIRM
 }
 set skipped [lmap leaf $lane_leaves {[[$leaf findITerm Y] getNet] getName}]
+if {[info exists lane_trunk]} {
+  lappend skipped [$lane_trunk getName]
+}
 foreach {buffer memory} $memory_buffers {
   $buffer setDoNotTouch 1
   lappend skipped [[[$buffer findITerm Y] getNet] getName]
@@ -220,6 +250,36 @@ if {[info exists trunk_buffer]} {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L {*}$tree_options \
   {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 
+# the multiplexer stands at the pin, so a root buffer between the two only
+# adds its delay to every arc; the lane branch then takes the multiplexer's
+# output, and the multiplexer is kept from being cloned by repair
+if {[info exists lane_root]} {
+  set mux_input [$clock_mux findITerm A1]
+  set driver [driver_of [$mux_input getNet]]
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set buffered [$mux_input getNet]
+    set pin_net [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$pin_net getBTerms]]} {
+      foreach iterm [$buffered getITerms] {
+        if {$iterm ne $driver} {
+          $iterm disconnect
+          $iterm connect $pin_net
+        }
+      }
+      puts "removed [[$driver getInst] getName] between the tx_clk pin and its multiplexer"
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $buffered
+    }
+  }
+  set lane_input [$lane_root findITerm A]
+  $lane_root setDoNotTouch 0
+  $lane_input disconnect
+  $lane_input connect [[$clock_mux findITerm Y] getNet]
+  $lane_root setDoNotTouch 1
+  $clock_mux swapMaster [$db findMaster $clock_mux_master]
+  $clock_mux setDoNotTouch 1
+}
+
 set memory_levels {}
 foreach {buffer memory} $memory_buffers {
   set levels [list [[$buffer findITerm A] getNet]]
@@ -245,6 +305,56 @@ read_constraints
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# the lane branch gets delay cells until its registers lie within the skew
+# limit, less the margin, of the latest tx register; clock gates and
+# memories are no sinks of the tree
+if {[info exists lane_root]} {
+  proc tx_arrivals {} {
+    set lanes {}
+    set others {}
+    foreach pin [all_registers -clock tx_clk -clock_pins -edge_triggered] {
+      set cell [$pin instance]
+      if {[regexp {^(ICG|fakeram)} [get_property $cell ref_name]]} {
+        continue
+      }
+      set mean [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+      if {[string match u_lane_tx.u_lane*.lane_data* [get_full_name $cell]]} {
+        lappend lanes $mean
+      } else {
+        lappend others $mean
+      }
+    }
+    return [list [tcl::mathfunc::min {*}$lanes] [tcl::mathfunc::max {*}$lanes] [tcl::mathfunc::min {*}$others] \
+      [tcl::mathfunc::max {*}$others]]
+  }
+
+  set lane_input [$lane_root findITerm A]
+  set delay_master [$db findMaster $lane_delay_buffer]
+  set gap [expr {60 - $lane_skew_margin}]
+  for {set step 0} {1} {incr step} {
+    lassign [tx_arrivals] lane_low lane_high other_low other_high
+    puts [format "lane registers %.1f to %.1f ps, other tx registers %.1f to %.1f ps" $lane_low $lane_high \
+      $other_low $other_high]
+    if {$lane_low >= $other_high - $gap || $step == 8} {
+      break
+    }
+    set net [odb::dbNet_create $block lane_clk_delay$step]
+    $net setSigType CLOCK
+    set cell [odb::dbInst_create $block $delay_master lane_clk_delay$step]
+    [$cell findITerm A] connect [$lane_input getNet]
+    $lane_root setDoNotTouch 0
+    $lane_input disconnect
+    $lane_input connect $net
+    $lane_root setDoNotTouch 1
+    [$cell findITerm Y] connect $net
+    $cell setLocation {*}[$lane_root getLocation]
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    estimate_parasitics -placement
+  }
+  puts "lane branch: $step delay cells"
+}
 
 # the top's registers are balanced to the partitions' registers, which the
 # clock reaches a partition's inner latency after its pin: a tap whose

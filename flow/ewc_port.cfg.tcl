@@ -22,6 +22,25 @@ set unbuffered_inputs {core_clk tx_clk}
 set lane_register SDFHx1_ASAP7_75t_SL
 set lane_driver INVx4_ASAP7_75t_L
 
+# the forwarded clock cell's two delay stages, taken in place of its hold
+# buffers. A buffer drives the output inverter, because the inverter's input
+# capacitance range moved a hold buffer's delay by 6 ps between the early and
+# late paths. The SLVT delay stage keeps the clock's fall in the middle of the
+# room at both corners, since its delay changes less from FF to SS than the
+# RVT cell's did
+set fwd_clock_delays {HB4xp67_ASAP7_75t_SL BUFx3_ASAP7_75t_L}
+
+# the tx tree starts at the tx_clk pin on the south edge, and the lane leaves
+# take their own branch from the multiplexer there, ahead of the builder's
+# tree, so that the clock-to-output arcs of the view stay short. The branch
+# gets delay cells until the lanes lie within the skew limit of the latest
+# registers, less the margin
+set clock_root_cells {tx_clk u_tx_clk_mux.*}
+set clock_mux_master AO22x2_ASAP7_75t_L
+set lane_root_buffer BUFx24_ASAP7_75t_L
+set lane_delay_buffer BUFx4_ASAP7_75t_L
+set lane_skew_margin 10
+
 # replay memories
 set memory_halo 2.16
 set lane_cluster_height 10.8
@@ -42,6 +61,13 @@ set lane_cluster_rows 16
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set timing_driven_nets 10
 set fast_clock_gates {u_link_rx.u_in_gate.u_icg ICGx1_ASAP7_75t_SL}
+
+# the transmit buffer's slot gates hold the latest tx registers, which set
+# the lanes' clock arrival through the skew limit; a stronger gate takes a
+# level off their branches
+for {set slot 0} {$slot < 8} {incr slot} {
+  lappend fast_clock_gates "u_dw_buffer.g_slot\\\[$slot\\\].u_gate.u_icg" ICGx4_ASAP7_75t_L
+}
 set place_density 0.70
 
 # hold repair at 4 ps, because sign-off reads the closest scan hops about
