@@ -319,10 +319,19 @@ Each lane's 64 data bits are launched by rising-edge ``tx_clk`` scan
 registers placed in a cluster above that lane's pins. Its forwarded clock is
 ``tx_clk`` inverted by ``ewc_fwd_clk``, fed from the same leaf of the tree.
 A data bit leaves its SLVT lane register (``SDFHx1``) through an ``INVx4``
-output cell. The wrapper holds two hold buffers (``HB1xp67``) that stand in
-for the register's clock-to-output, and ends in the same ``INVx4`` into the
-same load, so clock and data leave through one cell type. Its cells are kept
-with ``dont_touch``. An inverter alone switches in 9 to 14 ps at SS against
+output cell. The wrapper holds two delay stages that stand in for the
+register's clock-to-output, and ends in the same ``INVx4`` into the same
+load, so clock and data leave through one cell type. The layout makes the
+delay stages an SLVT ``HB4xp67`` and an LVT ``BUFx3``. The buffer drives the
+output inverter, whose input capacitance range moves a hold buffer's delay
+by about 6 ps, and the SLVT stage keeps the clock's fall near the middle of
+the window at SS and FF. Its cells are kept with ``dont_touch``.
+
+The lane leaves take a branch of their own from the ``tx_clk`` multiplexer,
+which stands at the ``tx_clk`` pin, and the rest of the tree is built below
+the same point. The branch carries delay cells only until the lane registers
+lie within 50 ps of the latest ``tx_clk`` register, so the lanes come at the
+early end of the tree and their clock-to-output arcs stay short. An inverter alone switches in 9 to 14 ps at SS against
 the register's 54 to 91 ps, so it would lead the data by more than the 50 ps
 window. The top buffers each data bit and each forwarded clock with the same
 cell, load and wire length in the strip under the partition. Data then changes on the falling edge of the forwarded clock,

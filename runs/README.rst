@@ -200,6 +200,16 @@ of each run that decided something is beside this table.
      - 3 at global route, 0 at detailed route
      - 0
      - 181.44 x 103.68 um
+   * - ``make ewc_port-gds``, commit 30320c1 (tx tree from the pin, lane branch)
+     - ewc_port
+     - GDS
+     - +11.4 (route gate)
+     - +33.0 (route gate)
+     - 0 (route gate, four sessions)
+     - +17.8 at SS (route gate)
+     - 1 at global route, 0 at detailed route
+     - 0
+     - 181.44 x 103.68 um
 
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
 home folder passed all 18 steps in 72 minutes, both levels built from
@@ -227,6 +237,7 @@ grants for review row R4, not merged), mutants.rst (the mutant runs and the surv
 (the latency case with an SKP ordered set due),
 port_signoff.rst and port_closure.rst (the partition's first sign-off run and
 its closure), port_outline.rst (the partition on the frozen outline, its lane
-stage and its views), and for the three known risks risk_links.rst (the links round
+stage and its views), port_lane_view.rst (the lanes through the partition's
+view at the top, and the tx tree from the pin), and for the three known risks risk_links.rst (the links round
 the keep-out), risk_read_mux.rst (the SRAM rows and the read mux) and
 risk_lane_outputs.rst (the lane window against the tx_clk insertion cap).
