@@ -43,11 +43,13 @@ flat-timing: $(FLAT_INPUTS)
 	  CORNER=$${session%:*} SIGNOFF_MODE=$${session#*:} $(STA_CHECK) scripts/flat_timing.tcl || status=1; \
 	done; exit $$status
 
-# the partition alone at the slow corner misses setup, and a level's own
+# the partition alone at the slow corner, with core_clk given 300 ps more
+# setup uncertainty, must miss setup, and a level's own
 # pending row must not excuse flat timing
 flat-timing-fails: build/ewc_port/final.v build/ewc_port/final.spef
 	mkdir -p build/check
 	status=0; TOP=ewc_port CORNER=slow PENDING=tests/cases/pending_without_flat_timing \
+	  SDC=tests/cases/flat_timing_core_uncertainty.sdc \
 	  REPORT_DIR=build/check $(STA_CHECK) scripts/flat_timing.tcl >build/check/flat_timing_fails.log 2>&1 \
 	  || status=$$?; test $$status -ne 0 && grep -q '^FAIL [0-9]* endpoints of negative slack' \
 	  build/check/flat_timing_fails.log
