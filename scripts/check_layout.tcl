@@ -459,6 +459,7 @@ proc check_chains {} {
     set ended 0
     while {1} {
       set next ""
+      set latch ""
       foreach item [loads_through_buffers $net] {
         lassign $item kind load
         if {$kind eq "port"} {
@@ -467,7 +468,18 @@ proc check_chains {} {
           }
         } elseif {[[$load getMTerm] getName] eq "SI"} {
           set next [$load getInst]
+        } elseif {[[$load getMTerm] getName] eq "D" && [regexp {^DLL} [[[$load getInst] getMaster] getName]]} {
+          set latch [$load getInst]
         }
+      }
+
+      # a lockup latch hands the bit on to the next register
+      if {$next eq "" && $latch ne ""} {
+        set net [[$latch findITerm Q] getNet]
+        if {$net eq "NULL"} {
+          break
+        }
+        continue
       }
       if {$next eq ""} {
         break
