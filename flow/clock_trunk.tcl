@@ -23,6 +23,16 @@ proc move_sink {iterm net} {
   }
 }
 
+# out of reach last, then the depth nearest the kind's own, then the nearest
+proc tap_better {score best} {
+  foreach a $score b $best {
+    if {$a != $b} {
+      return [expr {$a < $b}]
+    }
+  }
+  return 0
+}
+
 proc micron {value} {
   return [expr {round($value * $::dbu)}]
 }
@@ -96,6 +106,15 @@ foreach iterm [$root_net getITerms] {
 }
 set trunk_y [expr {$band_bottom + $trunk_offset}]
 
+# every register waits for the root multiplexer, so it takes the fastest
+# threshold voltage
+if {[info exists trunk_root_master]} {
+  set fixed [$root_cell isDoNotTouch]
+  $root_cell setDoNotTouch 0
+  $root_cell swapMaster [$db findMaster $trunk_root_master]
+  $root_cell setDoNotTouch $fixed
+}
+
 # the multiplexer is weak, so a trunk buffer stands right at its output
 set trunk_start [trunk_buffer core_trunk_root $trunk_master $root_net $root_x [expr {$root_y - 1.0}]]
 set leaves [trunk_node core_trunk $trunk_start $root_x $root_y $partition_pins]
@@ -104,10 +123,34 @@ foreach {iterm net} $leaves {
 }
 puts "core trunk: [llength $trunk_cells] buffers to [llength $partition_pins] partition pins at y $trunk_y"
 
-# the top's own sinks go to the leaf nearest them, on taps that each serve
-# one cell of a grid, so that the trees below them stay shallow; gates and
-# registers take taps of their own, because the builder does not balance
-# gated branches against the rest
+# the leaves drive the partition pins alone, so that every pin sees the same
+# load; the top's sinks hang on taps that take the clock from an earlier
+# buffer of the trunk, gates earlier than registers, because the trees below
+# them are deeper than the partitions' own
+set pending [list core_trunk_root]
+set depth [dict create core_trunk_root 0]
+while {[llength $pending]} {
+  set name [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst in $trunk_cells && ![dict exists $depth [$inst getName]]} {
+      dict set depth [$inst getName] [expr {[dict get $depth $name] + 1}]
+      lappend pending [$inst getName]
+    }
+  }
+}
+set leaf_nets [dict values $leaves]
+set sources {}
+foreach inst $trunk_cells {
+  set net [[$inst findITerm Y] getNet]
+  if {$net in $leaf_nets || [dict get $depth [$inst getName]] == 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend sources [list $net [dict get $depth [$inst getName]] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 set leaf_xs {}
 foreach {iterm net} $leaves {
   lassign [$iterm getAvgXY] found x y
@@ -123,38 +166,32 @@ foreach iterm [$root_net getITerms] {
   lassign [$iterm getAvgXY] found x y
   set x [expr {$x / double($dbu)}]
   set y [expr {$y / double($dbu)}]
-  set best ""
-  foreach {net leaf_x} $leaf_xs {
-    set distance [expr {abs($x - $leaf_x)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-      set best_x $leaf_x
+  if {[lsearch -regexp [list [$inst getName]] $trunk_early_sinks] >= 0} {
+    set best ""
+    foreach {net leaf_x} $leaf_xs {
+      if {$best eq "" || abs($x - $leaf_x) < $best_distance} {
+        set best $net
+        set best_distance [expr {abs($x - $leaf_x)}]
+      }
     }
-  }
-  set name [$inst getName]
-  if {[lsearch -regexp [list $name] $trunk_early_sinks] >= 0} {
-    set kind early
-  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-    set kind gates
-  } else {
-    set kind registers
-  }
-  set column [expr {int(floor(($x - $best_x) / $cell_width))}]
-  set row [expr {int(floor(($y - $trunk_y) / $cell_height))}]
-  dict lappend groups [list $best $kind $column $row] $iterm
-}
-
-set tap_nets {}
-set tap_cells {}
-dict for {key iterms} $groups {
-  lassign $key leaf kind column row
-  if {$kind eq "early"} {
-    foreach iterm $iterms {
-      move_sink $iterm $leaf
-    }
+    move_sink $iterm $best
     continue
   }
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "registers"}]
+  set column [expr {int(floor($x / $cell_width))}]
+  set row [expr {int(floor($y / $cell_height))}]
+  dict lappend groups [list $kind $column $row] $iterm
+}
+
+# each tap takes a source within reach of its sinks at the depth that its
+# kind asks for, or the nearest depth to it, and stands at their middle; a
+# far tap is fed by a buffer beside its source, so that the trunk sees only
+# that buffer's input
+set tap_nets {}
+set tap_cells {}
+set tap_sources {}
+dict for {key iterms} $groups {
+  lassign $key kind column row
   set x 0.0
   set y 0.0
   foreach iterm $iterms {
@@ -164,13 +201,32 @@ dict for {key iterms} $groups {
   }
   set x [expr {$x / [llength $iterms] / $dbu}]
   set y [expr {$y / [llength $iterms] / $dbu}]
-  set column [string map {- m} $column]
-  set net [trunk_buffer [regsub {_out$} [$leaf getName] ""]_${kind}_${column}_$row $tap_master $leaf $x $y]
-  foreach iterm $iterms {
-    move_sink $iterm $net
+  set best ""
+  foreach source $sources {
+    lassign $source net level source_x source_y
+    set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
+    set score [list [expr {$distance > $tap_reach}] [expr {abs($level - [dict get $tap_depth $kind])}] $distance]
+    if {$best eq "" || [tap_better $score $best_score]} {
+      set best $source
+      set best_score $score
+      set best_distance $distance
+    }
   }
-  lappend tap_nets $net
-  lappend tap_cells [$net getName]
+  lassign $best net level source_x source_y
+  set name [regsub {_out$} [$net getName] ""]_${kind}_[string map {- m} $column]_$row
+  set feed $net
+  if {$best_distance > $tap_feed_distance} {
+    set feed [trunk_buffer ${name}_feed $trunk_master $net $source_x [expr {$source_y + 0.27}]]
+  }
+  set tap [trunk_buffer $name $tap_master $feed $x $y]
+  foreach iterm $iterms {
+    move_sink $iterm $tap
+  }
+  lappend tap_nets $tap
+  lappend tap_cells [$tap getName]
+  dict set tap_sources [$tap getName] [$net getName]
+  puts [format "tap %s: %d sinks around %.0f %.0f, from %s at depth %d, %.0f um away" [$tap getName] \
+    [llength $iterms] $x $y [$net getName] $level $best_distance]
 }
 puts "core trunk: [llength $tap_nets] taps"
 

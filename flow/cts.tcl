@@ -189,6 +189,30 @@ if {[info exists cts_buffer_distance]} {
 # behind its clock gates and on the clocks that the trunk does not carry
 if {[info exists trunk_buffer]} {
   source $flow_dir/clock_trunk.tcl
+
+  # each clock gate moves to the middle of its registers, since the placer
+  # leaves gates that share an enable together, up to 200 um from their
+  # registers, and their own trees then took three or four levels
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+      continue
+    }
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      lassign [instance_centre [$iterm getInst]] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      incr count
+    }
+    if {$count} {
+      $inst setLocation [expr {$x / $count - [[$inst getMaster] getWidth] / 2}] [expr {$y / $count}]
+    }
+  }
   detailed_placement
   foreach inst $trunk_cells {
     $inst setPlacementStatus FIRM
@@ -201,6 +225,24 @@ if {[info exists trunk_buffer]} {
     puts [format "trunk arrival %s %.1f to %.1f ps, slew %.1f ps" [get_full_name $pin] \
       [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
   }
+
+  # the trunk as priced on its own layers and rule, for the balance below:
+  # global routing puts pieces of its wide wires on M2 and M4 where M6 is
+  # full, which the detailed route does not keep, and reads the trunk far too
+  # slow
+  proc source_arrivals {} {
+    set found {}
+    foreach name [lsort -unique [dict values $::tap_sources]] {
+      set driver [driver_of [$::block findNet $name]]
+      dict set found $name [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+    }
+    foreach {iterm net} $::leaves {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      dict set found [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+    return $found
+  }
+  set placed_sources [source_arrivals]
   if {[info exists ::env(TRUNK_TRIAL)]} {
     exit
   }
@@ -247,10 +289,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # the top's registers are balanced to the partitions' registers, which the
-# clock reaches a partition's inner latency after its pin: a tap whose
-# registers come late takes the clock from an earlier point of the trunk, and
-# one whose registers come early gets delay cells ahead of its buffer
+# clock reaches a partition's inner latency after its pin, less a lead that
+# keeps the top's spread under the insertion limit; taps come early by
+# construction and get delay cells ahead of their buffer, and then each
+# clock gate ahead of its clock pin, because the builder does not balance
+# gated branches against each other
 if {[info exists trunk_buffer]} {
+
+  # mean late arrival of the registers behind each tap and each of its gates
   proc tap_arrivals {} {
     set found {}
     foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -259,60 +305,106 @@ if {[info exists trunk_buffer]} {
         continue
       }
       set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-      for {set depth 0} {$depth < 20 && [$net getName] ni $::tap_cells} {incr depth} {
+      set gate ""
+      for {set depth 0} {$depth < 40 && [$net getName] ni $::tap_cells} {incr depth} {
         set driver [driver_of $net]
         if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
           break
         }
-        set pin_name [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]
+        set pin_name A
+        if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set pin_name CLK
+          set gate [[$driver getInst] getName]
+        }
         set net [[[$driver getInst] findITerm $pin_name] getNet]
       }
       if {[$net getName] in $::tap_cells} {
-        dict lappend found [$net getName] [get_property $pin arrival_max_rise]
+        set source [dict get $::tap_sources [$net getName]]
+        set arrival [expr {[get_property $pin arrival_max_rise] - [dict get $::routed_sources $source]
+                           + [dict get $::placed_sources $source]}]
+        dict lappend found [$net getName] $gate $arrival
       }
     }
-    return [dict map {name arrivals} $found {expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}}]
+    return $found
   }
 
-  # judged on global routes, because the placement estimate of the trunk
-  # differs from the routed one by up to 90 ps; a tap that comes late is
-  # left as it is, since moving it up the trunk unbalanced the partition pins
-  proc routed_estimate {} {
-    global_route
-    estimate_parasitics -global_routing
+  proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
   }
-  proc register_target {} {
-    set arrivals [lmap {iterm net} $::leaves {
-      get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
-    }]
-    puts [format "partition pins at %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $::partition_clock_latency}]
-  }
-  routed_estimate
-  set target [register_target]
 
-  set delay_master [$db findMaster $tap_delay_buffer]
-  set delayed 0
-  dict for {name mean} [tap_arrivals] {
-    set steps [expr {max(0, int(round(($target - $mean) / $tap_delay_step)))}]
-    set tap [driver_of [$block findNet $name]]
-    set input [[$tap getInst] findITerm A]
+  # delay cells ahead of an input pin, placed at its cell
+  proc delay_input {input steps name} {
+    set inst [$input getInst]
     for {set step 0} {$step < $steps} {incr step} {
-      set net [odb::dbNet_create $block ${name}_delay${step}_out]
+      set net [odb::dbNet_create $::block ${name}_delay${step}_out]
       $net setSigType CLOCK
-      set cell [odb::dbInst_create $block $delay_master ${name}_delay$step]
+      set cell [odb::dbInst_create $::block $::delay_master ${name}_delay$step]
       [$cell findITerm Y] connect $net
       set source [$input getNet]
       move_sink $input $net
       move_sink [$cell findITerm A] $source
-      $cell setLocation {*}[[$tap getInst] getLocation]
+      $cell setLocation {*}[$inst getLocation]
       $cell setPlacementStatus PLACED
       $cell setDoNotTouch 1
     }
-    incr delayed $steps
-    puts [format "tap %s: registers at %.1f ps, target %.1f ps, %d delay cells" $name $mean $target $steps]
   }
-  puts "taps: $delayed delay cells"
+
+  # the trees below the taps are judged on global routes and the trunk above
+  # them on its own estimate
+  proc routed_estimate {} {
+    global_route
+    estimate_parasitics -global_routing
+    set ::routed_sources [source_arrivals]
+  }
+  proc register_target {} {
+    set arrivals [lmap {iterm net} $::leaves {
+      dict get $::placed_sources [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }]
+    puts [format "partition pins at %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    return [expr {[mean $arrivals] + $::partition_clock_latency - $::top_register_lead}]
+  }
+  routed_estimate
+  set target [register_target]
+  set delay_master [$db findMaster $tap_delay_buffer]
+
+  # a tap with gates is brought to the target by its latest gate
+  set delayed 0
+  dict for {name pairs} [tap_arrivals] {
+    set by_gate {}
+    foreach {gate arrival} $pairs {
+      dict lappend by_gate $gate $arrival
+    }
+    set latest [tcl::mathfunc::max {*}[lmap arrivals [dict values $by_gate] {mean $arrivals}]]
+    set steps [expr {max(0, int(floor(($target - $latest) / $tap_delay_step + 0.25)))}]
+    delay_input [[[driver_of [$block findNet $name]] getInst] findITerm A] $steps $name
+    incr delayed $steps
+    puts [format "tap %s: %d gates, latest at %.1f ps, mean %.1f ps, target %.1f ps, %d delay cells" $name \
+      [llength [lsearch -all -inline -not [dict keys $by_gate] ""]] $latest [mean [lmap {gate arrival} $pairs {set arrival}]] $target $steps]
+  }
+  detailed_placement
+  routed_estimate
+
+  set gated 0
+  set gate_steps 0
+  dict for {name pairs} [tap_arrivals] {
+    set by_gate {}
+    foreach {gate arrival} $pairs {
+      if {$gate ne ""} {
+        dict lappend by_gate $gate $arrival
+      }
+    }
+    dict for {gate arrivals} $by_gate {
+      set steps [expr {max(0, int(round(($target - [mean $arrivals]) / $tap_delay_step)))}]
+      if {$steps} {
+        set cell [$block findInst $gate]
+        delay_input [$cell findITerm CLK] $steps [regsub -all {[^A-Za-z0-9_]+} $gate _]_clk
+        incr gated
+        incr gate_steps $steps
+      }
+    }
+  }
+  incr delayed $gate_steps
+  puts "taps: $delayed delay cells, $gate_steps of them ahead of $gated clock gates"
   detailed_placement
   estimate_parasitics -placement
 }

@@ -106,18 +106,27 @@ set clock_root_cells {core_clk u_core_clk_mux.*}
 set cts_buffer_distance 150
 
 # core clock trunk: an H-tree of SLVT buffers along the foot of the band from
-# the root multiplexer to every partition pin, on wide M6 and M7 wires; the
-# top's sinks hang on taps at its leaves, one for gates and one for registers
-# on each side of a leaf
+# the root multiplexer to every partition pin, whose leaves drive nothing but
+# the pins; the top's sinks hang on taps fed from earlier trunk buffers
+# within reach of their grid cell, gates from the first buffer below the
+# root buffer and registers from the second where one is in reach
 set trunk_root u_core_clk_mux.u_mux
+set trunk_root_master AO22x2_ASAP7_75t_SL
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set tap_buffer BUFx16f_ASAP7_75t_L
 set trunk_offset 4.32
 set trunk_repeater_distance 240
 set trunk_layers M6-M7
-set trunk_ndr {-width {M6:M7 *2} -spacing {M6:M7 *2}}
-set tap_cell {400 400}
+set tap_cell {120 120}
+set tap_depth {gates 1 registers 2}
+set tap_reach 320
+set tap_feed_distance 60
 set trunk_other_roots {u_cfg_clk_mux.u_mux}
+
+# the router keeps a wide rule on M6 and M7 only at a width of their width
+# tables (0.032, 0.16, 0.288 um); at twice the least width it drew the
+# whole trunk at the least width, 13.5 ohm/um in the extracted parasitics
+set trunk_ndr {-width {M6:M7 0.16} -spacing {M6:M7 *2}}
 
 # the cfg divider sits on a leaf itself, so that cfg_clk keeps within 765 ps
 set trunk_early_sinks {^u_cfg_clk_div\.divider}
@@ -127,8 +136,10 @@ set scan_clock_port scan_clk
 set scan_trunk_offset 2.16
 
 # the partition's core_clk latency from its pin, which its timing view gives,
-# and the delay cells that bring early taps to it
+# and the delay cells that bring early taps and gates to it; the top's
+# registers may aim ahead of the partitions' where 645 ps binds
 set partition_clock_latency 219
+set top_register_lead 0
 set tap_delay_buffer BUFx2_ASAP7_75t_L
 set tap_delay_step 18
 
