@@ -38,10 +38,12 @@ before_11_droute = 10_groute
 before_12_final = 11_droute
 
 # hold again after the stages that change cells, one session a corner and
-# mode, after setup at the slow corner in functional mode; the top has none
-# for now, because its 40,000 hold buffers overflowed its global route
+# mode, after setup at the slow corner in functional mode; the top repairs
+# after the tree and global routing only, where the routed repair's rounds
+# of detailed routing would triple its run
 HOLD_SESSIONS ?= fast:func slow:shift fast:shift
-ewc_top_HOLD_SESSIONS ?= none
+HOLD_STAGES ?= 9_cts 10_groute 11_droute
+ewc_top_HOLD_STAGES ?= 9_cts 10_groute
 hold_session = $(call layout_env,$(1)) STAGE=$(2) CORNER=$(word 1,$(subst :, ,$(3))) \
   SIGNOFF_MODE=$(word 2,$(subst :, ,$(3))) $(ROUTE) -log build/$(1)/$(2)_hold_$(subst :,_,$(3)).log \
   flow/repair_hold.tcl
@@ -56,7 +58,7 @@ build/$(1)/$(2).inputs: build/$(1)/$(before_$(2)).odb flow/$(script_$(2)).tcl fl
 build/$(1)/$(2).odb: build/$(1)/$(2).inputs
 	$(call layout_env,$(1)) CTS_ARGS='$(or $($(1)_CTS_ARGS),$(CTS_ARGS))' \
 	  $(if $(filter 11_droute,$(2)),$(DETAIL_ROUTE),$(ROUTE)) -log build/$(1)/$(2).log flow/$(script_$(2)).tcl
-	$(if $(filter 9_cts 10_groute 11_droute,$(2)),$(foreach session,$(filter-out none,$(or $($(1)_HOLD_SESSIONS),$(HOLD_SESSIONS))),$(call hold_session,$(1),$(2),$(session)) && ):)
+	$(if $(filter $(or $($(1)_HOLD_STAGES),$(HOLD_STAGES)),$(2)),$(foreach session,$(filter-out none,$(or $($(1)_HOLD_SESSIONS),$(HOLD_SESSIONS))),$(call hold_session,$(1),$(2),$(session)) && ):)
 endef
 
 $(foreach level,ewc_port ewc_top,$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(level),$(stage)))))
