@@ -217,6 +217,7 @@ dict for {key iterms} $groups {
   set feed $net
   if {$best_distance > $tap_feed_distance} {
     set feed [trunk_buffer ${name}_feed $trunk_master $net $source_x [expr {$source_y + 0.27}]]
+    lappend trunk_nets $feed
   }
   set tap [trunk_buffer $name $tap_master $feed $x $y]
   foreach iterm $iterms {

@@ -105,8 +105,8 @@ set clock_root_cells {core_clk u_core_clk_mux.*}
 # the builder's short steps
 set cts_buffer_distance 150
 
-# core clock trunk: an H-tree of SLVT buffers along the foot of the band from
-# the root multiplexer to every partition pin, whose leaves drive nothing but
+# core clock trunk: an H-tree of SLVT buffers across the middle of the band
+# from the root multiplexer to every partition pin, whose leaves drive nothing but
 # the pins; the top's sinks hang on taps fed from earlier trunk buffers
 # within reach of their grid cell, gates from the first buffer below the
 # root buffer and registers from the second where one is in reach
@@ -114,7 +114,7 @@ set trunk_root u_core_clk_mux.u_mux
 set trunk_root_master AO22x2_ASAP7_75t_SL
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set tap_buffer BUFx16f_ASAP7_75t_L
-set trunk_offset 4.32
+set trunk_offset 64.8
 set trunk_repeater_distance 240
 set trunk_layers M6-M7
 set tap_cell {120 120}
@@ -123,6 +123,8 @@ set tap_reach 320
 set tap_feed_distance 60
 set trunk_other_roots {u_cfg_clk_mux.u_mux}
 
+# the trunk runs 64.8 um above the partitions, because along their north
+# edges the links fill M6 and global routing moved pieces of it to M2 and M4;
 # the router keeps a wide rule on M6 and M7 only at a width of their width
 # tables (0.032, 0.16, 0.288 um); at twice the least width it drew the
 # whole trunk at the least width, 13.5 ohm/um in the extracted parasitics
