@@ -38,12 +38,13 @@ before_11_droute = 10_groute
 before_12_final = 11_droute
 
 # hold again after the stages that change cells, one session a corner and
-# mode, after setup at the slow corner in functional mode; the top repairs
-# after the tree and global routing only, where the routed repair's rounds
-# of detailed routing would triple its run
+# mode, after setup at the slow corner in functional mode. The top has none:
+# on the trunk of commit 9b289a1 they put 27,668 hold buffers on the crossbar
+# inputs at FF after the tree alone and 75,000 by global routing, which then
+# routed the die anew and lost 180 ps of setup
 HOLD_SESSIONS ?= fast:func slow:shift fast:shift
 HOLD_STAGES ?= 9_cts 10_groute 11_droute
-ewc_top_HOLD_STAGES ?= 9_cts 10_groute
+ewc_top_HOLD_SESSIONS ?= none
 hold_session = $(call layout_env,$(1)) STAGE=$(2) CORNER=$(word 1,$(subst :, ,$(3))) \
   SIGNOFF_MODE=$(word 2,$(subst :, ,$(3))) $(ROUTE) -log build/$(1)/$(2)_hold_$(subst :,_,$(3)).log \
   flow/repair_hold.tcl
