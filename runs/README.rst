@@ -179,6 +179,16 @@ of each run that decided something is beside this table.
      - 5
      - not run
      - 1,588.0 x 229.0 um
+   * - ``make ewc_top-gds``, commit 8a6e411 (wide trunk, taps from early trunk buffers), stopped at the final stage's wiring check
+     - ewc_top
+     - detailed route
+     - -85.7
+     - met
+     - -11,425 (core_clk)
+     - -19.6 at SS (7 endpoints)
+     - 3
+     - 211
+     - 1,588.0 x 229.0 um
 
    * - ``make ewc_port-gds``, commit 0625857 (outline 181.44 x 103.68 um, tx clock multiplexer at its pin)
      - ewc_port
@@ -219,7 +229,9 @@ port_closure.rst records how both were closed.
 
 Records: top_clock_tree.rst (the top's clock tree options and the trunk to
 the far partitions), top_clock_trunk.rst (the top's own clock trunk, its
-trial and the shift-mode distribution), fwd_clock_trial.rst (the forwarded clock's output cell
+trial and the shift-mode distribution), top_clock_hierarchy.rst (the trunk on
+wires the router keeps wide, taps from early trunk buffers and the clock
+through the hierarchy), fwd_clock_trial.rst (the forwarded clock's output cell
 and the lane buffers at the top), beat_width.rst (choice of BEAT_W), top_placement.rst (why the top
 misses core_clk at placement), top_timing.rst (how placed timing closed, and
 the top's clock tree, hold and first routes), arbiter_trial.rst (follow-on
