@@ -183,7 +183,7 @@ of each run that decided something is beside this table.
      - ewc_top
      - detailed route
      - -85.7
-     - met
+     - -28.7 (lane outputs, as on commit 6c55f6a)
      - -11,425 (core_clk)
      - -19.6 at SS (7 endpoints)
      - 3
