@@ -1219,8 +1219,8 @@ of 3% per rail is shared between them, because their drops add.
 No strap enters the keep-out. The M7 straps stop at its edges, and ports 3
 and 4 are fed from the straps above them.
 
-The top's supply pins are its M7 straps, which run from the north edge to
-the south edge every 10.8 um, over the partitions and between and across
+The top's supply pins are its M7 straps, which run every 10.8 um from
+1.07 um above the south edge to 1.07 um below the north edge, over the partitions and between and across
 the lane pin groups, so every partition is fed from both ends and from
 above. Pins on the edges alone cannot hold the top's share on M1 to M7. An
 M7 strap of 0.544 um has 0.401 / 0.544 = 0.74 ohm/um, and the die carries
@@ -1237,9 +1237,11 @@ the same way.
 With that feed, the drop lies in the vias and the lower straps. A cell
 buffer SRAM draws 2.0 mW, 2.9 mA, through its M4 pins, the M5 straps of its
 macro grid, the M6 straps and the M6 to M7 vias. The macro grid therefore
-carries M6 straps of its own at 5.4 um, twice the core grid's density, M5
-straps of 0.216 um in place of 0.12 um, and its own M6 to M7 vias, so each
-macro meets about twice as many via stacks. A partition draws 36.2 mW
+carries M5 straps of 0.216 um in place of the core grid's 0.12 um, at
+4.32 um. A denser macro grid (M6 straps of its own at 5.4 um and its own M6
+to M7 vias) and M7 straps taken out to the die edges were tried and taken
+back: the straps at the edges shorted the crossbar pins on M7 and the added
+M6 straps crowded the routing over the SRAM rows (runs/top_route_closure.rst). A partition draws 36.2 mW
 (its own sign-off), 52 mA, through the M7 to M6 vias over its 17 M6 pins.
 
 .. list-table::
@@ -1265,13 +1267,26 @@ macro meets about twice as many via stacks. A partition draws 36.2 mW
      - SRAM grid doubled, M7 to both edges
      - 3.53%
      - a grid node without a load, SRAMs 0.13%
+   * - ``scripts/static_ir.tcl`` on the placed top, commit 6c55f6a
+     - as before, on the partition's own views
+     - 1.00%
+     - cell buffer SRAMs
+   * - ``signoff run --only slack,electrical,ir``, routed top of commit d67fd2e
+     - as before
+     - 2.99%
+     - cell buffer SRAM, group 0 bank 13
+   * - ``scripts/static_ir.tcl`` on the placed top, commit 19caa5a
+     - M5 straps over the SRAMs 0.216 um
+     - 0.71%
+     - cell buffer SRAMs
 
 The placed figures take the partitions at their own sign-off's 36.2 mW and
 the SRAMs at 2.0 mW, but the top's cells at the timer's default activity
 (15 mW against about 59 mW in the sign-off's workload), and the stand-in
 partition view. They are estimates, and the sign-off's ir check on the
-routed top is the figure that counts. The grid is not settled: the net's
-worst node rose with the change (runs/top_outline.rst).
+routed top is the figure that counts. At the sign-off's workload the
+tile drew 705 mW in that check on the routed top of commit d67fd2e, against
+358 mW in the placed estimate of commit 6c55f6a.
 
 RTL freeze
 ----------
