@@ -1016,7 +1016,11 @@ either side of the centre line, group 0 west and group 1 east, under their
 crossbar pins. The link registers of the eight ports sit below the groups.
 Each link runs west or east in the lower part of the band, with one pipeline
 register at the middle of the longest run, and drops into its partition's
-north edge.
+north edge. Each port's pipeline registers are held in a region of the
+band's lower part, 32 um high, three quarters of the way from the centre
+line to the partition's centre. The placer packs them against the region's
+edges, so the edges lie midway between two pairs of M5 straps, where the
+registers' pins do not have to be reached across the straps' via stacks.
 
 Settings, counters and ACK/NAK enter on the east edge and run along the band
 to the north edge of every partition. The east-edge registers sit within
