@@ -9,6 +9,7 @@ PLAIN_REGISTER = re.compile(r"^(DFF|DHL|DLL)")
 SYNCHRONIZER_FIRST = re.compile(r"(^|[./])meta($|[$\[._])")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+LOCKUP_LATCH = re.compile(r"^DLL")
 DECLARATION = re.compile(r"^(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?(.+)$", re.S)
 INSTANCE = re.compile(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
@@ -16,6 +17,10 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
 
 class ChainError(Exception):
     pass
+
+
+# lockup latches met on the chains, which are no unscanned registers
+chained_latches = set()
 
 
 def net_name(text):
@@ -133,6 +138,10 @@ def next_stops(modules, module, net):
             elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
                 following = output_net(modules, module, name, "Y")
                 pending.append((following, inverted ^ bool(INVERTER.match(master))))
+            elif LOCKUP_LATCH.match(master) and pin == "D":
+                # a lockup latch passes the bit on in the same cycle
+                chained_latches.add(name)
+                pending.append((output_net(modules, module, name, "Q"), inverted))
             elif master in modules and pin == "scan_in":
                 stops.append(("block", (name, child_bit(modules, master, pin, position)), inverted))
     return stops
@@ -249,10 +258,12 @@ def main():
                 example = sorted(missing)[0]
                 raise ChainError(f"{name}: {len(missing)} scan registers on no chain, such as {example}")
             plain = plain_registers(module)
-            unscanned = sorted(register for register in plain if not SYNCHRONIZER_FIRST.search(register))
+            unscanned = sorted(register for register in plain
+                               if not SYNCHRONIZER_FIRST.search(register) and register not in chained_latches)
             if unscanned:
                 raise ChainError(f"{name}: {len(unscanned)} registers without scan, such as {unscanned[0]}")
-            print(f"{name}: {len(plain)} synchronizer first stages left off the chains")
+            latches = len(plain & chained_latches)
+            print(f"{name}: {len(plain) - latches} synchronizer first stages left off the chains, {latches} lockup latches on them")
     except ChainError as error:
         sys.exit(f"broken chain: {error}")
 
