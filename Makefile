@@ -34,6 +34,7 @@ mutants:
 # constraints and taps of both placed levels
 early: build/ewc_port/8_placed.odb build/ewc_top/8_placed.odb ewc_port-final-views
 	for level in $(LEVELS); do \
+	  rm -rf build/check/$$level.early; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --early build/$$level/8_placed.def \
 	    --out build/check/$$level.early || exit 1; \
 	done
