@@ -339,7 +339,7 @@ if {[info exists lane_root]} {
     if {$lane_low >= $other_high - $gap || $step == 8} {
       break
     }
-    set net [odb::dbNet_create $block lane_clk_delay$step]
+    set net [odb::dbNet_create $block lane_clk_delay${step}_out]
     $net setSigType CLOCK
     set cell [odb::dbInst_create $block $delay_master lane_clk_delay$step]
     [$cell findITerm A] connect [$lane_input getNet]

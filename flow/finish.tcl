@@ -88,6 +88,21 @@ if {[info exists ::env(POST_FINAL_TCL)]} {
   source $::env(POST_FINAL_TCL)
 }
 
+# a Verilog reader refuses a cell that bears a net's name
+set names {}
+foreach net [[ord::get_db_block] getNets] {
+  dict set names [$net getName] 1
+}
+set clashes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $names [$inst getName]]} {
+    lappend clashes [$inst getName]
+  }
+}
+if {[llength $clashes]} {
+  error "[llength $clashes] cells share a name with a net: [lrange $clashes 0 9]"
+}
+
 # the database, DEF and netlist first, because extraction drops the
 # router's patches
 save_stage 12_final
