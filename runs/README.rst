@@ -220,6 +220,16 @@ of each run that decided something is beside this table.
      - 1 at global route, 0 at detailed route
      - 0
      - 181.44 x 103.68 um
+   * - ``flow/cts.tcl`` alone on the placement, commit e82964c (tx tree of the flow's own, SLVT, gates driving their registers); not in the flow
+     - ewc_port
+     - clock tree
+     - -1.3
+     - +26.7
+     - -1.3
+     - +5.9 at SS (stage report)
+     - not run
+     - not run
+     - 181.44 x 103.68 um
 
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
 home folder passed all 18 steps in 72 minutes, both levels built from
@@ -250,6 +260,8 @@ grants for review row R4, not merged), mutants.rst (the mutant runs and the surv
 port_signoff.rst and port_closure.rst (the partition's first sign-off run and
 its closure), port_outline.rst (the partition on the frozen outline, its lane
 stage and its views), port_lane_view.rst (the lanes through the partition's
-view at the top, and the tx tree from the pin), and for the three known risks risk_links.rst (the links round
+view at the top, and the tx tree from the pin), port_tx_tree.rst (why the tx
+tree is five stages deep, why a shorter lane branch gains little through the
+view, and a trial of a tree of the flow's own, not merged), and for the three known risks risk_links.rst (the links round
 the keep-out), risk_read_mux.rst (the SRAM rows and the read mux) and
 risk_lane_outputs.rst (the lane window against the tx_clk insertion cap).
