@@ -49,7 +49,7 @@ hold_session = $(call layout_env,$(1)) STAGE=$(2) CORNER=$(word 1,$(subst :, ,$(
 # level, stage; a stage runs again when the content of its inputs changes
 define route_stage
 build/$(1)/$(2).inputs: build/$(1)/$(before_$(2)).odb flow/$(script_$(2)).tcl flow/report.tcl flow/setup.tcl \
-    flow/$(1).cfg.tcl flow/repair_hold.tcl tools/route.mk $(if $(filter 11_droute,$(2)),tools/detail_route.tcl) \
+    flow/$(1).cfg.tcl flow/repair_hold.tcl tools/route.mk $(if $(filter 9_cts,$(2)),flow/clock_trunk.tcl) $(if $(filter 11_droute,$(2)),tools/detail_route.tcl) \
     $(if $(filter 12_final,$(2)),tools/final_checks.tcl) tools/stage_hook.tcl FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
