@@ -24,6 +24,83 @@ proc driver_of {net} {
   return ""
 }
 
+# a clock gate whose registers lie far apart is copied, one copy at the
+# middle of each compact group of them, so that no gate needs a deep tree of
+# its own below it; the copies share the gate's inputs
+if {[info exists gate_split_reach]} {
+  proc split_groups {iterms} {
+    set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set x_high [tcl::mathfunc::max {*}$xs]
+    set y_low [tcl::mathfunc::min {*}$ys]
+    set y_high [tcl::mathfunc::max {*}$ys]
+    set reach [expr {round($::gate_split_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {[llength $iterms] < 2 * $::gate_split_least || ($x_high - $x_low + $y_high - $y_low) <= 2 * $reach} {
+      return [list $iterms]
+    }
+    set index [expr {$x_high - $x_low >= $y_high - $y_low ? 1 : 2}]
+    set sorted [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [$iterm getAvgXY] $index] $iterm}]]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 1}]] \
+              [split_groups [lmap item [lrange $sorted $half end] {lindex $item 1}]]]
+  }
+
+  set copies 0
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set groups [split_groups $sinks]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    incr split
+    set first [lindex $groups 0]
+    set x 0
+    set y 0
+    foreach iterm $first {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    $inst setLocation [expr {$x / [llength $first]}] [expr {$y / [llength $first]}]
+    foreach group [lrange $groups 1 end] {
+      set name [$inst getName]_copy[incr copies]
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ne "GCLK" && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          [$copy findITerm $pin] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block ${name}_gclk]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+    }
+  }
+  puts "clock gates: $split split into $copies more copies"
+  global_connect
+  detailed_placement
+}
+
 # each memory gets a clock buffer of its own at its pin, which the tree
 # takes for a sink: its clock pin loads 25 fF, which would slow every
 # register below the net that it hangs on
@@ -398,12 +475,27 @@ if {[info exists trunk_buffer]} {
     puts [format "partition pins at %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $::partition_clock_latency}]
   }
-  routed_estimate
+  # the global routes' estimate of the wide trunk read its partition pins
+  # 170 to 280 ps later than the routed wires gave them, so the trunk is read
+  # on the placement estimate, up to each tap's input, and only the trees
+  # below the taps on global routes
+  proc tap_inputs {} {
+    set found {}
+    foreach name $::tap_cells {
+      set tap [[driver_of [$::block findNet $name]] getInst]
+      dict set found $name [get_property [get_pins [$tap getName]/A] arrival_max_rise]
+    }
+    return $found
+  }
   set target [register_target]
+  set trunk_arrivals [tap_inputs]
+  routed_estimate
+  set routed_arrivals [tap_inputs]
 
   set delay_master [$db findMaster $tap_delay_buffer]
   set delayed 0
   dict for {name mean} [tap_arrivals] {
+    set mean [expr {$mean - [dict get $routed_arrivals $name] + [dict get $trunk_arrivals $name]}]
     set steps [expr {max(0, int(round(($target - $mean) / $tap_delay_step)))}]
     set tap [driver_of [$block findNet $name]]
     set input [[$tap getInst] findITerm A]

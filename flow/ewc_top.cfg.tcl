@@ -115,7 +115,10 @@ set tap_buffer BUFx16f_ASAP7_75t_L
 set trunk_offset 4.32
 set trunk_repeater_distance 240
 set trunk_layers M6-M7
-set trunk_ndr {-width {M6:M7 *2} -spacing {M6:M7 *2}}
+# the router keeps a wide rule on M6 and M7 only at a width of their tables
+# (0.032, 0.16, 0.288 um); at twice the least width it drew the trunk at the
+# least width
+set trunk_ndr {-width {M6:M7 0.16} -spacing {M6:M7 *2}}
 set tap_cell {400 400}
 set trunk_other_roots {u_cfg_clk_mux.u_mux}
 
@@ -135,3 +138,7 @@ set tap_delay_step 18
 # fillers only where they join cells to a tap
 set fill_to_taps 1
 
+# the link's slice gates clock 64 registers that follow the data across up
+# to 130 um, so each gate is copied for every group of them within reach
+set gate_split_reach 30
+set gate_split_least 8
