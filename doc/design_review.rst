@@ -231,7 +231,8 @@ model and the replay model (Jesi-EWC protocol models).
      - minor
      - Shadow registers and a handshake, taken at a flit boundary.
      - axi run with settings written in mid-traffic, sign-off crossings check
-     - open
+     - passed: the axi run, and the crossings check of the partition's whole
+       sign-off run on the routed partition of commit 198ac3a
    * - M5
      - Settings, counters and ACK/NAK ran about 1,300 um from the east edge
        to port 0 within one 709 ps cycle.
@@ -430,4 +431,6 @@ model and the replay model (Jesi-EWC protocol models).
      - They are the keep-out's gaps, not channels between partitions, and
        the layout check names them so.
      - layout check
-     - open
+     - passed: the layout check reads "keep-out gaps 10.424 um west and
+       10.424 um east" apart from the channels of 9.50 um (``make
+       signoff`` in a clean clone of commit 34516ef)

@@ -67,3 +67,34 @@ window at SS), 18,778 um2 of die, 9,895 um2 of cells, 425 mm of wire,
 36.2 mW on the workload, 41,336 synthesized cells. The DRC ran on 42 of the
 die's 207 windows, as the command draws them. The mutant check passed with
 five survivors, which runs/mutants.rst lists.
+
+Whole run on the closure outline
+--------------------------------
+
+On the closure outline the first whole run (``make signoff`` in a clean
+clone of commit 34516ef) stopped in every check that reads the netlist
+(rtl, structure, crossings, equiv, power, ir, gatesim and parasitics): the
+lane branch's delay cells and their output nets shared the names
+``lane_clk_delay0`` and ``lane_clk_delay1``, which the netlist reader
+refuses. Commit 198ac3a gave the nets an ``_out`` suffix, and the final
+stage now stops on any cell that bears a net's name (seen to stop on that
+partition's two). ``signoff run signoff/ewc_port.toml -j 4 --record`` on the
+partition of commit 198ac3a, built with ``make ewc_port-gds
+ewc_port-final-views``, then gave::
+
+  PASS  crossings    9 of 9 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  gatesim      18 of 18 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  mutants      2 of 2 items passed
+  N/A   record       22 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ewc_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 35 minutes. Its figures, now in runs/signoff.csv (commit 801008f):
+setup slack +2.2 ps and hold slack +3.0 ps, 18,812 um2 of die, 9,876 um2 of
+cells, 406 mm of wire, 36.0 mW on the workload, 41,768 synthesized cells,
+cut-through latency 15.291 ns (14.799 ns at the directed SKP phase). The
+mutant check passed with the survivors 5, 9, 25 and 93 (runs/mutants.rst).
