@@ -63,6 +63,10 @@ build/%/8_placed.inputs.picture: build/%/8_placed.odb flow/picture.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 .PRECIOUS: build/%/8_placed.inputs.picture
 
+# pictures of the routed levels for the README and the records
+build/%/12_final.png: build/%/12_final.odb flow/picture.tcl
+	LEVEL=$* BUILD_DIR=build/$* STAGE=12_final BLOCK_LEF=$($*_BLOCK_LEF) $(PICTURE) flow/picture.tcl
+
 # floorplan and scan targets of the placed design
 CHECK = taskset -c $(LAYOUT_CPUS) openroad -no_splash -exit scripts/check_layout.tcl
 .PHONY: ewc_port-check ewc_top-check layout-check-fails
