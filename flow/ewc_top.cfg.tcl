@@ -137,8 +137,3 @@ set tap_delay_step 18
 
 # fillers only where they join cells to a tap
 set fill_to_taps 1
-
-# the link's slice gates clock 64 registers that follow the data across up
-# to 130 um, so each gate is copied for every group of them within reach
-set gate_split_reach 30
-set gate_split_least 8
