@@ -82,13 +82,13 @@ reason = "asynchronous reset pins, synchronized on core_clk"
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.g_settings[*].u_port_ctrl.cfg_req", "u_regs.g_settings[*].u_port_ctrl.stat_req", "g_band[*].u_ctrl_pipe.u_forward.g_stage[*].data"]
+from = ["g_band[*].u_ctrl_pipe.u_forward.g_stage[*].data"]
 to = ["u_port*.cfg_req", "u_port*.stat_req"]
 reason = "settings and counter requests into each partition, whose first synchronizer stage on tx_clk sits inside it; the partition's own sign-off judges that synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.g_settings[*].u_port_ctrl.cfg_settings", "u_regs.g_settings[*].u_port_ctrl.stat_sel", "g_band[*].u_ctrl_pipe.u_forward.g_stage[*].data"]
+from = ["g_band[*].u_ctrl_pipe.u_forward.g_stage[*].data"]
 to = ["u_port*.cfg_replay_timer", "u_port*.cfg_skp_interval", "u_port*.cfg_scramble", "u_port*.stat_sel"]
 reason = "settings and counter select, held by the top while their request is high and taken inside the partition only after its synchronized request; the partition's own sign-off judges that qualifier"
 
