@@ -17,13 +17,13 @@ rests on the typical-only SRAM models and is an estimate.
 Outline and pins
 ----------------
 
-The outline is being reshaped to about 7:1. The specification gives a die
-of 1,588.032 x 228.96 um with partitions of 181.44 x 103.68 um, a strip of
-standard-cell rows of 3.24 um under the partitions and a band of 120.96 um
-above them. The routed database that the views are written from still has
-the outline of RTL freeze (die 1,919.808 x 207.36 um, partitions 222.912 x
-84.24 um), so the outline and every pin position must be read from the LEF
-of the build that is handed over, never from this page.
+The die is 1,588.032 x 228.96 um (6.94:1). The eight partitions of
+181.44 x 103.68 um stand in a row 4.32 um above the south edge, with
+channels of 9.50 um between them. A strip of three rows under each
+partition holds the top's lane and tx_clk buffers, and the band of
+120.96 um above the partitions holds the cell buffer, the queues and the
+links. The pin positions must be read from the LEF of the build that is
+handed over.
 
 The PLL keep-out of 50 x 40 um sits at the centre of the south edge between
 ``u_port3`` and ``u_port4``. No cell, wire or via of the tile enters it, on
@@ -213,10 +213,12 @@ before the next, which gives the PHY 450 ps of setup and of hold against the
 130 ps that it needs and leaves 320 ps on each side for the package and
 board. The four forwarded clocks of a port lie within 80 ps of each other.
 
-The lane pins come straight from the partitions' output cells, with no
-buffer of the top, and those cells match each other only at the specified
-10 fF pin load. The switch must keep each lane's data and forwarded-clock
-loads equal and near 10 fF.
+Each lane pin and each forwarded-clock pin has a buffer of the top in the
+strip under its partition, of one cell type with matched wire, and each
+``tx_clkP`` pin a buffer of its own. The window above holds flat through the
+partition's netlist at both corners (``make reports``). The pins are timed
+for the specified 10 fF load, and the switch must keep each lane's data and
+forwarded-clock loads equal.
 
 Scan chains
 -----------

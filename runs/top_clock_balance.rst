@@ -5,8 +5,8 @@ The routed top of commit 34516ef reached its own core_clk registers 379.9 to
 878.6 ps after the pin at SS, and the partitions' registers 557.7 to
 718.2 ps, against the specification's 645 ps. cfg_clk reached 725.8 to
 836.6 ps against 765 ps. This record follows the trunk and its taps to the
-causes and gives the trials that went into the flow (commit 59229b6) and
-those that did not. Every figure is a late arrival at SS with 5% OCV and
+causes and gives the trials that went into the flow (trials 1 and 2, commit
+f63d2ca) and those that did not. Every figure is a late arrival at SS with 5% OCV and
 rests on the SRAMs' typical-only Liberty, so all are estimates.
 
 The trials ran ``make ewc_top-gds`` (8 threads) in a work tree of their own
@@ -59,7 +59,8 @@ Trials
      - 668.0 - 768.7
      - -11.3 (13 ends)
      - not read
-   * - 2: and the balance reads the trunk on the placement estimate
+   * - 2: and the balance reads the trunk on the placement estimate (in the
+       flow)
      - 355.0 - 375.1
      - not run
      - link registers' means up to 732.2
@@ -67,7 +68,6 @@ Trials
      - -5.3 (3 ends)
      - 7,683
    * - 3: and each slice gate copied for its registers within 30 um
-       (in the flow)
      - as trial 2
      - 488.7 - 617.7
      - 310.8 - 726.2
@@ -96,10 +96,14 @@ trial 3 lie between 495.4 and 676.4 ps, and in trial 4 between 523.8 and
 645.7 ps.
 
 Trial 3 copied 166 gates into 494 more. The copies share their gate's
-inputs. The sign-off command's equiv, rtl and structure checks passed on
-trial 4's netlist, which has the same copies; eqcheck left it undecided
-until its job was told that paired registers may take copies of a clock
-gate (``cloned_gates: allow``, tools/eqcheck/job.yaml).
+inputs. The sign-off command's equiv, rtl and structure checks passed with
+them, but eqcheck left the routed top undecided (exit 2, its search budget
+spent, 495 registers without a partner), also with its job allowing copied
+clock gates (``cloned_gates: allow``), with clock gates read as enables, and
+with registers paired by name. CI passes only an equivalent verdict, so the
+copies were taken out of the flow again (commit f63d2ca), and trial 3's
+figures stand as the gain that a form of the split which the equivalence
+check can follow would bring.
 
 Trial 4 fed the gates' taps from the trunk buffer above their leaf. Their
 registers came up to 120 ps sooner, but the taps' wires loaded the trunk
@@ -116,9 +120,11 @@ found in this round. Neither is in the flow.
 Not run or not met
 ------------------
 
-* The top's own registers still reach 726.2 ps (trial 3) against 645 ps,
-  and core_clk skew through the hierarchy is 344.7 ps against 120 ps, set
-  at the low end by the cfg divider and at the high end by the taps of the
-  gates round the SRAM groups.
+* The top's own registers still reach past 645 ps (726.2 ps in trial 3,
+  and the link registers' means up to 732.2 ps in trial 2, which is the
+  flow), and core_clk skew through the hierarchy is far over 120 ps, set at
+  the low end by the cfg divider and at the high end by the taps of the
+  gates round the SRAM groups. runs/README.rst gives the rebuilt flow's
+  figures.
 * The trials were read with the clock report at SS only; FF, flat timing
   and the sign-off command ran on the rebuilt flow (runs/README.rst).
