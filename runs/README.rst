@@ -230,10 +230,31 @@ of each run that decided something is beside this table.
      - not run
      - not run
      - 181.44 x 103.68 um
+   * - ``make ewc_top-gds`` from the clock tree stage, trials 1 to 5 of top_clock_balance.rst on commit 34516ef's placement (trial 2 is the flow of commit f63d2ca)
+     - ewc_top
+     - GDS
+     - -11.3, -5.3, -8.2, -12.1, -21.4
+     - met
+     - -13.5 (trial 2)
+     - +4.2 to +4.4 at SS (flow report)
+     - not read
+     - 0 in each
+     - 1,588.0 x 229.0 um
+   * - ``make routed``, commit f63d2ca
+     - ewc_top
+     - GDS
+     - -5.3 (3 endpoints)
+     - met
+     - -13.5 (core_clk)
+     - +4.4 at SS (flow report), 7,683 hold buffers at the tree stage
+     - not read
+     - 0
+     - 1,588.0 x 229.0 um
 
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
 home folder passed all 18 steps in 72 minutes, both levels built from
-synthesis to GDS on eight cores.
+synthesis to GDS on eight cores. With the steps run side by side, CI on
+commit 34516ef passed in 22 minutes.
 
 Synthesis slack is the plain path report with no wires and no repair; the
 synthesis tool's own estimate met every clock within 2 ps. The overflow
@@ -264,4 +285,7 @@ view at the top, and the tx tree from the pin), port_tx_tree.rst (why the tx
 tree is five stages deep, why a shorter lane branch gains little through the
 view, and a trial of a tree of the flow's own, not merged), and for the three known risks risk_links.rst (the links round
 the keep-out), risk_read_mux.rst (the SRAM rows and the read mux) and
-risk_lane_outputs.rst (the lane window against the tx_clk insertion cap).
+risk_lane_outputs.rst (the lane window against the tx_clk insertion cap),
+top_route_closure.rst (the top's routing on the closure outline) and
+top_clock_balance.rst (the wide trunk, the tap balance and the trials of
+gate copies, earlier gate taps and a faster cfg divider).
