@@ -86,16 +86,10 @@ model and the replay model (Jesi-EWC protocol models).
      - ``ewc_fwd_clk`` holds a delay matched to the lane register, with the
        same threshold voltage and output buffer, kept with ``dont_touch``.
      - per-lane skew report at SS and FF, sign-off slack on the lane window
-     - passed in the partition's sign-off slack check (lane outputs +1.6 ps
-       setup, +2.0 ps hold at SS); open at the top, whose view of the
-       partition misses the window by up to 45 ps. Weakness found at the
-       top: the forwarded clock leaves the partition through
-       ``HB1xp67`` and the data through ``INVx4``, so the match holds only
-       at the specification's 10 fF pin load. With a top buffer of 1 to
-       2 fF on each pin, the partition's slow view puts the data about
-       50 ps behind the clock. The top therefore leaves the lane pins
-       unbuffered, and the wrapper's last stage is to become the data's
-       own output cell.
+     - passed in the partition's sign-off slack check and flat at the die
+       pins at SS and FF (``make reports``, commit f63d2ca); open at the
+       top through the partition's view, -21.8 ps setup and -18.1 ps hold
+       at SS (review row C2).
    * - R6
      - Replay slots were addressed by the sequence number, which is known
        only in beat 7. Numbers wrap at 1023, not a multiple of 16, so after
@@ -166,7 +160,10 @@ model and the replay model (Jesi-EWC protocol models).
      - The top's grid uses M1 to M7 with its supply pins on M7, and its
        2% IR-drop share is taken on that grid.
      - sign-off routing and ir checks of ``ewc_top``
-     - open
+     - open: 2.99% on VDD in the last sign-off ir check (routed top of
+       commit d67fd2e), against the top's 2% share; the SRAM straps were
+       widened since (0.71% at placement in the flow's estimate), and the
+       ir check on the current layout had not finished
    * - R13
      - A stream that sent cells of TLPs for ports 0 to 7 in turn gave each
        port one cell in 8 cycles, 180 Gb/s, and a port part way through a
@@ -243,8 +240,10 @@ model and the replay model (Jesi-EWC protocol models).
        partition's west edge plus the band's height (Jesi-EWC
        specification, Band).
      - placed and routed timing of ``ewc_top``, sign-off slack
-     - open: placed timing of the band met at SS; routed sign-off still to
-       pass
+     - open: placed timing of the band met at SS; in flat timing the
+       band's ``stat_sel`` into port 4 misses its 709 ps bound by 91.6 ps
+       (commit f63d2ca), through a chain of weak inverters from the band's
+       last stage
    * - S1
      - A streaming port passed over because its next cell had not yet
        arrived waited a whole round, up to 8 core cycles (5.7 ns) between
@@ -376,7 +375,10 @@ model and the replay model (Jesi-EWC protocol models).
        (one more core cycle of latency). The link's beat, hold and pipeline
        registers are gated in 64-bit slices, a gate beside each slice.
      - all testbench runs, placed and routed timing of ``ewc_top``
-     - open: testbench passed, routed timing still to pass
+     - open: testbench passed; in the top's sign-off slack check the
+       crossbar inputs into the ingress registers miss setup by 99.1 ps at
+       SS (commit f63d2ca), against a budget that counts from the mean
+       clock arrival of registers that spread over 460 ps
    * - C1
      - The clock budget of the closure outline gave the trunk 380 ps, below
        any trunk built. The farthest partition clock pin lies about 818 um
@@ -389,7 +391,13 @@ model and the replay model (Jesi-EWC protocol models).
        the partition's core_clk pin. A trunk-only trial on the new outline
        settles the split first.
      - trunk-only trial, clock report through the hierarchy at SS and FF
-     - open
+     - open: the trunk-only trial and three rounds of the trunk are
+       recorded (runs records of the top's clock trunk, its hierarchy and
+       its balance). On the wide trunk the partition pins come 355 to
+       375 ps after the die's pin and the partitions' registers 489.5 to
+       614.8 ps at SS, inside 645 ps, but the top's own gated registers
+       reach 786.5 ps and the spread through the hierarchy is 386.8 ps at
+       SS and 269.2 ps at FF (``make clock-report``, commit f63d2ca)
    * - C2
      - The lane window could not hold through the partition's timing view.
        The flat window at SS was -40.4 to +18.5 ps, and the view, with no
@@ -403,7 +411,13 @@ model and the replay model (Jesi-EWC protocol models).
        clock with the same cell, load and matched wire.
      - sign-off slack of the top's lane outputs, lane skew report at the die
        pins at SS and FF
-     - open
+     - open: flat at the die pins the lanes and the forwarded-clock
+       spread pass at SS and FF (``make reports``); through the view they
+       miss by -21.8 ps setup and -18.1 ps hold at SS, because the shared
+       tx clock path of about 180 ps is counted early on one arc and late
+       on the other. The lane stage was redesigned and a tx tree of the
+       flow's own was tried (runs records of the lanes through the view
+       and of the partition's tx tree)
    * - C3
      - The top's IR drop worsens with taller partitions, which draw their
        current over longer M7 ties, against a top already at 2.95% of its 2%
@@ -413,7 +427,10 @@ model and the replay model (Jesi-EWC protocol models).
        the north, and the grid over the partitions and SRAM groups sized from
        their current on the new outline, with static IR run at placement.
      - static IR at placement, sign-off ir check of ``ewc_top``
-     - open
+     - open: 2.99% on VDD in the last sign-off ir check (routed top of
+       commit d67fd2e), against the top's 2% share; the SRAM straps were
+       widened since (0.71% at placement in the flow's estimate), and the
+       ir check on the current layout had not finished
    * - C4
      - In shift mode a partition's two trees got scan_clk up to 1 ns apart
        (port 0's transmit registers about 0.3 ns after the pin, its core
@@ -423,7 +440,11 @@ model and the replay model (Jesi-EWC protocol models).
      - scan_clk takes one balanced distribution to every clock multiplexer,
        and a chain that passes between trees takes a lockup latch.
      - flat timing in shift mode at SS and FF, scan shift simulation
-     - open
+     - open: the scan shift simulation passes all 80 chains, and the
+       chain through the cfg divider takes a lockup latch; flat timing in
+       shift mode misses hold by 32.8 ps at SS (77 endpoints) and 64.3 ps
+       at FF (3,719), against 61.4 and 96.8 ps before the wide trunk
+       (``make flat-timing``, commit f63d2ca)
    * - C5
      - The gaps between ports 3 and 4 and the keep-out are 10.368 um, so a
        channel check that counts them reads over the 10 um limit.

@@ -11,7 +11,8 @@ register is given in the Jesi-EWC interface, and the sizes and margins are
 derived in the Jesi-EWC specification.
 
 The design is not signed off. The partition passes sign-off, and the top is
-routed to GDS with the misses listed under Open items. Every timing figure
+routed to GDS on the closure outline with the misses listed under Open
+items. Every timing figure
 rests on the typical-only SRAM models and is an estimate.
 
 Outline and pins
@@ -291,8 +292,9 @@ run from the south edge to the north edge at a 10.8 um pitch. The pin shapes
 must be read from the top's LEF. The whole sign-off run of the partition
 (layout of commit 8e9be65's flow) measured 0.38% of static drop on ``VDD``
 at the typical corner, where the command takes it.
-The top measured 2.95% on ``VDD`` and 2.93% on ``VSS`` in its whole
-sign-off run (routed top of commit 19ad8e0's flow), over its 2% share.
+The top's last sign-off ir check (routed top of commit d67fd2e) measured
+2.99% on ``VDD``, over its 2% share, worst at the cell buffer SRAMs' supply
+pins, whose M5 straps were widened since.
 
 SRAM models
 -----------
@@ -336,65 +338,52 @@ Open items
 
 The items below stand in the pending list of the sign-off configuration or
 as open rows of the Jesi-EWC design review. Each may change the views or a
-figure on this page.
+figure on this page. The figures come from the routed build of commit
+f63d2ca.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
+   * - core clock through the hierarchy
+     - ``core_clk`` reaches the partitions' registers 489.5 to 614.8 ps
+       after the pin at SS, but the top's own registers behind the link
+       slice gates up to 786.5 ps, against 645 ps. The spread through the
+       hierarchy is 386.8 ps at SS and 269.2 ps at FF against 120 ps, and
+       ``cfg_clk`` reaches 778.4 ps against 765 ps (review row C1).
    * - top setup and hold
-     - The whole sign-off run of the routed top (commit 19ad8e0's flow)
-       missed setup by 49.9 ps at SS on 369 endpoints (the band pipeline of
-       port 0) and hold by 198.1 ps at SS and 139.8 ps at FF. Shift-mode
-       hold missed by 550.9 ps, because the partitions' trees got
-       ``scan_clk`` up to 1 ns apart (review row C4).
-   * - lane window at the top
-     - Through the partition's view the lanes missed by 37.7 ps in setup
-       and 41.0 ps in hold at SS, although the partition alone passes
-       (review rows R5 and C2).
-   * - lane pins without a top buffer
-     - The 2,080 lane and forwarded-clock outputs come straight from the
-       partitions, which the electrical check fails. A buffer of the top
-       would put the data about 50 ps behind its clock at SS.
-   * - top IR drop
-     - 2.95% on ``VDD`` against the top's 2% share, worst at group 1 bank 4
-       near the north edge (review rows R12 and C3).
-   * - clock insertion and skew
-     - ``core_clk`` reaches the registers 420.5 to 812.4 ps after the pin at
-       SS through the hierarchy against 645 ps, ``cfg_clk`` 664.5 to 782.0
-       ps against 765 ps, and the spread of ``core_clk`` through the
-       hierarchy is 302.0 ps against 120 ps (review row C1).
+     - The sign-off command's slack check misses setup by 99.1 ps at SS on
+       the crossbar inputs, whose budget counts from the mean clock arrival,
+       hold by 15.7 ps at SS on 4 endpoints and by 57.5 ps at FF on 1,978,
+       and shift-mode hold by up to 65.6 ps (review rows F7 and C4).
    * - flat timing
-     - The hierarchy timed as one netlist missed setup by 25.8 ps and hold
-       by 200.0 ps at SS, hold by 140.0 ps at FF, and ``scan_clk`` hold by
-       up to 1,800 ps at SS in shift mode.
-   * - top checks that did not finish
-     - The sdc, constrained, exceptions and clocks checks of the top's
-       whole run ended on the command's time-out, and the levels check had
-       not judged the partition GDS that the top read. Both levels must be
-       judged again in one run.
-   * - die area
-     - The routed top is 398,091 um² (9.3:1) against the goal of
-       370,000 um². The new outline gives 363,596 um² (6.94:1).
-   * - partition route gate
-     - The project's own route gate reads lane 3 of the partition at
-       -1.6 ps at SS, where the sign-off command passes the same layout.
+     - The hierarchy timed as one netlist misses setup by 29.7 ps at SS,
+       the bound on ``stat_sel`` into port 4 by 91.6 ps, hold by 45.4 ps at
+       FF, and shift-mode hold by 32.8 ps at SS and 64.3 ps at FF (review
+       row M5).
+   * - lane window at the top
+     - Flat at the pins every lane meets ±50 ps and every port's forwarded
+       clocks meet 80 ps at SS and FF. Through the partition's view the
+       lanes miss by 21.8 ps in setup and 18.1 ps in hold at SS, because
+       the view gives no credit for the shared tx clock path (review rows
+       R5 and C2). A switch that times the tile through these views will
+       see the same miss.
+   * - top IR drop
+     - 2.99% on VDD against the top's 2% share in the last sign-off ir check
+       (routed top of commit d67fd2e), worst at the cell buffer SRAMs' supply
+       pins; the placed top with the widened SRAM straps of commit 19caa5a
+       reads 0.71% in the flow's estimate, and the ir check on the current
+       layout had not finished when this was written (review rows R12 and
+       C3).
+   * - whole sign-off run of the top
+     - The top was judged with the command's timing, electrical, IR,
+       crossing and constraint checks on the current layout, not yet in one
+       whole run beside the partition's.
    * - short TLPs
      - One port alone with 20-byte TLPs reaches 14.4 GB/s against the bound
        of one TLP a core cycle (review row R4).
-   * - SKP ordered sets and latency
-     - An SKP ordered set that falls due just ahead of a TLP adds 2 tx
-       cycles, 16.8 ns against the 15.9 ns cut-through limit, which is
-       taken without SKP ordered sets (review row F5).
    * - stalled port in a group
      - A port that stalls while streaming keeps one of its group's five
        places, which costs throughput for the length of the stall (review
        row S4).
-   * - routed timing of the band
-     - Settings, counters, ACK/NAK (review rows M4 and M5) and the crossbar
-       input registers (review row F7) pass in the testbench and placed
-       timing, and wait for a passing routed sign-off.
-   * - keep-out gaps
-     - The 10.368 um gaps beside the keep-out are not channels between
-       partitions, and the layout check names them so (review row C5).

@@ -118,3 +118,48 @@ What followed:
      - the partition's passing run was on a GDS written before the top's
        copy was rebuilt
      - both levels judged again by one ``make signoff``
+
+Runs on the closure outline
+---------------------------
+
+``make signoff`` in a clean clone of commit 34516ef built both levels and
+ran the partition's whole run, which stopped in the checks that read its
+netlist (runs/port_signoff.rst). The top's whole run that followed was
+stopped by the kernel 27 minutes in, when it held 12.5 GB beside the trial
+layouts of runs/top_clock_balance.rst, after lock, size, structure, design,
+equiv, rtl, coverage and bench had passed. Of the project's own checks that
+make run then ran, the lane report, the scan shift simulation (80 chains),
+the reset simulation and the layout check passed, flat timing and the clock
+report failed on the misses that signoff/pending lists, and eqcheck was
+stopped unfinished.
+
+A second whole run of the top, alone, on the build of commit 59229b6 (the
+link slice gates copied) passed lock, size, structure, design, rtl, equiv,
+coverage, bench and gatesim, and failed crossings on two entries of the
+configuration that matched no crossing since the band's pipeline took the
+requests (commit 36e3b1e); it was stopped when the gate copies were taken
+out of the flow. On the build of commit f63d2ca,
+``signoff run signoff/ewc_top.toml -j 2 --only
+slack,electrical,ir,clocks,sdc,constrained,exceptions,crossings`` gave::
+
+  PASS  crossings    9 of 9 items passed
+  FAIL  electrical   13 of 14 items passed
+        fail pending/*: nothing fails under the pending row ewc_top:electrical: remove the row
+  OPEN  slack        22 of 36 items passed
+        fail setup/func/SS: -0.099066 ns, xbar0_valid to g_group[0].u_ingress.word_valid$_DFF_P_/D; 2067 of 56271 endpoints miss
+        fail output_setup/func/SS: -0.021808 ns, u_port2/lane3_data[16] to phy2_lane3_data[16]; 2048 of 2184 endpoints miss
+        fail hold/func/SS: -0.015733 ns, g_group[0].u_read_arb.read_bytes[4]$_DFF_P_/QN to g_link[6].u_link_tx.hold_bytes[4]$_DFF_P_/D; 4 of 55763 endpoints miss
+        fail hold/func/FF: -0.057527 ns, (same path); 1978 of 55763 endpoints miss
+        fail hold/shift/TT: -0.065575 ns, u_regs.replay_timer[53]$_DFFE_PP_/QN to u_regs.g_settings[5].u_port_ctrl.cfg_settings[16]$_DFFE_PP_/D; 1275 of 55763 endpoints miss
+
+The ir check was still running its first rail after 40 minutes, and the
+sdc, constrained, exceptions and clocks checks, which come after it, had
+not run when this record was written, so those four keep their pending
+rows from the last whole run.
+
+The electrical check passes now that the lane and tx_clk pins have the
+strip's buffers, so its pending row was removed. The crossbar inputs miss
+because their budget counts from the mean clock arrival of the top's
+registers, which spread from 323.6 to 786.5 ps (runs/top_clock_balance.rst);
+hold at SS is down from -198.1 ps on 666 endpoints (commit 19ad8e0) to
+-15.7 ps on 4.

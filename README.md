@@ -8,74 +8,80 @@ eight x4 ports with forwarded-clock lanes. The top level, `ewc_top`, holds the
 cell buffer in 32 two-port SRAMs and eight copies of the hardened partition
 `ewc_port`, each with a 16-flit replay buffer in four single-port SRAMs.
 
-![ewc_top placed](runs/ewc_top_placed.png)
+![ewc_top routed](runs/ewc_top_routed.png)
 
 **The design is not signed off.** The partition `ewc_port` passes: a whole
-`signoff run` on the layout that `make routed` builds gave SIGNOFF PASS, 29
-checks passed, with its figures recorded in runs/signoff.csv
-(runs/port_signoff.rst). The top `ewc_top` is routed to GDS with no router
-violation, and its first whole sign-off run finished (2.5 hours, 20 checks
-passed) but fails: setup and hold miss because its clock tree reaches the
-registers 532 to 837 ps after the pin against the specification's 645 ps, the
-lanes miss their window as the top sees them through the partition's view,
-the lane pins have no top buffer, IR drop is 2.95% against the top's 2%
-share, and four timing checks ended on the command's time-out
-(runs/top_signoff.rst). An LVS fault of that run, n-wells cut off from their
-taps by the removal of fillers, is fixed in the flow; LVS of the rebuilt top
-passes in a run of its own (`--only lvs,placement`). Every open item stands in signoff/pending with its figure. The RTL
-is frozen at commit 5092a2b, with one later change from the four-state reset
-simulation (doc/plan.rst, RTL freeze). Make reruns a step when the content of
-its inputs changes, not their dates (tools/README.rst, Rebuilds).
+`signoff run` on the routed partition of commit 198ac3a gave SIGNOFF PASS,
+28 checks, with its figures recorded in runs/signoff.csv (runs/port_signoff.rst).
+The top `ewc_top` is routed to GDS on the closure outline of 6.94:1 with no
+router violation, and its layout, crossings and equivalence pass, but it
+fails sign-off: its core clock reaches its own registers later than the
+specification's 645 ps and spreads far over the 120 ps allowed through the
+hierarchy, which leaves setup and hold misses at the top and in flat timing,
+and the lanes miss their window by about 20 ps a side as the top sees them
+through the partition's timing view, although they meet it flat at both
+corners. Three rounds of work on each of these are recorded in runs/, and
+every open item stands in signoff/pending with its figure and cause. No
+whole sign-off run of the top was made on the current layout, and release
+1.0 has not been made, since the release run needs every check to pass.
+The RTL is frozen at commit 5092a2b, with the later changes that
+doc/plan.rst (RTL freeze) lists. Make reruns a step when the content of its
+inputs changes, not their dates (tools/README.rst, Rebuilds).
 
 ## Targets and results
 
+Figures of the top come from `make routed` at commit f63d2ca (the flow of
+this README's commit) unless the row says otherwise. Every timing figure
+rests on the SRAMs' typical-only Liberty and is an estimate.
+
 | target | specification | result | run |
 |---|---|---|---|
-| transmit cycles per flit at full load | 8.0 | 8.000 | bench `workload`, commit 5092a2b |
-| cut-through latency without contention | 15.9 ns | 13.799 ns | bench `latency`, commit 5092a2b |
-| one port, 20-byte TLPs | 28.2 GB/s (one TLP a core cycle) | 14.4 GB/s, open (review row R4) | bench `bound`, commit 5092a2b |
-| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/ewc_port.toml`, layout of commit 8e9be65's flow, same DEF as main's |
-| partition setup and hold, routed, sign-off | 709 ps and 1,000 ps periods, hold 0 | met, +1.5 ps worst setup and hold (lane window at SS); the route gate reads lane 3 at -1.6 ps | same; `make route-gate-ewc_port` |
-| partition lane window against the forwarded clock | ±50 ps | -40.4 to +18.5 ps at SS, -17.0 to +11.1 ps at FF | `make reports` in a clean clone of commit f64a5bc |
-| spread of a port's forwarded clocks | 80 ps | 63.2 ps at SS, 40.3 ps at FF | same |
-| partition utilization | 64% | 60.1% placed, 63.1% routed | `make ewc_port-gds`, commit 62f1115 |
-| partition clock skew | 60 ps | 19.6 ps core_clk, 28.2 ps tx_clk | flow report, clean clone of commit f64a5bc |
-| tx_clk insertion from the partition pin | 380 ps | 231 to 259 ps | same |
-| top core_clk setup at SS, placed | within 5% (-35 ps) | met | `make placed`, commit 5092a2b |
-| top core_clk setup at SS, routed (flow) | 709 ps period | -30.1 ps (457 endpoints); sign-off -49.9 ps (369 endpoints) | `make routed`, flow of commit 19ad8e0, and its whole sign-off run |
-| top hold, routed, sign-off | 0 | -198.1 ps at SS, -139.8 ps at FF, -550.9 ps in shift mode | same |
-| top IR drop, sign-off | 2% (the top's share of 3%) | 2.95% VDD, 2.93% VSS | same |
-| core_clk insertion at the top's registers | 645 ps | 532 to 837 ps at the tree stage, open | same, clock tree builder's summary |
-| router violations | 0 | 0 at both levels | same, and `make ewc_port-gds` |
-| channels between partitions | 10 um | 9.50 um | `make layout-check` |
-| partition cells | 36,000 planned | 42,122 synthesized | synthesis, BEAT_W 512 |
-| top cells | 38,000 planned | 57,905 synthesized | synthesis, commit f64a5bc |
-| SLVT share | 25% | 0.2% routed partition | `make clock-report`, routed partition of commit ea3ec6a |
-| outline at freeze | | partition 222.9 x 84.2 um, die 1,919.8 x 207.4 um | doc/plan.rst, RTL freeze |
+| transmit cycles per flit at full load | 8.0 | 8.000 | bench `workload`, partition sign-off run, commit 198ac3a |
+| cut-through latency without contention | 15.9 ns | 15.291 ns (14.799 ns at the directed SKP phase) | bench `latency`, same run |
+| one port, 20-byte TLPs | 28.2 GB/s (one TLP a core cycle) | 14.4 GB/s, open (review row R4) | bench `bound`, same run |
+| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/ewc_port.toml --record`, commit 198ac3a |
+| partition setup and hold, routed, sign-off | 709 ps and 1,000 ps periods, hold 0 | +2.2 ps setup, +3.0 ps hold | same |
+| partition utilization | 64% | 62.6% routed | `make clock-report` |
+| partition clock skew | 60 ps | 20.2 ps core_clk, 35.0 ps tx_clk at SS | same |
+| tx_clk insertion from the partition pin | 380 ps | 157.0 to 227.0 ps at SS | same |
+| lane window against the forwarded clock, flat at the die pins | ±50 ps | -32.6 to +15.6 ps at SS, -19.9 to +6.9 ps at FF, every lane of every port | `make reports` |
+| spread of a port's forwarded clocks, flat | 80 ps | 54.0 ps at SS, 31.8 ps at FF | same |
+| lane window through the partition's view at SS | ±50 ps | -21.8 to -20.2 ps setup, -18.2 to -15.8 ps hold, open | flow report after detailed routing |
+| top core_clk setup and hold at SS, routed (flow) | 709 ps period, hold 0 | -5.3 ps (3 endpoints), hold +4.4 ps | `make routed` |
+| top sign-off slack and electrical | 0 | setup -99.1 ps at SS (2,067 endpoints, crossbar inputs), hold -15.7 ps at SS (4) and -57.5 ps at FF (1,978), shift-mode hold -65.6 ps at TT; open | `signoff run signoff/ewc_top.toml --only slack,electrical,ir,clocks,sdc,constrained,exceptions,crossings` (electrical and crossings pass) |
+| top IR drop, sign-off | 2% (the top's share of 3%) | 2.99% on VDD, open; not yet judged on the current layout | sign-off ir check on the routed top of commit d67fd2e |
+| core_clk insertion through the hierarchy | 645 ps | partitions' registers 489.5 to 614.8 ps, the top's own 323.6 to 786.5 ps at SS; open | `make clock-report` |
+| core_clk skew through the hierarchy | 120 ps | 386.8 ps at SS, 269.2 ps at FF; open | same |
+| cfg_clk insertion | 765 ps | 676.5 to 778.4 ps at SS, open | same |
+| flat timing of the hierarchy | 0 | func setup -29.7 ps at SS, a crossing bound -91.6 ps, hold met at SS and -45.4 ps at FF; shift hold -32.8 ps at SS and -64.3 ps at FF; open | `make flat-timing` |
+| router violations | 0 | 0 at both levels | `make routed` |
+| outline | about 7:1, die at most 370,000 um², partition at most 19,000 um² | die 1,588.032 x 228.96 um (6.94:1, 363,596 um²), partition 181.44 x 103.68 um (18,812 um²) | `make layout-check` |
+| channels between partitions | 10 um | 9.50 um, and keep-out gaps of 10.424 um | same |
+| partition cells | 36,000 planned | 41,768 synthesized | partition sign-off run |
+| top cells | 38,000 planned | 57,911 synthesized | synthesis |
+| SLVT share | 25% | 0.9% partition, 0.1% top | `make clock-report` |
 
-Every timing figure rests on the SRAMs' typical-only Liberty and is an
-estimate. runs/README.rst has the table of runs and the records behind these
-figures.
+runs/README.rst has the table of runs and the records behind these figures.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; Murphi models of the
 cell ownership pipeline and the replay protocol; the RTL of both levels; the
-self-checking testbench (nine runs, all passing); the four-state reset
-simulation; the scan shift simulation; equivalence of the routed netlists with
-the RTL; both levels placed on the designed floorplan, with placed timing met
-and early sign-off passing; both levels routed to GDS with no router
-violation; the partition's whole sign-off (SIGNOFF PASS).
+self-checking testbench; the four-state reset simulation; the scan shift
+simulation of all 80 chains; equivalence of the routed netlists with the
+RTL; the closure outline of 6.94:1 with the layout check; both levels routed
+to GDS with no router violation; the partition's whole sign-off (SIGNOFF
+PASS); the lane window and forwarded-clock spread flat at the die pins at
+SS and FF; the hand-off views (`make handoff`) and the integration notes.
 
-Open (signoff/pending gives each with its figure): the top's clock tree
-depth, and with it the top's setup and hold and the insertion and
-hierarchy-skew targets; the lane window as the top sees it through the
-partition's timing view, and the forwarded clock's output cell, which
-matches its data only at the specified pin load and so keeps the top from
-buffering the lane pins (runs/fwd_clock_trial.rst); the top's IR drop; a
-whole sign-off run of the top after the filler fix and with more patience; the one-port short-TLP
-bound (review row R4); the SKP latency case (review row F5). The
-review table in doc/design_review.rst lists each open case.
+Open (signoff/pending gives each with its figure and cause): the top's
+clock insertion and skew through the hierarchy, and with them the top's
+setup and hold in sign-off and in flat timing (runs/top_clock_balance.rst);
+the lane window through the partition's view (runs/port_lane_view.rst,
+runs/port_tx_tree.rst); the top's IR drop; a whole sign-off run of the top
+on the current layout and the record of its figures; the one-port short-TLP
+bound (review row R4) and the stalled port's place in a group (review row
+S4). The review table in doc/design_review.rst lists each open case.
 
 ## Use
 
