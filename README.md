@@ -41,9 +41,9 @@ rests on the SRAMs' typical-only Liberty and is an estimate.
 | one port, 20-byte TLPs | 28.2 GB/s (one TLP a core cycle) | 14.4 GB/s, open (review row R4) | bench `bound`, same run |
 | partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/ewc_port.toml --record`, commit 198ac3a |
 | partition setup and hold, routed, sign-off | 709 ps and 1,000 ps periods, hold 0 | +2.2 ps setup, +3.0 ps hold | same |
-| partition utilization | 64% | 62.6% routed | `make clock-report` |
-| partition clock skew | 60 ps | 20.2 ps core_clk, 35.0 ps tx_clk at SS | same |
-| tx_clk insertion from the partition pin | 380 ps | 157.0 to 227.0 ps at SS | same |
+| partition utilization | 64% | 62.6% routed | `make clock-report`, commit f63d2ca |
+| partition clock skew | 60 ps | 20.2 ps core_clk, 34.4 ps tx_clk at SS | same, commit f63d2ca |
+| tx_clk insertion from the partition pin | 380 ps | 160.2 to 226.8 ps at SS | same |
 | lane window against the forwarded clock, flat at the die pins | ±50 ps | -32.6 to +15.6 ps at SS, -19.9 to +6.9 ps at FF, every lane of every port | `make reports` |
 | spread of a port's forwarded clocks, flat | 80 ps | 54.0 ps at SS, 31.8 ps at FF | same |
 | lane window through the partition's view at SS | ±50 ps | -21.8 to -20.2 ps setup, -18.2 to -15.8 ps hold, open | flow report after detailed routing |
