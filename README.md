@@ -72,7 +72,8 @@ simulation of all 80 chains; equivalence of the routed netlists with the
 RTL; the closure outline of 6.94:1 with the layout check; both levels routed
 to GDS with no router violation; the partition's whole sign-off (SIGNOFF
 PASS); the lane window and forwarded-clock spread flat at the die pins at
-SS and FF; the hand-off views (`make handoff`) and the integration notes.
+SS and FF; the hand-off views (`make handoff` wrote all 22 views of both
+levels from the build of commit f63d2ca) and the integration notes.
 
 Open (signoff/pending gives each with its figure and cause): the top's
 clock insertion and skew through the hierarchy, and with them the top's
