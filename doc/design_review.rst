@@ -160,10 +160,11 @@ model and the replay model (Jesi-EWC protocol models).
      - The top's grid uses M1 to M7 with its supply pins on M7, and its
        2% IR-drop share is taken on that grid.
      - sign-off routing and ir checks of ``ewc_top``
-     - open: 2.99% on VDD in the last sign-off ir check (routed top of
-       commit d67fd2e), against the top's 2% share; the SRAM straps were
-       widened since (0.71% at placement in the flow's estimate), and the
-       ir check on the current layout had not finished
+     - open: the sign-off ir check on the routed top of commit f63d2ca
+       read 2.37% on VDD in its analysis log before that run was stopped,
+       with no verdict; the grid over the SRAMs was made denser since, which
+       took the flow's static IR estimate from 3.67% to 1.26% on VDD
+       (runs/top_ir_grid.rst), and the ir check on the new grid has not run
    * - R13
      - A stream that sent cells of TLPs for ports 0 to 7 in turn gave each
        port one cell in 8 cycles, 180 Gb/s, and a port part way through a
@@ -427,10 +428,11 @@ model and the replay model (Jesi-EWC protocol models).
        the north, and the grid over the partitions and SRAM groups sized from
        their current on the new outline, with static IR run at placement.
      - static IR at placement, sign-off ir check of ``ewc_top``
-     - open: 2.99% on VDD in the last sign-off ir check (routed top of
-       commit d67fd2e), against the top's 2% share; the SRAM straps were
-       widened since (0.71% at placement in the flow's estimate), and the
-       ir check on the current layout had not finished
+     - open: the sign-off ir check on the routed top of commit f63d2ca
+       read 2.37% on VDD in its analysis log before that run was stopped,
+       with no verdict; the grid over the SRAMs was made denser since, which
+       took the flow's static IR estimate from 3.67% to 1.26% on VDD
+       (runs/top_ir_grid.rst), and the ir check on the new grid has not run
    * - C4
      - In shift mode a partition's two trees got scan_clk up to 1 ns apart
        (port 0's transmit registers about 0.3 ns after the pin, its core

@@ -288,13 +288,18 @@ it must be budgeted on top of that.
 The plan puts the top's supply pins on the north edge and on the south edge
 between the lane pin groups. In the routed database that the views are
 written from, the top's ``VDD`` and ``VSS`` pins are its M7 straps, which
-run from the south edge to the north edge at a 10.8 um pitch. The pin shapes
+run from the south edge to the north edge at a 5.4 um pitch. The pin shapes
 must be read from the top's LEF. The whole sign-off run of the partition
 (layout of commit 8e9be65's flow) measured 0.38% of static drop on ``VDD``
 at the typical corner, where the command takes it.
-The top's last sign-off ir check (routed top of commit d67fd2e) measured
-2.99% on ``VDD``, over its 2% share, worst at the cell buffer SRAMs' supply
-pins, whose M5 straps were widened since.
+The sign-off ir check of the routed top of commit f63d2ca read 2.37% on
+``VDD`` in its analysis log, over the top's 2% share, worst at the cell
+buffer SRAMs, before that run was stopped without a verdict. The check
+counts each two-port SRAM at 9.8 mW, its Liberty's power at the workload
+plus the specification's 2.0 mW. The grid over the SRAMs has since been
+made denser (M7 at 5.4 um, the SRAMs' own M6 at 5.4 um and M5 at 2.16 um),
+which took the flow's own static estimate from 3.67% to 1.26% on ``VDD``.
+The check has not run on the new grid.
 
 SRAM models
 -----------
@@ -370,12 +375,11 @@ f63d2ca.
        R5 and C2). A switch that times the tile through these views will
        see the same miss.
    * - top IR drop
-     - 2.99% on VDD against the top's 2% share in the last sign-off ir check
-       (routed top of commit d67fd2e), worst at the cell buffer SRAMs' supply
-       pins; the placed top with the widened SRAM straps of commit 19caa5a
-       reads 0.71% in the flow's estimate, and the ir check on the current
-       layout had not finished when this was written (review rows R12 and
-       C3).
+     - 2.37% on VDD against the top's 2% share in the analysis log of the
+       sign-off ir check on the routed top of commit f63d2ca, which was
+       stopped without a verdict, worst at the cell buffer SRAMs; the denser
+       grid over the SRAMs since reads 1.26% in the flow's estimate, and the
+       check has not run on it (review rows R12 and C3).
    * - whole sign-off run of the top
      - The top was judged with the command's timing, electrical, IR,
        crossing and constraint checks on the current layout, not yet in one

@@ -250,6 +250,26 @@ of each run that decided something is beside this table.
      - not read
      - 0
      - 1,588.0 x 229.0 um
+   * - ``make ewc_top-gds`` from the power grid stage, trial 6 of top_clock_balance.rst with the grid of top_ir_grid.rst (branch commit d3133a6); not in the flow
+     - ewc_top
+     - GDS
+     - -110.4 (835 endpoints)
+     - met
+     - -19,699.6 (core_clk)
+     - +2.6 at SS (flow report), 3,474 hold buffers at the tree stage
+     - not read
+     - 0
+     - 1,588.0 x 229.0 um
+   * - ``make ewc_top-gds`` from the power grid stage, the grid of top_ir_grid.rst alone
+     - ewc_top
+     - GDS
+     - GRID_SETUP
+     - met
+     - GRID_TNS
+     - GRID_HOLD
+     - not read
+     - GRID_DRC
+     - 1,588.0 x 229.0 um
 
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
 home folder passed all 18 steps in 72 minutes, both levels built from
@@ -288,4 +308,6 @@ the keep-out), risk_read_mux.rst (the SRAM rows and the read mux) and
 risk_lane_outputs.rst (the lane window against the tx_clk insertion cap),
 top_route_closure.rst (the top's routing on the closure outline) and
 top_clock_balance.rst (the wide trunk, the tap balance and the trials of
-gate copies, earlier gate taps and a faster cfg divider).
+gate copies, earlier gate taps, a faster cfg divider and a balance to the
+latest tap) and top_ir_grid.rst (the top's grid over the cell buffer and the
+static IR estimate).

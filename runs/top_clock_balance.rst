@@ -117,6 +117,46 @@ tree stage then inserted 12,270 hold buffers in three rounds, the trunk's
 middle pins came later again and setup fell to -21.4 ps; the cause was not
 found in this round. Neither is in the flow.
 
+Trial 6: every tap and partition pin delayed to the latest tap
+----------------------------------------------------------------
+
+No delay cell makes a gated tap earlier, so trial 6 (branch commit d3133a6,
+``make ewc_top-gds`` at 8 threads from the power grid stage, with the grid of
+runs/top_ir_grid.rst) moved the balance's target from the partitions'
+registers (537.3 ps) up to the latest tap's mean (740.4 ps), and gave each
+partition pin 11 or 12 delay cells (89 in all) on top of 592 at the taps.
+The tree stage needed 3,474 hold buffers, against 7,683 in the flow. The
+router left no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow report after detailed routing, SS
+     - flow (commit f63d2ca)
+     - trial 6
+   * - core_clk registers, ps (min, mean, max)
+     - 344.8, 618.4, 731.5
+     - 341.6, 698.8, 776.7
+   * - cfg_clk registers, ps
+     - 723.6 - 729.0
+     - 680.3 - 692.6
+   * - core_clk setup
+     - -5.3 ps, 3 ends
+     - -110.4 ps, 835 ends
+   * - core_clk hold
+     - +4.4 ps
+     - +2.6 ps
+
+The worst path ran from the read arbiter's ``grant_last[3]`` to the credit
+output ``xbar0_credit[3]``. That register's tap got seven delay cells, and
+the first of them, which stands at the tap and so drives the whole wire from
+the trunk leaf, took 105 ps instead of the 18 ps step, so the tap came about
+50 ps after the target and the output lost its budget. The taps overshoot in
+this way wherever a tap lies far from its leaf, and the minimum stays at the
+cfg divider, so the spread grew to 435.1 ps. The trial is not in the flow.
+A next form would put the delay cells at the leaf, ahead of the tap's wire,
+and count the wire in the step.
+
 Not run or not met
 ------------------
 
