@@ -162,9 +162,9 @@ model and the replay model (Jesi-EWC protocol models).
      - sign-off routing and ir checks of ``ewc_top``
      - open: the sign-off ir check on the routed top of commit f63d2ca
        read 2.37% on VDD in its analysis log before that run was stopped,
-       with no verdict; the grid over the SRAMs was made denser since, which
-       took the flow's static IR estimate from 3.67% to 1.26% on VDD
-       (runs/top_ir_grid.rst), and the ir check on the new grid has not run
+       with no verdict; a denser grid over the SRAMs took the flow's static IR
+       estimate from 3.67% to 1.26% on VDD but did not yet route cleanly, so
+       it is not in the flow (runs/top_ir_grid.rst)
    * - R13
      - A stream that sent cells of TLPs for ports 0 to 7 in turn gave each
        port one cell in 8 cycles, 180 Gb/s, and a port part way through a
@@ -430,9 +430,9 @@ model and the replay model (Jesi-EWC protocol models).
      - static IR at placement, sign-off ir check of ``ewc_top``
      - open: the sign-off ir check on the routed top of commit f63d2ca
        read 2.37% on VDD in its analysis log before that run was stopped,
-       with no verdict; the grid over the SRAMs was made denser since, which
-       took the flow's static IR estimate from 3.67% to 1.26% on VDD
-       (runs/top_ir_grid.rst), and the ir check on the new grid has not run
+       with no verdict; a denser grid over the SRAMs took the flow's static IR
+       estimate from 3.67% to 1.26% on VDD but did not yet route cleanly, so
+       it is not in the flow (runs/top_ir_grid.rst)
    * - C4
      - In shift mode a partition's two trees got scan_clk up to 1 ns apart
        (port 0's transmit registers about 0.3 ns after the pin, its core

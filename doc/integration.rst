@@ -288,7 +288,7 @@ it must be budgeted on top of that.
 The plan puts the top's supply pins on the north edge and on the south edge
 between the lane pin groups. In the routed database that the views are
 written from, the top's ``VDD`` and ``VSS`` pins are its M7 straps, which
-run from the south edge to the north edge at a 5.4 um pitch. The pin shapes
+run from the south edge to the north edge at a 10.8 um pitch. The pin shapes
 must be read from the top's LEF. The whole sign-off run of the partition
 (layout of commit 8e9be65's flow) measured 0.38% of static drop on ``VDD``
 at the typical corner, where the command takes it.
@@ -296,10 +296,10 @@ The sign-off ir check of the routed top of commit f63d2ca read 2.37% on
 ``VDD`` in its analysis log, over the top's 2% share, worst at the cell
 buffer SRAMs, before that run was stopped without a verdict. The check
 counts each two-port SRAM at 9.8 mW, its Liberty's power at the workload
-plus the specification's 2.0 mW. The grid over the SRAMs has since been
-made denser (M7 at 5.4 um, the SRAMs' own M6 at 5.4 um and M5 at 2.16 um),
-which took the flow's own static estimate from 3.67% to 1.26% on ``VDD``.
-The check has not run on the new grid.
+plus the specification's 2.0 mW. A denser grid over the SRAMs (M7 at 5.4 um,
+the SRAMs' own M6 at 5.4 um and M5 at 2.16 um) took the flow's own static
+estimate from 3.67% to 1.26% on ``VDD``, but it did not yet route cleanly and
+is not in the flow.
 
 SRAM models
 -----------
@@ -377,9 +377,9 @@ f63d2ca.
    * - top IR drop
      - 2.37% on VDD against the top's 2% share in the analysis log of the
        sign-off ir check on the routed top of commit f63d2ca, which was
-       stopped without a verdict, worst at the cell buffer SRAMs; the denser
-       grid over the SRAMs since reads 1.26% in the flow's estimate, and the
-       check has not run on it (review rows R12 and C3).
+       stopped without a verdict, worst at the cell buffer SRAMs; a denser
+       grid over the SRAMs reads 1.26% in the flow's estimate but did not yet
+       route cleanly and is not in the flow (review rows R12 and C3).
    * - whole sign-off run of the top
      - The top was judged with the command's timing, electrical, IR,
        crossing and constraint checks on the current layout, not yet in one

@@ -260,15 +260,15 @@ of each run that decided something is beside this table.
      - not read
      - 0
      - 1,588.0 x 229.0 um
-   * - ``make ewc_top-gds`` from the power grid stage, the grid of top_ir_grid.rst alone
+   * - ``make ewc_top-gds`` from the power grid stage, the grid of top_ir_grid.rst alone; stopped, not in the flow
      - ewc_top
-     - GDS
-     - GRID_SETUP
-     - met
-     - GRID_TNS
-     - GRID_HOLD
+     - detailed route
      - not read
-     - GRID_DRC
+     - not read
+     - not read
+     - not read
+     - up to 152% near (747.8, 183.5) um
+     - 107 after 21 rounds
      - 1,588.0 x 229.0 um
 
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty

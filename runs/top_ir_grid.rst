@@ -22,10 +22,10 @@ The check's power report gives each two-port SRAM 7.6 mW from its Liberty
 at the workload, and the check adds the specification's 2.0 mW to that (the
 configuration's ``macro_mw`` is added to each instance), so each SRAM draws
 9.8 mW in the check, where the specification states 2.0 mW for a two-port
-macro. The grid below is sized for the 9.8 mW that the check takes.
+macro. The trial grid below is sized for the 9.8 mW that the check takes.
 
-Fix
----
+Trial
+-----
 
 * M7 straps at 5.4 um instead of 10.8 um over the whole top; M7 carried
   3.7% of its tracks in signal wires in the flow's global route.
@@ -55,22 +55,34 @@ the SRAMs and partitions are placed:
    * - M7 at 5.4 um and memory M6 at 5.4 um
      - 2.17%
      - 1.12%
-   * - and memory M5 at 2.16 um (in the flow)
+   * - and memory M5 at 2.16 um
      - 1.26%
      - 0.72%
 
 On the grid of commit f63d2ca the estimate read 3.67% where the check read
 2.37%, so the estimate is taken as a comparison between grids and not as
-the check's figure. On the placed top of the new grid (``make ir-estimate``
-on its placement stage) it read 1.26% on VDD and 0.72% on VSS, worst at the
+the check's figure. On the placed top of the denser grid (the estimate run on
+that trial's placement stage) it read 1.26% on VDD and 0.72% on VSS, worst at the
 SRAMs of group 0, with 612 mW in all. In the placed database 4,439 cells
 (the first is the cfg divider's lockup latch) are not yet joined to the
 supply nets, and the estimate leaves their current out; the SRAMs and the
 partitions, which draw most of it, are counted.
 
+Routing
+-------
+
+With trial 6 of runs/top_clock_balance.rst the denser grid routed with no
+router violation. Alone, with the flow's clock tree (``make ewc_top-gds`` at
+8 threads from the power grid stage), the detailed route stage still had
+107 violations after 21 rounds of routing and repair, and global routing
+asked for up to 152% of the tracks near (747.8, 183.5) um, just below group
+0's SRAMs, whose pins the memory M5 straps at 2.16 um and the added M6
+straps crowd. The run was stopped and the grid is not in the flow, which
+keeps the grid of commit f63d2ca.
+
 Not run
 -------
 
-The sign-off command's ir check has not yet run on the new grid. The grid
-change was routed together with trial 6 of runs/top_clock_balance.rst
-(0 router violations) and again alone (runs/README.rst).
+The sign-off command's ir check has not run on either grid of this record.
+The next form to route is the first row of the table (M7 and memory M6 at
+5.4 um, memory M5 at 4.32 um), which the estimate puts at 2.17% on VDD.

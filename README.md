@@ -49,7 +49,7 @@ rests on the SRAMs' typical-only Liberty and is an estimate.
 | lane window through the partition's view at SS | ±50 ps | -21.8 to -20.2 ps setup, -18.2 to -15.8 ps hold, open | flow report after detailed routing |
 | top core_clk setup and hold at SS, routed (flow) | 709 ps period, hold 0 | -5.3 ps (3 endpoints), hold +4.4 ps | `make routed` |
 | top sign-off slack and electrical | 0 | setup -99.1 ps at SS (2,067 endpoints, crossbar inputs), hold -15.7 ps at SS (4) and -57.5 ps at FF (1,978), shift-mode hold -65.6 ps at TT; open | `signoff run signoff/ewc_top.toml --only slack,electrical,ir,clocks,sdc,constrained,exceptions,crossings` (electrical and crossings pass) |
-| top IR drop | 2% (the top's share of 3%) | 2.37% on VDD in the check's analysis log on the routed top of commit f63d2ca (the run was stopped without a verdict); the denser grid over the SRAMs since reads 1.26% in the flow's estimate, and the check has not run on it; open | sign-off ir check, `make ir-estimate` (runs/top_ir_grid.rst) |
+| top IR drop | 2% (the top's share of 3%) | 2.37% on VDD in the check's analysis log on the routed top of commit f63d2ca (the run was stopped without a verdict); a denser grid over the SRAMs, not yet in the flow because it did not route cleanly, reads 1.26% in the flow's estimate; open | sign-off ir check, `make ir-estimate` (runs/top_ir_grid.rst) |
 | core_clk insertion through the hierarchy | 645 ps | partitions' registers 489.5 to 614.8 ps, the top's own 323.6 to 786.5 ps at SS; open | `make clock-report` |
 | core_clk skew through the hierarchy | 120 ps | 386.8 ps at SS, 269.2 ps at FF; open | same |
 | cfg_clk insertion | 765 ps | 676.5 to 778.4 ps at SS, open | same |
