@@ -395,6 +395,7 @@ if {[info exists trunk_buffer]} {
     set arrivals [lmap {iterm net} $::leaves {
       get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
     }]
+    set ::pin_arrivals $arrivals
     puts [format "partition pins at %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $::partition_clock_latency}]
   }
@@ -416,9 +417,45 @@ if {[info exists trunk_buffer]} {
   set routed_arrivals [tap_inputs]
 
   set delay_master [$db findMaster $tap_delay_buffer]
+  set tap_means [dict map {name mean} [tap_arrivals] {
+    expr {$mean - [dict get $routed_arrivals $name] + [dict get $trunk_arrivals $name]}
+  }]
+
+  # no delay cell makes a late tap earlier, so where the level asks for it
+  # the target moves up to the latest tap, and the partition pins get delay
+  # cells until their registers meet it too
+  if {[info exists balance_to_latest_tap] && $balance_to_latest_tap} {
+    set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
+    puts [format "latest tap at %.1f ps, partition target %.1f ps" $latest $target]
+    if {$latest > $target} {
+      set target $latest
+    }
+    set pin_delays 0
+    foreach {iterm net} $leaves arrival $::pin_arrivals {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set steps [expr {max(0, int(round(($target - $::partition_clock_latency - $arrival) / $tap_delay_step)))}]
+      set name [[$iterm getInst] getName]_clk
+      for {set step 0} {$step < $steps} {incr step} {
+        set delay_net [odb::dbNet_create $block ${name}_delay${step}_out]
+        $delay_net setSigType CLOCK
+        set cell [odb::dbInst_create $block $delay_master ${name}_delay$step]
+        [$cell findITerm Y] connect $delay_net
+        set source [$iterm getNet]
+        move_sink $iterm $delay_net
+        move_sink [$cell findITerm A] $source
+        lassign [$iterm getAvgXY] found x y
+        $cell setLocation $x [expr {$y + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+        $cell setPlacementStatus PLACED
+        $cell setDoNotTouch 1
+      }
+      incr pin_delays $steps
+      puts [format "partition pin %s at %.1f ps: %d delay cells" [get_full_name $pin] $arrival $steps]
+    }
+    puts "partition pins: $pin_delays delay cells"
+  }
+
   set delayed 0
-  dict for {name mean} [tap_arrivals] {
-    set mean [expr {$mean - [dict get $routed_arrivals $name] + [dict get $trunk_arrivals $name]}]
+  dict for {name mean} $tap_means {
     set steps [expr {max(0, int(round(($target - $mean) / $tap_delay_step)))}]
     set tap [driver_of [$block findNet $name]]
     set input [[$tap getInst] findITerm A]

@@ -25,8 +25,9 @@ set memory_north_margin 4.32
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0}
-set m7_strap {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
-set m5_memory_strap {-width 0.216 -spacing 0.072 -pitch 4.32 -offset 0.3}
+set m7_strap {-width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0}
+set m5_memory_strap {-width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.3}
+set m6_memory_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0}
 set via_cut_pitch_m6_m7 0.078
 set supply_pin_layer M7
 
@@ -135,5 +136,18 @@ set partition_clock_latency 219
 set tap_delay_buffer BUFx2_ASAP7_75t_L
 set tap_delay_step 18
 
+# the link slices' gated taps come up to 180 ps after the others and no
+# delay cell makes them earlier, so every other tap and the partition pins
+# are delayed to the latest tap
+set balance_to_latest_tap 1
+
 # fillers only where they join cells to a tap
 set fill_to_taps 1
+
+# static IR estimate: each memory at its Liberty power at the sign-off
+# workload (7.8 mW in the sign-off power report of the build of commit
+# f63d2ca) plus the specification's 2.0 mW, and each partition at its own
+# sign-off power (36.0 mW, same report)
+set ir_instance_power_w {fakeregfile_128x64 0.0098 ewc_port 0.036}
+set ir_supply_volts 0.7
+set ir_source_step 5.4

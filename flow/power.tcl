@@ -38,8 +38,10 @@ if {$level eq "ewc_port"} {
 
   define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_cells -halo $memory_halo
   add_pdn_stripe -grid memories -layer M5 {*}$m5_memory_strap
+  add_pdn_stripe -grid memories -layer M6 {*}$m6_memory_strap
   add_pdn_connect -grid memories -layers {M4 M5}
   add_pdn_connect -grid memories -layers {M5 M6}
+  add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch $via_cut_pitch_m6_m7
 }
 
 pdngen

@@ -87,3 +87,10 @@ ewc_port-restart ewc_top-restart: %-restart:
 	  if [ -n "$$found" ]; then rm -f build/$*/$$stage.odb; fi; \
 	done
 	$(MAKE) -f tools/layout.mk $*-placed
+
+# static IR estimate of the top on its placed grid, at the typical corner,
+# with the memory and partition powers of its settings
+.PHONY: ir-estimate
+ir-estimate: build/ewc_top/8_placed.odb flow/ir_estimate.tcl
+	$(call layout_env,ewc_top) CORNER=typical $(LAYOUT) -log build/ewc_top/ir_estimate.log flow/ir_estimate.tcl
+	grep -E '^(Worstcase IR drop|Percentage drop)' build/ewc_top/ir_estimate.log
