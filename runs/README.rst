@@ -270,6 +270,16 @@ of each run that decided something is beside this table.
      - up to 152% near (747.8, 183.5) um
      - 107 after 21 rounds
      - 1,588.0 x 229.0 um
+   * - ``make ewc_top-gds`` from the power grid stage, M7 and memory M6 at 5.4 um (top_ir_grid.rst); not in the flow
+     - ewc_top
+     - GDS
+     - -88.8 (203 endpoints)
+     - met
+     - -5,361.6 (core_clk)
+     - +4.2 at SS (flow report), 5,996 hold buffers at the tree stage
+     - not read
+     - 1
+     - 1,588.0 x 229.0 um
 
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
 home folder passed all 18 steps in 72 minutes, both levels built from

@@ -83,6 +83,13 @@ keeps the grid of commit f63d2ca.
 Not run
 -------
 
+The first row of the table (M7 and memory M6 at 5.4 um, memory M5 at
+4.32 um, 2.17% on VDD in the estimate) was then routed the same way. It
+finished with one router violation (a rectangle on the trunk's wide M7 wire
+from ``core_trunk_root``), 5,996 hold buffers at the tree stage, and setup
+at -88.8 ps on 203 endpoints in the flow's report (worst from the read
+arbiter's ``read_select`` into a link's ``beat_data``), against -5.3 ps on 3
+in the flow, so it is not in the flow either. Why the read mux paths lost
+83 ps with this grid was not found in this round.
+
 The sign-off command's ir check has not run on either grid of this record.
-The next form to route is the first row of the table (M7 and memory M6 at
-5.4 um, memory M5 at 4.32 um), which the estimate puts at 2.17% on VDD.
