@@ -280,6 +280,36 @@ of each run that decided something is beside this table.
      - not read
      - 1
      - 1,588.0 x 229.0 um
+   * - ``make routed`` at 8 threads, trial 7 of top_clock_balance.rst (branch commit 814b350, trunk at the least width); not in the flow
+     - ewc_top
+     - GDS
+     - -91.1 (88 endpoints); sign-off -83.9 (300, lanes left out)
+     - met
+     - -2,577.3 (core_clk)
+     - +4.1 at SS (flow report); sign-off -42.8 at FF (3,338)
+     - not read
+     - 0
+     - 1,588.0 x 229.0 um
+   * - ``make routed`` at 8 threads, trial 8 of top_clock_balance.rst (branch commit e62d79d, leaf buffers of the clock gates' own); not in the flow
+     - ewc_top
+     - GDS
+     - -9.8 (8 endpoints); sign-off -100.2 (2,074, lanes left out)
+     - met
+     - -30.4 (core_clk)
+     - -0.9 at SS (flow report), 9,757 hold buffers; sign-off -41.2 at FF (1,097)
+     - not read
+     - 0
+     - 1,588.0 x 229.0 um
+   * - ``make routed`` at 8 threads, trial 9 of top_clock_balance.rst (hold sessions in shift mode after detailed routing); not in the flow
+     - ewc_top
+     - GDS
+     - -449.0 (1,775 endpoints)
+     - met
+     - -150,491.7 (core_clk)
+     - +4.0 in shift mode (router's extraction), about 8,800 more hold buffers
+     - not read
+     - 0
+     - 1,588.0 x 229.0 um
 
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
 home folder passed all 18 steps in 72 minutes, both levels built from

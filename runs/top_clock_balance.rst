@@ -157,6 +157,193 @@ cfg divider, so the spread grew to 435.1 ps. The trial is not in the flow.
 A next form would put the delay cells at the leaf, ahead of the tap's wire,
 and count the wire in the step.
 
+The trunk in the sign-off extraction
+-----------------------------------
+
+On the routed top of commit f63d2ca the flow's own report gave setup at SS of
+-5.3 ps, and ``signoff run --only`` gave -99.1 ps on the same database. Both
+read the same constraints, so the two were compared stage by stage on the
+clock path of ``xbar1_data[5]`` into the ingress register, once on the
+router's extraction and once on the sign-off command's SPEF of that run
+(``flow/setup.tcl`` sessions in laypnr, SS, functional mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, SS
+     - router's extraction, ps
+     - sign-off extraction, ps
+   * - ``core_trunk_1_repeater1``
+     - 61.0
+     - 103.8
+   * - ``core_trunk_1``
+     - 77.9
+     - 101.1
+   * - ``core_trunk_1_1``
+     - 60.7
+     - 88.3
+   * - partition ``core_clk`` pins
+     - 353.8 - 368.2
+     - 445.2 - 465.4
+   * - top's core_clk registers (10th, 50th, 90th percentile, last)
+     - 572.3, 665.1, 744.9, 785.2
+     - 668.9, 763.7, 847.4, 889.3
+
+The net ``core_trunk_1_repeater1_out`` holds 190 um of M6 at the trunk rule's
+0.16 um and 14 um at the least width. Its resistance in the sign-off SPEF is
+3,066 ohm, which is the whole length at M6's least-width resistance
+(11.88 ohm/um) plus the cut resistances, while the router's extraction gives
+1,191 ohm. The kit's extraction rules hold one width a layer, so the sign-off
+extraction reads every wire at its layer's least-width resistance, and a wide
+wire adds capacitance and takes away no resistance there. Setting the cut
+resistances in the database before the router's extraction changed none of
+its figures. So the flow balanced its taps and repaired its paths on a trunk
+about 90 ps faster than the one that sign-off times.
+
+Trial 7: the trunk at the least width
+-------------------------------------
+
+Trial 7 (branch commit 814b350, ``make routed`` at 8 threads) kept the trunk
+rule's double spacing and dropped its width. The router's extraction then
+read the partition pins at 397.4 to 420.9 ps and the sign-off extraction at
+448.1 to 465.0 ps, so the two came within about 45 ps, and the trunk itself
+was no faster in sign-off than before. The flow's report after detailed
+routing gave setup at SS of -91.1 ps on 88 ends (read arbiter's
+``read_select`` through eight hold buffers into a link register).
+
+Trial 8: leaf buffers of the clock gates' own
+---------------------------------------------
+
+Below each clock gate the tree builder had built up to five levels for 32 to
+64 registers. Trial 8 (branch commit e62d79d, on trial 7) splits each gate's
+registers by location into groups of at most 16, gives each group a
+BUFx12f leaf at its centre, and drives the leaves from an ICGx4 where a gate
+has more than one (1,344 leaves, 202 stronger gates). The gates' taps came 20
+to 30 ps sooner in the balance; the two taps with about 200 gates each
+round the cell buffer stayed at 837 and 898 ps on global routes, since the
+delay lies in their trees to the gates. The tree stage needed 9,757 hold
+buffers against 10,964. The flow's report after detailed routing gave setup
+at SS of -9.8 ps on 8 ends and hold of -0.9 ps on 6.
+
+Both trials were judged by ``signoff run --only slack`` on their routed
+databases, each with its own --out. The figures leave out the 2,048 lane
+outputs, which follow the partition's view (runs/port_lane_view.rst) and
+were the same in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off slack, ps (ends)
+     - commit f63d2ca
+     - trial 7
+     - trial 8
+   * - setup, func, SS
+     - -99.1 (2,067)
+     - -83.9 (300)
+     - -100.2 (2,074)
+   * - hold, func, SS
+     - -15.7 (4)
+     - -0.6 (1)
+     - -0.4 (1)
+   * - hold, func, TT
+     - -42.3 (270)
+     - -25.6 (1,207)
+     - -18.1 (83)
+   * - hold, func, FF
+     - -57.5 (1,978)
+     - -42.8 (3,338)
+     - -41.2 (1,097)
+   * - hold, shift, SS
+     - -58.2 (182)
+     - -69.9 (1,671)
+     - -72.4 (216)
+   * - hold, shift, TT
+     - -65.6 (1,278)
+     - -74.3 (2,599)
+     - -78.5 (806)
+   * - hold, shift, FF
+     - -66.7 (3,365)
+     - -73.7 (3,858)
+     - -80.7 (2,912)
+   * - top's core_clk registers in the sign-off extraction (10th, 50th, 90th percentile, last)
+     - 668.9, 763.7, 847.4, 889.3
+     - 661.0, 755.6, 834.3, 875.1
+     - 648.6, 751.8, 789.3, 818.9
+
+The setup misses in every run are the crossbar inputs into the ingress
+registers. Their port budget counts from the register nearest the mean
+arrival, and at SS the ingress registers come about 125 ps before that
+register, while at FF they come within 50 ps of it, because the gated
+branches that set the mean hold more cells and less wire than the ingress
+taps and so scale more between the corners. At FF the same inputs miss hold
+by up to 18.5 ps with their hold buffers (commit f63d2ca), so the window
+cannot be met by the input paths alone. Trial 7 moved the mean so that most
+of the crossbar inputs met at SS, and lost hold elsewhere; trial 8 took the
+gated registers sooner, which brought the mean back and with it the
+crossbar misses.
+
+The project's own checks on trial 8's build read the router's extraction,
+in which trial 7's trunk is slower than commit f63d2ca's, so they lean
+against both trials where sign-off does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check, trial 8 against commit f63d2ca
+     - commit f63d2ca
+     - trial 8
+   * - core_clk through the hierarchy at SS (``make clock-report``)
+     - 323.6 - 786.5 ps, skew 386.8 ps
+     - 348.3 - 773.2 ps, skew 348.6 ps
+   * - core_clk skew through the hierarchy at FF
+     - 269.2 ps
+     - 236.2 ps
+   * - cfg_clk at SS
+     - 676.5 - 778.4 ps
+     - 683.9 - 790.0 ps
+   * - flat timing, func setup at SS (``make flat-timing``)
+     - -29.7 ps (30 core_clk ends)
+     - -53.9 ps (899)
+   * - flat timing, the band's stat_sel into port 4
+     - -91.6 ps
+     - -106.8 ps
+   * - flat timing, func hold at FF
+     - -45.4 ps (2,836)
+     - -37.6 ps (2,415)
+   * - flat timing, shift hold at SS
+     - -32.8 ps (77)
+     - -86.8 ps (139)
+   * - ``make eqcheck``
+     - equivalent
+     - equivalent
+
+Neither trial is in the flow. Trial 8 gained hold in functional mode at every
+corner and about 70 ps on the top's last register, but lost setup in flat
+timing and shift-mode hold in both, left the sign-off setup misses where
+they were, and no whole sign-off run could be made on it in this round. The
+next form keeps trial 8's leaves and treats the two causes that it left: the
+crossbar inputs' window between the corners, for which the ingress taps
+need the same mix of cells and wire as the gated branches, and the gates'
+own taps round the cell buffer, whose trees to about 200 gates each take
+200 ps from the trunk leaf.
+
+Trial 9: hold repair in shift mode on the routed top
+----------------------------------------------------
+
+Trial 9 (``make routed`` on commit f63d2ca's flow, with the layout make
+include changed to take hold sessions of a stage's own and
+``ewc_top_11_droute_HOLD_SESSIONS = slow:shift fast:shift``, so two hold
+sessions in shift mode after detailed routing; the change is not kept) brought the shift-mode hold
+of the router's extraction from -54.7 to +4.0 ps with about 8,800 buffers,
+but the flow's report then gave functional setup at SS of -449.0 ps on 1,775
+ends. Of the sign-off's shift-mode hold misses at FF, 2,031 end on a D pin
+and 1,081 on a scan input, because the scan register's D pin is timed in
+shift mode as well, so the buffers went into functional paths. Its sign-off
+run was stopped, and the trial is not in the flow. The shift-mode misses
+come from the skew between the core and cfg trees under scan_clk (the worst,
+``u_regs.replay_timer[53]`` into ``u_regs.g_settings[5]...cfg_settings[16]``),
+which review row C4 names.
+
 Not run or not met
 ------------------
 
