@@ -106,7 +106,7 @@ set clock_root_cells {core_clk u_core_clk_mux.*}
 set cts_buffer_distance 150
 
 # core clock trunk: an H-tree of SLVT buffers along the foot of the band from
-# the root multiplexer to every partition pin, on wide M6 and M7 wires; the
+# the root multiplexer to every partition pin, on M6 and M7 wires; the
 # top's sinks hang on taps at its leaves, one for gates and one for registers
 # on each side of a leaf
 set trunk_root u_core_clk_mux.u_mux
@@ -115,10 +115,10 @@ set tap_buffer BUFx16f_ASAP7_75t_L
 set trunk_offset 4.32
 set trunk_repeater_distance 240
 set trunk_layers M6-M7
-# the router keeps a wide rule on M6 and M7 only at a width of their tables
-# (0.032, 0.16, 0.288 um); at twice the least width it drew the trunk at the
-# least width
-set trunk_ndr {-width {M6:M7 0.16} -spacing {M6:M7 *2}}
+# least width at twice the spacing: the sign-off extraction reads every wire
+# at its layer's least-width resistance, so a wider trunk only adds
+# capacitance there
+set trunk_ndr {-spacing {M6:M7 *2}}
 set tap_cell {400 400}
 set trunk_other_roots {u_cfg_clk_mux.u_mux}
 
