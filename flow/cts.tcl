@@ -235,10 +235,73 @@ if {[info exists trunk_buffer]} {
     exit
   }
 
+  # each clock gate drives its registers through one level of leaf buffers,
+  # each at the centre of a compact group of them; the builder's own trees
+  # below the link slices' gates ran up to five levels deep, and so came
+  # 150 ps after the top's other registers
   set tree_nets $tap_nets
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend tree_nets [[$inst findITerm GCLK] getNet]
+  set gate_leaves 0
+  if {[info exists gate_leaf_size]} {
+    proc split_sinks {sinks size} {
+      if {[llength $sinks] <= $size} {
+        return [list $sinks]
+      }
+      set xs [lmap item $sinks {lindex $item 1}]
+      set ys [lmap item $sinks {lindex $item 2}]
+      set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set down [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set sorted [lsort -integer -index [expr {$across >= $down ? 1 : 2}] $sinks]
+      set half [expr {[llength $sorted] / 2}]
+      return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [split_sinks [lrange $sorted $half end] $size]]
+    }
+    set leaf_master [[ord::get_db] findMaster $gate_leaf_buffer]
+    set gate_master [[ord::get_db] findMaster $gate_cell]
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set gated [[$inst findITerm GCLK] getNet]
+      set sinks {}
+      foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          lappend sinks [list $iterm $x $y]
+        }
+      }
+      set index 0
+      foreach group [split_sinks $sinks $gate_leaf_size] {
+        set x 0
+        set y 0
+        foreach item $group {
+          incr x [lindex $item 1]
+          incr y [lindex $item 2]
+        }
+        set name [$inst getName]_leaf$index
+        set net [odb::dbNet_create $block ${name}_out]
+        $net setSigType CLOCK
+        set leaf [odb::dbInst_create $block $leaf_master $name]
+        [$leaf findITerm A] connect $gated
+        [$leaf findITerm Y] connect $net
+        foreach item $group {
+          move_sink [lindex $item 0] $net
+        }
+        $leaf setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $leaf setPlacementStatus PLACED
+        incr index
+      }
+      if {$index > 1} {
+        $inst swapMaster $gate_master
+      }
+      incr gate_leaves $index
+    }
+    puts "clock gates: $gate_leaves leaf buffers"
+    detailed_placement
+  } else {
+    foreach inst [$block getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[$inst findITerm GCLK] getNet]
+      }
     }
   }
   foreach name $trunk_other_roots {

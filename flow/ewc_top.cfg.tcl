@@ -120,6 +120,12 @@ set trunk_layers M6-M7
 # capacitance there
 set trunk_ndr {-spacing {M6:M7 *2}}
 set tap_cell {400 400}
+
+# every clock gate drives leaf buffers of its own, one for each group of up to
+# 16 registers, and a stronger gate where it drives more than one
+set gate_leaf_size 16
+set gate_leaf_buffer BUFx12f_ASAP7_75t_L
+set gate_cell ICGx4_ASAP7_75t_L
 set trunk_other_roots {u_cfg_clk_mux.u_mux}
 
 # the cfg divider sits on a leaf itself, so that cfg_clk keeps within 765 ps
