@@ -398,7 +398,13 @@ model and the replay model (Jesi-EWC protocol models).
        375 ps after the die's pin and the partitions' registers 489.5 to
        614.8 ps at SS, inside 645 ps, but the top's own gated registers
        reach 786.5 ps and the spread through the hierarchy is 386.8 ps at
-       SS and 269.2 ps at FF (``make clock-report``, commit f63d2ca)
+       SS and 269.2 ps at FF (``make clock-report``, commit f63d2ca). The
+       clock report reads the router's extraction, which credits the wide
+       trunk with its width; in the sign-off extraction, which reads every
+       wire at least-width resistance, the partition pins come at 445 to
+       465 ps and the top's last register at 889 ps, so the budget of
+       about 440 ps to the pins is met by neither (runs record of the
+       top's clock balance, trials 7 and 8)
    * - C2
      - The lane window could not hold through the partition's timing view.
        The flat window at SS was -40.4 to +18.5 ps, and the view, with no

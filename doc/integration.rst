@@ -356,7 +356,11 @@ f63d2ca.
        after the pin at SS, but the top's own registers behind the link
        slice gates up to 786.5 ps, against 645 ps. The spread through the
        hierarchy is 386.8 ps at SS and 269.2 ps at FF against 120 ps, and
-       ``cfg_clk`` reaches 778.4 ps against 765 ps (review row C1).
+       ``cfg_clk`` reaches 778.4 ps against 765 ps (review row C1). These
+       figures rest on the flow's own extraction. The sign-off extraction
+       reads the wide clock trunk at least-width resistance and places the
+       partition pins about 90 ps later, so an integrator who extracts the
+       same way should expect the later figures.
    * - top setup and hold
      - The sign-off command's slack check misses setup by 99.1 ps at SS on
        the crossbar inputs, whose budget counts from the mean clock arrival,
@@ -381,9 +385,11 @@ f63d2ca.
        grid over the SRAMs reads 1.26% in the flow's estimate but did not yet
        route cleanly and is not in the flow (review rows R12 and C3).
    * - whole sign-off run of the top
-     - The top was judged with the command's timing, electrical, IR,
-       crossing and constraint checks on the current layout, not yet in one
-       whole run beside the partition's.
+     - In a whole run on the build of commit 7b98613 (the flow of commit
+       f63d2ca), beside the partition's, which passed, the top passed its
+       constraint, crossing, electrical, power, DRC and LVS checks. Its
+       slack and clock checks are open, and its IR, levels and record
+       checks had not ended when this page was written.
    * - short TLPs
      - One port alone with 20-byte TLPs reaches 14.4 GB/s against the bound
        of one TLP a core cycle (review row R4).

@@ -310,6 +310,26 @@ of each run that decided something is beside this table.
      - not read
      - 0
      - 1,588.0 x 229.0 um
+   * - whole ``signoff run``, ewc_port, build of commit 7b98613 (flow of commit f63d2ca)
+     - ewc_port
+     - sign-off
+     - met
+     - met
+     - 0
+     - met
+     - not read
+     - passed
+     - SIGNOFF PASS, 29 checks
+   * - whole ``signoff run``, ewc_top, same build; not ended when recorded (top_signoff.rst)
+     - ewc_top
+     - sign-off
+     - -99.1 (2,067 endpoints)
+     - met
+     - -67,090.5 (core_clk, lanes left out)
+     - -15.7 at SS, -57.5 at FF (1,978), shift -66.7 at FF
+     - not read
+     - passed
+     - 1,588.0 x 229.0 um
 
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
 home folder passed all 18 steps in 72 minutes, both levels built from

@@ -11,27 +11,33 @@ cell buffer in 32 two-port SRAMs and eight copies of the hardened partition
 ![ewc_top routed](runs/ewc_top_routed.png)
 
 **The design is not signed off.** The partition `ewc_port` passes: a whole
-`signoff run` on the routed partition of commit 198ac3a gave SIGNOFF PASS,
-28 checks, with its figures recorded in runs/signoff.csv (runs/port_signoff.rst).
+`signoff run` on the routed partition of commit 7b98613 (the flow of commit
+f63d2ca) gave SIGNOFF PASS, 29 checks, as the earlier run of commit 198ac3a
+did with its figures recorded in runs/signoff.csv (runs/port_signoff.rst).
 The top `ewc_top` is routed to GDS on the closure outline of 6.94:1 with no
-router violation, and its layout, crossings and equivalence pass, but it
+router violation, and its layout, crossings, electrical limits, DRC, LVS
+and equivalence pass in a whole sign-off run of the same build, but it
 fails sign-off: its core clock reaches its own registers later than the
 specification's 645 ps and spreads far over the 120 ps allowed through the
 hierarchy, which leaves setup and hold misses at the top and in flat timing,
 and the lanes miss their window by about 20 ps a side as the top sees them
 through the partition's timing view, although they meet it flat at both
-corners. Three rounds of work on each of these are recorded in runs/, and
-every open item stands in signoff/pending with its figure and cause. No
-whole sign-off run of the top was made on the current layout, and release
-1.0 has not been made, since the release run needs every check to pass.
+corners. The sign-off extraction reads every wire at its layer's
+least-width resistance, so it times the top's wide clock trunk about 90 ps
+slower than the flow's own extraction, and the flow's own clock and flat
+timing figures below are that much early (runs/top_clock_balance.rst). Nine
+trials on the top's clock are recorded in runs/, and every open item stands
+in signoff/pending with its figure and cause. Release 1.0 has not been
+made, since the release run needs every check to pass.
 The RTL is frozen at commit 5092a2b, with the later changes that
 doc/plan.rst (RTL freeze) lists. Make reruns a step when the content of its
 inputs changes, not their dates (tools/README.rst, Rebuilds).
 
 ## Targets and results
 
-Figures of the top come from `make routed` at commit f63d2ca (the flow of
-this README's commit) unless the row says otherwise. Every timing figure
+Figures of the top come from `make routed` at commit 7b98613, whose flow is
+that of commit f63d2ca and of this README's commit, and from the project's
+checks on that build, unless the row says otherwise. Every timing figure
 rests on the SRAMs' typical-only Liberty and is an estimate.
 
 | target | specification | result | run |
@@ -39,7 +45,7 @@ rests on the SRAMs' typical-only Liberty and is an estimate.
 | transmit cycles per flit at full load | 8.0 | 8.000 | bench `workload`, partition sign-off run, commit 198ac3a |
 | cut-through latency without contention | 15.9 ns | 15.291 ns (14.799 ns at the directed SKP phase) | bench `latency`, same run |
 | one port, 20-byte TLPs | 28.2 GB/s (one TLP a core cycle) | 14.4 GB/s, open (review row R4) | bench `bound`, same run |
-| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/ewc_port.toml --record`, commit 198ac3a |
+| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/ewc_port.toml`, commit 7b98613 (28 checks with `--record` at commit 198ac3a) |
 | partition setup and hold, routed, sign-off | 709 ps and 1,000 ps periods, hold 0 | +2.2 ps setup, +3.0 ps hold | same |
 | partition utilization | 64% | 62.6% routed | `make clock-report`, commit f63d2ca |
 | partition clock skew | 60 ps | 20.2 ps core_clk, 34.4 ps tx_clk at SS | same, commit f63d2ca |
@@ -48,8 +54,9 @@ rests on the SRAMs' typical-only Liberty and is an estimate.
 | spread of a port's forwarded clocks, flat | 80 ps | 54.0 ps at SS, 31.8 ps at FF | same |
 | lane window through the partition's view at SS | ±50 ps | -21.8 to -20.2 ps setup, -18.2 to -15.8 ps hold, open | flow report after detailed routing |
 | top core_clk setup and hold at SS, routed (flow) | 709 ps period, hold 0 | -5.3 ps (3 endpoints), hold +4.4 ps | `make routed` |
-| top sign-off slack and electrical | 0 | setup -99.1 ps at SS (2,067 endpoints, crossbar inputs), hold -15.7 ps at SS (4) and -57.5 ps at FF (1,978), shift-mode hold -65.6 ps at TT; open | `signoff run signoff/ewc_top.toml --only slack,electrical,ir,clocks,sdc,constrained,exceptions,crossings` (electrical and crossings pass) |
-| top IR drop | 2% (the top's share of 3%) | 2.37% on VDD in the check's analysis log on the routed top of commit f63d2ca (the run was stopped without a verdict); a denser grid over the SRAMs, not yet in the flow because it did not route cleanly, reads 1.26% in the flow's estimate; open | sign-off ir check, `make ir-estimate` (runs/top_ir_grid.rst) |
+| top sign-off slack | 0 | setup -99.1 ps at SS (2,067 endpoints, crossbar inputs), hold -15.7 ps at SS (4), -42.3 ps at TT (270) and -57.5 ps at FF (1,978), shift-mode hold -58.2, -65.6 and -66.7 ps at SS, TT and FF; open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613 |
+| top sign-off, whole run | SIGNOFF PASS | lock, size, structure, design, rtl, coverage, bench, equiv, gatesim, placement, mutants, crossings, electrical, parasitics, corners, grid, lvs, drc, macros, power, sdc, constrained and exceptions pass; slack and clocks open (port registers of core_clk 114.5 ps from their mean at SS against 35.45 ps); ir, routing, levels and record had not ended when this README was written | whole `signoff run signoff/ewc_top.toml`, commit 7b98613 |
+| top IR drop | 2% (the top's share of 3%) | 2.37% on VDD in the check's analysis log on the routed top of commit f63d2ca (that run was stopped without a verdict, and the whole run of commit 7b98613 had not ended its ir check when this README was written); a denser grid over the SRAMs, not yet in the flow because it did not route cleanly, reads 1.26% in the flow's estimate; open | sign-off ir check, `make ir-estimate` (runs/top_ir_grid.rst) |
 | core_clk insertion through the hierarchy | 645 ps | partitions' registers 489.5 to 614.8 ps, the top's own 323.6 to 786.5 ps at SS; open | `make clock-report` |
 | core_clk skew through the hierarchy | 120 ps | 386.8 ps at SS, 269.2 ps at FF; open | same |
 | cfg_clk insertion | 765 ps | 676.5 to 778.4 ps at SS, open | same |
@@ -71,7 +78,9 @@ self-checking testbench; the four-state reset simulation; the scan shift
 simulation of all 80 chains; equivalence of the routed netlists with the
 RTL; the closure outline of 6.94:1 with the layout check; both levels routed
 to GDS with no router violation; the partition's whole sign-off (SIGNOFF
-PASS); the lane window and forwarded-clock spread flat at the die pins at
+PASS, again at commit 7b98613); the top's constraint, crossing, electrical,
+power, DRC and LVS checks in its whole sign-off run of commit 7b98613; the
+lane window and forwarded-clock spread flat at the die pins at
 SS and FF; the hand-off views (`make handoff` wrote all 22 views of both
 levels from the build of commit f63d2ca) and the integration notes.
 
@@ -79,8 +88,8 @@ Open (signoff/pending gives each with its figure and cause): the top's
 clock insertion and skew through the hierarchy, and with them the top's
 setup and hold in sign-off and in flat timing (runs/top_clock_balance.rst);
 the lane window through the partition's view (runs/port_lane_view.rst,
-runs/port_tx_tree.rst); the top's IR drop; a whole sign-off run of the top
-on the current layout and the record of its figures; the one-port short-TLP
+runs/port_tx_tree.rst); the top's port register skew in the clocks check;
+the top's IR drop and the end of its whole sign-off run (levels, record); the one-port short-TLP
 bound (review row R4) and the stalled port's place in a group (review row
 S4). The review table in doc/design_review.rst lists each open case.
 
