@@ -160,11 +160,12 @@ model and the replay model (Jesi-EWC protocol models).
      - The top's grid uses M1 to M7 with its supply pins on M7, and its
        2% IR-drop share is taken on that grid.
      - sign-off routing and ir checks of ``ewc_top``
-     - open: the sign-off ir check on the routed top of commit f63d2ca
-       read 2.37% on VDD in its analysis log before that run was stopped,
-       with no verdict; a denser grid over the SRAMs took the flow's static IR
-       estimate from 3.67% to 1.26% on VDD but did not yet route cleanly, so
-       it is not in the flow (runs/top_ir_grid.rst)
+     - open: the whole sign-off run of the routed top of commit 7b98613
+       gave 2.374% on VDD at a cell buffer SRAM and 2.927% on VSS near the
+       clock taps east of the centre, against the top's 2%; a denser grid
+       over the SRAMs took the flow's static IR estimate from 3.67% to 1.26%
+       on VDD but did not yet route cleanly, so it is not in the flow
+       (runs/top_ir_grid.rst)
    * - R13
      - A stream that sent cells of TLPs for ports 0 to 7 in turn gave each
        port one cell in 8 cycles, 180 Gb/s, and a port part way through a
@@ -434,11 +435,12 @@ model and the replay model (Jesi-EWC protocol models).
        the north, and the grid over the partitions and SRAM groups sized from
        their current on the new outline, with static IR run at placement.
      - static IR at placement, sign-off ir check of ``ewc_top``
-     - open: the sign-off ir check on the routed top of commit f63d2ca
-       read 2.37% on VDD in its analysis log before that run was stopped,
-       with no verdict; a denser grid over the SRAMs took the flow's static IR
-       estimate from 3.67% to 1.26% on VDD but did not yet route cleanly, so
-       it is not in the flow (runs/top_ir_grid.rst)
+     - open: the whole sign-off run of the routed top of commit 7b98613
+       gave 2.374% on VDD at a cell buffer SRAM and 2.927% on VSS near the
+       clock taps east of the centre, against the top's 2%; a denser grid
+       over the SRAMs took the flow's static IR estimate from 3.67% to 1.26%
+       on VDD but did not yet route cleanly, so it is not in the flow
+       (runs/top_ir_grid.rst)
    * - C4
      - In shift mode a partition's two trees got scan_clk up to 1 ns apart
        (port 0's transmit registers about 0.3 ns after the pin, its core

@@ -292,9 +292,10 @@ run from the south edge to the north edge at a 10.8 um pitch. The pin shapes
 must be read from the top's LEF. The whole sign-off run of the partition
 (layout of commit 8e9be65's flow) measured 0.38% of static drop on ``VDD``
 at the typical corner, where the command takes it.
-The sign-off ir check of the routed top of commit f63d2ca read 2.37% on
-``VDD`` in its analysis log, over the top's 2% share, worst at the cell
-buffer SRAMs, before that run was stopped without a verdict. The check
+The whole sign-off run of the routed top of commit 7b98613 measured
+2.374% of static drop on ``VDD``, worst at a cell buffer SRAM, and 2.927%
+on ``VSS``, worst near the clock taps east of the centre, both over the
+top's 2% share. The check
 counts each two-port SRAM at 9.8 mW, its Liberty's power at the workload
 plus the specification's 2.0 mW. A denser grid over the SRAMs (M7 at 5.4 um,
 the SRAMs' own M6 at 5.4 um and M5 at 2.16 um) took the flow's own static
@@ -379,17 +380,18 @@ f63d2ca.
        R5 and C2). A switch that times the tile through these views will
        see the same miss.
    * - top IR drop
-     - 2.37% on VDD against the top's 2% share in the analysis log of the
-       sign-off ir check on the routed top of commit f63d2ca, which was
-       stopped without a verdict, worst at the cell buffer SRAMs; a denser
-       grid over the SRAMs reads 1.26% in the flow's estimate but did not yet
-       route cleanly and is not in the flow (review rows R12 and C3).
+     - The whole sign-off run of the routed top of commit 7b98613 gave a
+       static drop of 2.374% on VDD, worst at a cell buffer SRAM, and
+       2.927% on VSS, worst near the clock taps east of the centre, against
+       the top's 2% share. A denser grid over the SRAMs reads 1.26% in the
+       flow's estimate but did not yet route cleanly and is not in the flow
+       (review rows R12 and C3).
    * - whole sign-off run of the top
      - In a whole run on the build of commit 7b98613 (the flow of commit
        f63d2ca), beside the partition's, which passed, the top passed its
        constraint, crossing, electrical, power, DRC and LVS checks. Its
-       slack and clock checks are open, and its IR, levels and record
-       checks had not ended when this page was written.
+       slack, clock and IR checks are open, and its routing, levels and
+       record checks had not ended when this page was written.
    * - short TLPs
      - One port alone with 20-byte TLPs reaches 14.4 GB/s against the bound
        of one TLP a core cycle (review row R4).

@@ -211,8 +211,14 @@ clocks, the port registers of core_clk lie up to 114.5 ps from their mean
 arrival at SS (88.2 ps at TT, 73.5 ps at FF) against 35.45 ps, worst the
 ingress registers (``g_group[0].u_ingress.word_data[188]`` at 596.6 ps
 against a mean of 711.1 ps). The slack items are those of the run on the
-same layout above. The ir check started on VDD after the audits, and it
-had not ended, nor had routing, levels and record, when this record was
+same layout above. The ir check then gave::
+
+  OPEN  ir           0 of 2 items passed, 16635 s
+        fail drop/VDD: 2.3741 % (at most 2), 16.6 mV at g_group[0].u_cell_buffer.g_bank[9].u_sram.u_macro (700.996, 207.024)
+        fail drop/VSS: 2.9269 % (at most 2), 20.5 mV at core_trunk_1_0_0_registers_m1_0 (848.718, 187.92)
+        note: static, with ideal supplies: VDD over its 147 pin shapes on M7; VSS over its 147 pin shapes on M7
+
+The routing, levels and record checks had not ended when this record was
 written.
 
 A second whole run of the top, on the build of trial 8
