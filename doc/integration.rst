@@ -389,9 +389,9 @@ f63d2ca.
    * - whole sign-off run of the top
      - In a whole run on the build of commit 7b98613 (the flow of commit
        f63d2ca), beside the partition's, which passed, the top passed its
-       constraint, crossing, electrical, power, DRC and LVS checks. Its
-       slack, clock and IR checks are open, and its routing, levels and
-       record checks had not ended when this page was written.
+       constraint, crossing, electrical, power, routing, DRC, LVS and
+       levels checks. Its slack, clock and IR checks are open, and it has
+       no recorded figures yet.
    * - short TLPs
      - One port alone with 20-byte TLPs reaches 14.4 GB/s against the bound
        of one TLP a core cycle (review row R4).

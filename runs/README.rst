@@ -320,7 +320,7 @@ of each run that decided something is beside this table.
      - not read
      - passed
      - SIGNOFF PASS, 29 checks
-   * - whole ``signoff run``, ewc_top, same build; not ended when recorded (top_signoff.rst)
+   * - whole ``signoff run``, ewc_top, same build, 5 hours: SIGNOFF FAIL on slack, clocks and ir, and on pending rows that named no miss (top_signoff.rst)
      - ewc_top
      - sign-off
      - -99.1 (2,067 endpoints)

@@ -218,8 +218,21 @@ same layout above. The ir check then gave::
         fail drop/VSS: 2.9269 % (at most 2), 20.5 mV at core_trunk_1_0_0_registers_m1_0 (848.718, 187.92)
         note: static, with ideal supplies: VDD over its 147 pin shapes on M7; VSS over its 147 pin shapes on M7
 
-The routing, levels and record checks had not ended when this record was
-written.
+The run ended after 5 hours with::
+
+  PASS  routing      6 of 6 items passed, 18006 s
+        note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  FAIL  levels       1 of 2 items passed, 0 s
+        fail pending/*: nothing fails under the pending row ewc_top:levels: remove the row
+  PASS  goals        3 of 3 items passed, 0 s
+  OPEN  record       0 of 1 items passed, 0 s
+  SIGNOFF FAIL ewc_top (not signed off): 22 passed; failed: sdc, constrained, exceptions, levels; open: ir, slack, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+The levels row was removed with the others that named no miss, so the
+checks that fail on this build are slack, clocks and ir, with record open
+until the top's figures can be recorded. An early run of the placed top
+(``signoff run --early``, as in CI) passed sdc, constrained and exceptions
+without those rows.
 
 A second whole run of the top, on the build of trial 8
 (runs/top_clock_balance.rst), was started beside this one and was stopped

@@ -15,8 +15,9 @@ cell buffer in 32 two-port SRAMs and eight copies of the hardened partition
 f63d2ca) gave SIGNOFF PASS, 29 checks, as the earlier run of commit 198ac3a
 did with its figures recorded in runs/signoff.csv (runs/port_signoff.rst).
 The top `ewc_top` is routed to GDS on the closure outline of 6.94:1 with no
-router violation, and its layout, crossings, electrical limits, DRC, LVS
-and equivalence pass in a whole sign-off run of the same build, but it
+router violation, and its constraints, layout, crossings, electrical
+limits, routing, DRC, LVS and equivalence pass in a whole sign-off run of
+the same build, but it
 fails sign-off: its core clock reaches its own registers later than the
 specification's 645 ps and spreads far over the 120 ps allowed through the
 hierarchy, which leaves setup and hold misses at the top and in flat timing,
@@ -26,7 +27,7 @@ corners. The sign-off extraction reads every wire at its layer's
 least-width resistance, so it times the top's wide clock trunk about 90 ps
 slower than the flow's own extraction, and the flow's own clock and flat
 timing figures below are that much early (runs/top_clock_balance.rst). Nine
-trials on the top's clock are recorded in runs/, and every open item stands
+trials on the top's clock and hold are recorded in runs/, and every open item stands
 in signoff/pending with its figure and cause. Release 1.0 has not been
 made, since the release run needs every check to pass.
 The RTL is frozen at commit 5092a2b, with the later changes that
@@ -55,7 +56,7 @@ rests on the SRAMs' typical-only Liberty and is an estimate.
 | lane window through the partition's view at SS | ±50 ps | -21.8 to -20.2 ps setup, -18.2 to -15.8 ps hold, open | flow report after detailed routing |
 | top core_clk setup and hold at SS, routed (flow) | 709 ps period, hold 0 | -5.3 ps (3 endpoints), hold +4.4 ps | `make routed` |
 | top sign-off slack | 0 | setup -99.1 ps at SS (2,067 endpoints, crossbar inputs), hold -15.7 ps at SS (4), -42.3 ps at TT (270) and -57.5 ps at FF (1,978), shift-mode hold -58.2, -65.6 and -66.7 ps at SS, TT and FF; open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613 |
-| top sign-off, whole run | SIGNOFF PASS | lock, size, structure, design, rtl, coverage, bench, equiv, gatesim, placement, mutants, crossings, electrical, parasitics, corners, grid, lvs, drc, macros, power, sdc, constrained and exceptions pass; slack, clocks (port registers of core_clk 114.5 ps from their mean at SS against 35.45 ps) and ir open; routing, levels and record had not ended when this README was written | whole `signoff run signoff/ewc_top.toml`, commit 7b98613 |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL in 5 h 0 min: lock, size, structure, design, rtl, coverage, bench, equiv, gatesim, placement, mutants, crossings, electrical, parasitics, corners, grid, lvs, drc, macros, power, routing and goals pass; sdc, constrained, exceptions and levels pass but for pending rows that no longer named a miss, which are removed; slack, clocks (port registers of core_clk 114.5 ps from their mean at SS against 35.45 ps), ir and record open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613 |
 | top IR drop | 2% (the top's share of 3%) | 2.374% on VDD at a cell buffer SRAM and 2.927% on VSS near the clock taps east of the centre; a denser grid over the SRAMs, not yet in the flow because it did not route cleanly, reads 1.26% on VDD in the flow's estimate; open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613; `make ir-estimate` (runs/top_ir_grid.rst) |
 | core_clk insertion through the hierarchy | 645 ps | partitions' registers 489.5 to 614.8 ps, the top's own 323.6 to 786.5 ps at SS; open | `make clock-report` |
 | core_clk skew through the hierarchy | 120 ps | 386.8 ps at SS, 269.2 ps at FF; open | same |
@@ -89,7 +90,7 @@ clock insertion and skew through the hierarchy, and with them the top's
 setup and hold in sign-off and in flat timing (runs/top_clock_balance.rst);
 the lane window through the partition's view (runs/port_lane_view.rst,
 runs/port_tx_tree.rst); the top's port register skew in the clocks check;
-the top's IR drop; the end of its whole sign-off run (routing, levels, record); the one-port short-TLP
+the top's IR drop; the top's recorded sign-off figures; the one-port short-TLP
 bound (review row R4) and the stalled port's place in a group (review row
 S4). The review table in doc/design_review.rst lists each open case.
 
