@@ -165,7 +165,7 @@ On the routed top of commit f63d2ca the flow's own report gave setup at SS of
 read the same constraints, so the two were compared stage by stage on the
 clock path of ``xbar1_data[5]`` into the ingress register, once on the
 router's extraction and once on the sign-off command's SPEF of that run
-(``flow/setup.tcl`` sessions in laypnr, SS, functional mode).
+(sessions of the layout tool on ``flow/setup.tcl``, SS, functional mode).
 
 .. list-table::
    :header-rows: 1
