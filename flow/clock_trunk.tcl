@@ -153,6 +153,7 @@ dict for {key iterms} $groups {
     foreach iterm $iterms {
       move_sink $iterm $leaf
     }
+    set early_leaf $leaf
     continue
   }
   set x 0.0
@@ -236,6 +237,24 @@ if {[info exists scan_trunk_offset]} {
   foreach iterm $mux_inputs {
     if {[$iterm getInst] eq $root_cell} {
       move_sink $iterm $feed
+      continue
+    }
+
+    # the cfg multiplexer takes scan_clk at the cfg divider's leaf of the
+    # core trunk, behind delay cells that stand for the divider's clock to
+    # output and its buffer, so that in shift mode the cfg registers keep
+    # the place behind the core registers that they have in the functional
+    # mode
+    if {[info exists scan_cfg_delay_cells] && [info exists early_leaf]} {
+      lassign [$iterm getAvgXY] found x y
+      set x [expr {$x / double($dbu)}]
+      set y [expr {$y / double($dbu)}]
+      set delay_master [$db findMaster $scan_cfg_delay_buffer]
+      set net $early_leaf
+      for {set step 0} {$step < $scan_cfg_delay_cells} {incr step} {
+        set net [trunk_buffer scan_cfg_delay$step $delay_master $net $x $y]
+      }
+      move_sink $iterm $net
       continue
     }
     lassign [$iterm getAvgXY] found x y

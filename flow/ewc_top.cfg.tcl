@@ -125,15 +125,32 @@ set trunk_other_roots {u_cfg_clk_mux.u_mux}
 # the cfg divider sits on a leaf itself, so that cfg_clk keeps within 765 ps
 set trunk_early_sinks {^u_cfg_clk_div\.divider}
 
-# scan_clk runs down a copy of the trunk 2.16 um above it
+# scan_clk runs down a copy of the trunk 2.16 um above it; the cfg
+# multiplexer takes it at the cfg divider's leaf of the core trunk behind
+# eleven delay cells, about the divider's 215 ps from its clock pin to its
+# buffer's output at SS (sign-off extraction of the build of commit f63d2ca)
 set scan_clock_port scan_clk
 set scan_trunk_offset 2.16
+set scan_cfg_delay_buffer BUFx2_ASAP7_75t_L
+set scan_cfg_delay_cells 11
 
 # the partition's core_clk latency from its pin, which its timing view gives,
 # and the delay cells that bring early taps to it
 set partition_clock_latency 219
 set tap_delay_buffer BUFx2_ASAP7_75t_L
 set tap_delay_step 18
+
+# clock balance on the routed wires: each leaf of the tree that clocks
+# registers on the core clock's port paths gets delay cells until those
+# registers meet the mean arrival of all the top's registers, from which the
+# port budgets count
+set eco_input_ports {xbar* acknak*}
+set eco_output_ports {xbar*_credit* xbar*_ready cfg_phase}
+set eco_delay_buffer BUFx2_ASAP7_75t_L
+set eco_delay_step 18
+set eco_leaf_buffer BUFx12f_ASAP7_75t_L
+set eco_least_shift 10
+set eco_most_delay_cells 12
 
 # fillers only where they join cells to a tap
 set fill_to_taps 1

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 set ::clock_tree_built 1
-open_stage 11_droute
+open_stage [expr {[info exists ::env(FROM_STAGE)] ? $::env(FROM_STAGE) : "11_droute"}]
 set_propagated_clock [all_clocks]
 
 # every row filled, with fillers of each threshold voltage for the implant

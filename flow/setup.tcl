@@ -10,21 +10,30 @@ set_thread_count 4
 source $flow_dir/$level.cfg.tcl
 
 # one corner a session, slow unless asked, every threshold voltage that
-# synthesis may pick
+# synthesis may pick; a repair after routing may ask for several corners
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [list $corner]}]
+set corner [lindex $corners 0]
 set process [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {RVT LVT SLVT} {
-  foreach group [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
-                   OA_${vt}_${process}_nldm_211120.lib.gz SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
-                   SEQ_${vt}_${process}_nldm_220123.lib] {
-    read_liberty $lib_dir/asap7sc7p5t_$group
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach library_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}]
+  set library_process [dict get {slow SS typical TT fast FF} $library_corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group [list AO_${vt}_${library_process}_nldm_211120.lib.gz INVBUF_${vt}_${library_process}_nldm_220122.lib.gz \
+                     OA_${vt}_${library_process}_nldm_211120.lib.gz SIMPLE_${vt}_${library_process}_nldm_211120.lib.gz \
+                     SEQ_${vt}_${library_process}_nldm_220123.lib] {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_$group
+    }
   }
-}
-foreach memory $memory_cells {
-  read_liberty $lib_dir/$memory.lib
-}
-if {$block_cells ne ""} {
-  read_liberty [string map [list _slow.lib _$corner.lib] $::env(BLOCK_LIB)]
+  foreach memory $memory_cells {
+    read_liberty {*}$corner_option $lib_dir/$memory.lib
+  }
+  if {$block_cells ne ""} {
+    read_liberty {*}$corner_option [string map [list _slow.lib _$library_corner.lib] $::env(BLOCK_LIB)]
+  }
 }
 
 # hold repair takes the level's own margin where its settings give one, and

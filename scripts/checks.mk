@@ -17,12 +17,16 @@ FLAT_INPUTS = build/ewc_top/final.v build/ewc_top/final.spef build/ewc_port/fina
 build/%/final.spef: build/%/12_final.odb
 	@test -f $@
 
+# the router's report of the last stage that routes
+ewc_top_DRC_REPORT = build/ewc_top/11_repair_drc.rpt
+
 # the layout once, then constraints and slack in each mode at both corners;
 # every session runs, and the target fails if any of them failed
 route-gate-ewc_port route-gate-ewc_top: route-gate-%: build/%/final.def build/%/final.spef
 	status=0; for session in $(or $($*_GATE_SESSIONS),$(CHECK_SESSIONS)); do \
 	  checks="constraints timing"; if [ $$session = slow:func ]; then checks="layout $$checks"; fi; \
 	  $(call layout_env,$*) CORNER=$${session%:*} SIGNOFF_MODE=$${session#*:} CHECKS="$$checks" \
+	    DRC_REPORT=$(or $($*_DRC_REPORT),build/$*/11_droute_drc.rpt) \
 	    THREADS=$(CHECK_THREADS) $(OPENROAD_CHECK) scripts/route_gate.tcl || status=1; \
 	done; exit $$status
 

@@ -1,0 +1,93 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/report.tcl
+set ::clock_tree_built 1
+
+# the slow and the fast corner in one session, so that hold repair keeps
+# setup; the parasitics come first, because the port budgets are read from
+# the registers' arrivals when the constraints are read
+read_db $build_dir/$::env(FROM_STAGE).odb
+if {[info exists ::env(STAGE_HOOK)]} {
+  source $::env(STAGE_HOOK)
+}
+if {[info exists ::env(NUM_CORES)]} {
+  set_thread_count $::env(NUM_CORES)
+}
+read_spef $build_dir/$::env(FROM_STAGE).rc.spef
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+report_stage $::env(FROM_STAGE)_rc
+
+set block [ord::get_db_block]
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+global_route -start_incremental
+array set standing {}
+foreach inst [$block getInsts] {
+  set standing([$inst getName]) 1
+}
+
+# hold buffers that the repairs at the tree put on the input ports' paths,
+# which the balanced clock no longer needs in full, come out; the repair
+# below pads each path again as far as both corners allow
+set removed {}
+foreach port [get_ports $eco_input_ports] {
+  if {[get_property $port direction] ne "input"} {
+    continue
+  }
+  set net [[$block findBTerm [get_name $port]] getNet]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    if {[string match hold* [$inst getName]]} {
+      lappend removed [$inst getName]
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+puts "hold buffers taken off the input paths: [llength $removed]"
+if {[llength $removed]} {
+  remove_buffers [get_cells $removed]
+}
+
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+repair_timing -hold -setup_margin $setup_margin -hold_margin [level_hold_margin] {*}[level_hold_args]
+report_stage $::env(FROM_STAGE)_repaired
+
+# only the new cells move; every net whose pins changed is routed again
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists standing([$inst getName])]} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $build_dir/11_repair_drc.rpt \
+  {*}[expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : ""}]
+set markers_left [finish_route]
+puts "router markers left after the repair: $markers_left"
+detailed_route -check_only -output_drc $build_dir/11_repair_drc.rpt
+save_stage 11_repair
