@@ -28,14 +28,23 @@ export POST_DETAIL_ROUTE_TCL ?= tools/detail_route.tcl
 export POST_FINAL_TCL ?= tools/final_checks.tcl
 
 ROUTE_STAGES = 9_cts 10_groute 11_droute 12_final
+ewc_top_ROUTE_STAGES = 9_cts 10_groute 11_droute 11_eco 11_eco2 11_repair 12_final
 script_9_cts = cts
 script_10_groute = route_global
 script_11_droute = route_detail
+script_11_eco = eco_clock
+script_11_eco2 = eco_clock
+script_11_repair = eco_repair
 script_12_final = finish
 before_9_cts = 8_placed
 before_10_groute = 9_cts
 before_11_droute = 10_groute
+before_11_eco = 11_droute
+before_11_eco2 = 11_eco
+before_11_repair = 11_eco2
 before_12_final = 11_droute
+ewc_top_before_12_final = 11_repair
+stage_before = $(or $($(1)_before_$(2)),$(before_$(2)))
 
 # hold again after the stages that change cells, one session a corner and
 # mode, after setup at the slow corner in functional mode; the top has none
@@ -48,18 +57,33 @@ hold_session = $(call layout_env,$(1)) STAGE=$(2) CORNER=$(word 1,$(subst :, ,$(
 
 # level, stage; a stage runs again when the content of its inputs changes
 define route_stage
-build/$(1)/$(2).inputs: build/$(1)/$(before_$(2)).odb flow/$(script_$(2)).tcl flow/report.tcl flow/setup.tcl \
+build/$(1)/$(2).inputs: build/$(1)/$(call stage_before,$(1),$(2)).odb $(if $(filter 11_eco 11_eco2 11_repair,$(2)),build/$(1)/$(call stage_before,$(1),$(2)).rc.spef) flow/$(script_$(2)).tcl flow/report.tcl flow/setup.tcl \
     flow/$(1).cfg.tcl flow/repair_hold.tcl tools/route.mk $(if $(filter 9_cts,$(2)),flow/clock_trunk.tcl) $(if $(filter 11_droute,$(2)),tools/detail_route.tcl) \
     $(if $(filter 12_final,$(2)),tools/final_checks.tcl) tools/stage_hook.tcl FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).inputs
-	$(call layout_env,$(1)) CTS_ARGS='$(or $($(1)_CTS_ARGS),$(CTS_ARGS))' \
+	$(call layout_env,$(1)) CTS_ARGS='$(or $($(1)_CTS_ARGS),$(CTS_ARGS))' FROM_STAGE=$(call stage_before,$(1),$(2)) THIS_STAGE=$(2) \
+	  $(if $(filter 11_repair,$(2)),CORNERS='slow fast') \
 	  $(if $(filter 11_droute,$(2)),$(DETAIL_ROUTE),$(ROUTE)) -log build/$(1)/$(2).log flow/$(script_$(2)).tcl
 	$(if $(filter 9_cts 10_groute 11_droute,$(2)),$(foreach session,$(filter-out none,$(or $($(1)_HOLD_SESSIONS),$(HOLD_SESSIONS))),$(call hold_session,$(1),$(2),$(session)) && ):)
 endef
 
-$(foreach level,ewc_port ewc_top,$(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(level),$(stage)))))
+$(foreach level,ewc_port ewc_top,$(foreach stage,$(or $($(level)_ROUTE_STAGES),$(ROUTE_STAGES)),$(eval $(call route_stage,$(level),$(stage)))))
+
+# the routed wires as the kit's rules read them, for the clock balance and
+# the repair after routing; the router's own extraction leaves out the cut
+# resistances and reads wide wires by their width, where the kit's rules
+# hold one width a layer
+EXTRACT = taskset -c $(ROUTE_CPUS) openroad -threads 1 -no_splash -exit
+define extract_stage
+build/$(1)/$(2).rc.inputs: build/$(1)/$(2).odb flow/extract.tcl flow/setup.tcl flow/$(1).cfg.tcl FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+build/$(1)/$(2).rc.spef: build/$(1)/$(2).rc.inputs
+	$(call layout_env,$(1)) STAGE=$(2) $(EXTRACT) -log build/$(1)/$(2)_extract.log flow/extract.tcl
+endef
+$(foreach stage,11_droute 11_eco 11_eco2,$(eval $(call extract_stage,ewc_top,$(stage))))
 
 build/%/final.def build/%/final.v: build/%/12_final.odb
 	@test -f $@
@@ -100,7 +124,7 @@ ewc_port-routed ewc_top-routed: %-routed: build/%/12_final.odb
 ewc_port-gds ewc_top-gds: %-gds: build/%/final.gds
 
 ewc_port-reroute ewc_top-reroute: %-reroute:
-	found=; for stage in $(ROUTE_STAGES); do \
+	found=; for stage in $(or $($*_ROUTE_STAGES),$(ROUTE_STAGES)); do \
 	  if [ "$$stage" = "$(FROM)" ]; then found=1; fi; \
 	  if [ -n "$$found" ]; then rm -f build/$*/$$stage.odb; fi; \
 	done
