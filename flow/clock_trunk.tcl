@@ -153,7 +153,6 @@ dict for {key iterms} $groups {
     foreach iterm $iterms {
       move_sink $iterm $leaf
     }
-    set early_leaf $leaf
     continue
   }
   set x 0.0
@@ -240,23 +239,6 @@ if {[info exists scan_trunk_offset]} {
       continue
     }
 
-    # the cfg multiplexer takes scan_clk at the cfg divider's leaf of the
-    # core trunk, behind delay cells that stand for the divider's clock to
-    # output and its buffer, so that in shift mode the cfg registers keep
-    # the place behind the core registers that they have in the functional
-    # mode
-    if {[info exists scan_cfg_delay_cells] && [info exists early_leaf]} {
-      lassign [$iterm getAvgXY] found x y
-      set x [expr {$x / double($dbu)}]
-      set y [expr {$y / double($dbu)}]
-      set delay_master [$db findMaster $scan_cfg_delay_buffer]
-      set net $early_leaf
-      for {set step 0} {$step < $scan_cfg_delay_cells} {incr step} {
-        set net [trunk_buffer scan_cfg_delay$step $delay_master $net $x $y]
-      }
-      move_sink $iterm $net
-      continue
-    }
     lassign [$iterm getAvgXY] found x y
     set best ""
     foreach {pin net} $scan_leaves {
@@ -265,6 +247,20 @@ if {[info exists scan_trunk_offset]} {
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
+      }
+    }
+
+    # the cfg multiplexer takes scan_clk behind delay cells that stand for
+    # the way through the core multiplexer and the cfg divider, so that in
+    # shift mode the cfg registers keep near the core registers, as in the
+    # functional mode; the core trunk itself would carry core_clk to the
+    # multiplexer in the functional mode too
+    if {[info exists scan_cfg_delay_cells]} {
+      set x [expr {$x / double($dbu)}]
+      set y [expr {$y / double($dbu)}]
+      set delay_master [$db findMaster $scan_cfg_delay_buffer]
+      for {set step 0} {$step < $scan_cfg_delay_cells} {incr step} {
+        set best [trunk_buffer scan_cfg_delay$step $delay_master $best $x $y]
       }
     }
     move_sink $iterm $best

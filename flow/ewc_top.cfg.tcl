@@ -126,13 +126,15 @@ set trunk_other_roots {u_cfg_clk_mux.u_mux}
 set trunk_early_sinks {^u_cfg_clk_div\.divider}
 
 # scan_clk runs down a copy of the trunk 2.16 um above it; the cfg
-# multiplexer takes it at the cfg divider's leaf of the core trunk behind
-# eleven delay cells, about the divider's 215 ps from its clock pin to its
-# buffer's output at SS (sign-off extraction of the build of commit f63d2ca)
+# multiplexer takes it from the nearest leaf of the copy behind nine delay
+# cells, about 165 ps at SS, so that in shift mode the cfg registers come
+# near the mean of the core registers (in the sign-off extraction of the
+# routed top of commit 7b98613 the copy's leaf came 52 ps before the core leaf,
+# and the cfg registers 166 ps before the core registers with no delay)
 set scan_clock_port scan_clk
 set scan_trunk_offset 2.16
 set scan_cfg_delay_buffer BUFx2_ASAP7_75t_L
-set scan_cfg_delay_cells 11
+set scan_cfg_delay_cells 9
 
 # the partition's core_clk latency from its pin, which its timing view gives,
 # and the delay cells that bring early taps to it
