@@ -454,7 +454,13 @@ model and the replay model (Jesi-EWC protocol models).
        chain through the cfg divider takes a lockup latch; flat timing in
        shift mode misses hold by 32.8 ps at SS (77 endpoints) and 64.3 ps
        at FF (3,719), against 61.4 and 96.8 ps before the wide trunk
-       (``make flat-timing``, commit f63d2ca)
+       (``make flat-timing``, commit f63d2ca). In sign-off the cfg
+       registers came 166 ps before the core registers in shift mode; fed
+       from the cfg divider's leaf (commit 62a4e8a) they came about 100 ps
+       after them and the AXI4-Lite inputs missed hold by 93.9 ps at SS
+       instead, and commit 9e0c5ae feeds the cfg multiplexer from the scan
+       trunk's leaf behind delay cells, not yet judged (runs record of the
+       top's clock balance after routing)
    * - C5
      - The gaps between ports 3 and 4 and the keep-out are 10.368 um, so a
        channel check that counts them reads over the 10 um limit.

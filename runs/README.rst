@@ -330,6 +330,16 @@ of each run that decided something is beside this table.
      - not read
      - passed
      - 1,588.0 x 229.0 um
+   * - ``make routed`` at 8 threads, commit 62a4e8a (clock balance of the port registers' leaves and hold repair on the sign-off's reading of the routed wires), then ``signoff run --only slack`` (top_clock_eco.rst)
+     - ewc_top
+     - sign-off slack
+     - -79.9 (835 endpoints)
+     - met
+     - -24,640 (core_clk)
+     - -25.3 at SS, -52.1 at FF (1,982), shift -93.9 at SS
+     - not read
+     - 0
+     - 1,588.0 x 229.0 um
 
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
 home folder passed all 18 steps in 72 minutes, both levels built from
@@ -369,5 +379,6 @@ risk_lane_outputs.rst (the lane window against the tx_clk insertion cap),
 top_route_closure.rst (the top's routing on the closure outline) and
 top_clock_balance.rst (the wide trunk, the tap balance and the trials of
 gate copies, earlier gate taps, a faster cfg divider and a balance to the
-latest tap) and top_ir_grid.rst (the top's grid over the cell buffer and the
+latest tap), top_clock_eco.rst (the extraction, clock balance and hold repair
+after routing, and the crossbar inputs' window) and top_ir_grid.rst (the top's grid over the cell buffer and the
 static IR estimate).
