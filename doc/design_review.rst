@@ -458,9 +458,11 @@ model and the replay model (Jesi-EWC protocol models).
        registers came 166 ps before the core registers in shift mode; fed
        from the cfg divider's leaf (commit 62a4e8a) they came about 100 ps
        after them and the AXI4-Lite inputs missed hold by 93.9 ps at SS
-       instead, and commit 9e0c5ae feeds the cfg multiplexer from the scan
-       trunk's leaf behind delay cells, not yet judged (runs record of the
-       top's clock balance after routing)
+       instead; commit 9e0c5ae feeds the cfg multiplexer from the scan
+       trunk's leaf behind nine delay cells, and its sign-off shift-mode
+       hold misses (-55.6 ps at SS, -87.7 ps at FF) are all on the
+       crossbar inputs, none between the trees (runs record of the top's
+       clock balance after routing)
    * - C5
      - The gaps between ports 3 and 4 and the keep-out are 10.368 um, so a
        channel check that counts them reads over the 10 um limit.

@@ -340,6 +340,16 @@ of each run that decided something is beside this table.
      - not read
      - 0
      - 1,588.0 x 229.0 um
+   * - ``make routed`` at 8 threads, commit 9e0c5ae (the cfg multiplexer's scan clock from the scan trunk behind delay cells), then ``signoff run --only slack`` (top_clock_eco.rst)
+     - ewc_top
+     - sign-off slack
+     - -58.5 (1,182 endpoints)
+     - met
+     - -26,810 (core_clk)
+     - -23.1 at SS, -58.2 at FF (1,861), shift -87.7 at FF, all crossbar inputs
+     - not read
+     - 0
+     - 1,588.0 x 229.0 um
 
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
 home folder passed all 18 steps in 72 minutes, both levels built from

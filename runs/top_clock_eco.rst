@@ -98,16 +98,21 @@ below). That feed also carried core_clk to the multiplexer in the
 functional mode, and ``make clock-report`` then stopped on a cfg register
 without a core_clk arrival. Commit 9e0c5ae takes scan_clk from the copy's
 leaf again, behind nine BUFx2 cells (about 165 ps at SS), so that the cfg
-registers come near the mean of the core registers in shift mode. Its build
-was not finished when this record was written.
+registers come near the mean of the core registers in shift mode. On its
+build neither the cfg registers' paths nor the AXI4-Lite ports are among
+the shift-mode misses, and ``make clock-report`` runs again and gives
+cfg_clk at 649.7 to 748.8 ps at SS, inside the 765 ps of the specification
+(778.4 ps at commit f63d2ca).
 
 Sign-off
 --------
 
 ``signoff run signoff/ewc_top.toml --only slack,clocks --out
-build/check/top_slack`` on the routed top of commit 62a4e8a (``make routed``
-at 8 threads). The slack check finished in 39 minutes; the clocks check
-had not reported when this record was written.
+build/check/top_slack`` on the routed top of commit 62a4e8a, and ``--only
+slack --out build/check/top_slack9`` on that of commit 9e0c5ae (``make
+routed`` at 8 threads). Each slack check took about 38 minutes; the clocks
+check of the first run had not reported after a further hour in its timing
+audits and was stopped.
 
 .. list-table::
    :header-rows: 1
@@ -115,39 +120,108 @@ had not reported when this record was written.
    * - sign-off slack, ps (ends)
      - commit 7b98613
      - commit 62a4e8a
+     - commit 9e0c5ae
    * - setup, func, SS
      - -99.1 (2,067)
      - -79.9 (835), crossbar inputs
+     - -58.5 (1,182), crossbar inputs
    * - hold, func, SS
      - -15.7 (4)
      - -25.3 (58), crossbar inputs
+     - -23.1 (23), crossbar inputs
    * - hold, func, TT
      - -42.3 (270)
      - -35.2 (1,130), crossbar inputs
+     - -38.5 (755), crossbar inputs
    * - hold, func, FF
      - -57.5 (1,978)
      - -52.1 (1,982), crossbar inputs
+     - -58.2 (1,861), crossbar inputs
    * - hold, shift, SS
      - -58.2 (182)
      - -93.9 (1,372), AXI4-Lite inputs into ``u_regs``
+     - -55.6 (692), crossbar inputs
    * - hold, shift, TT
      - -65.6 (1,278)
      - -70.1 (2,144), same
+     - -70.2 (2,139), crossbar inputs
    * - hold, shift, FF
      - -66.7 (3,365)
      - -78.7 (2,205), crossbar inputs
+     - -87.7 (2,221), crossbar inputs
    * - lane outputs through the partition's view, SS
      - -21.8 setup, -18.1 hold
+     - -21.9 setup, -18.1 hold
      - -21.9 setup, -18.1 hold
 
 ``make eqcheck-ewc_top`` proved the routed top of commit 62a4e8a equivalent
 to the RTL, and ``make route-gate-ewc_top`` passed its layout and
 constraint checks with the slack misses listed as pending.
 
+Results
+-------
+
+``make routed`` at 8 threads on the flows of commits 62a4e8a and 9e0c5ae,
+read as above. The columns give the worst slack in ps and, for the port
+registers, the farthest from the mean and the count over 35.45 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own reading on the sign-off extraction
+     - commit 7b98613
+     - commit 62a4e8a
+     - commit 9e0c5ae
+   * - setup, func, SS
+     - -98.0 (crossbar inputs)
+     - -82.8 (crossbar inputs; read arbiter -69.6)
+     - -53.2 (crossbar inputs; ACK/NAK pipeline -44.8)
+   * - hold, func, SS
+     - -50.2
+     - -28.6
+     - -18.2
+   * - hold, func, TT
+     - -44.0
+     - -34.7
+     - -36.4
+   * - hold, func, FF
+     - -57.4 (read arbiter into the links)
+     - -51.4 (crossbar inputs only)
+     - -59.5 (crossbar inputs only)
+   * - hold, shift, SS
+     - -88.3 (``u_regs`` to ``s_axi_rdata``)
+     - -92.9 (AXI4-Lite inputs into ``u_regs``)
+     - -58.7 (crossbar and ACK/NAK inputs)
+   * - hold, shift, FF
+     - -91.9
+     - -78.2 (crossbar inputs)
+     - -85.1 (crossbar inputs)
+   * - port registers from the mean, SS
+     - -125.5 (1,630)
+     - 34.4 (0)
+     - 19.9 (0)
+   * - same, TT
+     - -96.2 (1,415)
+     - 41.2 (31)
+     - 28.5 (0)
+   * - same, FF
+     - -80.4 (1,203)
+     - 45.7 (89)
+     - 38.8 (112)
+
+On commit 9e0c5ae's build every miss in both modes lies on an input port's
+path into its first register, the crossbar inputs above all, which is the
+window described above. ``make eqcheck-ewc_top`` proved that build
+equivalent to the RTL, ``make route-gate-ewc_top`` passed with the misses
+listed as pending, and ``make scan-shift`` shifted a pattern through all 80
+chains.
+
 Not run or not met
 ------------------
 
-* The port registers still miss the 35.45 ps at TT and FF by up to 10 ps:
+* The port registers still miss the 35.45 ps at FF by up to 3.4 ps (112
+  registers) on commit 9e0c5ae's build, and by up to 10 ps at TT and FF on
+  commit 62a4e8a's:
   the delay cells scale between the corners about as the ingress leaves
   do, but not as the gated link registers that set the mean. A balance
   that holds at both corners needs delay that scales as those do; the
@@ -158,6 +232,5 @@ Not run or not met
 * The three stages and their extractions took 39 minutes in the build of
   commit 62a4e8a (``11_eco`` alone 29 minutes, most of it in the timing
   updates after each delay cell), which lengthens CI by about as much.
-* The flat timing, the clock report and the lane report were not run on
-  this build; their figures in signoff/pending and the README are those of
-  commit 7b98613.
+* The flat timing and the lane report were not run on these builds; their
+  figures in signoff/pending and the README are those of commit 7b98613.

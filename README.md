@@ -29,10 +29,10 @@ slower than the flow's own extraction, and the flow's own clock and flat
 timing figures below are that much early (runs/top_clock_balance.rst).
 The top's flow now extracts its routed wires as the sign-off does and
 balances the clock leaves of its port registers and repairs hold on that
-reading (runs/top_clock_eco.rst): at commit 62a4e8a sign-off setup at SS
-rose from -99.1 to -79.9 ps, and the crossbar inputs, whose window between
+reading (runs/top_clock_eco.rst): at commit 9e0c5ae sign-off setup at SS
+rose from -99.1 to -58.5 ps, and the crossbar inputs, whose window between
 setup at SS and hold at FF the clock derates narrow below what hold buffers
-can fill, are the functional mode's only misses. Nine
+can fill, are the only misses of the top's own paths in both modes. Nine
 trials on the top's clock and hold are recorded in runs/, and every open item stands
 in signoff/pending with its figure and cause. Release 1.0 has not been
 made, since the release run needs every check to pass.
@@ -46,8 +46,8 @@ Figures of the top come from `make routed` at commit 7b98613, whose flow is
 that of commit f63d2ca, and from the project's checks on that build, unless
 the row names another commit. The top's flow has changed since (the stages
 after routing of commit 62a4e8a and the cfg multiplexer's scan clock of
-commit 9e0c5ae), and the flat timing, clock and lane reports have not been
-run on it. Every timing figure rests on the SRAMs' typical-only Liberty and
+commit 9e0c5ae); rows that name commit 9e0c5ae come from that flow, and
+the flat timing and lane reports have not been run on it. Every timing figure rests on the SRAMs' typical-only Liberty and
 is an estimate.
 
 | target | specification | result | run |
@@ -64,13 +64,13 @@ is an estimate.
 | spread of a port's forwarded clocks, flat | 80 ps | 54.0 ps at SS, 31.8 ps at FF | same |
 | lane window through the partition's view at SS | ±50 ps | -21.8 to -20.2 ps setup, -18.2 to -15.8 ps hold, open | flow report after detailed routing |
 | top core_clk setup and hold at SS, routed (flow) | 709 ps period, hold 0 | -5.3 ps (3 endpoints), hold +4.4 ps | `make routed` |
-| top sign-off slack | 0 | setup -79.9 ps at SS (835 endpoints), hold -25.3 ps at SS (58), -35.2 ps at TT (1,130) and -52.1 ps at FF (1,982), all on the crossbar inputs; shift-mode hold -93.9, -70.1 and -78.7 ps at SS, TT and FF on D pins; open (-99.1 ps setup at commit 7b98613) | `signoff run --only slack`, commit 62a4e8a |
-| port registers of core_clk from the mean arrival | 35.45 ps (5% of the period) | 114.5 ps at SS in sign-off (commit 7b98613); 34.4 ps at SS, 41.2 ps at TT and 45.7 ps at FF in the project's reading of the sign-off extraction (commit 62a4e8a), open | whole `signoff run`, commit 7b98613; runs/top_clock_eco.rst |
+| top sign-off slack | 0 | setup -58.5 ps at SS (1,182 endpoints), hold -23.1 ps at SS (23), -38.5 ps at TT (755) and -58.2 ps at FF (1,861), shift-mode hold -55.6, -70.2 and -87.7 ps at SS, TT and FF, every one on the crossbar inputs; open (-99.1 ps setup at commit 7b98613) | `signoff run --only slack`, commit 9e0c5ae |
+| port registers of core_clk from the mean arrival | 35.45 ps (5% of the period) | 114.5 ps at SS in sign-off (commit 7b98613); 19.9 ps at SS, 28.5 ps at TT and 38.8 ps at FF in the project's reading of the sign-off extraction (commit 9e0c5ae), open | whole `signoff run`, commit 7b98613; runs/top_clock_eco.rst |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL in 5 h 0 min: lock, size, structure, design, rtl, coverage, bench, equiv, gatesim, placement, mutants, crossings, electrical, parasitics, corners, grid, lvs, drc, macros, power, routing and goals pass; sdc, constrained, exceptions and levels pass but for pending rows that no longer named a miss, which are removed; slack, clocks (port registers of core_clk 114.5 ps from their mean at SS against 35.45 ps), ir and record open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613 |
 | top IR drop | 2% (the top's share of 3%) | 2.374% on VDD at a cell buffer SRAM and 2.927% on VSS near the clock taps east of the centre; a denser grid over the SRAMs, not yet in the flow because it did not route cleanly, reads 1.26% on VDD in the flow's estimate; open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613; `make ir-estimate` (runs/top_ir_grid.rst) |
-| core_clk insertion through the hierarchy | 645 ps | partitions' registers 489.5 to 614.8 ps, the top's own 323.6 to 786.5 ps at SS; open | `make clock-report` |
-| core_clk skew through the hierarchy | 120 ps | 386.8 ps at SS, 269.2 ps at FF; open | same |
-| cfg_clk insertion | 765 ps | 676.5 to 778.4 ps at SS, open | same |
+| core_clk insertion through the hierarchy | 645 ps | 314.8 to 782.0 ps at SS (the router's extraction); open | `make clock-report`, commit 9e0c5ae |
+| core_clk skew through the hierarchy | 120 ps | 392.1 ps at SS, 263.4 ps at FF; open | same |
+| cfg_clk insertion | 765 ps | 649.7 to 748.8 ps at SS | same |
 | flat timing of the hierarchy | 0 | func setup -29.7 ps at SS, a crossing bound -91.6 ps, hold met at SS and -45.4 ps at FF; shift hold -32.8 ps at SS and -64.3 ps at FF; open | `make flat-timing` |
 | router violations | 0 | 0 at both levels | `make routed` |
 | outline | about 7:1, die at most 370,000 um², partition at most 19,000 um² | die 1,588.032 x 228.96 um (6.94:1, 363,596 um²), partition 181.44 x 103.68 um (18,812 um²) | `make layout-check` |
