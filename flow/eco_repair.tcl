@@ -1,10 +1,31 @@
+# every corner of both modes in one session, so that hold repair in either
+# mode keeps setup in the functional one
+set ::env(CORNERS) "slow typical fast"
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 set ::clock_tree_built 1
 
-# the slow and the fast corner in one session, so that hold repair keeps
-# setup; the parasitics come first, because the port budgets are read from
-# the registers' arrivals when the constraints are read
+proc corner_libraries {library_corner} {
+  set files {}
+  set library_process [dict get {slow SS typical TT fast FF} $library_corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group [list AO_${vt}_${library_process}_nldm_211120.lib.gz INVBUF_${vt}_${library_process}_nldm_220122.lib.gz \
+                     OA_${vt}_${library_process}_nldm_211120.lib.gz SIMPLE_${vt}_${library_process}_nldm_211120.lib.gz \
+                     SEQ_${vt}_${library_process}_nldm_220123.lib] {
+      lappend files $::lib_dir/asap7sc7p5t_$group
+    }
+  }
+  foreach memory $::memory_cells {
+    lappend files $::lib_dir/$memory.lib
+  }
+  lappend files [string map [list _slow.lib _$library_corner.lib] $::env(BLOCK_LIB)]
+  return $files
+}
+
+# a mode of its own for each corner of each mode, because the port budgets
+# count from the register nearest the mean arrival, which the sign-off picks
+# in one session a corner; the parasitics come before the constraints, from
+# which the budgets are read
 read_db $build_dir/$::env(FROM_STAGE).odb
 if {[info exists ::env(STAGE_HOOK)]} {
   source $::env(STAGE_HOOK)
@@ -12,11 +33,21 @@ if {[info exists ::env(STAGE_HOOK)]} {
 if {[info exists ::env(NUM_CORES)]} {
   set_thread_count $::env(NUM_CORES)
 }
-read_spef $build_dir/$::env(FROM_STAGE).rc.spef
-read_constraints
+read_spef -name routed $build_dir/$::env(FROM_STAGE).rc.spef
+set_mode library_corners
+foreach mode {func shift} {
+  foreach scene_corner $corners {
+    set_mode ${mode}_$scene_corner
+    define_scene ${mode}_$scene_corner -mode ${mode}_$scene_corner -liberty [corner_libraries $scene_corner] -spef routed
+    set SIGNOFF_MODE $mode
+    read_constraints
+    set_propagated_clock [all_clocks]
+  }
+}
+set_mode func_slow
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-set_propagated_clock [all_clocks]
 report_stage $::env(FROM_STAGE)_rc
 
 set block [ord::get_db_block]
@@ -37,7 +68,7 @@ foreach inst [$block getInsts] {
 
 # hold buffers that the repairs at the tree put on the input ports' paths,
 # which the balanced clock no longer needs in full, come out; the repair
-# below pads each path again as far as both corners allow
+# below pads each path again as far as every corner of both modes allows
 set removed {}
 foreach port [get_ports $eco_input_ports] {
   if {[get_property $port direction] ne "input"} {
@@ -65,8 +96,16 @@ if {[llength $removed]} {
   remove_buffers [get_cells $removed]
 }
 
+# the hold cells are SLVT buffers, whose delay at FF is a larger part of
+# that at SS than an RVT buffer's, so that one input path can meet hold at
+# FF and in shift mode and still setup at SS
+set_dont_use [get_lib_cells $eco_hold_dont_use]
+unset_dont_use [get_lib_cells $eco_hold_buffers]
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 repair_timing -hold -setup_margin $setup_margin -hold_margin [level_hold_margin] {*}[level_hold_args]
+set_dont_use [get_lib_cells $eco_hold_buffers]
+puts [format "after the repair: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
+  [expr {1e12 * [sta::worst_slack_cmd min]}]]
 report_stage $::env(FROM_STAGE)_repaired
 
 # only the new cells move; every net whose pins changed is routed again

@@ -153,6 +153,8 @@ set eco_delay_step 18
 set eco_leaf_buffer BUFx12f_ASAP7_75t_L
 set eco_least_shift 10
 set eco_most_delay_cells 12
+set eco_hold_buffers {*/BUFx2_ASAP7_75t_SL */BUFx4_ASAP7_75t_SL}
+set eco_hold_dont_use {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}
 
 # fillers only where they join cells to a tap
 set fill_to_taps 1
