@@ -64,7 +64,6 @@ build/$(1)/$(2).inputs: build/$(1)/$(call stage_before,$(1),$(2)).odb $(if $(fil
 
 build/$(1)/$(2).odb: build/$(1)/$(2).inputs
 	$(call layout_env,$(1)) CTS_ARGS='$(or $($(1)_CTS_ARGS),$(CTS_ARGS))' FROM_STAGE=$(call stage_before,$(1),$(2)) THIS_STAGE=$(2) \
-	  $(if $(filter 11_repair,$(2)),CORNERS='slow fast') \
 	  $(if $(filter 11_droute,$(2)),$(DETAIL_ROUTE),$(ROUTE)) -log build/$(1)/$(2).log flow/$(script_$(2)).tcl
 	$(if $(filter 9_cts 10_groute 11_droute,$(2)),$(foreach session,$(filter-out none,$(or $($(1)_HOLD_SESSIONS),$(HOLD_SESSIONS))),$(call hold_session,$(1),$(2),$(session)) && ):)
 endef
