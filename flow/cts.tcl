@@ -192,6 +192,137 @@ if {$level eq "ewc_port"} {
   }
 }
 
+# The level's own tree for a clock whose registers lie close to its pin:
+# leaf buffers over compact groups of registers, and branch buffers over the
+# leaves, the clock gates and the memory buffers, under one root beside the
+# multiplexer, which is too weak for long wires. A gate whose registers the
+# placement holds together beside it drives them itself, and so takes the
+# place of a leaf buffer; any other gate gets leaves of its own
+proc sink_groups {items max_count max_span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {max($width, $height) / double([$::block getDbUnitsPerMicron])}]
+  if {[llength $items] == 1 || ([llength $items] <= $max_count && $span <= $max_span)} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
+            [sink_groups [lrange $sorted $half end] $max_count $max_span]]
+}
+
+proc sink_item {iterm} {
+  return [list $iterm {*}[instance_centre [$iterm getInst]]]
+}
+
+proc hang_groups {items master name max_count max_span} {
+  set drivers {}
+  foreach group [sink_groups $items $max_count $max_span] {
+    set index [llength [lsearch -all -glob [lmap net $::own_tree_nets {$net getName}] ${name}_*]]
+    set net [odb::dbNet_create $::block ${name}_$index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $::block $master ${name}_buffer_$index]
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach item $group {
+      lassign $item iterm load_x load_y
+      $iterm disconnect
+      $iterm connect $net
+      incr x $load_x
+      incr y $load_y
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend drivers [sink_item [$buffer findITerm A]]
+    lappend ::own_tree_nets $net
+  }
+  return $drivers
+}
+
+set own_tree_nets {}
+if {[info exists own_tree_clock]} {
+  set db [ord::get_db]
+  set clock_mux [$block findInst $own_tree_mux]
+  set source [[$clock_mux findITerm Y] getNet]
+  set gates {}
+  set others {}
+  set registers {}
+  set memory_inputs [lmap {buffer memory} $memory_buffers {$buffer findITerm A}]
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal] || ([info exists lane_root] && [$iterm getInst] eq $lane_root)} {
+      continue
+    }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates $iterm
+    } elseif {$iterm in $memory_inputs} {
+      lappend others [sink_item $iterm]
+    } else {
+      lappend registers [sink_item $iterm]
+    }
+  }
+  if {![llength $registers]} {
+    error "$own_tree_clock: no registers on [$source getName]"
+  }
+
+  set leaf_master [$db findMaster $own_tree_leaf_buffer]
+  set gated 0
+  foreach iterm $gates {
+    set inst [$iterm getInst]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set items {}
+    foreach load [$gated_net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend items [sink_item $load]
+      }
+    }
+    set grouped 0
+    foreach pattern [expr {[info exists grouped_clock_gates] ? $grouped_clock_gates : {}}] {
+      if {[string match $pattern [$inst getName]]} {
+        set grouped 1
+      }
+    }
+    if {!$grouped} {
+      foreach item [hang_groups $items $leaf_master [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]clk \
+                      $own_tree_leaf_sinks $own_tree_leaf_span] {
+        [lindex $item 0] connect $gated_net
+      }
+    }
+    lappend own_tree_nets $gated_net
+    incr gated [llength $items]
+    lappend others [sink_item $iterm]
+  }
+
+  # leaves, the branches over them and the gates, and the root
+  set leaves [hang_groups $registers $leaf_master tx_leaf $own_tree_leaf_sinks $own_tree_leaf_span]
+  set branches [hang_groups [concat $leaves $others] [$db findMaster $own_tree_branch_buffer] tx_branch \
+    $own_tree_branch_loads $own_tree_branch_span]
+  lassign [hang_groups $branches [$db findMaster $own_tree_root_buffer] tx_root [llength $branches] 1e9] root
+  set root_buffer [[lindex $root 0] getInst]
+  [lindex $root 0] connect $source
+  lassign [$clock_mux getLocation] root_x root_y
+  set root_y [expr {$root_y + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  $root_buffer setLocation $root_x $root_y
+
+  # a branch stands part of the way from the root to its loads, so that the
+  # long wires hang on the strong branch buffers and not all on the root
+  foreach item $branches {
+    set branch [[lindex $item 0] getInst]
+    lassign [$branch getLocation] x y
+    $branch setLocation [expr {int($root_x + $own_tree_branch_reach * ($x - $root_x))}] \
+      [expr {int($root_y + $own_tree_branch_reach * ($y - $root_y))}]
+  }
+  lappend own_tree_nets $source
+
+  # the memories may move up to their branch's net, but not onto the root's,
+  # whose load every register of the tree would pay for
+  [[$root_buffer findITerm Y] getNet] setDoNotTouch 1
+  puts "$own_tree_clock tree: [llength $registers] registers on [llength $leaves] leaves,\
+    [llength $branches] branches, $gated registers behind [llength $gates] gates"
+}
+
 global_connect
 detailed_placement
 
@@ -200,6 +331,7 @@ foreach inst $lane_cells {
   $inst setPlacementStatus FIRM
 }
 set skipped [lmap leaf $lane_leaves {[[$leaf findITerm Y] getNet] getName}]
+lappend skipped {*}[lmap net $own_tree_nets {$net getName}]
 if {[info exists lane_trunk]} {
   lappend skipped [$lane_trunk getName]
 }

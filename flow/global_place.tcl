@@ -213,7 +213,117 @@ if {[info exists lane_cluster_rows]} {
   }
 }
 
-global_placement -timing_driven -routability_driven -density $place_density \
-  -timing_driven_nets_percentage $timing_driven_nets
+proc place_globally {} {
+  global_placement -timing_driven -routability_driven -density $::place_density \
+    -timing_driven_nets_percentage $::timing_driven_nets
+}
+
+# Each listed clock gate and the registers on its output stand in a small
+# region of their own. Left free, the placer splits a gate's registers by
+# the bytes that they feed, tens of microns apart, and every such branch
+# then needs buffers of its own below the gate. The gates of one pattern
+# form an array, centred where a first placement put their registers
+proc gated_groups {pattern} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set members [list $inst]
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend members [$iterm getInst]
+      }
+    }
+    lappend groups $members
+  }
+  if {![llength $groups]} {
+    error "no clock gate matches $pattern"
+  }
+  return $groups
+}
+
+if {[info exists grouped_clock_gates]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set halo [expr {round($memory_halo * $dbu)}]
+  place_globally
+
+  set array 0
+  foreach pattern $grouped_clock_gates {
+    set groups [gated_groups $pattern]
+    set x 0.0
+    set y 0.0
+    set count 0
+    set largest 0.0
+    foreach members $groups {
+      set area 0.0
+      foreach inst $members {
+        lassign [$inst getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+        incr count
+        set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+      }
+      set largest [expr {max($largest, $area)}]
+    }
+
+    # one size for every region, near square and on the row grid
+    set rows [expr {int(ceil(sqrt($largest / $grouped_gate_density) / $row_height))}]
+    set height [expr {$rows * $row_height}]
+    set width [expr {int(ceil($largest / $grouped_gate_density / $height / $site_width)) * $site_width}]
+    set pitch_x [expr {int(round($width * $grouped_gate_pitch / $site_width)) * $site_width}]
+    set pitch_y [expr {int(round($height * $grouped_gate_pitch / $row_height)) * $row_height}]
+    set columns [expr {min($grouped_gate_columns, [llength $groups])}]
+    set lines [expr {int(ceil([llength $groups] / double($columns)))}]
+    set array_width [expr {($columns - 1) * $pitch_x + $width}]
+    set array_height [expr {($lines - 1) * $pitch_y + $height}]
+    set x0 [expr {$x / $count - $array_width / 2.0}]
+    set y0 [expr {$y / $count - $array_height / 2.0}]
+    set x0 [expr {min(max($x0, [$core xMin]), [$core xMax] - $array_width)}]
+    set y0 [expr {min(max($y0, [$core yMin]), [$core yMax] - $array_height)}]
+    set x0 [expr {[$core xMin] + int(round(($x0 - [$core xMin]) / $site_width)) * $site_width}]
+    set y0 [expr {[$core yMin] + int(round(($y0 - [$core yMin]) / $row_height)) * $row_height}]
+
+    # the array moves north past any macro and its halo that it would cover
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {$x0 < [$box xMax] + $halo && $x0 + $array_width > [$box xMin] - $halo
+          && $y0 < [$box yMax] + $halo && $y0 + $array_height > [$box yMin] - $halo} {
+        set top [expr {[$box yMax] + $halo}]
+        set y0 [expr {[$core yMin] + int(ceil(($top - [$core yMin]) / double($row_height))) * $row_height}]
+      }
+    }
+    if {$y0 + $array_height > [$core yMax]} {
+      error "the regions of $pattern do not fit in the core"
+    }
+
+    set index 0
+    foreach members $groups {
+      set left [expr {$x0 + ($index % $columns) * $pitch_x}]
+      set bottom [expr {$y0 + ($index / $columns) * $pitch_y}]
+      set region [odb::dbRegion_create $block gated_${array}_$index]
+      $region setRegionType INCLUSIVE
+      odb::dbBox_create $region $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]
+      foreach inst $members {
+        $region addInst $inst
+      }
+      incr index
+    }
+    puts [format "%s: %d gates with their registers in regions of %.2f x %.2f um from (%.2f, %.2f) um" $pattern \
+      [llength $groups] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [expr {$x0 / double($dbu)}] \
+      [expr {$y0 / double($dbu)}]]
+    incr array
+  }
+}
+
+place_globally
 
 save_stage 6_global
