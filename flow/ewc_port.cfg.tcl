@@ -41,19 +41,6 @@ set lane_root_buffer BUFx24_ASAP7_75t_L
 set lane_delay_buffer BUFx4_ASAP7_75t_L
 set lane_skew_margin 10
 
-# the tx tree of the partition's own, two buffers and a leaf or a gate from
-# the multiplexer to every register
-set own_tree_clock tx_clk
-set own_tree_mux u_tx_clk_mux.u_mux
-set own_tree_root_buffer BUFx24_ASAP7_75t_SL
-set own_tree_branch_buffer BUFx24_ASAP7_75t_SL
-set own_tree_branch_loads 10
-set own_tree_branch_span 50
-set own_tree_branch_reach 0.5
-set own_tree_leaf_buffer BUFx12f_ASAP7_75t_SL
-set own_tree_leaf_sinks 24
-set own_tree_leaf_span 15
-
 # replay memories
 set memory_halo 2.16
 set lane_cluster_height 10.8
@@ -73,21 +60,15 @@ set lane_cluster_margin 1.5
 set lane_cluster_rows 16
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set timing_driven_nets 10
-set fast_clock_gates {u_link_rx.u_in_gate.u_icg ICGx1_ASAP7_75t_SL u_stat.u_data_gate.u_icg ICGx8DC_ASAP7_75t_L}
+set fast_clock_gates {u_link_rx.u_in_gate.u_icg ICGx1_ASAP7_75t_SL}
 
-# the transmit buffer's sixteen slot gates, like the counters' gate, drive
-# their 32 registers without a leaf buffer, so they take the strongest gate
-for {set slot 0} {$slot < 16} {incr slot} {
-  lappend fast_clock_gates "u_dw_buffer.g_slot\\\[$slot\\\].u_gate.u_icg" ICGx8DC_ASAP7_75t_L
+# the transmit buffer's slot gates hold the latest tx registers, which set
+# the lanes' clock arrival through the skew limit; a stronger gate takes a
+# level off their branches
+for {set slot 0} {$slot < 8} {incr slot} {
+  lappend fast_clock_gates "u_dw_buffer.g_slot\\\[$slot\\\].u_gate.u_icg" ICGx4_ASAP7_75t_L
 }
 set place_density 0.70
-
-# each of these gates and its registers in a region of their own, so that
-# the gate drives its registers without a leaf level
-set grouped_clock_gates {u_dw_buffer.g_slot*.u_gate.u_icg u_stat.u_data_gate.u_icg}
-set grouped_gate_density 0.5
-set grouped_gate_pitch 1.5
-set grouped_gate_columns 4
 
 # hold repair at 4 ps, because sign-off reads the closest scan hops about
 # 2.5 ps tighter than the flow, and no padding above it: padding took about
