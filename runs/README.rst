@@ -350,6 +350,16 @@ of each run that decided something is beside this table.
      - not read
      - 0
      - 1,588.0 x 229.0 um
+   * - ``make ewc_port-gds ewc_port-final-views``, branch commit dfaddf4 (slot gates' registers in regions of their own, tx tree of the flow's own), then ``make route-gate-ewc_port`` and ``signoff run --only slack,electrical,clocks`` (port_lane_placement.rst); not in the flow
+     - ewc_port
+     - GDS
+     - +7.3 (route gate)
+     - +18.0 (route gate); core_clk to tx_clk -16.2 on ``stat_req``
+     - -17.6 (route gate)
+     - +3.0 at FF (route gate and sign-off)
+     - not read
+     - 0
+     - 181.44 x 103.68 um
 
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
 home folder passed all 18 steps in 72 minutes, both levels built from
@@ -383,7 +393,10 @@ its closure), port_outline.rst (the partition on the frozen outline, its lane
 stage and its views), port_lane_view.rst (the lanes through the partition's
 view at the top, and the tx tree from the pin), port_tx_tree.rst (why the tx
 tree is five stages deep, why a shorter lane branch gains little through the
-view, and a trial of a tree of the flow's own, not merged), and for the three known risks risk_links.rst (the links round
+view, and a trial of a tree of the flow's own, not merged),
+port_lane_placement.rst (the slot gates' registers placed beside their gates
+under a tx tree of the flow's own, and what the lanes gain through the view
+from an earlier clock, not merged), and for the three known risks risk_links.rst (the links round
 the keep-out), risk_read_mux.rst (the SRAM rows and the read mux) and
 risk_lane_outputs.rst (the lane window against the tx_clk insertion cap),
 top_route_closure.rst (the top's routing on the closure outline) and

@@ -99,7 +99,8 @@ Open (signoff/pending gives each with its figure and cause): the top's
 clock insertion and skew through the hierarchy, and with them the top's
 setup and hold in sign-off and in flat timing (runs/top_clock_balance.rst);
 the lane window through the partition's view (runs/port_lane_view.rst,
-runs/port_tx_tree.rst); the top's port register skew in the clocks check;
+runs/port_tx_tree.rst, runs/port_lane_placement.rst); the top's port
+register skew in the clocks check;
 the top's IR drop; the top's recorded sign-off figures; the one-port short-TLP
 bound (review row R4) and the stalled port's place in a group (review row
 S4). The review table in doc/design_review.rst lists each open case.
