@@ -205,4 +205,7 @@ sign-off run and a rebuild of the top were not run on this layout. The
 partition route gate was not rerun on the build of commit 110cdcd, so its
 before figures are those of commit 30320c1, whose partition flow differs
 only in two net names. The ICGx1 gates of slots 8 to 15 in the flow of
-commit 110cdcd were found here but not changed or measured alone.
+commit 110cdcd were left as they are. On its routed partition their
+registers arrive with the others (219 to 222 ps at SS for slot 12, against
+223 to 226 ps for slot 0 behind an ICGx4), since the builder balances the
+branches, and the change was not run alone.
