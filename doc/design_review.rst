@@ -243,9 +243,11 @@ model and the replay model (Jesi-EWC protocol models).
        specification, Band).
      - placed and routed timing of ``ewc_top``, sign-off slack
      - open: placed timing of the band met at SS; in flat timing the
-       band's ``stat_sel`` into port 4 misses its 709 ps bound by 91.6 ps
+       band's ``stat_sel`` into port 4 missed its 709 ps bound by 91.6 ps
        (commit f63d2ca), through a chain of weak inverters from the band's
-       last stage
+       last stage, and at commit a193b37 the settings from the band's last
+       stage into the tx-side registers of ports 3 and 4 miss it by 22.6
+       and 18.5 ps
    * - S1
      - A streaming port passed over because its next cell had not yet
        arrived waited a whole round, up to 8 core cycles (5.7 ns) between
@@ -378,9 +380,13 @@ model and the replay model (Jesi-EWC protocol models).
        registers are gated in 64-bit slices, a gate beside each slice.
      - all testbench runs, placed and routed timing of ``ewc_top``
      - open: testbench passed; in the top's sign-off slack check the
-       crossbar inputs into the ingress registers miss setup by 99.1 ps at
-       SS (commit f63d2ca), against a budget that counts from the mean
-       clock arrival of registers that spread over 460 ps
+       crossbar inputs into the ingress registers miss setup by 54.1 ps at
+       SS and shift-mode hold by 70.2 ps at FF (commit a193b37, 99.1 ps of
+       setup at commit f63d2ca). Their budget counts from the late arrival
+       of the register nearest the mean and the ingress register captures
+       on its early arrival, about 14% of the insertion apart, which closes
+       the window between setup at SS and hold in shift mode (runs record
+       of the crossbar inputs' window)
    * - C1
      - The clock budget of the closure outline gave the trunk 380 ps, below
        any trunk built. The farthest partition clock pin lies about 818 um
@@ -460,9 +466,12 @@ model and the replay model (Jesi-EWC protocol models).
        after them and the AXI4-Lite inputs missed hold by 93.9 ps at SS
        instead; commit 9e0c5ae feeds the cfg multiplexer from the scan
        trunk's leaf behind nine delay cells, and its sign-off shift-mode
-       hold misses (-55.6 ps at SS, -87.7 ps at FF) are all on the
-       crossbar inputs, none between the trees (runs record of the top's
-       clock balance after routing)
+       hold misses (-55.6 ps at SS, -87.7 ps at FF; -33.6 and -70.2 ps at
+       commit a193b37) are all on the crossbar inputs, none between the
+       trees (runs records of the top's clock balance after routing and of
+       the crossbar inputs' window). Flat timing in shift mode at commit
+       a193b37 misses hold by 30.2 ps at SS (628) and 64.0 ps at FF (2,402),
+       on the crossbar inputs as well
    * - C5
      - The gaps between ports 3 and 4 and the keep-out are 10.368 um, so a
        channel check that counts them reads over the 10 um limit.

@@ -345,7 +345,7 @@ Open items
 The items below stand in the pending list of the sign-off configuration or
 as open rows of the Jesi-EWC design review. Each may change the views or a
 figure on this page. The figures come from the routed build of commit
-f63d2ca.
+f63d2ca, and those of the top's timing from that of commit a193b37.
 
 .. list-table::
    :header-rows: 1
@@ -363,15 +363,24 @@ f63d2ca.
        partition pins about 90 ps later, so an integrator who extracts the
        same way should expect the later figures.
    * - top setup and hold
-     - The sign-off command's slack check misses setup by 99.1 ps at SS on
-       the crossbar inputs, whose budget counts from the mean clock arrival,
-       hold by 15.7 ps at SS on 4 endpoints and by 57.5 ps at FF on 1,978,
-       and shift-mode hold by up to 65.6 ps (review rows F7 and C4).
+     - The sign-off command's slack check misses setup by 54.1 ps at SS on
+       1,398 crossbar inputs, hold by 20.1 ps at TT and 40.4 ps at FF, and
+       shift-mode hold by up to 70.2 ps at FF, every miss on a crossbar
+       input into its ingress register (review rows F7 and C4). The input
+       delay counts from the late arrival of the register nearest the mean
+       clock arrival, and the ingress register captures on its early
+       arrival. With an insertion of about 706 ps (about 993 ps for
+       scan_clk in shift mode) these differ by about 14% of it, which leaves
+       no window between setup at SS and hold in shift mode. If the switch
+       held its crossbar outputs for about 70 ps past the mean clock
+       arrival, the tile's hold buffers on these paths could come out,
+       which would clear their setup misses as well (estimate, not run).
    * - flat timing
-     - The hierarchy timed as one netlist misses setup by 29.7 ps at SS,
-       the bound on ``stat_sel`` into port 4 by 91.6 ps, hold by 45.4 ps at
-       FF, and shift-mode hold by 32.8 ps at SS and 64.3 ps at FF (review
-       row M5).
+     - The hierarchy timed as one netlist on the router's extraction misses
+       setup by 49.4 ps at SS, the crossing bound from the band's settings
+       into ports 3 and 4 by 22.6 ps, hold by 35.9 ps at SS and 70.9 ps at
+       FF, and shift-mode hold by 30.2 ps at SS and 64.0 ps at FF, the hold
+       misses on the crossbar inputs (review row M5).
    * - lane window at the top
      - Flat at the pins every lane meets ±50 ps and every port's forwarded
        clocks meet 80 ps at SS and FF. Through the partition's view the

@@ -350,6 +350,16 @@ of each run that decided something is beside this table.
      - not read
      - 0
      - 1,588.0 x 229.0 um
+   * - ``make routed`` at 8 threads, commit a193b37 (hold repair after routing in every corner of both modes, SLVT hold buffers), then ``signoff run --only slack`` (top_input_window.rst)
+     - ewc_top
+     - sign-off slack
+     - -54.1 (1,398 endpoints)
+     - met
+     - -43,900 (core_clk)
+     - met at SS, -20.1 at TT, -40.4 at FF (634), shift -70.2 at FF
+     - not read
+     - 0
+     - 1,588.0 x 229.0 um
    * - ``make ewc_port-gds ewc_port-final-views``, branch commit dfaddf4 (slot gates' registers in regions of their own, tx tree of the flow's own), then ``make route-gate-ewc_port`` and ``signoff run --only slack,electrical,clocks`` (port_lane_placement.rst); not in the flow
      - ewc_port
      - GDS
@@ -403,5 +413,7 @@ top_route_closure.rst (the top's routing on the closure outline) and
 top_clock_balance.rst (the wide trunk, the tap balance and the trials of
 gate copies, earlier gate taps, a faster cfg divider and a balance to the
 latest tap), top_clock_eco.rst (the extraction, clock balance and hold repair
-after routing, and the crossbar inputs' window) and top_ir_grid.rst (the top's grid over the cell buffer and the
+after routing, and the crossbar inputs' window), top_input_window.rst (the
+crossbar inputs' window derived from the clock's spread, and the repair in
+every corner of both modes) and top_ir_grid.rst (the top's grid over the cell buffer and the
 static IR estimate).

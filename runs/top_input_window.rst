@@ -1,0 +1,225 @@
+The crossbar inputs' window at the top
+======================================
+
+Every remaining miss of the top's own paths in the sign-off slack check of
+commit 9e0c5ae lies on an input port's path into its first register, the
+crossbar data inputs into the ingress registers above all: setup at SS,
+hold at every corner in the functional mode and hold at every corner in
+shift mode. This record derives the window that those paths have, records
+a third round of repair after routing, and gives the cause that stays.
+
+The budget
+----------
+
+An input's delay counts from the register nearest the mean clock arrival
+of all 23,966 of the top's core_clk registers, named as the input delay's
+reference pin. The reference register's path and the ingress register's
+path share the trunk, but the timer gives a reference pin no common-path
+credit, so the early and late arrivals of both paths apart from each other
+come into every input path. The late arrival exceeds the early one by about
+14% of the insertion delay at each corner: 10% from the derates and the
+rest from the slower edges that the late tables give along the tree. Read
+on the routed top of commit 9e0c5ae (own sessions, one corner and mode a
+session, sign-off extraction, the mid-point of early and late arrival):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - mean arrival, ps
+     - late less early, ps
+     - ingress registers from the mean, ps
+   * - func, SS
+     - 706.0
+     - 101.8
+     - -11.8 to 20.2
+   * - func, TT
+     - 576.8
+     - 80.9
+     - -7.8 to 26.3
+   * - func, FF
+     - 506.1
+     - 69.3
+     - -8.8 to 35.6
+   * - shift, SS
+     - 993.4
+     - 137.6
+     - -11.8 to 20.1
+   * - shift, FF
+     - 723.7
+     - 96.9
+     - -8.6 to 35.8
+
+In shift mode scan_clk reaches the root multiplexer from its pin on the
+west edge through the scan feed, about 290 ps at SS, so the insertion and
+its spread are larger than in the functional mode.
+
+For an ingress register at the mean, with the SDFHx1 register's setup
+time of about 20 ps and hold time of about 10 ps at SS:
+
+* setup, func, SS: the input path's late delay must stay under
+  709 - 21.3 - 390 - 20 - 101.8 = 175.9 ps;
+* hold, shift, SS: its early delay must reach 137.6 + 8 + 10 = 155.6 ps.
+
+Both are the same path at the same corner, and its late delay is at least
+1.105 times its early delay from the derates alone, so the early delay of
+155.6 ps needs a late delay of at least 171.9 ps: 4 ps of window before any
+difference in edges, wires or the registers' own offsets from the mean. An
+ingress register 20 ps later than the mean moves both bounds by 20 ps and
+leaves the same 4 ps. At FF the functional hold needs about 69.3 + 16 = 85
+ps and the shift hold about 113 ps of early delay, against the 175.9 ps of
+late delay at SS. The window is therefore closed in practice, whatever
+cells pad the paths, while the core clock's insertion is about 700 ps and
+scan_clk's about 990 ps. The specification's 645 ps for core_clk and a
+scan_clk feed that does not cross half the die would each give back a part
+of the spread (about 14% of the insertion removed).
+
+Repair after routing, third round
+---------------------------------
+
+``flow/eco_repair.tcl`` (stage ``11_repair``) now loads every corner of
+both modes in one session, each corner as a mode of its own (``set_mode``,
+``define_scene``), so that each corner's input delays count from the
+register that the sign-off picks in its own session of that corner, and
+pads with SLVT buffers only (BUFx2 and BUFx4), whose delay at FF is a
+larger part of their delay at SS (about 1.7 times, against 1.9 to 2.1 for
+RVT). The first repair with the three corners of both modes had the two
+modes only, so each mode's reference register was chosen over all three
+corners, and its idea of setup at SS was 14 ps better than the sign-off's.
+
+Trials, each the repair stage alone on the routed top of the build of
+commit 110cdcd (``make routed`` at 8 threads), then the extraction and one
+session a corner and mode as the sign-off runs them (own reading on the
+sign-off extraction, worst slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - setup func SS
+     - hold func TT
+     - hold func FF
+     - hold shift SS
+     - hold shift TT
+     - hold shift FF
+   * - flow of commit 9e0c5ae, sign-off run (top_clock_eco.rst)
+     - -58.5
+     - -38.5
+     - -58.2
+     - -55.6
+     - -70.2
+     - -87.7
+   * - three corners of both modes, one reference a mode, SLVT
+     - -60.3
+     - -20.4
+     - -42.0
+     - -33.0
+     - -48.5
+     - -67.9
+   * - clock balance with the slow and fast corner together, then one
+       mode a corner, SLVT
+     - -67.5
+     - -5.7
+     - -30.4
+     - -29.3
+     - -37.8
+     - -56.9
+   * - as the last, with every input buffer restored to BUFx4 and kept
+     - -71.1
+     - -44.9
+     - -52.8
+     - -82.6
+     - -76.1
+     - -81.6
+   * - one mode a corner, SLVT (the flow from commit 0695c94)
+     - -55.6
+     - -19.5
+     - -40.4
+     - -32.6
+     - -50.5
+     - -67.3
+
+The repair inserted 14,838 to 16,507 hold buffers in these trials, against
+10,474 in the flow of commit 9e0c5ae, after taking 6,558 off the input
+paths. Balancing the leaves at the slow and the fast corner together
+gained hold at every corner but lost 12 ps of setup at SS and put 57 port
+registers more than 35.45 ps from the mean at FF (15 in the flow), so the
+clock balance stays at the slow corner. The hold repair at the tree had
+sized 1,249 crossbar input buffers down to BUFx2 or RVT, but restoring them
+made hold worse everywhere, because the stronger buffer shortens the path
+at FF as much as at SS. The repair's own estimate of setup at SS after its
+buffers were 9 to 14 ps better than the routed wires gave, since the new
+nets are timed on estimates until they are routed.
+
+Sign-off
+--------
+
+``make ewc_top-gds`` at 8 threads with the flow of commit a193b37 (the
+stages before the repair are those of commit 110cdcd's build and were not
+run again), then ``signoff run signoff/ewc_top.toml -j 2 --only slack --out
+build/check/top_slack10`` (35 minutes). Its excerpt:
+
+.. code-block:: text
+
+   OPEN  slack        25 of 36 items passed, 2088 s
+     fail setup/func/SS: -0.054104 ns, xbar0_data[734] to g_group[0].u_ingress.word_data[734]$_DFF_P_/D; 1398 of 56271 endpoints miss
+     fail hold/func/TT: -0.020081 ns, xbar0_data[565] to g_group[0].u_ingress.word_data[565]$_DFF_P_/D; 89 of 55763 endpoints miss
+     fail hold/func/FF: -0.040402 ns, xbar0_data[565] to g_group[0].u_ingress.word_data[565]$_DFF_P_/D; 634 of 55763 endpoints miss
+     fail hold/shift/SS: -0.033611 ns, xbar0_data[303] to g_group[0].u_ingress.word_data[303]$_DFF_P_/D; 523 of 55763 endpoints miss
+     fail hold/shift/TT: -0.050771 ns, xbar0_data[565] to g_group[0].u_ingress.word_data[565]$_DFF_P_/D; 1147 of 55763 endpoints miss
+     fail hold/shift/FF: -0.070235 ns, xbar0_data[565] to g_group[0].u_ingress.word_data[565]$_DFF_P_/D; 2066 of 55763 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off slack, ps (ends)
+     - commit 9e0c5ae
+     - commit a193b37
+   * - setup, func, SS
+     - -58.5 (1,182)
+     - -54.1 (1,398)
+   * - hold, func, SS
+     - -23.1 (23)
+     - met
+   * - hold, func, TT
+     - -38.5 (755)
+     - -20.1 (89)
+   * - hold, func, FF
+     - -58.2 (1,861)
+     - -40.4 (634)
+   * - hold, shift, SS
+     - -55.6 (692)
+     - -33.6 (523)
+   * - hold, shift, TT
+     - -70.2 (2,139)
+     - -50.8 (1,147)
+   * - hold, shift, FF
+     - -87.7 (2,221)
+     - -70.2 (2,066)
+
+Every miss of the top's own paths is still a crossbar input into an
+ingress register. The lane outputs through the partition's view read as
+before (-21.9 ps setup and -18.1 ps hold at SS). The repair added 16,241
+SLVT hold buffers, and the SLVT share of the top's cells rose from 0.1% to
+14.0% (``make clock-report``), against the specification's 25%. On the same
+build ``make eqcheck-ewc_top`` proved the routed netlist equivalent to the
+RTL, ``make scan-shift`` shifted a pattern through all 80 chains, ``make
+route-gate-ewc_top`` passed with its misses listed as pending, and ``make
+reports`` gave every lane of every port within ±50 ps and every port's
+forwarded clocks within 80 ps at SS and FF, flat at the die pins
+(-32.6 to +15.6 ps at SS).
+
+Not run or not met
+------------------
+
+* The window stays closed, so the crossbar inputs miss setup at SS and
+  hold at TT and FF and in shift mode. The
+  three rounds (the leaves balanced to the mean at commit 62a4e8a, the
+  repair at both corners at commit 62a4e8a, and this one) each narrowed
+  the misses but none can open a window that the derates close. The row
+  stays in signoff/pending with its figures and this cause.
+* No trial moved the ingress or reference registers' clock path, changed
+  the scan_clk pin's side or the input delays.
+* The trials' figures are the project's own sessions and may differ from
+  the sign-off's by a few ps (the flow of commit 9e0c5ae read -53.2 ps of
+  setup at SS there, -58.5 ps in the sign-off).

@@ -27,12 +27,16 @@ corners. The sign-off extraction reads every wire at its layer's
 least-width resistance, so it times the top's wide clock trunk about 90 ps
 slower than the flow's own extraction, and the flow's own clock and flat
 timing figures below are that much early (runs/top_clock_balance.rst).
-The top's flow now extracts its routed wires as the sign-off does and
-balances the clock leaves of its port registers and repairs hold on that
-reading (runs/top_clock_eco.rst): at commit 9e0c5ae sign-off setup at SS
-rose from -99.1 to -58.5 ps, and the crossbar inputs, whose window between
-setup at SS and hold at FF the clock derates narrow below what hold buffers
-can fill, are the only misses of the top's own paths in both modes. Nine
+The top's flow now extracts its routed wires as the sign-off does,
+balances the clock leaves of its port registers and repairs hold in every
+corner of both modes on that reading (runs/top_clock_eco.rst,
+runs/top_input_window.rst): at commit a193b37 sign-off setup at SS is
+-54.1 ps (-99.1 ps at commit 7b98613) and the worst hold -70.2 ps in shift
+mode at FF, and every miss of the top's own paths is a crossbar input. Their
+window is closed by the clock's spread: the input delay counts from the
+late arrival of the register nearest the mean and the ingress register
+captures on its early arrival, about 14% of the insertion apart, so a path
+long enough for hold in shift mode is too long for setup at SS. Nine
 trials on the top's clock and hold are recorded in runs/, and every open item stands
 in signoff/pending with its figure and cause. Release 1.0 has not been
 made, since the release run needs every check to pass.
@@ -42,12 +46,10 @@ inputs changes, not their dates (tools/README.rst, Rebuilds).
 
 ## Targets and results
 
-Figures of the top come from `make routed` at commit 7b98613, whose flow is
-that of commit f63d2ca, and from the project's checks on that build, unless
-the row names another commit. The top's flow has changed since (the stages
-after routing of commit 62a4e8a and the cfg multiplexer's scan clock of
-commit 9e0c5ae); rows that name commit 9e0c5ae come from that flow, and
-the flat timing and lane reports have not been run on it. Every timing figure rests on the SRAMs' typical-only Liberty and
+Figures of the top come from `make routed` at commit a193b37 and from the
+project's checks on that build, unless the row names another commit; the
+whole sign-off run and the IR figures are those of commit 7b98613, whose
+flow ended at detailed routing. Every timing figure rests on the SRAMs' typical-only Liberty and
 is an estimate.
 
 | target | specification | result | run |
@@ -60,24 +62,24 @@ is an estimate.
 | partition utilization | 64% | 62.6% routed | `make clock-report`, commit f63d2ca |
 | partition clock skew | 60 ps | 20.2 ps core_clk, 34.4 ps tx_clk at SS | same, commit f63d2ca |
 | tx_clk insertion from the partition pin | 380 ps | 160.2 to 226.8 ps at SS | same |
-| lane window against the forwarded clock, flat at the die pins | ±50 ps | -32.6 to +15.6 ps at SS, -19.9 to +6.9 ps at FF, every lane of every port | `make reports` |
+| lane window against the forwarded clock, flat at the die pins | ±50 ps | -32.6 to +15.6 ps at SS, -19.9 to +7.0 ps at FF, every lane of every port | `make reports` |
 | spread of a port's forwarded clocks, flat | 80 ps | 54.0 ps at SS, 31.8 ps at FF | same |
-| lane window through the partition's view at SS | ±50 ps | -21.8 to -20.2 ps setup, -18.2 to -15.8 ps hold, open | flow report after detailed routing |
-| top core_clk setup and hold at SS, routed (flow) | 709 ps period, hold 0 | -5.3 ps (3 endpoints), hold +4.4 ps | `make routed` |
-| top sign-off slack | 0 | setup -58.5 ps at SS (1,182 endpoints), hold -23.1 ps at SS (23), -38.5 ps at TT (755) and -58.2 ps at FF (1,861), shift-mode hold -55.6, -70.2 and -87.7 ps at SS, TT and FF, every one on the crossbar inputs; open (-99.1 ps setup at commit 7b98613) | `signoff run --only slack`, commit 9e0c5ae |
-| port registers of core_clk from the mean arrival | 35.45 ps (5% of the period) | 114.5 ps at SS in sign-off (commit 7b98613); 19.9 ps at SS, 28.5 ps at TT and 38.8 ps at FF in the project's reading of the sign-off extraction (commit 9e0c5ae), open | whole `signoff run`, commit 7b98613; runs/top_clock_eco.rst |
+| lane window through the partition's view | ±50 ps | -21.9 ps setup and -18.1 ps hold at SS, -9.4 ps setup and -1.9 ps hold at TT, -1.4 ps setup at FF; open | `signoff run --only slack`, commit a193b37 |
+| top core_clk setup and hold, routed (flow's extraction) | 709 ps period, hold 0 | -49.5 ps setup at SS (1,352 endpoints), hold -25.4 ps at FF (224), crossbar inputs; open | `make route-gate-ewc_top`, commit a193b37 |
+| top sign-off slack | 0 | setup -54.1 ps at SS (1,398 endpoints), hold met at SS, -20.1 ps at TT (89) and -40.4 ps at FF (634), shift-mode hold -33.6, -50.8 and -70.2 ps at SS, TT and FF, every one on the crossbar inputs; open (-58.5 ps setup and -87.7 ps hold at commit 9e0c5ae, runs/top_input_window.rst) | `signoff run --only slack`, commit a193b37 |
+| port registers of core_clk from the mean arrival | 35.45 ps (5% of the period) | 114.5 ps at SS in sign-off (commit 7b98613); 20.1 ps at SS, 27.7 ps at TT and 37.4 ps at FF (57 registers over) in the project's reading of the sign-off extraction (commit a193b37), open | whole `signoff run`, commit 7b98613; runs/top_input_window.rst |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL in 5 h 0 min: lock, size, structure, design, rtl, coverage, bench, equiv, gatesim, placement, mutants, crossings, electrical, parasitics, corners, grid, lvs, drc, macros, power, routing and goals pass; sdc, constrained, exceptions and levels pass but for pending rows that no longer named a miss, which are removed; slack, clocks (port registers of core_clk 114.5 ps from their mean at SS against 35.45 ps), ir and record open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613 |
 | top IR drop | 2% (the top's share of 3%) | 2.374% on VDD at a cell buffer SRAM and 2.927% on VSS near the clock taps east of the centre; a denser grid over the SRAMs, not yet in the flow because it did not route cleanly, reads 1.26% on VDD in the flow's estimate; open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613; `make ir-estimate` (runs/top_ir_grid.rst) |
-| core_clk insertion through the hierarchy | 645 ps | 314.8 to 782.0 ps at SS (the router's extraction); open | `make clock-report`, commit 9e0c5ae |
-| core_clk skew through the hierarchy | 120 ps | 392.1 ps at SS, 263.4 ps at FF; open | same |
-| cfg_clk insertion | 765 ps | 649.7 to 748.8 ps at SS | same |
-| flat timing of the hierarchy | 0 | func setup -29.7 ps at SS, a crossing bound -91.6 ps, hold met at SS and -45.4 ps at FF; shift hold -32.8 ps at SS and -64.3 ps at FF; open | `make flat-timing` |
+| core_clk insertion through the hierarchy | 645 ps | 314.9 to 782.7 ps at SS (the router's extraction); open | `make clock-report`, commit a193b37 |
+| core_clk skew through the hierarchy | 120 ps | 392.6 ps at SS, 263.3 ps at FF; open | same |
+| cfg_clk insertion | 765 ps | 650.6 to 749.8 ps at SS | same |
+| flat timing of the hierarchy | 0 | func setup -49.4 ps at SS, the band's settings into ports 3 and 4 -22.6 ps against their crossing bound, hold -35.9 ps at SS and -70.9 ps at FF; shift hold -30.2 ps at SS and -64.0 ps at FF, on the router's extraction; open | `make flat-timing`, commit a193b37 |
 | router violations | 0 | 0 at both levels | `make routed` |
 | outline | about 7:1, die at most 370,000 um², partition at most 19,000 um² | die 1,588.032 x 228.96 um (6.94:1, 363,596 um²), partition 181.44 x 103.68 um (18,812 um²) | `make layout-check` |
 | channels between partitions | 10 um | 9.50 um, and keep-out gaps of 10.424 um | same |
 | partition cells | 36,000 planned | 41,768 synthesized | partition sign-off run |
 | top cells | 38,000 planned | 57,911 synthesized | synthesis |
-| SLVT share | 25% | 0.9% partition, 0.1% top | `make clock-report` |
+| SLVT share | 25% | 0.9% partition, 14.0% top (the hold buffers after routing) | `make clock-report`, commit a193b37 |
 
 runs/README.rst has the table of runs and the records behind these figures.
 
@@ -97,7 +99,8 @@ levels from the build of commit f63d2ca) and the integration notes.
 
 Open (signoff/pending gives each with its figure and cause): the top's
 clock insertion and skew through the hierarchy, and with them the top's
-setup and hold in sign-off and in flat timing (runs/top_clock_balance.rst);
+setup and hold in sign-off and in flat timing (runs/top_clock_balance.rst,
+runs/top_input_window.rst);
 the lane window through the partition's view (runs/port_lane_view.rst,
 runs/port_tx_tree.rst, runs/port_lane_placement.rst); the top's port
 register skew in the clocks check;
