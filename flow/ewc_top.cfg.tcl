@@ -23,9 +23,7 @@ set memory_north_margin 4.32
 
 # power grid
 set rail_width 0.018
-# the M5 straps at half the core grid's pitch, because the rails' stacked
-# vias are single cuts and a trunk buffer drew its current through two of them
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0}
 set m7_strap {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
 set m5_memory_strap {-width 0.216 -spacing 0.072 -pitch 4.32 -offset 0.3}

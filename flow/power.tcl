@@ -61,7 +61,7 @@ if {$level eq "ewc_port"} {
   halfway_straps M6 $m6_strap $memory_y0 $memory_y1 [expr {[$core yMin] / double($dbu)}]
 
   add_pdn_connect -grid core -layers {M1 M2}
-  # the rails cannot reach M6 in one stack of vias (PDN-0179), so the M5 straps take them up
+  # the rails cannot reach M6 in one stack of vias (PDN-0179), so sparse M5 straps take them up
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via_cut_pitch_m6_m7
