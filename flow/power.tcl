@@ -39,8 +39,7 @@ if {$level eq "ewc_port"} {
   add_pdn_stripe -grid core -layer M7 {*}$m7_strap
 
   # the cell buffer memories draw most of the top's current, so M7 straps
-  # halfway between the others run over each group, and M6 straps halfway
-  # between the others cross the memory rows
+  # halfway between the others run over each group
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -55,10 +54,7 @@ if {$level eq "ewc_port"} {
     set x0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / double($dbu)}]
     set x1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / double($dbu)}]
     halfway_straps M7 $m7_strap [expr {$x0 - [dict get $m7_strap -pitch] / 2.0}] $x1 [expr {[$core xMin] / double($dbu)}]
-    set memory_y0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / double($dbu)}]
-    set memory_y1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / double($dbu)}]
   }
-  halfway_straps M6 $m6_strap $memory_y0 $memory_y1 [expr {[$core yMin] / double($dbu)}]
 
   add_pdn_connect -grid core -layers {M1 M2}
   # the rails cannot reach M6 in one stack of vias (PDN-0179), so sparse M5 straps take them up
