@@ -27,7 +27,6 @@ set m5_strap {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0}
 set m7_strap {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
 set m5_memory_strap {-width 0.216 -spacing 0.072 -pitch 4.32 -offset 0.3}
-set memory_grid_halo 1.89
 set via_cut_pitch_m6_m7 0.078
 set supply_pin_layer M7
 
