@@ -350,6 +350,36 @@ of each run that decided something is beside this table.
      - not read
      - 0
      - 1,588.0 x 229.0 um
+   * - ``make ewc_top-gds`` at 4 threads from the power grid stage, trial 1 of top_ir_grid.rst (commit dac5839, M5 straps at 5.4 um); stopped, not in the flow
+     - ewc_top
+     - detailed route
+     - -474.4 at global route (5,329 endpoints)
+     - not read
+     - -348,007.5 (core_clk, global route)
+     - not read
+     - 213 tracks, up to 123% near (723.9, 190.4) um
+     - 14,784 after 6 rounds
+     - 1,588.0 x 229.0 um
+   * - ``make ewc_top-gds`` at 4 threads from the power grid stage, trial 2 of top_ir_grid.rst (commit 7f4583b, halo, M7 and M6 straps); not in the flow
+     - ewc_top
+     - GDS
+     - -180.7 (2,246 endpoints)
+     - met
+     - -219,676.9 (core_clk)
+     - +7.8 at SS (flow report)
+     - 1 track, up to 124% near (709.1, 197.2) um
+     - 4
+     - 1,588.0 x 229.0 um
+   * - ``make ewc_top-gds`` at 4 threads from the power grid stage, trial 3 of top_ir_grid.rst (commit da09028, halo and M7 straps), then ``signoff run --only ir,routing``; not in the flow
+     - ewc_top
+     - GDS
+     - -102.5 (1,771 endpoints)
+     - met
+     - -44,943.3 (core_clk)
+     - -19.2 at SS (54, flow report)
+     - 3 tracks, up to 122% near (858.4, 123.1) um
+     - 22 after the repair stage (flow); sign-off ir 2.786% VDD, 2.650% VSS
+     - 1,588.0 x 229.0 um
 
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
 home folder passed all 18 steps in 72 minutes, both levels built from
