@@ -1,16 +1,20 @@
+# the slow and the fast corner in one session, each a mode of its own, on
+# the routed wires as the kit's extraction rules read them, cut resistances
+# included, which the router's own extraction leaves out
+set ::env(CORNERS) "slow fast"
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 set ::clock_tree_built 1
-open_stage $::env(FROM_STAGE)
+read_db $build_dir/$::env(FROM_STAGE).odb
+if {[info exists ::env(STAGE_HOOK)]} {
+  source $::env(STAGE_HOOK)
+}
 if {[info exists ::env(NUM_CORES)]} {
   set_thread_count $::env(NUM_CORES)
 }
+read_spef -name routed $build_dir/$::env(FROM_STAGE).rc.spef
+read_corner_modes {func}
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_propagated_clock [all_clocks]
-
-# the routed wires as the kit's extraction rules read them, cut resistances
-# included, which the router's own extraction leaves out
-read_spef $build_dir/$::env(FROM_STAGE).rc.spef
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -25,11 +29,31 @@ proc driver_of {net} {
   return ""
 }
 
-# the session holds the slow and the fast corner: the late arrival is the
-# slow corner's and the early one the fast corner's
+# the middle of the early and the late arrival of the core clock's rising
+# edge at each corner, which the port budgets and the clock check take
 proc arrivals_of {pin} {
-  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  get_property $pin arrival_max_rise
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ func_(\S+) \S+ core_clk \^ \(clock prop\)} [$path tag] tag corner]} {
+        dict lappend found $corner [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {[dict size $found] != [llength $::corners]} {
+    return {}
+  }
+  return [lmap corner $::corners {
+    set times [dict get $found $corner]
+    expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}
+  }]
 }
+set corner_indices [lsearch -all $corners *]
 
 # the top's own registers of the core clock, their arrivals and the cells
 # that drive their clock pins
@@ -44,14 +68,18 @@ foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
   if {[regexp {^(ICG|fakeregfile)} [[$inst getMaster] getName]]} {
     continue
   }
-  dict set arrivals $name [arrivals_of $pin]
+  set times [arrivals_of $pin]
+  if {![llength $times]} {
+    continue
+  }
+  dict set arrivals $name $times
   set driver [driver_of [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
   if {$driver ne ""} {
     dict set register_leaves $name $driver
   }
 }
 set means {}
-foreach index {0 1} {
+foreach index $corner_indices {
   lappend means [expr {[tcl::mathop::+ {*}[lmap times [dict values $arrivals] {lindex $times $index}]] / \
                          [dict size $arrivals]}]
 }
@@ -78,8 +106,9 @@ foreach port [get_ports $eco_output_ports] {
 }
 puts "port registers: [dict size $port_registers]"
 
-# the middle of each leaf's port registers at both corners
+# the middle of each leaf's port registers at each corner, and their count
 set leaf_ranges {}
+set leaf_counts {}
 dict for {name flag} $port_registers {
   if {![dict exists $register_leaves $name]} {
     continue
@@ -87,17 +116,14 @@ dict for {name flag} $port_registers {
   set driver [dict get $register_leaves $name]
   set times [dict get $arrivals $name]
   if {[dict exists $leaf_ranges $driver]} {
-    set range [dict get $leaf_ranges $driver]
-    set updated {}
-    foreach index {0 1} {
-      lassign [lindex $range $index] low high
-      set time [lindex $times $index]
-      lappend updated [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
-    }
-    dict set leaf_ranges $driver [concat $updated [expr {[lindex $range 2] + 1}]]
+    dict set leaf_ranges $driver [lmap range [dict get $leaf_ranges $driver] time $times {
+      lassign $range low high
+      list [expr {min($low, $time)}] [expr {max($high, $time)}]
+    }]
+    dict incr leaf_counts $driver
   } else {
-    dict set leaf_ranges $driver [list [list [lindex $times 0] [lindex $times 0]] \
-                                    [list [lindex $times 1] [lindex $times 1]] 1]
+    dict set leaf_ranges $driver [lmap time $times {list $time $time}]
+    dict set leaf_counts $driver 1
   }
 }
 proc middle {range index} {
@@ -110,11 +136,13 @@ proc middle {range index} {
 # it at the fast one
 set targets $means
 for {set round 0} {$round < 4} {incr round} {
-  set moved {0.0 0.0}
+  set moved [lmap index $corner_indices {expr {0.0}}]
   dict for {driver range} $leaf_ranges {
     set sinks [expr {[llength [[$driver getNet] getITerms]] - 1}]
     set shift [expr {max(0.0, [lindex $targets 0] - [middle $range 0])}]
-    set moved [list [expr {[lindex $moved 0] + $shift * $sinks}] [expr {[lindex $moved 1] + $shift * $sinks / 2.0}]]
+    set moved [lmap total $moved index $corner_indices {
+      expr {$total + $shift * $sinks * ($index == 0 ? 1.0 : 0.5)}
+    }]
   }
   set targets [lmap mean $means shift $moved {expr {$mean + $shift / [dict size $arrivals]}}]
 }
@@ -237,7 +265,7 @@ foreach inst [$block getInsts] {
   }
 }
 dict for {driver range} $leaf_ranges {
-  set offsets [lmap target $targets corner {0 1} {expr {[middle $range $corner] - $target}}]
+  set offsets [lmap target $targets corner $corner_indices {expr {[middle $range $corner] - $target}}]
   set leaf [$driver getInst]
   set leaf_name [get_name [get_cells [$leaf getName]]]
   set output_pin [[$driver getMTerm] getName]
@@ -249,13 +277,13 @@ dict for {driver range} $leaf_ranges {
     dict set first_counts $chain [llength $cells]
     if {[settle_chain $chain]} {
       puts [format "leaf %s: %d port registers %.1f ps and %.1f ps from the aim, chain %s changed" $leaf_name \
-        [lindex $range 2] {*}$offsets $chain]
+        [dict get $leaf_counts $driver] {*}$offsets $chain]
     }
     continue
   }
   if {-[lindex $offsets 0] < $eco_least_shift} {
     puts [format "leaf %s: %d port registers %.1f ps and %.1f ps from the aim, left as they are" $leaf_name \
-      [lindex $range 2] {*}$offsets]
+      [dict get $leaf_counts $driver] {*}$offsets]
     continue
   }
   set load_net [$driver getNet]
@@ -280,7 +308,7 @@ dict for {driver range} $leaf_ranges {
   dict set chains $chain [list $driver $leaf $offsets $before {}]
   settle_chain $chain
   puts [format "leaf %s: %d port registers %.1f ps and %.1f ps from the aim, chain %s" $leaf_name \
-    [lindex $range 2] {*}$offsets $chain]
+    [dict get $leaf_counts $driver] {*}$offsets $chain]
 }
 
 # only the new cells move; the chains are then read again on their placed
@@ -309,6 +337,30 @@ for {set pass 0} {$pass < 3} {incr pass} {
     break
   }
   place_new_cells
+}
+
+# the copy of the leaf drives the registers over the leaf's own wires,
+# which slow it less at SS than at FF, so a new chain with no delay cell
+# that leaves its registers farther from the aim than the leaf did comes out
+foreach chain [dict keys $chains] {
+  lassign [dict get $chains $chain] driver leaf offsets before cells
+  if {[dict exists $first_counts $chain] || [llength $cells]} {
+    continue
+  }
+  set deviation [chain_deviation $chain]
+  if {[largest $deviation] < [largest $offsets]} {
+    continue
+  }
+  set last [$block findInst ${chain}_out]
+  set load_net [[$last findITerm Y] getNet]
+  set input [$driver getNet]
+  $driver disconnect
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $input
+  $driver connect $load_net
+  dict unset chains $chain
+  puts [format "%s taken out: %.1f ps and %.1f ps from the aim with it, %.1f ps and %.1f ps without" $chain \
+    {*}$deviation {*}$offsets]
 }
 
 set cell_count 0

@@ -5,27 +5,6 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 set ::clock_tree_built 1
 
-proc corner_libraries {library_corner} {
-  set files {}
-  set library_process [dict get {slow SS typical TT fast FF} $library_corner]
-  foreach vt {RVT LVT SLVT} {
-    foreach group [list AO_${vt}_${library_process}_nldm_211120.lib.gz INVBUF_${vt}_${library_process}_nldm_220122.lib.gz \
-                     OA_${vt}_${library_process}_nldm_211120.lib.gz SIMPLE_${vt}_${library_process}_nldm_211120.lib.gz \
-                     SEQ_${vt}_${library_process}_nldm_220123.lib] {
-      lappend files $::lib_dir/asap7sc7p5t_$group
-    }
-  }
-  foreach memory $::memory_cells {
-    lappend files $::lib_dir/$memory.lib
-  }
-  lappend files [string map [list _slow.lib _$library_corner.lib] $::env(BLOCK_LIB)]
-  return $files
-}
-
-# a mode of its own for each corner of each mode, because the port budgets
-# count from the register nearest the mean arrival, which the sign-off picks
-# in one session a corner; the parasitics come before the constraints, from
-# which the budgets are read
 read_db $build_dir/$::env(FROM_STAGE).odb
 if {[info exists ::env(STAGE_HOOK)]} {
   source $::env(STAGE_HOOK)
@@ -34,17 +13,7 @@ if {[info exists ::env(NUM_CORES)]} {
   set_thread_count $::env(NUM_CORES)
 }
 read_spef -name routed $build_dir/$::env(FROM_STAGE).rc.spef
-set_mode library_corners
-foreach mode {func shift} {
-  foreach scene_corner $corners {
-    set_mode ${mode}_$scene_corner
-    define_scene ${mode}_$scene_corner -mode ${mode}_$scene_corner -liberty [corner_libraries $scene_corner] -spef routed
-    set SIGNOFF_MODE $mode
-    read_constraints
-    set_propagated_clock [all_clocks]
-  }
-}
-set_mode func_slow
+read_corner_modes {func shift}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells

@@ -36,6 +36,46 @@ foreach library_corner $corners {
   }
 }
 
+# the libraries of one corner, for a timing scene of its own
+proc corner_libraries {library_corner} {
+  set files {}
+  set library_process [dict get {slow SS typical TT fast FF} $library_corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group [list AO_${vt}_${library_process}_nldm_211120.lib.gz INVBUF_${vt}_${library_process}_nldm_220122.lib.gz \
+                     OA_${vt}_${library_process}_nldm_211120.lib.gz SIMPLE_${vt}_${library_process}_nldm_211120.lib.gz \
+                     SEQ_${vt}_${library_process}_nldm_220123.lib] {
+      lappend files $::lib_dir/asap7sc7p5t_$group
+    }
+  }
+  foreach memory $::memory_cells {
+    lappend files $::lib_dir/$memory.lib
+  }
+  if {$::block_cells ne ""} {
+    lappend files [string map [list _slow.lib _$library_corner.lib] $::env(BLOCK_LIB)]
+  }
+  return $files
+}
+
+# a mode of its own for each corner of each of the given modes, named
+# MODE_CORNER, because the port budgets count from the register nearest the
+# mean arrival, which the sign-off picks in one session a corner; the
+# parasitics, read under the name routed, come before the constraints, from
+# which the budgets are read
+proc read_corner_modes {modes} {
+  set_mode library_corners
+  foreach mode $modes {
+    foreach scene_corner $::corners {
+      set_mode ${mode}_$scene_corner
+      define_scene ${mode}_$scene_corner -mode ${mode}_$scene_corner -liberty [corner_libraries $scene_corner] \
+        -spef routed
+      set ::SIGNOFF_MODE $mode
+      read_constraints
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode [lindex $modes 0]_[lindex $::corners 0]
+}
+
 # hold repair takes the level's own margin where its settings give one, and
 # leaves the ends that already meet it alone where they ask for that
 proc level_hold_margin {} {
