@@ -162,9 +162,11 @@ model and the replay model (Jesi-EWC protocol models).
      - sign-off routing and ir checks of ``ewc_top``
      - open: the whole sign-off run of the routed top of commit 7b98613
        gave 2.374% on VDD at a cell buffer SRAM and 2.927% on VSS near the
-       clock taps east of the centre, against the top's 2%; a denser grid
-       over the SRAMs took the flow's static IR estimate from 3.67% to 1.26%
-       on VDD but did not yet route cleanly, so it is not in the flow
+       clock taps east of the centre, against the top's 2%; a trial grid
+       with the memory grid's halo a row shorter and more M7 over the groups
+       read 1.458% at the SRAMs and 1.13% at the tap in the check, but
+       2.786% on VDD and 2.650% on VSS in the gap between the groups, lost
+       setup and left router violations, so no trial grid is in the flow
        (runs/top_ir_grid.rst)
    * - R13
      - A stream that sent cells of TLPs for ports 0 to 7 in turn gave each
@@ -443,9 +445,11 @@ model and the replay model (Jesi-EWC protocol models).
      - static IR at placement, sign-off ir check of ``ewc_top``
      - open: the whole sign-off run of the routed top of commit 7b98613
        gave 2.374% on VDD at a cell buffer SRAM and 2.927% on VSS near the
-       clock taps east of the centre, against the top's 2%; a denser grid
-       over the SRAMs took the flow's static IR estimate from 3.67% to 1.26%
-       on VDD but did not yet route cleanly, so it is not in the flow
+       clock taps east of the centre, against the top's 2%; a trial grid
+       with the memory grid's halo a row shorter and more M7 over the groups
+       read 1.458% at the SRAMs and 1.13% at the tap in the check, but
+       2.786% on VDD and 2.650% on VSS in the gap between the groups, lost
+       setup and left router violations, so no trial grid is in the flow
        (runs/top_ir_grid.rst)
    * - C4
      - In shift mode a partition's two trees got scan_clk up to 1 ns apart

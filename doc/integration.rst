@@ -392,9 +392,11 @@ f63d2ca, and those of the top's timing from that of commit a193b37.
      - The whole sign-off run of the routed top of commit 7b98613 gave a
        static drop of 2.374% on VDD, worst at a cell buffer SRAM, and
        2.927% on VSS, worst near the clock taps east of the centre, against
-       the top's 2% share. A denser grid over the SRAMs reads 1.26% in the
-       flow's estimate but did not yet route cleanly and is not in the flow
-       (review rows R12 and C3).
+       the top's 2% share. The check counts each two-port SRAM at about
+       9.8 mW (its Liberty's power at the workload and the specification's
+       2.0 mW added), where the specification states 2.0 mW. Trial grids
+       cured the SRAMs and the tap but moved the peak into the gap between
+       the SRAM groups, and are not in the flow (review rows R12 and C3).
    * - whole sign-off run of the top
      - In a whole run on the build of commit 7b98613 (the flow of commit
        f63d2ca), beside the partition's, which passed, the top passed its

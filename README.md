@@ -69,7 +69,7 @@ is an estimate.
 | top sign-off slack | 0 | setup -54.1 ps at SS (1,398 endpoints), hold met at SS, -20.1 ps at TT (89) and -40.4 ps at FF (634), shift-mode hold -33.6, -50.8 and -70.2 ps at SS, TT and FF, every one on the crossbar inputs; open (-58.5 ps setup and -87.7 ps hold at commit 9e0c5ae, runs/top_input_window.rst) | `signoff run --only slack`, commit a193b37 |
 | port registers of core_clk from the mean arrival | 35.45 ps (5% of the period) | 114.5 ps at SS in sign-off (commit 7b98613); 20.1 ps at SS, 27.7 ps at TT and 37.4 ps at FF (57 registers over) in the project's reading of the sign-off extraction (commit a193b37), open | whole `signoff run`, commit 7b98613; runs/top_input_window.rst |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL in 5 h 0 min: lock, size, structure, design, rtl, coverage, bench, equiv, gatesim, placement, mutants, crossings, electrical, parasitics, corners, grid, lvs, drc, macros, power, routing and goals pass; sdc, constrained, exceptions and levels pass but for pending rows that no longer named a miss, which are removed; slack, clocks (port registers of core_clk 114.5 ps from their mean at SS against 35.45 ps), ir and record open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613 |
-| top IR drop | 2% (the top's share of 3%) | 2.374% on VDD at a cell buffer SRAM and 2.927% on VSS near the clock taps east of the centre; a denser grid over the SRAMs, not yet in the flow because it did not route cleanly, reads 1.26% on VDD in the flow's estimate; open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613; `make ir-estimate` (runs/top_ir_grid.rst) |
+| top IR drop | 2% (the top's share of 3%) | 2.374% on VDD at a cell buffer SRAM and 2.927% on VSS near the clock taps east of the centre, the check counting each two-port SRAM at about 9.8 mW; a trial grid (memory grid's halo a row shorter, more M7 over the groups) read 1.458% at the SRAMs and 1.13% at the tap but 2.786% on VDD and 2.650% on VSS in the gap between the groups, and it lost setup and left router violations, so it is not in the flow; open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613; `signoff run --only ir` on branch commit da09028 (runs/top_ir_grid.rst) |
 | core_clk insertion through the hierarchy | 645 ps | 314.9 to 782.7 ps at SS (the router's extraction); open | `make clock-report`, commit a193b37 |
 | core_clk skew through the hierarchy | 120 ps | 392.6 ps at SS, 263.3 ps at FF; open | same |
 | cfg_clk insertion | 765 ps | 650.6 to 749.8 ps at SS | same |
