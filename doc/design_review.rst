@@ -247,8 +247,8 @@ model and the replay model (Jesi-EWC protocol models).
      - open: placed timing of the band met at SS; in flat timing the
        band's ``stat_sel`` into port 4 missed its 709 ps bound by 91.6 ps
        (commit f63d2ca), through a chain of weak inverters from the band's
-       last stage, and at commit a193b37 the settings from the band's last
-       stage into the tx-side registers of ports 3 and 4 miss it by 22.6
+       last stage, and at commit 68c99ad the settings from the band's last
+       stage into the tx-side registers of ports 3 and 4 miss it by 23.2
        and 18.5 ps
    * - S1
      - A streaming port passed over because its next cell had not yet
@@ -382,8 +382,8 @@ model and the replay model (Jesi-EWC protocol models).
        registers are gated in 64-bit slices, a gate beside each slice.
      - all testbench runs, placed and routed timing of ``ewc_top``
      - open: testbench passed; in the top's sign-off slack check the
-       crossbar inputs into the ingress registers miss setup by 54.1 ps at
-       SS and shift-mode hold by 70.2 ps at FF (commit a193b37, 99.1 ps of
+       crossbar inputs into the ingress registers miss setup by 61.3 ps at
+       SS and shift-mode hold by 59.1 ps at FF (commit 68c99ad, 99.1 ps of
        setup at commit f63d2ca). Their budget counts from the late arrival
        of the register nearest the mean and the ingress register captures
        on its early arrival, about 14% of the insertion apart, which closes
@@ -470,11 +470,11 @@ model and the replay model (Jesi-EWC protocol models).
        after them and the AXI4-Lite inputs missed hold by 93.9 ps at SS
        instead; commit 9e0c5ae feeds the cfg multiplexer from the scan
        trunk's leaf behind nine delay cells, and its sign-off shift-mode
-       hold misses (-55.6 ps at SS, -87.7 ps at FF; -33.6 and -70.2 ps at
-       commit a193b37) are all on the crossbar inputs, none between the
+       hold misses (-55.6 ps at SS, -87.7 ps at FF; -41.0 and -59.1 ps at
+       commit 68c99ad) are all on the crossbar inputs, none between the
        trees (runs records of the top's clock balance after routing and of
        the crossbar inputs' window). Flat timing in shift mode at commit
-       a193b37 misses hold by 30.2 ps at SS (628) and 64.0 ps at FF (2,402),
+       68c99ad misses hold by 44.7 ps at SS (815) and 62.2 ps at FF (2,352),
        on the crossbar inputs as well
    * - C5
      - The gaps between ports 3 and 4 and the keep-out are 10.368 um, so a

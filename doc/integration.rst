@@ -345,7 +345,7 @@ Open items
 The items below stand in the pending list of the sign-off configuration or
 as open rows of the Jesi-EWC design review. Each may change the views or a
 figure on this page. The figures come from the routed build of commit
-f63d2ca, and those of the top's timing from that of commit a193b37.
+f63d2ca, and those of the top's timing from that of commit 68c99ad.
 
 .. list-table::
    :header-rows: 1
@@ -363,23 +363,23 @@ f63d2ca, and those of the top's timing from that of commit a193b37.
        partition pins about 90 ps later, so an integrator who extracts the
        same way should expect the later figures.
    * - top setup and hold
-     - The sign-off command's slack check misses setup by 54.1 ps at SS on
-       1,398 crossbar inputs, hold by 20.1 ps at TT and 40.4 ps at FF, and
-       shift-mode hold by up to 70.2 ps at FF, every miss on a crossbar
+     - The sign-off command's slack check misses setup by 61.3 ps at SS on
+       1,199 crossbar inputs, hold by 7.3 ps at SS, 19.0 ps at TT and
+       33.4 ps at FF, and shift-mode hold by up to 59.1 ps at FF, every miss on a crossbar
        input into its ingress register (review rows F7 and C4). The input
        delay counts from the late arrival of the register nearest the mean
        clock arrival, and the ingress register captures on its early
        arrival. With an insertion of about 706 ps (about 993 ps for
        scan_clk in shift mode) these differ by about 14% of it, which leaves
        no window between setup at SS and hold in shift mode. If the switch
-       held its crossbar outputs for about 70 ps past the mean clock
+       held its crossbar outputs for about 60 ps past the mean clock
        arrival, the tile's hold buffers on these paths could come out,
        which would clear their setup misses as well (estimate, not run).
    * - flat timing
      - The hierarchy timed as one netlist on the router's extraction misses
-       setup by 49.4 ps at SS, the crossing bound from the band's settings
-       into ports 3 and 4 by 22.6 ps, hold by 35.9 ps at SS and 70.9 ps at
-       FF, and shift-mode hold by 30.2 ps at SS and 64.0 ps at FF, the hold
+       setup by 49.8 ps at SS, the crossing bound from the band's settings
+       into ports 3 and 4 by 23.2 ps, hold by 49.4 ps at SS and 63.8 ps at
+       FF, and shift-mode hold by 44.7 ps at SS and 62.2 ps at FF, the hold
        misses on the crossbar inputs (review row M5).
    * - lane window at the top
      - Flat at the pins every lane meets ±50 ps and every port's forwarded

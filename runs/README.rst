@@ -360,6 +360,16 @@ of each run that decided something is beside this table.
      - not read
      - 0
      - 1,588.0 x 229.0 um
+   * - ``make routed`` at 8 threads, commit 68c99ad (the clock balance after routing at SS and FF), then ``signoff run --only slack`` (top_input_window.rst)
+     - ewc_top
+     - sign-off slack
+     - -61.3 (1,199 endpoints)
+     - met
+     - -35,890 (core_clk)
+     - -7.3 at SS, -33.4 at FF (1,054), shift -59.1 at FF
+     - not read
+     - 0
+     - 1,588.0 x 229.0 um
    * - ``make ewc_port-gds ewc_port-final-views``, branch commit dfaddf4 (slot gates' registers in regions of their own, tx tree of the flow's own), then ``make route-gate-ewc_port`` and ``signoff run --only slack,electrical,clocks`` (port_lane_placement.rst); not in the flow
      - ewc_port
      - GDS
