@@ -261,7 +261,8 @@ setup at SS. The lane outputs through the partition's view read as
 before (-21.9 ps setup and -18.1 ps hold at SS). The repair added 16,241
 SLVT hold buffers at commit a193b37 and 15,477 at commit 68c99ad, and the
 SLVT share of the top's cells rose from 0.1% to 14.0% and 13.4% (``make
-clock-report``), against the specification's 25%. On each build ``make eqcheck-ewc_top`` proved the routed netlist equivalent to the
+clock-report``), against the specification's 25%. On each build the equivalence check of the top (``make
+eqcheck``) proved the routed netlist equivalent to the
 RTL, ``make scan-shift`` shifted a pattern through all 80 chains, ``make
 route-gate-ewc_top`` passed with its misses listed as pending, and ``make
 reports`` gave every lane of every port within ±50 ps and every port's
