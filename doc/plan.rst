@@ -1189,7 +1189,10 @@ SLVT scan register and both the data and the forwarded clock leave through
 the same ``INVx4`` cell into the same load, so any buffer and wire that the
 top adds at the pins moves both alike. The SRAM read mux in the top and the
 CRC in the partition need LVT cells, and SLVT is kept for the few paths that
-need it, within 25% of cells.
+need it, within 25% of cells. The top's hold buffers after routing are SLVT
+(about 13% of the top's cells), because an SLVT buffer's delay at FF is a
+larger part of its delay at SS than an RVT buffer's, which leaves the
+crossbar inputs more room between setup at SS and hold at FF.
 
 Power
 -----
