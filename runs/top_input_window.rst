@@ -268,8 +268,9 @@ route-gate-ewc_top`` passed with its misses listed as pending, and ``make
 reports`` gave every lane of every port within ±50 ps and every port's
 forwarded clocks within 80 ps at SS and FF, flat at the die pins
 (-32.6 to +15.6 ps at SS). The sign-off clocks check was started on
-the build of commit a193b37 and stopped after 75 minutes in its timing
-audits.
+the builds of commits a193b37 and 68c99ad and stopped after 75 and 42
+minutes, in its timing audits, before it gave a verdict, so the port
+registers' figures here are the project's own reading only.
 
 Not run or not met
 ------------------
