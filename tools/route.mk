@@ -28,6 +28,7 @@ export POST_DETAIL_ROUTE_TCL ?= tools/detail_route.tcl
 export POST_FINAL_TCL ?= tools/final_checks.tcl
 
 ROUTE_STAGES = 9_cts 10_groute 11_droute 12_final
+ewc_port_ROUTE_STAGES = 9_cts 10_groute 11_droute 11_repair 12_final
 ewc_top_ROUTE_STAGES = 9_cts 10_groute 11_droute 11_eco 11_eco2 11_repair 12_final
 script_9_cts = cts
 script_10_groute = route_global
@@ -42,8 +43,8 @@ before_11_droute = 10_groute
 before_11_eco = 11_droute
 before_11_eco2 = 11_eco
 before_11_repair = 11_eco2
-before_12_final = 11_droute
-ewc_top_before_12_final = 11_repair
+ewc_port_before_11_repair = 11_droute
+before_12_final = 11_repair
 stage_before = $(or $($(1)_before_$(2)),$(before_$(2)))
 
 # hold again after the stages that change cells, one session a corner and
@@ -83,6 +84,7 @@ build/$(1)/$(2).rc.spef: build/$(1)/$(2).rc.inputs
 	$(call layout_env,$(1)) STAGE=$(2) $(EXTRACT) -log build/$(1)/$(2)_extract.log flow/extract.tcl
 endef
 $(foreach stage,11_droute 11_eco 11_eco2,$(eval $(call extract_stage,ewc_top,$(stage))))
+$(eval $(call extract_stage,ewc_port,11_droute))
 
 build/%/final.def build/%/final.v: build/%/12_final.odb
 	@test -f $@
