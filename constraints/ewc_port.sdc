@@ -12,9 +12,11 @@ set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 set_case_analysis $shift [get_ports test_mode]
 set_case_analysis $shift [get_ports scan_en]
 
-set core_in [get_ports {link_valid link_data[*] link_sop link_eop link_bytes[*]
+set core_data_in [get_ports {link_valid link_data[*] link_sop link_eop link_bytes[*]
   acknak_valid acknak_nak acknak_seq[*]
-  cfg_req cfg_replay_timer[*] cfg_skp_interval[*] cfg_scramble stat_req stat_sel[*]}]
+  cfg_replay_timer[*] cfg_skp_interval[*] cfg_scramble stat_sel[*]}]
+set core_requests [get_ports {cfg_req stat_req}]
+set core_in [concat $core_data_in $core_requests]
 set core_out [get_ports link_ready]
 set tx_out [get_ports {cfg_ack stat_ack stat_data[*] stat_tx_reset}]
 set lane_data [get_ports {lane*_data[*]}]
@@ -146,9 +148,10 @@ if {!$shift} {
 
   # a port's input delay counts from the mean clock arrival, which -ignore_clock_latency leaves in the launch,
   # so the bounds from ports add that latency back and the pin keeps the share that its input delay leaves
-  set core_latency [expr {$tree_built ? [mean_clock_arrival core_clk] : 0}]
-  set core_crossing_in [get_ports {cfg_req stat_req}]
-  set_max_delay [expr {709 + $core_latency}] -ignore_clock_latency -from $core_crossing_in -to [get_clocks tx_clk]
+  # a session with several corners names the one whose constraints these are
+  set scene [expr {[info exists ::sdc_scene] ? $::sdc_scene : ""}]
+  set core_latency [expr {$tree_built ? [mean_clock_arrival core_clk $scene] : 0}]
+  set_max_delay [expr {709 + $core_latency}] -ignore_clock_latency -from $core_requests -to [get_clocks tx_clk]
 
   # the settings and the counter select are launched no later than their request and held until the
   # acknowledge, and the tx side takes them two tx edges after the request's first synchronizer stage, so
@@ -160,8 +163,13 @@ if {!$shift} {
 
   # shift: every other data port is held by the neighbouring blocks' scan registers
   set outside [port_clock scan_clk_core]
-  set_input_delay {*}$outside -max 2500 [concat $core_in $scan_in]
-  set_input_delay {*}$outside -min 0 [concat $core_in $scan_in]
+  set_input_delay {*}$outside -max 2500 [concat $core_data_in $scan_in]
+  set_input_delay {*}$outside -min 0 [concat $core_data_in $scan_in]
+
+  # the two requests reach only synchronizer first stages, so in shift they are asynchronous inputs with the
+  # scan ports' bound
+  set_max_delay 2500 -ignore_clock_latency -from $core_requests
+  set_false_path -hold -from $core_requests
   set_output_delay {*}$outside -max 2500 [concat $core_out $scan_out]
   set_output_delay {*}$outside -min 0 [concat $core_out $scan_out]
 

@@ -345,6 +345,9 @@ the second stage, a scan register that takes its scan input while
 ``scan_en`` is high, so nothing that the first stage captures in shift is
 ever observed. The check had asked for hold buffers on the ``cfg_req`` and
 ``stat_req`` paths that the functional mode's crossing bound then missed.
+Those two ports reach nothing but first stages, so in shift mode they carry
+no input delay and are bounded as asynchronous inputs to 2.5 ns, the scan
+ports' budget, with no hold check.
 
 In the functional mode ``scan_en`` and ``test_mode`` are held low, so no scan
 input decides a register's next state and no scan output is sampled. The

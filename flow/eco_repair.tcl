@@ -39,7 +39,10 @@ foreach inst [$block getInsts] {
 # which the balanced clock no longer needs in full, come out; the repair
 # below pads each path again as far as every corner of both modes allows
 set removed {}
-foreach port [get_ports $eco_input_ports] {
+if {![info exists eco_input_ports]} {
+  set eco_input_ports {}
+}
+foreach port [expr {[llength $eco_input_ports] ? [get_ports $eco_input_ports] : {}}] {
   if {[get_property $port direction] ne "input"} {
     continue
   }
@@ -68,11 +71,16 @@ if {[llength $removed]} {
 # the hold cells are SLVT buffers, whose delay at FF is a larger part of
 # that at SS than an RVT buffer's, so that one input path can meet hold at
 # FF and in shift mode and still setup at SS
-set_dont_use [get_lib_cells $eco_hold_dont_use]
-unset_dont_use [get_lib_cells $eco_hold_buffers]
+set own_hold_buffers [info exists eco_hold_buffers]
+if {$own_hold_buffers} {
+  set_dont_use [get_lib_cells $eco_hold_dont_use]
+  unset_dont_use [get_lib_cells $eco_hold_buffers]
+}
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 repair_timing -hold -setup_margin $setup_margin -hold_margin [level_hold_margin] {*}[level_hold_args]
-set_dont_use [get_lib_cells $eco_hold_buffers]
+if {$own_hold_buffers} {
+  set_dont_use [get_lib_cells $eco_hold_buffers]
+}
 puts [format "after the repair: setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
   [expr {1e12 * [sta::worst_slack_cmd min]}]]
 report_stage $::env(FROM_STAGE)_repaired

@@ -69,7 +69,9 @@ proc read_corner_modes {modes} {
       define_scene ${mode}_$scene_corner -mode ${mode}_$scene_corner -liberty [corner_libraries $scene_corner] \
         -spef routed
       set ::SIGNOFF_MODE $mode
+      set ::sdc_scene ${mode}_$scene_corner
       read_constraints
+      unset ::sdc_scene
       set_propagated_clock [all_clocks]
     }
   }

@@ -19,6 +19,7 @@ build/%/final.spef: build/%/12_final.odb
 
 # the router's report of the last stage that routes
 ewc_top_DRC_REPORT = build/ewc_top/11_repair_drc.rpt
+ewc_port_DRC_REPORT = build/ewc_port/11_repair_drc.rpt
 
 # the layout once, then constraints and slack in each mode at both corners;
 # every session runs, and the target fails if any of them failed
