@@ -69,7 +69,7 @@ routed: ewc_port-gds ewc_port-final-views ewc_top-gds
 # first and take a free job before the shorter steps do
 CI_STEPS = routed early function bench-checks mutants route-gate-ewc_port route-gate-ewc_top route-gate-fails layout-check \
   reset-xcheck reset-xcheck-fails scan-shift scan-shift-fails eqcheck eqcheck-fails reports reports-fail \
-  clock-report-fails flat-timing-fails
+  clock-report-fails flat-timing-fails shift-inputs shift-inputs-fails
 CI_JOBS ?= 6
 
 ci-steps:
@@ -110,7 +110,7 @@ reports-fail: $(FLAT_INPUTS)
 # every level rebuilt to GDS, the sign-off command on the partition and then
 # the top, and the project's own checks; every step runs, and the target
 # fails if any of them failed
-SIGNOFF_CHECKS = reports flat-timing clock-report scan-shift reset-xcheck layout-check eqcheck bench-checks
+SIGNOFF_CHECKS = reports flat-timing clock-report scan-shift reset-xcheck layout-check eqcheck bench-checks shift-inputs
 
 signoff: routed
 	status=0; \

@@ -201,6 +201,11 @@ if {!$shift} {
   set_output_delay {*}$outside -max 2500 $data_out
   set_output_delay {*}$outside -min 0 $data_out
 
+  # each crossbar input reaches only the D pin of its ingress register, a scan register that loads its scan input
+  # while scan_en is high, so nothing a crossbar input carries is captured in shift; the cell's D hold arc has no
+  # condition on SE, so the case analysis alone leaves it timed
+  set_false_path -hold -from $xbar_in
+
 }
 
 # resets are asynchronous at the pins and reach only the first stage of each reset synchronizer, in this level

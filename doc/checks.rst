@@ -36,6 +36,10 @@ targets are in ``scripts/checks.mk``.
      - ``scripts/lane_skew.tcl``
      - sta
      - as flat timing
+   * - ``shift-inputs``
+     - ``scripts/shift_inputs.tcl``
+     - openroad
+     - the top's ``final.def``, the partition's slow Liberty
 
 The route gate, flat timing and the clock report read ``signoff/pending``,
 where a known miss is listed with a key and its reason. The route gate and
@@ -149,6 +153,18 @@ wires, which is marked so in the report and its file name.
 ``make flat-timing-fails`` shows that the partition's own pending row does
 not excuse flat timing, that classes too tight or without a miss fail, and
 that a flat class under a level's key is refused.
+
+Shift-mode inputs
+-----------------
+
+``scripts/shift_inputs.tcl`` reads the routed top in shift mode and lists
+the endpoints of the setup paths from the crossbar inputs. It fails unless
+there is at least one and each is the D pin of a scan register (``SDFH*``),
+which is what the top's shift-mode hold exception on those inputs rests on
+(Jesi-EWC specification, Other timing exceptions). ``make shift-inputs``
+runs it, and ``make shift-inputs-fails`` shows it failing on a list of
+inputs that holds a reset port, which reaches synchronizer first stages and
+partition pins.
 
 Clock trees
 -----------

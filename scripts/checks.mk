@@ -11,7 +11,8 @@ CHECK_SESSIONS = slow:func slow:shift fast:func fast:shift
 ewc_top_GATE_SESSIONS = slow:func fast:func
 FLAT_INPUTS = build/ewc_top/final.v build/ewc_top/final.spef build/ewc_port/final.v build/ewc_port/final.spef
 
-.PHONY: route-gate-ewc_port route-gate-ewc_top route-gate-fails flat-timing flat-timing-fails clock-report \
+.PHONY: route-gate-ewc_port route-gate-ewc_top route-gate-fails flat-timing flat-timing-fails clock-report shift-inputs \
+  shift-inputs-fails \
   clock-report-fails clock-hierarchy-fails layout-channels-fails
 
 build/%/final.spef: build/%/12_final.odb
@@ -61,6 +62,18 @@ route-gate-fails: build/ewc_port/final.def build/ewc_port/final.spef
 	  $(OPENROAD_CHECK) scripts/route_gate.tcl >build/check/route_gate_unparsed_fails.log 2>&1 || status=$$?; \
 	  test $$status -ne 0 && grep -q '^FAIL route gate could not run: unparsed line' \
 	    build/check/route_gate_unparsed_fails.log
+
+# the shift-mode hold exception on the crossbar inputs rests on their paths
+# ending only on scan registers' D pins; a reset port, which reaches
+# synchronizer first stages and partition pins, must fail it
+shift-inputs: build/ewc_top/final.def build/ewc_port/final/ewc_port_slow.lib
+	$(call layout_env,ewc_top) CORNER=slow $(OPENROAD_CHECK) scripts/shift_inputs.tcl
+
+shift-inputs-fails: build/ewc_top/final.def build/ewc_port/final/ewc_port_slow.lib
+	mkdir -p build/check
+	status=0; $(call layout_env,ewc_top) CORNER=slow PORTS="$$(cat tests/cases/shift_inputs_with_reset.txt)" \
+	  $(OPENROAD_CHECK) scripts/shift_inputs.tcl >build/check/shift_inputs_fails.log 2>&1 || status=$$?; \
+	  test $$status -ne 0 && grep -q '^FAIL .*u_core_rst_sync.meta.* is no scan register' build/check/shift_inputs_fails.log
 
 # the hierarchy as one netlist, each mode at both corners
 flat-timing: $(FLAT_INPUTS)
