@@ -136,7 +136,10 @@ Flat timing
 ``scripts/flat_timing.tcl`` reads the top's routed netlist and the
 partition's, links ``ewc_top``, and annotates the top with its own SPEF and
 each copy with the partition's (``read_spef -path u_portP``). The top's SDC
-is then read with the clock tree built. One corner and one mode are timed in
+is then read with the clock tree built, and after it
+``constraints/ewc_top_flat.sdc``, which gives the partitions' held words
+the bound that the partition gives them, since flat the top's bound of one
+core period on every path into a tx clock would apply. One corner and one mode are timed in
 each session. The report gives the worst and total setup and hold slack of
 every clock, with paths between two clocks counted apart, and each class of
 known misses with its figures. Negative slack fails outside those classes

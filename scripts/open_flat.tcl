@@ -69,5 +69,8 @@ if {$top ne $block} {
 set clock_tree_built 1
 set SIGNOFF_MODE $mode
 read_sdc $sdc
+if {$top ne $block} {
+  read_sdc [setting FLAT_SDC $root/constraints/${top}_flat.sdc]
+}
 set_propagated_clock [all_clocks]
 open_clock_gates
