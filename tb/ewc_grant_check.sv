@@ -38,6 +38,8 @@ module ewc_grant_check (
   int due_passes;
   int least_lag = 1000;
   int worst_gap [8];
+  bit six_seen [8];
+  int dues_seen [8];
 
   function automatic void clear(int s);
     for (int p = 0; p < 8; p++) begin
@@ -63,6 +65,9 @@ module ewc_grant_check (
     if (p != sixth[s] || grant_cells[p] > 3 || streaming_in(s) != 6 || cycle - last_grant[p] != GRANT_GAP)
       return;
     due_grants++;
+    for (int q = 0; q < 8; q++)
+      if (q != p && stream_group[q] == s)
+        dues_seen[q]++;
     passed = 0;
     for (int q = 0; q < 8; q++)
       if (q != p && stream_group[q] == s && credit[s][q] !== 1'b1 && cell_log[s][q].size() > 0
@@ -103,11 +108,15 @@ module ewc_grant_check (
     stream_group[p] = record.eop ? -1 : s;
     last_grant[p] = cycle;
     late_seen[p] = 0;
+    six_seen[p] = 0;
+    dues_seen[p] = 0;
   endfunction
 
   // A streaming port whose link has had room since its last grant must be granted its next cell within GRANT_GAP
   // cycles of that grant, or in the cycle after the cell arrives if that is later. With six ports streaming from a
-  // group the bound is a cycle longer, except for the second to fourth cells of the port that started last.
+  // group at any time since that grant the bound is a cycle longer, and a cycle more for each due grant of the
+  // sixth port, except for the second to fourth cells of the port that started last. The six are counted before
+  // this cycle's grants, because the sixth port's last cell can end its TLP in the cycle that is checked.
   always @(posedge clk) begin
     int streams [2];
     cycle++;
@@ -141,11 +150,13 @@ module ewc_grant_check (
       if (link_ready[p] !== 1'b1)
         room_lost[p] = cycle;
       s = stream_group[p];
+      if (s >= 0 && streams[s] == 6)
+        six_seen[p] = 1;
       if (s < 0 || late_seen[p] || cell_log[s][p].size() == 0)
         continue;
       gap = GRANT_GAP;
-      if (streams[s] == 6 && !(p == last_start[s] && grant_cells[p] < 4))
-        gap = GRANT_GAP + 1;
+      if (six_seen[p] && !(p == last_start[s] && grant_cells[p] < 4))
+        gap = GRANT_GAP + 1 + dues_seen[p];
       due = last_grant[p] + gap;
       if (cell_log[s][p][0].sample + CELL_LAG > due)
         due = cell_log[s][p][0].sample + CELL_LAG;
@@ -185,4 +196,134 @@ bind ewc_top ewc_grant_check u_grant_check (
   .credit('{xbar0_credit, xbar1_credit}),
   .link_ready({u_port7.link_ready, u_port6.link_ready, u_port5.link_ready, u_port4.link_ready, u_port3.link_ready,
                u_port2.link_ready, u_port1.link_ready, u_port0.link_ready})
+);
+
+// The read arbiter's own view of rule 5 and of the starts that admission holds back. A due grant passes a port
+// when an older streaming port asked in the same cycle. A port waits for admission while it has a cell and link
+// room, streams from neither group and its group admits no start.
+module ewc_arb_check (
+  input logic            clk,
+  input logic            rst_n,
+  input logic            group,
+  input logic [7:0]      grant,
+  input logic [7:0]      due_ok,
+  input logic [7:0]      continue_ok,
+  input logic [7:0]      settled,
+  input logic [7:0]      streaming,
+  input logic [7:0]      other_streaming,
+  input logic [7:0]      ready,
+  input logic [7:0]      has_cell,
+  input logic [7:0][7:0] older,
+  input logic [7:0][2:0] since,
+  input logic [7:0][1:0] cells,
+  input logic [3:0]      stream_count,
+  input logic            admit
+);
+
+  import ewc_tb_pkg::*;
+
+  int g;
+  bit asked [8];
+  int unsettled_run [8];
+  int full_run [8];
+  int due_total;
+  int pass_total;
+  int late_total;
+  int unsettled_worst [8];
+  int full_worst [8];
+
+  initial begin
+    arb_check_bound = 1;
+    g = 0;
+  end
+
+  always @(posedge clk) begin
+    g = int'(group);
+    if (rst_n !== 1'b1) begin
+      for (int p = 0; p < 8; p++) begin
+        asked[p] = 0;
+        unsettled_run[p] = 0;
+        full_run[p] = 0;
+      end
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        bit due_port;
+        due_port = streaming[p] && !settled[p] && stream_count == 4'd6 && cells[p] != 2'd3;
+
+        // due grants and the older ports they pass
+        if (grant[p] && due_ok[p]) begin
+          due_total++;
+          arb_due_grants[g]++;
+          for (int q = 0; q < 8; q++)
+            if (q != p && continue_ok[q] && older[q][p]) begin
+              pass_total++;
+              arb_due_passes[g]++;
+              break;
+            end
+        end
+
+        if (due_port && continue_ok[p] && since[p] >= 3'd4 && !grant[p]) begin
+          late_total++;
+          arb_due_late[g]++;
+          fail($sformatf("group %0d port %0d: not settled with six streaming, %0d cycles since its last cell, %s", g,
+                         p, since[p] + 1, "asks and is not granted"));
+        end
+        if (continue_ok[p] && since[p] <= 3'd4)
+          asked[p] = 1;
+        if (grant[p]) begin
+          if (due_port && asked[p] && int'(since[p]) + 1 > arb_due_worst_gap[g])
+            arb_due_worst_gap[g] = int'(since[p]) + 1;
+          asked[p] = 0;
+        end
+
+        // starts held back by admission
+        if (has_cell[p] && ready[p] && !streaming[p] && !other_streaming[p] && !admit) begin
+          if (stream_count == 4'd5)
+            unsettled_run[p]++;
+          else
+            full_run[p]++;
+        end else begin
+          unsettled_run[p] = 0;
+          full_run[p] = 0;
+        end
+        if (unsettled_run[p] > arb_wait_unsettled[g][p])
+          arb_wait_unsettled[g][p] = unsettled_run[p];
+        if (full_run[p] > arb_wait_full[g][p])
+          arb_wait_full[g][p] = full_run[p];
+        if (unsettled_run[p] > unsettled_worst[p])
+          unsettled_worst[p] = unsettled_run[p];
+        if (full_run[p] > full_worst[p])
+          full_worst[p] = full_run[p];
+      end
+    end
+  end
+
+  final begin
+    $display("arbiter check, group %0d: %0d due grants, %0d passing an older port that asked, %0d due ports %s", g,
+             due_total, pass_total, late_total, "passed over");
+    for (int p = 0; p < 8; p++)
+      if (unsettled_worst[p] > 0 || full_worst[p] > 0)
+        $display("arbiter check, group %0d port %0d: longest start held back %0d cycles beside an unsettled %s",
+                 g, p, unsettled_worst[p], $sformatf("port, %0d cycles with six streaming", full_worst[p]));
+  end
+
+endmodule
+
+bind ewc_read_arb ewc_arb_check u_arb_check (
+  .clk(clk),
+  .rst_n(rst_n),
+  .group(GROUP),
+  .grant(grant),
+  .due_ok(due_ok),
+  .continue_ok(continue_ok),
+  .settled(settled),
+  .streaming(streaming),
+  .other_streaming(other_streaming),
+  .ready(ready),
+  .has_cell(has_cell),
+  .older(older),
+  .since(since),
+  .cells(cells),
+  .stream_count(stream_count),
+  .admit(admit)
 );

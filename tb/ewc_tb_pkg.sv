@@ -15,6 +15,28 @@ package ewc_tb_pkg;
   longint core_cycle;
   bit quiet;
 
+  // read arbiter figures, written by the checker that the bench checks bind into each arbiter
+  bit arb_check_bound;
+  int arb_due_grants [2];
+  int arb_due_passes [2];
+  int arb_due_late [2];
+  int arb_due_worst_gap [2];
+  int arb_wait_unsettled [2][8];
+  int arb_wait_full [2][8];
+
+  function automatic void arb_figures_clear();
+    for (int g = 0; g < 2; g++) begin
+      arb_due_grants[g] = 0;
+      arb_due_passes[g] = 0;
+      arb_due_late[g] = 0;
+      arb_due_worst_gap[g] = 0;
+      for (int p = 0; p < 8; p++) begin
+        arb_wait_unsettled[g][p] = 0;
+        arb_wait_full[g][p] = 0;
+      end
+    end
+  endfunction
+
   function automatic void fail(string message);
     errors++;
     if (errors <= error_limit)
