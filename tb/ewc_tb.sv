@@ -1632,8 +1632,9 @@ module ewc_tb;
       $display("port %0d: %0d idle flits while a TLP waited", p, partner[p].idle_waiting);
   endtask
 
-  // six streaming ports in one group: the sixth port's due grants, short TLPs beside five settled ports, and five
-  // stalled ports resuming beside a sixth
+  // six streaming ports in one group: the sixth port's due grants, short TLPs beside five settled ports, five
+  // stalled ports resuming beside a sixth, a settled port that ends its TLP beside an unsettled sixth, and a
+  // seventh port beside six stalled ones
   task automatic run_sixports();
     for (int p = 0; p < 8; p++) begin
       partner[p].ack_delay = 12;
@@ -1643,9 +1644,16 @@ module ewc_tb;
     six_port_directed();
     six_port_sustained();
     six_port_resume();
+    six_port_due();
+    six_port_end();
+    six_port_seventh();
     for (int p = 0; p < 8; p++)
       $display("port %0d: %0d idle flits while a TLP waited", p, partner[p].idle_waiting);
   endtask
+
+  localparam int DUE_OFFSETS = 40;
+  localparam int DUE_RESET_LEAD = 8;
+  localparam int END_TRIALS = 16;
 
   function automatic void six_port_report(string phase);
     $display("%s: group 0 had at most %0d streaming ports, six in %0d cycles, %0d starts beside five streaming", phase,
@@ -1777,6 +1785,270 @@ module ewc_tb;
     end
     drain(3000.0);
     $display("six ports, resume and release: %0d errors", errors - errors_before);
+  endtask
+
+  // ports held with 16 flits outstanding
+  task automatic ports_stalled(input logic [7:0] ports, input realtime limit, output bit stalled);
+    realtime start;
+    start = $realtime;
+    stalled = 1;
+    for (int p = 0; p < 8; p++)
+      while (ports[p] && seq_dist(partner[p].ack_sent, partner[p].highest) < MAX_OUTSTANDING) begin
+        @(posedge core_clk);
+        if ($realtime - start > limit) begin
+          fail($sformatf("port %0d: not stalled with 16 flits outstanding after %0.0f ns", p, limit));
+          stalled = 0;
+          return;
+        end
+      end
+  endtask
+
+  // Rule 5 needs older ports that ask while the sixth port waits for its second to fourth cells, and settled
+  // ports at full rate ask one at a time. Ports 0 to 4 stall with 16 flits outstanding, so their links fill
+  // and all five are settled. One ACK each then frees them in the same cycle and their links open over a few
+  // cycles, and port 6's 512-byte TLP with three idle cycles between cells is sent a swept number of cycles after
+  // the first new flit on their lanes.
+  task automatic six_port_due();
+    int errors_before;
+    int due_before;
+    int passes_before;
+    int starts_before;
+    int hits;
+    int first_hit;
+    int last_hit;
+    bit stalled;
+    int flits [5];
+    errors_before = errors;
+    arb_figures_clear();
+    grant_order_clear();
+    hits = 0;
+    first_hit = -1;
+    last_hit = -1;
+    for (int p = 0; p < 5; p++) begin
+      set_port(p, 0, 256, 1);
+      partner[p].ack_enable = 0;
+      feed_set(0, p, FEED_LONG, 0);
+    end
+    for (int offset = 0; offset < DUE_OFFSETS; offset++) begin
+      bit moved;
+      ports_stalled(8'h1F, 1500.0, stalled);
+      if (!stalled)
+        break;
+      #50.0;
+      due_before = arb_due_grants[0];
+      passes_before = arb_due_passes[0];
+      starts_before = sixth_starts[0];
+      for (int p = 0; p < 5; p++) begin
+        flits[p] = partner[p].new_flits;
+        partner[p].schedule(0, partner[p].highest);
+      end
+      do begin
+        @(posedge core_clk);
+        moved = 0;
+        for (int p = 0; p < 5; p++)
+          if (partner[p].new_flits != flits[p])
+            moved = 1;
+      end while (!moved);
+      repeat (offset)
+        @(posedge core_clk);
+      gen[0].push(new_tlp(0, 6, 512, 3));
+      repeat (60)
+        @(posedge core_clk);
+      $display("six ports, due after ACKs: TLP %0d cycles after the first new flit, %0d starts beside five, %s", offset,
+               sixth_starts[0] - starts_before, $sformatf("%0d due grants, %0d passing", arb_due_grants[0] - due_before,
+               arb_due_passes[0] - passes_before));
+      if (arb_due_passes[0] > passes_before) begin
+        hits++;
+        if (first_hit < 0)
+          first_hit = offset;
+        last_hit = offset;
+      end
+    end
+    #300.0;
+    six_port_report("six ports, due after ACKs");
+    $display("six ports, due after ACKs: %0d due grants in the arbiter, %0d passing an older port that asked",
+             arb_due_grants[0], arb_due_passes[0]);
+    $display("six ports, due after ACKs: %0d of %0d offsets passed a port, from %0d to %0d cycles after the first %s",
+             hits, DUE_OFFSETS, first_hit, last_hit, "new flit");
+
+    // A tx reset of ports 0 to 4 empties their crossing FIFOs and their aligners drop what the links hold, so
+    // all five links open within a cycle or two and stay open for the length of the reset. The reset leads
+    // port 6's TLP by a swept number of cycles, so that the links open after its first cell and before its
+    // fourth.
+    arb_figures_clear();
+    grant_order_clear();
+    hits = 0;
+    first_hit = -1;
+    last_hit = -1;
+    for (int lead = DUE_RESET_LEAD; lead > -DUE_RESET_LEAD; lead--) begin
+      ports_stalled(8'h1F, 1500.0, stalled);
+      if (!stalled)
+        break;
+      #50.0;
+      due_before = arb_due_grants[0];
+      passes_before = arb_due_passes[0];
+      starts_before = sixth_starts[0];
+      fork
+        begin
+          repeat (DUE_RESET_LEAD)
+            @(posedge core_clk);
+          gen[0].push(new_tlp(0, 6, 512, 3));
+        end
+        begin
+          repeat (DUE_RESET_LEAD - lead)
+            @(posedge core_clk);
+          pulse_resets(0, 0, 8'h1F);
+        end
+      join
+      repeat (30)
+        @(posedge core_clk);
+      $display("six ports, due at a reset: reset %0d cycles ahead of the TLP, %0d starts beside five, %s", lead,
+               sixth_starts[0] - starts_before, $sformatf("%0d due grants, %0d passing", arb_due_grants[0] - due_before,
+               arb_due_passes[0] - passes_before));
+      if (arb_due_passes[0] > passes_before) begin
+        hits++;
+        if (first_hit < 0)
+          first_hit = lead;
+        last_hit = lead;
+      end
+    end
+    #300.0;
+    six_port_report("six ports, due at a reset");
+    $display("six ports, due at a reset: %0d due grants in the arbiter, %0d passing an older port that asked, %s",
+             arb_due_grants[0], arb_due_passes[0], $sformatf("worst gap %0d cycles", arb_due_worst_gap[0]));
+    $display("six ports, due at a reset: %0d of %0d leads passed a port, from %0d to %0d cycles", hits,
+             2 * DUE_RESET_LEAD, last_hit, first_hit);
+    assert (arb_check_bound)
+    else fail("six ports, due: the read arbiter checker is not bound, so due grants cannot be counted");
+    assert (arb_due_passes[0] > 0 && arb_due_late[0] == 0 && arb_due_worst_gap[0] <= 5)
+    else fail($sformatf("six ports, due at a reset: %0d due grants passed an older port, %0d due ports passed over, %s",
+                        arb_due_passes[0], arb_due_late[0], $sformatf("worst gap %0d cycles", arb_due_worst_gap[0])));
+    for (int p = 0; p < 5; p++) begin
+      partner[p].ack_enable = 1;
+      partner[p].schedule(0, partner[p].highest);
+      set_port(p, 64, 256, 1);
+    end
+    drain(3000.0);
+    $display("six ports, due: %0d errors", errors - errors_before);
+  endtask
+
+  // Ports 1 to 4 stall in group 0 with 16 flits outstanding, so they stay settled and take no cells, while port 0
+  // runs at full rate on 1,024-byte TLPs from group 0, each with its next one queued. Port 6 gets a 2,048-byte
+  // TLP with three idle cycles between its cells whenever port 0 streams, and starts as the unsettled sixth.
+  // When port 0 ends its TLP beside it, no other port can end one, so port 0's next TLP waits for port 6 to
+  // settle or to end its own.
+  task automatic six_port_end();
+    int errors_before;
+    int idle_before;
+    int trials;
+    bit stalled;
+    errors_before = errors;
+    arb_figures_clear();
+    grant_order_clear();
+    feed_set(0, 0, FEED_HALF, 0);
+    for (int p = 1; p < 5; p++)
+      feed_set(0, p, FEED_LONG, 0);
+    for (int p = 1; p < 5; p++) begin
+      set_port(p, 0, 256, 1);
+      partner[p].ack_enable = 0;
+    end
+    ports_stalled(8'h1E, 3000.0, stalled);
+    #100.0;
+    idle_before = partner[0].idle_waiting;
+    partner[0].idle_check = 1;
+    trials = 0;
+    while (trials < END_TRIALS) begin
+      realtime start;
+      start = $realtime;
+      while (!(five_streaming() && streaming_group[6] < 0 && gen[0].pending[6].size() == 0)) begin
+        @(posedge core_clk);
+        if ($realtime - start > 1000.0) begin
+          fail("six ports, end: ports 0 to 4 not all streaming from group 0 for 1000 ns");
+          break;
+        end
+      end
+      gen[0].push(new_tlp(0, 6, 2048, 3));
+      trials++;
+      repeat (100)
+        @(posedge core_clk);
+    end
+    partner[0].idle_check = 0;
+    six_port_report("six ports, end");
+    $display("six ports, end: %0d TLPs for port 6, port 0 held back %0d cycles at most beside the unsettled sixth, %s",
+             trials, arb_wait_unsettled[0][0], $sformatf("%0d idle flits while a TLP waited",
+             partner[0].idle_waiting - idle_before));
+    $display("FIGURE six_port_end_wait_cycles %0d", arb_wait_unsettled[0][0]);
+    assert (arb_check_bound)
+    else fail("six ports, end: the read arbiter checker is not bound, so the waits cannot be counted");
+    assert (partner[0].idle_waiting == idle_before)
+    else fail($sformatf("six ports, end: port 0 sent %0d idle flits while a TLP waited, longest wait %0d cycles",
+                        partner[0].idle_waiting - idle_before, arb_wait_unsettled[0][0]));
+    for (int p = 1; p < 5; p++) begin
+      partner[p].ack_enable = 1;
+      partner[p].schedule(0, partner[p].highest);
+      set_port(p, 64, 256, 1);
+    end
+    drain(3000.0);
+    $display("six ports, end: %0d errors", errors - errors_before);
+  endtask
+
+  // Ports 0 to 4 and 6 stall in group 0 with their links full and 16 flits outstanding, so six stream, all
+  // settled. Port 5 then gets four 512-byte TLPs from group 0 alone and is watched for 1.5 us.
+  task automatic six_port_seventh();
+    int errors_before;
+    int idle_before;
+    int delivered;
+    bit stalled;
+    realtime start;
+    errors_before = errors;
+    arb_figures_clear();
+    grant_order_clear();
+    for (int p = 0; p < 7; p++) begin
+      if (p == 5)
+        continue;
+      set_port(p, 0, 256, 1);
+      partner[p].ack_enable = 0;
+      feed_set(0, p, FEED_LONG, 0);
+    end
+    ports_stalled(8'h1F, 3000.0, stalled);
+    start = $realtime;
+    while (!(streaming_in(0) == 6 && streaming_group[6] == 0
+             && seq_dist(partner[6].ack_sent, partner[6].highest) >= MAX_OUTSTANDING)) begin
+      @(posedge core_clk);
+      if ($realtime - start > 3000.0) begin
+        fail($sformatf("six ports, seventh: %0d streaming from group 0 and port 6 not stalled after 3000 ns",
+                       streaming_in(0)));
+        break;
+      end
+    end
+    #100.0;
+    delivered = board.delivered[5];
+    idle_before = partner[5].idle_waiting;
+    partner[5].idle_check = 1;
+    for (int k = 0; k < 4; k++)
+      gen[0].push(new_tlp(0, 5, 512, 0));
+    start = $realtime;
+    while (board.delivered[5] - delivered < 4 && $realtime - start < 1500.0)
+      @(posedge core_clk);
+    partner[5].idle_check = 0;
+    $display("six ports, seventh: %0d streaming from group 0, port 5 delivered %0d of 4 TLPs in %0.1f ns, %s",
+             streaming_in(0), board.delivered[5] - delivered, $realtime - start,
+             $sformatf("%0d idle flits while one waited", partner[5].idle_waiting - idle_before));
+    $display("six ports, seventh: port 5 held back %0d cycles at most with six streaming", arb_wait_full[0][5]);
+    $display("FIGURE six_port_seventh_wait_cycles %0d", arb_wait_full[0][5]);
+    assert (board.delivered[5] - delivered == 4 && partner[5].idle_waiting == idle_before)
+    else fail($sformatf("six ports, seventh: port 5 delivered %0d of 4 TLPs in 1500 ns with %0d idle flits %s",
+                        board.delivered[5] - delivered, partner[5].idle_waiting - idle_before,
+                        "while six ports stall in its group"));
+    for (int p = 0; p < 7; p++) begin
+      if (p == 5)
+        continue;
+      partner[p].ack_enable = 1;
+      partner[p].schedule(0, partner[p].highest);
+      set_port(p, 64, 256, 1);
+    end
+    drain(3000.0);
+    $display("six ports, seventh: %0d errors", errors - errors_before);
   endtask
 
   // the same five ports at full rate, and port 6 with TLPs of two to four cells one after another in group 0
@@ -2389,7 +2661,7 @@ module ewc_tb;
       "resets": run_limit = 25000.0;
       "gap": run_limit = 35000.0;
       "admission": run_limit = 30000.0;
-      "sixports": run_limit = 30000.0;
+      "sixports": run_limit = 45000.0;
       "oneport": run_limit = 15000.0;
       default: run_limit = 12000.0;
     endcase
