@@ -1632,6 +1632,57 @@ module ewc_tb;
       $display("port %0d: %0d idle flits while a TLP waited", p, partner[p].idle_waiting);
   endtask
 
+  localparam realtime SUSTAINED_NS = 24000.0;
+
+  // the throughput rule over 24 us windows: no idle flit while a TLP waits, and every port within 8.1 tx cycles a
+  // flit, the bound that the contention and six-port runs use
+  task automatic sustained_window(input string name);
+    int idle_before [8];
+    int idle_total;
+    real worst;
+    int worst_port;
+    #400.0;
+    for (int p = 0; p < 8; p++)
+      idle_before[p] = partner[p].idle_waiting;
+    idle_check_all(1);
+    measure_window(SUSTAINED_NS, worst, worst_port);
+    idle_check_all(0);
+    idle_total = 0;
+    for (int p = 0; p < 8; p++) begin
+      $display("sustained, %s: port %0d, %0d idle flits while a TLP waited", name, p,
+               partner[p].idle_waiting - idle_before[p]);
+      idle_total += partner[p].idle_waiting - idle_before[p];
+    end
+    $display("sustained, %s: %0.0f ns, worst port %0d at %0.3f tx cycles a flit, %0d idle flits while a TLP waited",
+             name, SUSTAINED_NS, worst_port, worst, idle_total);
+    $display("FIGURE sustained_%s_tx_cycles_per_flit %0.3f", name, worst);
+    $display("FIGURE sustained_%s_idle_flits %0d", name, idle_total);
+    assert (idle_total == 0 && worst <= 8.1)
+    else fail($sformatf("sustained, %s: %0d idle flits while a TLP waited, port %0d at %0.3f tx cycles a flit", name,
+                        idle_total, worst_port, worst));
+    drain(3000.0);
+  endtask
+
+  // the test traffic, then five ports with 1,024-byte TLPs and a sixth with 256 to 1,024 bytes from group 0
+  // and two ports from group 1, both with ACKs 20 to 40 ns after each flit
+  task automatic run_sustained();
+    for (int p = 0; p < 8; p++) begin
+      partner[p].ack_delay = 28;
+      partner[p].ack_spread = 28;
+    end
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 8; p++)
+        feed_set(s, p, FEED_WORKLOAD, 0);
+    sustained_window("test");
+
+    for (int p = 0; p < 5; p++)
+      feed_set(0, p, FEED_HALF, 0);
+    feed_set(0, 5, FEED_UP_TO_HALF, 0);
+    feed_set(1, 6, FEED_WORKLOAD, 0);
+    feed_set(1, 7, FEED_WORKLOAD, 0);
+    sustained_window("concentrated");
+  endtask
+
   // six streaming ports in one group: the sixth port's due grants, short TLPs beside five settled ports, five
   // stalled ports resuming beside a sixth, a settled port that ends its TLP beside an unsettled sixth, and a
   // seventh port beside six stalled ones
@@ -2662,6 +2713,7 @@ module ewc_tb;
       "gap": run_limit = 35000.0;
       "admission": run_limit = 30000.0;
       "sixports": run_limit = 45000.0;
+      "sustained": run_limit = 60000.0;
       "oneport": run_limit = 15000.0;
       default: run_limit = 12000.0;
     endcase
@@ -2680,6 +2732,7 @@ module ewc_tb;
       "cellgap": run_cellgap();
       "admission": run_admission();
       "sixports": run_sixports();
+      "sustained": run_sustained();
       "oneport": run_oneport();
       default: fail($sformatf("no run named %s", test_name));
     endcase
