@@ -1704,7 +1704,7 @@ module ewc_tb;
 
   localparam int DUE_OFFSETS = 40;
   localparam int DUE_RESET_LEAD = 8;
-  localparam int END_TRIALS = 16;
+  localparam int END_TRIALS = 21;
 
   function automatic void six_port_report(string phase);
     $display("%s: group 0 had at most %0d streaming ports, six in %0d cycles, %0d starts beside five streaming", phase,
@@ -1985,9 +1985,9 @@ module ewc_tb;
 
   // Ports 1 to 4 stall in group 0 with 16 flits outstanding, so they stay settled and take no cells, while port 0
   // runs at full rate on 1,024-byte TLPs from group 0, each with its next one queued. Port 6 gets a 2,048-byte
-  // TLP with three idle cycles between its cells whenever port 0 streams, and starts as the unsettled sixth.
-  // When port 0 ends its TLP beside it, no other port can end one, so port 0's next TLP waits for port 6 to
-  // settle or to end its own.
+  // TLP with three idle cycles between its cells when port 0 has been granted one to seven cells of its TLP, a
+  // count that steps with each trial, and starts as the unsettled sixth. When port 0 ends its TLP beside it, no
+  // other port can end one, so port 0's next TLP waits for port 6 to settle or to end its own.
   task automatic six_port_end();
     int errors_before;
     int idle_before;
@@ -2011,7 +2011,8 @@ module ewc_tb;
     while (trials < END_TRIALS) begin
       realtime start;
       start = $realtime;
-      while (!(five_streaming() && streaming_group[6] < 0 && gen[0].pending[6].size() == 0)) begin
+      while (!(five_streaming() && streaming_group[6] < 0 && gen[0].pending[6].size() == 0
+               && tlp_grants[0] == 1 + trials % 7)) begin
         @(posedge core_clk);
         if ($realtime - start > 1000.0) begin
           fail("six ports, end: ports 0 to 4 not all streaming from group 0 for 1000 ns");
