@@ -470,7 +470,7 @@ grants for review row R4, not merged), mutants.rst (the mutant runs and the surv
 (the latency case with an SKP ordered set due), bench_defects.rst (the
 testbench's checks of the cell grants, group admission, AXI4-Lite edges,
 crossing pointer, counter snapshot and reset bound, before and after their
-fixes), read_arbiter.rst (the read arbiter that serves streaming
+fixes, the six-port cases at the read arbiter and the sustained run), read_arbiter.rst (the read arbiter that serves streaming
 ports ahead of starts and admits a sixth port, its review and model), and
 layout_issue_fixes.rst (both levels laid out again with those fixes, and
 their sign-off),

@@ -257,3 +257,256 @@ there as above, and stands in signoff/pending as ``bench_checks_sixports``.
 The admission run keeps its first three cases and passes. What was not shown: a due grant, a sixth port's cells
 meeting five asking ports, and the case of a sixth port whose TLPs are
 shorter than two cells.
+
+Six-port cases at the read arbiter
+----------------------------------
+
+The ``sixports`` run gained three phases at commits 60d7580 and 1b39450, and
+a checker bound into each ``ewc_read_arb`` (commit e60d827) reads the
+arbiter's own ``due_ok``, ``continue_ok``, ``older``, ``since``, ``cells``,
+``settled`` and ``stream_count``. It counts a due grant when ``due_ok`` and
+``grant`` are both set for a port, and a pass when an older streaming port
+(by ``older``) asked in that cycle. It fails when the unsettled port of six
+asks for its second to fourth cell 5 cycles after the cell before and is not
+granted. It also times each start that admission holds back while the port
+has a cell and link room, beside an unsettled port (five streaming) and
+beside six. The phases read these figures through the testbench package, and
+each fails when the checker is not bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - traffic
+     - fails when
+   * - due
+     - ports 0 to 4 on 2,048-byte TLPs from group 0 stall with 16 flits
+       outstanding; 40 trials release them with one ACK each and send port 6
+       a 512-byte TLP (three idle cycles between cells) 0 to 39 cycles after
+       their first new flit; 16 trials hold them stalled and reset their
+       transmit sides 8 cycles before to 7 cycles after port 6's TLP
+     - no due grant passes an older port in the reset trials, a due port is
+       passed over, or a due port's cells come more than 5 cycles apart
+   * - end
+     - ports 1 to 4 stall as above, port 0 runs on 1,024-byte TLPs with the
+       next one queued, and port 6 gets a 2,048-byte TLP with three idle
+       cycles between cells when port 0 has been granted 1 to 7 cells of its
+       TLP (21 trials)
+     - port 0 sends an idle flit while a TLP of its own waits
+   * - seventh
+     - ports 0 to 4 and 6 stall in group 0 with their links full and 16 flits
+       outstanding, then port 5 gets four 512-byte TLPs from group 0 alone
+     - port 5 has not delivered all four after 1.5 us, or sends an idle
+       flit while one waits
+
+Rule 5 in ordinary traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A due grant needs the unsettled sixth port to ask with ``since`` at 4, so
+older ports must take the grants of the cycles between its cells, and a pass
+needs one more older port still asking. After the sixth port's grant only
+the ports that did not move in that cycle are older than it, that is ports
+whose link had room then. A settled port at full rate asks for one cell at a
+time: its link opens for one cell, is granted within a few cycles and is full
+again, which moves it behind, about once in 6 cycles. The sixth port asks at
+least every 4 cycles, so it meets at most one or two older requests, and its
+cells come 2 to 4 cycles apart, as the earlier runs saw.
+
+Five ACKs in one cycle do not bunch the five ports enough. Their links open
+over about 5 cycles, because each link FIFO held a different number of beats
+when the port stalled, and each port then takes one cell and is full again.
+In a trial of the due phase alone after start-up, the ACK trials gave 2 due
+grants in 9 starts beside five, both with only younger ports asking. In the
+committed run, after the other phases, they gave none in 8 starts.
+
+A transmit reset makes the aligner drop what the link holds, so the five
+links open within a few cycles of each other and stay open for the length of
+the reset (32 tx cycles). The five then ask every other cycle, and the sixth
+port's third or fourth cell meets five older requests::
+
+  six ports, due at a reset: 8 due grants in the arbiter, 5 passing an older port that asked, worst gap 5 cycles
+  six ports, due at a reset: 4 of 16 leads passed a port, from 3 to 6 cycles
+  arbiter check, group 0: 8 due grants, 5 passing an older port that asked, 0 due ports passed over
+
+No traffic without a reset or a similar flush of five partition buffers was
+found that makes a due grant pass an older port.
+
+Results
+~~~~~~~
+
+Runs of ``sixports`` through ``make bench-checks`` on the RTL of commit
+f8c0dec with the testbench of commit 1b39450, at ``BENCH_SEED`` 1 to 4. Each
+run took about 40 s alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+   * - due after ACKs, due grants (passing)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+   * - due at a reset, due grants (passing)
+     - 8 (5)
+     - 6 (4)
+     - 6 (4)
+     - 6 (4)
+   * - due at a reset, worst gap of a due port's cells
+     - 5 cycles
+     - 5
+     - 5
+     - 5
+   * - due ports passed over
+     - 0
+     - 0
+     - 0
+     - 0
+   * - end, port 0's longest wait beside the unsettled sixth
+     - 37 cycles
+     - 41
+     - 41
+     - 41
+   * - end, port 0's idle flits while a TLP waited
+     - 2
+     - 4
+     - 4
+     - 4
+   * - seventh, port 5's TLPs delivered in 1.5 us
+     - 0 of 4
+     - 0 of 4
+     - 0 of 4
+     - 0 of 4
+   * - seventh, port 5's idle flits while a TLP waited
+     - 184
+     - 184
+     - 184
+     - 184
+   * - seventh, port 5's longest wait with six streaming
+     - 2,112 cycles
+     - 2,112
+     - 2,112
+     - 2,112
+
+The end phase at commit 60d7580, which sent port 6's TLP without regard to
+port 0's position in its TLP, waited 55 cycles with 2 idle flits on seed 1
+and 26 cycles with none on seeds 2 and 4, so the trigger moved to port 0's
+granted cells. The first idle flit of the end phase on seed 1::
+
+  [23168.637 ns] ERROR port 0: idle flit at 23161.137 ns while TLP s0 p0 #242 (1024 bytes), accepted at 23079.568 ns, waits
+
+The wait in the end phase is bounded by port 6 settling or ending its TLP,
+and the seventh port's by the stall. Both are the review's findings under
+row S4 of the design review, and the run fails on them, listed as
+``bench_checks_sixports``. The directed phase still fails on its own
+expectation of a due grant in steady traffic, which the reasoning above
+explains.
+
+The grant checker's six-port bound read the number of streaming ports after
+the grants of the checked cycle. In the reset trials the sixth port's last
+cell was a due grant, the count fell to five in that cycle, and a settled
+port granted 6 cycles apart failed a bound of 5::
+
+  [9093.834 ns] ERROR port 0: streaming from group 0 with 4 others, next cell not granted 6 cycles after its last grant (bound 5, cell sampled -122 cycles after that grant)
+
+The bound now takes six streaming at any time since the port's last grant,
+and a cycle more for each due grant of the sixth port (Cell gap, Six
+streaming ports).
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - due port passed over, due phase
+     - scratch copy of the arbiter in the build folder whose grant leaves out
+       the ``due_ok`` term, testbench of commit 10896e4
+     - 5 due ports passed over, ``0 due grants passed an older port, 5 due
+       ports passed over, worst gap 6 cycles``
+   * - checker not bound, due and end phases
+     - the file list without tb/ewc_grant_check.sv
+     - ``the read arbiter checker is not bound`` in both phases
+   * - idle flits, end and seventh phases
+     - the RTL of commit f8c0dec
+     - fail on every seed, as above
+
+Sustained run
+-------------
+
+The ``sustained`` run (commit 640aaa1) holds two traffics to the throughput
+rule of the requirements over 24 us each, with ACKs 20 to 40 ns after each
+flit: the test traffic (both streams at full rate, TLPs of 256, 512, 1,024
+and 2,048 bytes spread evenly over the eight ports) and the concentrated
+traffic (ports 0 to 4 on 1,024-byte TLPs from group 0, each with its next one
+queued, port 5 on 256 to 1,024 bytes from group 0, ports 6 and 7 from group
+1). Each window starts 400 ns into its traffic. It fails on an idle flit
+while a TLP waited (accepted at least 15.9 ns before the flit) or on a port
+above 8.1 tx cycles a flit, the bound of the ``contention`` and ``sixports``
+runs. The bench checks take it (commit 10896e4) because a seed takes about a
+minute. A scratch copy of the testbench with the bound at 8.01 failed on
+seed 1::
+
+  [49269.084 ns] ERROR sustained, concentrated: 0 idle flits while a TLP waited, port 5 at 8.038 tx cycles a flit
+
+Runs on the RTL of commit f8c0dec, seeds 1 to 4 each with its own
+``BENCH_OUT``, with the sustained run's code of commit 640aaa1. Seed 1 took
+53.6 s with one other run beside it and 123.6 s beside a whole bench-checks
+pass, and seeds 2 to 4 took 89.7, 75.9 and 60.7 s while running together.
+Seed 1 gave the same figures again at commit 1b39450, where the whole
+``make -j6 bench-checks`` took 107.2 s and passed but for ``sixports``,
+which is pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+   * - test traffic, worst port (tx cycles a flit)
+     - 8.001 (port 7)
+     - 8.001 (port 0)
+     - 8.000
+     - 8.002 (ports 0 and 1)
+   * - test traffic, idle flits while a TLP waited
+     - 0
+     - 0
+     - 0
+     - 0
+   * - concentrated, port 5
+     - 8.038
+     - 8.022
+     - 8.040
+     - 8.032
+   * - concentrated, worst of the other ports
+     - 8.001
+     - 8.001
+     - 8.000
+     - 8.000
+   * - concentrated, idle flits while a TLP waited
+     - 0
+     - 0
+     - 1 (port 5)
+     - 0
+   * - verdict
+     - pass
+     - pass
+     - fail
+     - pass
+
+Seed 3's idle flit is the sixth port's, as in the six-port sustained case::
+
+  [44189.102 ns] ERROR port 5: idle flit at 44181.602 ns while TLP s0 p5 #1317 (512 bytes), accepted at 44134.741 ns, waits
+
+Every other port of both traffics stayed at 8.000 to 8.002 tx cycles a flit
+on every seed. What was not run: the sustained and six-port runs in
+Verilator, on the netlists and under mutants, and seeds beyond 4.

@@ -1923,7 +1923,7 @@ module ewc_tb;
              hits, DUE_OFFSETS, first_hit, last_hit, "new flit");
 
     // A tx reset of ports 0 to 4 empties their crossing FIFOs and their aligners drop what the links hold, so
-    // all five links open within a cycle or two and stay open for the length of the reset. The reset leads
+    // all five links open within a few cycles of each other and stay open for the length of the reset. The reset leads
     // port 6's TLP by a swept number of cycles, so that the links open after its first cell and before its
     // fourth.
     arb_figures_clear();
