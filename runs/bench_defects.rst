@@ -394,7 +394,7 @@ run took about 40 s alone.
 
 The end phase at commit 60d7580, which sent port 6's TLP without regard to
 port 0's position in its TLP, waited 55 cycles with 2 idle flits on seed 1
-and 26 cycles with none on seeds 2 and 4, so the trigger moved to port 0's
+and 26 cycles with none on seeds 2 to 4, so the trigger moved to port 0's
 granted cells. The first idle flit of the end phase on seed 1::
 
   [23168.637 ns] ERROR port 0: idle flit at 23161.137 ns while TLP s0 p0 #242 (1024 bytes), accepted at 23079.568 ns, waits
