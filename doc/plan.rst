@@ -510,8 +510,9 @@ Group admission
 A group reads one cell a core cycle, 1 / 0.709 ns = 1.41 G cells/s, or
 180.5 GB/s of full cells. A port at full rate sends 29.5 GB/s of TLP bytes,
 29.5 × 0.709 / 128 = 0.163 full cells a cycle, so five streaming ports take
-0.82 of a group's reads and six take 0.98. The arbiter of each group keeps
-these rules.
+0.82 of a group's reads and six take 0.98. A port that streams from a
+group holds one of its places, and the arbiter of each group keeps these
+rules.
 
 1. A streaming port's next cell goes ahead of every start, so a port that
    starts a TLP, a one-cell TLP included, never delays a TLP already under
@@ -521,22 +522,29 @@ these rules.
    cycle, and so does a streaming port whose link is full. A port passed
    over because its next cell has not arrived keeps its place in that
    order. Starts are served in the same order.
-3. A streaming port is settled once the arbiter has seen its link full
-   since the TLP's first grant (it sees ``link_ready`` two cycles late, so
-   the full link may still hold the end of the port's previous TLP). Each
+3. A port with a place is settled once the arbiter has seen its link full
+   since it took the place (it sees ``link_ready`` two cycles late, so the
+   full link may still hold the end of the port's previous TLP). Each
    time the link of a settled port has room again, the partition holds at
    least 700 bytes (Crossing FIFO, the refill).
-4. A port may start a TLP from a group while fewer than five ports stream
-   from it, or while five stream and all five are settled. At most six
-   ports therefore stream from a group, and of six at most one is not
-   settled, because no port starts while six stream.
-5. With six streaming, the port that is not settled takes its second,
-   third and fourth cells no later than five cycles after the cell before,
-   ahead of the order of rule 2.
+4. A port may start a TLP from a group while fewer than five ports hold
+   places in it, or while five hold places and all five are settled. At
+   most six ports therefore hold places in a group, and of six at most one
+   is not settled, because no port starts while six hold places.
+5. With six places held, the port that is not settled takes the second,
+   third and fourth cells of its TLP no later than five cycles after the
+   cell before, ahead of the order of rule 2.
+6. A settled port keeps its place from one TLP to the next when it takes
+   both from the same group. In the cycle after the grant of a TLP's last
+   cell, it keeps the place if it has a cell in the group and its turn is
+   there or its other group cannot take the TLP. Its next TLP then needs no
+   admission, its first cell is served among the starts in the order of
+   rule 2, and the port stays settled. Otherwise the place is given up in
+   that cycle, which happens to at most one port of a group a cycle.
 
-A one-cell TLP never makes its port streaming. A port whose turn falls on a
-group that admits no start takes a TLP from its other group if that one
-holds a TLP and admits it.
+A one-cell TLP takes no place, but a port that keeps its place keeps it
+through one. A port whose turn falls on a group that admits no start takes
+a TLP from its other group if that one holds a TLP and admits it.
 
 Rule 4 lets a port start while the five streaming ports of its group are
 stalled (a replay, 16 flits outstanding), because a stalled port's link is
@@ -547,6 +555,15 @@ has just started needs a cell in every five cycles (Cell gap), and six such
 ports would need 1.2 reads a cycle. The settled ports give the sixth port
 its first cells out of the margin of their partition buffers, and the
 next section bounds what that costs them.
+
+Rule 6 keeps a settled port's back-to-back TLPs from one group out of the
+admission, so a port that ends a TLP beside an unsettled sixth port does
+not wait for that port's TLP to end. A kept place changes neither the count
+of places nor which port is not settled, so rules 4 and 5 hold as before.
+The port that is not settled gives up its place at the end of each TLP and
+is admitted again under rule 4, because a port that kept an unsettled place
+could hold out a settled port that had given up its own for as long as its
+TLPs followed one another.
 
 Read rate by TLP size
 ~~~~~~~~~~~~~~~~~~~~~
@@ -809,7 +826,10 @@ most five streaming ports at most three are left at ``t + 2`` and the port
 is granted by cycle ``max(r, t + 5)``. With one older port the bound is
 ``max(r, t + 3)``. A port whose own link was full after cycle ``t`` has
 moved back in the order, and its next grant is bounded by the refill
-instead (Crossing FIFO).
+instead (Crossing FIFO). The first cell of a TLP that a port takes in a
+kept place (Group admission, rule 6) is served as a start, and the TLP
+starts on the lanes only once that cell is visible, so the bounds below
+count from it as from any start.
 
 Cell ``k + 1`` of a TLP reaches its group at most 4 core cycles after cell
 ``k``, because the stream leaves at most three idle cycles between them. Its

@@ -10,10 +10,10 @@ module ewc_read_arb #(
   input  logic [7:0][8:0] head_desc,
   input  logic [7:0]      link_ready,
   output logic [7:0]      has_cell,
-  output logic [7:0]      streaming,
+  output logic [7:0]      placed,
   output logic            full,
   input  logic [7:0]      other_has_cell,
-  input  logic [7:0]      other_streaming,
+  input  logic [7:0]      other_placed,
   input  logic            other_full,
   input  logic [7:0]      other_grant_last,
   input  logic [7:0]      other_start_last,
@@ -30,12 +30,19 @@ module ewc_read_arb #(
 
   logic [7:0]      ready;
   logic [7:0]      turn;
+  logic [7:0]      streaming;
   logic [7:0]      settled;
+  logic [7:0]      kept;
+  logic [7:0]      ended;
+  logic [7:0]      stay;
+  logic [7:0]      holding;
+  logic [7:0]      release_place;
   logic [7:0][7:0] older;
   logic [7:0][2:0] since;
   logic [7:0][1:0] cells;
   logic [7:0]      continue_request;
   logic [7:0]      start_request;
+  logic [7:0]      keep_request;
   logic [3:0]      stream_count;
   logic            all_settled;
   logic            six_streaming;
@@ -67,12 +74,19 @@ module ewc_read_arb #(
   endfunction
 
   // places
-  // the count of streaming ports is kept beside the flags, so that the
+  // the count of ports with a place is kept beside the flags, so that the
   // admission does not wait for a sum of them
-  assign all_settled = &(settled | ~streaming);
+  assign holding = streaming | kept;
+  assign all_settled = &(settled | ~holding);
   assign six_streaming = stream_count == 4'd6;
   assign admit = stream_count < 4'd5 || (stream_count == 4'd5 && all_settled);
   assign full = !admit;
+
+  // a settled port keeps its place between two TLPs that it takes from this
+  // group one after the other, so its next TLP needs no admission. The cycle
+  // after its last grant decides whether the next TLP is here
+  assign placed = streaming | (kept & (~ended | stay));
+  assign release_place = ended & ~stay;
 
   // requests, one cycle ahead of the grant
   for (genvar p = 0; p < 8; p++) begin : g_request
@@ -93,8 +107,9 @@ module ewc_read_arb #(
     assign prefer_here = turn_now[p] == GROUP;
     assign here_ok = has_cell[p] & admit;
     assign there_ok = other_has_cell[p] & !other_full;
-    assign open_port[p] = !streaming[p] & !other_streaming[p];
+    assign open_port[p] = !placed[p] & !other_placed[p];
     assign start_here[p] = open_port[p] & here_ok & (prefer_here | !there_ok);
+    assign stay[p] = settled[p] & has_cell[p] & (prefer_here | !there_ok);
   end
 
   always_ff @(posedge clk) begin
@@ -102,10 +117,12 @@ module ewc_read_arb #(
       ready <= '0;
       continue_request <= '0;
       start_request <= '0;
+      keep_request <= '0;
     end else begin
       ready <= link_ready;
       continue_request <= streaming & has_cell & ready;
       start_request <= start_here & ready;
+      keep_request <= placed & ~streaming & has_cell & ready;
     end
   end
 
@@ -118,13 +135,14 @@ module ewc_read_arb #(
   end
 
   // grant
-  // A streaming port's next cell always goes ahead of a start. Among
-  // streaming ports the least recently granted goes first, except that
-  // with six streaming the one port that is not settled takes its second,
-  // third and fourth cells no later than five cycles after the cell before.
+  // A streaming port's next cell always goes ahead of a start, and the first
+  // cell of a kept port's next TLP ranks with the starts. Among streaming
+  // ports the least recently granted goes first, except that with six places
+  // held the one port that is not settled takes its second, third and fourth
+  // cells no later than five cycles after the cell before.
   assign blocked = grant_last | other_grant_last;
   assign continue_ok = continue_request & ~blocked;
-  assign start_ok = start_request & ~blocked & {8{admit}};
+  assign start_ok = ((start_request & {8{admit}}) | keep_request) & ~blocked;
 
   for (genvar p = 0; p < 8; p++) begin : g_due
     assign due_ok[p] = continue_ok[p] & !settled[p] & six_streaming & since[p] >= 3'd4 & cells[p] != 2'd3;
@@ -144,9 +162,9 @@ module ewc_read_arb #(
   end
 
   // age order
-  // a granted port, and a streaming port whose link is full, become the
+  // a granted port, and a placed port whose link is full, become the
   // youngest, so a port passed over for a cell not yet arrived keeps its turn
-  assign moved = grant | (streaming & ~ready);
+  assign moved = grant | (holding & ~ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,12 +187,16 @@ module ewc_read_arb #(
   end
 
   // arbiter state
+  // a place is taken by a start that is not its TLP's last cell and given
+  // up at most once a cycle, in the cycle after a last grant
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream_count <= '0;
-    end else if (|(grant & ~streaming) && !desc_pick[7]) begin
-      stream_count <= stream_count + 4'd1;
-    end else if (|(grant & streaming) && desc_pick[7]) begin
+    end else if (|(grant & ~placed) && !desc_pick[7]) begin
+      if (!(|release_place)) begin
+        stream_count <= stream_count + 4'd1;
+      end
+    end else if (|release_place) begin
       stream_count <= stream_count - 4'd1;
     end
   end
@@ -182,6 +204,8 @@ module ewc_read_arb #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       streaming <= '0;
+      kept <= '0;
+      ended <= '0;
       settled <= '0;
       since <= '0;
       cells <= '0;
@@ -190,9 +214,16 @@ module ewc_read_arb #(
         if (grant[p]) begin
           streaming[p] <= !head_desc[p][7];
         end
-        if (grant[p] && !streaming[p]) begin
+        if (grant[p]) begin
+          kept[p] <= placed[p] & head_desc[p][7];
+          ended[p] <= placed[p] & head_desc[p][7];
+        end else begin
+          kept[p] <= kept[p] & !release_place[p];
+          ended[p] <= 1'b0;
+        end
+        if (grant[p] && !placed[p]) begin
           settled[p] <= 1'b0;
-        end else if (streaming[p] && !ready[p]) begin
+        end else if (holding[p] && !ready[p]) begin
           settled[p] <= 1'b1;
         end
         if (grant[p]) begin
@@ -201,7 +232,7 @@ module ewc_read_arb #(
           since[p] <= since[p] + 3'd1;
         end
         // cells granted of this TLP after its first, up to three
-        if (grant[p] && !streaming[p]) begin
+        if (grant[p] && head_desc[p][8]) begin
           cells[p] <= '0;
         end else if (grant[p] && cells[p] != 2'd3) begin
           cells[p] <= cells[p] + 2'd1;

@@ -167,7 +167,7 @@ module ewc_top (
   logic [1:0][2:0]        xbar_port;
   logic [1:0]             xbar_ready;
   logic [1:0][7:0]        has_cell;
-  logic [1:0][7:0]        streaming;
+  logic [1:0][7:0]        placed;
   logic [1:0]             full;
   logic [1:0][7:0]        grant_last;
   logic [1:0][7:0]        start_last;
@@ -361,10 +361,10 @@ module ewc_top (
       .head_desc(head_desc),
       .link_ready(link_room),
       .has_cell(has_cell[i]),
-      .streaming(streaming[i]),
+      .placed(placed[i]),
       .full(full[i]),
       .other_has_cell(has_cell[1-i]),
-      .other_streaming(streaming[1-i]),
+      .other_placed(placed[1-i]),
       .other_full(full[1-i]),
       .other_grant_last(grant_last[1-i]),
       .other_start_last(start_last[1-i]),
