@@ -297,18 +297,19 @@ model and the replay model (Jesi-EWC protocol models).
      - serious
      - The port takes a TLP from its other group. A stalled port's link is
        full, so it is settled, and a group admits a sixth streaming port
-       beside five settled ones (Group admission, rule 4). A seventh port
-       is not admitted, because six ports that resume together need 0.98 of
-       the group's reads and a seventh would leave one of them short inside
-       a TLP.
+       beside five settled ones (Group admission, rule 4). A settled port
+       keeps its place from one TLP to the next in the same group (rule 6).
+       A seventh port is not admitted, because six ports that resume
+       together need 0.98 of the group's reads and a seventh would leave one
+       of them short inside a TLP.
      - admission run, five ports stalled and a sixth fed from their group;
-       cell ownership model
+       sixports run, end and seventh phases; cell ownership model
      - open: five stalled ports no longer hold up a sixth (four TLPs in
-       90.7 ns, no idle flit). With six ports stalled in one group a
-       seventh waits for as long as their links are down, and while the
-       sixth port streams a settled port's next TLP waits for the end of
-       the sixth port's TLP (an idle flit seen in a directed case, review of
-       the arbiter, runs record "Read arbiter")
+       90.7 ns, no idle flit), and a settled port's next TLP no longer
+       waits beside the unsettled sixth (end phase, no wait and no idle
+       flit on four seeds). With six ports stalled in one group a seventh
+       waits for as long as their links are down (seventh phase, 0 of 4
+       TLPs in 1.5 us, runs record "Read arbiter", Kept places)
    * - S5
      - After a transmit reset the settings handshake could restart in a state
        that depended on how many writes had gone before, so the port ran
@@ -424,16 +425,19 @@ model and the replay model (Jesi-EWC protocol models).
        five other ports streamed at full rate (three idle flits in 24 us of
        the test traffic, worst port 8.011 tx cycles a flit).
      - minor
-     - A group admits a sixth streaming port when its five are settled, and
-       the sixth port's second to fourth cells are due within five cycles
-       (Group admission, rules 4 and 5).
-     - admission run (test traffic, five ports and a sixth, the six-port
-       phases)
-     - open: the test traffic and the case of five ports and a sixth send
-       no idle flit with a TLP waiting; the sustained six-port phase sends
-       one on the sixth port in two runs of four, and no run has made the
-       due grant of rule 5 fire (runs record "Testbench checks for the
-       grant, admission, crossing and reset defects")
+     - A group admits a sixth streaming port when its five are settled,
+       the sixth port's second to fourth cells are due within five cycles,
+       and settled ports keep their places between back-to-back TLPs
+       (Group admission, rules 4 to 6).
+     - admission run (test traffic, five ports and a sixth), sustained run
+       (both over 24 us), the sixports phases
+     - open: the test traffic and the concentrated traffic send no idle
+       flit with a TLP waiting over 24 us on four seeds, worst port 8.002
+       and 8.029 tx cycles a flit, and rule 5's due grant fires beside a
+       transmit reset of five ports. A sixth port with short TLPs beside
+       five settled ports at full rate sends one or two idle flits in 2.5 us
+       and runs at 8.5 to 8.9 tx cycles a flit (runs record "Read arbiter",
+       Kept places)
    * - F10
      - The AXI4-Lite handshake outputs could fall one core period before a
        ``cfg_clk`` edge in a cfg reset, because ``cfg_run`` loaded at any
