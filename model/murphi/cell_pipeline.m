@@ -3,19 +3,25 @@ const
   -- five places of a group for eight ports, scaled to two for three
   LIMIT : 2;
   LONG : 2;
-  CELLS : 6;
+  CELLS : 7;
   LINK : 1;
   TAGS : 2;
   DRAINS : 8;
   NONE : 2;
   -- stream 1 sends one-cell TLPs to port 2, or nothing
   STREAM_1 : 1;
+  -- this port's flow on stream 0 has one credit more than a TLP takes, so
+  -- that its next TLP can be queued by the last grant (PORTS for none)
+  BACK_TO_BACK : 2;
+  -- stream 0 may also send one-cell TLPs to this port (PORTS for none)
+  SHORT_PORT : 2;
   -- cycles from a grant to the next of the same TLP
   GAP : 4;
 
   -- checks, each run alone to keep a run within five minutes
   CHECK_GAP : 1;
   CHECK_DRAIN : 1;
+  CHECK_COUNT : 1;
 
   -- faults, 0 here
   -- head update of a first reading of the specification
@@ -26,6 +32,10 @@ const
   START_IN_ORDER : 0;
   -- a start beside LIMIT streaming ports that are not all settled
   ADMIT_UNSETTLED : 0;
+  -- a port that is not settled keeps its group place
+  KEEP_UNSETTLED : 0;
+  -- the count of places follows the streaming ports and drops kept places
+  DROP_KEPT_COUNT : 0;
 
 type
   group_t : 0..1;
@@ -33,9 +43,9 @@ type
   cell_t : scalarset(CELLS);
   position_t : 0..CELLS-1;
   fill_t : 0..CELLS;
-  credit_t : 0..LONG;
+  credit_t : 0..LONG+1;
   tag_t : 0..TAGS-1;
-  action_t : 0..PORTS+1;
+  action_t : 0..PORTS+2;
   drain_t : 0..DRAINS-1;
   owner_t : 0..NONE;
   link_position_t : 0..LINK-1;
@@ -102,7 +112,10 @@ var
   -- read arbiters, place 0 the oldest
   reading : array [group_t] of read;
   streaming : array [port_t] of owner_t;
+  kept : array [port_t] of owner_t;
+  ended : array [port_t] of boolean;
   settled : array [port_t] of boolean;
+  count : array [group_t] of 0..PORTS;
   turn : array [port_t] of group_t;
   place : array [group_t] of array [port_t] of port_t;
 
@@ -131,13 +144,21 @@ begin
   return 0;
 end;
 
+function flow_credits(g : group_t; p : port_t) : credit_t;
+begin
+  if g = 0 & p = BACK_TO_BACK then
+    return tlp_cells(g, p) + 1;
+  end;
+  return tlp_cells(g, p);
+end;
+
 function group_cells(g : group_t) : 0..CELLS;
 var
   n : 0..CELLS;
 begin
   n := 0;
   for p : port_t do
-    n := n + tlp_cells(g, p);
+    n := n + flow_credits(g, p);
   end;
   return n;
 end;
@@ -169,6 +190,9 @@ begin
     return true;
   elsif a = 1 then
     return xbar_left[g] > 0 & credit[g][xbar_port[g]] > 0;
+  end;
+  if a = PORTS + 2 then
+    return g = 0 & SHORT_PORT != PORTS & xbar_left[g] = 0 & credit[g][SHORT_PORT] > 0;
   end;
   p := a - 2;
   length := tlp_cells(g, p);
@@ -324,32 +348,56 @@ begin
   end;
 end;
 
-function streams(g : group_t) : 0..PORTS;
+function holds(g : group_t; p : port_t) : boolean;
+begin
+  return streaming[p] = g | kept[p] = g;
+end;
+
+function places(g : group_t) : 0..PORTS;
 var
   n : 0..PORTS;
 begin
   n := 0;
   for p : port_t do
-    if streaming[p] = g then
+    if holds(g, p) then
       n := n + 1;
     end;
   end;
   return n;
 end;
 
+-- admission reads the count register, as the RTL does, and the settled
+-- flags of every port with a place, a port giving its place up included
 function admits(g : group_t) : boolean;
 begin
-  if streams(g) < LIMIT then
+  if count[g] < LIMIT then
     return true;
-  elsif streams(g) > LIMIT then
+  elsif count[g] > LIMIT then
     return false;
   end;
   for p : port_t do
-    if streaming[p] = g & !settled[p] & ADMIT_UNSETTLED = 0 then
+    if holds(g, p) & !settled[p] & ADMIT_UNSETTLED = 0 then
       return false;
     end;
   end;
   return true;
+end;
+
+-- with no flow that can queue a TLP by the last grant of the one before, no
+-- place is ever kept
+function keeps_possible() : boolean;
+begin
+  return BACK_TO_BACK != PORTS | SHORT_PORT != PORTS;
+end;
+
+function kept_in(g : group_t) : boolean;
+begin
+  for p : port_t do
+    if kept[p] = g & !ended[p] then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 function oldest(g : group_t; request : array [port_t] of boolean) : 0..PORTS;
@@ -369,8 +417,9 @@ var
   i : fill_t;
 begin
   for g : group_t do
+    count[g] := 0;
     for p : port_t do
-      credit[g][p] := tlp_cells(g, p);
+      credit[g][p] := flow_credits(g, p);
       xbar_tag[g][p] := 0;
       queue_fill[g][p] := 0;
       undefine queue_head[g][p];
@@ -405,6 +454,8 @@ begin
   end;
   for p : port_t do
     streaming[p] := NONE;
+    kept[p] := NONE;
+    ended[p] := false;
     settled[p] := false;
     undefine quiet[p];
     turn[p] := p % 2;
@@ -424,6 +475,11 @@ var
   room : array [port_t] of 0..LINK;
   full : array [port_t] of boolean;
   choice : array [port_t] of owner_t;
+  stay : array [port_t] of boolean;
+  give_up : array [port_t] of boolean;
+  placed : array [group_t] of array [port_t] of boolean;
+  opened : array [group_t] of 0..1;
+  closed : array [group_t] of 0..1;
   has_cell : array [group_t] of array [port_t] of boolean;
   freed_valid : array [group_t] of boolean;
   freed : array [group_t] of read;
@@ -433,6 +489,7 @@ var
   next_request : array [port_t] of boolean;
   due : array [port_t] of boolean;
   start_request : array [port_t] of boolean;
+  kept_request : array [port_t] of boolean;
   just_granted : array [port_t] of boolean;
   to_back : array [port_t] of boolean;
   due_grant : boolean;
@@ -521,9 +578,34 @@ begin
       end;
     end;
   end;
+
+  -- a port whose last cell was granted in the cycle before keeps its place
+  -- or gives it up
+  for q : port_t do
+    stay[q] := false;
+    give_up[q] := false;
+    if ended[q] then
+      alias g : kept[q] do
+        stay[q] := (settled[q] | KEEP_UNSETTLED = 1) & has_cell[g][q]
+          & (turn[q] = g | !(has_cell[other(g)][q] & admits(other(g))));
+        give_up[q] := !stay[q];
+        cover "place kept" !keeps_possible() | stay[q] & settled[q];
+        cover "place kept beside two others"
+          !keeps_possible() | stay[q] & places(g) = LIMIT + 1;
+        cover "settled port gives up its place" give_up[q] & settled[q];
+        cover "settled port gives up its place for its other group"
+          STREAM_1 = 0 | BACK_TO_BACK != 2 | give_up[q] & settled[q] & has_cell[g][q];
+        cover "port not settled gives up its place" give_up[q] & !settled[q];
+      end;
+    end;
+    for g : group_t do
+      placed[g][q] := streaming[q] = g | (kept[q] = g & !give_up[q]);
+    end;
+  end;
+
   for q : port_t do
     choice[q] := NONE;
-    if streaming[q] = NONE then
+    if !placed[0][q] & !placed[1][q] then
       if has_cell[turn[q]][q] & admits(turn[q]) then
         choice[q] := turn[q];
       elsif has_cell[other(turn[q])][q] & admits(other(turn[q])) then
@@ -555,8 +637,9 @@ begin
     -- requests
     for q : port_t do
       next_request[q] := streaming[q] = g & has_cell[g][q] & room[q] > 0;
-      due[q] := next_request[q] & !settled[q] & streams(g) = LIMIT + 1;
-      start_request[q] := streaming[q] = NONE & choice[q] = g & room[q] > 0;
+      due[q] := next_request[q] & !settled[q] & count[g] = LIMIT + 1;
+      kept_request[q] := placed[g][q] & streaming[q] != g & has_cell[g][q] & room[q] > 0;
+      start_request[q] := (choice[q] = g | kept_request[q]) & room[q] > 0;
     end;
 
     -- due cells, then next cells, then starts, each oldest first
@@ -578,6 +661,7 @@ begin
     due_grant := false;
     if pick != PORTS then
       due_grant := due[pick];
+      cover "due grant beside a kept place" !keeps_possible() | due_grant & kept_in(g);
     end;
     for q : port_t do
       if next_request[q] & pick != q & CHECK_GAP = 1 then
@@ -585,7 +669,7 @@ begin
           due_passed[q] := true;
         else
           bound := GAP;
-          if !settled[q] & streams(g) = LIMIT + 1 then
+          if !settled[q] & places(g) = LIMIT + 1 then
             bound := GAP - 1;
           end;
           assert quiet[q] = 0 | quiet[q] < bound "cell gap beyond its bound";
@@ -595,7 +679,7 @@ begin
 
     -- age order, granted and full ports to the back
     for q : port_t do
-      to_back[q] := (pick = q & KEEP_PLACE = 0) | (streaming[q] = g & full[q]);
+      to_back[q] := (pick = q & KEEP_PLACE = 0) | (holds(g, q) & full[q]);
       just_granted[q] := just_granted[q] | (pick = q);
     end;
     rank := 0;
@@ -654,6 +738,12 @@ begin
         enqueue := false;
       end;
     end;
+    if pick != PORTS then
+      cover "kept port starts a TLP of two cells"
+        BACK_TO_BACK = PORTS | kept_request[pick] & !new_reading[g].d.eop;
+      cover "kept place held through a one-cell TLP"
+        SHORT_PORT = PORTS | kept_request[pick] & new_reading[g].d.eop;
+    end;
     if enqueue then
       descriptors[g][w] := in_desc;
       if queue_fill[g][in_port] = 0 then
@@ -699,10 +789,10 @@ begin
 
   -- arbiter state per port
   for q : port_t do
+    if (streaming[q] != NONE | kept[q] != NONE) & full[q] then
+      settled[q] := true;
+    end;
     if streaming[q] != NONE then
-      if full[q] then
-        settled[q] := true;
-      end;
       if CHECK_GAP = 0 then
         undefine quiet[q];
       elsif full[q] then
@@ -714,25 +804,57 @@ begin
       end;
     end;
   end;
+
+  -- places given up, at most one a group a cycle
+  for g : group_t do
+    opened[g] := 0;
+    closed[g] := 0;
+  end;
+  for q : port_t do
+    if give_up[q] then
+      if DROP_KEPT_COUNT = 0 then
+        closed[kept[q]] := 1;
+      end;
+      kept[q] := NONE;
+      settled[q] := false;
+    end;
+    ended[q] := false;
+  end;
+
+  -- a start that is not its TLP's last cell takes a place, and a port that
+  -- held one keeps it, settled, through its TLP
   for g : group_t do
     if granted_valid[g] then
       p := granted[g];
       if reading[g].d.sop then
         turn[p] := other(g);
-        settled[p] := false;
+        if !placed[g][p] then
+          settled[p] := false;
+        end;
         quiet[p] := 1;
         if CHECK_GAP = 0 then
           undefine quiet[p];
         end;
       end;
       if reading[g].d.eop then
+        if placed[g][p] then
+          kept[p] := g;
+          ended[p] := true;
+          if DROP_KEPT_COUNT = 1 & streaming[p] = g then
+            closed[g] := 1;
+          end;
+        end;
         streaming[p] := NONE;
-        settled[p] := false;
         undefine quiet[p];
       else
+        if !placed[g][p] | (DROP_KEPT_COUNT = 1 & streaming[p] != g) then
+          opened[g] := 1;
+        end;
         streaming[p] := g;
+        kept[p] := NONE;
       end;
     end;
+    count[g] := count[g] + opened[g] - closed[g];
   end;
 
   -- crossbar words into the input registers
@@ -746,7 +868,11 @@ begin
       ingress_valid[g] := false;
       undefine ingress[g];
     else
-      if a >= 2 then
+      if a = PORTS + 2 then
+        xbar_port[g] := SHORT_PORT;
+        left := 1;
+        ingress[g].sop := true;
+      elsif a >= 2 then
         xbar_port[g] := a - 2;
         left := tlp_cells(g, a - 2);
         ingress[g].sop := true;
@@ -795,23 +921,39 @@ invariant "queues well formed"
 invariant "credits conserved"
   forall g : group_t do
     forall p : port_t do
-      credit[g][p] + cells_of_flow(g, p) = tlp_cells(g, p)
+      credit[g][p] + cells_of_flow(g, p) = flow_credits(g, p)
     end
   end;
 
-invariant "streaming ports within the limit"
+invariant "places within the limit"
   forall g : group_t do
-    streams(g) <= LIMIT + 1
+    places(g) <= LIMIT + 1
   end;
 
 invariant "one port not settled beyond the limit"
   forall g : group_t do
-    streams(g) = LIMIT + 1
+    places(g) = LIMIT + 1
     -> forall p : port_t do
          forall q : port_t do
-           (streaming[p] = g & streaming[q] = g & !settled[p] & !settled[q]) -> p = q
+           (holds(g, p) & holds(g, q) & !settled[p] & !settled[q]) -> p = q
          end
        end
+  end;
+
+invariant "kept places are settled"
+  forall p : port_t do
+    (kept[p] != NONE & !ended[p]) -> settled[p]
+  end;
+
+invariant "a port holds one place"
+  forall p : port_t do
+    !(streaming[p] != NONE & kept[p] != NONE) & (ended[p] -> kept[p] != NONE)
+  end;
+
+invariant "count of places matches the ports that hold them"
+  CHECK_COUNT = 0 |
+  forall g : group_t do
+    count[g] = places(g)
   end;
 
 invariant "age order holds every port once"

@@ -45,23 +45,30 @@ check() {
   local start=$SECONDS status=0
   timeout "$limit_s" "$build/$name" > "$build/$name.log" 2>&1 || status=$?
   local seconds=$((SECONDS - start))
-  local states
+  local states rules
   states=$(grep -oE '^[[:space:]]*[0-9]+ states' "$build/$name.log" | tail -1 | tr -dc 0-9)
+  rules=$(grep -oE '[0-9]+ rules fired in' "$build/$name.log" | tail -1 | tr -dc 0-9)
 
   if [ "$status" -eq 124 ]; then
     echo "FAIL $name: ran past ${limit_s} s" >&2
     failures=$((failures + 1))
   elif [ "$expect" = pass ]; then
     if [ "$status" -eq 0 ] && grep -q 'No error found' "$build/$name.log"; then
-      printf 'pass  %-24s %10s states %5s s\n' "$name" "$states" "$seconds"
+      printf 'pass  %-32s %10s states %11s rules %5s s\n' "$name" "$states" "$rules" "$seconds"
     else
-      echo "FAIL $name: $(grep -m1 -A2 'error trace for' "$build/$name.log" | tail -1)" >&2
+      # a cover that no state reaches is an error of its own, with no trace
+      local reason
+      reason=$(grep -m1 -oE 'cover "[^"]*" not hit' "$build/$name.log" || true)
+      if [ -z "$reason" ]; then
+        reason=$(grep -m1 -A2 'error trace for' "$build/$name.log" | tail -1)
+      fi
+      echo "FAIL $name: $reason" >&2
       failures=$((failures + 1))
     fi
   else
     # a fault variant must be caught, by the named check
     if [ "$status" -ne 0 ] && grep -qF "$expect" "$build/$name.log"; then
-      printf 'pass  %-24s %10s states %5s s  caught: %s\n' "$name" "$states" "$seconds" "$expect"
+      printf 'pass  %-32s %10s states %11s rules %5s s  caught: %s\n' "$name" "$states" "$rules" "$seconds" "$expect"
     else
       echo "FAIL $name: expected \"$expect\", see $build/$name.log" >&2
       failures=$((failures + 1))
@@ -69,20 +76,31 @@ check() {
   fi
 }
 
-# the drain check runs without stream 1, whose cell multiplies the states
-# thirtyfold and takes the liveness search close to the limit
-check cell_pipeline cell_pipeline.m pass CHECK_DRAIN=0
-check cell_pipeline_drain cell_pipeline.m pass STREAM_1=0
+# only port 2 can keep a place, and that flow with stream 1 runs without
+# the cell gap check to stay within the limit
+plain="BACK_TO_BACK=PORTS SHORT_PORT=PORTS CELLS=6"
+
+check cell_pipeline cell_pipeline.m pass $plain CHECK_DRAIN=0
+check cell_pipeline_back_to_back cell_pipeline.m pass STREAM_1=0
+check cell_pipeline_both_streams cell_pipeline.m pass \
+  SHORT_PORT=PORTS CHECK_GAP=0 CHECK_DRAIN=0
 check cell_pipeline_four_ports cell_pipeline.m pass \
-  PORTS=4 CELLS=7 DRAINS=16 STREAM_1=0 CHECK_DRAIN=0
+  $plain PORTS=4 CELLS=7 DRAINS=16 STREAM_1=0 CHECK_DRAIN=0
 check cell_pipeline_naive_head cell_pipeline.m \
-  'invariant "every cell has exactly one owner" failed' NAIVE_HEAD=1 CHECK_DRAIN=0
+  'invariant "every cell has exactly one owner" failed' $plain NAIVE_HEAD=1 CHECK_DRAIN=0
 check cell_pipeline_keep_place cell_pipeline.m 'cell gap beyond its bound' \
-  KEEP_PLACE=1 CHECK_DRAIN=0
+  $plain KEEP_PLACE=1 CHECK_DRAIN=0
 check cell_pipeline_start_in_order cell_pipeline.m 'cell gap beyond its bound' \
-  START_IN_ORDER=1 CHECK_DRAIN=0
+  $plain START_IN_ORDER=1 CHECK_DRAIN=0
 check cell_pipeline_admit_unsettled cell_pipeline.m \
-  'invariant "one port not settled beyond the limit" failed' ADMIT_UNSETTLED=1 CHECK_DRAIN=0
+  'invariant "one port not settled beyond the limit" failed' $plain ADMIT_UNSETTLED=1 CHECK_DRAIN=0
+check cell_pipeline_keep_unsettled cell_pipeline.m \
+  'invariant "kept places are settled" failed' STREAM_1=0 KEEP_UNSETTLED=1 CHECK_DRAIN=0
+
+# with the count check off, to show what admission does with the count short
+check cell_pipeline_drop_kept_count cell_pipeline.m \
+  'invariant "one port not settled beyond the limit" failed' \
+  STREAM_1=0 DROP_KEPT_COUNT=1 CHECK_COUNT=0 CHECK_DRAIN=0
 
 check replay replay.m pass
 check replay_timer_off replay.m pass TIMER=0 LOSSY_ACKNAK=0
