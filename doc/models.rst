@@ -11,8 +11,9 @@ design, but it is checked only at the size given below.
 ``make model`` runs ``model/murphi/run.sh``, which needs the Debian package
 ``rumur`` and a C compiler. The script builds each verifier with
 ``-O2 -mcx16`` and two threads, runs it with a limit of five minutes, and
-fails if a model finds an error, runs past the limit or cannot be built. It
-also runs each model with known faults switched on, one at a time, and
+fails if a model finds an error, reaches no state of one of its covers,
+runs past the limit or cannot be built. It prints the states and rules
+fired of each run. It also runs each model with known faults switched on, one at a time, and
 fails unless the named check catches each. It is not part of CI.
 
 Cell ownership pipeline
@@ -42,8 +43,10 @@ The model holds these registers and tables:
    * - queues
      - next-cell table, descriptor table, head, tail and length per port
    * - read arbiter
-     - read register, age order of the ports in each group, per port the
-       streaming group, the settled flag and the group whose turn it is
+     - read register, age order of the ports in each group, count of
+       places per group, per port the streaming group, the kept place, the
+       cycle after a last grant, the settled flag and the group whose turn
+       it is
    * - link and port
      - the cells on the link, the TLP that the port is receiving
 
@@ -57,22 +60,32 @@ free list at the end of that cycle and can be popped ahead one cycle later.
 No other stall or bypass is modelled.
 
 Each group keeps the rules of the specification's Group admission at the
-model's size. A port asks for a grant while its link has room, and a
+model's size. A port holds a place in a group while it streams from it or
+keeps its place there, and the group counts its places in a register, as
+the RTL does. A port asks for a grant while its link has room, and a
 streaming port asks only while its next cell is queued or being enqueued.
 The arbiter grants the due cell of the port that is not settled when three
-ports stream, else the next cell of the oldest streaming port that asks,
-else the start of the oldest port that asks. A granted port goes to the back
-of the group's age order. A streaming port whose link is full goes to the
-back too, and it becomes settled. A port may start a TLP from a group while
-fewer than two ports stream from it, or while two stream and both are
+places are held, else the next cell of the oldest streaming port that asks,
+else the first cell of the oldest port that asks, whether that port starts
+a TLP or keeps its place. A granted port goes to the back of the group's
+age order. A port with a place whose link is full goes to the back too, and
+it becomes settled. A port may start a TLP from a group while fewer than
+two places are held in it, or while two are held and both ports are
 settled.
+
+In the cycle after the grant of a TLP's last cell, a port that held a place
+keeps it if the port is settled and has a cell in the group, and its turn
+is there or its other group cannot take the TLP. Its next TLP then takes
+no new place, the port stays settled, and a one-cell TLP leaves the place
+kept. Otherwise the place is given up in that cycle, and the count drops
+at the end of it.
 
 Size
 ~~~~
 
-The model has three ports and a limit of two streaming ports a group, which
+The model has three ports and a limit of two places a group, which
 is the specification's five of eight scaled to three ports and the smallest
-limit at which streaming ports compete. The sixth place of the
+limit at which ports with places compete. The sixth place of the
 specification is the third here. Stream 0 sends two-cell TLPs to all three
 ports, so that three ports can stream from group 0, and stream 1 sends
 single-cell TLPs to port 2 only. Each flow has credits for one TLP, as the
@@ -81,14 +94,50 @@ cells and group 1 has 1. A link holds one cell. The gap between two cells of
 a TLP is unbounded in the model, which includes every gap of up to three
 cycles.
 
-``run.sh`` runs the model in three configurations. The drain check
-searches the model without stream 1, because that single cell multiplies
-the states about thirty times and takes the liveness search near the limit
-of five minutes. A run with
-four ports adds port 3, to which stream 0 sends single-cell TLPs, so that
-starts that never make their port streaming compete with the next cells of
-the streaming ports in group 0. It too runs without stream 1 and the drain
-check.
+With credits for one TLP no place is ever kept. The credit of a TLP's last
+cell returns in the cycle after its grant, which is the cycle that decides
+the place, so the port's next TLP cannot yet be queued. Port 2's flow on
+stream 0 (``BACK_TO_BACK``) therefore has three credits, and stream 0 may
+also send port 2 one-cell TLPs (``SHORT_PORT``), so that port 2 can keep
+its place into a TLP of either length. Group 0 then has 7 cells. Ports 0
+and 1 keep the credits of one TLP and take the places beside port 2.
+
+``run.sh`` runs the model in four configurations, because stream 1 and the
+flow of port 2 together come near the limit of five minutes even without
+the cell gap check. Stream 1's single cell multiplies the states about
+thirty times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stream 1
+     - port 2's flow on stream 0
+     - checks left out
+     - what it adds
+   * - ``cell_pipeline``
+     - yes
+     - credits for one TLP
+     - drain
+     - rules 1 to 5 with both streams, and the places given up under rule 6
+   * - ``cell_pipeline_back_to_back``
+     - no
+     - three credits, TLPs of one or two cells
+     - none
+     - kept places, with the cell gap and drain checks
+   * - ``cell_pipeline_both_streams``
+     - yes
+     - three credits, TLPs of two cells
+     - drain, cell gap
+     - a settled port that gives up its place because its other group can
+       take its next TLP
+   * - ``cell_pipeline_four_ports``
+     - no
+     - credits for one TLP
+     - drain
+     - port 3, to which stream 0 sends single-cell TLPs, so that starts
+       that never take a place compete with the next cells of the
+       streaming ports in group 0
 
 Checks
 ~~~~~~
@@ -115,9 +164,18 @@ Checks
    * - no write finds the free list empty, and no cell is sent without a
        credit
      - assertion
-   * - at most three ports stream from a group, and of three at most one is
-       not settled
+   * - at most three places are held in a group, and of three at most one
+       port is not settled
      - invariant
+   * - a port holds at most one place, and only a settled port keeps one
+     - invariant
+   * - the count of places equals the ports that hold them
+     - invariant
+   * - each path of rule 6 is reached: a place kept, kept beside two
+       others, and kept into TLPs of one and two cells, a due grant beside
+       a kept place, and a place given up by a port not settled, by a
+       settled port and by a settled port for its other group
+     - cover, required in every run whose traffic allows the path
    * - each group's age order holds every port once
      - invariant
    * - a streaming port is granted within the cell gap bound below
@@ -137,9 +195,11 @@ RTL. The other two ports of a group with three streaming are granted in
 ``t + 1`` and ``t + 2``, but an older port whose TLP the stream is still
 writing can ask first in ``r`` and pass it once more. The model therefore
 checks that a streaming port is granted by ``max(r, t + 4)``, and the port
-that is not settled by ``max(r, t + 3)``. A cycle in which a due cell passes
-a port is not counted against it, and a port whose link has been full since
-its last grant is not checked until it is granted again.
+that is not settled beside two other places by ``max(r, t + 3)``. A cycle
+in which a due cell passes a port is not counted against it, and a port
+whose link has been full since its last grant is not checked until it is
+granted again. The first cell of a kept port's TLP is a start, so the gap is
+counted from its grant, as for any start.
 
 Decisions
 ~~~~~~~~~
@@ -151,9 +211,15 @@ Writing the model required these choices, which the RTL must follow:
    next-cell entry that the same cycle writes is not read.
 2. After a port starts a TLP from a group, its turn passes to the other
    group. A port whose turn group holds no TLP, or admits no start, starts
-   from the other group if that one holds a TLP and admits a start.
-3. A port counts as streaming from the grant of a TLP's first cell to the
-   grant of its last. A single-cell TLP never counts.
+   from the other group if that one holds a TLP and admits a start. The
+   first cell of a kept port's TLP moves the turn as a start does, so in
+   the cycle that decides a place the turn is always on the other group,
+   and the place is kept only when that group cannot take the TLP.
+3. A port streams from the grant of a TLP's first cell to the grant of its
+   last, and a single-cell TLP never makes it stream. A port that streams
+   holds a place, and it holds it on through the cycle after its last
+   grant. A kept place is held until the cycle after the last grant of the
+   next TLP, and a one-cell TLP takes no new place.
 4. Link room is taken at the grant, so cells granted and not yet on the
    link count against it. A link is full in a cycle in which it holds a
    cell that its port does not take. The cycles in which a granted cell is
@@ -165,7 +231,13 @@ Writing the model required these choices, which the RTL must follow:
    granted ahead of the age order in every cycle in which it asks. Its TLP
    has one cell after the first, so the limit of three due cells is never
    reached in the model.
-6. The free list has no bypass from push to pop. A freed cell can be
+6. The place is decided from the cells and the admission of the cycle
+   after the last grant. The port's link has no room in that cycle, so the
+   first cell of its next TLP is granted one cycle later at the earliest,
+   as in the RTL, where the request is registered. A port that gives its
+   place up still counts for admission and the settled check in that
+   cycle, and it may already ask for a start in either group.
+7. The free list has no bypass from push to pop. A freed cell can be
    written three cycles after its grant, which is also the earliest cycle
    in which a word sent on the returned credit reaches the writer. With as
    many cells as credits the model shows that the writer never waits. It
@@ -174,46 +246,76 @@ Writing the model required these choices, which the RTL must follow:
 Results
 ~~~~~~~
 
+The figures are those of ``make model`` on the model of commit 200aafd,
+with two threads pinned to two cores.
+
 .. list-table::
    :header-rows: 1
 
    * - run
      - states
+     - rules fired
      - time
      - result
-   * - as specified, without the drain check
-     - 344,268
-     - 99 s
+   * - ``cell_pipeline``
+     - 376,512
+     - 2,817,066
+     - 139 s
      - no error
-   * - drain check, without stream 1
-     - 11,972
-     - 7 s
+   * - ``cell_pipeline_back_to_back``
+     - 82,274
+     - 535,235
+     - 103 s
      - no error
-   * - four ports, without stream 1 and the drain check
-     - 141,388
-     - 92 s
+   * - ``cell_pipeline_both_streams``
+     - 578,872
+     - 4,381,755
+     - 270 s
+     - no error
+   * - ``cell_pipeline_four_ports``
+     - 153,740
+     - 1,404,305
+     - 131 s
      - no error
    * - head loaded from the next-cell table (decision 1 undone)
-     - under 1,000
+     - 732
+     - 1,195
      - under 1 s
      - ownership invariant fails
    * - a granted port keeps its place in the age order
-     - 110,000 to 190,000
-     - 19 to 33 s
+     - 71,607
+     - 321,069
+     - 32 s
      - cell gap check fails
    * - starts in the age order with next cells (first rule of Group
        admission undone)
-     - under 30,000
-     - under 5 s
+     - 16,620
+     - 67,933
+     - 7 s
      - cell gap check fails
-   * - a start beside two streaming ports that are not both settled
-     - under 1,500
+   * - a start beside two places whose ports are not both settled
+     - 282
+     - 382
      - under 1 s
      - settled invariant fails
+   * - a port that is not settled keeps its place
+     - 2,141
+     - 3,731
+     - under 1 s
+     - check on kept places fails
+   * - the count drops a kept place, count check off
+     - 6,193
+     - 14,397
+     - 2 s
+     - settled invariant fails
 
-The model as specified with every check, the drain check included, also
-found no error in the same 344,268 states, but it took 288 s, 190 s of them
-in the liveness search, which is too close to the limit for ``run.sh``.
+Before rule 6, the model of commit f2d9d2a gave on the same machine 344,268 states in
+112 s for ``cell_pipeline``, 11,972 in 8 s for the drain check without
+stream 1 (now part of ``cell_pipeline_back_to_back``, whose traffic
+contains it) and 141,388 in 126 s for four ports. The states added in the
+first and last runs are the cycles after a last grant, which now decide a
+place. ``cell_pipeline_both_streams`` takes 270 s of the 300 s that
+``run.sh`` allows, so on a slower or busier machine it can fail on time.
 
 A run with a fault stops at its first error, and because two threads share
 the search, the states explored and the trace found vary from run to run.
@@ -264,6 +366,24 @@ case. A port that lacks its cell in ``t + 1`` is the only one that can, so
 with two or more older ports another one takes ``t + 1``, and with one the
 bound is ``t + 3``.
 
+Count that drops kept places. With the count check off, the run fails in
+the seventh cycle. Port 2 starts a two-cell TLP from group 0 in cycle 2,
+and its link is full in cycle 4, so it is settled. Stream 0 then sends it a
+one-cell TLP, and port 0 starts a two-cell TLP in cycle 5. Port 2's last
+cell is granted in cycle 6, and the count drops to one while port 2 keeps
+its place for the queued one-cell TLP. In cycle 7 port 1 starts, admitted
+at a count of one, so the group holds three places and ports 0 and 1 are
+both not settled. With the correct count of two, port 1 would have waited
+until port 0 was settled. With the count check on, the same fault fails
+that check within a few hundred states.
+
+Unsettled port that keeps its place. Port 2 starts a two-cell TLP whose
+cells its link takes at once, so it is never settled. The first cell of its
+next TLP is written in the cycle of its last grant, and in the next cycle
+port 2 keeps its place. Only the check on kept places catches this. With
+that check off, the same run passes every other check, because the model
+does not bound how long another port waits for admission.
+
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -275,9 +395,17 @@ minutes and did not finish in five. The model therefore leaves out:
 
 - streaming from group 1 and its limit, because stream 1 sends single
   cells, and in the drain check stream 1 and the turn between groups
-- the credit rule (a TLP starts only with credits for all its cells),
-  because each flow has credits for one TLP. The testbench assertion on the
-  crossbar rules covers it.
+- stream 1 together with port 2's flow of three credits under the cell gap
+  check. That search passed 410,000 states in under three minutes with
+  about 90,000 still queued and was stopped.
+- a kept place in the four-port run. With one-cell TLPs to port 2 added it
+  ran for nine minutes on one thread without finishing and was stopped.
+- the credit rule (a TLP starts only with credits for all its cells) for
+  ports 0, 1 and 3, because their flows have credits for one TLP. The
+  testbench assertion on the crossbar rules covers it.
+- two cells of one flow lost together. Port 2's flow has up to three cells
+  in flight, and a tag of two values catches one lost or reordered cell,
+  not two in a row.
 - TLPs longer than two cells, so the limit of three due cells is not
   reached, and the count of cycles since the last grant that the RTL keeps
   for the due rule is not modelled
