@@ -471,7 +471,8 @@ grants for review row R4, not merged), mutants.rst (the mutant runs and the surv
 testbench's checks of the cell grants, group admission, AXI4-Lite edges,
 crossing pointer, counter snapshot and reset bound, before and after their
 fixes, the six-port cases at the read arbiter and the sustained run), read_arbiter.rst (the read arbiter that serves streaming
-ports ahead of starts and admits a sixth port, its review and model), and
+ports ahead of starts and admits a sixth port, its review and model, and
+the model of rule 6), and
 layout_issue_fixes.rst (both levels laid out again with those fixes, and
 their sign-off),
 port_signoff.rst and port_closure.rst (the partition's first sign-off run and

@@ -79,6 +79,98 @@ both settled. Its first cell gap check failed on a case that the
 specification's argument had left out: the one older port that may lack
 its cell. The bound holds at full size, and the text now counts that port.
 
+Model of rule 6
+---------------
+
+Rule 6 of Group admission (commit f2d9d2a) lets a settled port keep its
+place from one TLP to the next in the same group. The cell ownership model
+of commit 200aafd decides the place in the cycle after the last grant, as
+the RTL does, carries the settled flag into the next TLP, keeps the count
+of places in a register and gives up the place of a port that is not
+settled. With credits for one TLP a port's next TLP is never queued by that
+cycle, so port 2's flow on stream 0 was given three credits and one-cell
+TLPs as well. Each path of the keep and the give-up is a cover, and a run
+that reaches no state of one fails.
+
+``make model`` on commit 200aafd, two threads on CPUs 13 and 14:
+
+.. code-block:: text
+
+   pass  cell_pipeline                        376512 states     2817066 rules   139 s
+   pass  cell_pipeline_back_to_back            82274 states      535235 rules   103 s
+   pass  cell_pipeline_both_streams           578872 states     4381755 rules   270 s
+   pass  cell_pipeline_four_ports             153740 states     1404305 rules   131 s
+   pass  cell_pipeline_keep_unsettled           2141 states        3731 rules     0 s  caught: invariant "kept places are settled" failed
+   pass  cell_pipeline_drop_kept_count          6193 states       14397 rules     2 s  caught: invariant "one port not settled beyond the limit" failed
+   all model checks passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - model of commit f2d9d2a
+     - model of commit 200aafd
+   * - stream 1, without the drain check
+     - 344,268 states, 112 s
+     - 376,512 states, 139 s
+   * - drain check without stream 1
+     - 11,972 states, 8 s
+     - 82,274 states, 103 s, with port 2 back to back
+   * - stream 1 with port 2 back to back, without the cell gap and drain
+       checks
+     - not run
+     - 578,872 states, 270 s
+   * - four ports
+     - 141,388 states, 126 s
+     - 153,740 states, 131 s
+   * - an unsettled port keeps its place
+     - not run
+     - caught by the check on kept places
+   * - the count drops kept places, count check off
+     - not run
+     - caught by the settled invariant in the seventh cycle
+
+No check failed on rule 6 as the RTL has it. A group holds at most three
+places, of three at most one port is not settled, the count equals the
+ports that hold places, and the cell gap and drain checks hold, all at the
+model's size.
+
+The turn term of ``stay`` in ``ewc_read_arb`` never decides anything. The
+first cell of every TLP, a kept port's included, sets ``start_last`` and
+moves the port's turn to the other group, and the port cannot start
+anywhere else before the cycle that decides its place. A scratch copy of the
+model that asserts this at each decision passed the back-to-back
+configuration without the drain check (82,274 states) and the both-streams
+configuration (578,872 states). A place is therefore kept only when the
+other group cannot take the TLP, and a port whose two groups both hold a
+TLP still alternates between them. The RTL behaves as rule 6 states, but
+the term is redundant logic and the rule's wording suggests a case that
+never occurs.
+
+Two variants were tried on scratch copies and did not fail, so they are not
+fault runs. Both were searched in the back-to-back configuration without
+the drain check. With the first cell of a kept port's TLP ranked with the
+next cells instead of the starts, it passed at 82,349 states, because a
+kept port is one of the places that the cell gap bound already counts.
+With an unsettled port keeping its place and the check on kept places off,
+it passed at 88,181 states. The harm of that fault is a port held out for as long as the
+unsettled port's TLPs follow one another, a wait that the model does not
+bound.
+
+Not checked:
+
+- stream 1 and port 2's three credits together under the cell gap check. A
+  search passed 410,000 states in under three minutes with about 90,000
+  queued and was stopped.
+- a kept place among four ports. With one-cell TLPs to port 2 the run went
+  nine minutes on one thread without finishing and was stopped.
+- the request registers, the late ``link_ready`` and TLPs longer than two
+  cells, as before (Protocol models, What the model leaves out)
+- the testbench. No simulation was run for this change.
+
+``cell_pipeline_both_streams`` takes 270 s of the 300 s limit, so it can
+fail on time on a slower or busier machine.
+
 What stays open
 ---------------
 
