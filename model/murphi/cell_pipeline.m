@@ -30,7 +30,7 @@ const
   KEEP_PLACE : 0;
   -- starts in the age order with next cells
   START_IN_ORDER : 0;
-  -- a start beside LIMIT streaming ports that are not all settled
+  -- a start beside LIMIT places whose ports are not all settled
   ADMIT_UNSETTLED : 0;
   -- a port that is not settled keeps its group place
   KEEP_UNSETTLED : 0;
@@ -589,6 +589,9 @@ begin
         stay[q] := (settled[q] | KEEP_UNSETTLED = 1) & has_cell[g][q]
           & (turn[q] = g | !(has_cell[other(g)][q] & admits(other(g))));
         give_up[q] := !stay[q];
+
+        -- a cover of a path that the run's traffic cannot take is met
+        -- at once, and every other one fails the run unless reached
         cover "place kept" !keeps_possible() | stay[q] & settled[q];
         cover "place kept beside two others"
           !keeps_possible() | stay[q] & places(g) = LIMIT + 1;
