@@ -315,7 +315,9 @@ stream 1 (now part of ``cell_pipeline_back_to_back``, whose traffic
 contains it) and 141,388 in 126 s for four ports. The states added in the
 first and last runs are the cycles after a last grant, which now decide a
 place. ``cell_pipeline_both_streams`` takes 270 s of the 300 s that
-``run.sh`` allows, so on a slower or busier machine it can fail on time.
+``run.sh`` allows, so on a slower or busier machine it can fail on time. A
+second run on commit aa43273, whose model differs only in comments, found
+the same states in every run without a fault and took 275 s for that one.
 
 A run with a fault stops at its first error, and because two threads share
 the search, the states explored and the trace found vary from run to run.
