@@ -536,11 +536,13 @@ rules.
    cell before, ahead of the order of rule 2.
 6. A settled port keeps its place from one TLP to the next when it takes
    both from the same group. In the cycle after the grant of a TLP's last
-   cell, it keeps the place if it has a cell in the group and its turn is
-   there or its other group cannot take the TLP. Its next TLP then needs no
-   admission, its first cell is served among the starts in the order of
-   rule 2, and the port stays settled. Otherwise the place is given up in
-   that cycle, which happens to at most one port of a group a cycle.
+   cell, it keeps the place if it has a cell in the group and its other
+   group cannot take a TLP for it. The TLP's first cell has passed the
+   port's turn to the other group, so the turn never keeps the place. Its
+   next TLP then needs no admission, its first cell is served among the
+   starts in the order of rule 2, and the port stays settled. Otherwise the
+   place is given up in that cycle, which happens to at most one port of a
+   group a cycle.
 
 A one-cell TLP takes no place, but a port that keeps its place keeps it
 through one. A port whose turn falls on a group that admits no start takes
