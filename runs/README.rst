@@ -400,6 +400,26 @@ of each run that decided something is beside this table.
      - not read
      - 0
      - 1,588.0 x 229.0 um
+   * - ``make routed`` at 8 threads, partition of commit 59cf202 (shift-mode requests asynchronous, repair stage after routing), then whole ``signoff run --record`` (kept_places_layout.rst)
+     - ewc_port
+     - GDS
+     - +4.7 (sign-off)
+     - met
+     - not read
+     - +4.1 at FF (sign-off), SIGNOFF PASS
+     - not read
+     - 0
+     - 181.44 x 103.68 um
+   * - same run, top of commit f2d9d2a (kept places, shift-mode hold dropped from the crossbar inputs), then ``signoff run --only slack``, ``make route-gate-ewc_top`` and ``make flat-timing`` (kept_places_layout.rst)
+     - ewc_top
+     - GDS
+     - -33.1 (408 endpoints, sign-off)
+     - met
+     - not read
+     - -22.3 at SS, -40.9 at TT, -51.3 at FF (1,861), shift -7.0 at FF (14)
+     - not read
+     - 0
+     - 1,588.0 x 229.0 um
    * - ``make ewc_port-gds ewc_port-final-views``, branch commit dfaddf4 (slot gates' registers in regions of their own, tx tree of the flow's own), then ``make route-gate-ewc_port`` and ``signoff run --only slack,electrical,clocks`` (port_lane_placement.rst); not in the flow
      - ewc_port
      - GDS
@@ -474,7 +494,9 @@ fixes, the six-port cases at the read arbiter and the sustained run), read_arbit
 ports ahead of starts and admits a sixth port, its review and model, and
 the model of rule 6), and
 layout_issue_fixes.rst (both levels laid out again with those fixes, and
-their sign-off),
+their sign-off), kept_places_layout.rst (both levels laid out with the kept
+places, the partition's repair after routing and the top's shift-mode
+inputs, and the partition's passing sign-off),
 port_signoff.rst and port_closure.rst (the partition's first sign-off run and
 its closure), port_outline.rst (the partition on the frozen outline, its lane
 stage and its views), port_lane_view.rst (the lanes through the partition's
