@@ -1587,6 +1587,10 @@ row or a failing test, and the coverage check runs in CI. These changes have fol
   F8, F9 and S4). The read arbiter now serves streaming ports ahead of starts
   and admits a sixth streaming port beside five settled ones (Group
   admission, Cell gap).
+- The six-port phases then found a settled port that ended its TLP beside
+  an unsettled sixth port waiting up to 41 cycles for a place, with idle
+  flits (Jesi-EWC design review, S4). A settled port now keeps its place
+  between back-to-back TLPs of one group (Group admission, rule 6).
 - The crossing FIFO published its write pointer several Gray steps at a
   time after a held first entry was released, and a counter snapshot could
   change while the top captured it in a transmit reset (Jesi-EWC design

@@ -10,24 +10,22 @@ cell buffer in 32 two-port SRAMs and eight copies of the hardened partition
 
 ![ewc_top routed](runs/ewc_top_routed.png)
 
-**The design is not signed off.** Both levels were laid out again at
-commit a4c338c with the revised read arbiter (streaming ports ahead of
-starts, a sixth port admitted beside five settled ones), the AXI4-Lite
-outputs held to `cfg_clk` edges in a cfg reset, the crossing FIFO's
-pointer published one Gray step a cycle and the counter snapshot held
-through a transmit reset (runs/read_arbiter.rst,
-runs/layout_issue_fixes.rst). Both are routed to GDS with no router
-violation. The partition `ewc_port`, which passed a whole sign-off run at
-commit 7b98613, now passes 26 checks and fails three: hold by 1.2 ps at FF
-on the ACK/NAK inputs, a shift-mode port constraint on `cfg_req` and
-`stat_req`, and its recorded figures. The top `ewc_top` fails sign-off as
-before: its core clock reaches its own registers later than the
-specification's 645 ps and spreads far over the 120 ps allowed through the
-hierarchy, which closes the crossbar inputs' window, so a path long enough
-for hold in shift mode is too long for setup at SS
-(runs/top_input_window.rst), and the lanes miss their window by about
-20 ps a side through the partition's timing view, although they meet it
-flat at both corners. Every open item stands in signoff/pending with its
+**The design is not signed off.** The partition `ewc_port` passes its
+whole sign-off run (SIGNOFF PASS, 28 checks) on the layout of commit
+59cf202, which repairs hold after routing on the kit's extraction and
+bounds its two shift-mode requests as asynchronous inputs
+(runs/kept_places_layout.rst). The top `ewc_top` was laid out at commit
+f2d9d2a with the read arbiter's kept places (a settled port keeps its group
+place between back-to-back TLPs, runs/read_arbiter.rst) and with the
+shift-mode hold check dropped from the crossbar inputs, whose only endpoints
+are scan registers' D pins (Other timing exceptions). Both are routed to
+GDS with no router violation. The top fails sign-off as before: its core
+clock reaches its own registers later than the specification's 645 ps and
+spreads far over the 120 ps allowed through the hierarchy, which closes the
+crossbar inputs' window, so the hold padding that FF needs is too long for
+setup at SS (runs/top_input_window.rst), and the lanes miss their window by
+about 20 ps a side through the partition's timing view, although they meet
+it flat at both corners. Every open item stands in signoff/pending with its
 figure and cause, and the route gate and flat timing pass a miss only
 within the classes and figures of scripts/known_misses.txt. Release 1.0
 has not been made, since the release run needs every check to pass.
@@ -37,39 +35,41 @@ inputs changes, not their dates (tools/README.rst, Rebuilds).
 
 ## Targets and results
 
-Figures come from `make routed` at commit a4c338c and from the sign-off
-command and the project's checks on that build, unless the row names
-another commit; rows that name an earlier commit were not run again on it. Every timing figure rests on the SRAMs' typical-only Liberty and
-is an estimate.
+Figures come from `make routed` at commit f2d9d2a (the partition's layout
+is that of commit 59cf202) and from the sign-off command and the project's
+checks on that build, unless the row names another commit; rows that name
+an earlier commit were not run again on it. Every timing figure rests on
+the SRAMs' typical-only Liberty and is an estimate.
 
 | target | specification | result | run |
 |---|---|---|---|
-| transmit cycles per flit at full load | 8.0 | 8.000 | bench `workload`, partition sign-off run, commit a4c338c |
-| cut-through latency without contention | 15.9 ns | 15.291 ns (14.799 ns at the directed SKP phase) | bench `latency`, same run |
+| transmit cycles per flit at full load | 8.0 | 8.000 | bench `workload`, partition sign-off run, commit f2d9d2a |
+| transmit cycles per flit, 24 us of the test traffic and of concentrated traffic (six ports from one group) | 8.0, no idle flit with data queued | 8.000 to 8.002 and 8.012 to 8.029, no idle flit, seeds 1 to 4 | bench `sustained`, commit f2d9d2a (runs/read_arbiter.rst) |
+| cut-through latency without contention | 15.9 ns | 15.291 ns (14.799 ns at the directed SKP phase) | bench `latency`, partition sign-off run, commit f2d9d2a |
 | one port, 20-byte TLPs | 28.2 GB/s (one TLP a core cycle) | 14.1 GB/s over a steady window of 8 us (16.71 tx cycles a flit), open (review row R4) | bench `oneport`, same run |
-| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; slack (hold -1.2 ps at FF on 17 ACK/NAK inputs), constrained (shift-mode port constraint on `cfg_req` and `stat_req`) and record failed (SIGNOFF PASS, 29 checks, at commit 7b98613); open | `signoff run signoff/ewc_port.toml`, commit a4c338c |
-| partition setup and hold, routed, sign-off | 709 ps and 1,000 ps periods, hold 0 | +4.7 ps setup, -1.2 ps hold at FF and -0.7 ps at TT; open | same |
-| partition utilization | 64% | 62.3% routed | `make layout-check`, commit a4c338c |
-| partition clock skew | 60 ps | 20.2 ps core_clk, 34.4 ps tx_clk at SS | same, commit f63d2ca |
-| tx_clk insertion from the partition pin | 380 ps | 160.2 to 226.8 ps at SS | same |
-| lane window against the forwarded clock, flat at the die pins | ±50 ps | -32.1 to +13.6 ps at SS, -18.5 to +6.0 ps at FF, every lane of every port | `make reports`, commit a4c338c |
+| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/ewc_port.toml --record`, commit 59cf202 |
+| partition setup and hold, routed, sign-off | 709 ps and 1,000 ps periods, hold 0 | +4.7 ps setup at SS, +4.1 ps hold at FF | same |
+| partition utilization | 64% | 62.3% routed | `make layout-check`, commit 59cf202 |
+| partition clock skew | 60 ps | 16.5 ps core_clk, 44.6 ps tx_clk at SS | `make clock-report`, same |
+| tx_clk insertion from the partition pin | 380 ps | 171.7 to 250.1 ps at SS | same |
+| lane window against the forwarded clock, flat at the die pins | ±50 ps | -32.1 to +13.6 ps at SS, -18.5 to +6.0 ps at FF, every lane of every port | `make reports`, commit f2d9d2a |
 | spread of a port's forwarded clocks, flat | 80 ps | 54.4 ps at SS, 31.3 ps at FF | same |
-| lane window through the partition's view | ±50 ps | -22.5 ps setup and -19.2 ps hold at SS, -10.0 ps setup and -1.7 ps hold at TT, -2.1 ps setup at FF; open | `signoff run --only slack`, commit a4c338c |
-| top core_clk setup and hold, routed (flow's extraction) | 709 ps period, hold 0 | setup at SS -68.2 ps on the crossbar inputs (1,274 endpoints) and -71.2 ps on the top's own registers (65), hold at FF -12.7 ps on the crossbar inputs (101); open | `make route-gate-ewc_top`, commit a4c338c |
-| top sign-off slack | 0 | setup -71.3 ps at SS (1,325 endpoints), hold -10.2 ps at TT (45) and -24.9 ps at FF (675), shift-mode hold -33.8, -42.0 and -53.3 ps at SS, TT and FF, every one on the crossbar inputs; open (-61.3 ps setup and -59.1 ps hold at commit 68c99ad, runs/top_input_window.rst) | `signoff run --only slack`, commit a4c338c |
+| lane window through the partition's view | ±50 ps | -22.5 ps setup and -19.2 ps hold at SS, -10.0 ps setup and -1.7 ps hold at TT, -2.1 ps setup at FF; open | `signoff run --only slack`, commit f2d9d2a |
+| top core_clk setup and hold, routed (flow's extraction) | 709 ps period, hold 0 | setup at SS -18.2 ps on the crossbar inputs (42 endpoints) and -14.6 ps on the top's own registers (7), hold -5.8 ps at SS (2) and -33.2 ps at FF (657) on the crossbar inputs; open | `make route-gate-ewc_top`, commit f2d9d2a |
+| top sign-off slack | 0 | setup -33.1 ps at SS (408 endpoints, the worst in the read arbiters' grant path), hold -22.3 ps at SS (26), -40.9 ps at TT (437) and -51.3 ps at FF (1,861) on the crossbar inputs, shift-mode hold -7.0 ps at FF (14, read arbiters); open (-71.3 ps setup and -24.9 ps hold at FF at commit a4c338c, runs/kept_places_layout.rst) | `signoff run --only slack`, commit f2d9d2a |
 | port registers of core_clk from the mean arrival | 35.45 ps (5% of the period) | 114.5 ps at SS in sign-off (commit 7b98613); 23.7 ps at SS, 22.3 ps at TT and 30.9 ps at FF in the project's reading of the sign-off extraction (commit 68c99ad); the sign-off clocks check has not reported since, open | whole `signoff run`, commit 7b98613; runs/top_input_window.rst |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL in 5 h 0 min: lock, size, structure, design, rtl, coverage, bench, equiv, gatesim, placement, mutants, crossings, electrical, parasitics, corners, grid, lvs, drc, macros, power, routing and goals pass; sdc, constrained, exceptions and levels pass but for pending rows that no longer named a miss, which are removed; slack, clocks (port registers of core_clk 114.5 ps from their mean at SS against 35.45 ps), ir and record open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613 |
 | top IR drop | 2% (the top's share of 3%) | 2.374% on VDD at a cell buffer SRAM and 2.927% on VSS near the clock taps east of the centre, the check counting each two-port SRAM at about 9.8 mW; a trial grid (memory grid's halo a row shorter, more M7 over the groups) read 1.458% at the SRAMs and 1.13% at the tap but 2.786% on VDD and 2.650% on VSS in the gap between the groups, and it lost setup and left router violations, so it is not in the flow; open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613; `signoff run --only ir` on branch commit da09028 (runs/top_ir_grid.rst) |
-| core_clk insertion through the hierarchy | 645 ps | 314.8 to 782.1 ps at SS (the router's extraction); open | `make clock-report`, commit 68c99ad |
-| core_clk skew through the hierarchy | 120 ps | 392.2 ps at SS, 263.4 ps at FF; open | same |
-| cfg_clk insertion | 765 ps | 651.1 to 750.5 ps at SS | same |
-| flat timing of the hierarchy | 0 | func setup -71.2 ps at SS on the top's registers and -133.4 ps from the band into the partitions' tx-side registers against their crossing bound, hold -35.8 ps at SS and -48.4 ps at FF; shift hold -57.4 ps at SS and -79.2 ps at FF, on the router's extraction; open | `make flat-timing`, commit a4c338c |
-| router violations | 0 | 0 at both levels | `make routed`, commit a4c338c |
+| core_clk insertion through the hierarchy | 645 ps | 334.8 to 745.3 ps at SS, 228.2 to 499.2 ps at FF (the router's extraction); open | `make clock-report`, commit f2d9d2a |
+| core_clk skew through the hierarchy | 120 ps | 336.6 ps at SS, 223.7 ps at FF; open | same |
+| cfg_clk insertion | 765 ps | 658.4 to 764.2 ps at SS | same |
+| flat timing of the hierarchy | 0 | func setup -14.6 ps at SS on the top's registers, hold -35.3 ps at SS and -58.1 ps at FF on the crossbar inputs; shift hold -21.6 ps at SS and -43.6 ps at FF between the partitions' clocks, on the router's extraction; open | `make flat-timing`, commit f2d9d2a |
+| router violations | 0 | 0 at both levels | `make routed`, commit f2d9d2a |
 | outline | about 7:1, die at most 370,000 um², partition at most 19,000 um² | die 1,588.032 x 228.96 um (6.94:1, 363,596 um²), partition 181.44 x 103.68 um (18,812 um²) | `make layout-check` |
 | channels between partitions | 10 um | 9.50 um, and keep-out gaps of 10.424 um | same |
-| partition cells | 36,000 planned | 41,670 synthesized | synthesis, commit a4c338c |
-| top cells | 38,000 planned | 58,765 synthesized | synthesis, commit a4c338c |
-| SLVT share | 25% | 0.9% partition, 13.4% top (the hold buffers after routing) | `make clock-report`, commit 68c99ad |
+| partition cells | 36,000 planned | 41,670 synthesized | synthesis, commit 59cf202 |
+| top cells | 38,000 planned | 59,485 synthesized | synthesis, commit f2d9d2a |
+| SLVT share | 25% | 0.9% partition, 12.8% top (the hold buffers after routing) | `make clock-report`, commit f2d9d2a |
 
 runs/README.rst has the table of runs and the records behind these figures.
 
@@ -80,27 +80,25 @@ cell ownership pipeline and the replay protocol; the RTL of both levels; the
 self-checking testbench; the four-state reset simulation; the scan shift
 simulation of all 80 chains; equivalence of the routed netlists with the
 RTL; the closure outline of 6.94:1 with the layout check; both levels routed
-to GDS with no router violation; the partition's crossing, electrical,
-power, IR, DRC, LVS, equivalence, netlist simulation and mutant checks in
-its whole sign-off run of commit a4c338c; the top's constraint, crossing, electrical,
-power, DRC and LVS checks in its whole sign-off run of commit 7b98613; the
-lane window and forwarded-clock spread flat at the die pins at
+to GDS with no router violation; the partition's whole sign-off run
+(SIGNOFF PASS at commit 59cf202); the top's constraint, crossing,
+electrical, power, DRC and LVS checks in its whole sign-off run of commit
+7b98613; the lane window and forwarded-clock spread flat at the die pins at
 SS and FF; the hand-off views (`make handoff` wrote all 22 views of both
 levels from the build of commit f63d2ca) and the integration notes.
 
 Open (signoff/pending gives each with its figure and cause): the top's
 clock insertion and skew through the hierarchy, and with them the top's
 setup and hold in sign-off and in flat timing (runs/top_clock_balance.rst,
-runs/top_input_window.rst);
+runs/top_input_window.rst, runs/kept_places_layout.rst);
 the lane window through the partition's view (runs/port_lane_view.rst,
 runs/port_tx_tree.rst, runs/port_lane_placement.rst); the top's port
 register skew in the clocks check;
 the top's IR drop; the top's recorded sign-off figures; the one-port short-TLP
-bound (review row R4); the stalled ports' and the sixth port's places in a
-group and the arbiter's due grant, which no run has made to fire (review rows
-S4 and F9, runs/read_arbiter.rst); the partition's input hold at FF, its
-shift-mode port constraint on `cfg_req` and `stat_req` and its recorded
-figures (runs/layout_issue_fixes.rst). The review table in doc/design_review.rst lists each open case.
+bound (review row R4); a seventh port beside six stalled ports of its group,
+and a sixth port of a group at 0.98 of its reads with short TLPs, which
+sends an occasional idle flit (review rows S4 and F9, runs/read_arbiter.rst).
+The review table in doc/design_review.rst lists each open case.
 
 ## Use
 
@@ -117,6 +115,7 @@ the ASAP7 platform under `$FLOW_HOME`.
 | `make routed` | both levels through routing, final database and GDS |
 | `make function` | lock, design, testbench and coverage checks of both levels |
 | `make mutants` | the mutant check of both levels |
+| `make bench-checks` | every testbench run with the grant, arbiter and Gray pointer checkers bound in, the six-port and 24 us sustained runs included |
 | `make early` | constraints and taps of both placed levels |
 | `make route-gate-ewc_port`, `make route-gate-ewc_top` | layout, constraints and slack of a routed level |
 | `make layout-check` | floorplan and scan targets of the placed levels |
@@ -124,6 +123,7 @@ the ASAP7 platform under `$FLOW_HOME`.
 | `make scan-shift` | a pattern through every scan chain of the routed levels |
 | `make eqcheck` | equivalence of the routed netlists with the RTL |
 | `make reports`, `make clock-report`, `make flat-timing` | lane skew, clock insertion and skew, flat timing of the hierarchy |
+| `make shift-inputs` | the shift-mode endpoints of the crossbar inputs, which the top's shift-mode hold exception rests on |
 | `make model` | the Murphi protocol models (not in CI) |
 | `make handoff` | the hand-off views of both levels, each listed with its size |
 | `make signoff` | every level rebuilt to GDS, the whole sign-off run of each, and the project's checks |
