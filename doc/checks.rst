@@ -19,7 +19,7 @@ targets are in ``scripts/checks.mk``.
    * - ``route-gate-ewc_port``, ``route-gate-ewc_top``
      - ``scripts/route_gate.tcl``
      - openroad
-     - the level's ``final.def``, ``final.spef`` and ``11_droute_drc.rpt``
+     - the level's ``final.def``, ``final.spef`` and ``11_repair_drc.rpt``
    * - ``flat-timing``
      - ``scripts/flat_timing.tcl``
      - sta
@@ -93,7 +93,7 @@ simulation.
    * - routing
      - a net of two or more pins without any wire
    * - router DRC
-     - a marker in ``11_droute_drc.rpt``, or a line of it that does not parse
+     - a marker in ``11_repair_drc.rpt``, the router's report of the last stage that routes, or a line of it that does not parse
    * - constraints
      - any message while the SDC is read, in particular an object that is
        not found
