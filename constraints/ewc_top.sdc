@@ -194,7 +194,7 @@ if {!$shift} {
 
   # shift: every other data port is held by the neighbouring blocks' scan registers
   set outside [port_clock scan_clk]
-  set data_in [concat $xbar_in $acknak_in $axi_in [get_ports scan_in[*]]]
+  set data_in [concat $acknak_in $axi_in [get_ports scan_in[*]]]
   set data_out [concat $xbar_out $phase_out $axi_out $lane_data [get_ports scan_out[*]]]
   set_input_delay {*}$outside -max 2500 $data_in
   set_input_delay {*}$outside -min 0 $data_in
@@ -203,7 +203,8 @@ if {!$shift} {
 
   # each crossbar input reaches only the D pin of its ingress register, a scan register that loads its scan input
   # while scan_en is high, so nothing a crossbar input carries is captured in shift; the cell's D hold arc has no
-  # condition on SE, so the case analysis alone leaves it timed
+  # condition on SE, so the inputs are bounded as asynchronous ones, with the scan ports' budget and no hold check
+  set_max_delay 2500 -ignore_clock_latency -from $xbar_in
   set_false_path -hold -from $xbar_in
 
 }

@@ -349,18 +349,20 @@ Those two ports reach nothing but first stages, so in shift mode they carry
 no input delay and are bounded as asynchronous inputs to 2.5 ns, the scan
 ports' budget, with no hold check.
 
-In shift mode the top drops the hold check from the crossbar inputs. Each
-input feeds only the input registers of its ingress writer (``ewc_ingress``
-loads the word at the pins, and ``xbarI_valid`` passes only the gate with
-``xbarI_ready`` and the register's reset), and these are scan registers
-(Scan and clock gating). The equivalence check proves the routed netlist
-equal to the RTL. With ``scan_en`` held high every one of them loads its
-scan input, so no crossbar input decides any register's next state in
-shift mode and its hold check there guards nothing. The timer still checks
-it, because the scan register's D hold arc carries no condition on SE. On
-the routed top of commit a4c338c the shift-mode paths from the crossbar
-inputs end on 2,074 endpoints, one for each input bit, all of them D pins
-of SDFHx1 registers.
+In shift mode the crossbar inputs carry no input delay and are bounded as
+asynchronous inputs to 2.5 ns, the scan ports' budget, with no hold check.
+Each input feeds only the input registers of its ingress writer
+(``ewc_ingress`` loads the word at the pins, and ``xbarI_valid`` passes only
+the gate with ``xbarI_ready`` and the register's reset), and these are scan
+registers (Scan and clock gating). The equivalence check proves the routed
+netlist equal to the RTL. With ``scan_en`` held high every one of them loads
+its scan input, so no crossbar input decides any register's next state in
+shift mode, and a hold check there would guard nothing. The timer would
+still make one against a clocked input, because the scan register's D hold
+arc carries no condition on SE. On the routed top of commit f2d9d2a the
+shift-mode paths from the crossbar inputs end on 2,074 endpoints, one for
+each input bit, all of them D pins of SDFHx1 registers (``make
+shift-inputs``).
 
 In the functional mode ``scan_en`` and ``test_mode`` are held low, so no scan
 input decides a register's next state and no scan output is sampled. The
