@@ -21,6 +21,13 @@ into the same layout.
   only endpoints are the D pins of the ingress scan registers (Other timing
   exceptions). ``make shift-inputs`` found 2,074 endpoints for the 2,074
   inputs on this layout, every one of them a D pin of an SDFHx1 register.
+  The first form of that change cut the hold check from the inputs as
+  clocked ports, which the top's early check refused (``constrained``,
+  ``port_hold`` on all 2,074 inputs). From commit 9faaaf4 the inputs carry
+  no input delay in shift mode and are bounded as asynchronous inputs to
+  2.5 ns. The early check of the placed top then passed its sdc,
+  constrained and exceptions checks, and ``make routed`` gave a final DEF
+  identical to that of commit f2d9d2a, so every figure below holds for both.
 - Flat timing gives the partitions' held words their own bound of 1,940 ps
   into the tx side, in place of the top's one core period.
 
