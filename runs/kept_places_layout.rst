@@ -144,8 +144,14 @@ misses are register-to-register D pins of the arbiter, which shift mode
 does not capture but the timer checks.
 
 The route gate and flat timing pass with the classes of
-scripts/known_misses.txt taken from this build. Equivalence of both routed
-netlists, the scan shift of all 80 chains, the layout check, the lane
-report, the clock report, the bench checks and the shift-input check passed
-on it. The whole top sign-off, its IR and clocks checks and the hand-off
-views were not run on it.
+scripts/known_misses.txt taken from this build. ``make ci`` with the CI's
+settings on this build (its layout already made, commit a0f5be6) ran every
+step and passed: function, bench checks, mutants of both levels (the same
+survivors as at commit a4c338c), the early check of both levels, the route
+gates, the layout check, the four-state reset simulation, the scan shift of
+all 80 chains, equivalence of both routed netlists, the lane report, the
+shift-input check and the failing case of each project check. A second
+``signoff run --only slack`` on the layout of commit 9faaaf4 gave the same
+figures as above. The whole top sign-off, its IR and clocks checks and the
+hand-off views were not run on it, and no CI run was made from a clean
+clone.
