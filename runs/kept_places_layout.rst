@@ -150,7 +150,9 @@ step and passed: function, bench checks, mutants of both levels (the same
 survivors as at commit a4c338c), the early check of both levels, the route
 gates, the layout check, the four-state reset simulation, the scan shift of
 all 80 chains, equivalence of both routed netlists, the lane report, the
-shift-input check and the failing case of each project check. A second
+shift-input check and the failing case of each project check. ``make
+flat-timing``, which CI does not run, passed all four sessions with those
+classes. A second
 ``signoff run --only slack`` on the layout of commit 9faaaf4 gave the same
 figures as above. The whole top sign-off, its IR and clocks checks and the
 hand-off views were not run on it, and no CI run was made from a clean
