@@ -1634,18 +1634,19 @@ module ewc_tb;
 
   localparam realtime SUSTAINED_NS = 24000.0;
 
-  // the throughput rule over 24 us windows: no idle flit while a TLP waits, and every port within 8.1 tx cycles a
-  // flit, the bound that the contention and six-port runs use
-  task automatic sustained_window(input string name);
+  // the throughput rule over a window, 24 us by default: no idle flit while a TLP waits, and every port within 8.1
+  // tx cycles a flit, the bound that the contention and six-port runs use
+  task automatic sustained_window(input string name, input realtime warm_up = 400.0,
+                                  input realtime length = SUSTAINED_NS);
     int idle_before [8];
     int idle_total;
     real worst;
     int worst_port;
-    #400.0;
+    #(warm_up);
     for (int p = 0; p < 8; p++)
       idle_before[p] = partner[p].idle_waiting;
     idle_check_all(1);
-    measure_window(SUSTAINED_NS, worst, worst_port);
+    measure_window(length, worst, worst_port);
     idle_check_all(0);
     idle_total = 0;
     for (int p = 0; p < 8; p++) begin
@@ -1654,7 +1655,7 @@ module ewc_tb;
       idle_total += partner[p].idle_waiting - idle_before[p];
     end
     $display("sustained, %s: %0.0f ns, worst port %0d at %0.3f tx cycles a flit, %0d idle flits while a TLP waited",
-             name, SUSTAINED_NS, worst_port, worst, idle_total);
+             name, length, worst_port, worst, idle_total);
     $display("FIGURE sustained_%s_tx_cycles_per_flit %0.3f", name, worst);
     $display("FIGURE sustained_%s_idle_flits %0d", name, idle_total);
     assert (idle_total == 0 && worst <= 8.1)
@@ -1683,9 +1684,26 @@ module ewc_tb;
     sustained_window("concentrated");
   endtask
 
+  // Stream 0 sends 2,048-byte TLPs to ports 0 to 4 and TLPs of 256, 384 or 512 bytes to port 6, and stream 1
+  // sends 2,048-byte TLPs to ports 5 and 7, with ACKs 20 to 40 ns after each flit and a 12 us window after 1.5 us
+  task automatic run_sixth();
+    for (int p = 0; p < 8; p++) begin
+      partner[p].ack_delay = 28;
+      partner[p].ack_spread = 28;
+    end
+    for (int p = 0; p < 5; p++)
+      feed_set(0, p, FEED_LONG, 0);
+    feed_set(0, 6, FEED_TWO_TO_FOUR, 0);
+    feed_set(1, 5, FEED_LONG, 0);
+    feed_set(1, 7, FEED_LONG, 0);
+    sustained_window("sixth", 1500.0, 12000.0);
+    $display("sixth: port 6 at %0.3f tx cycles a flit", window_figure(6));
+    $display("FIGURE sixth_port_tx_cycles_per_flit %0.3f", window_figure(6));
+  endtask
+
   // six streaming ports in one group: the sixth port's due grants, short TLPs beside five settled ports, five
   // stalled ports resuming beside a sixth, a settled port that ends its TLP beside an unsettled sixth, and a
-  // seventh port beside six stalled ones
+  // seventh port beside six stalled ones and beside the six as they resume
   task automatic run_sixports();
     for (int p = 0; p < 8; p++) begin
       partner[p].ack_delay = 12;
@@ -1705,6 +1723,11 @@ module ewc_tb;
   localparam int DUE_OFFSETS = 40;
   localparam int DUE_RESET_LEAD = 8;
   localparam int END_TRIALS = 21;
+  localparam realtime SEVENTH_WATCH_NS = 4000.0;
+  localparam int SEVENTH_LEAD = 64;
+  localparam int SEVENTH_TRAIL = 96;
+  localparam int SEVENTH_STEP = 8;
+  localparam int SEVENTH_WATCH_CYCLES = 500;
 
   function automatic void six_port_report(string phase);
     $display("%s: group 0 had at most %0d streaming ports, six in %0d cycles, %0d starts beside five streaming", phase,
@@ -2044,63 +2067,182 @@ module ewc_tb;
     $display("six ports, end: %0d errors", errors - errors_before);
   endtask
 
-  // Ports 0 to 4 and 6 stall in group 0 with their links full and 16 flits outstanding, so six stream, all
-  // settled. Port 5 then gets four 512-byte TLPs from group 0 alone and is watched for 1.5 us.
+  // Ports 0 to 4 and 6 take TLPs of 2,048, 1,400 and 2,048 bytes from stream 0 with no ACK and the replay timer
+  // off, so that each stops with 16 flits outstanding and its link full at about the start of its third TLP, and
+  // six stream from group 0, all settled. Port 5 then gets four 512-byte TLPs from stream 0 and is watched for
+  // 4 us. The same stall is then set up again for each step of the resume sweep.
   task automatic six_port_seventh();
     int errors_before;
     int idle_before;
     int delivered;
-    bit stalled;
     realtime start;
+    real span;
     errors_before = errors;
     arb_figures_clear();
     grant_order_clear();
-    for (int p = 0; p < 7; p++) begin
-      if (p == 5)
-        continue;
-      set_port(p, 0, 256, 1);
-      partner[p].ack_enable = 0;
-      feed_set(0, p, FEED_LONG, 0);
-    end
-    ports_stalled(8'h1F, 3000.0, stalled);
-    start = $realtime;
-    while (!(streaming_in(0) == 6 && streaming_group[6] == 0
-             && seq_dist(partner[6].ack_sent, partner[6].highest) >= MAX_OUTSTANDING)) begin
-      @(posedge core_clk);
-      if ($realtime - start > 3000.0) begin
-        fail($sformatf("six ports, seventh: %0d streaming from group 0 and port 6 not stalled after 3000 ns",
-                       streaming_in(0)));
-        break;
-      end
-    end
-    #100.0;
+    for (int p = 0; p < 7; p++)
+      if (p != 5)
+        set_port(p, 0, 256, 1);
+    seventh_stall(1);
+
     delivered = board.delivered[5];
     idle_before = partner[5].idle_waiting;
     partner[5].idle_check = 1;
+    partner[5].span_start();
     for (int k = 0; k < 4; k++)
       gen[0].push(new_tlp(0, 5, 512, 0));
     start = $realtime;
-    while (board.delivered[5] - delivered < 4 && $realtime - start < 1500.0)
+    while (board.delivered[5] - delivered < 4 && $realtime - start < SEVENTH_WATCH_NS)
       @(posedge core_clk);
     partner[5].idle_check = 0;
+    partner[5].span_armed = 0;
+    span = partner[5].span_figure();
     $display("six ports, seventh: %0d streaming from group 0, port 5 delivered %0d of 4 TLPs in %0.1f ns, %s",
              streaming_in(0), board.delivered[5] - delivered, $realtime - start,
              $sformatf("%0d idle flits while one waited", partner[5].idle_waiting - idle_before));
-    $display("six ports, seventh: port 5 held back %0d cycles at most with six streaming", arb_wait_full[0][5]);
+    $display("six ports, seventh: port 5 at %0.3f tx cycles a flit over %0d TLP DWs, held back %0d cycles at most %s",
+             span, partner[5].span_dws, arb_wait_full[0][5], "with six streaming");
     $display("FIGURE six_port_seventh_wait_cycles %0d", arb_wait_full[0][5]);
-    assert (board.delivered[5] - delivered == 4 && partner[5].idle_waiting == idle_before)
-    else fail($sformatf("six ports, seventh: port 5 delivered %0d of 4 TLPs in 1500 ns with %0d idle flits %s",
-                        board.delivered[5] - delivered, partner[5].idle_waiting - idle_before,
-                        "while six ports stall in its group"));
+    $display("FIGURE six_port_seventh_tx_cycles_per_flit %0.3f", span);
+    assert (board.delivered[5] - delivered == 4 && partner[5].idle_waiting == idle_before && span <= 8.1)
+    else fail($sformatf("six ports, seventh: port 5 delivered %0d of 4 TLPs in %0.0f ns with %0d idle flits %s",
+                        board.delivered[5] - delivered, SEVENTH_WATCH_NS, partner[5].idle_waiting - idle_before,
+                        $sformatf("while six ports stall in its group, %0.3f tx cycles a flit", span)));
+    seventh_open();
+    for (int p = 0; p < 7; p++)
+      if (p != 5)
+        partner[p].ack_delay = 0;
+    seventh_resume();
+
+    for (int p = 0; p < 7; p++)
+      if (p != 5) begin
+        partner[p].ack_delay = 12;
+        set_port(p, 64, 256, 1);
+      end
+    drain(3000.0);
+    $display("six ports, seventh: %0d errors", errors - errors_before);
+  endtask
+
+  // ports 0 to 4 and 6 stopped with their links full, each holding a place in group 0
+  task automatic seventh_stall(input bit report);
+    int sizes [3] = '{2048, 1400, 2048};
+    bit stalled;
+    for (int p = 0; p < 7; p++)
+      if (p != 5)
+        partner[p].ack_enable = 0;
+    for (int k = 0; k < 3; k++)
+      for (int p = 0; p < 7; p++)
+        if (p != 5)
+          gen[0].push(new_tlp(0, p, sizes[k], 0));
+    ports_stalled(8'h5F, 3000.0, stalled);
+    #100.0;
     for (int p = 0; p < 7; p++) begin
       if (p == 5)
         continue;
-      partner[p].ack_enable = 1;
-      partner[p].schedule(0, partner[p].highest);
-      set_port(p, 64, 256, 1);
+      if (report)
+        $display("six ports, seventh: port %0d stopped in %s at DW %0d", p,
+                 (partner[p].current == null) ? "no TLP" : partner[p].current.name(), partner[p].current_dw);
+      assert (streaming_group[p] == 0)
+      else fail($sformatf("six ports, seventh: port %0d stalled with no place in group 0", p));
     end
-    drain(3000.0);
-    $display("six ports, seventh: %0d errors", errors - errors_before);
+  endtask
+
+  // every link open until all TLPs are out and every credit is home
+  task automatic seventh_open();
+    realtime start;
+    for (int p = 0; p < 7; p++)
+      if (p != 5) begin
+        partner[p].ack_enable = 1;
+        partner[p].schedule(0, partner[p].highest);
+      end
+    start = $realtime;
+    while (gen[0].queued() > 0 || gen[0].current != null || board.leftovers(0) > 0 || !credits_home()) begin
+      @(posedge core_clk);
+      if ($realtime - start > 3000.0) begin
+        fail("six ports, seventh: TLPs left 3000 ns after the six links opened");
+        void'(board.leftovers(1));
+        break;
+      end
+    end
+  endtask
+
+  // The six stalled ports resume with one ACK each, all at the pins in one cycle, while port 5 takes four
+  // 512-byte TLPs with three idle cycles between cells. A resumed port asks again only once its partition has
+  // room, 20 to 40 cycles after the ACK, so the ACKs are swept from ahead of port 5's first cell to well after
+  // it, and the six ports' first grants fall before, among and after port 5's cells.
+  task automatic seventh_resume();
+    for (int offset = -SEVENTH_LEAD; offset <= SEVENTH_TRAIL; offset += SEVENTH_STEP) begin
+      int errors_before;
+      int delivered;
+      longint sample_cycle;
+      longint ack_cycle;
+      longint first_grant;
+      longint last_cell;
+      int cells_after;
+      seventh_stall(0);
+      grant_order_clear();
+      errors_before = errors;
+      delivered = board.delivered[5];
+      sample_cycle = -1;
+      ack_cycle = -1;
+      first_grant = -1;
+      last_cell = -1;
+      cells_after = 0;
+      fork
+        begin
+          if (offset < 0) begin
+            seventh_release();
+            repeat (-offset)
+              @(posedge core_clk);
+            seventh_push();
+          end else begin
+            seventh_push();
+            repeat (SEVENTH_WATCH_CYCLES / 2)
+              if (sample_cycle < 0)
+                @(posedge core_clk);
+            repeat (offset)
+              @(posedge core_clk);
+            seventh_release();
+          end
+        end
+        begin
+          repeat (SEVENTH_WATCH_CYCLES) begin
+            @(posedge core_clk);
+            if (sample_cycle < 0 && xbar_valid[0] === 1'b1 && xbar_sop[0] === 1'b1 && xbar_port[0] == 3'd5)
+              sample_cycle = core_cycle;
+            if (ack_cycle < 0 && acknak_valid[0] === 1'b1)
+              ack_cycle = core_cycle;
+            if (ack_cycle >= 0 && first_grant < 0 && (xbar_credit[0] & 8'h5F) != 8'h00)
+              first_grant = core_cycle;
+            if (xbar_credit[0][5] === 1'b1) begin
+              last_cell = core_cycle;
+              if (first_grant >= 0)
+                cells_after++;
+            end
+          end
+        end
+      join
+      $display("six ports, seventh, resume: ACKs %0d cycles after port 5's first cell, first resumed grant %0d %s",
+               ack_cycle - sample_cycle, first_grant - ack_cycle, $sformatf("cycles after them, %0d of port 5's %s",
+               cells_after, $sformatf("16 cells granted after it, its last %0d cycles after its first, %s",
+               last_cell - sample_cycle, $sformatf("at most %0d streaming, port 5 delivered %0d of 4, %0d errors",
+               most_streaming[0], board.delivered[5] - delivered, errors - errors_before))));
+      assert (board.delivered[5] - delivered == 4)
+      else fail($sformatf("six ports, seventh, resume: port 5 delivered %0d of 4 TLPs with ACKs %0d cycles %s",
+                          board.delivered[5] - delivered, ack_cycle - sample_cycle, "after its first cell"));
+      seventh_open();
+    end
+  endtask
+
+  task automatic seventh_push();
+    for (int k = 0; k < 4; k++)
+      gen[0].push(new_tlp(0, 5, 512, 3));
+  endtask
+
+  task automatic seventh_release();
+    for (int p = 0; p < 7; p++)
+      if (p != 5)
+        partner[p].schedule(0, partner[p].highest);
   endtask
 
   // the same five ports at full rate, and port 6 with TLPs of two to four cells one after another in group 0
@@ -2110,24 +2252,36 @@ module ewc_tb;
     int worst_port;
     int sixth_port_index;
     int errors_before;
+    int idle_before;
+    int idle_total;
     errors_before = errors;
     for (int p = 0; p < 5; p++)
       feed_set(0, p, FEED_LONG, 0);
     feed_set(0, 6, FEED_TWO_TO_FOUR, 0);
     #400.0;
     grant_order_clear();
+    idle_before = 0;
+    for (int p = 0; p < 8; p++)
+      idle_before += partner[p].idle_waiting;
     idle_check_all(1);
     fork
       measure_ports(2500.0, 8'h1F, worst, worst_port);
       measure_ports(2500.0, 8'h40, sixth, sixth_port_index);
     join
     idle_check_all(0);
+    idle_total = -idle_before;
+    for (int p = 0; p < 8; p++)
+      idle_total += partner[p].idle_waiting;
     six_port_report("six ports, sustained");
-    $display("six ports, sustained: ports 0 to 4 worst port %0d at %0.3f tx cycles a flit, port 6 at %0.3f", worst_port,
-             worst, sixth);
+    $display("six ports, sustained: ports 0 to 4 worst port %0d at %0.3f tx cycles a flit, port 6 at %0.3f, %s",
+             worst_port, worst, sixth, $sformatf("%0d idle flits while a TLP waited", idle_total));
     $display("FIGURE six_port_sustained_tx_cycles_per_flit %0.3f", worst);
+    $display("FIGURE six_port_sustained_sixth_tx_cycles_per_flit %0.3f", sixth);
     assert (worst <= 8.1)
     else fail($sformatf("six ports, sustained: port %0d at %0.3f tx cycles a flit", worst_port, worst));
+    assert (sixth <= 8.1 && idle_total == 0)
+    else fail($sformatf("six ports, sustained: port 6 at %0.3f tx cycles a flit, %0d idle flits while a TLP waited",
+                        sixth, idle_total));
     drain(3000.0);
     $display("six ports, sustained: %0d errors", errors - errors_before);
   endtask
@@ -2713,7 +2867,8 @@ module ewc_tb;
       "resets": run_limit = 25000.0;
       "gap": run_limit = 35000.0;
       "admission": run_limit = 30000.0;
-      "sixports": run_limit = 45000.0;
+      "sixports": run_limit = 60000.0;
+      "sixth": run_limit = 20000.0;
       "sustained": run_limit = 60000.0;
       "oneport": run_limit = 15000.0;
       default: run_limit = 12000.0;
@@ -2733,6 +2888,7 @@ module ewc_tb;
       "cellgap": run_cellgap();
       "admission": run_admission();
       "sixports": run_sixports();
+      "sixth": run_sixth();
       "sustained": run_sustained();
       "oneport": run_oneport();
       default: fail($sformatf("no run named %s", test_name));

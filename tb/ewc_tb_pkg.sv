@@ -557,6 +557,12 @@ package ewc_tb_pkg;
     longint window_dws;
     int window_flits;
 
+    // TLP field slots from the first TLP DW seen after arming to the last one so far
+    bit span_armed;
+    int span_slots;
+    int span_used;
+    int span_dws;
+
     // latency
     bit record_latency;
     real worst_latency;
@@ -857,6 +863,8 @@ package ewc_tb_pkg;
       in_replay = 0;
       previous_kind = FLIT_IDLE;
       count_slot(highest != ack_sent);
+      if (span_armed && span_slots > 0)
+        span_slots += 59;
       if (measuring) begin
         window_cycles += 8;
         window_flits++;
@@ -914,6 +922,8 @@ package ewc_tb_pkg;
           fail($sformatf("port %0d: replay skipped from %0d to %0d, last ACK sent %0d", port, previous_seq, s, ack_sent));
         in_replay = 1;
         previous_kind = FLIT_DUP;
+        if (span_armed && span_slots > 0)
+          span_slots += 59;
         if (measuring) begin
           window_cycles += 8;
           window_flits++;
@@ -1008,6 +1018,13 @@ package ewc_tb_pkg;
               phase = phase - 8.0 * $floor(phase / 8.0);
               phase_bins[int'($floor(phase)) % 8] = 1'b1;
             end
+          end
+        end
+        if (span_armed && (span_slots > 0 || value != '0)) begin
+          span_slots++;
+          if (value != '0) begin
+            span_dws++;
+            span_used = span_slots;
           end
         end
         if (current != null) begin
@@ -1114,6 +1131,20 @@ package ewc_tb_pkg;
       window_cycles = 0;
       window_dws = 0;
       window_flits = 0;
+    endfunction
+
+    function void span_start();
+      span_armed = 1;
+      span_slots = 0;
+      span_used = 0;
+      span_dws = 0;
+    endfunction
+
+    // 59 DW slots of TLP field go out in 8 tx cycles, so a span with no NOP or idle flit reads 8.0
+    function real span_figure();
+      if (span_dws == 0)
+        return 1.0e6;
+      return 8.0 * real'(span_used) / real'(span_dws);
     endfunction
   endclass
 
