@@ -11,7 +11,8 @@ module ewc_queue (
   input  logic [6:0]      last_address,
   output logic [7:0]      occupied,
   output logic [7:0][6:0] head_address,
-  output logic [7:0][8:0] head_desc
+  output logic [7:0][8:0] head_desc,
+  output logic [7:0]      short_head
 );
 
   logic [7:0][4:0] count;
@@ -22,6 +23,7 @@ module ewc_queue (
   logic [6:0]      link_index;
   logic [6:0]      follow_address;
   logic [8:0]      follow_desc;
+  logic [2:0]      run;
 
   // append behind the tail
   // the descriptor of a cell is kept with its predecessor, so that one
@@ -54,11 +56,56 @@ module ewc_queue (
   assign follow_address = next_cell[last_address];
   assign follow_desc = next_desc[last_address];
 
+  // cells of the TLP that the stream is writing, counted up to five
+  // one stream writes the group, so its TLPs arrive one after another
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run <= '0;
+    end else if (cell_valid) begin
+      if (cell_desc[8]) begin
+        run <= 3'd1;
+      end else if (run != 3'd5) begin
+        run <= run + 3'd1;
+      end
+    end
+  end
+
   for (genvar p = 0; p < 8; p++) begin : g_port
-    logic arrival;
+    logic       arrival;
+    logic [4:0] complete;
+    logic [4:0] complete_long;
+    logic [2:0] taken;
+    logic       ended;
+    logic       ended_long;
+    logic       added;
+    logic       added_long;
 
     assign arrival = cell_valid && cell_port == 3'(p);
     assign occupied[p] = |count[p];
+
+    // whole TLPs in the queue, and those of more than four cells. Every TLP
+    // ahead of the head's is gone, so the head's is whole while any is
+    assign added = arrival & cell_desc[7];
+    assign added_long = added & !cell_desc[8] & run >= 3'd4;
+    assign ended = grant[p] & head_desc[p][7];
+    assign ended_long = ended & taken >= 3'd4;
+    assign short_head[p] = complete != '0 && complete_long == '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        complete <= '0;
+        complete_long <= '0;
+        taken <= '0;
+      end else begin
+        complete <= complete + 5'(added) - 5'(ended);
+        complete_long <= complete_long + 5'(added_long) - 5'(ended_long);
+        if (ended) begin
+          taken <= '0;
+        end else if (grant[p] && taken != 3'd5) begin
+          taken <= taken + 3'd1;
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -8,6 +8,7 @@ module ewc_read_arb #(
   input  logic [2:0]      cell_port,
   input  logic [7:0][6:0] head_address,
   input  logic [7:0][8:0] head_desc,
+  input  logic [7:0]      short_head,
   input  logic [7:0]      link_ready,
   output logic [7:0]      has_cell,
   output logic [7:0]      placed,
@@ -32,6 +33,10 @@ module ewc_read_arb #(
   logic [7:0]      turn;
   logic [7:0]      streaming;
   logic [7:0]      settled;
+  logic [7:0]      starting;
+  logic [7:0]      lent;
+  logic [7:0]      parked;
+  logic [7:0][5:0] full_cycles;
   logic [7:0]      kept;
   logic [7:0]      ended;
   logic [7:0]      stay;
@@ -45,15 +50,24 @@ module ewc_read_arb #(
   logic [7:0]      keep_request;
   logic [3:0]      stream_count;
   logic            all_settled;
+  logic            two_starting;
+  logic            any_parked;
   logic            six_streaming;
   logic            admit;
+  logic            lend;
+  logic [7:0]      admit_port;
   logic [7:0]      turn_now;
   logic [7:0]      start_here;
   logic [7:0]      open_port;
   logic [7:0]      blocked;
   logic [7:0]      continue_ok;
   logic [7:0]      due_ok;
+  logic [7:0]      due_now;
   logic [7:0]      start_ok;
+  logic [7:0]      overdue;
+  logic [7:0][2:0] waited;
+  logic [2:0]      pass_gap;
+  logic            pass_start;
   logic [7:0]      moved;
   logic [6:0]      address_pick;
   logic [8:0]      desc_pick;
@@ -78,13 +92,28 @@ module ewc_read_arb #(
   // admission does not wait for a sum of them
   assign holding = streaming | kept;
   assign all_settled = &(settled | ~holding);
-  assign six_streaming = stream_count == 4'd6;
-  assign admit = stream_count < 4'd5 || (stream_count == 4'd5 && all_settled);
+  // two ports in their first four cells
+  always_comb begin
+    two_starting = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = i + 1; j < 8; j++) begin
+        two_starting = two_starting | (starting[i] & starting[j]);
+      end
+    end
+  end
+  assign any_parked = |(holding & parked);
+  assign six_streaming = stream_count >= 4'd6;
+  assign admit = stream_count < 4'd5 || (stream_count == 4'd5 && !two_starting);
   assign full = !admit;
 
-  // a settled port keeps its place between two TLPs that it takes from this
-  // group one after the other, so its next TLP needs no admission. The cycle
-  // after its last grant decides whether the next TLP is here
+  // a seventh place is lent, one at a time, to a whole TLP of at most four
+  // cells while a port of the group has had a full link for 63 cycles
+  assign lend = stream_count == 4'd6 && !(|lent) && any_parked && all_settled;
+  assign admit_port = {8{admit}} | ({8{lend}} & short_head);
+
+  // a port keeps its place between two TLPs that it takes from this group
+  // one after the other, so its next TLP needs no admission. The cycle after
+  // its last grant decides whether the next TLP is here
   assign placed = streaming | (kept & (~ended | stay));
   assign release_place = ended & ~stay;
 
@@ -105,11 +134,11 @@ module ewc_read_arb #(
     assign turn_now[p] = group0_start | (turn[p] & !group1_start);
 
     assign prefer_here = turn_now[p] == GROUP;
-    assign here_ok = has_cell[p] & admit;
+    assign here_ok = has_cell[p] & admit_port[p];
     assign there_ok = other_has_cell[p] & !other_full;
     assign open_port[p] = !placed[p] & !other_placed[p];
     assign start_here[p] = open_port[p] & here_ok & (prefer_here | !there_ok);
-    assign stay[p] = settled[p] & has_cell[p] & (prefer_here | !there_ok);
+    assign stay[p] = !lent[p] & has_cell[p] & (prefer_here | !there_ok);
   end
 
   always_ff @(posedge clk) begin
@@ -135,22 +164,51 @@ module ewc_read_arb #(
   end
 
   // grant
-  // A streaming port's next cell always goes ahead of a start, and the first
-  // cell of a kept port's next TLP ranks with the starts. Among streaming
-  // ports the least recently granted goes first, except that with six places
-  // held the one port that is not settled takes its second, third and fourth
-  // cells no later than five cycles after the cell before.
+  // A streaming port's next cell, and the first cell of a kept port's next
+  // TLP, go ahead of every start, least recently granted first. With six
+  // places or more a starting port takes its second, third and fourth cells no
+  // later than five cycles after the cell before. Beside a second one it
+  // may take them a cycle early, and the one whose fifth cycle has come goes
+  // first, so that both keep the bound.
   assign blocked = grant_last | other_grant_last;
-  assign continue_ok = continue_request & ~blocked;
-  assign start_ok = ((start_request & {8{admit}}) | keep_request) & ~blocked;
+  assign continue_ok = (continue_request | keep_request) & ~blocked;
+  assign start_ok = start_request & admit_port & ~blocked;
 
   for (genvar p = 0; p < 8; p++) begin : g_due
-    assign due_ok[p] = continue_ok[p] & !settled[p] & six_streaming & since[p] >= 3'd4 & cells[p] != 2'd3;
+    assign due_ok[p] = continue_ok[p] & starting[p] & six_streaming & (since[p] >= 3'd4 | (two_starting & since[p] >= 3'd3));
+    assign due_now[p] = due_ok[p] & since[p] >= 3'd4;
+    assign overdue[p] = start_ok[p] & &waited[p];
   end
 
-  assign grant = (|due_ok) ? oldest(due_ok, older) :
+  // a start that has asked for eight cycles passes the streaming ports that
+  // are past their fourth cell, once in eight cycles, so that ports filling
+  // their links cannot hold it out
+  assign pass_start = (&pass_gap) && (|overdue) && !(|(continue_ok & starting));
+
+  assign grant = (|due_ok) ? oldest((|due_now) ? due_now : due_ok, older) :
+                 pass_start ? oldest(overdue, older) :
                  (|continue_ok) ? oldest(continue_ok, older) :
                  oldest(start_ok, older);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waited <= '0;
+      pass_gap <= '0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        if (!start_request[p] || grant[p]) begin
+          waited[p] <= '0;
+        end else if (!(&waited[p])) begin
+          waited[p] <= waited[p] + 3'd1;
+        end
+      end
+      if (pass_start && !(|due_ok)) begin
+        pass_gap <= '0;
+      end else if (!(&pass_gap)) begin
+        pass_gap <= pass_gap + 3'd1;
+      end
+    end
+  end
 
   always_comb begin
     address_pick = '0;
@@ -207,12 +265,26 @@ module ewc_read_arb #(
       kept <= '0;
       ended <= '0;
       settled <= '0;
+      starting <= '0;
+      lent <= '0;
       since <= '0;
       cells <= '0;
     end else begin
       for (int p = 0; p < 8; p++) begin
         if (grant[p]) begin
           streaming[p] <= !head_desc[p][7];
+        end
+
+        // in its first four cells after taking a place
+        if (grant[p] && head_desc[p][8]) begin
+          starting[p] <= !placed[p] & !head_desc[p][7];
+        end else if (grant[p]) begin
+          starting[p] <= starting[p] & !head_desc[p][7] & cells[p] != 2'd2;
+        end
+        if (grant[p] && !placed[p]) begin
+          lent[p] <= !admit & !head_desc[p][7];
+        end else if (release_place[p]) begin
+          lent[p] <= 1'b0;
         end
         if (grant[p]) begin
           kept[p] <= placed[p] & head_desc[p][7];
@@ -237,6 +309,20 @@ module ewc_read_arb #(
         end else if (grant[p] && cells[p] != 2'd3) begin
           cells[p] <= cells[p] + 2'd1;
         end
+      end
+    end
+  end
+
+  // a full link for 63 cycles, longer than the link of a streaming port
+  // stays full after the top's last beats reach it
+  for (genvar p = 0; p < 8; p++) begin : g_parked
+    assign parked[p] = &full_cycles[p];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || ready[p]) begin
+        full_cycles[p] <= '0;
+      end else if (!parked[p]) begin
+        full_cycles[p] <= full_cycles[p] + 6'd1;
       end
     end
   end

@@ -285,6 +285,7 @@ module ewc_top (
     logic [7:0]    occupied;
     logic [7:0][6:0] head_address;
     logic [7:0][8:0] head_desc;
+    logic [7:0]    short_head;
     logic [7:0]    grant;
     logic          grant_valid;
     logic [6:0]    grant_address;
@@ -346,7 +347,8 @@ module ewc_top (
       .last_address(grant_address),
       .occupied(occupied),
       .head_address(head_address),
-      .head_desc(head_desc)
+      .head_desc(head_desc),
+      .short_head(short_head)
     );
 
     ewc_read_arb #(
@@ -359,6 +361,7 @@ module ewc_top (
       .cell_port(cell_port),
       .head_address(head_address),
       .head_desc(head_desc),
+      .short_head(short_head),
       .link_ready(link_room),
       .has_cell(has_cell[i]),
       .placed(placed[i]),
