@@ -301,7 +301,7 @@ read side needs two tx cycles to send a 64-byte entry, so it never waits for
 the next entry of the first cell. Entries written back to back after a
 release are published at most two core cycles after their write, which only
 happens while the crossing FIFO runs ahead of the read side, and which the
-refill margin of 5.4 ns covers. At ``BEAT_W`` 256 an entry lasts one tx
+refill margin of 4.7 ns covers. At ``BEAT_W`` 256 an entry lasts one tx
 cycle, so the read side could overtake the steps inside the first cell, and
 that width also misses the latency limit (Cut-through latency).
 
@@ -516,9 +516,10 @@ A group reads one cell a core cycle, 1 / 0.709 ns = 1.41 G cells/s, or
 group holds one of its places, and the arbiter of each group keeps these
 rules.
 
-1. A streaming port's next cell goes ahead of every start, so a port that
-   starts a TLP, a one-cell TLP included, never delays a TLP already under
-   way.
+1. A streaming port's next cell goes ahead of every start, and so does the
+   first cell of the next TLP of a port that keeps its place (rule 6). A
+   port that starts a TLP, a one-cell TLP included, therefore delays a TLP
+   already under way only under rule 7.
 2. Among streaming ports the one granted least recently goes first. A
    granted port moves behind every port that does not move in the same
    cycle, and so does a streaming port whose link is full. A port passed
@@ -528,46 +529,59 @@ rules.
    since it took the place (it sees ``link_ready`` two cycles late, so the
    full link may still hold the end of the port's previous TLP). Each
    time the link of a settled port has room again, the partition holds at
-   least 700 bytes (Crossing FIFO, the refill).
+   least 700 bytes (Crossing FIFO, the refill). A port is starting from the
+   grant that gives it a place until its fourth cell is granted or its TLP
+   ends.
 4. A port may start a TLP from a group while fewer than five ports hold
-   places in it, or while five hold places and all five are settled. At
-   most six ports therefore hold places in a group, and of six at most one
-   is not settled, because no port starts while six hold places.
-5. With six places held, the port that is not settled takes the second,
-   third and fourth cells of its TLP no later than five cycles after the
-   cell before, ahead of the order of rule 2.
-6. A settled port keeps its place from one TLP to the next when it takes
-   both from the same group. In the cycle after the grant of a TLP's last
-   cell, it keeps the place if it has a cell in the group and its other
-   group cannot take a TLP for it. The TLP's first cell has passed the
-   port's turn to the other group, so the turn never keeps the place. Its
-   next TLP then needs no admission, its first cell is served among the
-   starts in the order of rule 2, and the port stays settled. Otherwise the
-   place is given up in that cycle, which happens to at most one port of a
-   group a cycle.
+   places in it, or while five hold places and at most one of them is
+   starting. At most six ports therefore hold places under this rule, and
+   of six at most two are starting.
+5. With six places or more, a starting port takes its second, third and
+   fourth cells no later than five cycles after the cell before, ahead of
+   the order of rule 2. Beside a second starting port it may take them from
+   the fourth cycle, and a port in its fifth cycle goes first.
+6. A port keeps its place from one TLP to the next when it takes both from
+   the same group. In the cycle after the grant of a TLP's last cell, it
+   keeps the place if it has a cell in the group and its other group cannot
+   take a TLP for it. The TLP's first cell has passed the port's turn to the
+   other group, so the turn never keeps the place. Its next TLP needs no
+   admission and the port is not starting. Otherwise the place is given up
+   in that cycle, which happens to at most one port of a group a cycle.
+7. A start that has asked for eight cycles goes ahead of the streaming
+   ports that are not starting, when none of those asks, at most once in
+   eight cycles in each group.
+8. A port is parked while its link has been full for 63 cycles. While six
+   ports hold places, all of them settled and at least one parked, a
+   seventh place is lent to a port whose TLP has at most four cells, all of
+   them in its queue. One place is lent at a time, and it is given up at
+   the end of its TLP.
 
 A one-cell TLP takes no place, but a port that keeps its place keeps it
 through one. A port whose turn falls on a group that admits no start takes
 a TLP from its other group if that one holds a TLP and admits it.
 
-Rule 4 lets a port start while the five streaming ports of its group are
-stalled (a replay, 16 flits outstanding), because a stalled port's link is
-full and it takes no reads, and it lets a sixth port share the group's
-spare reads with five ports that run at full rate. It admits no sixth port
-while one of the five has an empty partition buffer, because a port that
-has just started needs a cell in every five cycles (Cell gap), and six such
-ports would need 1.2 reads a cycle. The settled ports give the sixth port
-its first cells out of the margin of their partition buffers, and the
-next section bounds what that costs them.
+Rule 4 lets a sixth port share the group's spare reads with five ports at
+full rate, and it lets a port start while the five streaming ports of its
+group are stalled (a replay, 16 flits outstanding), because a stalled
+port's link is full and it takes no reads. It admits no sixth port beside
+two starting ports, because a port that has just started needs a cell in
+every five cycles (Cell gap), and rule 5 can keep that bound for two ports
+but not for three. A port in its first four cells is the one whose
+partition buffer may be empty, so starting rather than settled is what
+rule 4 counts, and a five-port group whose ports end and start long TLPs
+one after another still admits a sixth.
 
-Rule 6 keeps a settled port's back-to-back TLPs from one group out of the
-admission, so a port that ends a TLP beside an unsettled sixth port does
-not wait for that port's TLP to end. A kept place changes neither the count
-of places nor which port is not settled, so rules 4 and 5 hold as before.
-The port that is not settled gives up its place at the end of each TLP and
-is admitted again under rule 4, because a port that kept an unsettled place
-could hold out a settled port that had given up its own for as long as its
-TLPs followed one another.
+Rule 6 keeps back-to-back TLPs of one port in one group out of the
+admission, so a port with short TLPs queued streams them as one long TLP,
+and it does not wait for a cycle in which no streaming port asks. Rule 7
+bounds the wait of a start beside streaming ports that fill their links,
+which ask in every cycle until they are full. Rule 8 lets a port run beside
+six stalled ports of its group. Its TLP is short, so when the stalled ports
+open again the group carries a seventh port for at most the three cells
+that rule 5 serves, and a parked port has taken no reads for 63 cycles.
+The place is lent only to a TLP that is whole in the queue, because the
+arbiter cannot know the length of one still arriving. A longer TLP of a
+seventh port waits until a place is given up.
 
 Read rate by TLP size
 ~~~~~~~~~~~~~~~~~~~~~
@@ -830,17 +844,20 @@ most five streaming ports at most three are left at ``t + 2`` and the port
 is granted by cycle ``max(r, t + 5)``. With one older port the bound is
 ``max(r, t + 3)``. A port whose own link was full after cycle ``t`` has
 moved back in the order, and its next grant is bounded by the refill
-instead (Crossing FIFO). The first cell of a TLP that a port takes in a
-kept place (Group admission, rule 6) is served as a start, and the TLP
-starts on the lanes only once that cell is visible, so the bounds below
-count from it as from any start.
+instead (Crossing FIFO). Rule 7 lets a start pass a port that is not
+starting at most once in eight cycles, which moves that one grant to
+``max(r, t + 6)``, and it never passes a starting port. The first cell of
+the next TLP in a kept place (rule 6) is served in the streaming order
+within the bound of the cell before it, and that TLP starts on the lanes
+behind the bytes of the one before.
 
 Cell ``k + 1`` of a TLP reaches its group at most 4 core cycles after cell
 ``k``, because the stream leaves at most three idle cycles between them. Its
 request then reaches the arbiter one cycle later, at most 4 cycles after the
 grant of cell ``k``, so two grants of one TLP are at most 5 core cycles,
-3.55 ns, apart. Starts never take a cycle from a streaming port (rule 1), so
-this holds whatever the other ports start.
+3.55 ns, apart, or 6 where rule 7 passes a port beyond its fourth cell.
+Starts take no other cycle from a streaming port (rule 1), so this holds
+whatever the other ports start.
 
 The pipeline from grant to crossing FIFO write has a fixed length, so two
 writes are at most 3.55 ns apart. The read side sees each write at the first
@@ -855,9 +872,13 @@ crossing FIFOs then hold more than the refill needs (below), so the gap does
 not reach the lanes.
 
 Six streaming ports. With six, the same argument gives a grant by cycle
-``max(r, t + 6)`` to a port that no due grant of rule 5 passes. The port
-that is not settled takes its second, third and fourth cells within 5
-cycles, and every later one within 6. Counted over the flit layout from the
+``max(r, t + 6)`` to a port that no due grant of rule 5 passes. A starting
+port takes its second, third and fourth cells within 5 cycles, and every
+later one within 6. Two starting ports never share a due cycle. Each is
+granted in a cycle of its own, its window runs from the fourth cycle after
+its last grant to the fifth, or is the one cycle after its cell arrives,
+and two cells never arrive in one cycle, so the port in its fifth cycle
+always finds it free. Counted over the flit layout from the
 worst starting DW, cell ``k + 1`` is then needed no earlier than 4, 8, 12,
 17, 21, 25 and 29 tx cycles after the start for ``k`` = 1 to 7. It is
 written no later than 3.5, 7.1, 10.6, 14.9, 19.1, 23.4 and 27.7 ns after the
@@ -867,19 +888,31 @@ cycles. The first three cells have the margin of five streaming ports.
 Beyond them the margin is least at ``k`` = 7, 0.9 ns before rounding, and
 it grows beyond, because 6 cycles (4.25 ns) are less than the 4.34 ns in
 which the lanes send 128 bytes of TLP field. A settled port waits
-behind at most five older ports and the three due grants, so its turn
-comes within 8 cycles of its request instead of the 4 that the refill
-counts: (12 + 8 + 3) × 0.709 + 3 = 19.3
-ns, in which the read side sends 618 bytes of the 700 that the partition
-holds when the link has room again.
+behind at most five older ports and three due grants of each starting
+port, so with two starting ports its turn comes within 11 cycles of its
+request instead of the 5 that the refill counts: (12 + 11 + 3) × 0.709 + 3
+= 21.4 ns, in which the read side sends 686 bytes of the 700 that the
+partition holds when the link has room again.
 
-This bounds one TLP of the port that is not settled. When the five settled
-ports stream at full rate and that port starts short TLPs one after
-another, each start costs the settled ports a little of their margin, which
-the 2% of reads that six ports leave spare gives back. That balance is not
-derived here. The testbench asserts in every run that no NOP falls inside a
-TLP, and its admission run holds five settled ports at full rate beside a
-sixth.
+Seven places. A seventh place is lent only beside six settled ports of
+which one is parked (rule 8), so the lent port is the only starting port.
+Its TLP has at most four cells, all queued, and rule 5 serves its second
+to fourth within 5 cycles each. A parked port whose link opens during that
+TLP waits behind at most six older ports and the three due grants: (12 + 9
++ 3) × 0.709 + 3 = 20.0 ns, 640 bytes of the 700. Once the lent TLP has
+ended the group is back to six places.
+
+These bounds cover a port's first TLP in a place and the settled ports.
+Three cases are not derived. A port that is neither settled nor starting,
+with six places, has 0.9 ns of margin beyond its fourth cell, less than one
+due grant of rule 5 that passes it. A kept TLP (rule 6) whose predecessor
+ended in a short cell may reach the lanes with little ahead of it, and its
+second to fourth cells take the six-port bound of 6 cycles, not 5. When
+ports start short TLPs one after another beside five at full rate, each
+start costs the others a little margin, which the 2% of reads that six
+ports leave spare gives back. The testbench asserts in every run that no
+NOP falls inside a TLP, and its admission, sixports, sixth and sustained
+runs hold six ports of a group at full rate.
 
 Link FIFO
 ~~~~~~~~~
@@ -917,17 +950,18 @@ a tx cycle. Three needs set the depth.
    about 1 + 2.1 + 0.7 + 3 = 6.8 ns, in which the read side takes about 224
    bytes, 4 entries at 512.
 3. Refill. When ``link_ready`` rises, the top's next beat reaches the pin
-   within the 12-cycle loop plus up to 4 cycles for the port's turn, and
-   passes the input register, link FIFO, aligner and FIFO write in 3 more.
-   The read side sees it up to 3 tx cycles later, 19 × 0.709 + 3 = 16.5 ns
-   after the rise, and can send at most 16.5 × 32 = 528 bytes in that time.
+   within the 12-cycle loop plus up to 5 cycles for the port's turn (four
+   older ports and a start under Group admission, rule 7), and passes the
+   input register, link FIFO, aligner and FIFO write in 3 more. The read
+   side sees it up to 3 tx cycles later, 20 × 0.709 + 3 = 17.2 ns after the
+   rise, and can send at most 17.2 × 32 = 550 bytes in that time.
    The link FIFO then holds 4 beats (256 bytes), and the crossing FIFO was
    full as the write side saw it, less at most 3 core cycles of reading
    (68 bytes).
 
 The refill sets the depth. Eight entries at 512 bits (16 at 256), 512 bytes,
-hold 256 + 512 - 68 = 700 bytes against 528, a margin of 172 bytes, 5.4 ns.
-Four entries would leave 444 bytes, short of the 528. The testbench asserts
+hold 256 + 512 - 68 = 700 bytes against 550, a margin of 150 bytes, 4.7 ns.
+Four entries would leave 444 bytes, short of the 550. The testbench asserts
 in every run that no NOP falls inside a TLP.
 
 Link layer
