@@ -209,11 +209,11 @@ grants it. Credit pulses of one stream for different ports may come in one
 cycle. A port takes whole TLPs from its two queues (one in each group). It
 starts its next TLP from the group whose turn it is (group 0 first for even
 ports and group 1 for odd ports, then the group that it did not start its last
-TLP from) when that queue holds a TLP and fewer than five ports stream from
-that group, and otherwise from the other queue. The order of delivery between
-TLPs of the two streams on a port therefore depends on arrival times and on the
-other ports and is not fixed, but the TLPs of one stream reach a port in the
-order that they entered.
+TLP from) when that queue holds a TLP and the group admits a start (Jesi-EWC
+specification, Group admission), and otherwise from the other queue. The order
+of delivery between TLPs of the two streams on a port therefore depends on
+arrival times and on the other ports and is not fixed, but the TLPs of one
+stream reach a port in the order that they entered.
 
 Port lanes
 ----------
