@@ -17,6 +17,11 @@ Byte ``k`` of a bus is bits ``8k+7`` down to ``8k``. A count that is given
 "minus one" codes 1 to N bytes as 0 to N-1. Every port is a scalar or a packed
 vector. All resets are active low.
 
+Response times are counted from the registers of the RTL at the nominal clock
+periods. In the layout each clock-domain crossing on the path can add up to
+709 ps and each reset pin up to 2,127 ps, which the fall of ``xbarI_ready``
+already includes.
+
 Top-level ports
 ---------------
 

@@ -1099,8 +1099,9 @@ edge, one more when its first stage resolves to the old value, and one for
 its second stage. An ``ewc_rst_sync`` takes 4 in the same way, and the
 registers that it resets act one edge later. ``D`` is the number of band
 registers of the port, 4 for the worst ports (Band). Wire delay is left
-out. In the layout a crossing can add up to its 709 ps bound and a reset
-pin up to its 2,127 ps bound (Other timing exceptions).
+out. The layout can add the bound of each crossing (Clocks and modes) and
+reset pin (Other timing exceptions) on the path, as the Jesi-EWC interface,
+Conventions, states.
 
 .. list-table::
    :header-rows: 1
