@@ -1164,7 +1164,8 @@ Conventions, states.
      - 3 + 2 + 1 + 7 + 2 + 3 = 18
      - 23.0 ns, 33
    * - the same, behind a message still crossing
-     - the previous message's toggle crosses and returns before the launch
+     - the previous message, launched at the latest as this one enters the
+       wait register, crosses and its acknowledge returns before the launch
      - 7 + 3 = 10
      - 18 + 4 = 22
      - 29.1 ns, 42
@@ -1182,6 +1183,20 @@ Conventions, states.
      - 16 + D = 20
      - 3 + 1 + 3 = 7
      - 21.2 ns, 30
+
+The message rows take the worst order on the transmit side. The message
+reaches the link state in the cycle after a flit boundary has been chosen,
+and the flit that starts there runs its other 7 cycles. A due SKP ordered
+set takes the next boundary, whether it fell due there or that flit put it
+off. No boundary sends two sets, so the replay or the new payload flit
+starts at the boundary after the set. A message that meets the start of a
+replayed flit waits one cycle, which falls inside the rest of that flit.
+Behind a message still crossing, the previous one is launched at the latest
+at the edge at which this one enters the wait register. Its toggle needs up
+to 3 tx cycles through ``ewc_sync`` and one more for the acknowledge
+register, and the acknowledge needs up to 3 core cycles through its own
+``ewc_sync``, so this message is launched at most 3 core and 4 tx cycles
+later than in the row above.
 
 The window in which a message may still count after a transmit reset
 follows from the same registers. A message sampled by the east-edge register
