@@ -509,10 +509,22 @@ module ewc_tb;
   logic [2:0] next_port [2];
   bit next_message_valid [8];
   ewc_message next_message [8];
+  realtime ack_sampled [8];
+  realtime nak_sampled [8];
 
   always @(posedge core_clk) begin
     core_cycle++;
     core_edges++;
+
+    // messages as the east-edge register samples them
+    for (int p = 0; p < 8; p++)
+      if (acknak_valid[p] === 1'b1) begin
+        if (acknak_nak[p] === 1'b1)
+          nak_sampled[p] = $realtime;
+        else
+          ack_sampled[p] = $realtime;
+      end
+
     if (core_rst_n !== 1'b1)
       reset_tail++;
     else
@@ -1481,6 +1493,198 @@ module ewc_tb;
     partner[0].schedule(0, partner[0].highest);
     feed_set(0, 0, FEED_NONE, 0);
     feed_set(1, 0, FEED_NONE, 0);
+  endtask
+
+  // ACK(AckD) and then NAK(AckD) into a running replay on every port, with SKP_INTERVAL 2 and in three trials of
+  // four a TLP that waits for the end of the replay, so that a new flit and a put-off set can come between the NAK
+  // and its restart. One trial in eight sends the NAK alone, held to the bound for a message with none crossing
+  // ahead, and one in four sends another ACK(AckD) just ahead of the pair, so that the pair's ACK can leave as
+  // late as the NAK enters the wait register.
+  real restart_bound = 29.1;
+  real restart_lone_bound = 23.0;
+  int restart_count [4];
+  real restart_worst [4];
+  string restart_case [4];
+  string restart_order [4] = '{"ACK, NAK, a new flit and an SKP ordered set",
+                               "ACK, NAK and an SKP ordered set after a replayed or idle flit",
+                               "ACK, NAK and no SKP ordered set", "NAK alone"};
+  int restart_gaps [8] = '{2, 1, 2, 3, 2, 0, 2, 2};
+  int restart_gap_count [4];
+  real restart_gap_worst [4];
+  int restart_trial_count = 500;
+
+  task automatic restart_wait_delivered(input int p, input int s);
+    realtime start;
+    start = $realtime;
+    while (gen[s].pending[p].size() > 0 || board.pending(p) > 0) begin
+      @(posedge core_clk);
+      if ($realtime - start > 2000.0) begin
+        fail($sformatf("port %0d: TLPs of the restart sweep not delivered in 2000 ns", p));
+        return;
+      end
+    end
+  endtask
+
+  function automatic string slot_name(ewc_slot slot);
+    case (slot.kind)
+      SLOT_NEW: return $sformatf("new flit %0d at %0.3f", slot.seq, slot.launch);
+      SLOT_REPLAY: return $sformatf("replayed flit %0d at %0.3f", slot.seq, slot.launch);
+      SLOT_IDLE: return $sformatf("idle flit at %0.3f", slot.launch);
+      default: return $sformatf("SKP ordered set at %0.3f", slot.launch);
+    endcase
+  endfunction
+
+  function automatic void restart_record(int p, int ackd, int gap, int ahead);
+    int last;
+    int order;
+    real bound;
+    real latency;
+    string events;
+    string messages;
+
+    last = partner[p].trail.size() - 1;
+    while (last > 0 && partner[p].trail[last].launch != partner[p].replay_launch)
+      last--;
+    order = 2;
+    if (gap == 0)
+      order = 3;
+    else if (last >= 1 && partner[p].trail[last - 1].kind == SLOT_SKP)
+      order = (last >= 2 && partner[p].trail[last - 2].kind == SLOT_NEW) ? 0 : 1;
+    bound = (gap == 0) ? restart_lone_bound : restart_bound;
+    latency = partner[p].replay_launch - nak_sampled[p];
+    restart_count[order]++;
+    restart_gap_count[gap]++;
+    if (latency > restart_gap_worst[gap])
+      restart_gap_worst[gap] = latency;
+    if (latency > bound)
+      fail($sformatf("port %0d: restart %0.3f ns after NAK(%0d) sampled at %0.3f ns, beyond %0.1f ns", p, latency,
+                     ackd, nak_sampled[p], bound));
+    if (latency <= restart_worst[order])
+      return;
+
+    events = "";
+    for (int i = 0; i <= last; i++)
+      events = {events, (i == 0) ? "" : ", ", slot_name(partner[p].trail[i])};
+    messages = $sformatf("NAK(%0d)", ackd);
+    if (gap > 0)
+      messages = $sformatf("ACK(%0d) sampled at %0.3f ns, NAK(%0d) %0d core cycles later", ackd, ack_sampled[p], ackd,
+                           gap);
+    if (ahead > 0)
+      messages = $sformatf("ACK(%0d), %0d core cycles later %s", ackd, ahead, messages);
+    restart_worst[order] = latency;
+    restart_case[order] = $sformatf("port %0d, %s at %0.3f ns, restart %0.3f ns (%0.1f core cycles) later, slots: %s",
+                                    p, messages, nak_sampled[p], latency, latency / core_period, events);
+  endfunction
+
+  task automatic restart_trials(input int p, input int trials);
+    int s;
+    s = p % 2;
+    for (int trial = 0; trial < trials; trial++) begin
+      int ackd;
+      int gap;
+      int ahead;
+      int offset;
+      int follow;
+      bit missed;
+
+      // flits outstanding, then NAK(AckD) to replay them
+      ackd = partner[p].ack_sent;
+      gen[s].push(new_tlp(s, p, $urandom_range(20, 900), 0));
+      restart_wait_delivered(p, s);
+      @(negedge core_clk);
+      partner[p].send_at(1, ackd, core_cycle + 1);
+      gap = restart_gaps[trial % 8];
+      ahead = (gap > 0 && trial % 4 == 3) ? $urandom_range(1, 8) : 0;
+      offset = (7 * trial + p) % 48;
+      follow = (trial % 4 == 2) ? -1 : $urandom_range(0, 60);
+
+      missed = 0;
+      fork
+        if (follow >= 0) begin
+          repeat (follow) @(negedge core_clk);
+          gen[s].push(new_tlp(s, p, $urandom_range(20, 200), 0));
+        end
+        begin
+          int seen;
+          longint first;
+          realtime start;
+          seen = partner[p].replay_starts;
+          start = $realtime;
+          while (partner[p].replay_starts == seen && !missed) begin
+            @(posedge core_clk);
+            missed = $realtime - start > 300.0;
+          end
+
+          // the messages at a swept offset after the replay's first flit
+          repeat (offset + 1) @(negedge core_clk);
+          seen = partner[p].replay_starts;
+          partner[p].trail.delete();
+          partner[p].tracing = 1;
+          first = core_cycle + 1;
+          if (ahead > 0)
+            partner[p].send_at(0, ackd, first);
+          if (gap > 0)
+            partner[p].send_at(0, ackd, first + ahead);
+          partner[p].send_at(1, ackd, first + ahead + gap);
+          start = $realtime;
+          while (partner[p].replay_starts == seen && !missed) begin
+            @(posedge core_clk);
+            missed = $realtime - start > 300.0;
+          end
+          partner[p].tracing = 0;
+        end
+      join
+      if (missed) begin
+        fail($sformatf("port %0d: no replay 300 ns after NAK(%0d) in restart trial %0d", p, ackd, trial));
+        return;
+      end
+      restart_record(p, ackd, gap, ahead);
+
+      // everything acknowledged before the next trial
+      restart_wait_delivered(p, s);
+      @(negedge core_clk);
+      partner[p].send_at(0, partner[p].highest, core_cycle + 1);
+      repeat (40) @(posedge core_clk);
+    end
+  endtask
+
+  task automatic restart_sweep(input int trials);
+    real worst;
+    int total;
+    for (int p = 0; p < 8; p++) begin
+      set_port(p, 0, 2, 1);
+      partner[p].ack_enable = 0;
+    end
+    #400.0;
+    for (int p = 0; p < 8; p++)
+      fork
+        automatic int port = p;
+        restart_trials(port, trials);
+      join_none
+    wait fork;
+
+    worst = 0.0;
+    total = 0;
+    for (int k = 0; k < 4; k++) begin
+      $display("restart sweep, %s: %0d restarts, worst %0.3f ns", restart_order[k], restart_count[k],
+               restart_worst[k]);
+      if (restart_count[k] > 0)
+        $display("  %s", restart_case[k]);
+      total += restart_count[k];
+      if (k < 3 && restart_worst[k] > worst)
+        worst = restart_worst[k];
+    end
+    for (int gap = 1; gap < 4; gap++)
+      $display("restart sweep, NAK %0d core cycles after the ACK: %0d restarts, worst %0.3f ns", gap,
+               restart_gap_count[gap], restart_gap_worst[gap]);
+    $display("restart sweep: %0d restarts, worst behind an ACK %0.3f ns (%0.1f core cycles), bound %0.1f ns", total,
+             worst, worst / core_period, restart_bound);
+    $display("FIGURE acknak_restart_ns %0.3f", worst);
+    $display("FIGURE acknak_restart_alone_ns %0.3f", restart_worst[3]);
+    assert (restart_count[0] > 0)
+    else fail("restart sweep: no restart behind a new flit and an SKP ordered set");
+    for (int p = 0; p < 8; p++)
+      partner[p].ack_enable = 1;
   endtask
 
   task automatic run_sizes();
@@ -2851,6 +3055,7 @@ module ewc_tb;
     if ($value$plusargs("errors=%d", limit))
       error_limit = limit;
     quiet = !$test$plusargs("verbose");
+    void'($value$plusargs("restart_trials=%d", restart_trial_count));
 
     board = new();
     for (int s = 0; s < 2; s++) begin
@@ -2871,6 +3076,7 @@ module ewc_tb;
       "sixth": run_limit = 20000.0;
       "sustained": run_limit = 60000.0;
       "oneport": run_limit = 15000.0;
+      "restart": run_limit = 150000.0;
       default: run_limit = 12000.0;
     endcase
 
@@ -2891,6 +3097,7 @@ module ewc_tb;
       "sixth": run_sixth();
       "sustained": run_sustained();
       "oneport": run_oneport();
+      "restart": restart_sweep(restart_trial_count);
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -479,6 +479,13 @@ package ewc_tb_pkg;
 
   typedef enum int {FLIT_NONE, FLIT_NEW, FLIT_DUP, FLIT_IDLE} flit_kind_e;
   typedef enum int {LINK_DOWN, LINK_WAIT_SKP, LINK_SKP_SECOND, LINK_RUN} link_state_e;
+  typedef enum int {SLOT_NEW, SLOT_REPLAY, SLOT_IDLE, SLOT_SKP} slot_kind_e;
+
+  typedef struct {
+    realtime launch;
+    slot_kind_e kind;
+    int seq;
+  } ewc_slot;
 
   // receiver on the four lanes of one port, and the ACK/NAK source back into the block
   class ewc_partner;
@@ -573,6 +580,11 @@ package ewc_tb_pkg;
     bit flit_after_skp;
     real worst_skp_latency;
     int skp_samples;
+
+    // first lane word of the last replay start, and the slots sent while tracing
+    realtime replay_launch;
+    bit tracing;
+    ewc_slot trail[$];
 
     function new(int port, ewc_settings settings, ewc_scoreboard board);
       this.port = port;
@@ -672,6 +684,7 @@ package ewc_tb_pkg;
         end
         LINK_RUN: begin
           if (beat == 0 && word == {4{SKP_FIRST}}) begin
+            trace(SLOT_SKP, 0, launch);
             skp_check(1);
             skps++;
             skp_launch = launch;
@@ -844,6 +857,7 @@ package ewc_tb_pkg;
         fail($sformatf("port %0d: idle flit with sequence bytes %04x", port, flit[8*237 +: 16]));
       if (flit[0 +: 8*236] != '0)
         fail($sformatf("port %0d: idle flit with TLP bytes", port));
+      trace(SLOT_IDLE, 0, beat_time[0]);
       if (in_replay && previous_seq != highest && ack_sent != highest)
         fail($sformatf("port %0d: idle flit in a replay after flit %0d, newest %0d", port, previous_seq, highest));
       settled = ack_settled(beat_time[0] - 60.0);
@@ -883,6 +897,7 @@ package ewc_tb_pkg;
 
       if (s == seq_next(highest)) begin
         // a new flit
+        trace(SLOT_NEW, s, beat_time[0]);
         if (in_replay && previous_seq != highest && ack_sent != highest)
           fail($sformatf("port %0d: new flit %0d while a replay stopped at %0d of %0d", port, s,
                          previous_seq, highest));
@@ -907,6 +922,7 @@ package ewc_tb_pkg;
       end else if (seq_dist(s, highest) < 2 * MAX_OUTSTANDING) begin
         // a replayed flit
         // -2 marks a flit that was lost after a reported error, so its content is unknown
+        trace(SLOT_REPLAY, s, beat_time[0]);
         if (copy_seq[slot] == s) begin
           if (copy_flit[slot] != flit)
             fail($sformatf("port %0d: replayed flit %0d differs from the original", port, s));
@@ -985,6 +1001,7 @@ package ewc_tb_pkg;
           fail($sformatf("port %0d: replay from %0d with no NAK, %0d slots since the last ACK, in a flit %s (timer %0d)",
                          port, s, timer_slots, "scrambled as before the cfg reset", settings.before_timer));
       note($sformatf("port %0d: replay from flit %0d (newest %0d)", port, s, highest));
+      replay_launch = beat_time[0];
       nak_pending = 0;
       timer_slots = 0;
     endfunction
@@ -1113,6 +1130,27 @@ package ewc_tb_pkg;
       end else if (message.seq == highest) begin
         nak_needs_replay = 0;
       end
+    endfunction
+
+    // driven in core cycle due and sampled at its end, and counted like the partner's own messages
+    function void send_at(bit nak, int seq, longint due);
+      ewc_message message;
+      message.due = due;
+      message.nak = nak;
+      message.seq = seq;
+      message.probe = 0;
+      message.lost = 0;
+      messages.push_back(message);
+    endfunction
+
+    function void trace(slot_kind_e kind, int seq, realtime launch);
+      ewc_slot slot;
+      if (!tracing)
+        return;
+      slot.launch = launch;
+      slot.kind = kind;
+      slot.seq = seq;
+      trail.push_back(slot);
     endfunction
 
     // NAK of the last acknowledged flit, which frees nothing and replays all that is outstanding
