@@ -115,7 +115,7 @@ the ASAP7 platform under `$FLOW_HOME`.
 | `make routed` | both levels through routing, final database and GDS |
 | `make function` | lock, design, testbench and coverage checks of both levels |
 | `make mutants` | the mutant check of both levels |
-| `make bench-checks` | every testbench run with the grant, arbiter and Gray pointer checkers bound in, the six-port and 24 us sustained runs included |
+| `make bench-checks` | every testbench run with the grant, arbiter and Gray pointer checkers bound in, the six-port, 24 us sustained and ACK/NAK restart runs included |
 | `make early` | constraints and taps of both placed levels |
 | `make route-gate-ewc_port`, `make route-gate-ewc_top` | layout, constraints and slack of a routed level |
 | `make layout-check` | floorplan and scan targets of the placed levels |
