@@ -1502,6 +1502,7 @@ module ewc_tb;
   // late as the NAK enters the wait register.
   real restart_bound = 29.1;
   real restart_lone_bound = 23.0;
+  int restart_running;
   int restart_count [4];
   real restart_worst [4];
   string restart_case [4];
@@ -1656,12 +1657,17 @@ module ewc_tb;
       partner[p].ack_enable = 0;
     end
     #400.0;
+    // the simulator of the sign-off bench cannot build a wait fork in a task, so the ports count themselves out
+    restart_running = 8;
     for (int p = 0; p < 8; p++)
       fork
         automatic int port = p;
-        restart_trials(port, trials);
+        begin
+          restart_trials(port, trials);
+          restart_running--;
+        end
       join_none
-    wait fork;
+    wait (restart_running == 0);
 
     worst = 0.0;
     total = 0;
