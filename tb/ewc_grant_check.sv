@@ -7,7 +7,8 @@ module ewc_grant_check (
   input logic [2:0] port [2],
   input logic [1:0] ready,
   input logic [7:0] credit [2],
-  input logic [7:0] link_ready
+  input logic [7:0] link_ready,
+  input logic [7:0] holding [2]
 );
 
   import ewc_tb_pkg::*;
@@ -16,30 +17,41 @@ module ewc_grant_check (
   // the cycle after it arrives when its credit comes in cycle t + CELL_LAG; credits follow grants by one cycle
   localparam int CELL_LAG = 4;
   localparam int GRANT_GAP = 5;
+  localparam int STARTING_CELLS = 4;
+  localparam int LENT_CELLS = 4;
 
   typedef struct {
     longint sample;
+    bit sop;
     bit eop;
   } cell_record_t;
 
   cell_record_t cell_log [2][8][$];
   longint cycle;
   int stream_group [8] = '{8{-1}};
-  int grant_cells [8];
-  int last_start [2] = '{-1, -1};
+  logic [7:0] held [2];
+  int tlp_cells [8];
+  bit started [8];
+  bit short_start [8];
+  bit settled [8];
   longint last_grant [8];
   bit late_seen [8];
   longint room_lost [8];
+  int most_places [8];
+  int dues_seen [8];
+  int passes_seen [8];
+  int lone_passes_seen [8];
   int late_grants;
-  int sixth [2] = '{-1, -1};
+  int least_lag = 1000;
+  int least_whole_slack = 1000;
   int sixth_starts;
+  int lent_starts;
+  int rule7_passes;
   longint six_cycles;
+  longint seven_cycles;
   int due_grants;
   int due_passes;
-  int least_lag = 1000;
   int worst_gap [8];
-  bit six_seen [8];
-  int dues_seen [8];
 
   function automatic void clear(int s);
     for (int p = 0; p < 8; p++) begin
@@ -47,52 +59,93 @@ module ewc_grant_check (
       if (stream_group[p] == s)
         stream_group[p] = -1;
     end
+    held[s] = '0;
   endfunction
 
-  function automatic int streaming_in(int s);
+  function automatic int starting_in(int s, int skip);
     int count;
     count = 0;
-    for (int p = 0; p < 8; p++)
-      if (stream_group[p] == s)
+    for (int q = 0; q < 8; q++)
+      if (q != skip && stream_group[q] == s && started[q] && tlp_cells[q] < STARTING_CELLS)
         count++;
     return count;
   endfunction
 
-  // A due grant of the sixth port passes an older port that asked: one streaming from the group, granted and with
-  // its link free since at least 3 cycles before the sixth port's last grant, with a cell sampled early enough.
-  function automatic void due_grant(int s, int p);
+  // place group of a port: the group it streams from, or the one whose arbiter held a place for it between TLPs
+  // in the cycle of the grants that this cycle's credits show
+  function automatic int place_group(int p);
+    if (stream_group[p] >= 0)
+      return stream_group[p];
+    for (int s = 0; s < 2; s++)
+      if (held[s][p] === 1'b1)
+        return s;
+    return -1;
+  endfunction
+
+  // cells of a TLP whose first cell has just been granted, counted in the queue when its last cell was there in
+  // time for the same grant, or 0 when the TLP is not whole
+  function automatic int whole_cells(int s, int p, output int slack);
+    slack = 0;
+    for (int i = 0; i < cell_log[s][p].size(); i++)
+      if (cell_log[s][p][i].eop) begin
+        slack = int'(cycle - cell_log[s][p][i].sample - CELL_LAG);
+        return (slack >= 0) ? i + 2 : 0;
+      end
+    return 0;
+  endfunction
+
+  // a start that goes ahead of a port that is not starting and whose next cell was waiting with link room
+  function automatic void start_passes(int s, int p, bit lone);
+    bit any;
+    any = 0;
+    for (int q = 0; q < 8; q++) begin
+      if (q == p || place_group(q) != s || cell_log[s][q].size() == 0)
+        continue;
+      if (stream_group[q] == s && started[q] && tlp_cells[q] < STARTING_CELLS)
+        continue;
+      if (cell_log[s][q][0].sample + CELL_LAG <= cycle && last_grant[q] + 2 <= cycle && room_lost[q] + 3 <= cycle) begin
+        passes_seen[q]++;
+        if (lone)
+          lone_passes_seen[q]++;
+        any = 1;
+      end
+    end
+    if (any)
+      rule7_passes++;
+  endfunction
+
+  // A due grant of a starting port's second to fourth cell with six places or more, 5 cycles or more after the cell
+  // before, or 4 beside a second starting port. It passes an older port that asked when a port of the group, granted
+  // and with its link free since at least 3 cycles before the due port's last grant, had a cell waiting.
+  function automatic void due_grant(int s, int p, int places);
+    int gap;
     bit passed;
-    if (p != sixth[s] || grant_cells[p] > 3 || streaming_in(s) != 6 || cycle - last_grant[p] != GRANT_GAP)
+    gap = int'(cycle - last_grant[p]);
+    if (!started[p] || tlp_cells[p] >= STARTING_CELLS || places < 6)
+      return;
+    if (gap < 4 || (gap == 4 && starting_in(s, p) == 0))
       return;
     due_grants++;
-    for (int q = 0; q < 8; q++)
-      if (q != p && stream_group[q] == s)
-        dues_seen[q]++;
     passed = 0;
-    for (int q = 0; q < 8; q++)
-      if (q != p && stream_group[q] == s && credit[s][q] !== 1'b1 && cell_log[s][q].size() > 0
-          && cell_log[s][q][0].sample + CELL_LAG < cycle && last_grant[q] + 3 <= last_grant[p]
-          && room_lost[q] + 3 <= last_grant[p])
+    for (int q = 0; q < 8; q++) begin
+      if (q == p || place_group(q) != s)
+        continue;
+      dues_seen[q]++;
+      if (credit[s][q] !== 1'b1 && cell_log[s][q].size() > 0 && cell_log[s][q][0].sample + CELL_LAG < cycle
+          && last_grant[q] + 3 <= last_grant[p] && room_lost[q] + 3 <= last_grant[p])
         passed = 1;
+    end
     if (passed)
       due_passes++;
   endfunction
 
   function automatic void granted(int s, int p);
     cell_record_t record;
+    int places;
     if (cell_log[s][p].size() == 0)
       return;
     record = cell_log[s][p].pop_front();
-    if (stream_group[p] == s)
-      due_grant(s, p);
-    else if (sixth[s] == p)
-      sixth[s] = -1;
-    if (stream_group[p] != s && !record.eop && streaming_in(s) == 5) begin
-      sixth[s] = p;
-      sixth_starts++;
-    end
-    if (record.eop && sixth[s] == p)
-      sixth[s] = -1;
+    places = $countones(held[s]);
     if (cycle - record.sample < least_lag)
       least_lag = int'(cycle - record.sample);
     if (cycle - record.sample < CELL_LAG)
@@ -100,83 +153,158 @@ module ewc_grant_check (
                      cycle - record.sample, CELL_LAG));
     if (stream_group[p] == s && room_lost[p] + 8 < last_grant[p] && cycle - last_grant[p] > worst_gap[p])
       worst_gap[p] = int'(cycle - last_grant[p]);
-    if (stream_group[p] != s && !record.eop) begin
-      grant_cells[p] = 0;
-      last_start[s] = p;
+
+    if (record.sop && held[s][p] !== 1'b1) begin
+      int cells;
+      int slack;
+      start_passes(s, p, record.eop);
+      cells = record.eop ? 1 : whole_cells(s, p, slack);
+      started[p] = !record.eop;
+      short_start[p] = started[p] && cells > 0 && cells <= LENT_CELLS;
+      settled[p] = 0;
+      if (places == 5 && started[p])
+        sixth_starts++;
+      if (places >= 6) begin
+        if (started[p])
+          lent_starts++;
+        if (started[p] && slack < least_whole_slack)
+          least_whole_slack = slack;
+        if (places > 6 || (!record.eop && !short_start[p]))
+          fail($sformatf("group %0d port %0d: start beside %0d places with a TLP %s", s, p, places,
+                         (cells == 0) ? "not whole in the queue" : $sformatf("of %0d cells", cells)));
+      end
+      tlp_cells[p] = 0;
+    end else if (record.sop) begin
+      started[p] = 0;
+      short_start[p] = 0;
+      tlp_cells[p] = 0;
+    end else begin
+      due_grant(s, p, places);
     end
-    grant_cells[p]++;
+
+    tlp_cells[p]++;
     stream_group[p] = record.eop ? -1 : s;
     last_grant[p] = cycle;
     late_seen[p] = 0;
-    six_seen[p] = 0;
+    most_places[p] = 0;
     dues_seen[p] = 0;
+    passes_seen[p] = 0;
+    lone_passes_seen[p] = 0;
   endfunction
 
-  // A streaming port whose link has had room since its last grant must be granted its next cell within GRANT_GAP
-  // cycles of that grant, or in the cycle after the cell arrives if that is later. With six ports streaming from a
-  // group at any time since that grant the bound is a cycle longer, and a cycle more for each due grant of the
-  // sixth port, except for the second to fourth cells of the port that started last. The six are counted before
-  // this cycle's grants, because the sixth port's last cell can end its TLP in the cycle that is checked.
+  // Bound on the grant of a port's next cell from its last grant, while its link has had room since 8 cycles
+  // before that grant, or the cycle after the cell arrives if that is later. A starting port's second to fourth
+  // cells take 5. Another port takes 5 with at most five places since its last grant, or 6 where a start passed it
+  // meanwhile, 6 with six places and one more for each due grant, and 7 with the lent seventh place and one more
+  // for each due grant. A port past the fourth cell of its first TLP in a place takes 6 while it has not settled.
+  function automatic int grant_bound(int p, int s, output string kind);
+    int lone;
+    lone = (lone_passes_seen[p] > 0) ? 1 : 0;
+    if (stream_group[p] == s && started[p] && tlp_cells[p] < STARTING_CELLS) begin
+      kind = "starting";
+      return GRANT_GAP;
+    end
+    if (most_places[p] <= 5) begin
+      kind = "not starting";
+      return GRANT_GAP + ((passes_seen[p] > 0) ? 1 : 0);
+    end
+    if (most_places[p] == 6 && stream_group[p] == s && started[p] && !settled[p]) begin
+      kind = "past its fourth cell, not settled";
+      return GRANT_GAP + 1 + lone;
+    end
+    kind = $sformatf("not starting, %0d due grants", dues_seen[p]);
+    return GRANT_GAP + most_places[p] - 5 + dues_seen[p] + lone;
+  endfunction
+
   always @(posedge clk) begin
     int streams [2];
+    int places [2];
     cycle++;
     for (int s = 0; s < 2; s++) begin
-      if (rst_n !== 1'b1 || ready[s] !== 1'b1) begin
+      if (rst_n !== 1'b1 || ready[s] !== 1'b1)
         clear(s);
-        continue;
-      end
-      if (valid[s] === 1'b1)
-        cell_log[s][port[s]].push_back('{sample: cycle, eop: eop[s]});
-      for (int p = 0; p < 8; p++)
-        if (credit[s][p] === 1'b1)
-          granted(s, p);
+      else if (valid[s] === 1'b1)
+        cell_log[s][port[s]].push_back('{sample: cycle, sop: sop[s], eop: eop[s]});
     end
 
-    streams = '{0, 0};
-    for (int p = 0; p < 8; p++)
-      if (stream_group[p] >= 0)
-        streams[stream_group[p]]++;
-    for (int s = 0; s < 2; s++) begin
-      if (streams[s] > 6)
-        fail($sformatf("group %0d: %0d ports streaming", s, streams[s]));
-      if (streams[s] == 6)
-        six_cycles++;
-    end
-
+    // overdue cells, checked ahead of this cycle's credits so that a credit one cycle late is caught
     for (int p = 0; p < 8; p++) begin
       int s;
       int gap;
       longint due;
-      if (link_ready[p] !== 1'b1)
-        room_lost[p] = cycle;
-      s = stream_group[p];
-      if (s >= 0 && streams[s] == 6)
-        six_seen[p] = 1;
+      string kind;
+      s = place_group(p);
       if (s < 0 || late_seen[p] || cell_log[s][p].size() == 0)
         continue;
-      gap = GRANT_GAP;
-      if (six_seen[p] && !(p == last_start[s] && grant_cells[p] < 4))
-        gap = GRANT_GAP + 1 + dues_seen[p];
+      gap = grant_bound(p, s, kind);
       due = last_grant[p] + gap;
       if (cell_log[s][p][0].sample + CELL_LAG > due)
         due = cell_log[s][p][0].sample + CELL_LAG;
       if (cycle > due && room_lost[p] + 8 < last_grant[p]) begin
         late_seen[p] = 1;
         late_grants++;
-        fail($sformatf("port %0d: streaming from group %0d with %0d others, next cell not granted %0d cycles %s", p, s,
-                       streams[s] - 1, cycle - last_grant[p], $sformatf("after its last grant (bound %0d, %s)", gap,
+        fail($sformatf("port %0d: %s group %0d with %0d places, next cell not granted %0d cycles %s", p,
+                       (stream_group[p] == s) ? "streaming from" : "holding a place in", s, most_places[p],
+                       cycle - last_grant[p], $sformatf("after its last grant (bound %0d, %s, %s)", gap, kind,
                        $sformatf("cell sampled %0d cycles after that grant", cell_log[s][p][0].sample
                        - last_grant[p]))));
       end
+    end
+
+    for (int s = 0; s < 2; s++)
+      if (rst_n === 1'b1 && ready[s] === 1'b1)
+        for (int p = 0; p < 8; p++)
+          if (credit[s][p] === 1'b1)
+            granted(s, p);
+
+    // places and streaming ports
+    streams = '{0, 0};
+    for (int p = 0; p < 8; p++)
+      if (stream_group[p] >= 0)
+        streams[stream_group[p]]++;
+    for (int s = 0; s < 2; s++) begin
+      bit lent_seen;
+      places[s] = (rst_n === 1'b1 && ready[s] === 1'b1) ? $countones(holding[s]) : 0;
+      lent_seen = 0;
+      for (int p = 0; p < 8; p++)
+        if (short_start[p] && (stream_group[p] == s || holding[s][p] === 1'b1))
+          lent_seen = 1;
+      if (streams[s] > 7 || places[s] > 7)
+        fail($sformatf("group %0d: %0d ports streaming, %0d places", s, streams[s], places[s]));
+      else if ((streams[s] == 7 || places[s] == 7) && !lent_seen)
+        fail($sformatf("group %0d: %0d ports streaming, %0d places, none with a whole TLP of at most %0d cells", s,
+                       streams[s], places[s], LENT_CELLS));
+      if (places[s] == 6)
+        six_cycles++;
+      if (places[s] == 7)
+        seven_cycles++;
+      held[s] = (rst_n === 1'b1 && ready[s] === 1'b1) ? holding[s] : '0;
+    end
+
+    for (int p = 0; p < 8; p++) begin
+      int s;
+      if (link_ready[p] !== 1'b1)
+        room_lost[p] = cycle;
+      s = place_group(p);
+      if (s < 0)
+        continue;
+      if (link_ready[p] !== 1'b1)
+        settled[p] = 1;
+      if (places[s] > most_places[p])
+        most_places[p] = places[s];
     end
   end
 
   final begin
     $display("grant check: %0d late grants, shortest credit after a cell's sample %0d cycles", late_grants, least_lag);
-    $display("grant check: six ports streaming from a group in %0d cycles, %0d starts beside five streaming", six_cycles,
-             sixth_starts);
-    $display("grant check: %0d due grants of a sixth port's second to fourth cells, %0d ahead of an older port that asked",
-             due_grants, due_passes);
+    $display("grant check: six places in a group in %0d cycles, seven in %0d, %0d starts beside five places, %s",
+             six_cycles, seven_cycles, sixth_starts, $sformatf("%0d beside six", lent_starts));
+    if (lent_starts > 0)
+      $display("grant check: the last cell of a lent TLP was queued at least %0d cycles before its first grant",
+               least_whole_slack + 1);
+    $display("grant check: %0d starts passed a port that asked, %0d due grants of a starting port's %s",
+             rule7_passes, due_grants, $sformatf("second to fourth cells, %0d ahead of an older port that asked",
+             due_passes));
     for (int p = 0; p < 8; p++)
       $display("grant check: port %0d, worst gap between grants of one TLP with its link free %0d cycles", p,
                worst_gap[p]);
@@ -184,7 +312,8 @@ module ewc_grant_check (
 
 endmodule
 
-// the partitions' link_ready pins, which the top's pins do not show
+// the partitions' link_ready pins, which the top's pins do not show, and the places that each arbiter holds,
+// which tell a start from the next TLP of a kept place
 bind ewc_top ewc_grant_check u_grant_check (
   .clk(core_clk),
   .rst_n(core_rst_n),
@@ -195,103 +324,266 @@ bind ewc_top ewc_grant_check u_grant_check (
   .ready({xbar1_ready, xbar0_ready}),
   .credit('{xbar0_credit, xbar1_credit}),
   .link_ready({u_port7.link_ready, u_port6.link_ready, u_port5.link_ready, u_port4.link_ready, u_port3.link_ready,
-               u_port2.link_ready, u_port1.link_ready, u_port0.link_ready})
+               u_port2.link_ready, u_port1.link_ready, u_port0.link_ready}),
+  .holding('{g_group[0].u_read_arb.holding, g_group[1].u_read_arb.holding})
 );
 
-// The read arbiter's own view of rule 5 and of the starts that admission holds back. A due grant passes a port
-// when an older streaming port asked in the same cycle. A port waits for admission while it has a cell and link
-// room, streams from neither group and its group admits no start.
+// The read arbiter's own view of admission (rules 4 and 8), the order of its grants (rules 1, 2, 5 and 7), the
+// lent place and the starts that admission holds back. A port is starting from the grant that gives it a place
+// until its fourth cell or the end of its TLP, settled once its link was seen full since then, and parked after
+// 63 cycles of a full link.
 module ewc_arb_check (
   input logic            clk,
   input logic            rst_n,
   input logic            group,
   input logic [7:0]      grant,
-  input logic [7:0]      due_ok,
+  input logic [7:0][8:0] head_desc,
+  input logic [7:0]      placed,
+  input logic [7:0]      holding,
   input logic [7:0]      continue_ok,
-  input logic [7:0]      settled,
-  input logic [7:0]      streaming,
-  input logic [7:0]      other_streaming,
+  input logic [7:0]      start_request,
   input logic [7:0]      ready,
   input logic [7:0]      has_cell,
+  input logic [7:0]      other_placed,
   input logic [7:0][7:0] older,
-  input logic [7:0][2:0] since,
-  input logic [7:0][1:0] cells,
   input logic [3:0]      stream_count,
-  input logic            admit
+  input logic [7:0]      admit_port
 );
 
   import ewc_tb_pkg::*;
 
   int g;
-  bit asked [8];
-  int unsettled_run [8];
+  longint cycle;
+  bit starting [8];
+  bit settled [8];
+  bit lent [8];
+  bit lent_ended [8];
+  int cells [8];
+  int full_count [8];
+  int asked [8];
+  bit asked_early [8];
+  longint last_grant [8];
+  longint lent_end [8];
+  longint last_pass;
+  int starting_run [8];
   int full_run [8];
   int due_total;
   int pass_total;
   int late_total;
-  int unsettled_worst [8];
+  int order_faults;
+  int admission_faults;
+  int lent_faults;
+  int rule7_total;
+  int lent_total;
+  longint seven_total;
+  int starting_worst [8];
   int full_worst [8];
+  bit count_reported;
 
   initial begin
     arb_check_bound = 1;
     g = 0;
+    last_pass = -100;
   end
 
   always @(posedge clk) begin
+    int places;
+    int starting_count;
+    bit all_settled;
+    bit any_parked;
+    bit any_lent;
+    bit placed_asks;
+    bit starting_asks;
     g = int'(group);
+    cycle++;
     if (rst_n !== 1'b1) begin
       for (int p = 0; p < 8; p++) begin
+        starting[p] = 0;
+        settled[p] = 0;
+        lent[p] = 0;
+        lent_ended[p] = 0;
+        cells[p] = 0;
+        full_count[p] = 0;
         asked[p] = 0;
-        unsettled_run[p] = 0;
+        asked_early[p] = 0;
+        starting_run[p] = 0;
         full_run[p] = 0;
+        last_grant[p] = cycle;
       end
+      last_pass = -100;
     end else begin
+      places = $countones(holding);
+      starting_count = 0;
+      all_settled = 1;
+      any_parked = 0;
+      any_lent = 0;
+      placed_asks = 0;
+      starting_asks = 0;
       for (int p = 0; p < 8; p++) begin
-        bit due_port;
-        due_port = streaming[p] && !settled[p] && stream_count == 4'd6 && cells[p] != 2'd3;
-
-        // due grants and the older ports they pass
-        if (grant[p] && due_ok[p]) begin
-          due_total++;
-          arb_due_grants[g]++;
-          for (int q = 0; q < 8; q++)
-            if (q != p && continue_ok[q] && older[q][p]) begin
-              pass_total++;
-              arb_due_passes[g]++;
-              break;
-            end
+        // the lent place is given up in the cycle after its last grant
+        if (lent[p] && lent_ended[p] && cycle >= lent_end[p] + 2) begin
+          if (holding[p]) begin
+            lent_faults++;
+            fail($sformatf("group %0d port %0d: lent place held %0d cycles after its TLP's last grant", g, p,
+                           cycle - lent_end[p]));
+          end
+          lent[p] = 0;
+          lent_ended[p] = 0;
         end
+        if (holding[p] && starting[p])
+          starting_count++;
+        if (holding[p] && !settled[p])
+          all_settled = 0;
+        if (holding[p] && full_count[p] >= 63)
+          any_parked = 1;
+        if (lent[p])
+          any_lent = 1;
+        if (continue_ok[p])
+          placed_asks = 1;
+        if (continue_ok[p] && starting[p])
+          starting_asks = 1;
+      end
 
-        if (due_port && continue_ok[p] && since[p] >= 3'd4 && !grant[p]) begin
+      // count of places
+      if (places != int'(stream_count) && !count_reported) begin
+        count_reported = 1;
+        fail($sformatf("group %0d: %0d ports hold places, the arbiter counts %0d", g, places, stream_count));
+      end
+      if (places > 7)
+        fail($sformatf("group %0d: %0d places", g, places));
+      if (places == 7) begin
+        seven_total++;
+        arb_seven_cycles[g]++;
+      end
+
+      for (int p = 0; p < 8; p++) begin
+        int gap;
+        bit older_asked;
+        bit admitted;
+        gap = int'(cycle - last_grant[p]);
+        older_asked = 0;
+        for (int q = 0; q < 8; q++)
+          if (q != p && continue_ok[q] && older[q][p])
+            older_asked = 1;
+        if (start_request[p])
+          asked[p]++;
+        else
+          asked[p] = 0;
+
+        // rule 5: a starting port with six places or more is granted by its fifth cycle
+        if (starting[p] && holding[p] && places >= 6 && continue_ok[p] && gap >= 5 && !grant[p]) begin
           late_total++;
           arb_due_late[g]++;
-          fail($sformatf("group %0d port %0d: not settled with six streaming, %0d cycles since its last cell, %s", g,
-                         p, since[p] + 1, "asks and is not granted"));
+          fail($sformatf("group %0d port %0d: starting with %0d places, %0d cycles since its last cell, %s", g, p,
+                         places, gap, "asks and is not granted"));
         end
-        if (continue_ok[p] && since[p] <= 3'd4)
-          asked[p] = 1;
-        if (grant[p]) begin
-          if (due_port && asked[p] && int'(since[p]) + 1 > arb_due_worst_gap[g])
-            arb_due_worst_gap[g] = int'(since[p]) + 1;
-          asked[p] = 0;
-        end
+        if (starting[p] && continue_ok[p] && gap <= 5)
+          asked_early[p] = 1;
 
-        // starts held back by admission
-        if (has_cell[p] && ready[p] && !streaming[p] && !other_streaming[p] && !admit) begin
-          if (stream_count == 4'd5)
-            unsettled_run[p]++;
+        if (grant[p] && !placed[p]) begin
+          // rules 4 and 8
+          admitted = places < 5 || (places == 5 && starting_count <= 1);
+          if (!admitted && !(places == 6 && !any_lent && all_settled && any_parked)) begin
+            admission_faults++;
+            fail($sformatf("group %0d port %0d: start admitted beside %0d places, %0d starting, %s", g, p, places,
+                           starting_count, $sformatf("%0s settled, %0s parked, %0s lent", all_settled ? "all" :
+                           "not all", any_parked ? "one" : "none", any_lent ? "one" : "none")));
+          end else if (!admitted && !head_desc[p][7]) begin
+            lent[p] = 1;
+            lent_ended[p] = 0;
+            lent_total++;
+            arb_lent_starts[g]++;
+          end
+
+          // rules 1 and 7
+          if (placed_asks) begin
+            if (starting_asks || asked[p] < 8 || cycle - last_pass < 8) begin
+              order_faults++;
+              fail($sformatf("group %0d port %0d: start granted ahead of a placed port that asked, %s", g, p,
+                             $sformatf("a starting one %0s, after %0d cycles of asking, %0d cycles after the last pass",
+                             starting_asks ? "among them" : "not among them", asked[p], cycle - last_pass)));
+            end
+            last_pass = cycle;
+            rule7_total++;
+          end
+          starting[p] = !head_desc[p][7];
+          cells[p] = 1;
+          settled[p] = 0;
+          asked_early[p] = 0;
+        end else if (grant[p]) begin
+          bit due;
+          due = starting[p] && places >= 6 && (gap >= 5 || (gap == 4 && starting_count >= 2));
+
+          // rules 2 and 5
+          if (due) begin
+            due_total++;
+            arb_due_grants[g]++;
+            if (older_asked) begin
+              pass_total++;
+              arb_due_passes[g]++;
+            end
+            if (asked_early[p] && gap > arb_due_worst_gap[g])
+              arb_due_worst_gap[g] = gap;
+          end else if (older_asked) begin
+            order_faults++;
+            fail($sformatf("group %0d port %0d: granted ahead of an older port that asked, %0d cycles after %s", g, p,
+                           gap, $sformatf("its last cell, %0s, %0d places", starting[p] ? "starting" : "not starting",
+                           places)));
+          end
+
+          // rule 8: the lent place serves one whole TLP of at most four cells
+          if (head_desc[p][8]) begin
+            if (lent[p]) begin
+              lent_faults++;
+              fail($sformatf("group %0d port %0d: lent place kept for a second TLP", g, p));
+            end
+            starting[p] = 0;
+            cells[p] = 1;
+          end else begin
+            cells[p]++;
+            if (lent[p] && cells[p] > 4) begin
+              lent_faults++;
+              fail($sformatf("group %0d port %0d: cell %0d of a TLP in a lent place", g, p, cells[p]));
+            end
+            if (cells[p] >= 4)
+              starting[p] = 0;
+          end
+          asked_early[p] = 0;
+        end
+        if (grant[p] && head_desc[p][7]) begin
+          starting[p] = 0;
+          if (lent[p]) begin
+            lent_ended[p] = 1;
+            lent_end[p] = cycle;
+          end
+        end
+        if (grant[p])
+          last_grant[p] = cycle;
+
+        // settled and parked
+        if (holding[p] && !ready[p] && !(grant[p] && !placed[p]))
+          settled[p] = 1;
+        if (ready[p])
+          full_count[p] = 0;
+        else if (full_count[p] < 63)
+          full_count[p]++;
+
+        // starts held back by admission, beside two starting ports or beside six places or more
+        if (has_cell[p] && ready[p] && !placed[p] && !other_placed[p] && !admit_port[p]) begin
+          if (places == 5)
+            starting_run[p]++;
           else
             full_run[p]++;
         end else begin
-          unsettled_run[p] = 0;
+          starting_run[p] = 0;
           full_run[p] = 0;
         end
-        if (unsettled_run[p] > arb_wait_unsettled[g][p])
-          arb_wait_unsettled[g][p] = unsettled_run[p];
+        if (starting_run[p] > arb_wait_starting[g][p])
+          arb_wait_starting[g][p] = starting_run[p];
         if (full_run[p] > arb_wait_full[g][p])
           arb_wait_full[g][p] = full_run[p];
-        if (unsettled_run[p] > unsettled_worst[p])
-          unsettled_worst[p] = unsettled_run[p];
+        if (starting_run[p] > starting_worst[p])
+          starting_worst[p] = starting_run[p];
         if (full_run[p] > full_worst[p])
           full_worst[p] = full_run[p];
       end
@@ -301,10 +593,13 @@ module ewc_arb_check (
   final begin
     $display("arbiter check, group %0d: %0d due grants, %0d passing an older port that asked, %0d due ports %s", g,
              due_total, pass_total, late_total, "passed over");
+    $display("arbiter check, group %0d: %0d starts passed placed ports, %0d lent places, %0d cycles with seven, %s", g,
+             rule7_total, lent_total, seven_total, $sformatf("%0d order, %0d admission, %0d lent %s",
+             order_faults, admission_faults, lent_faults, "faults"));
     for (int p = 0; p < 8; p++)
-      if (unsettled_worst[p] > 0 || full_worst[p] > 0)
-        $display("arbiter check, group %0d port %0d: longest start held back %0d cycles beside an unsettled %s",
-                 g, p, unsettled_worst[p], $sformatf("port, %0d cycles with six streaming", full_worst[p]));
+      if (starting_worst[p] > 0 || full_worst[p] > 0)
+        $display("arbiter check, group %0d port %0d: longest start held back %0d cycles beside two starting %s",
+                 g, p, starting_worst[p], $sformatf("ports, %0d cycles beside six places", full_worst[p]));
   end
 
 endmodule
@@ -314,16 +609,15 @@ bind ewc_read_arb ewc_arb_check u_arb_check (
   .rst_n(rst_n),
   .group(GROUP),
   .grant(grant),
-  .due_ok(due_ok),
+  .head_desc(head_desc),
+  .placed(placed),
+  .holding(holding),
   .continue_ok(continue_ok),
-  .settled(settled),
-  .streaming(streaming),
-  .other_streaming(other_streaming),
+  .start_request(start_request),
   .ready(ready),
   .has_cell(has_cell),
+  .other_placed(other_placed),
   .older(older),
-  .since(since),
-  .cells(cells),
   .stream_count(stream_count),
-  .admit(admit)
+  .admit_port(admit_port)
 );

@@ -254,10 +254,11 @@ module ewc_tb;
 
   // traffic feeders
   typedef enum int {FEED_NONE, FEED_WORKLOAD, FEED_LONG, FEED_SHORT20, FEED_SHORT144, FEED_SIZES, FEED_RANDOM,
-                    FEED_HALF, FEED_ONE_CELL, FEED_UP_TO_HALF, FEED_TWO_TO_FOUR} feed_e;
+                    FEED_HALF, FEED_ONE_CELL, FEED_UP_TO_HALF, FEED_TWO_TO_FOUR, FEED_NINE_CELLS} feed_e;
   feed_e feed_mode [2][8];
   int feed_gap [2][8];
   int feed_depth = 2;
+  int nine_cell_bytes = 1064;
   int size_index [2][8];
   int size_list [$] = '{1, 2, 3, 4, 5, 7, 8, 63, 64, 65, 100, 127, 128, 129, 191, 192, 193, 255, 256, 257,
                         511, 512, 1023, 1024, 1025, 2047, 2048};
@@ -272,6 +273,7 @@ module ewc_tb;
       FEED_ONE_CELL: return $urandom_range(1, 128);
       FEED_UP_TO_HALF: return 256 << $urandom_range(0, 2);
       FEED_TWO_TO_FOUR: return 128 * $urandom_range(2, 4);
+      FEED_NINE_CELLS: return nine_cell_bytes;
       FEED_SIZES: begin
         int size;
         size = size_list[size_index[s][p] % size_list.size()];
@@ -397,11 +399,13 @@ module ewc_tb;
       end
   endfunction
 
-  // grant order of each group from the credit pulses, which follow the grants by one cycle. A sixth port is one
-  // that starts a TLP of two cells or more while five others stream from its group. Its second to fourth cells
-  // are counted as due grants when they come 5 cycles after the cell before with six streaming, and as passes
-  // when a streaming port granted before the sixth port's last grant had a cell waiting and was not granted.
-  // The pins do not show whether that port's link had room, which the bound grant checker reads.
+  // grant order of each group from the credit pulses, which follow the grants by one cycle. A port is starting
+  // from a grant of a TLP's first cell while it streams from neither group until its fourth cell; the pins do not
+  // show a place kept between TLPs, so the next TLP of a kept place counts as a start here. A starting port's
+  // second to fourth cells with six streaming are due grants when they come 5 cycles or more after the cell
+  // before, or 4 beside a second starting port, and passes when a streaming port granted before the due port's
+  // last grant had a cell waiting and was not granted. The pins do not show whether that port's link had room,
+  // which the bound checkers read.
   typedef struct {
     longint sample;
     bit eop;
@@ -411,10 +415,11 @@ module ewc_tb;
   int streaming_group [8] = '{8{-1}};
   longint granted_at [8];
   int tlp_grants [8];
-  int sixth_port [2] = '{-1, -1};
+  bit tlp_started [8];
   int most_streaming [2];
   longint six_cycles [2];
   int sixth_starts [2];
+  int seventh_starts [2];
   int due_grants [2];
   int due_passes [2];
 
@@ -423,6 +428,7 @@ module ewc_tb;
       most_streaming[s] = 0;
       six_cycles[s] = 0;
       sixth_starts[s] = 0;
+      seventh_starts[s] = 0;
       due_grants[s] = 0;
       due_passes[s] = 0;
     end
@@ -437,6 +443,10 @@ module ewc_tb;
     return count;
   endfunction
 
+  function automatic bit starting_port(int s, int p);
+    return streaming_group[p] == s && tlp_started[p] && tlp_grants[p] < 4;
+  endfunction
+
   function automatic void grant_order(int s);
     int count;
     if (xbar_ready[s] !== 1'b1 || core_rst_n !== 1'b1) begin
@@ -445,7 +455,6 @@ module ewc_tb;
         if (streaming_group[p] == s)
           streaming_group[p] = -1;
       end
-      sixth_port[s] = -1;
       return;
     end
     if (xbar_valid[s] === 1'b1)
@@ -459,15 +468,20 @@ module ewc_tb;
       count = streaming_in(s);
       if (streaming_group[p] != s) begin
         tlp_grants[p] = 1;
-        if (sixth_port[s] == p)
-          sixth_port[s] = -1;
-        if (!seen.eop && count == 5) begin
-          sixth_port[s] = p;
+        tlp_started[p] = !seen.eop && streaming_group[p] < 0;
+        if (tlp_started[p] && count == 5)
           sixth_starts[s]++;
-        end
+        if (tlp_started[p] && count >= 6)
+          seventh_starts[s]++;
       end else begin
-        tlp_grants[p]++;
-        if (p == sixth_port[s] && tlp_grants[p] <= 4 && count == 6 && core_cycle - granted_at[p] == 5) begin
+        longint gap;
+        bit second;
+        gap = core_cycle - granted_at[p];
+        second = 0;
+        for (int q = 0; q < 8; q++)
+          if (q != p && starting_port(s, q))
+            second = 1;
+        if (starting_port(s, p) && count >= 6 && (gap >= 5 || (gap == 4 && second))) begin
           bit passed;
           passed = 0;
           for (int q = 0; q < 8; q++)
@@ -478,10 +492,9 @@ module ewc_tb;
           if (passed)
             due_passes[s]++;
         end
+        tlp_grants[p]++;
       end
       streaming_group[p] = seen.eop ? -1 : s;
-      if (seen.eop && sixth_port[s] == p)
-        sixth_port[s] = -1;
       granted_at[p] = core_cycle;
     end
 
@@ -1912,8 +1925,8 @@ module ewc_tb;
   endtask
 
   // six streaming ports in one group: the sixth port's due grants, short TLPs beside five settled ports, five
-  // stalled ports resuming beside a sixth, a settled port that ends its TLP beside an unsettled sixth, and a
-  // seventh port beside six stalled ones and beside the six as they resume
+  // stalled ports resuming beside a sixth, a settled port that ends its TLP beside a starting sixth, a seventh
+  // port beside six stalled ones and beside the six as they resume, and six ports beyond the group's reads
   task automatic run_sixports();
     for (int p = 0; p < 8; p++) begin
       partner[p].ack_delay = 12;
@@ -1926,6 +1939,7 @@ module ewc_tb;
     six_port_due();
     six_port_end();
     six_port_seventh();
+    six_port_short_cells();
     for (int p = 0; p < 8; p++)
       $display("port %0d: %0d idle flits while a TLP waited", p, partner[p].idle_waiting);
   endtask
@@ -1938,11 +1952,12 @@ module ewc_tb;
   localparam int SEVENTH_TRAIL = 96;
   localparam int SEVENTH_STEP = 8;
   localparam int SEVENTH_WATCH_CYCLES = 500;
+  localparam realtime SEVENTH_LONG_NS = 1000.0;
 
   function automatic void six_port_report(string phase);
-    $display("%s: group 0 had at most %0d streaming ports, six in %0d cycles, %0d starts beside five streaming", phase,
-             most_streaming[0], six_cycles[0], sixth_starts[0]);
-    $display("%s: %0d due grants of the sixth port's second to fourth cells, %0d of them ahead of an older %s", phase,
+    $display("%s: group 0 had at most %0d streaming ports, six in %0d cycles, %0d starts beside five streaming, %s",
+             phase, most_streaming[0], six_cycles[0], sixth_starts[0], $sformatf("%0d beside six", seventh_starts[0]));
+    $display("%s: %0d due grants of a starting port's second to fourth cells, %0d of them ahead of an older %s", phase,
              due_grants[0], due_passes[0], "streaming port with a cell waiting");
   endfunction
 
@@ -1954,50 +1969,83 @@ module ewc_tb;
     return 1;
   endfunction
 
-  // Ports 0 to 4 take 2,048-byte TLPs from group 0 with ACKs 12 core cycles after each flit, so that their links
-  // fill and they ask again each time a cell has left. Port 6 gets a 512-byte TLP with three idle cycles between
-  // its cells whenever the credits show all five streaming and the stream is free, so that it starts as the
-  // sixth.
+  // Ports 0 to 4 take TLPs of nine cells from group 0 with ACKs 12 core cycles after each flit, each with its next
+  // TLP queued, so that they keep their places. The last cell holds 40 bytes, so the five need 0.88 of the group's
+  // reads and ask in most cycles. Port 6 gets a 2,048-byte TLP whenever the credits show all five streaming and the
+  // stream is free, and starts as the sixth, so that its second to fourth cells meet older ports that ask. Settled
+  // ports at full rate with full cells ask for one cell at a time, which seldom holds back a sixth port's cells.
   task automatic six_port_directed();
     real worst;
     int worst_port;
     int trials;
     int errors_before;
     errors_before = errors;
+    nine_cell_bytes = 1064;
     for (int p = 0; p < 5; p++)
-      feed_set(0, p, FEED_LONG, 0);
+      feed_set(0, p, FEED_NINE_CELLS, 0);
     #400.0;
     grant_order_clear();
+    arb_figures_clear();
     idle_check_all(1);
     trials = 0;
     fork
       measure_ports(2000.0, 8'h1F, worst, worst_port);
-      begin
-        realtime start;
-        start = $realtime;
-        while ($realtime - start < 1800.0) begin
-          @(posedge core_clk);
-          if (five_streaming() && streaming_group[6] < 0 && gen[0].pending[6].size() == 0
-              && gen[0].current == null) begin
-            gen[0].push(new_tlp(0, 6, 512, 3));
-            trials++;
-            repeat (40) @(posedge core_clk);
-          end
-        end
-      end
+      sixth_trials(1800.0, trials);
     join
     idle_check_all(0);
     six_port_report("six ports, directed");
+    $display("six ports, directed: %0d due grants in the arbiter, %0d passing an older port that asked",
+             arb_due_grants[0], arb_due_passes[0]);
     $display("six ports, directed: %0d TLPs for port 6, ports 0 to 4 worst port %0d at %0.3f tx cycles a flit",
              trials, worst_port, worst);
     $display("FIGURE six_port_tx_cycles_per_flit %0.3f", worst);
-    assert (most_streaming[0] == 6 && due_passes[0] > 0)
+    assert (most_streaming[0] == 6 && arb_check_bound && arb_due_passes[0] > 0)
     else fail($sformatf("six ports, directed: at most %0d streaming, %0d due grants ahead of an older port",
-                        most_streaming[0], due_passes[0]));
+                        most_streaming[0], arb_due_passes[0]));
     assert (worst <= 8.1)
     else fail($sformatf("six ports, directed: port %0d at %0.3f tx cycles a flit", worst_port, worst));
     drain(3000.0);
     $display("six ports, directed: %0d errors", errors - errors_before);
+  endtask
+
+  // port 6's 2,048-byte TLPs beside ports 0 to 4, one at a time and 120 cycles apart
+  task automatic sixth_trials(input realtime length, output int trials);
+    realtime start;
+    trials = 0;
+    start = $realtime;
+    while ($realtime - start < length) begin
+      @(posedge core_clk);
+      if (five_streaming() && streaming_group[6] < 0 && gen[0].pending[6].size() == 0 && gen[0].current == null) begin
+        gen[0].push(new_tlp(0, 6, 2048, 0));
+        trials++;
+        repeat (120) @(posedge core_clk);
+      end
+    end
+  endtask
+
+  // Ports 0 to 4 as in the directed phase with 28 bytes in the last cell of each TLP, and port 6 on 2,048-byte
+  // TLPs one after another from group 0. The six then need 1.06 of the group's reads, every port is granted about
+  // once in six cycles, and a kept TLP that follows a short cell reaches the lanes with little ahead of it. No
+  // NOP may fall inside a TLP all the same.
+  task automatic six_port_short_cells();
+    int errors_before;
+    int nops_before;
+    errors_before = errors;
+    nops_before = nops_inside;
+    nine_cell_bytes = 1052;
+    for (int p = 0; p < 5; p++)
+      feed_set(0, p, FEED_NINE_CELLS, 0);
+    #400.0;
+    grant_order_clear();
+    arb_figures_clear();
+    feed_set(0, 6, FEED_LONG, 0);
+    #1800.0;
+    six_port_report("six ports, short last cells");
+    $display("six ports, short last cells: %0d due grants in the arbiter, %0d NOPs inside a TLP", arb_due_grants[0],
+             nops_inside - nops_before);
+    $display("FIGURE six_port_short_cells_nops %0d", nops_inside - nops_before);
+    drain(3000.0);
+    $display("six ports, short last cells: %0d errors", errors - errors_before);
   endtask
 
   // Ports 0 to 4 stall with 16 flits outstanding part way through a TLP, port 6 starts a 2,048-byte TLP beside
@@ -2219,8 +2267,8 @@ module ewc_tb;
   // Ports 1 to 4 stall in group 0 with 16 flits outstanding, so they stay settled and take no cells, while port 0
   // runs at full rate on 1,024-byte TLPs from group 0, each with its next one queued. Port 6 gets a 2,048-byte
   // TLP with three idle cycles between its cells when port 0 has been granted one to seven cells of its TLP, a
-  // count that steps with each trial, and starts as the unsettled sixth. When port 0 ends its TLP beside it, no
-  // other port can end one, so port 0's next TLP waits for port 6 to settle or to end its own.
+  // count that steps with each trial, and starts as the sixth. When port 0 ends its TLP beside it, port 0 keeps
+  // its place, so its next TLP must not wait for admission while port 6 is starting.
   task automatic six_port_end();
     int errors_before;
     int idle_before;
@@ -2259,15 +2307,15 @@ module ewc_tb;
     end
     partner[0].idle_check = 0;
     six_port_report("six ports, end");
-    $display("six ports, end: %0d TLPs for port 6, port 0 held back %0d cycles at most beside the unsettled sixth, %s",
-             trials, arb_wait_unsettled[0][0], $sformatf("%0d idle flits while a TLP waited",
+    $display("six ports, end: %0d TLPs for port 6, port 0 held back %0d cycles at most beside two starting ports, %s",
+             trials, arb_wait_starting[0][0], $sformatf("%0d idle flits while a TLP waited",
              partner[0].idle_waiting - idle_before));
-    $display("FIGURE six_port_end_wait_cycles %0d", arb_wait_unsettled[0][0]);
+    $display("FIGURE six_port_end_wait_cycles %0d", arb_wait_starting[0][0]);
     assert (arb_check_bound)
     else fail("six ports, end: the read arbiter checker is not bound, so the waits cannot be counted");
     assert (partner[0].idle_waiting == idle_before)
     else fail($sformatf("six ports, end: port 0 sent %0d idle flits while a TLP waited, longest wait %0d cycles",
-                        partner[0].idle_waiting - idle_before, arb_wait_unsettled[0][0]));
+                        partner[0].idle_waiting - idle_before, arb_wait_starting[0][0]));
     for (int p = 1; p < 5; p++) begin
       partner[p].ack_enable = 1;
       partner[p].schedule(0, partner[p].highest);
@@ -2280,7 +2328,8 @@ module ewc_tb;
   // Ports 0 to 4 and 6 take TLPs of 2,048, 1,400 and 2,048 bytes from stream 0 with no ACK and the replay timer
   // off, so that each stops with 16 flits outstanding and its link full at about the start of its third TLP, and
   // six stream from group 0, all settled. Port 5 then gets four 512-byte TLPs from stream 0 and is watched for
-  // 4 us. The same stall is then set up again for each step of the resume sweep.
+  // 4 us, and then a 640-byte TLP, which takes five cells and must wait until the six links open. The same
+  // stall is then set up again for each step of the resume sweep.
   task automatic six_port_seventh();
     int errors_before;
     int idle_before;
@@ -2311,14 +2360,29 @@ module ewc_tb;
              streaming_in(0), board.delivered[5] - delivered, $realtime - start,
              $sformatf("%0d idle flits while one waited", partner[5].idle_waiting - idle_before));
     $display("six ports, seventh: port 5 at %0.3f tx cycles a flit over %0d TLP DWs, held back %0d cycles at most %s",
-             span, partner[5].span_dws, arb_wait_full[0][5], "with six streaming");
+             span, partner[5].span_dws, arb_wait_full[0][5], $sformatf("beside six places, %0d places lent",
+             arb_lent_starts[0]));
     $display("FIGURE six_port_seventh_wait_cycles %0d", arb_wait_full[0][5]);
     $display("FIGURE six_port_seventh_tx_cycles_per_flit %0.3f", span);
     assert (board.delivered[5] - delivered == 4 && partner[5].idle_waiting == idle_before && span <= 8.1)
     else fail($sformatf("six ports, seventh: port 5 delivered %0d of 4 TLPs in %0.0f ns with %0d idle flits %s",
                         board.delivered[5] - delivered, SEVENTH_WATCH_NS, partner[5].idle_waiting - idle_before,
                         $sformatf("while six ports stall in its group, %0.3f tx cycles a flit", span)));
+    assert (arb_check_bound && arb_lent_starts[0] == 4)
+    else fail($sformatf("six ports, seventh: %0d places lent for port 5's four TLPs", arb_lent_starts[0]));
+
+    delivered = board.delivered[5];
+    gen[0].push(new_tlp(0, 5, 640, 0));
+    #(SEVENTH_LONG_NS);
+    $display("six ports, seventh: port 5's 640-byte TLP %s after %0.0f ns beside the six stalled ports, %0d %s",
+             (board.delivered[5] == delivered) ? "waits" : "delivered", SEVENTH_LONG_NS, streaming_in(0),
+             "streaming from group 0");
+    assert (board.delivered[5] == delivered && streaming_in(0) == 6)
+    else fail($sformatf("six ports, seventh: a TLP of five cells for port 5 delivered beside six stalled ports, %s",
+                        $sformatf("%0d streaming from group 0", streaming_in(0))));
     seventh_open();
+    assert (board.delivered[5] == delivered + 1)
+    else fail("six ports, seventh: port 5's 640-byte TLP not delivered once the six links opened");
     for (int p = 0; p < 7; p++)
       if (p != 5)
         partner[p].ack_delay = 0;

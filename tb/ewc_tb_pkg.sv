@@ -14,6 +14,7 @@ package ewc_tb_pkg;
   int error_limit = 40;
   longint core_cycle;
   bit quiet;
+  int nops_inside;
 
   // read arbiter figures, written by the checker that the bench checks bind into each arbiter
   bit arb_check_bound;
@@ -21,8 +22,10 @@ package ewc_tb_pkg;
   int arb_due_passes [2];
   int arb_due_late [2];
   int arb_due_worst_gap [2];
-  int arb_wait_unsettled [2][8];
+  int arb_wait_starting [2][8];
   int arb_wait_full [2][8];
+  int arb_lent_starts [2];
+  longint arb_seven_cycles [2];
 
   function automatic void arb_figures_clear();
     for (int g = 0; g < 2; g++) begin
@@ -30,8 +33,10 @@ package ewc_tb_pkg;
       arb_due_passes[g] = 0;
       arb_due_late[g] = 0;
       arb_due_worst_gap[g] = 0;
+      arb_lent_starts[g] = 0;
+      arb_seven_cycles[g] = 0;
       for (int p = 0; p < 8; p++) begin
-        arb_wait_unsettled[g][p] = 0;
+        arb_wait_starting[g][p] = 0;
         arb_wait_full[g][p] = 0;
       end
     end
@@ -1047,9 +1052,10 @@ package ewc_tb_pkg;
         if (current != null) begin
           logic [31:0] want;
           want = current.dw(current_dw);
-          if (value == '0)
+          if (value == '0) begin
+            nops_inside++;
             fail($sformatf("port %0d: NOP at DW %0d of %s", port, current_dw, current.name()));
-          else if (value != want)
+          end else if (value != want)
             fail($sformatf("port %0d: DW %0d of %s is %08x, expected %08x", port, current_dw, current.name(),
                            value, want));
           current_dw++;
