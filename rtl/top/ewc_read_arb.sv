@@ -39,6 +39,7 @@ module ewc_read_arb #(
   logic [7:0][5:0] full_cycles;
   logic [7:0]      kept;
   logic [7:0]      ended;
+  logic [7:0]      ended_full;
   logic [7:0]      stay;
   logic [7:0]      holding;
   logic [7:0]      release_place;
@@ -63,6 +64,7 @@ module ewc_read_arb #(
   logic [7:0]      continue_ok;
   logic [7:0]      due_ok;
   logic [7:0]      due_now;
+  logic [7:0]      six_since;
   logic [7:0]      start_ok;
   logic [7:0]      overdue;
   logic [7:0][2:0] waited;
@@ -113,7 +115,8 @@ module ewc_read_arb #(
 
   // a port keeps its place between two TLPs that it takes from this group
   // one after the other, so its next TLP needs no admission. The cycle after
-  // its last grant decides whether the next TLP is here
+  // its last grant decides whether the next TLP is here. After a short last
+  // cell the lanes may run dry ahead of the next TLP, which then starts anew
   assign placed = streaming | (kept & (~ended | stay));
   assign release_place = ended & ~stay;
 
@@ -138,7 +141,7 @@ module ewc_read_arb #(
     assign there_ok = other_has_cell[p] & !other_full;
     assign open_port[p] = !placed[p] & !other_placed[p];
     assign start_here[p] = open_port[p] & here_ok & (prefer_here | !there_ok);
-    assign stay[p] = !lent[p] & has_cell[p] & (prefer_here | !there_ok);
+    assign stay[p] = !lent[p] & ended_full[p] & has_cell[p] & (prefer_here | !there_ok);
   end
 
   always_ff @(posedge clk) begin
@@ -175,7 +178,8 @@ module ewc_read_arb #(
   assign start_ok = start_request & admit_port & ~blocked;
 
   for (genvar p = 0; p < 8; p++) begin : g_due
-    assign due_ok[p] = continue_ok[p] & starting[p] & six_streaming & (since[p] >= 3'd4 | (two_starting & since[p] >= 3'd3));
+    assign due_ok[p] = continue_ok[p] & starting[p] & (six_streaming | (six_since[p] & since[p] <= 3'd5))
+                       & (since[p] >= 3'd4 | (two_starting & since[p] >= 3'd3));
     assign due_now[p] = due_ok[p] & since[p] >= 3'd4;
     assign overdue[p] = start_ok[p] & &waited[p];
   end
@@ -264,10 +268,12 @@ module ewc_read_arb #(
       streaming <= '0;
       kept <= '0;
       ended <= '0;
+      ended_full <= '0;
       settled <= '0;
       starting <= '0;
       lent <= '0;
       since <= '0;
+      six_since <= '0;
       cells <= '0;
     end else begin
       for (int p = 0; p < 8; p++) begin
@@ -289,6 +295,7 @@ module ewc_read_arb #(
         if (grant[p]) begin
           kept[p] <= placed[p] & head_desc[p][7];
           ended[p] <= placed[p] & head_desc[p][7];
+          ended_full[p] <= &head_desc[p][6:0];
         end else begin
           kept[p] <= kept[p] & !release_place[p];
           ended[p] <= 1'b0;
@@ -297,6 +304,13 @@ module ewc_read_arb #(
           settled[p] <= 1'b0;
         end else if (holding[p] && !ready[p]) begin
           settled[p] <= 1'b1;
+        end
+        // six places at some time since the last grant, so that a place
+        // given up in between does not end the due grant
+        if (grant[p]) begin
+          six_since[p] <= six_streaming;
+        end else begin
+          six_since[p] <= six_since[p] | six_streaming;
         end
         if (grant[p]) begin
           since[p] <= '0;
