@@ -15,13 +15,15 @@ open until its test or run has passed. The status column gives the result of
 the testbench runs on the RTL, as the sign-off command's bench check ran them,
 and of the Murphi models, and of the four-state reset simulation for R9.
 
-Rows F1 to F13 are faults that testbench runs and reading found after the
+Rows F1 to F14 are faults that testbench runs and reading found after the
 RTL was written. The revision of the read arbiter that fixes F8 and F9 had a
 review of its own, which worked cases through the RTL in simulation, and
 its findings stand in rows S4 and F9 and in the runs record "Read arbiter".
 
 The testbench runs named below are workload, latency, contention, bound,
-replay, resets, axi, sizes, gap, cellgap, admission and oneport. The Murphi models are the cell ownership
+replay, resets, axi, sizes, gap, cellgap, admission and oneport, and the
+sixports, sustained, sixth and restart runs that only the project's bench
+checks take. The Murphi models are the cell ownership
 model and the replay model (Jesi-EWC protocol models).
 
 .. list-table::
@@ -295,21 +297,24 @@ model and the replay model (Jesi-EWC protocol models).
        a TLP. With five ports stalled, a port whose TLPs were all in that
        group sent only idle flits for as long as their links were down.
      - serious
-     - The port takes a TLP from its other group. A stalled port's link is
-       full, so it is settled, and a group admits a sixth streaming port
-       beside five settled ones (Group admission, rule 4). A settled port
-       keeps its place from one TLP to the next in the same group (rule 6).
-       A seventh port is not admitted, because six ports that resume
-       together need 0.98 of the group's reads and a seventh would leave one
-       of them short inside a TLP.
+     - The port takes a TLP from its other group. A group admits a sixth
+       streaming port beside five unless two of them are starting (Group
+       admission, rule 4), every port keeps its place from one TLP to the
+       next in the same group (rule 6), and beside six settled places of
+       which one is parked a seventh place is lent to a whole TLP of at
+       most four cells (rule 8). A longer TLP of a seventh port is not
+       admitted, because six ports that resume together need 0.98 of the
+       group's reads and a seventh long TLP would leave one of them short
+       inside a TLP.
      - admission run, five ports stalled and a sixth fed from their group;
-       sixports run, end and seventh phases; cell ownership model
-     - open: five stalled ports no longer hold up a sixth (four TLPs in
-       90.7 ns, no idle flit), and a settled port's next TLP no longer
-       waits beside the unsettled sixth (end phase, no wait and no idle
-       flit on four seeds). With six ports stalled in one group a seventh
-       waits for as long as their links are down (seventh phase, 0 of 4
-       TLPs in 1.5 us, runs record "Read arbiter", Kept places)
+       sixports run, end and seventh phases and the resume sweep beside
+       the seventh; cell ownership model
+     - passed for TLPs of up to four cells: beside six stalled ports the
+       seventh delivers four 512-byte TLPs at 8.000 tx cycles a flit with
+       no idle flit on four seeds, and no NOP falls inside a TLP when the
+       six resume around it (runs record "Read arbiter", Starting ports and
+       lent places). Open for longer TLPs, which a seventh port holds until
+       a place is given up, without bound while the six links are down
    * - S5
      - After a transmit reset the settings handshake could restart in a state
        that depended on how many writes had gone before, so the port ran
@@ -430,14 +435,13 @@ model and the replay model (Jesi-EWC protocol models).
        and settled ports keep their places between back-to-back TLPs
        (Group admission, rules 4 to 6).
      - admission run (test traffic, five ports and a sixth), sustained run
-       (both over 24 us), the sixports phases
-     - open: the test traffic and the concentrated traffic send no idle
-       flit with a TLP waiting over 24 us on four seeds, worst port 8.002
-       and 8.029 tx cycles a flit, and rule 5's due grant fires beside a
-       transmit reset of five ports. A sixth port with short TLPs beside
-       five settled ports at full rate sends one or two idle flits in 2.5 us
-       and runs at 8.5 to 8.9 tx cycles a flit (runs record "Read arbiter",
-       Kept places)
+       (both over 24 us), the sixports phases, the sixth run
+     - passed: the sixth run's port with TLPs of 256 to 512 bytes beside
+       five ports with 2,048-byte TLPs runs at 8.000 to 8.003 tx cycles a
+       flit over 12 us, the six-port sustained phase at 8.000 to 8.008, and
+       the test and concentrated traffic at 8.001 and 8.039 at worst over
+       24 us, with no idle flit while a TLP waited on four seeds (runs
+       record "Read arbiter", Starting ports and lent places)
    * - F10
      - The AXI4-Lite handshake outputs could fall one core period before a
        ``cfg_clk`` edge in a cfg reset, because ``cfg_run`` loaded at any
@@ -477,6 +481,25 @@ model and the replay model (Jesi-EWC protocol models).
        cycles (Other timing exceptions).
      - the ready check in every run
      - passed in zero-delay simulation, which cannot show the pin's delay
+   * - F14
+     - The cell gap derivation does not cover two cases: a port that is
+       neither settled nor starting, with six places, which keeps 0.9 ns of
+       margin beyond its fourth cell while a due grant of a second starting
+       port that passes it can cost a whole tx cycle; and the balance of
+       short TLPs started one after another beside five ports at full rate.
+       A third case, a kept TLP after a short last cell, placed NOPs inside
+       TLPs and is mended.
+     - serious
+     - A port keeps its place only after a full last cell (Group admission,
+       rule 6). For the two cases, none in the design: the specification
+       states them (Cell gap), and the testbench's link partner asserts in
+       every run that no NOP falls inside a TLP.
+     - every run; the sixports run's phase of 1,052-byte TLPs beside a
+       2,048-byte sixth; the admission, sixports, sixth and sustained runs
+       hold six ports of a group at full rate
+     - open for the two cases: no run places a NOP inside a TLP on four
+       seeds; the short-last-cell phase placed 33 to 65 NOPs before the
+       mend and none after
    * - C1
      - The clock budget of the closure outline gave the trunk 380 ps, below
        any trunk built. The farthest partition clock pin lies about 818 um

@@ -227,7 +227,8 @@ the ``tx_clkP`` period stays at most 2% above 0.709, that is 0.723. The
 tightest is the sixth streaming port of a group (Cell gap), which takes a
 cell in 6 core cycles, 4.25 ns, while the lanes send one in 4.34 ns. At a
 ratio of 0.723 five core cycles take 3.62 ns of the 4 tx cycles in the cell
-gap, and the refill takes 535 of the 700 bytes (Crossing FIFO). A down
+gap, and the refill takes 559 of the 700 bytes (Crossing FIFO), or 698 for a
+settled port beside two starting ports with six places (Cell gap). A down
 spread of ``tx_clkP`` only lowers the ratio, and a down spread of
 ``core_clk`` of up to 0.5%, as PCIe spread-spectrum clocking gives, stays
 within it. The latency and throughput figures are counted in cycles of
@@ -536,14 +537,16 @@ rules.
    places in it, or while five hold places and at most one of them is
    starting. At most six ports therefore hold places under this rule, and
    of six at most two are starting.
-5. With six places or more, a starting port takes its second, third and
-   fourth cells no later than five cycles after the cell before, ahead of
-   the order of rule 2. Beside a second starting port it may take them from
-   the fourth cycle, and a port in its fifth cycle goes first.
+5. When six places or more have been held since the grant of its cell
+   before, a starting port takes its second, third and fourth cells no
+   later than five cycles after that grant, ahead of the order of rule 2. A
+   cell that comes later is served in that order. Beside a second starting
+   port it may take them from the fourth cycle, and a port in its fifth
+   cycle goes first.
 6. A port keeps its place from one TLP to the next when it takes both from
    the same group. In the cycle after the grant of a TLP's last cell, it
-   keeps the place if it has a cell in the group and its other group cannot
-   take a TLP for it. The TLP's first cell has passed the port's turn to the
+   keeps the place if that cell was full, it has a cell in the group and
+   its other group cannot take a TLP for it. The TLP's first cell has passed the port's turn to the
    other group, so the turn never keeps the place. Its next TLP needs no
    admission and the port is not starting. Otherwise the place is given up
    in that cycle, which happens to at most one port of a group a cycle.
@@ -573,7 +576,11 @@ one after another still admits a sixth.
 
 Rule 6 keeps back-to-back TLPs of one port in one group out of the
 admission, so a port with short TLPs queued streams them as one long TLP,
-and it does not wait for a cycle in which no streaming port asks. Rule 7
+and it does not wait for a cycle in which no streaming port asks. After a
+full last cell the next TLP's first cell comes within the bound of a next
+cell, so the lanes meet the two TLPs as one stream of full cells. After a
+short one the lanes may finish the TLP ahead of the next first cell, and
+that TLP then starts from one cell, as a starting port does. Rule 7
 bounds the wait of a start beside streaming ports that fill their links,
 which ask in every cycle until they are full. Rule 8 lets a port run beside
 six stalled ports of its group. Its TLP is short, so when the stalled ports
@@ -848,8 +855,9 @@ instead (Crossing FIFO). Rule 7 lets a start pass a port that is not
 starting at most once in eight cycles, which moves that one grant to
 ``max(r, t + 6)``, and it never passes a starting port. The first cell of
 the next TLP in a kept place (rule 6) is served in the streaming order
-within the bound of the cell before it, and that TLP starts on the lanes
-behind the bytes of the one before.
+within the bound of the cell before it. The TLP before ended in a full
+cell, so the two reach the lanes as one TLP would, and the bounds below
+hold for the pair.
 
 Cell ``k + 1`` of a TLP reaches its group at most 4 core cycles after cell
 ``k``, because the stream leaves at most three idle cycles between them. Its
@@ -874,7 +882,8 @@ not reach the lanes.
 Six streaming ports. With six, the same argument gives a grant by cycle
 ``max(r, t + 6)`` to a port that no due grant of rule 5 passes. A starting
 port takes its second, third and fourth cells within 5 cycles, and every
-later one within 6. Two starting ports never share a due cycle. Each is
+later one within 6 and one more for each due grant of a second starting
+port that passes it. Two starting ports never share a due cycle. Each is
 granted in a cycle of its own, its window runs from the fourth cycle after
 its last grant to the fifth, or is the one cycle after its cell arrives,
 and two cells never arrive in one cycle, so the port in its fifth cycle
@@ -902,17 +911,16 @@ TLP waits behind at most six older ports and the three due grants: (12 + 9
 + 3) × 0.709 + 3 = 20.0 ns, 640 bytes of the 700. Once the lent TLP has
 ended the group is back to six places.
 
-These bounds cover a port's first TLP in a place and the settled ports.
-Three cases are not derived. A port that is neither settled nor starting,
-with six places, has 0.9 ns of margin beyond its fourth cell, less than one
-due grant of rule 5 that passes it. A kept TLP (rule 6) whose predecessor
-ended in a short cell may reach the lanes with little ahead of it, and its
-second to fourth cells take the six-port bound of 6 cycles, not 5. When
-ports start short TLPs one after another beside five at full rate, each
-start costs the others a little margin, which the 2% of reads that six
-ports leave spare gives back. The testbench asserts in every run that no
-NOP falls inside a TLP, and its admission, sixports, sixth and sustained
-runs hold six ports of a group at full rate.
+These bounds cover a port's TLPs in a place and the settled ports. Two
+cases are not derived. A port that is neither settled nor starting, with
+six places, has 0.9 ns of margin beyond its fourth cell, and one due grant
+of a second starting port that passes it can move that cell's sight on the
+read side by a whole tx cycle. Its grant is bounded by 6 cycles and one for
+each such due grant. When ports start short TLPs one after another beside five
+at full rate, each start costs the others a little margin, which the 2% of
+reads that six ports leave spare gives back. The testbench asserts in every
+run that no NOP falls inside a TLP, and its admission, sixports, sixth and
+sustained runs hold six ports of a group at full rate.
 
 Link FIFO
 ~~~~~~~~~
@@ -1634,15 +1642,13 @@ row or a failing test, and the coverage check runs in CI. These changes have fol
   registers were recounted from the new positions (Band), and ports 5 and 7
   gained one each.
 - Testbench runs found a NOP inside a TLP when a streaming port waited
-  behind ports that started TLPs, and a port left idle with its TLPs queued
-  while five stalled ports held its group's places (Jesi-EWC design review,
-  F8, F9 and S4). The read arbiter now serves streaming ports ahead of starts
-  and admits a sixth streaming port beside five settled ones (Group
-  admission, Cell gap).
-- The six-port phases then found a settled port that ended its TLP beside
-  an unsettled sixth port waiting up to 41 cycles for a place, with idle
-  flits (Jesi-EWC design review, S4). A settled port now keeps its place
-  between back-to-back TLPs of one group (Group admission, rule 6).
+  behind ports that started TLPs, and ports left idle with TLPs queued
+  beside stalled ports, beside an unsettled sixth port and beside five
+  ports with long TLPs (Jesi-EWC design review, F8, F9 and S4). The read
+  arbiter now serves streaming ports ahead of starts, admits a sixth
+  streaming port unless two of the five are starting, keeps every port's
+  place between back-to-back TLPs of one group, and lends a seventh place
+  to a short whole TLP beside a parked port (Group admission, Cell gap).
 - The crossing FIFO published its write pointer several Gray steps at a
   time after a held first entry was released, and a counter snapshot could
   change while the top captured it in a transmit reset (Jesi-EWC design
