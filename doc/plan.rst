@@ -537,12 +537,13 @@ rules.
    places in it, or while five hold places and at most one of them is
    starting. At most six ports therefore hold places under this rule, and
    of six at most two are starting.
-5. When six places or more have been held since the grant of its cell
-   before, a starting port takes its second, third and fourth cells no
-   later than five cycles after that grant, ahead of the order of rule 2. A
-   cell that comes later is served in that order. Beside a second starting
-   port it may take them from the fourth cycle, and a port in its fifth
-   cycle goes first.
+5. A starting port's second, third and fourth cells go ahead of the order
+   of rule 2 from the fifth cycle after the grant of the cell before (from
+   the fourth beside a second starting port, a port in its fifth cycle
+   first), while six places or more are held, or up to the sixth cycle when
+   six were held at some time since that grant. With six places a starting
+   port therefore takes them no later than five cycles after the cell
+   before.
 6. A port keeps its place from one TLP to the next when it takes both from
    the same group. In the cycle after the grant of a TLP's last cell, it
    keeps the place if that cell was full, it has a cell in the group and
