@@ -5,6 +5,7 @@ module ewc_grant_check (
   input logic [1:0] sop,
   input logic [1:0] eop,
   input logic [2:0] port [2],
+  input logic [6:0] bytes [2],
   input logic [1:0] ready,
   input logic [7:0] credit [2],
   input logic [7:0] link_ready,
@@ -24,6 +25,7 @@ module ewc_grant_check (
     longint sample;
     bit sop;
     bit eop;
+    bit full;
   } cell_record_t;
 
   cell_record_t cell_log [2][8][$];
@@ -34,14 +36,18 @@ module ewc_grant_check (
   bit started [8];
   bit short_start [8];
   bit settled [8];
+  bit short_end [8];
   longint last_grant [8];
   bit late_seen [8];
   longint room_lost [8];
   int most_places [8];
+  int grant_places [8];
   int dues_seen [8];
+  int dues_passing [8];
   int passes_seen [8];
   int lone_passes_seen [8];
   int late_grants;
+  int kept_after_short;
   int least_lag = 1000;
   int least_whole_slack = 1000;
   int sixth_starts;
@@ -114,16 +120,21 @@ module ewc_grant_check (
       rule7_passes++;
   endfunction
 
-  // A due grant of a starting port's second to fourth cell with six places or more, 5 cycles or more after the cell
-  // before, or 4 beside a second starting port. It passes an older port that asked when a port of the group, granted
-  // and with its link free since at least 3 cycles before the due port's last grant, had a cell waiting.
+  // A due grant of a starting port's second to fourth cell, 5 cycles after the cell before or 4 beside a second
+  // starting port, with six places held at some time from that cell's grant to this one. For the figure it passes an
+  // older port that asked when a port of the group, granted and with its link free since at least 3 cycles before
+  // the due port's last grant, had a cell waiting. For the bounds it counts against each port of the group that may
+  // have asked ahead of it: a cell in time, no grant in the cycle before, and a last grant before the due port's or
+  // the due port's link full since.
   function automatic void due_grant(int s, int p, int places);
     int gap;
     bit passed;
     gap = int'(cycle - last_grant[p]);
-    if (!started[p] || tlp_cells[p] >= STARTING_CELLS || places < 6)
+    if (!started[p] || tlp_cells[p] >= STARTING_CELLS)
       return;
-    if (gap < 4 || (gap == 4 && starting_in(s, p) == 0))
+    if (grant_places[p] < 6 && most_places[p] < 6 && places < 6)
+      return;
+    if (gap < 4 || gap > 5 || (gap == 4 && starting_in(s, p) == 0))
       return;
     due_grants++;
     passed = 0;
@@ -134,6 +145,9 @@ module ewc_grant_check (
       if (credit[s][q] !== 1'b1 && cell_log[s][q].size() > 0 && cell_log[s][q][0].sample + CELL_LAG < cycle
           && last_grant[q] + 3 <= last_grant[p] && room_lost[q] + 3 <= last_grant[p])
         passed = 1;
+      if (cell_log[s][q].size() > 0 && cell_log[s][q][0].sample + CELL_LAG <= cycle && last_grant[q] + 2 <= cycle
+          && (last_grant[q] < last_grant[p] || room_lost[p] + 3 >= last_grant[q]))
+        dues_passing[q]++;
     end
     if (passed)
       due_passes++;
@@ -154,7 +168,13 @@ module ewc_grant_check (
     if (stream_group[p] == s && room_lost[p] + 8 < last_grant[p] && cycle - last_grant[p] > worst_gap[p])
       worst_gap[p] = int'(cycle - last_grant[p]);
 
-    if (record.sop && held[s][p] !== 1'b1) begin
+    // a place is kept only after a full last cell, so the next TLP after a short one is a start
+    if (record.sop && held[s][p] === 1'b1 && short_end[p]) begin
+      kept_after_short++;
+      fail($sformatf("group %0d port %0d: next TLP taken in a place kept after a short last cell", s, p));
+    end
+
+    if (record.sop && (held[s][p] !== 1'b1 || short_end[p])) begin
       int cells;
       int slack;
       start_passes(s, p, record.eop);
@@ -184,10 +204,13 @@ module ewc_grant_check (
 
     tlp_cells[p]++;
     stream_group[p] = record.eop ? -1 : s;
+    short_end[p] = record.eop && !record.full;
     last_grant[p] = cycle;
     late_seen[p] = 0;
     most_places[p] = 0;
+    grant_places[p] = places;
     dues_seen[p] = 0;
+    dues_passing[p] = 0;
     passes_seen[p] = 0;
     lone_passes_seen[p] = 0;
   endfunction
@@ -195,8 +218,9 @@ module ewc_grant_check (
   // Bound on the grant of a port's next cell from its last grant, while its link has had room since 8 cycles
   // before that grant, or the cycle after the cell arrives if that is later. A starting port's second to fourth
   // cells take 5. Another port takes 5 with at most five places since its last grant, or 6 where a start passed it
-  // meanwhile, 6 with six places and one more for each due grant, and 7 with the lent seventh place and one more
-  // for each due grant. A port past the fourth cell of its first TLP in a place takes 6 while it has not settled.
+  // meanwhile. With six places a port that has not settled takes 6 and one more for each due grant that passes it,
+  // and a settled one 6 and one more for each due grant. With the lent seventh place it takes 7 and one more for
+  // each due grant.
   function automatic int grant_bound(int p, int s, output string kind);
     int lone;
     lone = (lone_passes_seen[p] > 0) ? 1 : 0;
@@ -208,9 +232,9 @@ module ewc_grant_check (
       kind = "not starting";
       return GRANT_GAP + ((passes_seen[p] > 0) ? 1 : 0);
     end
-    if (most_places[p] == 6 && stream_group[p] == s && started[p] && !settled[p]) begin
-      kind = "past its fourth cell, not settled";
-      return GRANT_GAP + 1 + lone;
+    if (most_places[p] == 6 && !settled[p]) begin
+      kind = $sformatf("not starting, not settled, %0d due grants passed it", dues_passing[p]);
+      return GRANT_GAP + 1 + dues_passing[p] + lone;
     end
     kind = $sformatf("not starting, %0d due grants", dues_seen[p]);
     return GRANT_GAP + most_places[p] - 5 + dues_seen[p] + lone;
@@ -224,7 +248,7 @@ module ewc_grant_check (
       if (rst_n !== 1'b1 || ready[s] !== 1'b1)
         clear(s);
       else if (valid[s] === 1'b1)
-        cell_log[s][port[s]].push_back('{sample: cycle, sop: sop[s], eop: eop[s]});
+        cell_log[s][port[s]].push_back('{sample: cycle, sop: sop[s], eop: eop[s], full: bytes[s] == 7'h7f});
     end
 
     // overdue cells, checked ahead of this cycle's credits so that a credit one cycle late is caught
@@ -296,7 +320,8 @@ module ewc_grant_check (
   end
 
   final begin
-    $display("grant check: %0d late grants, shortest credit after a cell's sample %0d cycles", late_grants, least_lag);
+    $display("grant check: %0d late grants, shortest credit after a cell's sample %0d cycles, %0d TLPs %s", late_grants,
+             least_lag, kept_after_short, "in a place kept after a short last cell");
     $display("grant check: six places in a group in %0d cycles, seven in %0d, %0d starts beside five places, %s",
              six_cycles, seven_cycles, sixth_starts, $sformatf("%0d beside six", lent_starts));
     if (lent_starts > 0)
@@ -321,6 +346,7 @@ bind ewc_top ewc_grant_check u_grant_check (
   .sop({xbar1_sop, xbar0_sop}),
   .eop({xbar1_eop, xbar0_eop}),
   .port('{xbar0_port, xbar1_port}),
+  .bytes('{xbar0_bytes, xbar1_bytes}),
   .ready({xbar1_ready, xbar0_ready}),
   .credit('{xbar0_credit, xbar1_credit}),
   .link_ready({u_port7.link_ready, u_port6.link_ready, u_port5.link_ready, u_port4.link_ready, u_port3.link_ready,
@@ -329,9 +355,9 @@ bind ewc_top ewc_grant_check u_grant_check (
 );
 
 // The read arbiter's own view of admission (rules 4 and 8), the order of its grants (rules 1, 2, 5 and 7), the
-// lent place and the starts that admission holds back. A port is starting from the grant that gives it a place
-// until its fourth cell or the end of its TLP, settled once its link was seen full since then, and parked after
-// 63 cycles of a full link.
+// place given up after a short last cell (rule 6), the lent place and the starts that admission holds back. A port
+// is starting from the grant that gives it a place until its fourth cell or the end of its TLP, settled once its
+// link was seen full since then, and parked after 63 cycles of a full link.
 module ewc_arb_check (
   input logic            clk,
   input logic            rst_n,
@@ -358,6 +384,9 @@ module ewc_arb_check (
   bit settled [8];
   bit lent [8];
   bit lent_ended [8];
+  bit six_seen [8];
+  bit short_end [8];
+  int last_bytes [8];
   int cells [8];
   int full_count [8];
   int asked [8];
@@ -373,6 +402,7 @@ module ewc_arb_check (
   int order_faults;
   int admission_faults;
   int lent_faults;
+  int keep_faults;
   int rule7_total;
   int lent_total;
   longint seven_total;
@@ -402,6 +432,8 @@ module ewc_arb_check (
         settled[p] = 0;
         lent[p] = 0;
         lent_ended[p] = 0;
+        six_seen[p] = 0;
+        short_end[p] = 0;
         cells[p] = 0;
         full_count[p] = 0;
         asked[p] = 0;
@@ -458,9 +490,11 @@ module ewc_arb_check (
 
       for (int p = 0; p < 8; p++) begin
         int gap;
+        bit six;
         bit older_asked;
         bit admitted;
         gap = int'(cycle - last_grant[p]);
+        six = six_seen[p] || places >= 6;
         older_asked = 0;
         for (int q = 0; q < 8; q++)
           if (q != p && continue_ok[q] && older[q][p])
@@ -470,12 +504,12 @@ module ewc_arb_check (
         else
           asked[p] = 0;
 
-        // rule 5: a starting port with six places or more is granted by its fifth cycle
-        if (starting[p] && holding[p] && places >= 6 && continue_ok[p] && gap >= 5 && !grant[p]) begin
+        // rule 5: six places held since its last cell, so a starting port that asks is granted by its fifth cycle
+        if (starting[p] && holding[p] && six && continue_ok[p] && gap == 5 && !grant[p]) begin
           late_total++;
           arb_due_late[g]++;
-          fail($sformatf("group %0d port %0d: starting with %0d places, %0d cycles since its last cell, %s", g, p,
-                         places, gap, "asks and is not granted"));
+          fail($sformatf("group %0d port %0d: starting with six places since its last cell and %0d now, %s", g, p,
+                         places, "asks 5 cycles after that cell and is not granted"));
         end
         if (starting[p] && continue_ok[p] && gap <= 5)
           asked_early[p] = 1;
@@ -512,9 +546,11 @@ module ewc_arb_check (
           asked_early[p] = 0;
         end else if (grant[p]) begin
           bit due;
-          due = starting[p] && places >= 6 && (gap >= 5 || (gap == 4 && starting_count >= 2));
+          due = starting[p] && six && (gap == 5 || (gap == 4 && starting_count >= 2));
 
           // rules 2 and 5
+          if (starting[p] && six && asked_early[p] && gap > arb_due_worst_gap[g])
+            arb_due_worst_gap[g] = gap;
           if (due) begin
             due_total++;
             arb_due_grants[g]++;
@@ -522,13 +558,11 @@ module ewc_arb_check (
               pass_total++;
               arb_due_passes[g]++;
             end
-            if (asked_early[p] && gap > arb_due_worst_gap[g])
-              arb_due_worst_gap[g] = gap;
           end else if (older_asked) begin
             order_faults++;
             fail($sformatf("group %0d port %0d: granted ahead of an older port that asked, %0d cycles after %s", g, p,
-                           gap, $sformatf("its last cell, %0s, %0d places", starting[p] ? "starting" : "not starting",
-                           places)));
+                           gap, $sformatf("its last cell, %0s, %0d places, %0s since that cell", starting[p] ?
+                           "starting" : "not starting", places, six ? "six" : "fewer than six")));
           end
 
           // rule 8: the lent place serves one whole TLP of at most four cells
@@ -557,8 +591,21 @@ module ewc_arb_check (
             lent_end[p] = cycle;
           end
         end
-        if (grant[p])
+
+        // rule 6: the place is given up in the cycle after a short last cell, and the next TLP starts anew
+        if (short_end[p] && ((gap == 2 && holding[p]) || (grant[p] && placed[p]))) begin
+          keep_faults++;
+          fail($sformatf("group %0d port %0d: place kept %0d cycles after a TLP whose last cell held %0d bytes", g,
+                         p, gap, last_bytes[p]));
+        end
+        if (grant[p]) begin
+          short_end[p] = head_desc[p][7] && head_desc[p][6:0] != 7'h7f;
+          last_bytes[p] = int'(head_desc[p][6:0]) + 1;
+          six_seen[p] = places >= 6;
           last_grant[p] = cycle;
+        end else begin
+          six_seen[p] = six;
+        end
 
         // settled and parked
         if (holding[p] && !ready[p] && !(grant[p] && !placed[p]))
@@ -594,8 +641,8 @@ module ewc_arb_check (
     $display("arbiter check, group %0d: %0d due grants, %0d passing an older port that asked, %0d due ports %s", g,
              due_total, pass_total, late_total, "passed over");
     $display("arbiter check, group %0d: %0d starts passed placed ports, %0d lent places, %0d cycles with seven, %s", g,
-             rule7_total, lent_total, seven_total, $sformatf("%0d order, %0d admission, %0d lent %s",
-             order_faults, admission_faults, lent_faults, "faults"));
+             rule7_total, lent_total, seven_total, $sformatf("%0d order, %0d admission, %0d lent, %0d kept place %s",
+             order_faults, admission_faults, lent_faults, keep_faults, "faults"));
     for (int p = 0; p < 8; p++)
       if (starting_worst[p] > 0 || full_worst[p] > 0)
         $display("arbiter check, group %0d port %0d: longest start held back %0d cycles beside two starting %s",

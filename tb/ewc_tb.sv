@@ -1970,10 +1970,11 @@ module ewc_tb;
   endfunction
 
   // Ports 0 to 4 take TLPs of nine cells from group 0 with ACKs 12 core cycles after each flit, each with its next
-  // TLP queued, so that they keep their places. The last cell holds 40 bytes, so the five need 0.88 of the group's
-  // reads and ask in most cycles. Port 6 gets a 2,048-byte TLP whenever the credits show all five streaming and the
-  // stream is free, and starts as the sixth, so that its second to fourth cells meet older ports that ask. Settled
-  // ports at full rate with full cells ask for one cell at a time, which seldom holds back a sixth port's cells.
+  // TLP queued. The last cell holds 40 bytes, so the five need 0.88 of the group's reads and ask in most cycles, and
+  // each gives up its place at the end of a TLP and starts the next one anew. Port 6 gets a 2,048-byte TLP whenever
+  // the credits show all five streaming and the stream is free, and starts as the sixth, so that its second to
+  // fourth cells meet older ports that ask. Settled ports at full rate with full cells ask for one cell at a time,
+  // which seldom holds back a sixth port's cells.
   task automatic six_port_directed();
     real worst;
     int worst_port;
@@ -2024,9 +2025,9 @@ module ewc_tb;
   endtask
 
   // Ports 0 to 4 as in the directed phase with 28 bytes in the last cell of each TLP, and port 6 on 2,048-byte
-  // TLPs one after another from group 0. The six then need 1.06 of the group's reads, every port is granted about
-  // once in six cycles, and a kept TLP that follows a short cell reaches the lanes with little ahead of it. No
-  // NOP may fall inside a TLP all the same.
+  // TLPs one after another from group 0. The six would need 1.06 of the group's reads. Ports 0 to 4 give up their
+  // places after each short last cell, so every one of their TLPs is a start that waits for admission beside the
+  // others, and no NOP may fall inside a TLP.
   task automatic six_port_short_cells();
     int errors_before;
     int nops_before;
