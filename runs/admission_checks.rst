@@ -1,26 +1,30 @@
 Checks of the mended admission
 ==============================
 
-The read arbiter of commit 314b091 counts starting ports in place of
-settled ones, keeps the place of every port between back-to-back TLPs of a
-group, lets a start that has asked for eight cycles pass the streaming
-ports, and lends a seventh place to a short whole TLP beside a parked port
-(Group admission, rules 3 to 8). The testbench's two bound checkers and the
-six-port run were brought into line with those rules and with the bounds of
-Cell gap.
+The read arbiter of commit a60e647 keeps a port's place between
+back-to-back TLPs of a group only when the last cell of the TLP is full, and
+keeps a starting port due for its second to fourth cells when six places
+have been held since the grant of its cell before (Group admission, rules 5
+and 6). The testbench's grant checker and the checker bound into each
+arbiter follow those rules and the bounds of Cell gap as the specification
+of commit a5372e8 gives them.
 
 Grant checker
 -------------
 
-The grant checker reads the credit pins, the partitions' ``link_ready`` and
-the places that each arbiter holds, which tell a start from the next TLP of
-a kept place. A port is starting from the grant that gives it a place until
-its fourth cell. The checker fails on eight ports streaming or eight places
-in a group, on seven unless one of them holds a TLP of at most four cells
-that was whole in the queue at its first grant, and on any start beside six
-places whose TLP is longer or not whole. The next cell of a port whose link
-has had room since 8 cycles before its last grant must come within the bound
-below of that grant, or in the cycle after the cell arrives if that is later.
+The grant checker reads the credit pins, the byte count of each cell at the
+crossbar pins, the partitions' ``link_ready`` and the places that each
+arbiter holds. A port is starting from the grant that gives it a place until
+its fourth cell. The next TLP in a kept place is not a start, but after a
+short last cell it is one, and the checker fails if the arbiter still held
+the place for it. The checker also fails on eight ports streaming or eight
+places in a group, on seven unless one of them holds a TLP of at most four
+cells that was whole in the queue at its first grant, and on any start
+beside six places whose TLP is longer or not whole.
+
+The next cell of a port whose link has had room since 8 cycles before its
+last grant must come within the bound below of that grant, or in the cycle
+after the cell arrives if that is later.
 
 .. list-table::
    :header-rows: 1
@@ -34,21 +38,28 @@ below of that grant, or in the cycle after the cell arrives if that is later.
    * - not starting
      - at most five
      - 5, or 6 where a start passed it (rule 7)
-   * - not starting, past the fourth cell of its first TLP, not settled
+   * - not starting, not settled
      - six
-     - 6
-   * - not starting
+     - 6 and one for each due grant that passes it
+   * - not starting, settled
      - six
      - 6 and one for each due grant
    * - not starting
      - seven (a lent place)
      - 7 and one for each due grant
 
-The seven-place bound follows from six older ports and the three due grants
-of the lent TLP. Due grants are the starting ports' second to fourth cells
-granted 5 cycles or more after the cell before, or 4 beside a second
-starting port. The check now runs ahead of the cycle's credits. It ran
-after them before, so a credit one cycle past its bound was never seen.
+A one-cell TLP that passes the port under rule 7 adds one more to the bounds
+with six places or seven.
+
+A due grant is a starting port's second, third or fourth cell granted 5
+cycles after the cell before, or 4 beside a second starting port, with six
+places held at some time from the grant of the cell before to this one. It
+counts against a port of the group whose next cell was in time for that
+cycle and which was not granted in the cycle before, when that port was
+granted before the due port or the due port's link has been full since.
+Against the arbiter's own requests and age order in the ``sixports`` and
+``sustained`` runs of seed 1, this count was never lower than the passes
+that the arbiter made, and higher for 2 grants of a port not settled.
 
 Arbiter checker
 ---------------
@@ -63,44 +74,116 @@ settled, parked and lent flags from the grants, the queue heads and
   places unless all six are settled, one is parked and no place is lent
 - a lent TLP takes a fifth cell, or its place outlives the cycle after its
   last grant
-- a starting port with six places or more asks 5 cycles after its last cell
-  and is not granted
+- a place is still held two cycles after the grant of a short last cell, or
+  the port's next TLP is granted in that place
+- a starting port that has seen six places since its last cell asks 5
+  cycles after that cell and is not granted
 - a placed port is granted ahead of an older one that asked, other than by
   a due grant
 - a start is granted while a placed port asks, unless it has asked for
   eight cycles, no starting port asks and the last such pass was eight or
   more cycles before
 
-It counts due grants, the passes among them, lent places, cycles with seven
-places and the starts that admission holds back beside two starting ports
-or beside six places.
+Due grants are those of the grant checker, counted from the arbiter's own
+places. A starting port's cell that first asks 6 cycles or more after the
+cell before is held to the order of rule 2. The worst gap that the due
+phase reports is taken over every second to fourth cell of a starting port
+that asked by its fifth cycle with six places since, because a due grant
+alone never has a gap above 5.
+
+The checker counts due grants, the passes among them, lent places, cycles
+with seven places and the starts that admission holds back beside two
+starting ports or beside six places.
 
 Six-port run
 ------------
 
-The directed phase failed on its own expectation of a due grant ahead of an
-older port. A due grant passes a port only when about five ports ask at
-once, and settled ports at full rate with full cells ask for one cell at a
-time. Its traffic now gives ports 0 to 4 TLPs of 1,064 bytes, nine cells
-with 40 bytes in the last, so the five need 0.88 of the group's reads and
-ask in most cycles, and port 6 a 2,048-byte TLP at most every 120 cycles,
-each of them a start. The expectation is read from the arbiter checker, which
-sees whether the older port asked. The pin count that it used before also
-counts the next TLP of a kept place as a start.
-
-The seventh phase also sends port 5 a 640-byte TLP beside the six stalled
-ports, which must wait until their links open. A new last phase, short last
-cells, runs ports 0 to 4 on 1,052-byte TLPs (28 bytes in the last cell) and
-port 6 on 2,048-byte TLPs one after another. The six then need 1.06 of the
-group's reads.
+The directed phase gives ports 0 to 4 TLPs of 1,064 bytes, nine cells with
+40 bytes in the last, so the five need 0.88 of the group's reads and ask in
+most cycles, and port 6 a 2,048-byte TLP at most every 120 cycles. Each TLP
+of ports 0 to 4 now starts anew after the short cell before it. The seventh
+phase also sends port 5 a 640-byte TLP beside the six stalled ports, which
+must wait until their links open. The last phase runs ports 0 to 4 on
+1,052-byte TLPs (28 bytes in the last cell) and port 6 on 2,048-byte TLPs
+one after another, which would need 1.06 of the group's reads.
 
 Results
 -------
 
-``make -f tools/poppy_bench.mk bench-checks`` on the RTL of commit 2edc64a,
-seeds 1 to 4, three simulations at a time. Every run other than
-``sixports`` passed on every seed with no late grant and no NOP inside a
-TLP.
+``make bench-checks`` on the RTL of commit a60e647, seeds 1 to 4, four
+simulations at a time. Nine runs pass on every seed: latency, contention,
+bound, resets, sizes, gap, cellgap, oneport and restart. The other seven
+fail on every seed, except ``sixports`` on seed 2, and on the arbiter
+checker's order check alone. The table gives the count of faults. The
+sign-off bench does not take the checkers, so its own runs of the first
+four are not affected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+   * - ``workload``
+     - 1
+     - 3
+     - 2
+     - 2
+   * - ``replay``
+     - 5
+     - 14
+     - 11
+     - 17
+   * - ``axi``
+     - 4
+     - 2
+     - 3
+     - 3
+   * - ``admission``
+     - 3
+     - 8
+     - 2
+     - 4
+   * - ``sixports``
+     - 2
+     - 0
+     - 2
+     - 4
+   * - ``sustained``
+     - 22
+     - 31
+     - 26
+     - 23
+   * - ``sixth``
+     - 21
+     - 7
+     - 15
+     - 10
+
+Every one of these 247 faults is a starting port's second to fourth cell
+whose request reached the arbiter 6 to 70 cycles after the cell before, and
+which was granted as due ahead of an older port that asked. In each of the
+60 faults of seed 2 the port's link had been full since the cell before.
+Rule 5 serves such a cell in the order of rule 2. In the arbiter ``due_ok``
+holds for any ``since`` of 4 or more while six places are held, and up to a
+``since`` of 5 (6 cycles) when six were held only earlier::
+
+  [8481.967 ns] ERROR group 1 port 1: granted ahead of an older port that asked, 6 cycles after its last cell, starting, 5 places, six since that cell
+  [5317.700 ns] ERROR group 0 port 3: granted ahead of an older port that asked, 16 cycles after its last cell, starting, 6 places, six since that cell
+
+The first line is from the ``sustained`` run and the second from
+``sixports``, both on seed 1. The RTL is left as it is. In a copy of the
+RTL whose ``due_ok`` takes six places now or since with a ``since`` of 4 at
+most, every run passed on seeds 1 to 4. Note that the Cell gap sentence on
+the due window ("or is the one cycle after its cell arrives") can be read
+as a due grant for a late cell, which is what the arbiter does.
+
+No run had a late grant, a NOP inside a TLP, or a kept place after a short
+last cell. The ``sixth`` and ``sustained`` runs sent no idle flit while a
+TLP waited, and the arbiter checker found no admission, lent or rule 5
+fault.
 
 .. list-table::
    :header-rows: 1
@@ -111,10 +194,10 @@ TLP.
      - seed 3
      - seed 4
    * - directed, due grants in the arbiter (passing an older port)
-     - 15 (7)
-     - 15 (7)
-     - 15 (7)
-     - 15 (7)
+     - 18 (4)
+     - 18 (4)
+     - 18 (4)
+     - 18 (4)
    * - directed, ports 0 to 4 worst (tx cycles a flit)
      - 8.045
      - 8.045
@@ -135,96 +218,90 @@ TLP.
      - waits
      - waits
      - waits
+   * - due phase after ACKs, due grants (passing)
+     - 4 (0)
+     - 2 (0)
+     - 4 (0)
+     - 4 (0)
    * - due phase at a reset, due grants (passing), worst gap
-     - 13 (12), 5
+     - 14 (13), 5
+     - 9 (8), 5
      - 10 (8), 5
-     - 10 (8), 5
-     - 13 (12), 5
+     - 14 (13), 5
    * - short last cells, NOPs inside a TLP
-     - 33
-     - 65
-     - 54
-     - 33
-   * - late grants (grant checker)
-     - 3
-     - 1
      - 0
-     - 3
+     - 0
+     - 0
+     - 0
+   * - short last cells, cycles with six places
+     - 2
+     - 6
+     - 2
+     - 2
    * - ``sixth`` run, port 6
      - 8.003
      - 8.000
      - 8.000
      - 8.000
    * - ``sustained`` run, test and concentrated traffic
-     - 8.000, 8.039
+     - 8.000, 8.010
      - 8.000, 8.025
      - 8.001, 8.010
      - 8.000, 8.017
+   * - ``workload`` and ``contention`` runs
+     - 8.000, 8.000
+     - 8.000, 8.000
+     - 8.000, 8.000
+     - 8.000, 8.000
 
-No idle flit went out while a TLP waited in the ``sixth`` and ``sustained``
-runs. The arbiter checker found no admission, order or lent fault in any
-run.
+Because ports 0 to 4 give up their places after every short last cell, the
+short-cells phase now holds six places for a few cycles only, and it no
+longer loads a group beyond its reads.
 
-The NOPs of the short-cells phase fall in the second to fourth cells of a
-TLP in a kept place, every grant within the bounds above. With six ports at
-1.06 of the reads each port is granted about once in 6 cycles, a 28-byte
-cell lasts one tx cycle on the lanes, and the next TLP starts behind it with
-little ahead::
-
-  [41391.009 ns] ERROR port 4: NOP at DW 96 of TLP s0 p4 #361 (1052 bytes)
-
-This is the second case that Cell gap leaves underived, and it breaks the
-rule that no NOP falls inside a TLP. It is not fixed here.
-
-The late grants are the checker's reading of two sentences of Cell gap that
-the arbiter does not keep:
-
-- A starting port's second to fourth cells come within 5 cycles. When a
-  place is given up between two of them, the arbiter no longer has six
-  places in the due cycle, serves the port in order behind five older ports
-  and grants it in 6 (17,796.8 and 42,708.2 ns on seed 1).
-- With six places "every later one within 6". A due grant of a second
-  starting port passes a port past its fourth cell that has not settled, and
-  its cell comes in 7 (17,793.3 ns on seed 1). The section's last paragraph
-  names the same case as underived.
+On the RTL of commit 314b091 the same phase placed 33 to 65 NOPs inside TLPs
+kept after a short last cell, and the grant checker found 0 to 3 late
+grants where a place was given up between two due cells or a due grant
+passed a port past its fourth cell. The arbiter of commit a60e647 and the
+bounds of commit a5372e8 answer both.
 
 Checks seen to fail
 -------------------
 
-One-line changes to copies of the RTL in the build folder, ``sixports`` on
-seed 1 with every error printed. The first change shows through the
-640-byte TLP of the seventh phase. The last one ran with a copy of the
-testbench that sends ports 5 and 7 four 512-byte TLPs each beside the six
-stalled ports.
+One-line changes to copies of ``ewc_read_arb`` in the build folder,
+``sixports`` on seed 1 with every error printed.
 
 .. list-table::
    :header-rows: 1
 
    * - change
      - what failed
-   * - the queue counts a TLP as long from six cells, so a five-cell TLP is
-       lent a place
-     - the grant checker (a start beside 6 places with a TLP of 5 cells,
-       and 7 places with none short), the arbiter checker (cell 5 of a TLP
-       in a lent place) and the seventh phase (the 640-byte TLP delivered
-       beside the stalled ports)
-   * - ``due_ok`` tied low (no due grant)
-     - the arbiter checker (88 starting ports passed over), the grant
-       checker (86 late grants, bound 5, starting), and the due and directed
-       phases
-   * - a group admits a start beside five places whatever is starting
-     - the arbiter checker (a start admitted beside 5 places, 2 starting)
-   * - a start passes streaming ports with no gap of eight cycles
-     - the arbiter checker (4 starts granted 1 to 5 cycles after the last
-       pass)
-   * - a place is lent whenever a port is parked
-     - the grant checker (8 ports streaming, 8 places) and the arbiter
-       checker (8 places, a start admitted beside 7 places)
+   * - ``six_streaming`` from five places, so due grants come with five
+       places and none since
+     - the arbiter checker (73 grants ahead of an older port with fewer
+       than six places since the cell before)
+   * - ``due_ok`` without ``six_since``, so a place given up after the cell
+       before ends the due grant
+     - the arbiter checker (a starting port with six places since and 4
+       now not granted in its fifth cycle), the grant checker (one late
+       grant, bound 5, starting) and the due phase (worst gap 6)
+   * - ``due_ok`` from the fourth cycle without a second starting port
+     - the arbiter checker (43 grants ahead of an older port) and the grant
+       checker (6 late grants, one of them bound 6 for a port not settled
+       that no due grant passed)
+   * - ``stay`` without ``ended_full``, so the place is kept after a short
+       last cell
+     - the arbiter checker (1,099 places kept after a last cell of 28 or 40
+       bytes), the grant checker (609 TLPs in such a place, 346 starts
+       beside six places, 757 late grants of starting ports) and 33 NOPs
+       inside TLPs
+
+The RTL as it stands fails the window of rule 5 (Results).
 
 Not checked
 -----------
 
 Whether a lent TLP was whole is checked at the pins only, with one cycle of
 margin seen in every run. The checkers read the place count from the
-arbiter, which the arbiter checker holds to its own flags, and a rule 6
-keep decision itself is checked only in the cell ownership model.
+arbiter, which the arbiter checker holds to its own flags. Of the rule 6
+keep decision the checkers hold only the full last cell, and a place given
+up where the rule keeps it is checked only in the cell ownership model.
