@@ -546,7 +546,12 @@ module ewc_arb_check (
           asked_early[p] = 0;
         end else if (grant[p]) begin
           bit due;
-          due = starting[p] && six && (gap == 5 || (gap == 4 && starting_count >= 2));
+          int cell_number;
+
+          // rule 5 lets cells 2 to 4 pass from the fifth cycle (the fourth beside a second starting port) while six
+          // places are held, or up to the sixth cycle when six were held since the cell before
+          due = starting[p] && (gap >= 5 || (gap == 4 && starting_count >= 2)) && (places >= 6 || (six && gap <= 6));
+          cell_number = head_desc[p][8] ? 1 : cells[p] + 1;
 
           // rules 2 and 5
           if (starting[p] && six && asked_early[p] && gap > arb_due_worst_gap[g])
@@ -560,9 +565,9 @@ module ewc_arb_check (
             end
           end else if (older_asked) begin
             order_faults++;
-            fail($sformatf("group %0d port %0d: granted ahead of an older port that asked, %0d cycles after %s", g, p,
-                           gap, $sformatf("its last cell, %0s, %0d places, %0s since that cell", starting[p] ?
-                           "starting" : "not starting", places, six ? "six" : "fewer than six")));
+            fail($sformatf("group %0d port %0d: cell %0d granted ahead of an older port that asked, %0d cycles %s", g,
+                           p, cell_number, gap, $sformatf("after the cell before, %0s, %0d places, %0s since that cell",
+                           starting[p] ? "starting" : "not starting", places, six ? "six" : "fewer than six")));
           end
 
           // rule 8: the lent place serves one whole TLP of at most four cells
