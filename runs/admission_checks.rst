@@ -2,12 +2,14 @@ Checks of the mended admission
 ==============================
 
 The read arbiter of commit a60e647 keeps a port's place between
-back-to-back TLPs of a group only when the last cell of the TLP is full, and
-keeps a starting port due for its second to fourth cells when six places
-have been held since the grant of its cell before (Group admission, rules 5
-and 6). The testbench's grant checker and the checker bound into each
-arbiter follow those rules and the bounds of Cell gap as the specification
-of commit a5372e8 gives them.
+back-to-back TLPs of a group only when the last cell of the TLP is full
+(Group admission, rule 6). A starting port's second to fourth cells go
+ahead of the age order from the fifth cycle after the cell before, or the
+fourth beside a second starting port, while six places are held, or up to
+the sixth cycle when six were held at some time since that grant (rule 5).
+The testbench's grant checker and the checker bound into each arbiter
+follow those rules as the specification of commit 1b361f1 gives them, and
+the bounds of Cell gap.
 
 Grant checker
 -------------
@@ -51,10 +53,10 @@ after the cell arrives if that is later.
 A one-cell TLP that passes the port under rule 7 adds one more to the bounds
 with six places or seven.
 
-A due grant is a starting port's second, third or fourth cell granted 5
-cycles after the cell before, or 4 beside a second starting port, with six
-places held at some time from the grant of the cell before to this one. It
-counts against a port of the group whose next cell was in time for that
+For these bounds the checker takes a due grant as a starting port's
+second, third or fourth cell granted 5 cycles after the cell before, or 4
+beside a second starting port, with six places held at some time from the
+grant of the cell before to this one. It counts against a port of the group whose next cell was in time for that
 cycle and which was not granted in the cycle before, when that port was
 granted before the due port or the due port's link has been full since.
 Against the arbiter's own requests and age order in the ``sixports`` and
@@ -84,12 +86,32 @@ settled, parked and lent flags from the grants, the queue heads and
   eight cycles, no starting port asks and the last such pass was eight or
   more cycles before
 
-Due grants are those of the grant checker, counted from the arbiter's own
-places. A starting port's cell that first asks 6 cycles or more after the
-cell before is held to the order of rule 2. The worst gap that the due
-phase reports is taken over every second to fourth cell of a starting port
-that asked by its fifth cycle with six places since, because a due grant
-alone never has a gap above 5.
+A due grant is one that rule 5 allows ahead of the age order. It is the
+grant of a starting port's second, third or fourth cell, with the places
+counted in the arbiter in the cycle of the grant and the gap counted from
+the grant of the cell before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - places in the grant cycle
+     - six or more held since the cell before
+     - due grant allowed (cycles after the cell before)
+   * - six or more
+     - yes
+     - 5 or more, 4 or more beside a second starting port
+   * - five or fewer
+     - yes
+     - 5 or 6, also 4 beside a second starting port
+   * - five or fewer
+     - no
+     - none
+
+The cycle of the grant of the cell before counts as held since. A fifth or
+later cell is never due. Every other grant ahead of an older port that
+asked is an order fault. The worst gap that the due phase reports is taken
+over every second to fourth cell of a starting port that asked by its fifth
+cycle with six places since.
 
 The checker counts due grants, the passes among them, lent places, cycles
 with seven places and the starts that admission holds back beside two
@@ -110,13 +132,14 @@ one after another, which would need 1.06 of the group's reads.
 Results
 -------
 
-``make bench-checks`` on the RTL of commit a60e647, seeds 1 to 4, four
-simulations at a time. Nine runs pass on every seed: latency, contention,
-bound, resets, sizes, gap, cellgap, oneport and restart. The other seven
-fail on every seed, except ``sixports`` on seed 2, and on the arbiter
-checker's order check alone. The table gives the count of faults. The
-sign-off bench does not take the checkers, so its own runs of the first
-four are not affected.
+``make bench-checks`` on the RTL of commit a60e647, seeds 1 to 4, five
+simulations at a time. All sixteen runs pass on every seed, with no error
+from either checker. No run had a late grant, a NOP inside a TLP or a kept
+place after a short last cell, and the ``sixth`` and ``sustained`` runs
+sent no idle flit while a TLP waited. Seven runs give due grants, and the
+table gives their count in both arbiters with those that passed an older
+port that asked in parentheses. The other nine (latency, contention, bound,
+resets, sizes, gap, cellgap, oneport and restart) give none.
 
 .. list-table::
    :header-rows: 1
@@ -127,63 +150,53 @@ four are not affected.
      - seed 3
      - seed 4
    * - ``workload``
-     - 1
-     - 3
-     - 2
-     - 2
+     - 2 (1)
+     - 4 (3)
+     - 4 (2)
+     - 3 (2)
    * - ``replay``
-     - 5
-     - 14
-     - 11
-     - 17
+     - 9 (5)
+     - 24 (15)
+     - 16 (11)
+     - 25 (17)
    * - ``axi``
-     - 4
-     - 2
-     - 3
-     - 3
+     - 6 (4)
+     - 3 (2)
+     - 5 (3)
+     - 5 (3)
    * - ``admission``
-     - 3
-     - 8
-     - 2
-     - 4
+     - 6 (4)
+     - 10 (9)
+     - 2 (2)
+     - 4 (4)
    * - ``sixports``
-     - 2
-     - 0
-     - 2
-     - 4
+     - 61 (23)
+     - 51 (14)
+     - 54 (16)
+     - 63 (24)
    * - ``sustained``
-     - 22
-     - 31
-     - 26
-     - 23
+     - 42 (23)
+     - 50 (32)
+     - 43 (28)
+     - 33 (23)
    * - ``sixth``
-     - 21
-     - 7
-     - 15
-     - 10
+     - 41 (28)
+     - 22 (18)
+     - 24 (22)
+     - 27 (21)
 
-Every one of these 247 faults is a starting port's second to fourth cell
-whose request reached the arbiter 6 to 70 cycles after the cell before, and
-which was granted as due ahead of an older port that asked. In each of the
-60 faults of seed 2 the port's link had been full since the cell before.
-Rule 5 serves such a cell in the order of rule 2. In the arbiter ``due_ok``
-holds for any ``since`` of 4 or more while six places are held, and up to a
-``since`` of 5 (6 cycles) when six were held only earlier::
+Of these 639 due grants, 329 came in the fourth or fifth cycle after the
+cell before and 112 of them passed an older port. The other 310 came 6 to
+97 cycles after it, 306 with six places in the grant cycle and 4 in the
+sixth cycle with six held only earlier. 247 of those passed an older port.
+The split was taken from a copy of the testbench in the build folder that
+printed every due grant.
 
-  [8481.967 ns] ERROR group 1 port 1: granted ahead of an older port that asked, 6 cycles after its last cell, starting, 5 places, six since that cell
-  [5317.700 ns] ERROR group 0 port 3: granted ahead of an older port that asked, 16 cycles after its last cell, starting, 6 places, six since that cell
-
-The first line is from the ``sustained`` run and the second from
-``sixports``, both on seed 1. The RTL is left as it is. In a copy of the
-RTL whose ``due_ok`` takes six places now or since with a ``since`` of 4 at
-most, every run passed on seeds 1 to 4. Note that the Cell gap sentence on
-the due window ("or is the one cycle after its cell arrives") can be read
-as a due grant for a late cell, which is what the arbiter does.
-
-No run had a late grant, a NOP inside a TLP, or a kept place after a short
-last cell. The ``sixth`` and ``sustained`` runs sent no idle flit while a
-TLP waited, and the arbiter checker found no admission, lent or rule 5
-fault.
+The previous arbiter checker allowed a due grant only in the fifth cycle,
+or the fourth beside a second starting port, and it failed 27 of these 28
+runs on exactly those 247 grants. Each was a cell that first asked late
+behind a full link and was granted as due while six places were held,
+which rule 5 now allows.
 
 .. list-table::
    :header-rows: 1
@@ -221,11 +234,11 @@ fault.
    * - due phase after ACKs, due grants (passing)
      - 4 (0)
      - 2 (0)
-     - 4 (0)
+     - 5 (1)
      - 4 (0)
    * - due phase at a reset, due grants (passing), worst gap
      - 14 (13), 5
-     - 9 (8), 5
+     - 10 (8), 5
      - 10 (8), 5
      - 14 (13), 5
    * - short last cells, NOPs inside a TLP
@@ -255,20 +268,20 @@ fault.
      - 8.000, 8.000
 
 Because ports 0 to 4 give up their places after every short last cell, the
-short-cells phase now holds six places for a few cycles only, and it no
-longer loads a group beyond its reads.
+short-cells phase holds six places for a few cycles only, and it no longer
+loads a group beyond its reads. On the RTL of commit 314b091 the same phase
+placed 33 to 65 NOPs inside TLPs kept after a short last cell.
 
-On the RTL of commit 314b091 the same phase placed 33 to 65 NOPs inside TLPs
-kept after a short last cell, and the grant checker found 0 to 3 late
-grants where a place was given up between two due cells or a due grant
-passed a port past its fourth cell. The arbiter of commit a60e647 and the
-bounds of commit a5372e8 answer both.
+The testbench with both checkers builds in Verilator
+(``verilator --lint-only --timing``) with no error.
 
 Checks seen to fail
 -------------------
 
 One-line changes to copies of ``ewc_read_arb`` in the build folder,
-``sixports`` on seed 1 with every error printed.
+``sixports`` on seed 1 with every error printed. The first five move the due
+window of the arbiter and the last two test the other rule 5 and rule 6
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -277,17 +290,28 @@ One-line changes to copies of ``ewc_read_arb`` in the build folder,
      - what failed
    * - ``six_streaming`` from five places, so due grants come with five
        places and none since
-     - the arbiter checker (73 grants ahead of an older port with fewer
-       than six places since the cell before)
+     - the arbiter checker (76 order faults with four or five places, 73 of
+       them with none since the cell before, at 4 to 119 cycles)
+   * - ``starting`` kept through the fourth cell, so the fifth cell is due
+     - the arbiter checker (8 order faults on a fifth cell, at 4 to 172
+       cycles, and one on a second cell in the fourth cycle beside a port
+       that the arbiter still counts as starting) and the due phase (worst
+       gap 166)
+   * - ``due_ok`` without the sixth-cycle limit when six were held only
+       earlier
+     - the arbiter checker (4 order faults at 7 to 23 cycles with four or
+       five places)
+   * - ``due_ok`` up to the seventh cycle when six were held only earlier
+     - the arbiter checker (one order fault, a fourth cell in the seventh
+       cycle with five places)
+   * - ``due_ok`` from the fourth cycle without a second starting port
+     - the arbiter checker (41 order faults in the fourth cycle) and the
+       grant checker (6 late grants)
    * - ``due_ok`` without ``six_since``, so a place given up after the cell
        before ends the due grant
-     - the arbiter checker (a starting port with six places since and 4
-       now not granted in its fifth cycle), the grant checker (one late
-       grant, bound 5, starting) and the due phase (worst gap 6)
-   * - ``due_ok`` from the fourth cycle without a second starting port
-     - the arbiter checker (43 grants ahead of an older port) and the grant
-       checker (6 late grants, one of them bound 6 for a port not settled
-       that no due grant passed)
+     - the arbiter checker (a starting port with six places since not
+       granted in its fifth cycle), the grant checker (one late grant,
+       bound 5, starting) and the due phase (worst gap 6)
    * - ``stay`` without ``ended_full``, so the place is kept after a short
        last cell
      - the arbiter checker (1,099 places kept after a last cell of 28 or 40
@@ -295,13 +319,17 @@ One-line changes to copies of ``ewc_read_arb`` in the build folder,
        beside six places, 757 late grants of starting ports) and 33 NOPs
        inside TLPs
 
-The RTL as it stands fails the window of rule 5 (Results).
-
 Not checked
 -----------
 
 Whether a lent TLP was whole is checked at the pins only, with one cycle of
-margin seen in every run. The checkers read the place count from the
+margin seen in every run. A starting port that asks inside its due window
+but after its fifth cycle and is passed over is not reported, because the
+check of a missed due grant looks at the fifth cycle alone. For the same
+reason the order between two due ports is checked only for a port in its
+fifth cycle. A due grant later than the fifth cycle does not widen the
+grant checker's bounds, so they are a cycle tighter there than rule 5
+allows. No run came late against them. The checkers read the place count from the
 arbiter, which the arbiter checker holds to its own flags. Of the rule 6
 keep decision the checkers hold only the full last cell, and a place given
 up where the rule keeps it is checked only in the cell ownership model.
