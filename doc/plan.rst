@@ -886,9 +886,9 @@ port takes its second, third and fourth cells within 5 cycles, and every
 later one within 6 and one more for each due grant of a second starting
 port that passes it. Two starting ports never share a due cycle. Each is
 granted in a cycle of its own, its window runs from the fourth cycle after
-its last grant to the fifth, or is the one cycle after its cell arrives,
-and two cells never arrive in one cycle, so the port in its fifth cycle
-always finds it free. Counted over the flit layout from the
+its last grant to the fifth, or opens in the cycle after its cell arrives
+when that comes later, and two cells never arrive in one cycle, so the port
+in its fifth cycle always finds it free. Counted over the flit layout from the
 worst starting DW, cell ``k + 1`` is then needed no earlier than 4, 8, 12,
 17, 21, 25 and 29 tx cycles after the start for ``k`` = 1 to 7. It is
 written no later than 3.5, 7.1, 10.6, 14.9, 19.1, 23.4 and 27.7 ns after the
