@@ -243,16 +243,103 @@ Not checked:
 ``cell_pipeline_both_streams`` takes 270 s of the 300 s limit, so it can
 fail on time on a slower or busier machine.
 
+Starting ports and lent places
+------------------------------
+
+Two cases still left a port idle with TLPs queued. Beside six ports of a
+group stalled with 16 flits outstanding, a seventh port sent only idle
+flits, because a stalled port keeps its place and rule 4 admitted no start
+while six places were held. Beside five ports with 2,048-byte TLPs, a sixth
+port with TLPs of 256 to 512 bytes sent idle flits and ran at 8.35 to 8.92
+tx cycles a flit. A port with 2,048-byte TLPs never has its next one queued
+when one ends, because the crossbar needs all 16 credits back, so it gave
+up its place at each end and came back unsettled, and rule 4 then admitted
+no sixth start. The sixth port, unsettled itself, gave up its place at the
+end of each of its own TLPs, and each of its starts waited for a cycle in
+which no streaming port asked.
+
+The arbiter of commit 314b091 counts starting ports, those in their first
+four cells since they took a place, where rule 4 counted unsettled ones,
+and admits a sixth start unless two of the five are starting (Group
+admission, rules 3 to 5). Every port keeps its place between back-to-back
+TLPs of a group, and the next TLP's first cell goes in the streaming order
+(rule 6). A start that has asked for eight cycles passes the streaming
+ports beyond their fourth cell, once in eight cycles (rule 7). A seventh
+place is lent to a whole TLP of at most four cells while six settled ports
+hold places and one of them has had a full link for 63 cycles (rule 8), for
+which the queue counts the whole TLPs of each port and those of more than
+four cells.
+
+The bench's checkers, brought into line with these rules, then gave a
+six-port phase of 1,052-byte TLPs (a last cell of 28 bytes) beside a
+2,048-byte sixth, 1.06 of the group's reads: on the RTL of commit 314b091
+it placed 33 to 65 NOPs inside TLPs on seeds 1 to 4, in the second to
+fourth cells of TLPs taken in kept places, with every grant inside its
+bound. After a short last cell the lanes finished the TLP ahead of the next
+one's first cell, which then started from one cell without a starting
+port's due grants. The RTL of commit a60e647 keeps a place only after a
+full last cell, so such a TLP is admitted as a start, and it keeps a
+starting port due for a cell when six places have been held since its
+cell before, which a place given up in between had ended. It also counts
+the queue's whole TLPs from the registered grant, which took the counters
+off the grant path where the layout of commit 314b091 missed setup by
+36.5 ps.
+
+Two intermediate forms were run and left out. Serving the kept TLP's first
+cell in the streaming order without rule 7 sent one and two idle flits in
+the sustained run's test traffic on seeds 2 and 3: a trace of group 1 showed
+port 5's start asking for 52 cycles while five streaming ports, each
+filling its link, took every cycle. Taking the admission from the cycle
+before the grant, to shorten the grant path, placed NOPs inside 144-byte
+TLPs of the cellgap run on seeds 2 to 4.
+
+Runs through ``make bench-checks`` at seeds 1 to 4 (figures by seed), on
+the RTL of commit 683a7e5 with the testbench of commit 1a4301a, which adds
+the seventh-port phase as the request stated it, a resume sweep beside it,
+and the sixth run, and on the RTL of commit a60e647 with the testbench of
+commit b903852, whose checkers follow the revised rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 683a7e5
+     - commit a60e647
+   * - seventh phase, port 5's four TLPs in 4 us
+     - 0 delivered, 496 or 497 idle flits
+     - 4 delivered at 8.000 tx cycles a flit, no idle flit
+   * - sixth run, port 6 in tx cycles a flit (idle flits)
+     - 8.681 (10), 8.547 (12), 8.453 (5), 8.351 (2)
+     - 8.003, 8.000, 8.000, 8.000 (none)
+   * - sixports sustained phase, port 6 in tx cycles a flit (idle flits)
+     - 8.531 (1), 8.681 (1), 8.853 (2), 8.921 (1)
+     - 8.011, 8.000, 8.012, 8.000 (none)
+   * - short-last-cell phase, NOPs inside TLPs
+     - not in this testbench
+     - 0, 0, 0, 0 (33 to 65 on the RTL of commit 314b091)
+   * - sustained run, test traffic, worst port (idle flits)
+     - 8.000, 8.002, 8.002, 8.001 (none), testbench of commit 1b39450
+     - 8.000, 8.000, 8.001, 8.000 (none)
+   * - sustained run, concentrated traffic, port 5 (idle flits)
+     - 8.015, 8.012, 8.020, 8.029 (none), testbench of commit 1b39450
+     - 8.010, 8.025, 8.010, 8.017 (none)
+   * - admission run, concentrated phase, port 5 in tx cycles a flit
+     - 8.188 on seed 1
+     - 8.130, 8.142, 8.133, 8.182
+   * - due phase at a reset, due grants (passing an older port)
+     - 8 (6), 9 (7), 9 (8), 8 (6), testbench of commit 1b39450
+     - 14 (13), 10 (8), 10 (8), 14 (13), worst gap 5 cycles
+
+The workload run keeps 8.000 tx cycles a flit, the latency run 15.291 ns
+of cut-through latency (14.799 ns at the directed SKP phase), and the
+oneport run 16.71 tx cycles a flit, on every seed. Every run of the bench
+checks passes on every seed, with no NOP inside a TLP, no late grant and no
+idle flit while a TLP waited (runs/admission_checks.rst).
+
 What stays open
 ---------------
 
-Rule 5's due grant fires only where five partition buffers are flushed
-together (a transmit reset of five ports); in traffic settled ports at full
-rate ask for one cell at a time and never hold five requests for it to pass
-(runs record "Testbench checks for the grant, admission, crossing and reset
-defects", Six-port cases at the read arbiter). With six ports stalled in a
-group a seventh is not admitted and sends idle flits for as long as their
-links are down. The sixth port of a group at 0.98 of its reads sends an
-occasional idle flit and runs at 8.5 to 8.9 tx cycles a flit with short
-TLPs, as the table shows. All three stand in signoff/pending under
-``bench_checks_sixports``.
+A seventh port's TLP of more than four cells beside six stalled ports of
+its group waits until one of them gives up its place, without bound while
+their links are down (review row S4). The derivation in Cell gap leaves out
+two cases that the testbench's NOP assertion alone covers (review row F14).
