@@ -34,9 +34,7 @@ set supply_pin_layer M7
 set tap_distance 25
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set timing_driven_nets 10
-# the arbiters and queues at the centre of the band asked for up to 147% of
-# the tracks there at 0.60, and the router left 1,652 markers after 14 rounds
-set place_density 0.55
+set place_density 0.60
 
 # registers held near the east-edge pins
 set east_region_width 80
