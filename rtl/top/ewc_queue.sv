@@ -84,27 +84,24 @@ module ewc_queue (
     assign occupied[p] = |count[p];
 
     // whole TLPs in the queue, and those of more than four cells. Every TLP
-    // ahead of the head's is gone, so the head's is whole while any is. The
-    // grants are counted a cycle late to keep the counts off the grant path;
-    // the port granted last cycle cannot start in this one
+    // ahead of the head's is gone, so the head's is whole while any is
     assign added = arrival & cell_desc[7];
     assign added_long = added & !cell_desc[8] & run >= 3'd4;
+    assign ended = grant[p] & head_desc[p][7];
     assign ended_long = ended & taken >= 3'd4;
     assign short_head[p] = complete != '0 && complete_long == '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        ended <= 1'b0;
         complete <= '0;
         complete_long <= '0;
         taken <= '0;
       end else begin
-        ended <= grant[p] & head_desc[p][7];
         complete <= complete + 5'(added) - 5'(ended);
         complete_long <= complete_long + 5'(added_long) - 5'(ended_long);
         if (ended) begin
           taken <= '0;
-        end else if (last_grant[p] && taken != 3'd5) begin
+        end else if (grant[p] && taken != 3'd5) begin
           taken <= taken + 3'd1;
         end
       end
