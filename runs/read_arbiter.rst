@@ -280,10 +280,12 @@ one's first cell, which then started from one cell without a starting
 port's due grants. The RTL of commit a60e647 keeps a place only after a
 full last cell, so such a TLP is admitted as a start, and it keeps a
 starting port due for a cell when six places have been held since its
-cell before, which a place given up in between had ended. It also counts
-the queue's whole TLPs from the registered grant, which took the counters
-off the grant path where the layout of commit 314b091 missed setup by
-36.5 ps.
+cell before, which a place given up in between had ended. A form that also
+counted the queue's whole TLPs from the registered grant, to take those
+counters off the grant path where the layout of commit 314b091 missed setup
+by 36.5 ps, moved the placement so that the router left 1,652 markers after
+14 rounds (and 95,691 after three at a target density of 0.55), and it was
+taken back (commit 03b810d).
 
 Two intermediate forms were run and left out. Serving the kept TLP's first
 cell in the streaming order without rule 7 sent one and two idle flits in
