@@ -8,20 +8,43 @@ const
   TAGS : 2;
   DRAINS : 8;
   NONE : 2;
-  -- stream 1 sends one-cell TLPs to port 2, or nothing
-  STREAM_1 : 1;
+  -- stream 1 sends one-cell TLPs to this port (PORTS for none)
+  STREAM_1 : 2;
   -- this port's flow on stream 0 has one credit more than a TLP takes, so
   -- that its next TLP can be queued by the last grant (PORTS for none)
   BACK_TO_BACK : 2;
+  SECOND_BACK_TO_BACK : PORTS;
   -- stream 0 may also send one-cell TLPs to this port (PORTS for none)
   SHORT_PORT : 2;
+  -- cells of port 3's TLPs on stream 0
+  FOURTH_CELLS : 1;
   -- cycles from a grant to the next of the same TLP
   GAP : 4;
+  -- a start passed over for WAIT cycles is overdue, and a group lets an
+  -- overdue start pass once in PASS cycles, eight and eight in the RTL
+  WAIT : 1;
+  PASS : 3;
+  -- 0 leaves overdue starts out
+  OVERDUE : 1;
+  -- cycles of full link that park a port, 63 in the RTL
+  PARK : 2;
+
+  -- rules that the RTL does not have, 0 here
+  -- a place is lent only beside ports that are not starting
+  LEND_ALONE : 0;
+  -- a group that lends to a port counts as able to take its TLP
+  START_ONE_GROUP : 0;
+
+  -- 0 leaves the settled flags false, which only lending and the covers read
+  SETTLED : 1;
+  -- 0 serves due cells in the age order alone
+  DUE_FIRST : 1;
 
   -- checks, each run alone to keep a run within five minutes
   CHECK_GAP : 1;
   CHECK_DRAIN : 1;
   CHECK_COUNT : 1;
+  CHECK_LENT_ALONE : 1;
 
   -- faults, 0 here
   -- head update of a first reading of the specification
@@ -30,12 +53,16 @@ const
   KEEP_PLACE : 0;
   -- starts in the age order with next cells
   START_IN_ORDER : 0;
-  -- a start beside LIMIT places whose ports are not all settled
-  ADMIT_UNSETTLED : 0;
-  -- a port that is not settled keeps its group place
-  KEEP_UNSETTLED : 0;
+  -- a start beside LIMIT places of which two are starting
+  ADMIT_STARTING : 0;
   -- the count of places follows the streaming ports and drops kept places
   DROP_KEPT_COUNT : 0;
+  -- an overdue start passes starting ports too
+  PASS_STARTING : 0;
+  -- a lent place is kept for the port's next TLP
+  KEEP_LENT : 0;
+  -- a place is lent while another one is
+  LEND_TWICE : 0;
 
 type
   group_t : 0..1;
@@ -115,13 +142,25 @@ var
   kept : array [port_t] of owner_t;
   ended : array [port_t] of boolean;
   settled : array [port_t] of boolean;
+  starting : array [port_t] of boolean;
+  lent : array [port_t] of boolean;
+  full_cycles : array [port_t] of 0..PARK;
   count : array [group_t] of 0..PORTS;
   turn : array [port_t] of group_t;
   place : array [group_t] of array [port_t] of port_t;
 
-  -- cycles since the last grant, less those lost to due grants, and 0 once
-  -- the link has been full
+  -- cycles since the last grant of a starting port, up to GAP
+  since : array [port_t] of 1..GAP;
+
+  -- overdue starts
+  waited : array [group_t] of array [port_t] of 0..WAIT;
+  pass_gap : array [group_t] of 0..PASS-1;
+
+  -- cycles since the last grant of a port with a place, less those lost to
+  -- due grants and to one pass of an overdue start, and 0 once the link has
+  -- been full
   quiet : array [port_t] of 0..GAP;
+  passed : array [port_t] of boolean;
 
   -- links and ports
   link_fill : array [port_t] of link_fill_t;
@@ -136,9 +175,9 @@ begin
     if p < 3 then
       return LONG;
     end;
-    return 1;
+    return FOURTH_CELLS;
   end;
-  if p = 2 & STREAM_1 = 1 then
+  if p = STREAM_1 then
     return 1;
   end;
   return 0;
@@ -146,7 +185,7 @@ end;
 
 function flow_credits(g : group_t; p : port_t) : credit_t;
 begin
-  if g = 0 & p = BACK_TO_BACK then
+  if g = 0 & (p = BACK_TO_BACK | p = SECOND_BACK_TO_BACK) then
     return tlp_cells(g, p) + 1;
   end;
   return tlp_cells(g, p);
@@ -293,6 +332,29 @@ begin
   return x = queue_tail[g][p];
 end;
 
+-- the queue holds the last cell of its head TLP, so the whole TLP is there.
+-- Every TLP of the model has at most two cells, so each whole one is short
+function whole_tlp(g : group_t; p : port_t) : boolean;
+var
+  x : cell_t;
+begin
+  if queue_fill[g][p] = 0 then
+    return false;
+  end;
+  x := queue_head[g][p];
+  for i : position_t do
+    if i < queue_fill[g][p] then
+      if descriptors[g][x].eop then
+        return true;
+      end;
+      if i + 1 < queue_fill[g][p] then
+        x := next_cell[g][x];
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function cells_of_flow(g : group_t; p : port_t) : 0..CELLS+2;
 var
   n : 0..CELLS+2;
@@ -366,8 +428,35 @@ begin
   return n;
 end;
 
--- admission reads the count register, as the RTL does, and the settled
--- flags of every port with a place, a port giving its place up included
+-- a port is starting only while it streams, so only in its own group
+function starters(g : group_t) : 0..PORTS;
+var
+  n : 0..PORTS;
+begin
+  n := 0;
+  for p : port_t do
+    if streaming[p] = g & starting[p] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function lent_places(g : group_t) : 0..PORTS;
+var
+  n : 0..PORTS;
+begin
+  n := 0;
+  for p : port_t do
+    if holds(g, p) & lent[p] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- admission reads the count register, as the RTL does, and the starting
+-- flags of the ports with a place
 function admits(g : group_t) : boolean;
 begin
   if count[g] < LIMIT then
@@ -375,12 +464,34 @@ begin
   elsif count[g] > LIMIT then
     return false;
   end;
+  return starters(g) <= 1 | ADMIT_STARTING = 1;
+end;
+
+function lends(g : group_t) : boolean;
+var
+  parked : boolean;
+begin
+  if count[g] != LIMIT + 1 then
+    return false;
+  end;
+  parked := false;
   for p : port_t do
-    if holds(g, p) & !settled[p] & ADMIT_UNSETTLED = 0 then
-      return false;
+    if holds(g, p) then
+      if !settled[p] then
+        return false;
+      end;
+      if lent[p] & LEND_TWICE = 0 then
+        return false;
+      end;
+      if starting[p] & LEND_ALONE = 1 then
+        return false;
+      end;
+      if full_cycles[p] = PARK then
+        parked := true;
+      end;
     end;
   end;
-  return true;
+  return parked;
 end;
 
 -- with no flow that can queue a TLP by the last grant of the one before, no
@@ -388,6 +499,57 @@ end;
 function keeps_possible() : boolean;
 begin
   return BACK_TO_BACK != PORTS | SHORT_PORT != PORTS;
+end;
+
+-- a place beyond the limit needs a port with a place that is not starting,
+-- which only a kept place gives when the limit is two or more
+function beyond_possible() : boolean;
+begin
+  return LIMIT < 2 | BACK_TO_BACK != PORTS;
+end;
+
+-- due cells need no count of cycles where no group goes beyond the limit
+function timed() : boolean;
+begin
+  return beyond_possible() & DUE_FIRST = 1;
+end;
+
+-- an overdue start passes a port with a place that is not starting, so a
+-- kept one, and only where two ports can hold places beside a start
+function passes_possible() : boolean;
+begin
+  return LIMIT >= 2 & keeps_possible();
+end;
+
+-- stream 1 sends to one port only, so group 1 never chooses between ports.
+-- It keeps no age order and no count for overdue starts, and only that port
+-- keeps a turn, since the turn decides nothing for a port that one group
+-- never holds a cell for
+function ordered(g : group_t) : boolean;
+begin
+  return g = 0;
+end;
+
+function overdue_counted(g : group_t) : boolean;
+begin
+  return g = 0 & OVERDUE = 1;
+end;
+
+function turns(p : port_t) : boolean;
+begin
+  return p = STREAM_1;
+end;
+
+-- a lent place needs LIMIT + 2 ports with TLPs of two cells
+function lends_possible() : boolean;
+var
+  long_ports : 0..PORTS;
+begin
+  long_ports := 3;
+  if PORTS = 4 & FOURTH_CELLS > 1 then
+    long_ports := 4;
+  end;
+  return beyond_possible() & long_ports >= LIMIT + 2;
 end;
 
 function kept_in(g : group_t) : boolean;
@@ -418,12 +580,14 @@ var
 begin
   for g : group_t do
     count[g] := 0;
+    pass_gap[g] := 0;
     for p : port_t do
       credit[g][p] := flow_credits(g, p);
       xbar_tag[g][p] := 0;
       queue_fill[g][p] := 0;
       undefine queue_head[g][p];
       undefine queue_tail[g][p];
+      waited[g][p] := 0;
     end;
     undefine xbar_port[g];
     xbar_left[g] := 0;
@@ -457,7 +621,12 @@ begin
     kept[p] := NONE;
     ended[p] := false;
     settled[p] := false;
+    starting[p] := false;
+    lent[p] := false;
+    full_cycles[p] := 0;
+    undefine since[p];
     undefine quiet[p];
+    undefine passed[p];
     turn[p] := p % 2;
     link_fill[p] := 0;
     undefine link[p];
@@ -469,31 +638,41 @@ end;
 -- next value from the state before the cycle
 ruleset a0 : action_t; a1 : action_t; drains : drain_t do
 rule "core cycle"
-  action_ok(0, a0) & action_ok(1, a1) & drain_ok(drains)
+  action_ok(1, a1) & action_ok(0, a0) & drain_ok(drains)
 ==>
 var
   room : array [port_t] of 0..LINK;
   full : array [port_t] of boolean;
-  choice : array [port_t] of owner_t;
   stay : array [port_t] of boolean;
   give_up : array [port_t] of boolean;
   placed : array [group_t] of array [port_t] of boolean;
   opened : array [group_t] of 0..1;
   closed : array [group_t] of 0..1;
   has_cell : array [group_t] of array [port_t] of boolean;
+  admitted : array [group_t] of boolean;
+  lending : array [group_t] of boolean;
+  start_here : array [group_t] of array [port_t] of boolean;
   freed_valid : array [group_t] of boolean;
   freed : array [group_t] of read;
   granted_valid : array [group_t] of boolean;
   granted : array [group_t] of port_t;
   new_reading : array [group_t] of read;
-  next_request : array [port_t] of boolean;
-  due : array [port_t] of boolean;
+  continue_request : array [port_t] of boolean;
   start_request : array [port_t] of boolean;
-  kept_request : array [port_t] of boolean;
+  due : array [port_t] of boolean;
+  due_first : array [port_t] of boolean;
+  overdue : array [port_t] of boolean;
   just_granted : array [port_t] of boolean;
   to_back : array [port_t] of boolean;
+  any_due : boolean;
+  any_due_first : boolean;
+  any_overdue : boolean;
+  starting_asks : boolean;
+  passing : boolean;
+  passed_over : boolean;
   due_grant : boolean;
   due_passed : array [port_t] of boolean;
+  pass_passed : array [port_t] of boolean;
   drained : array [group_t] of array [port_t] of boolean;
   pick : 0..PORTS;
   bound : 0..GAP;
@@ -522,6 +701,7 @@ begin
     full[q] := link_fill[q] = LINK & !bit(drains, q);
     just_granted[q] := false;
     due_passed[q] := false;
+    pass_passed[q] := false;
     for g : group_t do
       drained[g][q] := false;
     end;
@@ -567,7 +747,7 @@ begin
     end;
   end;
 
-  -- where each idle port would start its next TLP
+  -- cells queued or being enqueued, and admission
   for g : group_t do
     for q : port_t do
       has_cell[g][q] := queue_fill[g][q] > 0;
@@ -577,6 +757,8 @@ begin
         end;
       end;
     end;
+    admitted[g] := admits(g);
+    lending[g] := lends(g);
   end;
 
   -- a port whose last cell was granted in the cycle before keeps its place
@@ -586,19 +768,22 @@ begin
     give_up[q] := false;
     if ended[q] then
       alias g : kept[q] do
-        stay[q] := (settled[q] | KEEP_UNSETTLED = 1) & has_cell[g][q]
-          & (turn[q] = g | !(has_cell[other(g)][q] & admits(other(g))));
+        stay[q] := (!lent[q] | KEEP_LENT = 1) & has_cell[g][q]
+          & (turn[q] = g | !(has_cell[other(g)][q] & admitted[other(g)]));
         give_up[q] := !stay[q];
 
         -- a cover of a path that the run's traffic cannot take is met
         -- at once, and every other one fails the run unless reached
-        cover "place kept" !keeps_possible() | stay[q] & settled[q];
-        cover "place kept beside two others"
-          !keeps_possible() | stay[q] & places(g) = LIMIT + 1;
-        cover "settled port gives up its place" give_up[q] & settled[q];
-        cover "settled port gives up its place for its other group"
-          STREAM_1 = 0 | BACK_TO_BACK != 2 | give_up[q] & settled[q] & has_cell[g][q];
-        cover "port not settled gives up its place" give_up[q] & !settled[q];
+        cover "place kept" !keeps_possible() | stay[q];
+        cover "place kept by a port not settled"
+          !keeps_possible() | SETTLED = 0 | stay[q] & !settled[q];
+        cover "place kept beyond the limit"
+          !keeps_possible() | !beyond_possible() | stay[q] & places(g) = LIMIT + 1;
+        cover "settled port gives up its place" SETTLED = 0 | give_up[q] & settled[q];
+        cover "port not settled gives up its place" SETTLED = 0 | give_up[q] & !settled[q];
+        cover "place given up for the other group"
+          STREAM_1 = PORTS | STREAM_1 != BACK_TO_BACK | give_up[q] & has_cell[g][q] & !lent[q];
+        cover "lent place given up" !lends_possible() | give_up[q] & lent[q];
       end;
     end;
     for g : group_t do
@@ -606,14 +791,14 @@ begin
     end;
   end;
 
-  for q : port_t do
-    choice[q] := NONE;
-    if !placed[0][q] & !placed[1][q] then
-      if has_cell[turn[q]][q] & admits(turn[q]) then
-        choice[q] := turn[q];
-      elsif has_cell[other(turn[q])][q] & admits(other(turn[q])) then
-        choice[q] := other(turn[q]);
-      end;
+  -- starts, each group on its own as in the RTL. The other group counts as
+  -- able to take the TLP only when it admits a start, not when it lends
+  for g : group_t do
+    for q : port_t do
+      start_here[g][q] := !placed[0][q] & !placed[1][q] & has_cell[g][q]
+        & (admitted[g] | lending[g] & whole_tlp(g, q))
+        & (turn[q] = g | !(has_cell[other(g)][q] & (admitted[other(g)]
+             | START_ONE_GROUP = 1 & lending[other(g)] & whole_tlp(other(g), q))));
     end;
   end;
 
@@ -638,44 +823,92 @@ begin
     end;
 
     -- requests
+    any_due := false;
+    any_due_first := false;
+    any_overdue := false;
+    starting_asks := false;
+    passed_over := false;
     for q : port_t do
-      next_request[q] := streaming[q] = g & has_cell[g][q] & room[q] > 0;
-      due[q] := next_request[q] & !settled[q] & count[g] = LIMIT + 1;
-      kept_request[q] := placed[g][q] & streaming[q] != g & has_cell[g][q] & room[q] > 0;
-      start_request[q] := (choice[q] = g | kept_request[q]) & room[q] > 0;
+      continue_request[q] := placed[g][q] & has_cell[g][q] & room[q] > 0;
+      start_request[q] := start_here[g][q] & room[q] > 0;
+      due[q] := continue_request[q] & starting[q] & count[g] >= LIMIT + 1;
+      due_first[q] := false;
+      if due[q] & timed() then
+        due_first[q] := since[q] >= GAP;
+      end;
+      overdue[q] := start_request[q] & waited[g][q] = WAIT;
+      any_due := any_due | due[q];
+      any_due_first := any_due_first | due_first[q];
+      any_overdue := any_overdue | overdue[q];
+      starting_asks := starting_asks | (continue_request[q] & starting[q]);
     end;
+    passing := pass_gap[g] = PASS - 1 & any_overdue
+      & (!starting_asks | PASS_STARTING = 1);
 
-    -- due cells, then next cells, then starts, each oldest first
-    pick := oldest(g, due);
-    if pick = PORTS then
-      if START_IN_ORDER = 1 then
-        for q : port_t do
-          start_request[q] := start_request[q] | next_request[q];
-        end;
-      else
-        pick := oldest(g, next_request);
+    -- due cells, the one whose last grant is older first, then an overdue
+    -- start, then next cells, then starts, each oldest first
+    if any_due_first then
+      pick := oldest(g, due_first);
+    elsif any_due then
+      pick := oldest(g, due);
+    elsif passing then
+      pick := oldest(g, overdue);
+      for q : port_t do
+        passed_over := passed_over | continue_request[q];
+      end;
+    elsif START_IN_ORDER = 1 then
+      for q : port_t do
+        start_request[q] := start_request[q] | continue_request[q];
+      end;
+      pick := oldest(g, start_request);
+    else
+      pick := oldest(g, continue_request);
+      if pick = PORTS then
+        pick := oldest(g, start_request);
       end;
     end;
-    if pick = PORTS then
-      pick := oldest(g, start_request);
+
+    cover "overdue start passes a port" !passes_possible() | OVERDUE = 0 | passed_over;
+
+    -- overdue starts
+    if overdue_counted(g) then
+      for q : port_t do
+        if !start_here[g][q] | room[q] = 0 | pick = q then
+          waited[g][q] := 0;
+        elsif waited[g][q] < WAIT then
+          waited[g][q] := waited[g][q] + 1;
+        end;
+      end;
+      if passing & !any_due then
+        pass_gap[g] := 0;
+      elsif pass_gap[g] < PASS - 1 then
+        pass_gap[g] := pass_gap[g] + 1;
+      end;
     end;
 
     -- cell gap
     due_grant := false;
     if pick != PORTS then
       due_grant := due[pick];
-      cover "due grant beside a kept place" !keeps_possible() | due_grant & kept_in(g);
+      cover "due grant beside a kept place"
+        !keeps_possible() | !beyond_possible() | due_grant & kept_in(g);
+      cover "due grant beside a second starting port"
+        !beyond_possible() | due_grant & starters(g) = 2;
     end;
     for q : port_t do
-      if next_request[q] & pick != q & CHECK_GAP = 1 then
-        if due_grant then
-          due_passed[q] := true;
-        else
-          bound := GAP;
-          if !settled[q] & places(g) = LIMIT + 1 then
-            bound := GAP - 1;
+      if continue_request[q] & pick != q & CHECK_GAP = 1 then
+        if !isundefined(quiet[q]) then
+          if due_grant & !starting[q] then
+            due_passed[q] := true;
+          elsif passed_over & !starting[q] & !passed[q] then
+            pass_passed[q] := true;
+          else
+            bound := GAP;
+            if starting[q] & places(g) >= LIMIT + 1 & starters(g) = 1 then
+              bound := GAP - 1;
+            end;
+            assert quiet[q] = 0 | quiet[q] < bound "cell gap beyond its bound";
           end;
-          assert quiet[q] = 0 | quiet[q] < bound "cell gap beyond its bound";
         end;
       end;
     end;
@@ -702,7 +935,9 @@ begin
         end;
       end;
     end;
-    place[g] := new_place;
+    if ordered(g) then
+      place[g] := new_place;
+    end;
 
     -- grant, dequeue and enqueue
     granted_valid[g] := pick != PORTS;
@@ -742,10 +977,14 @@ begin
       end;
     end;
     if pick != PORTS then
-      cover "kept port starts a TLP of two cells"
-        BACK_TO_BACK = PORTS | kept_request[pick] & !new_reading[g].d.eop;
-      cover "kept place held through a one-cell TLP"
-        SHORT_PORT = PORTS | kept_request[pick] & new_reading[g].d.eop;
+      alias d : new_reading[g].d do
+        cover "kept port starts a TLP of two cells"
+          BACK_TO_BACK = PORTS | placed[g][pick] & streaming[pick] != g & !d.eop;
+        cover "kept place held through a one-cell TLP"
+          SHORT_PORT = PORTS | placed[g][pick] & streaming[pick] != g & d.eop;
+        cover "place lent"
+          !lends_possible() | !placed[g][pick] & !admitted[g] & !d.eop;
+      end;
     end;
     if enqueue then
       descriptors[g][w] := in_desc;
@@ -772,6 +1011,12 @@ begin
     end;
   end;
 
+  -- both groups can choose a port's first cell in one cycle, and its link
+  -- takes one cell a cycle
+  if granted_valid[0] & granted_valid[1] then
+    assert granted[0] != granted[1] "port granted by both groups in one cycle";
+  end;
+
   -- freed cells go to the free list, their data to the link, a credit back
   for g : group_t do
     if freed_valid[g] then
@@ -793,17 +1038,34 @@ begin
   -- arbiter state per port
   for q : port_t do
     if (streaming[q] != NONE | kept[q] != NONE) & full[q] then
-      settled[q] := true;
+      if SETTLED = 1 then
+        settled[q] := true;
+      end;
+      if full_cycles[q] < PARK & lends_possible() then
+        full_cycles[q] := full_cycles[q] + 1;
+      end;
+    else
+      full_cycles[q] := 0;
     end;
-    if streaming[q] != NONE then
-      if CHECK_GAP = 0 then
-        undefine quiet[q];
-      elsif full[q] then
+    if starting[q] & timed() then
+      if just_granted[q] then
+        since[q] := 1;
+      elsif since[q] < GAP then
+        since[q] := since[q] + 1;
+      end;
+    end;
+    if !isundefined(quiet[q]) then
+      if full[q] then
         quiet[q] := 0;
       elsif just_granted[q] then
         quiet[q] := 1;
-      elsif quiet[q] != 0 & quiet[q] < GAP & !due_passed[q] then
+      elsif quiet[q] != 0 & quiet[q] < GAP & !due_passed[q] & !pass_passed[q] then
         quiet[q] := quiet[q] + 1;
+      end;
+      if just_granted[q] then
+        passed[q] := false;
+      elsif pass_passed[q] then
+        passed[q] := true;
       end;
     end;
   end;
@@ -820,26 +1082,41 @@ begin
       end;
       kept[q] := NONE;
       settled[q] := false;
+      lent[q] := false;
+      full_cycles[q] := 0;
+      undefine quiet[q];
+      undefine passed[q];
     end;
     ended[q] := false;
   end;
 
   -- a start that is not its TLP's last cell takes a place, and a port that
-  -- held one keeps it, settled, through its TLP
+  -- held one keeps it through its TLP. A port is starting from the grant
+  -- that takes a place until its TLP's last cell, which in the model is
+  -- also its second
   for g : group_t do
     if granted_valid[g] then
       p := granted[g];
       if reading[g].d.sop then
-        turn[p] := other(g);
+        if turns(p) then
+          turn[p] := other(g);
+        end;
         if !placed[g][p] then
           settled[p] := false;
+          lent[p] := !admitted[g] & !reading[g].d.eop;
         end;
-        quiet[p] := 1;
-        if CHECK_GAP = 0 then
-          undefine quiet[p];
+        starting[p] := !placed[g][p] & !reading[g].d.eop;
+        if starting[p] & timed() then
+          since[p] := 1;
+        end;
+        if CHECK_GAP = 1 & !placed[g][p] & !reading[g].d.eop then
+          quiet[p] := 1;
+          passed[p] := false;
         end;
       end;
       if reading[g].d.eop then
+        starting[p] := false;
+        undefine since[p];
         if placed[g][p] then
           kept[p] := g;
           ended[p] := true;
@@ -848,7 +1125,6 @@ begin
           end;
         end;
         streaming[p] := NONE;
-        undefine quiet[p];
       else
         if !placed[g][p] | (DROP_KEPT_COUNT = 1 & streaming[p] != g) then
           opened[g] := 1;
@@ -930,22 +1206,23 @@ invariant "credits conserved"
 
 invariant "places within the limit"
   forall g : group_t do
-    places(g) <= LIMIT + 1
+    places(g) <= LIMIT + 1 + lent_places(g) & lent_places(g) <= 1
   end;
 
-invariant "one port not settled beyond the limit"
+invariant "two starting ports beside the limit"
   forall g : group_t do
-    places(g) = LIMIT + 1
-    -> forall p : port_t do
-         forall q : port_t do
-           (holds(g, p) & holds(g, q) & !settled[p] & !settled[q]) -> p = q
-         end
-       end
+    places(g) >= LIMIT + 1 -> starters(g) <= 2 + lent_places(g)
   end;
 
-invariant "kept places are settled"
+invariant "a lent place beyond the limit beside no other starting port"
+  CHECK_LENT_ALONE = 0 |
+  forall g : group_t do
+    places(g) > LIMIT + 1 -> starters(g) <= 1
+  end;
+
+invariant "a lent place ends with its TLP"
   forall p : port_t do
-    (kept[p] != NONE & !ended[p]) -> settled[p]
+    lent[p] -> (streaming[p] != NONE | ended[p])
   end;
 
 invariant "a port holds one place"
