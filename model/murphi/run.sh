@@ -102,8 +102,9 @@ check cell_pipeline_lend_alone cell_pipeline.m pass $lend LEND_ALONE=1
 check cell_pipeline_lend_four_ports cell_pipeline.m pass \
   PORTS=4 CELLS=9 DRAINS=16 STREAM_1=PORTS SHORT_PORT=PORTS FOURTH_CELLS=2 CHECK_DRAIN=0
 
-# a port with TLPs in both groups beside a lent place
-two_groups="LIMIT=1 $plain DUE_FIRST=0 CHECK_GAP=0 CHECK_LENT_ALONE=0 CHECK_DRAIN=0"
+# a port with TLPs in both groups beside a lent place, where no port can be
+# passed by an overdue start
+two_groups="LIMIT=1 $plain OVERDUE=0 DUE_FIRST=0 CHECK_GAP=0 CHECK_LENT_ALONE=0 CHECK_DRAIN=0"
 
 check cell_pipeline_two_groups cell_pipeline.m pass $two_groups
 check cell_pipeline_two_groups_one_start cell_pipeline.m pass $two_groups START_ONE_GROUP=1
