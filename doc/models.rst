@@ -44,9 +44,12 @@ The model holds these registers and tables:
      - next-cell table, descriptor table, head, tail and length per port
    * - read arbiter
      - read register, age order of the ports in each group, count of
-       places per group, per port the streaming group, the kept place, the
-       cycle after a last grant, the settled flag and the group whose turn
-       it is
+       places per group, the cycles since the group's last pass of an
+       overdue start, and per port the streaming group, the kept place,
+       the cycle after a last grant, the settled, starting and lent flags,
+       the cycles of full link, the cycles since the last grant of a
+       starting port, the cycles a start has been passed over and the group
+       whose turn it is
    * - link and port
      - the cells on the link, the TLP that the port is receiving
 
@@ -59,85 +62,233 @@ next cycle, and its data goes onto the port's link. A freed cell enters the
 free list at the end of that cycle and can be popped ahead one cycle later.
 No other stall or bypass is modelled.
 
+Group admission
+~~~~~~~~~~~~~~~
+
 Each group keeps the rules of the specification's Group admission at the
 model's size. A port holds a place in a group while it streams from it or
 keeps its place there, and the group counts its places in a register, as
-the RTL does. A port asks for a grant while its link has room, and a
-streaming port asks only while its next cell is queued or being enqueued.
-The arbiter grants the due cell of the port that is not settled when three
-places are held, else the next cell of the oldest streaming port that asks,
-else the first cell of the oldest port that asks, whether that port starts
-a TLP or keeps its place. A granted port goes to the back of the group's
-age order. A port with a place whose link is full goes to the back too, and
-it becomes settled. A port may start a TLP from a group while fewer than
-two places are held in it, or while two are held and both ports are
-settled.
+the RTL does. A port is starting from the grant that gives it a place until
+the grant of its TLP's last cell. A port asks for a grant only while its
+link has room. A port with a place asks for its next cell, or for the first
+cell of its next TLP when it keeps the place, while that cell is queued or
+being enqueued.
+
+The arbiter grants a due cell first, then an overdue start, then the cell
+of the oldest port with a place that asks, and then the first cell of the
+oldest port that asks to start. A granted port goes to the back of the
+group's age order. A port with a place whose link is full goes to the back
+too, and it becomes settled.
+
+A port may start a TLP from a group while fewer than two places are held
+in it, or while two are held and at most one of their ports is starting.
+With three places or more, the next cell of a starting port is due in every
+cycle in which it asks, and of two due ports the one last granted four or
+more cycles before goes first. A start that has been passed over for one
+cycle is overdue, and it goes ahead of the ports that are not starting when
+no starting port asks, at most once in three cycles in each group.
+
+A port is parked while its link has been full for two cycles. While three
+places are held, all by settled ports of which at least one is parked, and
+none of them is lent, a fourth place is lent to a port whose TLP is whole in
+the queue. The lent place is given up at the end of its TLP.
+
+Each group decides its starts on its own, as the RTL does. A port asks to
+start in a group that admits it or lends to it when its turn is there, or
+when its other group cannot take its TLP. The other group counts as able to
+take the TLP only when it admits a start, not when it lends.
 
 In the cycle after the grant of a TLP's last cell, a port that held a place
-keeps it if the port is settled and has a cell in the group, and its turn
-is there or its other group cannot take the TLP. Its next TLP then takes
-no new place, the port stays settled, and a one-cell TLP leaves the place
-kept. Otherwise the place is given up in that cycle, and the count drops
-at the end of it.
+keeps it if the place is not lent, the port has a cell in the group, and
+its turn is there or its other group cannot take the TLP. Its next TLP then
+needs no admission and is not starting, and a one-cell TLP leaves the place
+kept. Otherwise the place is given up in that cycle, and the count drops at
+the end of it.
 
 Size
 ~~~~
 
-The model has three ports and a limit of two places a group, which
-is the specification's five of eight scaled to three ports and the smallest
-limit at which ports with places compete. The sixth place of the
-specification is the third here. Stream 0 sends two-cell TLPs to all three
-ports, so that three ports can stream from group 0, and stream 1 sends
-single-cell TLPs to port 2 only. Each flow has credits for one TLP, as the
-specification gives 16 credits for TLPs of up to 16 cells, so group 0 has 6
-cells and group 1 has 1. A link holds one cell. The gap between two cells of
-a TLP is unbounded in the model, which includes every gap of up to three
-cycles.
+The model has three ports and a limit of two places a group, which is the
+specification's five of eight scaled to three ports and the smallest limit
+at which ports with places compete. Its other sizes follow from that limit,
+from TLPs of at most two cells and from a link of one cell, which lets a
+port take a cell at most every third cycle.
 
-With credits for one TLP no place is ever kept. The credit of a TLP's last
-cell returns in the cycle after its grant, which is the cycle that decides
-the place, so the port's next TLP cannot yet be queued. Port 2's flow on
-stream 0 (``BACK_TO_BACK``) therefore has three credits, and stream 0 may
-also send port 2 one-cell TLPs (``SHORT_PORT``), so that port 2 can keep
-its place into a TLP of either length. Group 0 then has 7 cells. Ports 0
-and 1 keep the credits of one TLP and take the places beside port 2.
+.. list-table::
+   :header-rows: 1
 
-``run.sh`` runs the model in four configurations, because stream 1 and the
-flow of port 2 together come near the limit of five minutes even without
-the cell gap check. Stream 1's single cell multiplies the states about
-thirty times.
+   * - quantity
+     - specification
+     - model
+   * - places below which a start is admitted (rule 4)
+     - 5
+     - 2, or 1 in the runs of lent places
+   * - places held under rule 4
+     - 6
+     - 3, or 2
+   * - lent place (rule 8)
+     - seventh
+     - fourth, or third
+   * - starting ports admitted beside the limit
+     - 1
+     - 1
+   * - starting window
+     - up to the fourth cell
+     - the whole TLP
+   * - due cells (rule 5)
+     - second to fourth, five cycles after the cell before
+     - second, in every cycle in which it asks
+   * - first of two due ports
+     - the one in its fifth cycle
+     - the one last granted four or more cycles before
+   * - overdue start (rule 7)
+     - asked for 8 cycles
+     - passed over for 1 cycle (``WAIT``)
+   * - passes of a group (rule 7)
+     - once in 8 cycles
+     - once in 3 cycles (``PASS``)
+   * - parked port (rule 8)
+     - link full for 63 cycles
+     - link full for 2 cycles (``PARK``)
+   * - lent TLP (rule 8)
+     - at most four cells, whole in the queue
+     - whole in the queue
+   * - credits of a flow
+     - 16 cells
+     - one TLP, one more cell for a back-to-back flow
+   * - link
+     - 17 beats
+     - one cell
+
+A TLP of the model has one cell after the first, so a port is starting for
+the whole of a TLP that took a place, and rule 5 serves its second cell, as
+it served the port that was not settled before the mended admission. A port with a place that is not
+starting is therefore always one that kept its place. Three places need such
+a port beside the two that admit a start, so at the limit of two they occur
+only with a flow that can queue its next TLP by its last grant. Every TLP of
+the model is short enough for a lent place, so the length limit of rule 8
+is not modelled.
+
+Rule 5 is scaled, as before, from five cycles after the cell before to the
+bound with one other place. The earliest request comes three cycles after
+the grant, when the link has room again, so the window of the fourth and
+fifth cycles beside a second starting port cannot be scaled down. Two due
+ports are served by their last grants instead, and the bound beside a
+second starting port is one cycle longer (Checks).
+
+Beside two ports with places a start is passed over at most twice in a row,
+because each link takes a cell only every third cycle. Rule 7 therefore acts
+at this size only with a start that is overdue after one cycle passed over.
+A group lets it pass once in three cycles, so that a port is passed at most
+once while it waits for one grant, which eight cycles ensure at full size. A
+port is parked after two cycles of full link, one more than the cycle that
+settles it.
+
+Rule 8 is checked at a limit of one place. At a limit of two, a lent place
+needs a fourth port with TLPs of two cells beside three places, one of them
+kept, and that search reached its first cell gap failure only after about
+740,000 states and 400 s. At a limit of one, two places stand for the
+specification's six and the third port takes the lent place. Ports 1 and 2
+then both have a back-to-back flow, so that both places can be held by
+ports that are not starting. Rule 4 admits a start beside one place in
+every case, so its condition on starting ports is checked only at the limit
+of two.
+
+Stream 0 sends two-cell TLPs to ports 0 to 2, and stream 1 sends single-cell
+TLPs to port 2 or to no port. Each flow has credits for one TLP, as the
+specification gives 16 credits for TLPs of up to 16 cells. With credits for
+one TLP no place is ever kept, because the credit of a TLP's last cell
+returns in the cycle after its grant, which is the cycle that decides the
+place. A back-to-back flow therefore has one credit more, and stream 0 may
+also send port 2 one-cell TLPs (``SHORT_PORT``), so that port 2 can keep its
+place into a TLP of either length. A link holds one cell. The gap between
+two cells of a TLP is unbounded in the model, which includes every gap of up
+to three cycles.
+
+Stream 1 sends to one port only, so group 1 never chooses between two
+ports. The model keeps no age order and no count of overdue starts there,
+and only port 2 keeps a turn, because the turn decides nothing for a port
+that one group never holds a cell for. These leave the reachable behaviour
+unchanged. Three settings leave out state in runs that need less.
+``SETTLED`` 0 keeps every port unsettled, which only lending and the covers
+read. ``OVERDUE`` 0 leaves rule 7 out. ``DUE_FIRST`` 0 serves due cells in
+the age order alone. Scratch runs of ``cell_pipeline_back_to_back`` and
+``cell_pipeline_lend_alone`` without the due order passed, because at this
+size the two orders differ only for a port whose link has been full since
+its last grant, which the cell gap check leaves out. The count of cycles
+since a starting port's last grant is kept only where three places can be
+held.
+
+``run.sh`` runs the model in these configurations:
 
 .. list-table::
    :header-rows: 1
 
    * - run
+     - ports, limit
      - stream 1
-     - port 2's flow on stream 0
-     - checks left out
+     - back-to-back flows
+     - left out
      - what it adds
    * - ``cell_pipeline``
-     - yes
-     - credits for one TLP
-     - drain
-     - rules 1 to 5 with both streams, and the places given up under rule 6
-   * - ``cell_pipeline_back_to_back``
-     - no
-     - three credits, TLPs of one or two cells
+     - 3, 2
+     - port 2
      - none
-     - kept places, with the cell gap and drain checks
+     - drain, settled flags
+     - rules 1 to 4 and 6 with both streams, up to two places
+   * - ``cell_pipeline_back_to_back``
+     - 3, 2
+     - none
+     - port 2, TLPs of one or two cells
+     - none
+     - kept places, three places with two starting ports, due cells,
+       overdue starts, with the cell gap and drain checks
    * - ``cell_pipeline_both_streams``
-     - yes
-     - three credits, TLPs of two cells
-     - drain, cell gap
-     - a settled port that gives up its place because its other group can
-       take its next TLP
+     - 3, 2
+     - port 2
+     - port 2, TLPs of two cells
+     - drain, cell gap, settled flags, overdue starts, due order
+     - three places with both streams, and a place given up because the
+       other group can take the next TLP
    * - ``cell_pipeline_four_ports``
-     - no
-     - credits for one TLP
+     - 4, 2
+     - none
+     - none
      - drain
-     - port 3, to which stream 0 sends single-cell TLPs, so that starts
-       that never take a place compete with the next cells of the
-       streaming ports in group 0
+     - port 3 with single-cell TLPs, so that starts that never take a place
+       compete with the next cells of the streaming ports
+   * - ``cell_pipeline_lend``
+     - 3, 1
+     - none
+     - ports 1 and 2, TLPs of two cells
+     - drain, lent port alone
+     - lent places as the RTL lends them
+   * - ``cell_pipeline_lend_alone``
+     - 3, 1
+     - none
+     - ports 1 and 2, TLPs of two cells
+     - drain
+     - lent places only beside ports that are not starting
+       (``LEND_ALONE``, not in the RTL)
+   * - ``cell_pipeline_lend_four_ports``
+     - 4, 2
+     - none
+     - port 2, TLPs of two cells
+     - drain
+     - a lent place at the limit of two, port 3 with TLPs of two cells
+   * - ``cell_pipeline_two_groups``
+     - 3, 1
+     - port 2
+     - none
+     - drain, cell gap, lent port alone, overdue starts, due order
+     - a port lent a place in one group while the other admits it
+   * - ``cell_pipeline_two_groups_one_start``
+     - 3, 1
+     - port 2
+     - none
+     - as ``cell_pipeline_two_groups``
+     - the same with the other group's lend counted (``START_ONE_GROUP``,
+       not in the RTL)
 
 Checks
 ~~~~~~
@@ -159,26 +310,38 @@ Checks
    * - each port receives every cell of each stream once and in order, and
        TLPs do not interleave on a port
      - assertion
+   * - no port is granted by both groups in one cycle
+     - assertion
    * - credits held plus cells in flight equal the flow's credits
      - invariant
    * - no write finds the free list empty, and no cell is sent without a
        credit
      - assertion
-   * - at most three places are held in a group, and of three at most one
-       port is not settled
+   * - a group holds at most LIMIT + 1 places, one more while a place is
+       lent, and at most one lent place
      - invariant
-   * - a port holds at most one place, and only a settled port keeps one
+   * - with LIMIT + 1 places or more, at most two ports that do not hold a
+       lent place are starting
+     - invariant
+   * - with a lent place beyond LIMIT + 1, the lent port is the only
+       starting port, as the specification's seven places assume
+     - invariant
+   * - a lent place is given up with its TLP
+     - invariant
+   * - a port holds at most one place
      - invariant
    * - the count of places equals the ports that hold them
      - invariant
-   * - each path of rule 6 is reached: a place kept, kept beside two
-       others, and kept into TLPs of one and two cells, a due grant beside
-       a kept place, and a place given up by a port not settled, by a
-       settled port and by a settled port for its other group
+   * - each path of rules 5 to 8 is reached: a place kept, kept by a port
+       not settled, kept beyond the limit and kept into TLPs of one and two
+       cells, a place given up by a settled port, by a port not settled and
+       for the other group, a due grant beside a kept place and beside a
+       second starting port, an overdue start that passes a port, and a
+       place lent and given up
      - cover, required in every run whose traffic allows the path
    * - each group's age order holds every port once
      - invariant
-   * - a streaming port is granted within the cell gap bound below
+   * - a port with a place is granted within the cell gap bound below
      - assertion
    * - from every reachable state the pipeline can drain, which excludes
        deadlock and livelock
@@ -188,18 +351,26 @@ Tags are counted from the next cell that the port expects, so that a flow
 whose cells have all arrived always has the same state.
 
 The cell gap bound is the specification's ``max(r, t + 5)`` at the model's
-size. Let a streaming port be granted in cycle ``t`` and ask from cycle
+size. Let a port with a place be granted in cycle ``t`` and ask from cycle
 ``r``, with its link not full in between. Its link holds the cell until the
 port takes it, so ``r`` is at least ``t + 3``, one cycle later than in the
-RTL. The other two ports of a group with three streaming are granted in
+RTL. The other two ports of a group with three places are granted in
 ``t + 1`` and ``t + 2``, but an older port whose TLP the stream is still
 writing can ask first in ``r`` and pass it once more. The model therefore
-checks that a streaming port is granted by ``max(r, t + 4)``, and the port
-that is not settled beside two other places by ``max(r, t + 3)``. A cycle
-in which a due cell passes a port is not counted against it, and a port
-whose link has been full since its last grant is not checked until it is
-granted again. The first cell of a kept port's TLP is a start, so the gap is
-counted from its grant, as for any start.
+checks that a port is granted by ``max(r, t + 4)``. A starting port that is
+the only one beside LIMIT other places is due in every cycle in which it
+asks, and it is checked against ``max(r, t + 3)``. Beside a second starting
+port the bound is ``max(r, t + 4)``, because at this size two due ports can
+first ask in one cycle, one three cycles after its grant and one whose cell
+has just arrived.
+
+A cycle in which a due cell passes a port that is not starting is not
+counted against it, and neither is the first cycle in which an overdue
+start passes it, so a second pass before its next grant counts. A starting
+port is charged every cycle in which it is passed. The first cell of a kept
+port's next TLP is counted from the last grant of the TLP before, because it
+is served in the streaming order (rule 6). A port whose link has been full
+since its last grant is not checked until it is granted again.
 
 Decisions
 ~~~~~~~~~
@@ -227,27 +398,38 @@ Writing the model required these choices, which the RTL must follow:
    full. A link of one cell also keeps a port from being granted in two
    cycles in a row.
 5. The due rule is scaled from five cycles after the cell before to the
-   bound with two streaming ports. The port that is not settled is then
-   granted ahead of the age order in every cycle in which it asks. Its TLP
-   has one cell after the first, so the limit of three due cells is never
-   reached in the model.
+   bound with one other place, so a starting port beside LIMIT other places
+   is granted ahead of the age order in every cycle in which it asks. Its
+   TLP has one cell after the first, so the limit of three due cells is
+   never reached in the model.
 6. The place is decided from the cells and the admission of the cycle
    after the last grant. The port's link has no room in that cycle, so the
    first cell of its next TLP is granted one cycle later at the earliest,
    as in the RTL, where the request is registered. A port that gives its
-   place up still counts for admission and the settled check in that
-   cycle, and it may already ask for a start in either group.
+   place up still counts for admission, for lending and for the settled
+   check in that cycle, and it may already ask for a start in either group.
+   A place can therefore be lent in the cycle in which another is given up.
 7. The free list has no bypass from push to pop. A freed cell can be
    written three cycles after its grant, which is also the earliest cycle
    in which a word sent on the returned credit reaches the writer. With as
    many cells as credits the model shows that the writer never waits. It
    was not run with a longer free path.
+8. A start's wait counts every cycle in which it asks and is not granted.
+   An overdue start passes only when no starting port asks, and a pass in a
+   cycle in which no port with a place asks still restarts the group's
+   count of cycles between passes, as in the RTL.
+9. A port counts cycles of full link only while it holds a place. The RTL
+   counts them for every port, but a port takes a place only in a cycle in
+   which its link has room, so the count is zero then in both.
 
 Results
 ~~~~~~~
 
-The figures are those of ``make model`` on the model of commit 200aafd,
-with two threads pinned to two cores.
+The figures are those of ``make model`` on commit 9468717, with two threads
+pinned to two cores of a machine that other jobs kept at a load of about 10
+on its 15 cores, so the times are longer than on a quiet machine. The cells
+of a trace may change their names between steps, because the renaming of
+symmetry reduction is not tracked.
 
 .. list-table::
    :header-rows: 1
@@ -258,69 +440,160 @@ with two threads pinned to two cores.
      - time
      - result
    * - ``cell_pipeline``
-     - 376,512
-     - 2,817,066
-     - 139 s
+     - 348,753
+     - 2,728,010
+     - 160 s
      - no error
    * - ``cell_pipeline_back_to_back``
-     - 82,274
-     - 535,235
-     - 103 s
+     - 131,170
+     - 885,781
+     - 143 s
      - no error
    * - ``cell_pipeline_both_streams``
-     - 578,872
-     - 4,381,755
-     - 270 s
+     - 401,100
+     - 3,228,652
+     - 212 s
      - no error
    * - ``cell_pipeline_four_ports``
-     - 153,740
-     - 1,404,305
-     - 131 s
+     - 175,146
+     - 1,564,892
+     - 130 s
+     - no error
+   * - ``cell_pipeline_lend``
+     - 95,558
+     - 508,928
+     - 31 s
+     - fails, cell gap beyond its bound (Findings)
+   * - ``cell_pipeline_lend_alone``
+     - 93,221
+     - 584,768
+     - 38 s
+     - no error
+   * - ``cell_pipeline_lend_four_ports``
+     - 155,881
+     - 747,819
+     - 63 s
+     - fails, a lent place beside another starting port (Findings)
+   * - ``cell_pipeline_two_groups``
+     - 8,683
+     - 32,731
+     - 3 s
+     - fails, port granted by both groups in one cycle (Findings)
+   * - ``cell_pipeline_two_groups_one_start``
+     - 497,592
+     - 3,910,080
+     - 215 s
      - no error
    * - head loaded from the next-cell table (decision 1 undone)
-     - 732
-     - 1,195
+     - 248
+     - 455
      - under 1 s
      - ownership invariant fails
    * - a granted port keeps its place in the age order
-     - 71,607
-     - 321,069
-     - 32 s
+     - 165,000
+     - 770,717
+     - 41 s
      - cell gap check fails
-   * - starts in the age order with next cells (first rule of Group
-       admission undone)
-     - 16,620
-     - 67,933
+   * - starts in the age order with next cells (rule 1 undone)
+     - 18,276
+     - 74,429
      - 7 s
      - cell gap check fails
-   * - a start beside two places whose ports are not both settled
-     - 282
-     - 382
+   * - a start beside two places whose ports are both starting
+     - 1,395
+     - 2,803
      - under 1 s
-     - settled invariant fails
-   * - a port that is not settled keeps its place
-     - 2,141
-     - 3,731
-     - under 1 s
-     - check on kept places fails
+     - starting invariant fails
    * - the count drops a kept place, count check off
-     - 6,193
-     - 14,397
-     - 2 s
-     - settled invariant fails
+     - 92,453
+     - 496,375
+     - 27 s
+     - cell gap check fails
+   * - an overdue start passes a starting port
+     - 93,701
+     - 491,876
+     - 27 s
+     - cell gap check fails
+   * - a lent place is kept
+     - 21,448
+     - 67,690
+     - 4 s
+     - check on lent places fails
+   * - a second place is lent
+     - 17,280
+     - 53,527
+     - 3 s
+     - places invariant fails
 
-Before rule 6, the model of commit f2d9d2a gave on the same machine 344,268 states in
-112 s for ``cell_pipeline``, 11,972 in 8 s for the drain check without
-stream 1 (now part of ``cell_pipeline_back_to_back``, whose traffic
-contains it) and 141,388 in 126 s for four ports. The states added in the
-first and last runs are the cycles after a last grant, which now decide a
-place. ``cell_pipeline_both_streams`` takes 270 s of the 300 s that
-``run.sh`` allows, so on a slower or busier machine it can fail on time. A
-second run on commit aa43273, whose model differs only in comments, found
-the same states in every run without a fault and took 275 s for that one.
+Three runs fail, each on a rule that the RTL of commit 314b091 has, so
+``make model`` fails until rule 8 or its RTL changes. Every fault run is
+caught by its check.
 
-A run with a fault stops at its first error, and because two threads share
-the search, the states explored and the trace found vary from run to run.
+The model of commit 2edc64a, before the mended admission, gave 376,512
+states in 139 s for ``cell_pipeline``, 82,274 in 103 s for
+``cell_pipeline_back_to_back``, 578,872 in 270 s for
+``cell_pipeline_both_streams`` and 153,740 in 131 s for
+``cell_pipeline_four_ports``, on a quieter machine and with cell renaming
+tracked. The runs with both streams now leave out the settled flags, and
+``cell_pipeline_both_streams`` also the overdue starts and the due order,
+with which its search took more than 700,000 states and 320 s. The slowest runs,
+``cell_pipeline_two_groups_one_start`` and ``cell_pipeline_both_streams``,
+take about 70% of the 300 s that ``run.sh`` allows on this machine.
+
+A run that fails stops at its first error, and because two threads share the
+search, the states explored and the trace found vary from run to run.
+
+Findings
+~~~~~~~~
+
+Lent place beside starting ports. A port is settled once its link has been
+full since it took its place, which can happen within its first four cells,
+so rule 8 can lend a place beside ports that are still starting. The bound
+that Cell gap derives for seven places assumes that the lent port is the
+only starting one. ``cell_pipeline_lend_four_ports`` fails that check in its
+twelfth cycle. Port 0 starts a two-cell TLP in cycle 2 and its link stays
+full, so it is settled and then parked. Port 2 streams a TLP and keeps its
+place for the next one. Port 1 starts beside them in cycle 9 and its link
+fills as well. In cycle 12 all three are settled and port 0 is parked, and
+port 3's whole TLP takes the lent fourth place beside ports 0 and 1, both
+still starting.
+
+``cell_pipeline_lend`` shows the effect at the limit of one place, in 17
+cycles. Ports 1 and 2 hold the two places, both settled and both starting,
+and port 1 is parked, so port 0's TLP takes the lent third place in cycle
+13. Port 1's link opens, and its second cell, last granted twelve cycles
+before, is due in cycle 16. Port 2's second cell arrives in cycle 17 and is
+due with its last grant seven cycles back. Both go ahead of port 0, whose
+second cell has been queued since cycle 13, so port 0 is granted in cycle
+18 at the earliest, five cycles after its first cell. The model's bound is
+three cycles for a lone starting port and four beside a second one. At full
+size the due cells of two settled starting ports can fall into the lent
+port's window in the same way. That is the case of three starting ports
+that rule 5 cannot serve, and the lent port's second to fourth cells can
+then come more than five cycles apart, which the derivation does not cover
+and which can place a NOP inside its TLP. With a place lent only beside
+ports that are not starting, ``cell_pipeline_lend_alone`` passes every
+check.
+
+Start in both groups. Each arbiter decides a start on its own. The group
+whose turn it is asks when it admits the start or lends to the port
+(``admit_port`` in ``ewc_read_arb``), but the other group sees it as unable
+to take the TLP whenever it does not admit (``other_full``). When the turn
+group only lends, both groups ask for the port. ``cell_pipeline_two_groups``
+fails in its eighth cycle. Ports 0 and 1 start two-cell TLPs in group 0 in
+cycles 2 and 4, and their links stay full, so both are settled and port 0
+is parked. Stream 0 writes a two-cell TLP for port 2 into group 0, whose
+turn it is, and stream 1 a one-cell TLP into group 1. In cycle 8 group 0
+lends port 2 a place and group 1, which holds no place, admits it, and both
+grant port 2. In the RTL both arbiters register the request in the same
+cycle and both can grant the port in the next. ``ewc_link_tx`` then takes
+group 0's cell and drops group 1's, whose cell has already been freed and
+its credit returned, and with a longer TLP in group 1 the port would stream
+from both groups. With the other group's lend counted as able to take the
+TLP, ``cell_pipeline_two_groups_one_start`` passes.
+
+The RTL was not changed for either finding, and neither has a testbench
+test yet.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -368,23 +641,41 @@ case. A port that lacks its cell in ``t + 1`` is the only one that can, so
 with two or more older ports another one takes ``t + 1``, and with one the
 bound is ``t + 3``.
 
-Count that drops kept places. With the count check off, the run fails in
-the seventh cycle. Port 2 starts a two-cell TLP from group 0 in cycle 2,
-and its link is full in cycle 4, so it is settled. Stream 0 then sends it a
-one-cell TLP, and port 0 starts a two-cell TLP in cycle 5. Port 2's last
-cell is granted in cycle 6, and the count drops to one while port 2 keeps
-its place for the queued one-cell TLP. In cycle 7 port 1 starts, admitted
-at a count of one, so the group holds three places and ports 0 and 1 are
-both not settled. With the correct count of two, port 1 would have waited
-until port 0 was settled. With the count check on, the same fault fails
-that check within a few hundred states.
+Start beside two starting places. Ports 0 and 1 start two-cell TLPs in
+cycles 4 and 6, and in cycle 8 port 2 is admitted beside them although both
+are still starting. The group then holds three starting ports.
 
-Unsettled port that keeps its place. Port 2 starts a two-cell TLP whose
-cells its link takes at once, so it is never settled. The first cell of its
-next TLP is written in the cycle of its last grant, and in the next cycle
-port 2 keeps its place. Only the check on kept places catches this. With
-that check off, the same run passes every other check, because the model
-does not bound how long another port waits for admission.
+Count that drops kept places. With the count check off, the run fails in
+the fifteenth cycle. Port 2 keeps its place in cycle 9 with the count
+dropped to one, and port 1 starts in cycle 12 beside port 0, which is
+starting, and port 2, which is not. Port 0's last grant in cycle 14 drops
+the count again, to two while three places are held. In cycle 15 port 1's
+second cell is no longer due, so the older port 2 goes first and port 1
+waits beyond the bound of a lone starting port. With the correct count of
+three, port 1's cell would have been due.
+
+Overdue start that passes a starting port. Port 2 keeps its place for a
+one-cell TLP, and port 1 starts beside it in cycle 10. Port 0's start is
+passed over by port 2's cell in cycle 13 and is overdue in cycle 14, the
+cycle in which port 1's second cell arrives four cycles after its first. The
+fault lets port 0 pass port 1, which is starting, so port 1 waits beyond its
+bound.
+
+Lent place that is kept. Ports 0 and 1 hold both places, settled, with
+port 0 parked, and port 2 takes the lent place in cycle 8. Its next TLP is
+queued by its last grant in cycle 11, and it keeps the lent place in cycle
+12. Only the check on lent places catches this. A group of three ports
+cannot show the harm, a seventh port that stays beyond one short TLP.
+
+Second lent place. Port 1 gives its place up in cycle 9, the cycle in which
+port 2 takes a lent place beside it (decision 6). Port 1 then asks again,
+and in cycle 12 the group holds two places, both settled, with port 0
+parked, so without the check on a lent place port 1 is lent a second one.
+
+The model of commit 2edc64a had two fault runs that the mended admission has
+made rules: a start beside two places whose ports were not both settled,
+and an unsettled port that kept its place. The first is replaced by a start
+beside two starting places, and the second by a lent place that is kept.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,20 +688,40 @@ minutes and did not finish in five. The model therefore leaves out:
 
 - streaming from group 1 and its limit, because stream 1 sends single
   cells, and in the drain check stream 1 and the turn between groups
-- stream 1 together with port 2's flow of three credits under the cell gap
-  check. That search passed 410,000 states in under three minutes with
-  about 90,000 still queued and was stopped.
+- stream 1 together with port 2's back-to-back flow under the cell gap
+  check, and in that run also overdue starts and the due order
 - a kept place in the four-port run. With one-cell TLPs to port 2 added it
   ran for nine minutes on one thread without finishing and was stopped.
+- a lent place at the limit of two beyond its first failure. The search with
+  four ports, port 2 back to back and port 3 with TLPs of two cells reached
+  810,476 states in 556 s with places lent only beside ports that are not
+  starting, and never lent one, because that needs two kept places.
+- ports that hold a place and are past their starting window without
+  having kept it, which need TLPs of more than two cells. Lending beside
+  ports that are not starting is therefore reached only with two
+  back-to-back flows at the limit of one.
+- the length limit of rule 8 and the queue's count of long TLPs, because
+  every TLP of the model is short enough
+- a place lent beside ports none of which is parked. At the limit of one,
+  three ports take at most one cell in three cycles each, so a lent place
+  never asks for more reads than the group has. At the limit of two, where
+  four ports could, the RTL's lending already fails the cell gap check for
+  the reason in Findings. A fault run of it passed every check, so there is
+  none.
+- the spacing of passes under rule 7. With three ports in a group a port is
+  passed at most once while it waits for a grant whatever the spacing, and
+  a fault run that passed in every cycle found no error.
+- the order of two due ports by their last grants, which at this size
+  agrees with the age order for every port that the cell gap check covers.
+  Scratch runs without it passed.
 - the credit rule (a TLP starts only with credits for all its cells) for
   ports 0, 1 and 3, because their flows have credits for one TLP. The
   testbench assertion on the crossbar rules covers it.
-- two cells of one flow lost together. Port 2's flow has up to three cells
-  in flight, and a tag of two values catches one lost or reordered cell,
-  not two in a row.
+- two cells of one flow lost together. A back-to-back flow has up to three
+  cells in flight, and a tag of two values catches one lost or reordered
+  cell, not two in a row.
 - TLPs longer than two cells, so the limit of three due cells is not
-  reached, and the count of cycles since the last grant that the RTL keeps
-  for the due rule is not modelled
+  reached
 - the request registers, so the arbiter sees the cells and link room of the
   same cycle, and the cycle after a grant in which the RTL blocks the port
   is covered only by the link's room
@@ -517,6 +828,9 @@ Decisions
 Results
 ~~~~~~~
 
+The figures are those of the same ``make model`` run as the cell ownership
+model's, on commit 9468717.
+
 .. list-table::
    :header-rows: 1
 
@@ -526,22 +840,22 @@ Results
      - result
    * - timer on, lossy lanes and return path
      - 909,052
-     - 10 s
+     - 11 s
      - no error
    * - timer off, lossy lanes, lossless return path
      - 458,306
-     - 4 s
+     - 6 s
      - no error
    * - slot given by the sequence number
-     - under 15,000
+     - 11,452
      - under 1 s
      - slot overwritten while outstanding
    * - NAK(AckD) dropped, timer off
-     - under 2,000
+     - 1,464
      - under 1 s
      - liveness fails
    * - messages about earlier flits after a transmit reset
-     - under 600
+     - 704
      - under 1 s
      - flit released before the partner took it
 

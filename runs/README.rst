@@ -491,9 +491,10 @@ grants for review row R4, not merged), mutants.rst (the mutant runs and the surv
 testbench's checks of the cell grants, group admission, AXI4-Lite edges,
 crossing pointer, counter snapshot and reset bound, before and after their
 fixes, the six-port cases at the read arbiter and the sustained run), read_arbiter.rst (the read arbiter that serves streaming
-ports ahead of starts and admits a sixth port, its review and model, and
-the model of rule 6), admission_checks.rst (the bench's checks of the
-mended admission and of the due window of rule 5), and
+ports ahead of starts and admits a sixth port, its review and model, the
+model of rule 6 and that of the mended admission), admission_checks.rst
+(the bench's checks of the mended admission and of the due window of rule
+5), admission_layout.rst (the top laid out with the mended admission), and
 layout_issue_fixes.rst (both levels laid out again with those fixes, and
 their sign-off), kept_places_layout.rst (both levels laid out with the kept
 places, the partition's repair after routing and the top's shift-mode

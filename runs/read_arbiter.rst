@@ -338,6 +338,67 @@ oneport run 16.71 tx cycles a flit, on every seed. Every run of the bench
 checks passes on every seed, with no NOP inside a TLP, no late grant and no
 idle flit while a TLP waited (runs/admission_checks.rst).
 
+Model of the mended admission
+-----------------------------
+
+The cell ownership model (Protocol models) was brought to the admission of
+commit 314b091: rule 4 counting starting ports, due cells for starting
+ports, a kept place for every port with its first cell served in the
+streaming order, overdue starts and lent places. A TLP of the model has two
+cells, so a port is starting for its whole TLP and only a kept place gives
+a port that is not starting. Rule 8 is checked at a limit of one place a
+group, where three ports suffice, and at the limit of two with four ports
+up to its first failure.
+
+``make model`` on commit 9468717, two threads on CPUs 11 and 12 of a loaded
+machine:
+
+.. code-block:: text
+
+   pass  cell_pipeline                        348753 states     2728010 rules   160 s
+   pass  cell_pipeline_back_to_back           131170 states      885781 rules   143 s
+   pass  cell_pipeline_both_streams           401100 states     3228652 rules   212 s
+   pass  cell_pipeline_four_ports             175146 states     1564892 rules   130 s
+   FAIL  cell_pipeline_lend                    95558 states      508928 rules    31 s  cell gap beyond its bound
+   pass  cell_pipeline_lend_alone              93221 states      584768 rules    38 s
+   FAIL  cell_pipeline_lend_four_ports        155881 states      747819 rules    63 s  invariant "a lent place beyond the limit beside no other starting port" failed
+   FAIL  cell_pipeline_two_groups               8683 states       32731 rules     3 s  port granted by both groups in one cycle
+   pass  cell_pipeline_two_groups_one_start     497592 states     3910080 rules   215 s
+   3 model check(s) failed
+
+Every fault run was caught, and the replay model passed as before. The
+three failures come from rule 8 as the RTL has it:
+
+- A place is lent beside settled ports that are still in their first four
+  cells, since a port is settled as soon as its link has been full. The
+  lent port's second cell then waited behind the due cells of two such
+  ports and came five cycles after its first, where the model bounds a lone
+  starting port to three. The bound for seven places in Cell gap assumes
+  the lent port is the only starting one. With lending only beside ports
+  that are not starting the run passed.
+- A port whose turn group only lends to it also asks to start in its other
+  group, because ``other_full`` counts admission alone. Both groups granted
+  the port in one cycle. In the RTL ``ewc_link_tx`` then drops the second
+  group's cell after it has been freed and its credit returned. With the
+  lend counted the run passed.
+
+The RTL was not changed. Two fault runs of the earlier model, a start beside
+ports not all settled and an unsettled port that keeps its place, describe
+what are now rules, and were replaced. A group that passes overdue starts
+in every cycle and a place lent beside ports none of which is parked were
+tried as faults and passed, since a group of three ports cannot show their
+harm. The slowest runs take about 70% of the limit on this machine.
+
+Not checked:
+
+- lent places at the limit of two beyond the first failure, and lending
+  beside ports that are not starting there, which needs two kept places
+- the due order of rule 5 beside a second starting port, which at the
+  model's size agrees with the age order for every port that the cell gap
+  check covers
+- the testbench. No simulation was run for this change, and neither
+  finding has a test yet.
+
 What stays open
 ---------------
 
