@@ -373,7 +373,9 @@ module ewc_arb_check (
   input logic [7:0]      other_placed,
   input logic [7:0][7:0] older,
   input logic [3:0]      stream_count,
-  input logic [7:0]      admit_port
+  input logic [7:0]      admit_port,
+  input logic [7:0]      grant_last,
+  input logic [7:0]      other_grant_last
 );
 
   import ewc_tb_pkg::*;
@@ -402,6 +404,8 @@ module ewc_arb_check (
   int order_faults;
   int admission_faults;
   int lent_faults;
+  int lent_beside_faults;
+  int double_faults;
   int keep_faults;
   int rule7_total;
   int lent_total;
@@ -476,6 +480,15 @@ module ewc_arb_check (
           starting_asks = 1;
       end
 
+      // one port granted by both groups, seen once from group 0
+      if (g == 0)
+        for (int p = 0; p < 8; p++)
+          if (grant_last[p] && other_grant_last[p]) begin
+            double_faults++;
+            arb_double_grants[p]++;
+            fail($sformatf("port %0d: granted by both groups in one cycle", p));
+          end
+
       // count of places
       if (places != int'(stream_count) && !count_reported) begin
         count_reported = 1;
@@ -527,6 +540,15 @@ module ewc_arb_check (
             lent_ended[p] = 0;
             lent_total++;
             arb_lent_starts[g]++;
+
+            // A port settles once its link has been full, which may happen within its first four cells. The
+            // bound on seven places holds only while the lent port is the one starting port, so a lend beside
+            // another is a fault.
+            if (starting_count > 0) begin
+              lent_beside_faults++;
+              arb_lent_beside_starting[g]++;
+              fail($sformatf("group %0d port %0d: place lent beside %0d starting ports", g, p, starting_count));
+            end
           end
 
           // rules 1 and 7
@@ -648,6 +670,8 @@ module ewc_arb_check (
     $display("arbiter check, group %0d: %0d starts passed placed ports, %0d lent places, %0d cycles with seven, %s", g,
              rule7_total, lent_total, seven_total, $sformatf("%0d order, %0d admission, %0d lent, %0d kept place %s",
              order_faults, admission_faults, lent_faults, keep_faults, "faults"));
+    $display("arbiter check, group %0d: %0d places lent beside a starting port, %0d ports granted by both groups",
+             g, lent_beside_faults, double_faults);
     for (int p = 0; p < 8; p++)
       if (starting_worst[p] > 0 || full_worst[p] > 0)
         $display("arbiter check, group %0d port %0d: longest start held back %0d cycles beside two starting %s",
@@ -671,5 +695,7 @@ bind ewc_read_arb ewc_arb_check u_arb_check (
   .other_placed(other_placed),
   .older(older),
   .stream_count(stream_count),
-  .admit_port(admit_port)
+  .admit_port(admit_port),
+  .grant_last(grant_last),
+  .other_grant_last(other_grant_last)
 );

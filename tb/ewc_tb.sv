@@ -254,7 +254,8 @@ module ewc_tb;
 
   // traffic feeders
   typedef enum int {FEED_NONE, FEED_WORKLOAD, FEED_LONG, FEED_SHORT20, FEED_SHORT144, FEED_SIZES, FEED_RANDOM,
-                    FEED_HALF, FEED_ONE_CELL, FEED_UP_TO_HALF, FEED_TWO_TO_FOUR, FEED_NINE_CELLS} feed_e;
+                    FEED_HALF, FEED_ONE_CELL, FEED_UP_TO_HALF, FEED_TWO_TO_FOUR, FEED_NINE_CELLS,
+                    FEED_FIVE_CELLS} feed_e;
   feed_e feed_mode [2][8];
   int feed_gap [2][8];
   int feed_depth = 2;
@@ -274,6 +275,7 @@ module ewc_tb;
       FEED_UP_TO_HALF: return 256 << $urandom_range(0, 2);
       FEED_TWO_TO_FOUR: return 128 * $urandom_range(2, 4);
       FEED_NINE_CELLS: return nine_cell_bytes;
+      FEED_FIVE_CELLS: return 600;
       FEED_SIZES: begin
         int size;
         size = size_list[size_index[s][p] % size_list.size()];
@@ -2561,6 +2563,250 @@ module ewc_tb;
     $display("six ports, sustained: %0d errors", errors - errors_before);
   endtask
 
+  // a place lent beside starting ports, and a seventh port that both groups start in one cycle
+  task automatic run_lending();
+    for (int p = 0; p < 8; p++) begin
+      partner[p].ack_delay = 12;
+      partner[p].ack_spread = 0;
+    end
+    lend_starting();
+    lend_two_groups();
+    for (int p = 0; p < 8; p++)
+      $display("port %0d: %0d idle flits while a TLP waited", p, partner[p].idle_waiting);
+  endtask
+
+  localparam int LEND_TRIALS = 13;
+  localparam int LEND_LEAD = 48;
+  localparam int LEND_STEP = 4;
+  localparam int LEND_STREAM_LEAD = 16;
+  localparam int LEND_WATCH_CYCLES = 300;
+  localparam int LEND_CELL_GAP = 5;
+  localparam int BOTH_TRIALS = 6;
+
+  // ports held with their links full, with ACKs and the replay timer off
+  task automatic lend_hold(input logic [7:0] ports);
+    for (int p = 0; p < 8; p++)
+      if (ports[p]) begin
+        set_port(p, 0, 256, 1);
+        partner[p].ack_enable = 0;
+      end
+  endtask
+
+  // every link open and every TLP out
+  task automatic lend_open(input string phase);
+    realtime start;
+    feed_stop();
+    for (int p = 0; p < 8; p++) begin
+      partner[p].ack_enable = 1;
+      partner[p].schedule(0, partner[p].highest);
+      set_port(p, 64, 256, 1);
+    end
+    start = $realtime;
+    while (gen[0].queued() > 0 || gen[0].current != null || gen[1].queued() > 0 || gen[1].current != null
+           || board.leftovers(0) > 0) begin
+      @(posedge core_clk);
+      if ($realtime - start > 1500.0) begin
+        fail($sformatf("%s: TLPs left 1500 ns after the links opened", phase));
+        void'(board.leftovers(1));
+        break;
+      end
+    end
+  endtask
+
+  task automatic lend_release(input logic [7:0] ports);
+    for (int p = 0; p < 8; p++)
+      if (ports[p])
+        partner[p].schedule(0, partner[p].highest);
+  endtask
+
+  // Ports 0 to 3 take 1,024-byte TLPs and stop inside them, so they hold places in group 0 and are parked. Two
+  // such TLPs fit in a port's 16 credits, so the next one is queued when a TLP ends and the place is kept.
+  // Ports 4 and 6 take TLPs of five cells with a short last cell, so every TLP of theirs is a start. Each ACK lets
+  // a port run 16 flits further before it stops again. Where port 4 or 6 stops within its first four cells, its
+  // full link settles it while it is still starting. Port 5 then gets a whole 512-byte TLP, which only a lent
+  // place can take. Ports 4 and 6 are released from 48 cycles before that TLP to the same cycle, so that their
+  // due cells meet port 5's, and ports 1 to 3 are released 16 cycles before it, so that they ask in the streaming
+  // order while port 5's cells are granted. Port 0 stays parked and keeps the lend open.
+  task automatic lend_starting();
+    int errors_before;
+    int lent_trials;
+    int beside_trials;
+    int late_trials;
+    bit stalled;
+    errors_before = errors;
+    arb_figures_clear();
+    grant_order_clear();
+    lend_hold(8'h5F);
+    for (int p = 0; p < 4; p++)
+      feed_set(0, p, FEED_HALF, 0);
+    ports_stalled(8'h0F, 3000.0, stalled);
+    for (int p = 0; p < 4; p++)
+      assert (streaming_group[p] == 0)
+      else fail($sformatf("lending, starting ports: port %0d stalled with no place in group 0", p));
+    feed_set(0, 4, FEED_FIVE_CELLS, 0);
+    feed_set(0, 6, FEED_FIVE_CELLS, 0);
+
+    lent_trials = 0;
+    beside_trials = 0;
+    late_trials = 0;
+    for (int trial = 0; trial < LEND_TRIALS; trial++) begin
+      int offset;
+      int starting;
+      int lent_before;
+      int beside_before;
+      int delivered;
+      int worst;
+      longint grants [$];
+      realtime start;
+      offset = LEND_STEP * trial - LEND_LEAD;
+      ports_stalled(8'h5E, 1500.0, stalled);
+      #100.0;
+      starting = 0;
+      for (int p = 4; p <= 6; p += 2)
+        if (starting_port(0, p))
+          starting++;
+      lent_before = arb_lent_starts[0];
+      beside_before = arb_lent_beside_starting[0];
+      delivered = board.delivered[5];
+      grants.delete();
+      fork
+        begin
+          for (int cycle = -LEND_LEAD; cycle <= 0; cycle++) begin
+            if (cycle == offset)
+              lend_release(8'h50);
+            if (cycle == -LEND_STREAM_LEAD)
+              lend_release(8'h0E);
+            if (cycle == 0)
+              gen[0].push(new_tlp(0, 5, 512, 0));
+            else
+              @(posedge core_clk);
+          end
+        end
+        begin
+          repeat (LEND_WATCH_CYCLES) begin
+            @(posedge core_clk);
+            if (xbar_credit[0][5] === 1'b1)
+              grants.push_back(core_cycle);
+          end
+        end
+      join
+      start = $realtime;
+      while (board.delivered[5] == delivered && $realtime - start < 1000.0)
+        @(posedge core_clk);
+
+      worst = 0;
+      for (int i = 1; i < grants.size(); i++)
+        if (grants[i] - grants[i - 1] > worst)
+          worst = int'(grants[i] - grants[i - 1]);
+      if (arb_lent_starts[0] > lent_before)
+        lent_trials++;
+      if (arb_lent_beside_starting[0] > beside_before)
+        beside_trials++;
+      if (worst > LEND_CELL_GAP)
+        late_trials++;
+      $display("lending, starting ports: ACKs to ports 4 and 6 %0d cycles after port 5's TLP, %0d of them starting %s", offset,
+               starting, $sformatf("when stopped, %0s, %0d cells granted, worst gap %0d cycles, delivered %0d of 1",
+               (arb_lent_beside_starting[0] > beside_before) ? "lent beside a starting port" :
+               (arb_lent_starts[0] > lent_before) ? "lent" : "not lent", grants.size(), worst,
+               board.delivered[5] - delivered));
+      assert (grants.size() == 4 && worst <= LEND_CELL_GAP)
+      else fail($sformatf("lending, starting ports: port 5's cells granted %0d of 4, %0d cycles apart at most %s",
+                          grants.size(), worst, $sformatf("with ACKs %0d cycles after its TLP (bound %0d)", offset,
+                          LEND_CELL_GAP)));
+      assert (board.delivered[5] - delivered == 1)
+      else fail($sformatf("lending, starting ports: port 5's TLP not delivered with ACKs %0d cycles after it", offset));
+    end
+
+    $display("lending, starting ports: %0d trials, %0d lent, %0d lent beside a starting port, %0d with a cell %s",
+             LEND_TRIALS, lent_trials, beside_trials, late_trials, $sformatf("of port 5 more than %0d cycles late",
+             LEND_CELL_GAP));
+    $display("lending, starting ports: %0d due grants, %0d due ports passed over, worst due gap %0d cycles",
+             arb_due_grants[0], arb_due_late[0], arb_due_worst_gap[0]);
+    $display("FIGURE lend_beside_starting_trials %0d", beside_trials);
+    assert (arb_check_bound && beside_trials > 0)
+    else fail("lending, starting ports: no place lent beside a starting port, so the case was not reached");
+    lend_open("lending, starting ports");
+    $display("lending, starting ports: %0d errors", errors - errors_before);
+  endtask
+
+  // Port 5 takes a TLP from group 1 beside the six stalled ports of group 0, which passes its turn to group 0.
+  // While it streams, a 512-byte TLP for it is queued in each group. The group 1 TLP ends in a short cell, so
+  // its place is given up, group 0 can only lend, and group 1 takes group 0 for full. The first TLP takes 300 to
+  // 1,700 bytes, so its end falls before and after the group 0 TLP is whole.
+  task automatic lend_two_groups();
+    int sizes [3] = '{2048, 1400, 2048};
+    int errors_before;
+    int reached;
+    int trials;
+    bit stalled;
+    errors_before = errors;
+    arb_figures_clear();
+    grant_order_clear();
+    lend_hold(8'h5F);
+    for (int k = 0; k < 3; k++)
+      for (int p = 0; p < 7; p++)
+        if (p != 5)
+          gen[0].push(new_tlp(0, p, sizes[k], 0));
+    ports_stalled(8'h5F, 3000.0, stalled);
+    #100.0;
+    for (int p = 0; p < 7; p++)
+      if (p != 5)
+        assert (streaming_group[p] == 0)
+        else fail($sformatf("lending, two groups: port %0d stalled with no place in group 0", p));
+
+    reached = 0;
+    trials = 0;
+    for (int trial = 0; trial < BOTH_TRIALS; trial++) begin
+      int size;
+      int delivered;
+      int both;
+      int lent_before;
+      realtime start;
+      trials++;
+      size = 300 + 280 * trial;
+      delivered = board.delivered[5];
+      lent_before = arb_lent_starts[0];
+      both = 0;
+      gen[1].push(new_tlp(1, 5, size, 0));
+      start = $realtime;
+      while (streaming_group[5] != 1 && $realtime - start < 500.0)
+        @(posedge core_clk);
+      gen[0].push(new_tlp(0, 5, 512, 0));
+      gen[1].push(new_tlp(1, 5, 512, 0));
+
+      start = $realtime;
+      while (board.delivered[5] - delivered < 3 && $realtime - start < 1000.0) begin
+        @(posedge core_clk);
+        if (xbar_credit[0][5] === 1'b1 && xbar_credit[1][5] === 1'b1)
+          both++;
+      end
+      if (both > 0)
+        reached++;
+      $display("lending, two groups: first TLP of %0d bytes, port 5 granted by both groups in %0d cycles, %s", size,
+               both, $sformatf("%0d places lent, delivered %0d of 3", arb_lent_starts[0] - lent_before,
+               board.delivered[5] - delivered));
+      assert (both == 0)
+      else fail($sformatf("lending, two groups: port 5 granted by both groups in %0d cycles after a TLP of %0d bytes",
+                          both, size));
+      assert (board.delivered[5] - delivered == 3)
+      else fail($sformatf("lending, two groups: port 5 delivered %0d of 3 TLPs after a TLP of %0d bytes",
+                          board.delivered[5] - delivered, size));
+
+      // a lost cell leaves port 5's partition out of step with the scoreboard, so later trials would show nothing new
+      if (both > 0)
+        break;
+    end
+
+    $display("lending, two groups: %0d trials, %0d with port 5 granted by both groups in one cycle", trials,
+             reached);
+    $display("FIGURE lend_two_groups_trials %0d", reached);
+    assert (arb_check_bound)
+    else fail("lending, two groups: the read arbiter checker is not bound");
+    lend_open("lending, two groups");
+    drain(1500.0);
+    $display("lending, two groups: %0d errors", errors - errors_before);
+  endtask
+
   // one port alone with 20-byte TLPs from both streams, over a steady window of 8 us
   task automatic run_oneport();
     real cycles;
@@ -3148,6 +3394,7 @@ module ewc_tb;
       "sustained": run_limit = 60000.0;
       "oneport": run_limit = 15000.0;
       "restart": run_limit = 150000.0;
+      "lending": run_limit = 20000.0;
       default: run_limit = 12000.0;
     endcase
 
@@ -3168,6 +3415,7 @@ module ewc_tb;
       "sixth": run_sixth();
       "sustained": run_sustained();
       "oneport": run_oneport();
+      "lending": run_lending();
       "restart": restart_sweep(restart_trial_count);
       default: fail($sformatf("no run named %s", test_name));
     endcase
