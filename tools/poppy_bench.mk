@@ -7,10 +7,11 @@ BENCH_OUT ?= build/bench_checks
 BENCH_CPUS ?= $(or $(CHECK_CPUS),0-3)
 BENCH_CHECKERS = tb/ewc_grant_check.sv tb/ewc_gray_check.sv
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
-# runs beyond the sign-off bench's twelve: its mutants do not take sixports
-# or sixth while they fail, sustained alone takes longer than its 40 seconds,
-# and the 4,000 restarts of restart would add 20 to 30 seconds to every mutant
-BENCH_RUNS += sixports sustained sixth restart
+# runs beyond the sign-off bench's twelve: its mutants do not take sixports,
+# sixth or lending while they fail, sustained alone takes longer than its 40
+# seconds, and the 4,000 restarts of restart would add 20 to 30 seconds to
+# every mutant
+BENCH_RUNS += sixports sustained sixth restart lending
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 cells = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
