@@ -15,7 +15,7 @@ open until its test or run has passed. The status column gives the result of
 the testbench runs on the RTL, as the sign-off command's bench check ran them,
 and of the Murphi models, and of the four-state reset simulation for R9.
 
-Rows F1 to F14 are faults that testbench runs and reading found after the
+Rows F1 to F16 are faults that testbench runs and reading found after the
 RTL was written. The revision of the read arbiter that fixes F8 and F9 had a
 review of its own, which worked cases through the RTL in simulation, and
 its findings stand in rows S4 and F9 and in the runs record "Read arbiter".
@@ -500,6 +500,31 @@ model and the replay model (Jesi-EWC protocol models).
      - open for the two cases: no run places a NOP inside a TLP on four
        seeds; the short-last-cell phase placed 33 to 65 NOPs before the
        mend and none after
+   * - F15
+     - A place is lent (Group admission, rule 8) beside settled ports that
+       are still starting, since a port is settled as soon as its link has
+       been full. The lent port's second cell then waits behind the due
+       cells of two starting ports, and the bound for seven places assumes
+       the lent port is the only starting one.
+     - serious
+     - A place is to be lent only while no port of the group is starting.
+       Not yet in the RTL.
+     - cell ownership model, runs cell_pipeline_lend and
+       cell_pipeline_lend_four_ports
+     - open: both runs fail on the RTL of commit 03b810d, and a form of the
+       model that lends only beside ports that are not starting passes
+   * - F16
+     - A port whose turn group can only lend it a place also asks to start
+       in its other group, which sees the turn group as full, so both
+       groups can grant it in one cycle. The link register keeps one cell
+       and drops the other after it has been freed and its credit
+       returned, and a TLP loses a cell.
+     - serious
+     - A place is to be lent only to a port with no TLP in its other group,
+       or the other group is to count the lend. Not yet in the RTL.
+     - cell ownership model, run cell_pipeline_two_groups
+     - open: the run fails on the RTL of commit 03b810d, and a form of the
+       model that counts the other group's lend passes
    * - C1
      - The clock budget of the closure outline gave the trunk 380 ps, below
        any trunk built. The farthest partition clock pin lies about 818 um

@@ -11,9 +11,8 @@ register is given in the Jesi-EWC interface, and the sizes and margins are
 derived in the Jesi-EWC specification.
 
 The design is not signed off. Both levels are routed to GDS on the closure
-outline. The partition misses sign-off by 1.2 ps of input hold at FF and a
-shift-mode port constraint, and the top misses it on the items listed under
-Open items. Every timing figure
+outline. The partition passes its whole sign-off run, and the top misses
+sign-off on the items listed under Open items. Every timing figure
 rests on the typical-only SRAM models and is an estimate.
 
 Outline and pins
@@ -348,7 +347,7 @@ Open items
 The items below stand in the pending list of the sign-off configuration or
 as open rows of the Jesi-EWC design review. Each may change the views or a
 figure on this page. The figures come from the routed build of commit
-f63d2ca, and those of the top's timing from that of commit 68c99ad.
+03b810d unless the row names another.
 
 .. list-table::
    :header-rows: 1
@@ -356,41 +355,39 @@ f63d2ca, and those of the top's timing from that of commit 68c99ad.
    * - item
      - state
    * - core clock through the hierarchy
-     - ``core_clk`` reaches the partitions' registers 489.5 to 614.8 ps
-       after the pin at SS, but the top's own registers behind the link
-       slice gates up to 786.5 ps, against 645 ps. The spread through the
-       hierarchy is 386.8 ps at SS and 269.2 ps at FF against 120 ps, and
-       ``cfg_clk`` reaches 778.4 ps against 765 ps (review row C1). These
+     - ``core_clk`` reaches the top's registers 314.4 to 709.3 ps after the
+       pin at SS, against 645 ps, the late ones the gated link registers
+       behind the taps round the SRAM groups. The spread through the
+       hierarchy is 325.3 ps at SS against 120 ps, and ``cfg_clk`` reaches
+       712.6 ps against 765 ps (review row C1). These
        figures rest on the flow's own extraction. The sign-off extraction
        reads the wide clock trunk at least-width resistance and places the
-       partition pins about 90 ps later, so an integrator who extracts the
-       same way should expect the later figures.
+       registers about 90 ps later, so an integrator who extracts the same
+       way should expect the later figures.
    * - top setup and hold
-     - The sign-off command's slack check misses setup by 61.3 ps at SS on
-       1,199 crossbar inputs, hold by 7.3 ps at SS, 19.0 ps at TT and
-       33.4 ps at FF, and shift-mode hold by up to 59.1 ps at FF, every miss on a crossbar
-       input into its ingress register (review rows F7 and C4). The input
-       delay counts from the late arrival of the register nearest the mean
-       clock arrival, and the ingress register captures on its early
-       arrival. With an insertion of about 706 ps (about 993 ps for
-       scan_clk in shift mode) these differ by about 14% of it, which leaves
-       no window between setup at SS and hold in shift mode. If the switch
-       held its crossbar outputs for about 60 ps past the mean clock
-       arrival, the tile's hold buffers on these paths could come out,
-       which would clear their setup misses as well (estimate, not run).
+     - The sign-off command's slack check misses setup by 69.3 ps at SS on
+       1,516 endpoints, the crossbar inputs into their ingress registers and
+       the read arbiters' grant path, and hold by 4.6 ps at TT and 15.8 ps
+       at FF on the crossbar inputs (review rows F7 and C4). The input delay
+       counts from the late arrival of the register nearest the mean clock
+       arrival, and the ingress register captures on its early arrival,
+       about 14% of the insertion apart, which leaves no window between
+       setup at SS and hold at FF. If the switch held its crossbar outputs
+       for about 60 ps past the mean clock arrival, the tile's hold buffers
+       on these paths could come out, which would clear their setup misses
+       as well (estimate, not run).
    * - flat timing
      - The hierarchy timed as one netlist on the router's extraction misses
-       setup by 49.8 ps at SS, the crossing bound from the band's settings
-       into ports 3 and 4 by 23.2 ps, hold by 49.4 ps at SS and 63.8 ps at
-       FF, and shift-mode hold by 44.7 ps at SS and 62.2 ps at FF, the hold
-       misses on the crossbar inputs (review row M5).
+       setup by 74.9 ps at SS on the top's registers and crossbar inputs,
+       and shift-mode hold by 27.8 ps at SS between the partitions' clocks
+       (review row M5).
    * - lane window at the top
      - Flat at the pins every lane meets ±50 ps and every port's forwarded
-       clocks meet 80 ps at SS and FF. Through the partition's view the
-       lanes miss by 21.8 ps in setup and 18.1 ps in hold at SS, because
-       the view gives no credit for the shared tx clock path (review rows
-       R5 and C2). A switch that times the tile through these views will
-       see the same miss.
+       clocks meet 80 ps at SS and FF (build of commit f2d9d2a). Through the
+       partition's view the lanes miss by 22.5 ps in setup and 19.2 ps in
+       hold at SS, because the view gives no credit for the shared tx clock
+       path (review rows R5 and C2). A switch that times the tile through
+       these views will see the same miss.
    * - top IR drop
      - The whole sign-off run of the routed top of commit 7b98613 gave a
        static drop of 2.374% on VDD, worst at a cell buffer SRAM, and
@@ -401,18 +398,31 @@ f63d2ca, and those of the top's timing from that of commit 68c99ad.
        cured the SRAMs and the tap but moved the peak into the gap between
        the SRAM groups, and are not in the flow (review rows R12 and C3).
    * - whole sign-off run of the top
-     - In a whole run on the build of commit 7b98613 (the flow of commit
-       f63d2ca), beside the partition's, which passed, the top passed its
-       constraint, crossing, electrical, power, routing, DRC, LVS and
-       levels checks. Its slack, clock and IR checks are open, and it has
-       no recorded figures yet.
+     - The last whole run, on the build of commit 7b98613 (the flow of
+       commit f63d2ca), passed the top's constraint, crossing, electrical,
+       power, routing, DRC, LVS and levels checks, with its slack, clock and
+       IR checks open. It was not run on the build of commit 03b810d, whose
+       early check passed its sdc, constrained and exceptions checks and
+       whose slack check is given above. The top has no recorded figures.
+   * - lending of rule 8
+     - The RTL lends a seventh place beside ports still in their first four
+       cells, and a port that only its turn group could lend a place to can
+       be granted by both groups in one cycle, which drops a cell of its
+       TLP (review rows F15 and F16). Both need a seventh port beside six
+       stalled ports of a group, all settled and one parked, and the second
+       needs TLPs for that port in both groups.
    * - short TLPs
      - One port alone with 20-byte TLPs reaches 14.1 GB/s over a steady
        window, one TLP every two core cycles, against the bound of one TLP
        a core cycle (review row R4).
    * - stalled ports in a group
-     - Five stalled ports no longer shut a sixth port out of their group,
-       but with six ports stalled in one group a seventh waits for as long
-       as their links are down, and while a sixth port streams a settled
-       port's next TLP can wait for the end of the sixth port's TLP
-       (review rows S4 and F9).
+     - Beside six stalled ports of a group a seventh port takes TLPs of up
+       to four cells at full rate. A longer TLP of that port waits until
+       one of the six gives up its place, without bound while their links
+       are down (review row S4).
+   * - cell gap cases not derived
+     - Two cases of the cell gap rest on the testbench's assertion that no
+       NOP falls inside a TLP rather than on a derivation: a port neither
+       settled nor starting passed by a second starting port's due grant
+       with six places held, and short TLPs started one after another
+       beside five ports at full rate (review row F14).

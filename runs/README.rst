@@ -460,6 +460,56 @@ of each run that decided something is beside this table.
      - 3 tracks, up to 122% near (858.4, 123.1) um
      - 22 after the repair stage (flow); sign-off ir 2.786% VDD, 2.650% VSS
      - 1,588.0 x 229.0 um
+   * - ``make routed`` at eight threads, top of commit 314b091 (starting ports, kept places for every port, lent places), then ``make route-gate-ewc_top`` (admission_layout.rst); superseded
+     - ewc_top
+     - GDS
+     - -43.9 on the crossbar inputs (587 endpoints) and -36.5 on the top's registers (90), route gate
+     - met
+     - -10,550.2 (core_clk, route gate)
+     - -13.1 at FF (137, route gate)
+     - up to 133% near (698.8, 180.1) um
+     - 0
+     - 1,588.0 x 229.0 um
+   * - ``make routed`` at eight threads, top of commit a60e647 (kept places only after a full last cell); stopped in detailed routing (admission_layout.rst)
+     - ewc_top
+     - detailed route
+     - -158.3 at global route (3,088 endpoints)
+     - not read
+     - -121,367.7 (core_clk, global route)
+     - not read
+     - up to 147% near (914.3, 106.0) um
+     - 1,652 after 14 rounds
+     - 1,588.0 x 229.0 um
+   * - ``make routed`` at eight threads, top of commit 5559292 (target density 0.55); stopped in detailed routing (admission_layout.rst)
+     - ewc_top
+     - detailed route
+     - -289.0 at global route (6,771 endpoints)
+     - not read
+     - -638,008.5 (core_clk, global route)
+     - not read
+     - 9,763 after the repair, up to 147% near (853.9, 175.6) um
+     - 95,691 after 3 rounds
+     - 1,588.0 x 229.0 um
+   * - ``make routed`` at eight threads, top of commit 03b810d, then ``signoff run --only slack``, ``make route-gate-ewc_top``, ``make flat-timing`` and the early check (admission_layout.rst)
+     - ewc_top
+     - GDS
+     - -69.3 (1,516 endpoints, sign-off)
+     - met
+     - -20,768.4 (core_clk, route gate)
+     - -4.6 at TT (10), -15.8 at FF (623), sign-off
+     - clean
+     - 0
+     - 1,588.0 x 229.0 um
+   * - whole ``signoff run signoff/ewc_port.toml --record`` on the partition of commit 59cf202, main from commit 5b0710d to 03b810d (admission_layout.rst)
+     - ewc_port
+     - GDS
+     - +4.7 (sign-off)
+     - met
+     - not read
+     - +4.1 at FF (sign-off), SIGNOFF PASS
+     - not read
+     - 0
+     - 181.44 x 103.68 um
 
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
 home folder passed all 18 steps in 72 minutes, both levels built from

@@ -210,3 +210,27 @@ at almost every boundary while replays start and short TLPs wait, and a copy
 of the RTL with that mutant fails it (``ERROR port 5: SKP put off behind a
 replayed flit``). The mutant check was not run again after that test, and the
 top's mutant check was not run on the merged RTL.
+
+Mended admission
+----------------
+
+``make mutants`` (``-j 3``) on commit 03b810d passed at both levels::
+
+  PASS  mutants      2 of 2 items passed, 1191 s    (ewc_port)
+  PASS  mutants      2 of 2 items passed, 2886 s    (ewc_top)
+
+Three of the top's survivors lie in the logic of the mended admission, and
+none has a better test yet:
+
+- 11, bit 0 of ``complete + added`` inverted in the whole-TLP count of group
+  1, port 4 (``rtl/top/ewc_queue.sv``, line 100). The bench's twelve runs
+  give that port no TLP whose place rule 8 would lend.
+- 92, ``run[1]`` of group 0 stuck at 1 (``rtl/top/ewc_queue.sv``, line 65),
+  which counts every TLP of two cells or more as longer than four. It only
+  takes lent places away, which the twelve runs never need.
+- 99, the saturation of ``waited`` stuck at 1 (``rtl/top/ewc_read_arb.sv``,
+  line 206), which lets the count wrap. A start then waits longer for rule
+  7, which no run of the twelve measures.
+
+The sixports run exercises rule 8 and rule 7 with the checkers bound, but
+it is not one of the runs that the mutant check takes.

@@ -337,6 +337,8 @@ of cut-through latency (14.799 ns at the directed SKP phase), and the
 oneport run 16.71 tx cycles a flit, on every seed. Every run of the bench
 checks passes on every seed, with no NOP inside a TLP, no late grant and no
 idle flit while a TLP waited (runs/admission_checks.rst).
+The RTL of commit 03b810d, laid out in runs/admission_layout.rst, gives the same figures in the
+sixports, sixth, sustained and admission runs on every seed.
 
 Model of the mended admission
 -----------------------------

@@ -18,7 +18,7 @@ ewc_port,hold_slack_ns,0.004116
 ewc_port,max_delays_ns,6.29509
 ewc_port,multicycles,-1
 ewc_port,period_ns,0.709
-ewc_port,power_mw,36.7066
+ewc_port,power_mw,35.9871
 ewc_port,setup_slack_ns,0.004688
 ewc_port,synth_cells,41666
 ewc_port,timed_endpoints,67074

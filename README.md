@@ -12,30 +12,33 @@ cell buffer in 32 two-port SRAMs and eight copies of the hardened partition
 
 **The design is not signed off.** The partition `ewc_port` passes its
 whole sign-off run (SIGNOFF PASS, 28 checks) on the layout of commit
-59cf202, which repairs hold after routing on the kit's extraction and
-bounds its two shift-mode requests as asynchronous inputs
-(runs/kept_places_layout.rst). The top `ewc_top` was laid out at commit
-f2d9d2a with the read arbiter's kept places (a settled port keeps its group
-place between back-to-back TLPs, runs/read_arbiter.rst) and with the
-shift-mode hold check dropped from the crossbar inputs, whose only endpoints
-are scan registers' D pins (Other timing exceptions). Both are routed to
-GDS with no router violation. The top fails sign-off as before: its core
-clock reaches its own registers later than the specification's 645 ps and
+59cf202, run again on the RTL of this release (runs/admission_layout.rst).
+The top `ewc_top` was laid out at commit 03b810d with the read arbiter's
+mended admission (Group admission: starting ports counted in rule 4, every
+port keeping its place after a full last cell, an overdue start passing
+once in eight cycles, and a seventh place lent to a short whole TLP beside
+a parked port; runs/read_arbiter.rst). Both levels are routed to GDS with
+no router violation. The top fails sign-off as before: its core clock
+reaches its own registers later than the specification's 645 ps and
 spreads far over the 120 ps allowed through the hierarchy, which closes the
-crossbar inputs' window, so the hold padding that FF needs is too long for
-setup at SS (runs/top_input_window.rst), and the lanes miss their window by
-about 20 ps a side through the partition's timing view, although they meet
-it flat at both corners. Every open item stands in signoff/pending with its
-figure and cause, and the route gate and flat timing pass a miss only
-within the classes and figures of scripts/known_misses.txt. Release 1.0
-has not been made, since the release run needs every check to pass.
-The RTL is frozen at commit 5092a2b, with the later changes that
-doc/plan.rst (RTL freeze) lists. Make reruns a step when the content of its
-inputs changes, not their dates (tools/README.rst, Rebuilds).
+crossbar inputs' window (runs/top_input_window.rst), and the lanes miss
+their window by about 20 ps a side through the partition's timing view,
+although they meet it flat at both corners. On this layout the repair
+after routing traded the window towards hold, and the top's setup is
+further out than on the layout of commit f2d9d2a, also on the read
+arbiters' grant path. The cell ownership model finds two faults in the
+lending of rule 8 that the RTL still has (review rows F15 and F16). Every
+open item stands in signoff/pending with its figure and cause, and the
+route gate and flat timing pass a miss only within the classes and figures
+of scripts/known_misses.txt. Release 1.0 has not been made, since the
+release run needs every check to pass. The RTL is frozen at commit
+5092a2b, with the later changes that doc/plan.rst (RTL freeze) lists. Make
+reruns a step when the content of its inputs changes, not their dates
+(tools/README.rst, Rebuilds).
 
 ## Targets and results
 
-Figures come from `make routed` at commit f2d9d2a (the partition's layout
+Figures come from `make routed` at commit 03b810d (the partition's layout
 is that of commit 59cf202) and from the sign-off command and the project's
 checks on that build, unless the row names another commit; rows that name
 an earlier commit were not run again on it. Every timing figure rests on
@@ -43,62 +46,69 @@ the SRAMs' typical-only Liberty and is an estimate.
 
 | target | specification | result | run |
 |---|---|---|---|
-| transmit cycles per flit at full load | 8.0 | 8.000 | bench `workload`, partition sign-off run, commit f2d9d2a |
-| transmit cycles per flit, 24 us of the test traffic and of concentrated traffic (six ports from one group) | 8.0, no idle flit with data queued | 8.000 to 8.002 and 8.012 to 8.029, no idle flit, seeds 1 to 4 | bench `sustained`, commit f2d9d2a (runs/read_arbiter.rst) |
-| cut-through latency without contention | 15.9 ns | 15.291 ns (14.799 ns at the directed SKP phase) | bench `latency`, partition sign-off run, commit f2d9d2a |
+| transmit cycles per flit at full load | 8.0 | 8.000 | bench `workload`, partition sign-off run, commit 03b810d |
+| transmit cycles per flit, 24 us of the test traffic and of concentrated traffic (six ports from one group) | 8.0, no idle flit with data queued | 8.000 to 8.001 and 8.010 to 8.025, no idle flit, seeds 1 to 4 | bench `sustained`, commit 03b810d (runs/read_arbiter.rst) |
+| transmit cycles per flit, a sixth port with TLPs of 256 to 512 bytes beside five with 2,048-byte TLPs, 12 us | 8.0, no idle flit with data queued | 8.000 to 8.003, no idle flit, seeds 1 to 4 | bench `sixth`, commit 03b810d |
+| a seventh port beside six stalled ports of its group, four 512-byte TLPs | 8.0, no idle flit with data queued | 8.000, no idle flit, seeds 1 to 4; a TLP of more than four cells waits for a place, open (review row S4) | bench `sixports`, commit 03b810d |
+| ACK or NAK to the lanes behind a crossing message | 42 core cycles (29.1 ns) | 26.180 ns at worst over 24,000 restarts | bench `restart`, seeds 1 to 6 (runs/acknak_restart.rst) |
+| cut-through latency without contention | 15.9 ns | 15.291 ns (14.799 ns at the directed SKP phase) | bench `latency`, partition sign-off run, commit 03b810d |
 | one port, 20-byte TLPs | 28.2 GB/s (one TLP a core cycle) | 14.1 GB/s over a steady window of 8 us (16.71 tx cycles a flit), open (review row R4) | bench `oneport`, same run |
-| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/ewc_port.toml --record`, commit 59cf202 |
+| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 69 min | `signoff run signoff/ewc_port.toml --record` on the partition of commit 59cf202, begun at commit 5b0710d and ended at 03b810d, whose changes leave the partition as it was (runs/admission_layout.rst) |
 | partition setup and hold, routed, sign-off | 709 ps and 1,000 ps periods, hold 0 | +4.7 ps setup at SS, +4.1 ps hold at FF | same |
 | partition utilization | 64% | 62.3% routed | `make layout-check`, commit 59cf202 |
 | partition clock skew | 60 ps | 16.5 ps core_clk, 44.6 ps tx_clk at SS | `make clock-report`, same |
 | tx_clk insertion from the partition pin | 380 ps | 171.7 to 250.1 ps at SS | same |
 | lane window against the forwarded clock, flat at the die pins | ±50 ps | -32.1 to +13.6 ps at SS, -18.5 to +6.0 ps at FF, every lane of every port | `make reports`, commit f2d9d2a |
 | spread of a port's forwarded clocks, flat | 80 ps | 54.4 ps at SS, 31.3 ps at FF | same |
-| lane window through the partition's view | ±50 ps | -22.5 ps setup and -19.2 ps hold at SS, -10.0 ps setup and -1.7 ps hold at TT, -2.1 ps setup at FF; open | `signoff run --only slack`, commit f2d9d2a |
-| top core_clk setup and hold, routed (flow's extraction) | 709 ps period, hold 0 | setup at SS -18.2 ps on the crossbar inputs (42 endpoints) and -14.6 ps on the top's own registers (7), hold -5.8 ps at SS (2) and -33.2 ps at FF (657) on the crossbar inputs; open | `make route-gate-ewc_top`, commit f2d9d2a |
-| top sign-off slack | 0 | setup -33.1 ps at SS (408 endpoints, the worst in the read arbiters' grant path), hold -22.3 ps at SS (26), -40.9 ps at TT (437) and -51.3 ps at FF (1,861) on the crossbar inputs, shift-mode hold -7.0 ps at FF (14, read arbiters); open (-71.3 ps setup and -24.9 ps hold at FF at commit a4c338c, runs/kept_places_layout.rst) | `signoff run --only slack`, commit f2d9d2a |
+| lane window through the partition's view | ±50 ps | -22.5 ps setup and -19.2 ps hold at SS, -10.0 ps setup and -1.7 ps hold at TT, -2.1 ps setup at FF; open | `signoff run --only slack`, commit 03b810d |
+| top core_clk setup and hold, routed (flow's extraction) | 709 ps period, hold 0 | setup at SS -63.0 ps on the crossbar inputs (1,023 endpoints) and -74.9 ps on the top's own registers (78), hold met at SS and -2.3 ps at FF (8) on the crossbar inputs; open | `make route-gate-ewc_top`, commit 03b810d |
+| top sign-off slack | 0 | setup -69.3 ps at SS (1,516 endpoints, the crossbar inputs and the read arbiters' grant path), hold -4.6 ps at TT (10) and -15.8 ps at FF (623) on the crossbar inputs, shift mode met; open (-33.1 ps setup and -51.3 ps hold at FF at commit f2d9d2a, runs/admission_layout.rst) | `signoff run --only slack`, commit 03b810d |
 | port registers of core_clk from the mean arrival | 35.45 ps (5% of the period) | 114.5 ps at SS in sign-off (commit 7b98613); 23.7 ps at SS, 22.3 ps at TT and 30.9 ps at FF in the project's reading of the sign-off extraction (commit 68c99ad); the sign-off clocks check has not reported since, open | whole `signoff run`, commit 7b98613; runs/top_input_window.rst |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL in 5 h 0 min: lock, size, structure, design, rtl, coverage, bench, equiv, gatesim, placement, mutants, crossings, electrical, parasitics, corners, grid, lvs, drc, macros, power, routing and goals pass; sdc, constrained, exceptions and levels pass but for pending rows that no longer named a miss, which are removed; slack, clocks (port registers of core_clk 114.5 ps from their mean at SS against 35.45 ps), ir and record open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613 |
 | top IR drop | 2% (the top's share of 3%) | 2.374% on VDD at a cell buffer SRAM and 2.927% on VSS near the clock taps east of the centre, the check counting each two-port SRAM at about 9.8 mW; a trial grid (memory grid's halo a row shorter, more M7 over the groups) read 1.458% at the SRAMs and 1.13% at the tap but 2.786% on VDD and 2.650% on VSS in the gap between the groups, and it lost setup and left router violations, so it is not in the flow; open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613; `signoff run --only ir` on branch commit da09028 (runs/top_ir_grid.rst) |
-| core_clk insertion through the hierarchy | 645 ps | 334.8 to 745.3 ps at SS, 228.2 to 499.2 ps at FF (the router's extraction); open | `make clock-report`, commit f2d9d2a |
-| core_clk skew through the hierarchy | 120 ps | 336.6 ps at SS, 223.7 ps at FF; open | same |
-| cfg_clk insertion | 765 ps | 658.4 to 764.2 ps at SS | same |
-| flat timing of the hierarchy | 0 | func setup -14.6 ps at SS on the top's registers, hold -35.3 ps at SS and -58.1 ps at FF on the crossbar inputs; shift hold -21.6 ps at SS and -43.6 ps at FF between the partitions' clocks, on the router's extraction; open | `make flat-timing`, commit f2d9d2a |
-| router violations | 0 | 0 at both levels | `make routed`, commit f2d9d2a |
+| core_clk insertion through the hierarchy | 645 ps | 314.3 to 709.2 ps at SS, and 209.5 to 457.7 ps at FF at the top's own registers (the router's extraction); open | `make clock-report`, commit 03b810d |
+| core_clk skew through the hierarchy | 120 ps | 325.3 ps at SS, and 205.1 ps at FF at the top's own registers; open | same |
+| cfg_clk insertion | 765 ps | 607.2 to 712.6 ps at SS | same |
+| flat timing of the hierarchy | 0 | func setup -74.9 ps at SS on the top's registers and crossbar inputs, hold met at SS and -23.0 ps at FF on the crossbar inputs; shift hold -27.8 ps at SS and -48.6 ps at FF between the partitions' clocks, and -18.8 ps at FF into port 7's request synchronizers, on the router's extraction; open | `make flat-timing`, commit 03b810d |
+| router violations | 0 | 0 at both levels | `make routed`, commit 03b810d |
 | outline | about 7:1, die at most 370,000 um², partition at most 19,000 um² | die 1,588.032 x 228.96 um (6.94:1, 363,596 um²), partition 181.44 x 103.68 um (18,812 um²) | `make layout-check` |
 | channels between partitions | 10 um | 9.50 um, and keep-out gaps of 10.424 um | same |
 | partition cells | 36,000 planned | 41,670 synthesized | synthesis, commit 59cf202 |
-| top cells | 38,000 planned | 59,485 synthesized | synthesis, commit f2d9d2a |
-| SLVT share | 25% | 0.9% partition, 12.8% top (the hold buffers after routing) | `make clock-report`, commit f2d9d2a |
+| top cells | 38,000 planned | 61,566 synthesized | synthesis, commit 03b810d |
+| SLVT share | 25% | 0.9% partition, 13.1% top (the hold buffers after routing) | `make clock-report`, commit 03b810d |
 
 runs/README.rst has the table of runs and the records behind these figures.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; Murphi models of the
-cell ownership pipeline and the replay protocol; the RTL of both levels; the
+Closed: the specification, interface and review table; the Murphi model of
+the replay protocol; the RTL of both levels but for the lending of rule 8; the
 self-checking testbench; the four-state reset simulation; the scan shift
 simulation of all 80 chains; equivalence of the routed netlists with the
 RTL; the closure outline of 6.94:1 with the layout check; both levels routed
 to GDS with no router violation; the partition's whole sign-off run
-(SIGNOFF PASS at commit 59cf202); the top's constraint, crossing,
+(SIGNOFF PASS, run again on the RTL of commit 03b810d); the top's constraint, crossing,
 electrical, power, DRC and LVS checks in its whole sign-off run of commit
 7b98613; the lane window and forwarded-clock spread flat at the die pins at
 SS and FF; the hand-off views (`make handoff` wrote all 22 views of both
-levels from the build of commit f63d2ca) and the integration notes.
+levels from the build of commit 03b810d) and the integration notes.
 
 Open (signoff/pending gives each with its figure and cause): the top's
 clock insertion and skew through the hierarchy, and with them the top's
 setup and hold in sign-off and in flat timing (runs/top_clock_balance.rst,
-runs/top_input_window.rst, runs/kept_places_layout.rst);
-the lane window through the partition's view (runs/port_lane_view.rst,
+runs/top_input_window.rst, runs/admission_layout.rst); the lane window
+through the partition's view (runs/port_lane_view.rst,
 runs/port_tx_tree.rst, runs/port_lane_placement.rst); the top's port
-register skew in the clocks check;
-the top's IR drop; the top's recorded sign-off figures; the one-port short-TLP
-bound (review row R4); a seventh port beside six stalled ports of its group,
-and a sixth port of a group at 0.98 of its reads with short TLPs, which
-sends an occasional idle flit (review rows S4 and F9, runs/read_arbiter.rst).
-The review table in doc/design_review.rst lists each open case.
+register skew in the clocks check; the top's IR drop; the top's whole
+sign-off run and recorded figures; the one-port short-TLP bound (review
+row R4); a seventh port's TLP of more than four cells beside six stalled
+ports of its group (review row S4); two cases of the cell gap that rest on
+the testbench's NOP assertion alone (review row F14); and two faults of the
+lending of rule 8, a place lent beside ports still starting and a port
+granted by both groups in one cycle, which the cell ownership model and the
+bench's lending run show (review rows F15 and F16, signoff/pending
+`bench_checks_lending`; `make model` fails on them). The review table in
+doc/design_review.rst lists each open case.
 
 ## Use
 
