@@ -93,7 +93,7 @@ centre, and leaves, gates and memory buffers were grouped under BUFx24
 branches (at most 10 loads within 50 um) that stood half way from the root to
 their loads. A BUFx24 root stood beside the multiplexer. Every trial ran the
 clock tree stage alone on the placement of the same build
-(``flow/detail_place.tcl`` and ``flow/cts.tcl`` in laypnr on CPUs 4 to 7, four
+(``flow/detail_place.tcl`` and ``flow/cts.tcl`` in the layout tool on CPUs 4 to 7, four
 threads), and the figures are the stage's own report at SS on placement
 estimates, not routed:
 

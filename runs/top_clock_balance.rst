@@ -97,7 +97,7 @@ trial 3 lie between 495.4 and 676.4 ps, and in trial 4 between 523.8 and
 
 Trial 3 copied 166 gates into 494 more. The copies share their gate's
 inputs. The sign-off command's equiv, rtl and structure checks passed with
-them, but eqcheck left the routed top undecided (exit 2, its search budget
+them, but the equivalence check left the routed top undecided (exit 2, its search budget
 spent, 495 registers without a partner), also with its job allowing copied
 clock gates (``cloned_gates: allow``), with clock gates read as enables, and
 with registers paired by name. CI passes only an equivalent verdict, so the

@@ -130,7 +130,7 @@ layouts of runs/top_clock_balance.rst, after lock, size, structure, design,
 equiv, rtl, coverage and bench had passed. Of the project's own checks that
 make run then ran, the lane report, the scan shift simulation (80 chains),
 the reset simulation and the layout check passed, flat timing and the clock
-report failed on the misses that signoff/pending lists, and eqcheck was
+report failed on the misses that signoff/pending lists, and the equivalence check was
 stopped unfinished.
 
 A second whole run of the top, alone, on the build of commit 59229b6 (the
