@@ -66,8 +66,8 @@ the SRAMs' typical-only Liberty and is an estimate.
 | port registers of core_clk from the mean arrival | 35.45 ps (5% of the period) | 114.5 ps at SS in sign-off (commit 7b98613); 23.7 ps at SS, 22.3 ps at TT and 30.9 ps at FF in the project's reading of the sign-off extraction (commit 68c99ad); the sign-off clocks check has not reported since, open | whole `signoff run`, commit 7b98613; runs/top_input_window.rst |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL in 5 h 0 min: lock, size, structure, design, rtl, coverage, bench, equiv, gatesim, placement, mutants, crossings, electrical, parasitics, corners, grid, lvs, drc, macros, power, routing and goals pass; sdc, constrained, exceptions and levels pass but for pending rows that no longer named a miss, which are removed; slack, clocks (port registers of core_clk 114.5 ps from their mean at SS against 35.45 ps), ir and record open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613 |
 | top IR drop | 2% (the top's share of 3%) | 2.374% on VDD at a cell buffer SRAM and 2.927% on VSS near the clock taps east of the centre, the check counting each two-port SRAM at about 9.8 mW; a trial grid (memory grid's halo a row shorter, more M7 over the groups) read 1.458% at the SRAMs and 1.13% at the tap but 2.786% on VDD and 2.650% on VSS in the gap between the groups, and it lost setup and left router violations, so it is not in the flow; open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613; `signoff run --only ir` on branch commit da09028 (runs/top_ir_grid.rst) |
-| core_clk insertion through the hierarchy | 645 ps | 314.3 to 709.2 ps at SS, and 209.5 to 457.7 ps at FF at the top's own registers (the router's extraction); open | `make clock-report`, commit 03b810d |
-| core_clk skew through the hierarchy | 120 ps | 325.3 ps at SS, and 205.1 ps at FF at the top's own registers; open | same |
+| core_clk insertion through the hierarchy | 645 ps | 314.3 to 709.2 ps at SS, 209.3 to 457.6 ps at FF (the router's extraction); open | `make clock-report`, commit 03b810d |
+| core_clk skew through the hierarchy | 120 ps | 325.3 ps at SS, 205.2 ps at FF; open | same |
 | cfg_clk insertion | 765 ps | 607.2 to 712.6 ps at SS | same |
 | flat timing of the hierarchy | 0 | func setup -74.9 ps at SS on the top's registers and crossbar inputs, hold met at SS and -23.0 ps at FF on the crossbar inputs; shift hold -27.8 ps at SS and -48.6 ps at FF between the partitions' clocks, and -18.8 ps at FF into port 7's request synchronizers, on the router's extraction; open | `make flat-timing`, commit 03b810d |
 | router violations | 0 | 0 at both levels | `make routed`, commit 03b810d |
