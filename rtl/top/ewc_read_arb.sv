@@ -109,9 +109,11 @@ module ewc_read_arb #(
   assign full = !admit;
 
   // a seventh place is lent, one at a time, to a whole TLP of at most four
-  // cells while a port of the group has had a full link for 63 cycles
-  assign lend = stream_count == 4'd6 && !(|lent) && any_parked && all_settled;
-  assign admit_port = {8{admit}} | ({8{lend}} & short_head);
+  // cells while a port of the group has had a full link for 63 cycles and
+  // none is starting. It goes only to a port with no TLP in the other group,
+  // which sees this group as full and could start the port in the same cycle
+  assign lend = stream_count == 4'd6 && !(|lent) && any_parked && all_settled && !(|starting);
+  assign admit_port = {8{admit}} | ({8{lend}} & short_head & ~other_has_cell);
 
   // a port keeps its place between two TLPs that it takes from this group
   // one after the other, so its next TLP needs no admission. The cycle after
@@ -328,15 +330,17 @@ module ewc_read_arb #(
   end
 
   // a full link for 63 cycles, longer than the link of a streaming port
-  // stays full after the top's last beats reach it
+  // stays full after the top's last beats reach it. The flag is set in the
+  // same cycle as the count reaches 63, from a register, so that the lend
+  // does not wait for the count's decode
   for (genvar p = 0; p < 8; p++) begin : g_parked
-    assign parked[p] = &full_cycles[p];
-
     always_ff @(posedge clk) begin
       if (!rst_n || ready[p]) begin
         full_cycles[p] <= '0;
+        parked[p] <= 1'b0;
       end else if (!parked[p]) begin
         full_cycles[p] <= full_cycles[p] + 6'd1;
+        parked[p] <= full_cycles[p] == 6'd62;
       end
     end
   end
