@@ -370,6 +370,7 @@ module ewc_arb_check (
   input logic [7:0]      start_request,
   input logic [7:0]      ready,
   input logic [7:0]      has_cell,
+  input logic [7:0]      short_head,
   input logic [7:0]      other_placed,
   input logic [7:0][7:0] older,
   input logic [3:0]      stream_count,
@@ -479,6 +480,15 @@ module ewc_arb_check (
         if (continue_ok[p] && starting[p])
           starting_asks = 1;
       end
+
+      // the case of rule 8 beside a starting port: a whole TLP of at most four cells waits at an open port's
+      // head beside six settled places, none lent and one parked, while a port is starting
+      if (places == 6 && !any_lent && all_settled && any_parked && starting_count > 0)
+        for (int p = 0; p < 8; p++)
+          if (has_cell[p] && short_head[p] && !placed[p] && !other_placed[p]) begin
+            arb_lend_beside_starting_cycles[g]++;
+            break;
+          end
 
       // one port granted by both groups, seen once from group 0
       if (g == 0)
@@ -692,6 +702,7 @@ bind ewc_read_arb ewc_arb_check u_arb_check (
   .start_request(start_request),
   .ready(ready),
   .has_cell(has_cell),
+  .short_head(short_head),
   .other_placed(other_placed),
   .older(older),
   .stream_count(stream_count),

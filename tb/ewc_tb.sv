@@ -2631,6 +2631,7 @@ module ewc_tb;
     int errors_before;
     int lent_trials;
     int beside_trials;
+    int reached_trials;
     int late_trials;
     bit stalled;
     errors_before = errors;
@@ -2648,12 +2649,14 @@ module ewc_tb;
 
     lent_trials = 0;
     beside_trials = 0;
+    reached_trials = 0;
     late_trials = 0;
     for (int trial = 0; trial < LEND_TRIALS; trial++) begin
       int offset;
       int starting;
       int lent_before;
       int beside_before;
+      int reached_before;
       int delivered;
       int worst;
       longint grants [$];
@@ -2667,6 +2670,7 @@ module ewc_tb;
           starting++;
       lent_before = arb_lent_starts[0];
       beside_before = arb_lent_beside_starting[0];
+      reached_before = arb_lend_beside_starting_cycles[0];
       delivered = board.delivered[5];
       grants.delete();
       fork
@@ -2702,6 +2706,8 @@ module ewc_tb;
         lent_trials++;
       if (arb_lent_beside_starting[0] > beside_before)
         beside_trials++;
+      if (arb_lend_beside_starting_cycles[0] > reached_before)
+        reached_trials++;
       if (worst > LEND_CELL_GAP)
         late_trials++;
       $display("lending, starting ports: ACKs to ports 4 and 6 %0d cycles after port 5's TLP, %0d of them starting %s", offset,
@@ -2720,11 +2726,15 @@ module ewc_tb;
     $display("lending, starting ports: %0d trials, %0d lent, %0d lent beside a starting port, %0d with a cell %s",
              LEND_TRIALS, lent_trials, beside_trials, late_trials, $sformatf("of port 5 more than %0d cycles late",
              LEND_CELL_GAP));
+    $display("lending, starting ports: %0d trials with %s", reached_trials,
+             "a whole short TLP waiting beside six settled places, one parked and a port starting");
     $display("lending, starting ports: %0d due grants, %0d due ports passed over, worst due gap %0d cycles",
              arb_due_grants[0], arb_due_late[0], arb_due_worst_gap[0]);
     $display("FIGURE lend_beside_starting_trials %0d", beside_trials);
-    assert (arb_check_bound && beside_trials > 0)
-    else fail("lending, starting ports: no place lent beside a starting port, so the case was not reached");
+    $display("FIGURE lend_case_reached_trials %0d", reached_trials);
+    assert (arb_check_bound && reached_trials > 0)
+    else fail({"lending, starting ports: no whole short TLP waited beside six settled places with one parked and a ",
+               "port starting, so the case was not reached"});
     lend_open("lending, starting ports");
     $display("lending, starting ports: %0d errors", errors - errors_before);
   endtask

@@ -26,6 +26,7 @@ package ewc_tb_pkg;
   int arb_wait_full [2][8];
   int arb_lent_starts [2];
   int arb_lent_beside_starting [2];
+  int arb_lend_beside_starting_cycles [2];
   int arb_double_grants [8];
   longint arb_seven_cycles [2];
 
@@ -37,6 +38,7 @@ package ewc_tb_pkg;
       arb_due_worst_gap[g] = 0;
       arb_lent_starts[g] = 0;
       arb_lent_beside_starting[g] = 0;
+      arb_lend_beside_starting_cycles[g] = 0;
       arb_seven_cycles[g] = 0;
       for (int p = 0; p < 8; p++) begin
         arb_wait_starting[g][p] = 0;
