@@ -29,11 +29,11 @@ const
   -- cycles of full link that park a port, 63 in the RTL
   PARK : 2;
 
-  -- rules that the RTL does not have, 0 here
+  -- rules of the lend, 1 as in the RTL, 0 as a fault
   -- a place is lent only beside ports that are not starting
-  LEND_ALONE : 0;
-  -- a group that lends to a port counts as able to take its TLP
-  START_ONE_GROUP : 0;
+  LEND_ALONE : 1;
+  -- a place is lent only to a port with no cell in the other group
+  LEND_ONE_GROUP : 1;
 
   -- 0 leaves the settled flags false, which only lending and the covers read
   SETTLED : 1;
@@ -792,13 +792,14 @@ begin
   end;
 
   -- starts, each group on its own as in the RTL. The other group counts as
-  -- able to take the TLP only when it admits a start, not when it lends
+  -- able to take the TLP only when it admits a start, not when it lends, so
+  -- a group lends only to a port with no cell in the other group
   for g : group_t do
     for q : port_t do
       start_here[g][q] := !placed[0][q] & !placed[1][q] & has_cell[g][q]
-        & (admitted[g] | lending[g] & whole_tlp(g, q))
-        & (turn[q] = g | !(has_cell[other(g)][q] & (admitted[other(g)]
-             | START_ONE_GROUP = 1 & lending[other(g)] & whole_tlp(other(g), q))));
+        & (admitted[g] | lending[g] & whole_tlp(g, q)
+             & (LEND_ONE_GROUP = 0 | !has_cell[other(g)][q]))
+        & (turn[q] = g | !(has_cell[other(g)][q] & admitted[other(g)]));
     end;
   end;
 

@@ -97,17 +97,22 @@ check cell_pipeline_four_ports cell_pipeline.m pass \
 # lent places at a limit of one place, where ports 1 and 2 can keep theirs
 lend="LIMIT=1 STREAM_1=PORTS SECOND_BACK_TO_BACK=1 SHORT_PORT=PORTS CELLS=8 CHECK_DRAIN=0"
 
-check cell_pipeline_lend cell_pipeline.m pass $lend CHECK_LENT_ALONE=0
-check cell_pipeline_lend_alone cell_pipeline.m pass $lend LEND_ALONE=1
-check cell_pipeline_lend_four_ports cell_pipeline.m pass \
-  PORTS=4 CELLS=9 DRAINS=16 STREAM_1=PORTS SHORT_PORT=PORTS FOURTH_CELLS=2 CHECK_DRAIN=0
+check cell_pipeline_lend cell_pipeline.m pass $lend
+
+# at a limit of two, lending only beside ports that are not starting needs
+# three kept places and so three back-to-back flows, which the model does not
+# have; there a lent place is reached only with the lend beside starting
+# ports, which is a fault run below
+lend_four="PORTS=4 CELLS=9 DRAINS=16 STREAM_1=PORTS SHORT_PORT=PORTS FOURTH_CELLS=2 CHECK_DRAIN=0"
 
 # a port with TLPs in both groups beside a lent place, where no port can be
-# passed by an overdue start
-two_groups="LIMIT=1 $plain OVERDUE=0 DUE_FIRST=0 CHECK_GAP=0 CHECK_LENT_ALONE=0 CHECK_DRAIN=0"
+# passed by an overdue start. With no back-to-back flow both places are held
+# by starting ports, so the lend is made beside them (LEND_ALONE 0); with two
+# back-to-back flows and the lend alone, the search passed 1,550,000 states
+# in 600 s without an end
+two_groups="LIMIT=1 $plain OVERDUE=0 DUE_FIRST=0 CHECK_GAP=0 CHECK_LENT_ALONE=0 CHECK_DRAIN=0 LEND_ALONE=0"
 
 check cell_pipeline_two_groups cell_pipeline.m pass $two_groups
-check cell_pipeline_two_groups_one_start cell_pipeline.m pass $two_groups START_ONE_GROUP=1
 
 check cell_pipeline_naive_head cell_pipeline.m \
   'invariant "every cell has exactly one owner" failed' $plain NAIVE_HEAD=1 CHECK_DRAIN=0
@@ -129,7 +134,14 @@ check cell_pipeline_keep_lent cell_pipeline.m \
   $lend KEEP_LENT=1 CHECK_GAP=0 CHECK_LENT_ALONE=0
 check cell_pipeline_lend_twice cell_pipeline.m \
   'invariant "places within the limit" failed' \
-  $lend LEND_TWICE=1 CHECK_GAP=0 CHECK_LENT_ALONE=0
+  $lend LEND_TWICE=1 LEND_ALONE=0 CHECK_GAP=0 CHECK_LENT_ALONE=0
+check cell_pipeline_lend_beside_starting cell_pipeline.m 'cell gap beyond its bound' \
+  $lend LEND_ALONE=0 CHECK_LENT_ALONE=0
+check cell_pipeline_lend_four_beside_starting cell_pipeline.m \
+  'invariant "a lent place beyond the limit beside no other starting port" failed' \
+  $lend_four LEND_ALONE=0
+check cell_pipeline_lend_either_group cell_pipeline.m 'port granted by both groups in one cycle' \
+  $two_groups LEND_ONE_GROUP=0
 
 check replay replay.m pass
 check replay_timer_off replay.m pass TIMER=0 LOSSY_ACKNAK=0
