@@ -1776,6 +1776,140 @@ module ewc_tb;
       partner[p].idle_check = on;
   endtask
 
+  localparam int LENT_TLPS = 2;
+  localparam realtime LENT_WAIT_NS = 300.0;
+  localparam int OVERDUE_BOUND = 16;
+
+  // Six ports of group g stop with their links full, and each of the other two gets whole 512-byte TLPs, which
+  // only a lent place can take, and then a 1,024-byte TLP with three idle cycles between its cells, which must
+  // wait. The slow cells keep the longer TLP incomplete in the queue for about 30 cycles.
+  task automatic admission_lent(input int g, input int first, input int second);
+    int sizes [3] = '{2048, 1400, 2048};
+    logic [7:0] held;
+    string phase;
+    bit stalled;
+    phase = $sformatf("admission, lent place in group %0d", g);
+    held = ~((8'd1 << first) | (8'd1 << second));
+    for (int p = 0; p < 8; p++)
+      partner[p].ack_enable = !held[p];
+    for (int k = 0; k < 3; k++)
+      for (int p = 0; p < 8; p++)
+        if (held[p])
+          gen[g].push(new_tlp(g, p, sizes[k], 0));
+    ports_stalled(held, 3000.0, stalled);
+    #100.0;
+    for (int p = 0; p < 8; p++)
+      if (held[p])
+        assert (streaming_group[p] == g)
+        else fail($sformatf("%s: port %0d stalled with no place in group %0d", phase, p, g));
+
+    for (int i = 0; i < 2; i++) begin
+      int q;
+      int delivered;
+      int idle_before;
+      int credits;
+      realtime start;
+      q = (i == 0) ? first : second;
+
+      delivered = board.delivered[q];
+      idle_before = partner[q].idle_waiting;
+      partner[q].idle_check = 1;
+      for (int k = 0; k < LENT_TLPS; k++)
+        gen[g].push(new_tlp(g, q, 512, 0));
+      start = $realtime;
+      while (board.delivered[q] - delivered < LENT_TLPS && $realtime - start < 1000.0)
+        @(posedge core_clk);
+      partner[q].idle_check = 0;
+      $display("%s: port %0d delivered %0d of %0d short TLPs in %0.1f ns, %0d idle flits with one waiting", phase, q,
+               board.delivered[q] - delivered, LENT_TLPS, $realtime - start, partner[q].idle_waiting - idle_before);
+      assert (board.delivered[q] - delivered == LENT_TLPS)
+      else fail($sformatf("%s: port %0d delivered %0d of %0d whole 512-byte TLPs beside six stalled ports", phase,
+                          q, board.delivered[q] - delivered, LENT_TLPS));
+
+      credits = 0;
+      gen[g].push(new_tlp(g, q, 1024, 3));
+      start = $realtime;
+      while ($realtime - start < LENT_WAIT_NS) begin
+        @(posedge core_clk);
+        if (xbar_credit[g][q] === 1'b1)
+          credits++;
+      end
+      $display("%s: port %0d granted %0d cells of a 1,024-byte TLP in %0.0f ns beside six stalled ports", phase, q,
+               credits, LENT_WAIT_NS);
+      assert (credits == 0)
+      else fail($sformatf("%s: port %0d granted %0d cells of a TLP of eight cells beside six stalled ports", phase,
+                          q, credits));
+    end
+
+    for (int p = 0; p < 8; p++)
+      if (held[p]) begin
+        partner[p].ack_enable = 1;
+        partner[p].schedule(0, partner[p].highest);
+      end
+    drain(3000.0);
+  endtask
+
+  // cycles from the sample of port q's first cell on stream g to its credit
+  task automatic first_credit(input int g, input int q, output int cycles);
+    longint sample;
+    realtime start;
+    sample = -1;
+    cycles = -1;
+    start = $realtime;
+    while (cycles < 0 && $realtime - start < 500.0) begin
+      @(posedge core_clk);
+      if (sample < 0 && xbar_valid[g] === 1'b1 && xbar_sop[g] === 1'b1 && xbar_port[g] == 3'(q))
+        sample = core_cycle;
+      else if (sample >= 0 && xbar_credit[g][q] === 1'b1)
+        cycles = int'(core_cycle - sample);
+    end
+  endtask
+
+  // Five idle ports of group g each get a 2,048-byte TLP from stream g, and port q a 512-byte TLP queued after
+  // the first three or all five of them. The five start with empty partitions and take most reads while they fill
+  // them, so port q's start is held until it is overdue.
+  task automatic admission_overdue(input int g, input logic [7:0] streams, input int q);
+    string phase;
+    int base;
+    int worst;
+    int held;
+    phase = $sformatf("admission, overdue start in group %0d", g);
+    gen[g].push(new_tlp(g, q, 512, 0));
+    first_credit(g, q, base);
+    drain(3000.0);
+    $display("%s: port %0d's first cell granted %0d cycles after its sample on an idle group", phase, q, base);
+
+    worst = base;
+    held = 0;
+    for (int ahead = 3; ahead <= 5; ahead += 2) begin
+      int cycles;
+      int count;
+      count = 0;
+      for (int p = 0; p < 8; p++)
+        if (streams[p]) begin
+          gen[g].push(new_tlp(g, p, 2048, 0));
+          count++;
+          if (count == ahead)
+            gen[g].push(new_tlp(g, q, 512, 0));
+        end
+      first_credit(g, q, cycles);
+      drain(3000.0);
+      $display("%s: port %0d queued behind %0d streaming ports, first cell granted %0d cycles after its sample",
+               phase, q, ahead, cycles);
+      if (cycles > base)
+        held++;
+      if (cycles < 0 || cycles > worst)
+        worst = (cycles < 0) ? 1000 : cycles;
+    end
+    $display("%s: %0d of 2 starts held behind streaming ports, worst %0d cycles against %0d alone", phase, held,
+             worst, base);
+    assert (base >= 0 && worst <= base + OVERDUE_BOUND)
+    else fail($sformatf("%s: port %0d's first cell granted %0d cycles after its sample, %0d alone", phase, q, worst,
+                        base));
+    assert (held > 0)
+    else fail($sformatf("%s: no start of port %0d was held behind the streaming ports", phase, q));
+  endtask
+
   // group admission: a port with a TLP queued sends no idle flit while others stall or hold the group's places
   task automatic run_admission();
     int sizes [3] = '{2048, 1400, 2048};
@@ -1853,6 +1987,18 @@ module ewc_tb;
     idle_check_all(0);
     $display("admission, concentrated: worst port %0d at %0.3f tx cycles a flit", worst_port, worst);
     drain(3000.0);
+
+    // lent places and overdue starts in both groups, with the replay timer off while ACKs are held
+    for (int p = 0; p < 8; p++)
+      set_port(p, 0, 256, 1);
+    admission_lent(0, 0, 1);
+    admission_lent(0, 2, 3);
+    admission_lent(1, 4, 5);
+    admission_lent(1, 6, 7);
+    for (int p = 0; p < 8; p++)
+      set_port(p, 64, 256, 1);
+    admission_overdue(0, 8'h1F, 6);
+    admission_overdue(1, 8'hF8, 1);
     for (int p = 0; p < 8; p++)
       $display("port %0d: %0d idle flits while a TLP waited", p, partner[p].idle_waiting);
   endtask
