@@ -1777,8 +1777,7 @@ module ewc_tb;
   endtask
 
   localparam int LENT_TLPS = 2;
-  localparam realtime LENT_WAIT_NS = 300.0;
-  localparam int OVERDUE_BOUND = 16;
+  localparam realtime LENT_WAIT_NS = 150.0;
 
   // Six ports of group g stop with their links full, and each of the other two gets whole 512-byte TLPs, which
   // only a lent place can take, and then a 1,024-byte TLP with three idle cycles between its cells, which must
@@ -1849,65 +1848,37 @@ module ewc_tb;
     drain(3000.0);
   endtask
 
-  // cycles from the sample of port q's first cell on stream g to its credit
-  task automatic first_credit(input int g, input int q, output int cycles);
-    longint sample;
-    realtime start;
-    sample = -1;
-    cycles = -1;
-    start = $realtime;
-    while (cycles < 0 && $realtime - start < 500.0) begin
-      @(posedge core_clk);
-      if (sample < 0 && xbar_valid[g] === 1'b1 && xbar_sop[g] === 1'b1 && xbar_port[g] == 3'(q))
-        sample = core_cycle;
-      else if (sample >= 0 && xbar_credit[g][q] === 1'b1)
-        cycles = int'(core_cycle - sample);
-    end
-  endtask
+  localparam int BESIDE_TRIALS = 48;
+  localparam int BESIDE_STEP = 37;
 
-  // Five idle ports of group g each get a 2,048-byte TLP from stream g, and port q a 512-byte TLP queued after
-  // the first three or all five of them. The five start with empty partitions and take most reads while they fill
-  // them, so port q's start is held until it is overdue.
-  task automatic admission_overdue(input int g, input logic [7:0] streams, input int q);
+  // Five ports stream 1,024-byte TLPs from group g at full rate, with the next one queued, so they keep their
+  // places and ask whenever their links refill. Port q gets one 512-byte TLP at a time, 37 to 44 cycles apart, so
+  // that its starts fall at every point of the refills, and it must send no idle flit while one waits.
+  task automatic admission_beside(input int g, input logic [7:0] streams, input int q);
     string phase;
-    int base;
-    int worst;
-    int held;
-    phase = $sformatf("admission, overdue start in group %0d", g);
-    gen[g].push(new_tlp(g, q, 512, 0));
-    first_credit(g, q, base);
-    drain(3000.0);
-    $display("%s: port %0d's first cell granted %0d cycles after its sample on an idle group", phase, q, base);
-
-    worst = base;
-    held = 0;
-    for (int ahead = 3; ahead <= 5; ahead += 2) begin
-      int cycles;
-      int count;
-      count = 0;
-      for (int p = 0; p < 8; p++)
-        if (streams[p]) begin
-          gen[g].push(new_tlp(g, p, 2048, 0));
-          count++;
-          if (count == ahead)
-            gen[g].push(new_tlp(g, q, 512, 0));
-        end
-      first_credit(g, q, cycles);
-      drain(3000.0);
-      $display("%s: port %0d queued behind %0d streaming ports, first cell granted %0d cycles after its sample",
-               phase, q, ahead, cycles);
-      if (cycles > base)
-        held++;
-      if (cycles < 0 || cycles > worst)
-        worst = (cycles < 0) ? 1000 : cycles;
+    int delivered;
+    int idle_before;
+    phase = $sformatf("admission, starts beside streaming ports in group %0d", g);
+    for (int p = 0; p < 8; p++)
+      if (streams[p])
+        feed_set(g, p, FEED_HALF, 0);
+    #400.0;
+    delivered = board.delivered[q];
+    idle_before = partner[q].idle_waiting;
+    partner[q].idle_check = 1;
+    for (int trial = 0; trial < BESIDE_TRIALS; trial++) begin
+      gen[g].push(new_tlp(g, q, 512, 0));
+      repeat (BESIDE_STEP + trial % 8)
+        @(posedge core_clk);
     end
-    $display("%s: %0d of 2 starts held behind streaming ports, worst %0d cycles against %0d alone", phase, held,
-             worst, base);
-    assert (base >= 0 && worst <= base + OVERDUE_BOUND)
-    else fail($sformatf("%s: port %0d's first cell granted %0d cycles after its sample, %0d alone", phase, q, worst,
-                        base));
-    assert (held > 0)
-    else fail($sformatf("%s: no start of port %0d was held behind the streaming ports", phase, q));
+    #100.0;
+    partner[q].idle_check = 0;
+    $display("%s: port %0d delivered %0d of %0d TLPs, %0d idle flits with one waiting", phase, q,
+             board.delivered[q] - delivered, BESIDE_TRIALS, partner[q].idle_waiting - idle_before);
+    assert (board.delivered[q] - delivered == BESIDE_TRIALS)
+    else fail($sformatf("%s: port %0d delivered %0d of %0d TLPs", phase, q, board.delivered[q] - delivered,
+                        BESIDE_TRIALS));
+    drain(3000.0);
   endtask
 
   // group admission: a port with a TLP queued sends no idle flit while others stall or hold the group's places
@@ -1988,7 +1959,7 @@ module ewc_tb;
     $display("admission, concentrated: worst port %0d at %0.3f tx cycles a flit", worst_port, worst);
     drain(3000.0);
 
-    // lent places and overdue starts in both groups, with the replay timer off while ACKs are held
+    // lent places in both groups, with the replay timer off while ACKs are held
     for (int p = 0; p < 8; p++)
       set_port(p, 0, 256, 1);
     admission_lent(0, 0, 1);
@@ -1997,8 +1968,8 @@ module ewc_tb;
     admission_lent(1, 6, 7);
     for (int p = 0; p < 8; p++)
       set_port(p, 64, 256, 1);
-    admission_overdue(0, 8'h1F, 6);
-    admission_overdue(1, 8'hF8, 1);
+    admission_beside(0, 8'h1F, 6);
+    admission_beside(1, 8'hF8, 1);
     for (int p = 0; p < 8; p++)
       $display("port %0d: %0d idle flits while a TLP waited", p, partner[p].idle_waiting);
   endtask
