@@ -234,3 +234,97 @@ none has a better test yet:
 
 The sixports run exercises rule 8 and rule 7 with the checkers bound, but
 it is not one of the runs that the mutant check takes.
+
+Lent places and starts beside streaming ports
+---------------------------------------------
+
+The admission run now ends with two phases of Group admission. In the
+first, six ports of a group stop with their links full and their ACKs
+held, and each of the two open ports gets two whole 512-byte TLPs, which
+only a lent place can take (rule 8), and then a 1,024-byte TLP with three
+idle cycles between its cells, which must wait. The short TLPs must be
+delivered with no idle flit while one waits, and the long one must get no
+credit in 150 ns. Group 0 is tried with ports 0 to 3 open and group 1 with
+ports 4 to 7. In the second, five ports of a group stream 1,024-byte TLPs
+at full rate and keep their places, and a sixth port gets 48 single
+512-byte TLPs 37 to 44 cycles apart, so that its starts meet the five
+ports' link refills. It must send no idle flit while one of them waits,
+which holds only while rule 7 passes a start that has asked for eight
+cycles.
+
+Each mutant was applied by hand to a copy of the RTL, and the admission
+run was simulated without the checkers, as the sign-off bench runs it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - seeds that fail
+     - first failure on seed 1
+   * - 11, group 1, port 4's whole-TLP count
+     - 1 and 2 (of 1 and 2), and 3 and 4 with a 300 ns wait
+     - ``ERROR admission, lent place in group 1: port 4 granted 8 cells of
+       a TLP of eight cells beside six stalled ports``
+   * - 92, group 0's ``run[1]`` stuck at 1
+     - 1 and 2 (of 1 and 2)
+     - ``ERROR port 0: idle flit at 7523.137 ns while TLP s0 p0 #141 (512
+       bytes), accepted at 7502.838 ns, waits``
+   * - 99, group 0's ``waited`` never counting
+     - 1, 2 and 6 (of 1, 2, 3 and 6)
+     - ``ERROR port 6: idle flit at 11924.695 ns while TLP s0 p6 #87 (512
+       bytes), accepted at 11906.437 ns, waits``
+   * - none
+     - none of 1 to 4, with and without the checkers
+     -
+
+On seed 2 mutant 11 fails the other way: port 4's short TLPs are never
+lent (``ERROR port 4: idle flit at 9171.509 ns while TLP s1 p4 #48 (512
+bytes), accepted at 9139.210 ns, waits``).
+
+``signoff run signoff/ewc_top.toml --only bench`` on a scratch copy of the
+project with each mutant in its RTL failed only the admission run, with 23
+of 24 items passed::
+
+  fail run/test=admission: BENCH FAIL, after: [9417.847 ns] ERROR admission, lent place in group 1: port 4 granted 8 cells of a TLP of eight cells beside six stalled ports
+  fail run/test=admission: BENCH FAIL, after: [7570.637 ns] ERROR port 0: idle flit at 7563.137 ns while TLP s0 p0 #138 (512 bytes), accepted at 7543.251 ns, waits
+  fail run/test=admission: BENCH FAIL, after: [11676.195 ns] ERROR port 6: idle flit at 11668.695 ns while TLP s0 p6 #76 (512 bytes), accepted at 11648.361 ns, waits
+
+for mutants 11, 92 and 99 in that order. On the clean RTL bench and
+coverage pass::
+
+  PASS  bench        24 of 24 items passed, 681 s
+  PASS  coverage     3 of 3 items passed, 708 s
+
+Mutant 92 makes TLPs of 7, 8, 11, 12, 15 and 16 cells look short, so the
+long count of every port that has sent one of them wraps below zero, and
+group 0 then lends no place at all. Mutant 11 keeps port 4's count of
+whole TLPs wrong, so group 1 either lends port 4 nothing or lends it a
+place for a TLP that is still arriving.
+
+Mutant 99 is caught only where a start meets two or more streaming ports
+whose refills overlap, which the random phases of the traffic decide, so
+its kill is not certain on every seed. A first form of the test, in which
+five idle ports started 2,048-byte TLPs beside the start, held the start
+for 11 cycles on the clean RTL and 14 with the mutant, inside the bound of
+rule 7, and was replaced. Five ports released together from a stall ask
+at line rate and held no start at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off bench
+     - before
+     - after
+   * - admission run, simulated
+     - 7.1 us
+     - 14.8 us
+   * - admission run, wall time
+     - 2.0 s
+     - 5.6 s
+   * - twelve runs, wall time
+     - 24.0 s
+     - 31.0 s
+
+The wall times are from two runs on a loaded machine, so the other eleven
+runs also moved by up to a second each. The mutant check itself was not
+run again, so the new survivors of the draw are not known.
