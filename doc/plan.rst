@@ -555,10 +555,11 @@ rules.
    ports that are not starting, when none of those asks, at most once in
    eight cycles in each group.
 8. A port is parked while its link has been full for 63 cycles. While six
-   ports hold places, all of them settled and at least one parked, a
-   seventh place is lent to a port whose TLP has at most four cells, all of
-   them in its queue. One place is lent at a time, and it is given up at
-   the end of its TLP.
+   ports hold places, all of them settled, none of them starting and at
+   least one parked, a seventh place is lent to a port whose TLP has at
+   most four cells, all of them in its queue, and which has no cell in its
+   other group. One place is lent at a time, and it is given up at the end
+   of its TLP.
 
 A one-cell TLP takes no place, but a port that keeps its place keeps it
 through one. A port whose turn falls on a group that admits no start takes
@@ -588,8 +589,14 @@ six stalled ports of its group. Its TLP is short, so when the stalled ports
 open again the group carries a seventh port for at most the three cells
 that rule 5 serves, and a parked port has taken no reads for 63 cycles.
 The place is lent only to a TLP that is whole in the queue, because the
-arbiter cannot know the length of one still arriving. A longer TLP of a
-seventh port waits until a place is given up.
+arbiter cannot know the length of one still arriving. A port settles once
+its link has been full, which can happen within its first four cells, so
+settled ports alone do not rule out a starting one, and the lend waits
+until none is starting. The other group sees this one as full while it
+only lends, so it could start the same port in the same cycle. A port with
+a cell in its other group is therefore not lent a place, and it takes its
+TLP there or waits for an admitted start. A longer TLP of a seventh port
+waits until a place is given up.
 
 Read rate by TLP size
 ~~~~~~~~~~~~~~~~~~~~~
@@ -904,8 +911,9 @@ request instead of the 5 that the refill counts: (12 + 11 + 3) × 0.709 + 3
 = 21.4 ns, in which the read side sends 686 bytes of the 700 that the
 partition holds when the link has room again.
 
-Seven places. A seventh place is lent only beside six settled ports of
-which one is parked (rule 8), so the lent port is the only starting port.
+Seven places. A seventh place is lent only beside six settled ports that
+are not starting, of which one is parked (rule 8), so the lent port is the
+only starting port.
 Its TLP has at most four cells, all queued, and rule 5 serves its second
 to fourth within 5 cycles each. A parked port whose link opens during that
 TLP waits behind at most six older ports and the three due grants: (12 + 9
