@@ -184,15 +184,22 @@ once while it waits for one grant, which eight cycles ensure at full size. A
 port is parked after two cycles of full link, one more than the cycle that
 settles it.
 
-Rule 8 is checked at a limit of one place. At a limit of two, a lent place
-needs a fourth port with TLPs of two cells beside three places, one of them
-kept, and that search reached its first cell gap failure only after about
-740,000 states and 400 s. At a limit of one, two places stand for the
+Rule 8 is checked at a limit of one place, where two places stand for the
 specification's six and the third port takes the lent place. Ports 1 and 2
-then both have a back-to-back flow, so that both places can be held by
-ports that are not starting. Rule 4 admits a start beside one place in
-every case, so its condition on starting ports is checked only at the limit
-of two.
+both have a back-to-back flow, so that both places can be held by ports
+that are not starting, which the lend needs. At a limit of two it would
+need three kept places and so three back-to-back flows, which the model
+does not have, and there only the fault of a lend beside starting ports is
+run. Rule 4 admits a start beside one place in every case, so its condition
+on starting ports is checked only at the limit of two.
+
+A port with cells in both groups needs stream 1, and with the two
+back-to-back flows that the lend needs beside it, the search passed
+1,550,000 states in 600 s with six threads without an end.
+``cell_pipeline_two_groups`` therefore lends beside starting ports
+(``LEND_ALONE`` 0), which the two-group condition of rule 8 does not
+depend on, and checks that no port is granted by both groups and that every
+cell keeps one owner.
 
 Stream 0 sends two-cell TLPs to ports 0 to 2, and stream 1 sends single-cell
 TLPs to port 2 or to no port. Each flow has credits for one TLP, as the
@@ -213,7 +220,7 @@ unchanged. Three settings leave out state in runs that need less.
 ``SETTLED`` 0 keeps every port unsettled, which only lending and the covers
 read. ``OVERDUE`` 0 leaves rule 7 out. ``DUE_FIRST`` 0 serves due cells in
 the age order alone. Scratch runs of ``cell_pipeline_back_to_back`` and
-``cell_pipeline_lend_alone`` without the due order passed, because at this
+``cell_pipeline_lend`` without the due order passed, because at this
 size the two orders differ only for a port whose link has been full since
 its last grant, which the cell gap check leaves out. The count of cycles
 since a starting port's last grant is kept only where three places can be
@@ -261,34 +268,16 @@ held.
      - 3, 1
      - none
      - ports 1 and 2, TLPs of two cells
-     - drain, lent port alone
-     - lent places as the RTL lends them
-   * - ``cell_pipeline_lend_alone``
-     - 3, 1
-     - none
-     - ports 1 and 2, TLPs of two cells
      - drain
-     - lent places only beside ports that are not starting
-       (``LEND_ALONE``, not in the RTL)
-   * - ``cell_pipeline_lend_four_ports``
-     - 4, 2
-     - none
-     - port 2, TLPs of two cells
-     - drain
-     - a lent place at the limit of two, port 3 with TLPs of two cells
+     - lent places as the RTL lends them, beside two kept places
    * - ``cell_pipeline_two_groups``
      - 3, 1
      - port 2
      - none
-     - drain, cell gap, lent port alone, overdue starts, due order
-     - a port lent a place in one group while the other admits it
-   * - ``cell_pipeline_two_groups_one_start``
-     - 3, 1
-     - port 2
-     - none
-     - as ``cell_pipeline_two_groups``
-     - the same with the other group's lend counted (``START_ONE_GROUP``,
-       not in the RTL)
+     - drain, cell gap, lent port alone, overdue starts, due order, and the
+       lend's condition on starting ports (``LEND_ALONE`` 0)
+     - a port with a cell in both groups beside a place that one of them
+       can lend
 
 Checks
 ~~~~~~
@@ -425,11 +414,10 @@ Writing the model required these choices, which the RTL must follow:
 Results
 ~~~~~~~
 
-The figures are those of ``make model`` on commit 9468717, with two threads
-pinned to two cores of a machine that other jobs kept at a load of about 10
-on its 15 cores, so the times are longer than on a quiet machine. The cells
-of a trace may change their names between steps, because the renaming of
-symmetry reduction is not tracked.
+The figures are those of ``make model`` on commit 69feeb9, with two threads
+pinned to two cores of a machine that a layout and sign-off runs kept busy
+on its other cores. The cells of a trace may change their names between
+steps, because the renaming of symmetry reduction is not tracked.
 
 .. list-table::
    :header-rows: 1
@@ -442,92 +430,93 @@ symmetry reduction is not tracked.
    * - ``cell_pipeline``
      - 348,753
      - 2,728,010
-     - 160 s
+     - 133 s
      - no error
    * - ``cell_pipeline_back_to_back``
      - 131,170
      - 885,781
-     - 143 s
+     - 116 s
      - no error
    * - ``cell_pipeline_both_streams``
      - 401,100
      - 3,228,652
-     - 212 s
+     - 165 s
      - no error
    * - ``cell_pipeline_four_ports``
      - 175,146
      - 1,564,892
-     - 130 s
+     - 113 s
      - no error
    * - ``cell_pipeline_lend``
-     - 95,558
-     - 508,928
-     - 31 s
-     - fails, cell gap beyond its bound (Findings)
-   * - ``cell_pipeline_lend_alone``
      - 93,221
      - 584,768
-     - 38 s
+     - 32 s
      - no error
-   * - ``cell_pipeline_lend_four_ports``
-     - 155,881
-     - 747,819
-     - 63 s
-     - fails, a lent place beside another starting port (Findings)
    * - ``cell_pipeline_two_groups``
-     - 8,683
-     - 32,731
-     - 3 s
-     - fails, port granted by both groups in one cycle (Findings)
-   * - ``cell_pipeline_two_groups_one_start``
-     - 497,592
-     - 3,910,080
-     - 215 s
+     - 497,340
+     - 3,909,060
+     - 186 s
      - no error
    * - head loaded from the next-cell table (decision 1 undone)
-     - 248
-     - 455
+     - 240
+     - 447
      - under 1 s
      - ownership invariant fails
    * - a granted port keeps its place in the age order
-     - 165,000
-     - 770,717
-     - 41 s
+     - 159,185
+     - 750,463
+     - 36 s
      - cell gap check fails
    * - starts in the age order with next cells (rule 1 undone)
-     - 18,276
-     - 74,429
-     - 7 s
+     - 14,140
+     - 54,289
+     - 3 s
      - cell gap check fails
    * - a start beside two places whose ports are both starting
-     - 1,395
-     - 2,803
+     - 1,757
+     - 3,911
      - under 1 s
      - starting invariant fails
    * - the count drops a kept place, count check off
-     - 92,453
-     - 496,375
-     - 27 s
+     - 93,364
+     - 501,400
+     - 25 s
      - cell gap check fails
    * - an overdue start passes a starting port
-     - 93,701
-     - 491,876
-     - 27 s
+     - 101,788
+     - 566,176
+     - 29 s
      - cell gap check fails
    * - a lent place is kept
-     - 21,448
-     - 67,690
-     - 4 s
+     - 40,456
+     - 192,620
+     - 10 s
      - check on lent places fails
-   * - a second place is lent
-     - 17,280
-     - 53,527
+   * - a second place is lent, with the lend beside starting ports allowed
+     - 17,276
+     - 53,507
      - 3 s
      - places invariant fails
+   * - a place lent beside starting ports (``cell_pipeline_lend_beside_starting``)
+     - 89,143
+     - 462,571
+     - 26 s
+     - cell gap check fails
+   * - the same at a limit of two with four ports (``cell_pipeline_lend_four_beside_starting``)
+     - 102,998
+     - 453,189
+     - 35 s
+     - check of the lent port alone fails
+   * - a place lent to a port with a cell in its other group (``cell_pipeline_lend_either_group``)
+     - 9,391
+     - 35,970
+     - 1 s
+     - check of a port granted by both groups fails
 
-Three runs fail, each on a rule that the RTL of commit 314b091 has, so
-``make model`` fails until rule 8 or its RTL changes. Every fault run is
-caught by its check.
+Every run passes and every fault run is caught by its check, so ``make
+model`` passes. The replay model's runs pass as before. The slowest runs,
+``cell_pipeline_two_groups`` and ``cell_pipeline_both_streams``, take about
+60% of the 300 s that ``run.sh`` allows.
 
 The model of commit 2edc64a, before the mended admission, gave 376,512
 states in 139 s for ``cell_pipeline``, 82,274 in 103 s for
@@ -536,64 +525,57 @@ states in 139 s for ``cell_pipeline``, 82,274 in 103 s for
 ``cell_pipeline_four_ports``, on a quieter machine and with cell renaming
 tracked. The runs with both streams now leave out the settled flags, and
 ``cell_pipeline_both_streams`` also the overdue starts and the due order,
-with which its search took more than 700,000 states and 320 s. The slowest runs,
-``cell_pipeline_two_groups_one_start`` and ``cell_pipeline_both_streams``,
-take about 70% of the 300 s that ``run.sh`` allows on this machine.
+with which its search took more than 700,000 states and 320 s.
 
 A run that fails stops at its first error, and because two threads share the
 search, the states explored and the trace found vary from run to run.
 
-Findings
-~~~~~~~~
+Lending faults
+~~~~~~~~~~~~~~
 
-Lent place beside starting ports. A port is settled once its link has been
-full since it took its place, which can happen within its first four cells,
-so rule 8 can lend a place beside ports that are still starting. The bound
-that Cell gap derives for seven places assumes that the lent port is the
-only starting one. ``cell_pipeline_lend_four_ports`` fails that check in its
-twelfth cycle. Port 0 starts a two-cell TLP in cycle 2 and its link stays
-full, so it is settled and then parked. Port 2 streams a TLP and keeps its
-place for the next one. Port 1 starts beside them in cycle 9 and its link
-fills as well. In cycle 12 all three are settled and port 0 is parked, and
-port 3's whole TLP takes the lent fourth place beside ports 0 and 1, both
-still starting.
+Rule 8 lends only beside ports that are not starting and only to a port
+with no cell in its other group. The three fault runs of the lend show why
+each condition is needed.
 
-``cell_pipeline_lend`` shows the effect at the limit of one place, in 17
-cycles. Ports 1 and 2 hold the two places, both settled and both starting,
-and port 1 is parked, so port 0's TLP takes the lent third place in cycle
-13. Port 1's link opens, and its second cell, last granted twelve cycles
-before, is due in cycle 16. Port 2's second cell arrives in cycle 17 and is
-due with its last grant seven cycles back. Both go ahead of port 0, whose
-second cell has been queued since cycle 13, so port 0 is granted in cycle
-18 at the earliest, five cycles after its first cell. The model's bound is
-three cycles for a lone starting port and four beside a second one. At full
-size the due cells of two settled starting ports can fall into the lent
-port's window in the same way. That is the case of three starting ports
-that rule 5 cannot serve, and the lent port's second to fourth cells can
-then come more than five cycles apart, which the derivation does not cover
-and which can place a NOP inside its TLP. With a place lent only beside
-ports that are not starting, ``cell_pipeline_lend_alone`` passes every
-check.
+Lend beside starting ports. A port is settled once its link has been full
+since it took its place, which can happen within its first four cells, so
+settled ports can still be starting. The bound that Cell gap derives for
+seven places assumes that the lent port is the only starting one. With the
+condition taken out, ``cell_pipeline_lend_four_beside_starting`` fails that
+check. In one trace port 0 starts a two-cell TLP in cycle 2 and its link
+stays full, so it is settled and then parked. Port 2 streams a TLP and keeps
+its place for the next one. Port 1 starts beside them in cycle 9 and its
+link fills as well. In cycle 12 all three are settled and port 0 is parked,
+and port 3's whole TLP takes the lent fourth place beside ports 0 and 1,
+both still starting.
 
-Start in both groups. Each arbiter decides a start on its own. The group
-whose turn it is asks when it admits the start or lends to the port
-(``admit_port`` in ``ewc_read_arb``), but the other group sees it as unable
-to take the TLP whenever it does not admit (``other_full``). When the turn
-group only lends, both groups ask for the port. ``cell_pipeline_two_groups``
+At the limit of one place, ``cell_pipeline_lend_beside_starting`` shows the
+effect in 17 cycles. Ports 1 and 2 hold the two places, both settled and
+both starting, and port 1 is parked, so port 0's TLP takes the lent third
+place in cycle 13. Port 1's link opens, and its second cell, last granted
+twelve cycles before, is due in cycle 16. Port 2's second cell arrives in
+cycle 17 and is due with its last grant seven cycles back. Both go ahead of
+port 0, whose second cell has been queued since cycle 13, so port 0 is
+granted in cycle 18 at the earliest, five cycles after its first cell. The
+model's bound is three cycles for a lone starting port and four beside a
+second one. At full size the due cells of two settled starting ports can
+fall into the lent port's window in the same way, which is the case of
+three starting ports that rule 5 cannot serve.
+
+Lend to a port with a cell in its other group. Each arbiter decides a start
+on its own. The group whose turn it is asks when it admits the start or
+lends to the port (``admit_port`` in ``ewc_read_arb``), but the other group
+sees it as unable to take the TLP whenever it does not admit
+(``other_full``). When the turn group only lends, both groups ask for the
+port. With the condition taken out, ``cell_pipeline_lend_either_group``
 fails in its eighth cycle. Ports 0 and 1 start two-cell TLPs in group 0 in
 cycles 2 and 4, and their links stay full, so both are settled and port 0
 is parked. Stream 0 writes a two-cell TLP for port 2 into group 0, whose
 turn it is, and stream 1 a one-cell TLP into group 1. In cycle 8 group 0
 lends port 2 a place and group 1, which holds no place, admits it, and both
-grant port 2. In the RTL both arbiters register the request in the same
-cycle and both can grant the port in the next. ``ewc_link_tx`` then takes
-group 0's cell and drops group 1's, whose cell has already been freed and
-its credit returned, and with a longer TLP in group 1 the port would stream
-from both groups. With the other group's lend counted as able to take the
-TLP, ``cell_pipeline_two_groups_one_start`` passes.
-
-The RTL was not changed for either finding, and neither has a testbench
-test yet.
+grant port 2. In the RTL ``ewc_link_tx`` would then take group 0's cell and
+drop group 1's, whose cell has already been freed and its credit returned.
+The testbench's lending run repeats both cases at full size.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -692,10 +674,13 @@ minutes and did not finish in five. The model therefore leaves out:
   check, and in that run also overdue starts and the due order
 - a kept place in the four-port run. With one-cell TLPs to port 2 added it
   ran for nine minutes on one thread without finishing and was stopped.
-- a lent place at the limit of two beyond its first failure. The search with
-  four ports, port 2 back to back and port 3 with TLPs of two cells reached
-  810,476 states in 556 s with places lent only beside ports that are not
-  starting, and never lent one, because that needs two kept places.
+- a lent place at the limit of two with rule 8 as the RTL has it. The
+  search with four ports, port 2 back to back and port 3 with TLPs of two
+  cells searched all 729,732 states in 257 s on four threads and failed only
+  the cover of a lent place, because a lend there needs three kept places,
+  so it is not run.
+- a port with cells in both groups beside places that are not starting,
+  which needs two back-to-back flows beside stream 1 (above).
 - ports that hold a place and are past their starting window without
   having kept it, which need TLPs of more than two cells. Lending beside
   ports that are not starting is therefore reached only with two
@@ -705,9 +690,8 @@ minutes and did not finish in five. The model therefore leaves out:
 - a place lent beside ports none of which is parked. At the limit of one,
   three ports take at most one cell in three cycles each, so a lent place
   never asks for more reads than the group has. At the limit of two, where
-  four ports could, the RTL's lending already fails the cell gap check for
-  the reason in Findings. A fault run of it passed every check, so there is
-  none.
+  four ports could, a lend needs three kept places, as above. A fault run
+  of it passed every check, so there is none.
 - the spacing of passes under rule 7. With three ports in a group a port is
   passed at most once while it waits for a grant whatever the spacing, and
   a fault run that passed in every cycle found no error.
@@ -829,7 +813,7 @@ Results
 ~~~~~~~
 
 The figures are those of the same ``make model`` run as the cell ownership
-model's, on commit 9468717.
+model's, on commit 69feeb9.
 
 .. list-table::
    :header-rows: 1
@@ -840,14 +824,14 @@ model's, on commit 9468717.
      - result
    * - timer on, lossy lanes and return path
      - 909,052
-     - 11 s
+     - 10 s
      - no error
    * - timer off, lossy lanes, lossless return path
      - 458,306
-     - 6 s
+     - 4 s
      - no error
    * - slot given by the sequence number
-     - 11,452
+     - 14,900
      - under 1 s
      - slot overwritten while outstanding
    * - NAK(AckD) dropped, timer off
@@ -855,7 +839,7 @@ model's, on commit 9468717.
      - under 1 s
      - liveness fails
    * - messages about earlier flits after a transmit reset
-     - 704
+     - 559
      - under 1 s
      - flit released before the partner took it
 
