@@ -22,8 +22,8 @@ its findings stand in rows S4 and F9 and in the runs record "Read arbiter".
 
 The testbench runs named below are workload, latency, contention, bound,
 replay, resets, axi, sizes, gap, cellgap, admission and oneport, and the
-sixports, sustained, sixth and restart runs that only the project's bench
-checks take. The Murphi models are the cell ownership
+sixports, sustained, sixth, restart and lending runs that only the
+project's bench checks take. The Murphi models are the cell ownership
 model and the replay model (Jesi-EWC protocol models).
 
 .. list-table::
@@ -507,12 +507,15 @@ model and the replay model (Jesi-EWC protocol models).
        cells of two starting ports, and the bound for seven places assumes
        the lent port is the only starting one.
      - serious
-     - A place is to be lent only while no port of the group is starting.
-       Not yet in the RTL.
+     - A place is lent only while no port of the group is starting (rule 8).
      - cell ownership model, runs cell_pipeline_lend and
-       cell_pipeline_lend_four_ports
-     - open: both runs fail on the RTL of commit 03b810d, and a form of the
-       model that lends only beside ports that are not starting passes
+       cell_pipeline_lend_beside_starting; testbench run lending, phase
+       of starting ports
+     - passed on commit a65c561: the model's lend run passes and its run
+       with the lend beside starting ports is caught; the lending run's
+       phase reaches the case in 5 of 13 trials on seeds 1 to 4 with no
+       place lent beside a starting port, where the RTL of commit 03b810d
+       lent one in 3 of 13
    * - F16
      - A port whose turn group can only lend it a place also asks to start
        in its other group, which sees the turn group as full, so both
@@ -520,11 +523,16 @@ model and the replay model (Jesi-EWC protocol models).
        and drops the other after it has been freed and its credit
        returned, and a TLP loses a cell.
      - serious
-     - A place is to be lent only to a port with no TLP in its other group,
-       or the other group is to count the lend. Not yet in the RTL.
-     - cell ownership model, run cell_pipeline_two_groups
-     - open: the run fails on the RTL of commit 03b810d, and a form of the
-       model that counts the other group's lend passes
+     - A place is lent only to a port with no cell in its other group
+       (rule 8).
+     - cell ownership model, runs cell_pipeline_two_groups and
+       cell_pipeline_lend_either_group; testbench run lending, phase of two
+       groups
+     - passed on commit a65c561: the lending run's phase grants port 5 by
+       both groups in no cycle and delivers every TLP on seeds 1 to 4, where
+       the RTL of commit 03b810d granted it by both four times and lost a
+       TLP; the model's fault run is caught (model run: see Protocol
+       models, Results)
    * - C1
      - The clock budget of the closure outline gave the trunk 380 ps, below
        any trunk built. The farthest partition clock pin lies about 818 um
