@@ -1658,6 +1658,11 @@ row or a failing test, and the coverage check runs in CI. These changes have fol
   streaming port unless two of the five are starting, keeps every port's
   place between back-to-back TLPs of one group, and lends a seventh place
   to a short whole TLP beside a parked port (Group admission, Cell gap).
+- The cell ownership model found the lend made beside ports still
+  starting, and to a port that its other group could start in the same
+  cycle (Jesi-EWC design review, F15 and F16). A place is now lent only
+  while no port is starting and only to a port with no cell in its other
+  group.
 - The crossing FIFO published its write pointer several Gray steps at a
   time after a held first entry was released, and a counter snapshot could
   change while the top captured it in a transmit reset (Jesi-EWC design
