@@ -404,13 +404,6 @@ figure on this page. The figures come from the routed build of commit
        IR checks open. It was not run on the build of commit 03b810d, whose
        early check passed its sdc, constrained and exceptions checks and
        whose slack check is given above. The top has no recorded figures.
-   * - lending of rule 8
-     - The RTL lends a seventh place beside ports still in their first four
-       cells, and a port that only its turn group could lend a place to can
-       be granted by both groups in one cycle, which drops a cell of its
-       TLP (review rows F15 and F16). Both need a seventh port beside six
-       stalled ports of a group, all settled and one parked, and the second
-       needs TLPs for that port in both groups.
    * - short TLPs
      - One port alone with 20-byte TLPs reaches 14.1 GB/s over a steady
        window, one TLP every two core cycles, against the bound of one TLP
