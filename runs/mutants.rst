@@ -326,5 +326,23 @@ at line rate and held no start at all.
      - 31.0 s
 
 The wall times are from two runs on a loaded machine, so the other eleven
-runs also moved by up to a second each. The mutant check itself was not
-run again, so the new survivors of the draw are not known.
+runs also moved by up to a second each.
+
+The mutant check of the whole sign-off run of the top on commit 5959636
+(``--out build/check/ewc_top.whole2``, -j 6), with this testbench, passed
+both draws in 2,479 s. Mutant 11 is now caught by the admission run. Mutants
+92 and 99 still survive, with the same survivors as before otherwise (2,
+12, 15, 98 and 106)::
+
+  PASS  mutants      2 of 2 items passed, 2479 s
+
+Repeating the check's own mutants 92 and 99 through its admission script
+(``mutants/bench0/test=admission.sh ... +signoff_mutant=92``) passed the run:
+port 0 took its two 512-byte TLPs in 53.1 ns beside six stalled ports with
+no idle flit, so the check's mutant 92 leaves the lend in place where the
+hand-applied form above does not. For mutant 99 the check names the
+condition inside the loop over the ports without the port, and the
+hand-applied form stuck it for all eight, so the check's mutant probably
+holds the wait count of one port only, which need not be port 6 or port 1
+of the phase. Neither difference was traced further, and both mutants
+still need a better test.
