@@ -347,7 +347,7 @@ Open items
 The items below stand in the pending list of the sign-off configuration or
 as open rows of the Jesi-EWC design review. Each may change the views or a
 figure on this page. The figures come from the routed build of commit
-03b810d unless the row names another.
+a65c561 unless the row names another.
 
 .. list-table::
    :header-rows: 1
@@ -355,20 +355,21 @@ figure on this page. The figures come from the routed build of commit
    * - item
      - state
    * - core clock through the hierarchy
-     - ``core_clk`` reaches the top's registers 314.4 to 709.3 ps after the
-       pin at SS, against 645 ps, the late ones the gated link registers
-       behind the taps round the SRAM groups. The spread through the
-       hierarchy is 325.3 ps at SS against 120 ps, and ``cfg_clk`` reaches
-       712.6 ps against 765 ps (review row C1). These
+     - ``core_clk`` reaches the top's registers 316.8 to 743.6 ps after the
+       pin at SS, against 645 ps. On the build of commit 03b810d the late
+       ones were the gated link registers behind the taps round the SRAM
+       groups. The spread through the hierarchy is 355.1 ps at SS against
+       120 ps, and ``cfg_clk`` reaches 736.9 ps against 765 ps (review row
+       C1). These
        figures rest on the flow's own extraction. The sign-off extraction
        reads the wide clock trunk at least-width resistance and places the
        registers about 90 ps later, so an integrator who extracts the same
        way should expect the later figures.
    * - top setup and hold
-     - The sign-off command's slack check misses setup by 69.3 ps at SS on
-       1,516 endpoints, the crossbar inputs into their ingress registers and
-       the read arbiters' grant path, and hold by 4.6 ps at TT and 15.8 ps
-       at FF on the crossbar inputs (review rows F7 and C4). The input delay
+     - The sign-off command's slack check misses setup by 55.9 ps at SS on
+       1,536 endpoints, the crossbar inputs into their ingress registers and
+       the read arbiters' grant path, and hold by 16.3 ps at FF on the
+       crossbar inputs (review rows F7 and C4). The input delay
        counts from the late arrival of the register nearest the mean clock
        arrival, and the ingress register captures on its early arrival,
        about 14% of the insertion apart, which leaves no window between
@@ -378,8 +379,9 @@ figure on this page. The figures come from the routed build of commit
        as well (estimate, not run).
    * - flat timing
      - The hierarchy timed as one netlist on the router's extraction misses
-       setup by 74.9 ps at SS on the top's registers and crossbar inputs,
-       and shift-mode hold by 27.8 ps at SS between the partitions' clocks
+       setup by 43.5 ps at SS on the top's registers and crossbar inputs,
+       hold by 8.7 ps at SS and 29.1 ps at FF on the crossbar inputs, and
+       shift-mode hold by 28.3 ps at SS between the partitions' clocks
        (review row M5).
    * - lane window at the top
      - Flat at the pins every lane meets ±50 ps and every port's forwarded
@@ -398,12 +400,14 @@ figure on this page. The figures come from the routed build of commit
        cured the SRAMs and the tap but moved the peak into the gap between
        the SRAM groups, and are not in the flow (review rows R12 and C3).
    * - whole sign-off run of the top
-     - The last whole run, on the build of commit 7b98613 (the flow of
-       commit f63d2ca), passed the top's constraint, crossing, electrical,
-       power, routing, DRC, LVS and levels checks, with its slack, clock and
-       IR checks open. It was not run on the build of commit 03b810d, whose
-       early check passed its sdc, constrained and exceptions checks and
-       whose slack check is given above. The top has no recorded figures.
+     - The last whole run that ended, on the build of commit 7b98613 (the
+       flow of commit f63d2ca), passed the top's constraint, crossing,
+       electrical, power, routing, DRC, LVS and levels checks, with its
+       slack, clock and IR checks open. On the build of commit a65c561 the
+       whole run passed its function, mutant, crossing, electrical, power,
+       grid, placement and LVS checks and gave the slack above, but its DRC,
+       IR, routing, clock, constraint and levels checks had not reported
+       when this release was made. The top has no recorded figures.
    * - short TLPs
      - One port alone with 20-byte TLPs reaches 14.1 GB/s over a steady
        window, one TLP every two core cycles, against the bound of one TLP

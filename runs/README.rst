@@ -510,6 +510,26 @@ of each run that decided something is beside this table.
      - not read
      - 0
      - 181.44 x 103.68 um
+   * - ``make routed`` at eight threads, top of commit a65c561 (lend only beside ports that are not starting and only to a port with no cell in its other group, parked flag from a register), then the whole ``signoff run --record`` (not ended), ``make route-gate-ewc_top``, ``make flat-timing`` and ``make clock-report`` (lending_layout.rst)
+     - ewc_top
+     - GDS
+     - -55.9 (1,536 endpoints, sign-off)
+     - met
+     - -24,089.1 (core_clk, route gate)
+     - met at TT, -16.3 at FF (618), sign-off
+     - clean, up to 120% near (723.9, 193.8) um
+     - 0
+     - 1,588.0 x 229.0 um
+   * - whole ``signoff run signoff/ewc_port.toml --record`` on the partition of commit 59cf202 with the RTL and testbench of commit 92e215b (lending_layout.rst)
+     - ewc_port
+     - GDS
+     - +4.7 (sign-off)
+     - met
+     - not read
+     - +4.1 at FF (sign-off), SIGNOFF PASS
+     - not read
+     - 0
+     - 181.44 x 103.68 um
 
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
 home folder passed all 18 steps in 72 minutes, both levels built from
@@ -544,7 +564,9 @@ fixes, the six-port cases at the read arbiter and the sustained run), read_arbit
 ports ahead of starts and admits a sixth port, its review and model, the
 model of rule 6 and that of the mended admission), admission_checks.rst
 (the bench's checks of the mended admission and of the due window of rule
-5), admission_layout.rst (the top laid out with the mended admission), and
+5), admission_layout.rst (the top laid out with the mended admission),
+lending_layout.rst (the lend of rule 8 mended, the top laid out again and
+both levels' whole sign-off runs), and
 layout_issue_fixes.rst (both levels laid out again with those fixes, and
 their sign-off), kept_places_layout.rst (both levels laid out with the kept
 places, the partition's repair after routing and the top's shift-mode

@@ -11,34 +11,30 @@ cell buffer in 32 two-port SRAMs and eight copies of the hardened partition
 ![ewc_top routed](runs/ewc_top_routed.png)
 
 **The design is not signed off.** The partition `ewc_port` passes its
-whole sign-off run (SIGNOFF PASS, 28 checks) on the layout of commit
-59cf202, run again on the RTL of this release (runs/admission_layout.rst).
-The top `ewc_top` was laid out at commit 03b810d with the read arbiter's
-mended admission (Group admission: starting ports counted in rule 4, every
-port keeping its place after a full last cell, an overdue start passing
-once in eight cycles, and a seventh place lent to a short whole TLP beside
-a parked port; runs/read_arbiter.rst). Both levels are routed to GDS with
-no router violation. The top fails sign-off as before: its core clock
-reaches its own registers later than the specification's 645 ps and
-spreads far over the 120 ps allowed through the hierarchy, which closes the
-crossbar inputs' window (runs/top_input_window.rst), and the lanes miss
-their window by about 20 ps a side through the partition's timing view,
-although they meet it flat at both corners. On this layout the repair
-after routing traded the window towards hold, and the top's setup is
-further out than on the layout of commit f2d9d2a, also on the read
-arbiters' grant path. The cell ownership model finds two faults in the
-lending of rule 8 that the RTL still has (review rows F15 and F16). Every
-open item stands in signoff/pending with its figure and cause, and the
-route gate and flat timing pass a miss only within the classes and figures
-of scripts/known_misses.txt. Release 1.0 has not been made, since the
-release run needs every check to pass. The RTL is frozen at commit
-5092a2b, with the later changes that doc/plan.rst (RTL freeze) lists. Make
-reruns a step when the content of its inputs changes, not their dates
-(tools/README.rst, Rebuilds).
+whole sign-off run (SIGNOFF PASS) on the layout of commit 59cf202, run again
+on the RTL and testbench of this release (runs/lending_layout.rst). The top
+`ewc_top` was laid out at commit a65c561 with the read arbiter's mended
+admission (Group admission: starting ports counted in rule 4, every port
+keeping its place after a full last cell, an overdue start passing once in
+eight cycles, and a seventh place lent to a short whole TLP beside a parked
+port while no port is starting; runs/read_arbiter.rst). Both levels are
+routed to GDS with no router violation. The top fails sign-off as before:
+its core clock reaches its own registers later than the specification's
+645 ps and spreads far over the 120 ps allowed through the hierarchy, which
+closes the crossbar inputs' window (runs/top_input_window.rst), its read
+arbiters' grant path misses setup at SS, and the lanes miss their window by
+about 20 ps a side through the partition's timing view, although they meet
+it flat at both corners. Every open item stands in signoff/pending with its
+figure and cause, and the route gate and flat timing pass a miss only within
+the classes and figures of scripts/known_misses.txt. Release 1.0 has not
+been made, since the release run needs every check to pass. The RTL is
+frozen at commit 5092a2b, with the later changes that doc/plan.rst (RTL
+freeze) lists. Make reruns a step when the content of its inputs changes,
+not their dates (tools/README.rst, Rebuilds).
 
 ## Targets and results
 
-Figures come from `make routed` at commit 03b810d (the partition's layout
+Figures come from `make routed` at commit a65c561 (the partition's layout
 is that of commit 59cf202) and from the sign-off command and the project's
 checks on that build, unless the row names another commit; rows that name
 an earlier commit were not run again on it. Every timing figure rests on
@@ -46,68 +42,63 @@ the SRAMs' typical-only Liberty and is an estimate.
 
 | target | specification | result | run |
 |---|---|---|---|
-| transmit cycles per flit at full load | 8.0 | 8.000 | bench `workload`, partition sign-off run, commit 03b810d |
-| transmit cycles per flit, 24 us of the test traffic and of concentrated traffic (six ports from one group) | 8.0, no idle flit with data queued | 8.000 to 8.001 and 8.010 to 8.025, no idle flit, seeds 1 to 4 | bench `sustained`, commit 03b810d (runs/read_arbiter.rst) |
-| transmit cycles per flit, a sixth port with TLPs of 256 to 512 bytes beside five with 2,048-byte TLPs, 12 us | 8.0, no idle flit with data queued | 8.000 to 8.003, no idle flit, seeds 1 to 4 | bench `sixth`, commit 03b810d |
-| a seventh port beside six stalled ports of its group, four 512-byte TLPs | 8.0, no idle flit with data queued | 8.000, no idle flit, seeds 1 to 4; a TLP of more than four cells waits for a place, open (review row S4) | bench `sixports`, commit 03b810d |
+| transmit cycles per flit at full load | 8.0 | 8.000 | bench `workload`, seeds 1 to 4, commit a65c561 |
+| transmit cycles per flit, 24 us of the test traffic and of concentrated traffic (six ports from one group) | 8.0, no idle flit with data queued | 8.000 to 8.001 and 8.010 to 8.025, no idle flit, seeds 1 to 4 | bench `sustained`, commit a65c561 (runs/lending_layout.rst) |
+| transmit cycles per flit, a sixth port with TLPs of 256 to 512 bytes beside five with 2,048-byte TLPs, 12 us | 8.0, no idle flit with data queued | 8.000 to 8.003, no idle flit, seeds 1 to 4 | bench `sixth`, commit a65c561 |
+| a seventh port beside six stalled ports of its group, four 512-byte TLPs | 8.0, no idle flit with data queued | 8.000, no idle flit, seeds 1 to 4; a TLP of more than four cells waits for a place, open (review row S4) | bench `sixports`, commit a65c561 |
 | ACK or NAK to the lanes behind a crossing message | 42 core cycles (29.1 ns) | 26.180 ns at worst over 24,000 restarts | bench `restart`, seeds 1 to 6 (runs/acknak_restart.rst) |
-| cut-through latency without contention | 15.9 ns | 15.291 ns (14.799 ns at the directed SKP phase) | bench `latency`, partition sign-off run, commit 03b810d |
-| one port, 20-byte TLPs | 28.2 GB/s (one TLP a core cycle) | 14.1 GB/s over a steady window of 8 us (16.71 tx cycles a flit), open (review row R4) | bench `oneport`, same run |
-| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 69 min | `signoff run signoff/ewc_port.toml --record` on the partition of commit 59cf202, begun at commit 5b0710d and ended at 03b810d, whose changes leave the partition as it was (runs/admission_layout.rst) |
+| cut-through latency without contention | 15.9 ns | 15.291 ns (14.799 ns at the directed SKP phase) | bench `latency`, seeds 1 to 4, commit a65c561 |
+| one port, 20-byte TLPs | 28.2 GB/s (one TLP a core cycle) | 14.1 GB/s over a steady window of 8 us (16.71 tx cycles a flit), open (review row R4) | bench `oneport`, seeds 1 to 4, commit a65c561 |
+| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 88 min, figures recorded unchanged | `signoff run signoff/ewc_port.toml --record` on the partition of commit 59cf202 with the RTL and testbench of commit 92e215b (runs/lending_layout.rst) |
 | partition setup and hold, routed, sign-off | 709 ps and 1,000 ps periods, hold 0 | +4.7 ps setup at SS, +4.1 ps hold at FF | same |
 | partition utilization | 64% | 62.3% routed | `make layout-check`, commit 59cf202 |
 | partition clock skew | 60 ps | 16.5 ps core_clk, 44.6 ps tx_clk at SS | `make clock-report`, same |
 | tx_clk insertion from the partition pin | 380 ps | 171.7 to 250.1 ps at SS | same |
 | lane window against the forwarded clock, flat at the die pins | ±50 ps | -32.1 to +13.6 ps at SS, -18.5 to +6.0 ps at FF, every lane of every port | `make reports`, commit f2d9d2a |
 | spread of a port's forwarded clocks, flat | 80 ps | 54.4 ps at SS, 31.3 ps at FF | same |
-| lane window through the partition's view | ±50 ps | -22.5 ps setup and -19.2 ps hold at SS, -10.0 ps setup and -1.7 ps hold at TT, -2.1 ps setup at FF; open | `signoff run --only slack`, commit 03b810d |
-| top core_clk setup and hold, routed (flow's extraction) | 709 ps period, hold 0 | setup at SS -63.0 ps on the crossbar inputs (1,023 endpoints) and -74.9 ps on the top's own registers (78), hold met at SS and -2.3 ps at FF (8) on the crossbar inputs; open | `make route-gate-ewc_top`, commit 03b810d |
-| top sign-off slack | 0 | setup -69.3 ps at SS (1,516 endpoints, the crossbar inputs and the read arbiters' grant path), hold -4.6 ps at TT (10) and -15.8 ps at FF (623) on the crossbar inputs, shift mode met; open (-33.1 ps setup and -51.3 ps hold at FF at commit f2d9d2a, runs/admission_layout.rst) | `signoff run --only slack`, commit 03b810d |
+| lane window through the partition's view | ±50 ps | -22.5 ps setup and -19.2 ps hold at SS, -10.0 ps setup and -1.7 ps hold at TT, -2.1 ps setup at FF; open | whole `signoff run`, commit a65c561 |
+| top core_clk setup and hold, routed (flow's extraction) | 709 ps period, hold 0 | setup at SS -46.7 ps on the crossbar inputs (1,083 endpoints) and -43.5 ps on the top's own registers (298), hold met at SS and -5.1 ps at FF (19) on the crossbar inputs; open | `make route-gate-ewc_top`, commit a65c561 |
+| top sign-off slack | 0 | setup -55.9 ps at SS (1,536 endpoints, the crossbar inputs and the read arbiters' grant path), hold met at TT and -16.3 ps at FF (618) on the crossbar inputs, shift mode met; open (-69.3 ps setup at commit 03b810d) | whole `signoff run`, commit a65c561 |
 | port registers of core_clk from the mean arrival | 35.45 ps (5% of the period) | 114.5 ps at SS in sign-off (commit 7b98613); 23.7 ps at SS, 22.3 ps at TT and 30.9 ps at FF in the project's reading of the sign-off extraction (commit 68c99ad); the sign-off clocks check has not reported since, open | whole `signoff run`, commit 7b98613; runs/top_input_window.rst |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL in 5 h 0 min: lock, size, structure, design, rtl, coverage, bench, equiv, gatesim, placement, mutants, crossings, electrical, parasitics, corners, grid, lvs, drc, macros, power, routing and goals pass; sdc, constrained, exceptions and levels pass but for pending rows that no longer named a miss, which are removed; slack, clocks (port registers of core_clk 114.5 ps from their mean at SS against 35.45 ps), ir and record open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613 |
+| top sign-off, whole run | SIGNOFF PASS | not finished: lock, size, design, structure, equiv, rtl, bench, coverage, placement, gatesim, mutants, crossings, grid, power, electrical, parasitics, corners and lvs pass and slack is open; drc, ir, routing, macros, clocks, sdc, constrained, exceptions, levels, goals and record had not reported, since the first run was stopped by the machine's out-of-memory killer after two hours and the second was still running when this release was made. The last whole run that ended is that of commit 7b98613 (SIGNOFF FAIL on slack, clocks and ir) | whole `signoff run signoff/ewc_top.toml --record`, commit a65c561, testbench of commits 7599675 and 92e215b (runs/lending_layout.rst) |
 | top IR drop | 2% (the top's share of 3%) | 2.374% on VDD at a cell buffer SRAM and 2.927% on VSS near the clock taps east of the centre, the check counting each two-port SRAM at about 9.8 mW; a trial grid (memory grid's halo a row shorter, more M7 over the groups) read 1.458% at the SRAMs and 1.13% at the tap but 2.786% on VDD and 2.650% on VSS in the gap between the groups, and it lost setup and left router violations, so it is not in the flow; open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613; `signoff run --only ir` on branch commit da09028 (runs/top_ir_grid.rst) |
-| core_clk insertion through the hierarchy | 645 ps | 314.3 to 709.2 ps at SS, 209.3 to 457.6 ps at FF (the router's extraction); open | `make clock-report`, commit 03b810d |
-| core_clk skew through the hierarchy | 120 ps | 325.3 ps at SS, 205.2 ps at FF; open | same |
-| cfg_clk insertion | 765 ps | 607.2 to 712.6 ps at SS | same |
-| flat timing of the hierarchy | 0 | func setup -74.9 ps at SS on the top's registers and crossbar inputs, hold met at SS and -23.0 ps at FF on the crossbar inputs; shift hold -27.8 ps at SS and -48.6 ps at FF between the partitions' clocks, and -18.8 ps at FF into port 7's request synchronizers, on the router's extraction; open | `make flat-timing`, commit 03b810d |
-| router violations | 0 | 0 at both levels | `make routed`, commit 03b810d |
+| core_clk insertion through the hierarchy | 645 ps | 316.8 to 743.6 ps at SS, 211.1 to 487.3 ps at FF (the router's extraction); open | `make clock-report`, commit a65c561 |
+| core_clk skew through the hierarchy | 120 ps | 355.1 ps at SS, 230.7 ps at FF; open | same |
+| cfg_clk insertion | 765 ps | 630.9 to 736.9 ps at SS | same |
+| flat timing of the hierarchy | 0 | func setup -43.5 ps at SS on the top's registers and crossbar inputs, hold -8.7 ps at SS and -29.1 ps at FF on the crossbar inputs; shift hold -28.3 ps at SS and -50.2 ps at FF between the partitions' clocks, and -24.0 ps at FF into port 7's request synchronizers, on the router's extraction; open | `make flat-timing`, commit a65c561 |
+| router violations | 0 | 0 at both levels | `make routed`, commit a65c561 |
 | outline | about 7:1, die at most 370,000 um², partition at most 19,000 um² | die 1,588.032 x 228.96 um (6.94:1, 363,596 um²), partition 181.44 x 103.68 um (18,812 um²) | `make layout-check` |
 | channels between partitions | 10 um | 9.50 um, and keep-out gaps of 10.424 um | same |
 | partition cells | 36,000 planned | 41,670 synthesized | synthesis, commit 59cf202 |
-| top cells | 38,000 planned | 61,566 synthesized | synthesis, commit 03b810d |
-| SLVT share | 25% | 0.9% partition, 13.1% top (the hold buffers after routing) | `make clock-report`, commit 03b810d |
+| top cells | 38,000 planned | 62,362 synthesized | synthesis, commit a65c561 |
+| SLVT share | 25% | 0.9% partition, 13.4% top (the hold buffers after routing) | `make clock-report`, commit a65c561 |
 
 runs/README.rst has the table of runs and the records behind these figures.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the Murphi model of
-the replay protocol; the RTL of both levels but for the lending of rule 8; the
-self-checking testbench; the four-state reset simulation; the scan shift
+the replay protocol and of the cell ownership pipeline (`make model`); the RTL
+of both levels; the self-checking testbench; the four-state reset simulation; the scan shift
 simulation of all 80 chains; equivalence of the routed netlists with the
 RTL; the closure outline of 6.94:1 with the layout check; both levels routed
 to GDS with no router violation; the partition's whole sign-off run
-(SIGNOFF PASS, run again on the RTL of commit 03b810d); the top's constraint, crossing,
-electrical, power, DRC and LVS checks in its whole sign-off run of commit
-7b98613; the lane window and forwarded-clock spread flat at the die pins at
+(SIGNOFF PASS, run again on the RTL and testbench of commit 92e215b); the top's function, mutant, crossing, electrical, power, grid and LVS checks in the whole sign-off runs of the build of commit a65c561, and its constraint and DRC checks in that of commit 7b98613; the lane window and forwarded-clock spread flat at the die pins at
 SS and FF; the hand-off views (`make handoff` wrote all 22 views of both
-levels from the build of commit 03b810d) and the integration notes.
+levels from the build of commit a65c561) and the integration notes.
 
 Open (signoff/pending gives each with its figure and cause): the top's
 clock insertion and skew through the hierarchy, and with them the top's
 setup and hold in sign-off and in flat timing (runs/top_clock_balance.rst,
-runs/top_input_window.rst, runs/admission_layout.rst); the lane window
+runs/top_input_window.rst, runs/lending_layout.rst); the lane window
 through the partition's view (runs/port_lane_view.rst,
 runs/port_tx_tree.rst, runs/port_lane_placement.rst); the top's port
 register skew in the clocks check; the top's IR drop; the top's whole
-sign-off run and recorded figures; the one-port short-TLP bound (review
-row R4); a seventh port's TLP of more than four cells beside six stalled
+sign-off run, which has not ended on this build, and its recorded figures;
+the one-port short-TLP bound (review row R4); a seventh port's TLP of more than four cells beside six stalled
 ports of its group (review row S4); two cases of the cell gap that rest on
-the testbench's NOP assertion alone (review row F14); and two faults of the
-lending of rule 8, a place lent beside ports still starting and a port
-granted by both groups in one cycle, which the cell ownership model and the
-bench's lending run show (review rows F15 and F16, signoff/pending
-`bench_checks_lending`; `make model` fails on them). The review table in
+the testbench's NOP assertion alone (review row F14); and the mutant
+survivors that runs/mutants.rst lists. The review table in
 doc/design_review.rst lists each open case.
 
 ## Use
@@ -125,7 +116,7 @@ the ASAP7 platform under `$FLOW_HOME`.
 | `make routed` | both levels through routing, final database and GDS |
 | `make function` | lock, design, testbench and coverage checks of both levels |
 | `make mutants` | the mutant check of both levels |
-| `make bench-checks` | every testbench run with the grant, arbiter and Gray pointer checkers bound in, the six-port, 24 us sustained and ACK/NAK restart runs included |
+| `make bench-checks` | every testbench run with the grant, arbiter and Gray pointer checkers bound in, the six-port, 24 us sustained, ACK/NAK restart and lending runs included |
 | `make early` | constraints and taps of both placed levels |
 | `make route-gate-ewc_port`, `make route-gate-ewc_top` | layout, constraints and slack of a routed level |
 | `make layout-check` | floorplan and scan targets of the placed levels |
