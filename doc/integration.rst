@@ -405,9 +405,10 @@ a65c561 unless the row names another.
        electrical, power, routing, DRC, LVS and levels checks, with its
        slack, clock and IR checks open. On the build of commit a65c561 the
        whole run passed its function, mutant, crossing, electrical, power,
-       grid, placement and LVS checks and gave the slack above, but its DRC,
+       grid, placement, DRC and LVS checks and gave the slack above, but its
        IR, routing, clock, constraint and levels checks had not reported
-       when this release was made. The top has no recorded figures.
+       when this release was made. Its early check passed the constraint
+       checks on the placed database. The top has no recorded figures.
    * - short TLPs
      - One port alone with 20-byte TLPs reaches 14.1 GB/s over a steady
        window, one TLP every two core cycles, against the bound of one TLP

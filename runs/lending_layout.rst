@@ -159,11 +159,12 @@ the end of the session::
   PASS  lvs          7 of 7 items passed, 6818 s
   OPEN  slack        29 of 36 items passed, 7524 s
   PASS  grid         7 of 7 items passed, 7950 s
+  PASS  drc          3 of 3 items passed, 9748 s
 
 together with lock, size, design, structure, equiv, rtl, coverage,
 gatesim, crossings, power, placement, electrical, parasitics and corners,
-all passed. Its drc, ir, routing, macros, clocks, sdc, constrained,
-exceptions, levels, goals and record checks had not reported when main was
+all passed. Its ir, routing, macros, clocks, sdc, constrained, exceptions,
+levels, goals and record checks had not reported when main was
 handed over, so no whole run has ended on this build and the top has no
 recorded figures. Its mutant check is described in runs/mutants.rst.
 
@@ -192,6 +193,8 @@ route-gate-ewc_port``.
 Not run
 -------
 
-No CI run from a clean clone was made on this build, and the top's early
-check was started late and had not ended either. The top's whole sign-off
-run did not end (above).
+The top's early check on the placed database of this build
+(``--out build/check/ewc_top.early``) passed its exceptions, sdc and
+constrained checks (SIGNOFF PARTIAL, 5 passed). No CI run from a clean
+clone was made on this build. The top's whole sign-off run did not end
+(above).

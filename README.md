@@ -60,7 +60,7 @@ the SRAMs' typical-only Liberty and is an estimate.
 | top core_clk setup and hold, routed (flow's extraction) | 709 ps period, hold 0 | setup at SS -46.7 ps on the crossbar inputs (1,083 endpoints) and -43.5 ps on the top's own registers (298), hold met at SS and -5.1 ps at FF (19) on the crossbar inputs; open | `make route-gate-ewc_top`, commit a65c561 |
 | top sign-off slack | 0 | setup -55.9 ps at SS (1,536 endpoints, the crossbar inputs and the read arbiters' grant path), hold met at TT and -16.3 ps at FF (618) on the crossbar inputs, shift mode met; open (-69.3 ps setup at commit 03b810d) | whole `signoff run`, commit a65c561 |
 | port registers of core_clk from the mean arrival | 35.45 ps (5% of the period) | 114.5 ps at SS in sign-off (commit 7b98613); 23.7 ps at SS, 22.3 ps at TT and 30.9 ps at FF in the project's reading of the sign-off extraction (commit 68c99ad); the sign-off clocks check has not reported since, open | whole `signoff run`, commit 7b98613; runs/top_input_window.rst |
-| top sign-off, whole run | SIGNOFF PASS | not finished: lock, size, design, structure, equiv, rtl, bench, coverage, placement, gatesim, mutants, crossings, grid, power, electrical, parasitics, corners and lvs pass and slack is open; drc, ir, routing, macros, clocks, sdc, constrained, exceptions, levels, goals and record had not reported, since the first run was stopped by the machine's out-of-memory killer after two hours and the second was still running when this release was made. The last whole run that ended is that of commit 7b98613 (SIGNOFF FAIL on slack, clocks and ir) | whole `signoff run signoff/ewc_top.toml --record`, commit a65c561, testbench of commits 7599675 and 92e215b (runs/lending_layout.rst) |
+| top sign-off, whole run | SIGNOFF PASS | not finished: lock, size, design, structure, equiv, rtl, bench, coverage, placement, gatesim, mutants, crossings, grid, power, electrical, parasitics, corners, lvs and drc pass and slack is open; ir, routing, macros, clocks, sdc, constrained, exceptions, levels, goals and record had not reported (the early check of the placed top passed sdc, constrained and exceptions), since the first run was stopped by the machine's out-of-memory killer after two hours and the second was still running when this release was made. The last whole run that ended is that of commit 7b98613 (SIGNOFF FAIL on slack, clocks and ir) | whole `signoff run signoff/ewc_top.toml --record`, commit a65c561, testbench of commits 7599675 and 92e215b (runs/lending_layout.rst) |
 | top IR drop | 2% (the top's share of 3%) | 2.374% on VDD at a cell buffer SRAM and 2.927% on VSS near the clock taps east of the centre, the check counting each two-port SRAM at about 9.8 mW; a trial grid (memory grid's halo a row shorter, more M7 over the groups) read 1.458% at the SRAMs and 1.13% at the tap but 2.786% on VDD and 2.650% on VSS in the gap between the groups, and it lost setup and left router violations, so it is not in the flow; open | whole `signoff run signoff/ewc_top.toml`, commit 7b98613; `signoff run --only ir` on branch commit da09028 (runs/top_ir_grid.rst) |
 | core_clk insertion through the hierarchy | 645 ps | 316.8 to 743.6 ps at SS, 211.1 to 487.3 ps at FF (the router's extraction); open | `make clock-report`, commit a65c561 |
 | core_clk skew through the hierarchy | 120 ps | 355.1 ps at SS, 230.7 ps at FF; open | same |
@@ -83,7 +83,7 @@ of both levels; the self-checking testbench; the four-state reset simulation; th
 simulation of all 80 chains; equivalence of the routed netlists with the
 RTL; the closure outline of 6.94:1 with the layout check; both levels routed
 to GDS with no router violation; the partition's whole sign-off run
-(SIGNOFF PASS, run again on the RTL and testbench of commit 92e215b); the top's function, mutant, crossing, electrical, power, grid and LVS checks in the whole sign-off runs of the build of commit a65c561, and its constraint and DRC checks in that of commit 7b98613; the lane window and forwarded-clock spread flat at the die pins at
+(SIGNOFF PASS, run again on the RTL and testbench of commit 92e215b); the top's function, mutant, crossing, electrical, power, grid, DRC and LVS checks in the whole sign-off runs of the build of commit a65c561, and its constraint checks in its early check of that build; the lane window and forwarded-clock spread flat at the die pins at
 SS and FF; the hand-off views (`make handoff` wrote all 22 views of both
 levels from the build of commit a65c561) and the integration notes.
 
