@@ -376,7 +376,14 @@ module ewc_arb_check (
   input logic [3:0]      stream_count,
   input logic [7:0]      admit_port,
   input logic [7:0]      grant_last,
-  input logic [7:0]      other_grant_last
+  input logic [7:0]      other_grant_last,
+  input logic            admit,
+  input logic            lend,
+  input logic            two_starting,
+  input logic [7:0]      starting_flags,
+  input logic [7:0]      lent_flags,
+  input logic [7:0]      parked_flags,
+  input logic [7:0]      settled_flags
 );
 
   import ewc_tb_pkg::*;
@@ -414,6 +421,7 @@ module ewc_arb_check (
   int starting_worst [8];
   int full_worst [8];
   bit count_reported;
+  bit admission_reported;
 
   initial begin
     arb_check_bound = 1;
@@ -498,6 +506,26 @@ module ewc_arb_check (
             arb_double_grants[p]++;
             fail($sformatf("port %0d: granted by both groups in one cycle", p));
           end
+
+      // The arbiter registers admit, lend and two_starting ahead of the cycle that uses them. Each must equal its
+      // rule on the arbiter's own flags in that cycle.
+      begin
+        bit two;
+        bit admit_rule;
+        bit lend_rule;
+        two = 0;
+        for (int i = 0; i < 8; i++)
+          for (int j = i + 1; j < 8; j++)
+            two |= starting_flags[i] & starting_flags[j];
+        admit_rule = stream_count < 5 || (stream_count == 5 && !two);
+        lend_rule = stream_count == 6 && lent_flags == 0 && (holding & parked_flags) != 0
+                    && (settled_flags | ~holding) == 8'hff && starting_flags == 0;
+        if ((two_starting !== two || admit !== admit_rule || lend !== lend_rule) && !admission_reported) begin
+          admission_reported = 1;
+          fail($sformatf("group %0d: admission registers admit %0b, lend %0b, two starting %0b where the flags give %s",
+                         g, admit, lend, two_starting, $sformatf("%0b, %0b and %0b", admit_rule, lend_rule, two)));
+        end
+      end
 
       // count of places
       if (places != int'(stream_count) && !count_reported) begin
@@ -708,5 +736,12 @@ bind ewc_read_arb ewc_arb_check u_arb_check (
   .stream_count(stream_count),
   .admit_port(admit_port),
   .grant_last(grant_last),
-  .other_grant_last(other_grant_last)
+  .other_grant_last(other_grant_last),
+  .admit(admit),
+  .lend(lend),
+  .two_starting(two_starting),
+  .starting_flags(starting),
+  .lent_flags(lent),
+  .parked_flags(parked),
+  .settled_flags(settled)
 );

@@ -50,12 +50,28 @@ module ewc_read_arb #(
   logic [7:0]      start_request;
   logic [7:0]      keep_request;
   logic [3:0]      stream_count;
-  logic            all_settled;
   logic            two_starting;
-  logic            any_parked;
   logic            six_streaming;
   logic            admit;
   logic            lend;
+  logic [3:0]      count_kept;
+  logic [7:0]      granted_starting;
+  logic [7:0]      kept_holding;
+  logic [7:0]      granted_holding;
+  logic [7:0]      kept_lent;
+  logic [7:0]      granted_lent;
+  logic [7:0]      kept_settled;
+  logic [7:0]      granted_settled;
+  logic [7:0]      next_parked;
+  logic [7:0]      takes_place;
+  logic            admit_kept;
+  logic            lend_kept;
+  logic [7:0]      admit_granted;
+  logic [7:0]      lend_granted;
+  logic [7:0]      two_granted;
+  logic            admit_next;
+  logic            lend_next;
+  logic            two_next;
   logic [7:0]      admit_port;
   logic [7:0]      turn_now;
   logic [7:0]      start_here;
@@ -89,30 +105,29 @@ module ewc_read_arb #(
     end
   endfunction
 
+  // two ports in their first four cells
+  function automatic logic two_of(input logic [7:0] flags);
+    two_of = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = i + 1; j < 8; j++) begin
+        two_of = two_of | (flags[i] & flags[j]);
+      end
+    end
+  endfunction
+
   // places
   // the count of ports with a place is kept beside the flags, so that the
   // admission does not wait for a sum of them
   assign holding = streaming | kept;
-  assign all_settled = &(settled | ~holding);
-  // two ports in their first four cells
-  always_comb begin
-    two_starting = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      for (int j = i + 1; j < 8; j++) begin
-        two_starting = two_starting | (starting[i] & starting[j]);
-      end
-    end
-  end
-  assign any_parked = |(holding & parked);
   assign six_streaming = stream_count >= 4'd6;
-  assign admit = stream_count < 4'd5 || (stream_count == 4'd5 && !two_starting);
   assign full = !admit;
 
-  // a seventh place is lent, one at a time, to a whole TLP of at most four
-  // cells while a port of the group has had a full link for 63 cycles and
-  // none is starting. It goes only to a port with no TLP in the other group,
-  // which sees this group as full and could start the port in the same cycle
-  assign lend = stream_count == 4'd6 && !(|lent) && any_parked && all_settled && !(|starting);
+  // admit is fewer than five places, or five with at most one port starting.
+  // A seventh place is lent, one at a time, to a whole TLP of at most four
+  // cells while six ports hold places, every one of them settled, one has had
+  // a full link for 63 cycles and none is starting. It goes only to a port
+  // with no TLP in the other group, which sees this group as full and could
+  // start the port in the same cycle
   assign admit_port = {8{admit}} | ({8{lend}} & short_head & ~other_has_cell);
 
   // a port keeps its place between two TLPs that it takes from this group
@@ -121,6 +136,67 @@ module ewc_read_arb #(
   // cell the lanes may run dry ahead of the next TLP, which then starts anew
   assign placed = streaming | (kept & (~ended | stay));
   assign release_place = ended & ~stay;
+
+  // next admission
+  // admit, lend and two_starting are registers that take the values that
+  // their rules give for the next cycle's places, so that no grant waits for
+  // the rules. Each port's flags are formed as they will be after a grant to
+  // it and after none, the value is formed for a grant to each port and for
+  // no grant, and this cycle's grant picks one
+  assign count_kept = stream_count - 4'(|release_place);
+
+  for (genvar p = 0; p < 8; p++) begin : g_next
+    assign granted_starting[p] = head_desc[p][8] ? !placed[p] & !head_desc[p][7]
+                                                 : starting[p] & !head_desc[p][7] & cells[p] != 2'd2;
+    assign kept_holding[p] = streaming[p] | (kept[p] & !release_place[p]);
+    assign granted_holding[p] = placed[p] | !head_desc[p][7];
+    assign kept_lent[p] = lent[p] & !release_place[p];
+    assign granted_lent[p] = placed[p] ? kept_lent[p] : !admit & !head_desc[p][7];
+    assign kept_settled[p] = settled[p] | (holding[p] & !ready[p]);
+    assign granted_settled[p] = placed[p] & kept_settled[p];
+    assign next_parked[p] = !ready[p] & (parked[p] | full_cycles[p] == 6'd62);
+    assign takes_place[p] = !placed[p] & !head_desc[p][7];
+  end
+
+  assign admit_kept = count_kept < 4'd5 || (count_kept == 4'd5 && !two_starting);
+  assign lend_kept = count_kept == 4'd6 && !(|kept_lent) && |(kept_holding & next_parked)
+                     && &(kept_settled | ~kept_holding) && !(|starting);
+
+  always_comb begin
+    for (int h = 0; h < 8; h++) begin
+      logic [7:0] others;
+      logic [3:0] count;
+      logic       any_starting;
+      logic       any_lent;
+      logic       any_parked;
+      logic       all_settled;
+      others = ~(8'd1 << h);
+      count = count_kept + 4'(takes_place[h]);
+      two_granted[h] = two_of(starting & others) | (granted_starting[h] & |(starting & others));
+      any_starting = |(starting & others) | granted_starting[h];
+      any_lent = |(kept_lent & others) | granted_lent[h];
+      any_parked = |(kept_holding & next_parked & others) | (granted_holding[h] & next_parked[h]);
+      all_settled = &(kept_settled | ~kept_holding | ~others) & (granted_settled[h] | !granted_holding[h]);
+      admit_granted[h] = count < 4'd5 || (count == 4'd5 && !two_granted[h]);
+      lend_granted[h] = count == 4'd6 && !any_lent && any_parked && all_settled && !any_starting;
+    end
+  end
+
+  assign admit_next = (|grant) ? |(grant & admit_granted) : admit_kept;
+  assign lend_next = (|grant) ? |(grant & lend_granted) : lend_kept;
+  assign two_next = (|grant) ? |(grant & two_granted) : two_starting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admit <= 1'b1;
+      lend <= 1'b0;
+      two_starting <= 1'b0;
+    end else begin
+      admit <= admit_next;
+      lend <= lend_next;
+      two_starting <= two_next;
+    end
+  end
 
   // requests, one cycle ahead of the grant
   for (genvar p = 0; p < 8; p++) begin : g_request
