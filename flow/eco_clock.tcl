@@ -138,7 +138,11 @@ set targets $means
 for {set round 0} {$round < 4} {incr round} {
   set moved [lmap index $corner_indices {expr {0.0}}]
   dict for {driver range} $leaf_ranges {
-    set sinks [expr {[llength [[$driver getNet] getITerms]] - 1}]
+    if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set sinks [dict get $leaf_counts $driver]
+    } else {
+      set sinks [expr {[llength [[$driver getNet] getITerms]] - 1}]
+    }
     set shift [expr {max(0.0, [lindex $targets 0] - [middle $range 0])}]
     set moved [lmap total $moved index $corner_indices {
       expr {$total + $shift * $sinks * ($index == 0 ? 1.0 : 0.5)}
@@ -195,6 +199,54 @@ proc chain_deviation {chain} {
 
 proc largest {deviation} {
   return [tcl::mathfunc::max {*}[lmap value $deviation {expr {abs($value)}}]]
+}
+
+# The other registers of a buffer leaf go to a copy of the leaf beside it,
+# on the leaf's own input, so that the delay reaches only the port
+# registers and no path inside the top gains the chain's delay as skew. A
+# leaf that gates its clock keeps every register behind the chain
+proc split_leaf {chain leaf load_net} {
+  if {![string match BUF* [[$leaf getMaster] getName]]} {
+    return
+  }
+  set others {}
+  foreach iterm [$load_net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $::port_registers [[$iterm getInst] getName]]} {
+      lappend others $iterm
+    }
+  }
+  if {![llength $others]} {
+    return
+  }
+  set copy [odb::dbInst_create $::block [$leaf getMaster] ${chain}_direct]
+  $copy setLocation {*}[$leaf getLocation]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  set net [odb::dbNet_create $::block ${chain}_direct_net]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# a chain's leaf copy goes again with the chain, its registers back on the
+# leaf
+proc join_leaf {chain load_net} {
+  set copy [$::block findInst ${chain}_direct]
+  if {$copy eq "NULL"} {
+    return
+  }
+  set net [[$copy findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+  }
+  odb::dbInst_destroy $copy
+  odb::dbNet_destroy $net
 }
 
 # an early chain takes cells while that helps; a late one gives up the cell
@@ -305,6 +357,7 @@ dict for {driver range} $leaf_ranges {
   $input setSigType CLOCK
   [$last findITerm A] connect $input
   $driver connect $input
+  split_leaf $chain $leaf $load_net
   dict set chains $chain [list $driver $leaf $offsets $before {}]
   settle_chain $chain
   puts [format "leaf %s: %d port registers %.1f ps and %.1f ps from the aim, chain %s" $leaf_name \
@@ -358,6 +411,7 @@ foreach chain [dict keys $chains] {
   odb::dbInst_destroy $last
   odb::dbNet_destroy $input
   $driver connect $load_net
+  join_leaf $chain $load_net
   dict unset chains $chain
   puts [format "%s taken out: %.1f ps and %.1f ps from the aim with it, %.1f ps and %.1f ps without" $chain \
     {*}$deviation {*}$offsets]
@@ -370,7 +424,8 @@ dict for {chain record} $chains {
   lassign $record driver leaf offsets before cells
   incr cell_count [expr {[llength $cells] + 1}]
   set last [$block findInst ${chain}_out]
-  foreach cell [concat [list $last $leaf] $cells] {
+  set copy [$block findInst ${chain}_direct]
+  foreach cell [concat [list $last $leaf] $cells [expr {$copy eq "NULL" ? {} : [list $copy]}]] {
     $cell setDoNotTouch 1
   }
   if {[dict exists $first_counts $chain] && [dict get $first_counts $chain] == [llength $cells]} {
@@ -378,6 +433,9 @@ dict for {chain record} $chains {
   }
   incr changed_chains
   lappend changed_nets [[$last findITerm Y] getNet] [$driver getNet]
+  if {$copy ne "NULL" && ![dict exists $first_counts $chain]} {
+    lappend changed_nets [[$copy findITerm Y] getNet] [[$copy findITerm A] getNet]
+  }
   foreach cell $cells {
     lappend changed_nets [[$cell findITerm Y] getNet]
   }
