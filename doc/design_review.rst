@@ -402,9 +402,10 @@ model and the replay model (Jesi-EWC protocol models).
        registers are gated in 64-bit slices, a gate beside each slice.
      - all testbench runs, placed and routed timing of ``ewc_top``
      - open: testbench passed; in the top's sign-off slack check the
-       crossbar inputs into the ingress registers miss setup by 61.3 ps at
-       SS and shift-mode hold by 59.1 ps at FF (commit 68c99ad, 99.1 ps of
-       setup at commit f63d2ca). Their budget counts from the late arrival
+       crossbar inputs into the ingress registers miss setup by 34.7 ps at
+       SS and hold by 27.3 ps at FF, and shift mode meets them (build of
+       commit 369a450; 61.3 ps of setup at commit 68c99ad and 99.1 ps at
+       commit f63d2ca). Their budget counts from the late arrival
        of the register nearest the mean and the ingress register captures
        on its early arrival, about 14% of the insertion apart, which closes
        the window between setup at SS and hold in shift mode (runs record
@@ -515,7 +516,8 @@ model and the replay model (Jesi-EWC protocol models).
        with the lend beside starting ports is caught; the lending run's
        phase reaches the case in 5 of 13 trials on seeds 1 to 4 with no
        place lent beside a starting port, where the RTL of commit 03b810d
-       lent one in 3 of 13
+       lent one in 3 of 13; the RTL of commit fd3aaf2, with the admission
+       terms registered, gives the same logs on seeds 1 to 4
    * - F16
      - A port whose turn group can only lend it a place also asks to start
        in its other group, which sees the turn group as full, so both
@@ -532,7 +534,7 @@ model and the replay model (Jesi-EWC protocol models).
        both groups in no cycle and delivers every TLP on seeds 1 to 4, where
        the RTL of commit 03b810d granted it by both four times and lost a
        TLP; the model's fault run is caught (model run: see Protocol
-       models, Results)
+       models, Results); the RTL of commit fd3aaf2 gives the same logs
    * - C1
      - The clock budget of the closure outline gave the trunk 380 ps, below
        any trunk built. The farthest partition clock pin lies about 818 um
@@ -547,11 +549,11 @@ model and the replay model (Jesi-EWC protocol models).
      - trunk-only trial, clock report through the hierarchy at SS and FF
      - open: the trunk-only trial and three rounds of the trunk are
        recorded (runs records of the top's clock trunk, its hierarchy and
-       its balance). On the wide trunk the partition pins come 355 to
-       375 ps after the die's pin and the partitions' registers 489.5 to
-       614.8 ps at SS, inside 645 ps, but the top's own gated registers
-       reach 786.5 ps and the spread through the hierarchy is 386.8 ps at
-       SS and 269.2 ps at FF (``make clock-report``, commit f63d2ca). The
+       its balance). On the build of commit 369a450 the partitions'
+       registers are reached 496.5 to 617.3 ps after the die's pin at SS,
+       inside 645 ps, but the top's own registers reach 717.3 ps and the
+       spread through the hierarchy is 329.2 ps at SS and 216.2 ps at FF
+       (``make clock-report``). The
        clock report reads the router's extraction, which credits the wide
        trunk with its width; in the sign-off extraction, which reads every
        wire at least-width resistance, the partition pins come at 445 to
@@ -617,9 +619,11 @@ model and the replay model (Jesi-EWC protocol models).
        hold misses (-55.6 ps at SS, -87.7 ps at FF; -41.0 and -59.1 ps at
        commit 68c99ad) are all on the crossbar inputs, none between the
        trees (runs records of the top's clock balance after routing and of
-       the crossbar inputs' window). Flat timing in shift mode at commit
-       68c99ad misses hold by 44.7 ps at SS (815) and 62.2 ps at FF (2,352),
-       on the crossbar inputs as well
+       the crossbar inputs' window). Flat timing in shift mode on the build
+       of commit 369a450 misses hold by 35.0 ps at SS (28 endpoints) and
+       54.9 ps at FF (203) on paths between the partitions' core and
+       transmit registers, and by 6.9 ps at FF into port 7's request
+       synchronizers
    * - C5
      - The gaps between ports 3 and 4 and the keep-out are 10.368 um, so a
        channel check that counts them reads over the 10 um limit.

@@ -1663,6 +1663,11 @@ row or a failing test, and the coverage check runs in CI. These changes have fol
   cycle (Jesi-EWC design review, F15 and F16). A place is now lent only
   while no port is starting and only to a port with no cell in its other
   group.
+- The routed top then missed setup at SS from the settled flags through
+  the lend into the grant. The admission's three terms (rule 4's admit,
+  rule 8's lend and the two starting ports) are now registers loaded with
+  their values for the next cycle's places, so every grant is made in the
+  same cycle as before and the rules are unchanged.
 - The crossing FIFO published its write pointer several Gray steps at a
   time after a held first entry was released, and a counter snapshot could
   change while the top captured it in a transmit reset (Jesi-EWC design
