@@ -347,7 +347,7 @@ Open items
 The items below stand in the pending list of the sign-off configuration or
 as open rows of the Jesi-EWC design review. Each may change the views or a
 figure on this page. The figures come from the routed build of commit
-a65c561 unless the row names another.
+369a450 unless the row names another.
 
 .. list-table::
    :header-rows: 1
@@ -355,21 +355,23 @@ a65c561 unless the row names another.
    * - item
      - state
    * - core clock through the hierarchy
-     - ``core_clk`` reaches the top's registers 316.8 to 743.6 ps after the
+     - ``core_clk`` reaches the top's registers 318.6 to 717.3 ps after the
        pin at SS, against 645 ps. On the build of commit 03b810d the late
        ones were the gated link registers behind the taps round the SRAM
-       groups. The spread through the hierarchy is 355.1 ps at SS against
-       120 ps, and ``cfg_clk`` reaches 736.9 ps against 765 ps (review row
+       groups. The spread through the hierarchy is 329.2 ps at SS against
+       120 ps, and ``cfg_clk`` reaches 729.6 ps against 765 ps (review row
        C1). These
        figures rest on the flow's own extraction. The sign-off extraction
        reads the wide clock trunk at least-width resistance and places the
        registers about 90 ps later, so an integrator who extracts the same
        way should expect the later figures.
    * - top setup and hold
-     - The sign-off command's slack check misses setup by 55.9 ps at SS on
-       1,536 endpoints, the crossbar inputs into their ingress registers and
-       the read arbiters' grant path, and hold by 16.3 ps at FF on the
-       crossbar inputs (review rows F7 and C4). The input delay
+     - The sign-off command's slack check misses setup by 35.7 ps at SS on
+       671 endpoints, the read arbiters' and queues' paths from the grant
+       and the crossbar inputs into their ingress registers, and hold by
+       9.7 ps at TT and 27.3 ps at FF on the crossbar inputs (review rows F7
+       and C4). The paths from the grant take 616 to 664 ps, and their
+       clock leaves lie about 90 to 100 ps apart. The input delay
        counts from the late arrival of the register nearest the mean clock
        arrival, and the ingress register captures on its early arrival,
        about 14% of the insertion apart, which leaves no window between
@@ -379,13 +381,13 @@ a65c561 unless the row names another.
        as well (estimate, not run).
    * - flat timing
      - The hierarchy timed as one netlist on the router's extraction misses
-       setup by 43.5 ps at SS on the top's registers and crossbar inputs,
-       hold by 8.7 ps at SS and 29.1 ps at FF on the crossbar inputs, and
-       shift-mode hold by 28.3 ps at SS between the partitions' clocks
-       (review row M5).
+       setup by 27.1 ps at SS in the read arbiters, 20.1 ps in the queues
+       and 3.6 ps on the crossbar inputs, hold by 0.6 ps at SS and 37.6 ps
+       at FF on the crossbar inputs, and shift-mode hold by 35.0 ps at SS
+       and 54.9 ps at FF between the partitions' clocks (review row M5).
    * - lane window at the top
      - Flat at the pins every lane meets ±50 ps and every port's forwarded
-       clocks meet 80 ps at SS and FF (build of commit f2d9d2a). Through the
+       clocks meet 80 ps at SS and FF (build of commit 369a450). Through the
        partition's view the lanes miss by 22.5 ps in setup and 19.2 ps in
        hold at SS, because the view gives no credit for the shared tx clock
        path (review rows R5 and C2). A switch that times the tile through
@@ -401,14 +403,14 @@ a65c561 unless the row names another.
        the SRAM groups, and are not in the flow (review rows R12 and C3).
    * - whole sign-off run of the top
      - The last whole run that ended, on the build of commit 7b98613 (the
-       flow of commit f63d2ca), passed the top's constraint, crossing,
-       electrical, power, routing, DRC, LVS and levels checks, with its
-       slack, clock and IR checks open. On the build of commit a65c561 the
-       whole run passed its function, mutant, crossing, electrical, power,
-       grid, placement, DRC and LVS checks and gave the slack above, but its
-       IR, routing, clock, constraint and levels checks had not reported
-       when this release was made. Its early check passed the constraint
-       checks on the placed database. The top has no recorded figures.
+       flow of commit f63d2ca), took 5 hours and passed the top's
+       constraint, crossing, electrical, power, routing, DRC, LVS and levels
+       checks, with its slack, clock and IR checks open. On the build of
+       commit 369a450 the whole run passed its function, mutant, crossing,
+       electrical, power, grid, placement, DRC and LVS checks and gave the
+       slack above, but its IR, routing, clock, constraint and levels checks
+       had not reported when this release was made. The top has no recorded
+       figures.
    * - short TLPs
      - One port alone with 20-byte TLPs reaches 14.1 GB/s over a steady
        window, one TLP every two core cycles, against the bound of one TLP

@@ -530,6 +530,36 @@ of each run that decided something is beside this table.
      - not read
      - 0
      - 181.44 x 103.68 um
+   * - ``make routed`` at eight threads, top of commit fd3aaf2 (admission terms registered for the next cycle), then ``make route-gate-ewc_top`` and ``make flat-timing`` (grant_path_layout.rst)
+     - ewc_top
+     - GDS, superseded
+     - -45.3 (111 endpoints of the top's registers, route gate)
+     - met
+     - not read
+     - -8.5 at FF (124), route gate
+     - not read
+     - 0
+     - 1,588.0 x 229.0 um
+   * - the same taken up again from the clock balance after routing at commit 369a450 (a leaf's other registers on a copy of the leaf), then the whole ``signoff run --record`` (not ended), ``make route-gate-ewc_top``, ``make flat-timing`` and ``make clock-report`` (grant_path_layout.rst)
+     - ewc_top
+     - GDS
+     - -35.7 (671 endpoints, sign-off)
+     - met
+     - not read
+     - -9.7 at TT (94), -27.3 at FF (1,420), sign-off
+     - not read
+     - 0
+     - 1,588.0 x 229.0 um
+   * - whole ``signoff run signoff/ewc_port.toml --record`` on the partition of commit 59cf202 with the RTL and testbench of commit fd3aaf2 (grant_path_layout.rst)
+     - ewc_port
+     - GDS
+     - +4.7 (sign-off)
+     - met
+     - not read
+     - +4.1 at FF (sign-off), SIGNOFF PASS
+     - not read
+     - 0
+     - 181.44 x 103.68 um
 
 The CI steps (``.ci/run``) in a clean clone of commit 6c973d7 with an empty
 home folder passed all 18 steps in 72 minutes, both levels built from
@@ -566,7 +596,9 @@ model of rule 6 and that of the mended admission), admission_checks.rst
 (the bench's checks of the mended admission and of the due window of rule
 5), admission_layout.rst (the top laid out with the mended admission),
 lending_layout.rst (the lend of rule 8 mended, the top laid out again and
-both levels' whole sign-off runs), and
+both levels' whole sign-off runs), grant_path_layout.rst (the admission
+terms registered, the clock balance kept to the port registers, the top
+laid out again and both levels' whole sign-off runs), and
 layout_issue_fixes.rst (both levels laid out again with those fixes, and
 their sign-off), kept_places_layout.rst (both levels laid out with the kept
 places, the partition's repair after routing and the top's shift-mode

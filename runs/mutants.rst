@@ -346,3 +346,14 @@ hand-applied form stuck it for all eight, so the check's mutant probably
 holds the wait count of one port only, which need not be port 6 or port 1
 of the phase. Neither difference was traced further, and both mutants
 still need a better test.
+
+The mutant check of the whole sign-off run of the top on the build of
+commit 369a450 (``--out build/check/ewc_top.whole``, -j 6), whose RTL
+registers the admission terms (commit fd3aaf2), passed both draws in
+2,556 s. It drew 51 mutants, caught 43, proved one equivalent and left the
+same seven survivors as before (2, 12, 15, 92, 98, 99 and 106). Two of its
+mutants fell in the read arbiter, neither in the logic that loads the new
+registers; that logic is checked in every cycle by the arbiter checker of
+``make bench-checks`` (runs/grant_path_layout.rst)::
+
+  PASS  mutants      2 of 2 items passed, 2556 s
