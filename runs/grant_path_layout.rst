@@ -202,9 +202,11 @@ flat at the die pins -32.1 to +13.7 ps at SS and -18.5 to +6.0 ps at FF),
 chains), ``make reset-xcheck`` (11 cases), ``make shift-inputs`` (2,074
 endpoints, all scan D pins) and ``make handoff`` passed, and so did the
 placed and routed layout checks of ``make layout-check``. Of its three
-cases that must fail, the first failed as it must and the other two were
-stopped to make room for the hand-off views. The layout picture in
-runs/ewc_top_routed.png is this build's. ``make bench-checks``
+cases that must fail, the settings above M6 and the 8 um channel failed as
+they must, and the 9:1 outline had not ended when main was handed over.
+The top's early check on this build's placed database had passed lock and
+placement and had not reported its constraint checks by then. The layout
+picture in runs/ewc_top_routed.png is this build's. ``make bench-checks``
 ran on seeds 1 to 4 as above. The top's whole sign-off run had not ended
 when this record was written: its ir, routing, macros, clocks, sdc,
 constrained, exceptions, levels, goals and record checks had not reported,
